@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases
+through it. Each fault below was shown with a failing case and the plan was fixed. The last column
+names the run, assertion or case that covers the fix; the status says whether that cover passes on
+the current design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Text literals of 5 to 8 bits give one literal per 9-bit lookup, and a match costs two lookups,
+       so a lane made about 1.2 to 1.5 bytes per cycle against the 2 it must send.
+     - high
+     - Decode budget in the plan; the model's rate estimate on the project's text set before the lane
+       RTL; a hard-wired fixed-code decoder for two literals per cycle; ``ROB_DEPTH`` from that run and
+       the cell count.
+     - Decode budget notes (model estimate); bench runs ``test=workload`` (per-channel rates) and
+       ``test=blocks`` (fixed blocks)
+     - open
+   * - R2
+     - A throughput window opened when the last lane began its data phase missed at least 22 bytes of
+       4,096, so 8.0 could never be reached.
+     - high
+     - The window is taken at the east edge, shifted by the lane-to-east latency, with every lane past
+       its body's first 1,024 output bytes and before its block's end; warm-up and block cost are
+       reported apart.
+     - ``test=workload``: ``FIGURE bytes_per_cycle`` and the printed window bounds
+     - open
+   * - R3
+     - With 8 credits and a 12-cycle internal credit loop a lane sent 8 beats in 12 cycles.
+     - high
+     - Egress FIFO of 16 beats per channel and 16 internal credits per lane, both deeper than the loop.
+     - ``test=workload`` reads every lane's ``CREDIT_WAIT`` and fails if it is not zero
+     - open
+   * - R4
+     - With ``hresetn`` synchronized in two stages, a write in the first ``hclk`` cycle after reset
+       was lost and answered OKAY.
+     - high
+     - ``hresetn`` is released in step with ``hclk`` and resets the slave directly as a timed input;
+       only its copy into ``clk`` is resynchronized.
+     - ``test=reset_bus``: a write and a read in the first cycle after ``hresetn`` rises
+     - open
+   * - R5
+     - ``rst_n`` alone reset the credit counters to 8 while the downstream still held beats, so
+       credits wrapped or beats were lost.
+     - high
+     - The credit loop is one reset domain: the integration notes require the downstream buffers and
+       open bodies to be cleared by the same ``rst_n``, and credits during reset are ignored.
+     - ``test=reset_core``: downstream model cleared with ``rst_n``, no beat lost or duplicated,
+       every channel back at full rate
+     - open
+   * - R6
+     - ``03 00``, ``01 00 00 FF FF``, ``07`` and one-byte bodies gave no output beat, so their tags
+       never closed, and a failed lane with undrained input stalled the west stream.
+     - medium
+     - Every body ends with exactly one terminal beat, which may carry no bytes and carries the error
+       code; after an error the lane discards input up to ``in_last``.
+     - The four bodies in the corrupt set; ``test=corrupt`` checks one terminal beat per body and that
+       other lanes keep running
+     - open
+   * - R7
+     - A table write either took the automaton's single-port macro from a pair in flight or waited
+       for a whole body with ``hreadyout`` low; a 32-bit write into a 128-bit word needed staging.
+     - medium
+     - A hold bit per lane lets software drain a lane; commits write whole words from staging
+       registers into an idle automaton only; a commit to a busy automaton gets ERROR at once.
+     - ``test=ahb``: a commit in mid-body (ERROR, flags unchanged) and one after draining (new rules
+       on the next body)
+     - open
+   * - R8
+     - gzip bodies started with 0x1F, read as a reserved block type; zlib bodies started with 0x78,
+       read as a stored block with a bad length.
+     - medium
+     - ``in_format`` on the first beat; a wrapper stage checks and skips the zlib or gzip header and
+       checks the trailer; the input byte count includes the wrapper.
+     - Raw, zlib and gzip bodies in the blocks set (gzip optional fields) and bad trailers in the
+       corrupt set; ``test=blocks`` and ``test=corrupt``
+     - open
+   * - R9
+     - SRAM power was counted twice (Liberty plus the estimate), and 1% of drop per partition did not
+       match a block's own drop.
+     - medium
+     - Sign-off adds 1.72 mW per 256x128 and 0.22 mW per 256x64 to the Liberty figure; the drop is
+       split 2.5% at the top and 0.5% per partition.
+     - ``signoff`` ir at each level and the project's script that sums the levels' drops (from the
+       routed milestone)
+     - open
+   * - R10
+     - Areas assumed placed cells while ``ROB_DEPTH`` was to be set on a synthesized count, about 17%
+       lower.
+     - medium
+     - The count is the synthesized logic (buffers and ties aside, lanes counted four times); the
+       placed count after tree and repair is reported beside it.
+     - Cell-count table in runs/ at first synthesis and after the clock tree
+     - open
+   * - R11
+     - The largest legal code sets need 340 second-level literal/length entries and 592 distance
+       entries, which fit one 256x64 only at 16 bits an entry.
+     - medium
+     - A packed 16-bit entry format in the lane decoder notes that fits the worst case.
+     - Deepest legal code set in the blocks set; ``test=blocks``
+     - open
+   * - R12
+     - A fakeram's output is unknown after a cycle with ``ce_in`` low; a unit that idles its macro
+       carried X into its loop.
+     - medium
+     - A unit that idles a macro keeps its last read in a register or keeps ``ce_in`` high.
+     - Stalls in ``test=backpressure`` and ``test=workload``; the four-state simulation after reset
+       (from the routed milestone)
+     - open

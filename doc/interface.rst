@@ -1,0 +1,690 @@
+Interface specification
+=======================
+
+Lisnaskea-DSE takes compressed HTTP bodies on a 128-bit stream at its west edge, inflates them in four
+lanes, flags rule matches in four stride-2 automata and sends the bytes with their flags on four
+channels at its east edge. Software reaches the subsystem through a 32-bit AHB-Lite slave on the south
+edge. This document gives what is seen at the ports and registers of every level, fully enough to
+verify from. Sizes that the RTL takes from its package are named in capitals (``ROB_DEPTH`` = 8,
+``LANE_CREDITS`` = 16, ``EGRESS_DEPTH`` = 16, ``EG_CREDITS`` = 8).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (``func``)
+     - Period (``shift``)
+     - Used by
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - every partition, the dispatcher, egress and the core half of the bridge
+   * - ``hclk``
+     - 2.5 ns, asynchronous to ``clk``
+     - 10 ns
+     - the AHB-Lite slave, the ``hclk`` registers and the bus half of the bridge
+
+``rst_n`` resets the core domain. It is asserted asynchronously and released through a reset
+synchronizer in ``clk``; every core flop then has a synchronous reset, taken from pipelined copies
+of the synchronizer's output. ``hresetn`` is released in step with ``hclk``, as AMBA requires, and
+resets the AHB slave and the ``hclk`` registers directly, as a timed input. A resynchronized copy of
+each reset is used only where it enters the other domain.
+
+Both clocks run during reset. The minimum lengths are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Why
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - two synchronizer stages, two distribution stages to the partitions, and the ``hclk`` side must
+       see the core in reset for at least one ``hclk`` cycle before it is released (16 cycles of
+       ``clk`` are 8 of ``hclk``)
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - the bridge's core half is cleared through a reset synchronizer in ``clk`` that asserts at once;
+       four cycles cover the AHB slave's own pipeline
+
+A reset of one domain alone does the following.
+
+- ``rst_n`` alone clears the dispatcher, the lanes, the scan pipelines and automaton states, the
+  egress FIFOs, both credit counters, ``HOLD``, ``IRQ_STATUS``, ``IRQ_ENABLE`` and every core
+  counter. The automaton tables (SRAM) keep their contents. Open bodies are dropped without a
+  terminal beat. ``in_ready`` is low from the assertion until the core is out of reset. East
+  credits that arrive during reset are ignored. The downstream channel buffers and open bodies must
+  be cleared by the same ``rst_n`` (see the integration notes). On the bus side, an access to a core
+  address while the core is in reset, as seen in ``hclk``, gets an ERROR response. A core access in
+  flight when ``rst_n`` asserts is answered with ERROR, and its write may or may not have been done.
+  ``hclk`` registers keep working.
+- ``hresetn`` alone clears the AHB slave, ``SCRATCH`` and both halves of the bridge. A core access in
+  flight is abandoned (its write may or may not be done). Traffic through the core is not disturbed.
+  ``irq`` is low while ``hresetn`` is low.
+
+No port accepts a transfer while the logic behind it is in reset: ``in_ready`` is low, ``eg_credit``
+is ignored and the AHB slave answers core addresses with ERROR. The AHB slave accepts a transfer in
+the first ``hclk`` cycle after ``hresetn`` rises.
+
+Top ports
+---------
+
+Channel ``c`` (0 to 3) of a per-channel bus takes the slice shown. Inputs are driven by
+``BUFx4_ASAP7_75t_R`` and outputs drive 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     -
+     - core clock and reset (active low)
+   * - ``hclk``, ``hresetn``
+     - in
+     - 1
+     -
+     - bus clock and reset (active low)
+   * - ``in_valid``
+     - in
+     - 1
+     - clk
+     - west beat offered
+   * - ``in_ready``
+     - out
+     - 1
+     - clk
+     - west beat taken when ``in_valid`` and ``in_ready`` are both high at a rising edge
+   * - ``in_data``
+     - in
+     - 128
+     - clk
+     - body bytes, byte 0 in ``[7:0]`` comes first
+   * - ``in_keep``
+     - in
+     - 16
+     - clk
+     - byte valid mask, a prefix (bytes 0 to n-1); may be zero
+   * - ``in_first``, ``in_last``
+     - in
+     - 1
+     - clk
+     - first and last beat of a body (both on a one-beat body)
+   * - ``in_tag``
+     - in
+     - 8
+     - clk
+     - body tag, on every beat
+   * - ``in_format``
+     - in
+     - 2
+     - clk
+     - on the first beat: 0 raw (RFC 1951), 1 zlib (RFC 1950), 2 gzip (RFC 1952), 3 invalid
+   * - ``eg_valid``
+     - out
+     - 4
+     - clk
+     - ``[c]``: a beat on channel ``c``
+   * - ``eg_data``
+     - out
+     - 64
+     - clk
+     - ``[16c+15:16c]``: two bytes, byte 0 in the low half; the error code on a terminal beat
+   * - ``eg_keep``
+     - out
+     - 8
+     - clk
+     - ``[2c+1:2c]``: 11, 01, or 00 on a terminal beat
+   * - ``eg_match``
+     - out
+     - 32
+     - clk
+     - ``[8c+3:8c]`` flags of byte 0, ``[8c+7:8c+4]`` flags of byte 1
+   * - ``eg_last``
+     - out
+     - 4
+     - clk
+     - ``[c]``: terminal beat of a body
+   * - ``eg_error``
+     - out
+     - 4
+     - clk
+     - ``[c]``: the body ended with an error (terminal beat only)
+   * - ``eg_tag``
+     - out
+     - 32
+     - clk
+     - ``[8c+7:8c]``: the body's tag
+   * - ``eg_credit``
+     - in
+     - 4
+     - clk
+     - ``[c]``: a one-cycle pulse returns one beat of credit to channel ``c``
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     - out
+     -
+     - hclk
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - hclk
+     - interrupt, active high level
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, also the test enable of every clock gate; low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 26
+     - clk
+     - scan chains: ``[5l+4:5l]`` lane ``l``, ``[21:20]`` the scan partition, ``[25:22]`` the top
+
+When ``eg_valid[c]`` is low, the other fields of channel ``c`` are zero.
+
+Ingress
+-------
+
+A beat is taken at a rising edge of ``clk`` where ``in_valid`` and ``in_ready`` are high. The source
+may interleave bodies beat by beat, with at most four bodies open at once. A body is open at the
+dispatcher from its first beat to its last beat. The tags of open bodies differ.
+
+- A beat with ``in_first`` opens a body on the lowest-numbered lane that holds no open body and whose
+  ``HOLD`` bit is clear. ``in_format`` is read on this beat only. If no such lane exists, the beat
+  waits (``in_ready`` low) until one does. The source must therefore open no more bodies at once than
+  there are lanes with ``HOLD`` clear, or the stream stalls.
+- A beat without ``in_first`` goes to the lane whose open body has its tag. A beat whose tag matches
+  no open body is dropped and counted in ``DROPPED``.
+- The beat with ``in_last`` closes the body at the dispatcher; the lane becomes free for the next
+  body at once, and its output follows the previous body's in order.
+- A beat with ``in_keep`` zero carries no bytes; it still opens or closes a body.
+
+``in_ready`` is a register output. It is low during reset and while the dispatcher's ingress buffer
+cannot take a beat. A lane takes at most 4 bytes per cycle from the dispatcher.
+
+Output stream
+-------------
+
+Every body produces, on the channel of its lane and in order, ``ceil(n/2)`` data beats for its ``n``
+output bytes (``eg_keep`` 11, the last one 01 when ``n`` is odd), then exactly one terminal beat with
+``eg_last`` high and ``eg_keep`` 00. The terminal beat carries ``eg_error`` and the error code in
+``eg_data[16c+7:16c]`` (zero without an error; the rest of ``eg_data`` and ``eg_match`` are zero). A
+body with no output bytes, or one that fails at its first header, still has its terminal beat.
+Bodies on one channel leave in the order of their first beats; the order between channels is free.
+
+On an error, the bytes before the terminal beat are:
+
+- all decoded bytes for a trailer mismatch (code 7) and for data after the end (code 9);
+- none for a wrapper header error (code 6) and an invalid format (code 10);
+- otherwise a prefix of the bytes decoded before the failing symbol; the lane may stop early.
+
+After an error the lane discards the body's input up to ``in_last``, so a bad body never blocks the
+west stream.
+
+Error codes
+~~~~~~~~~~~
+
+The first error in stream order is reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Cause
+   * - 0
+     - none
+     -
+   * - 1
+     - block type
+     - BTYPE 3
+   * - 2
+     - stored length
+     - LEN and NLEN of a stored block are not complements
+   * - 3
+     - code set
+     - HLIT over 286 or HDIST over 30; a code-length repeat with no previous length or past the end;
+       an over-subscribed set; an incomplete set, except a single code of length 1 and a distance set
+       with no codes (the sets that zlib accepts); no code for end-of-block
+   * - 4
+     - symbol
+     - literal/length 286 or 287, distance 30 or 31, or a code outside an incomplete set
+   * - 5
+     - distance
+     - a copy reaches before the start of the body
+   * - 6
+     - header
+     - zlib: CM not 8, CINFO over 7, FCHECK fails, FDICT set; gzip: ID1/ID2 wrong, CM not 8, FLG bit 5,
+       6 or 7 set
+   * - 7
+     - trailer
+     - zlib Adler-32 (big-endian), or gzip CRC-32 or ISIZE (little-endian), differs
+   * - 8
+     - truncated
+     - ``in_last`` comes before the stream, trailer included, is complete
+   * - 9
+     - data after end
+     - a whole byte of the body follows the final block (raw) or the trailer
+   * - 10
+     - format
+     - ``in_format`` 3
+
+gzip members: FTEXT is ignored; FEXTRA (XLEN and its bytes), FNAME and FCOMMENT (zero-terminated)
+and FHCRC (two bytes) are skipped, and the header CRC is not checked. A body holds one member.
+
+Egress credits and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel has a credit counter that resets to ``EG_CREDITS`` (8), the downstream buffer depth.
+A beat leaves on channel ``c`` only while its counter is above zero, and takes one credit. Each
+cycle with ``eg_credit[c]`` high returns one. A credit that arrives in the cycle a beat leaves
+leaves the counter unchanged, and a returned credit can be spent from the next cycle on. The counter
+saturates at 15; returning more credits than beats received is a protocol error of the downstream.
+
+Inside, each lane holds ``LANE_CREDITS`` (16) credits for its channel's egress FIFO of
+``EGRESS_DEPTH`` (16) beats. A lane sends a beat only with an internal credit, and the egress returns
+one as each beat leaves the east register. The FIFO is deeper than the internal credit loop (12
+cycles), so a lane can send every cycle while east credits are never short.
+
+A beat in a lane's output register in cycle 0 is in the east output register in cycle 9 when its
+channel's egress FIFO is empty and the channel has credit: one top register on the link, six
+registers in the scan partition, the egress FIFO and the east register. The RTL asserts this for
+every channel.
+
+Automata
+--------
+
+Channel ``c``'s beats pass automaton ``c`` in the scan partition at a fixed latency, without
+backpressure. For a data beat with bytes ``b0`` and ``b1``:
+
+1. ``class0`` is field ``b0[1:0]`` (bits ``[7f+6:7f]``) of byte-class map 0 at address ``b0[7:2]``,
+   taking its low four bits; ``class1`` likewise from byte-class map 1 with ``b1``. When
+   ``keep[1]`` is zero, ``class1`` is 15 (class 15 stands for no byte).
+2. The pair class is field ``class1[1:0]`` of the pair-class map at address
+   ``{class0, class1[3:2]}``, low four bits.
+3. The transition table row at the current state holds 16 entries of 16 bits: entries 0 to 7 in
+   transition macro 0 (entry ``e`` at ``[16e+15:16e]``) and entries 8 to 15 in transition macro 1.
+   The entry of the pair class gives the next state ``[7:0]``, the flags of byte 0 ``[11:8]`` and
+   the flags of byte 1 ``[15:12]``. The flags of an absent byte are forced to zero.
+
+A terminal beat (``keep`` 00) has zero flags and leaves the state unchanged. After a beat with
+``last`` the state is 0, and reset sets it to 0. Bit ``r`` of a byte's flags means that rule ``r``
+of the automaton's table ends at that byte; the meaning of rules is the table's.
+
+The tables are SRAM and are not cleared by reset; software loads all of them before traffic.
+The unused field bits ``[6:4]`` are written as zero.
+
+AHB-Lite slave
+--------------
+
+The slave decodes a 4 KB window (``haddr[11:0]``). A transfer is taken in its address phase when
+``hsel``, ``hready`` and ``htrans[1]`` (NONSEQ or SEQ) are high. IDLE and BUSY get a zero-wait OKAY.
+Only 32-bit accesses (``hsize`` 2) to word-aligned addresses are supported.
+
+- ``hclk`` registers answer with no wait state.
+- Core registers (0x100 and up) pass through the request/acknowledge bridge into ``clk``.
+  ``hreadyout`` is low until the core answers, at most 16 ``hclk`` cycles after the address phase.
+- An ERROR response takes two cycles (``hresp`` high with ``hreadyout`` low, then both high), as
+  AHB-Lite requires. It is given for: an unmapped address, a size other than 32 bits, an unaligned
+  address, a write to a read-only register, a core access while the core is in reset, and a table
+  commit that is refused. A refused write changes nothing.
+- Reads of a write-only register return zero. ``hrdata`` is zero outside a read's data phase.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - hclk
+     - 0x44534501
+     - subsystem identifier and version
+   * - 0x004
+     - ``SCRATCH``
+     - RW
+     - hclk
+     - 0
+     - free for software
+   * - 0x008
+     - ``BRIDGE``
+     - RO
+     - hclk
+     - 1
+     - ``[0]`` the core is in reset, as seen in ``hclk``
+   * - 0x100
+     - ``HOLD``
+     - RW
+     - clk
+     - 0
+     - ``[3:0]`` lane ``c`` takes no new body while bit ``c`` is set
+   * - 0x104
+     - ``STATUS``
+     - RO
+     - clk
+     - 0
+     - ``[3:0]`` lane busy: a body has been opened on the lane and its terminal beat has not yet left
+       the east register; ``[7:4]`` body open at the dispatcher
+   * - 0x108
+     - ``CREDITS``
+     - RO
+     - clk
+     - 0x8888
+     - ``[4c+3:4c]`` east credit counter of channel ``c``
+   * - 0x10C
+     - ``IRQ_STATUS``
+     - W1C
+     - clk
+     - 0
+     - ``[3:0]`` a terminal beat with an error left channel ``c``; ``[7:4]`` a terminal beat left
+       channel ``c``
+   * - 0x110
+     - ``IRQ_ENABLE``
+     - RW
+     - clk
+     - 0
+     - ``[7:0]`` enables of ``IRQ_STATUS``
+   * - 0x114
+     - ``DROPPED``
+     - RO
+     - clk
+     - 0
+     - ``[15:0]`` ingress beats dropped for an unknown tag (saturating)
+   * - 0x400 + 0x100 c
+     - lane ``c`` window
+     -
+     - clk
+     -
+     - see the lane window
+   * - 0x800
+     - scan window
+     -
+     - clk
+     -
+     - see the scan window
+
+Other addresses are unmapped. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, two to
+three ``hclk`` cycles after the core sets a bit. An event that sets an ``IRQ_STATUS`` bit in the cycle
+that software clears it leaves the bit set.
+
+Lane window
+~~~~~~~~~~~
+
+Offsets within the lane's 256-byte window. Counters are 32 bits and wrap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - ``LANE_INFO``
+     - RO
+     - ``[7:0]`` ``ROB_DEPTH``, ``[15:8]`` ``LANE_CREDITS``, ``[31:16]`` 0x0001 (window version)
+   * - 0x04
+     - ``LANE_CTRL``
+     - RW
+     - ``[0]`` write 1 to clear ``BODY_COUNT``, ``ERROR_COUNT``, ``BLOCK_COUNT``, ``HEADER_CYCLES``
+       and ``CREDIT_WAIT``; reads 0
+   * - 0x08
+     - ``LANE_STATUS``
+     - RO
+     - ``[0]`` a body is in the lane; ``[7:4]`` error code of the last finished body; ``[15:8]`` its tag
+   * - 0x0C
+     - ``BODY_COUNT``
+     - RO
+     - bodies whose terminal beat the lane has sent
+   * - 0x10
+     - ``ERROR_COUNT``
+     - RO
+     - of those, bodies with an error
+   * - 0x14
+     - ``IN_BYTES``
+     - RO
+     - input bytes of the current body (all bytes as received, wrapper included), kept after its end
+       until the next body starts
+   * - 0x18
+     - ``OUT_BYTES``
+     - RO
+     - output bytes of the current body, kept likewise
+   * - 0x1C
+     - ``BLOCK_COUNT``
+     - RO
+     - Deflate block headers read
+   * - 0x20
+     - ``HEADER_CYCLES``
+     - RO
+     - cycles spent reading block headers and building tables
+   * - 0x24
+     - ``CREDIT_WAIT``
+     - RO
+     - cycles in which the lane held a beat to send but had no internal credit
+
+Offsets 0x28 to 0xFC are free and answer with ERROR.
+
+Scan window
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x00 to 0x0C
+     - ``STAGE0`` to ``STAGE3``
+     - RW
+     - a 128-bit staging word, ``STAGE0`` holding bits ``[31:0]``
+   * - 0x10
+     - ``COMMIT``
+     - WO
+     - ``[7:0]`` word address, ``[10:8]`` target (0 byte-class map 0, 1 byte-class map 1, 2 pair-class
+       map, 3 transition macro 0, 4 transition macro 1), ``[13:12]`` automaton
+   * - 0x14
+     - ``SCAN_STATUS``
+     - RO
+     - ``[3:0]`` automaton busy
+   * - 0x18 to 0x24
+     - ``MATCH_COUNT0`` to ``MATCH_COUNT3``
+     - RO
+     - data beats of automaton ``c`` with any flag set
+
+A commit writes the staging word (its low 28 bits into a 64x28 map) into the target at the address.
+It is refused with ERROR when the target is above 4, the address is 64 or more for a map, the
+automaton is busy, or a beat arrives for that automaton in the commit's cycle. An automaton is busy
+while a body is open on it (a beat without ``last`` has entered and its ``last`` has not) or while
+any beat is in its pipeline. To reload an automaton, software sets its lane's ``HOLD`` bit, waits for
+``STATUS`` to show the lane not busy, writes the tables and clears ``HOLD``.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A bus write to ``HOLD`` and a first beat for that lane in the same cycle
+     - the dispatcher decides with the old ``HOLD`` value
+   * - A commit and a beat for the same automaton in one cycle
+     - the commit is refused with ERROR; the beat sees the old table
+   * - A software clear of an ``IRQ_STATUS`` bit and a new event in one cycle
+     - the bit stays set
+   * - ``eg_credit[c]`` high in the cycle a beat leaves on channel ``c``
+     - the counter is unchanged
+   * - A bus access to the core and ``rst_n`` assertion
+     - ERROR response; a write may or may not be done
+   * - ``LANE_CTRL`` clear and a counter increment in one cycle
+     - the counter reads zero afterwards
+   * - History bank conflicts and reorder-buffer forwarding inside a lane
+     - not visible at the ports; the output is always the stream's bytes in order
+
+Partition ports
+---------------
+
+Every partition port is registered at the partition edge, inputs and outputs alike, so the top's
+channels carry only wire and, where the floorplan needs it, one pipeline register.
+
+``dse_lane``
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - clock; synchronous reset from the top
+   * - ``in_valid``
+     - in
+     - 1
+     - a link word
+   * - ``in_data``
+     - in
+     - 32
+     - body bytes, byte 0 in ``[7:0]``
+   * - ``in_keep``
+     - in
+     - 4
+     - prefix mask, may be zero
+   * - ``in_first``, ``in_last``
+     - in
+     - 1
+     - first and last word of a body
+   * - ``in_format``, ``in_tag``
+     - in
+     - 2, 8
+     - on the first word
+   * - ``in_ready``
+     - out
+     - 1
+     - register output: at least 8 words of the 16-word input FIFO are free; the top may send a word in
+       any cycle in which its registered copy of ``in_ready`` is high
+   * - ``out_valid``, ``out_data[15:0]``, ``out_keep[1:0]``, ``out_last``, ``out_error``, ``out_tag[7:0]``
+     - out
+     -
+     - one output beat, in the format of an east beat; other fields zero when ``out_valid`` is low
+   * - ``out_credit``
+     - in
+     - 1
+     - one pulse returns one internal credit; the lane resets to ``LANE_CREDITS``
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr[5:0]``, ``cfg_wdata[31:0]``
+     - in
+     -
+     - one-cycle register request, word offset ``cfg_addr`` in the lane window
+   * - ``sts_ack``, ``sts_err``, ``sts_rdata[31:0]``
+     - out
+     -
+     - one-cycle answer, 1 to 4 cycles after the request; ``sts_rdata`` zero except on a read's answer
+   * - ``scan_en``, ``scan_in[4:0]``, ``scan_out[4:0]``
+     - in, in, out
+     -
+     - scan; ``scan_out`` is tied low until the flow stitches the chains
+
+The top sends a dispatched 128-bit beat to its lane as ``ceil(k/4)`` words for ``k`` valid bytes, or
+one word with ``in_keep`` zero when ``k`` is zero; ``in_first``, ``in_last``, ``in_format`` and
+``in_tag`` go with the first and last words as on the beat. Only one request is outstanding on
+``cfg_*`` at a time.
+
+``dse_scan``
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - clock; synchronous reset from the top
+   * - ``in_valid[3:0]``, ``in_data[63:0]``, ``in_keep[7:0]``, ``in_last[3:0]``, ``in_error[3:0]``,
+       ``in_tag[31:0]``
+     - in
+     -
+     - one beat per channel, sliced as the east ports
+   * - ``out_valid[3:0]``, ``out_data[63:0]``, ``out_keep[7:0]``, ``out_match[31:0]``,
+       ``out_last[3:0]``, ``out_error[3:0]``, ``out_tag[31:0]``
+     - out
+     -
+     - the same beat with its flags, exactly six cycles later (six register stages); other fields zero
+       when ``out_valid[c]`` is low
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr[5:0]``, ``cfg_wdata[31:0]``, ``sts_ack``, ``sts_err``,
+       ``sts_rdata[31:0]``
+     - in, out
+     -
+     - register requests to the scan window, as on the lane
+   * - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, in, out
+     -
+     - scan
+
+Lane internal token stream
+--------------------------
+
+Inside the lane, the decoder (input FIFO, wrapper stage, bit window, block parser, table builder,
+symbol decoder) hands tokens to the output unit (copy engine, history, reorder buffer, checksum,
+output link, registers). A token moves when ``tok_valid`` and ``tok_ready`` are high;
+``tok_ready`` is a register output of the output unit's token FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tok_kind``
+     - Name
+     - Fields
+   * - 0
+     - BEGIN
+     - ``tok_data[7:0]`` tag, ``tok_data[9:8]`` format
+   * - 1
+     - LIT
+     - ``tok_count`` (1 to 4) bytes in ``tok_data``, the first in ``[7:0]``
+   * - 2
+     - COPY
+     - ``tok_len`` (3 to 258), ``tok_dist`` (1 to 32768), already checked against the bytes produced
+   * - 3
+     - END
+     - ``tok_data`` the expected Adler-32 (zlib) or CRC-32 (gzip), ``tok_aux`` the gzip ISIZE; raw
+       bodies carry zeros
+   * - 4
+     - ERROR
+     - ``tok_data[3:0]`` the error code (never 7)
+
+Widths: ``tok_kind[2:0]``, ``tok_data[31:0]``, ``tok_aux[31:0]``, ``tok_count[2:0]``,
+``tok_len[8:0]``, ``tok_dist[15:0]``. Each body gives BEGIN, then LIT and COPY tokens, then END or
+ERROR. The output unit checks the trailer against its own checksum of the output bytes and reports
+code 7 on a mismatch. The decoder also gives the input byte count of the current body
+(``in_bytes[31:0]``) for ``IN_BYTES``, and the block and header-cycle counts as one-cycle pulses
+(``block_seen``, ``header_busy``).

@@ -1,0 +1,211 @@
+Lisnaskea-DSE plan
+==================
+
+Lisnaskea-DSE is the decompress-and-scan subsystem of a web application firewall chip. Compressed
+HTTP bodies arrive on a 128-bit stream at the west edge, four lanes inflate them, four stride-2
+automata flag rule matches, and the bytes leave on four 16-bit channels at the east edge with their
+flags. The chip carries eight copies. The process is ASAP7 with the platform's fakeram macros, the core
+clock is 800 MHz, and the subsystem holds about 120,000 cells and 64 SRAM macros.
+
+This plan is the specification of the design: levels, units, clocking, floorplan and budgets. Ports,
+protocols and registers are specified in the interface specification, the decoder's table formats and
+block-header cost in the lane decoder notes, and the port budgets of each partition in the budget notes.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (plan)
+     - Macros per instance
+   * - top
+     - ``dse_top``
+     - 1
+     - 10,000 of its own
+     - none, plus five partitions
+   * - lane
+     - ``dse_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 22,000
+     - 3 ``fakeram_256x64``, 8 ``fakeram_256x128``
+   * - scan partition
+     - ``dse_scan``
+     - ``u_scan``
+     - 22,000
+     - 8 ``fakeram_256x128``, 12 ``fakeram7_64x28``
+
+That is 4 x 11 + 20 = 64 macros. The lane is hardened once and placed four times. The planned cell
+count is that of the synthesized logic, buffers and ties aside, with the lane counted four times.
+``ROB_DEPTH`` (8 planned, 4 to 12 accepted) is set from the first synthesis to bring the total nearest
+120,000. The placed count after the clock tree and repair is reported beside it.
+
+Data flow
+---------
+
+**Top.** The ingress register takes one west beat per cycle. The dispatcher opens a body on the lowest
+free lane and streams its beats to that lane as 32-bit words, since a lane never needs more than 4 bytes
+per cycle. A hold bit per lane keeps new bodies off a lane so that software can drain it and reload its
+automaton tables. Each lane's 2-byte output link passes one top register on its way into the scan
+partition. The egress unit keeps a FIFO of 16 beats per channel, spends the downstream credits, drives
+the east output registers and returns an internal credit to the lane as each beat leaves. The AHB-Lite
+slave and its register file run on ``hclk``; a request/acknowledge bridge carries core accesses into
+``clk``, where each lane and the scan partition see one window of the map through their ``cfg_*`` and
+``sts_*`` ports.
+
+**Lane.** The decoder half holds the input FIFO, a wrapper stage for zlib and gzip headers and
+trailers, a bit window of at least 64 bits, the block parser and table builder, and the symbol
+decoder. A 512-entry first-level table in two ``fakeram_256x64`` returns up to three literals, or one
+length code with its extra-bit count, and the bits consumed. The third ``fakeram_256x64`` holds the
+distance table and the second-level tables of long codes. A hard-wired decoder gives two literals per
+cycle in fixed blocks. The output half holds the copy engine with its 32 KB history in eight
+``fakeram_256x128`` banks (line ``n`` in bank ``n mod 8``) and a rotator, the reorder buffer of
+``ROB_DEPTH`` lines of 16 bytes, the checksums for the trailer check, the output link and the lane's
+registers.
+
+**Scan partition.** Four automata, one per channel, each map the two bytes of a pair to classes
+through two byte-class maps, the class pair to a pair class through the pair-class map (all three
+``fakeram7_64x28``), and select the next state and eight flags from a 256-bit row of the transition
+table (two ``fakeram_256x128`` read at the state address). The pipeline has a fixed latency of six
+cycles and no backpressure.
+
+Clocking and reset
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Uncertainty (hold, setup)
+   * - ``clk``
+     - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - 10 ps, 40 ps
+   * - ``hclk``
+     - ``hclk``
+     - 2.5 ns, asynchronous to ``clk``
+     - 10 ns
+     - 10 ps, 75 ps
+
+- Every partition runs on ``clk`` alone. ``hclk`` exists only in the AHB slave, the ``hclk`` registers
+  and the bus half of the bridge.
+- Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% derates on
+  cells and nets and 10% on the typical-only fakeram views.
+- ASAP7 scan flops have no asynchronous reset, so every functional flop has a synchronous reset. The
+  reset synchronizers are the only flops with an asynchronous reset and are kept out of the chains.
+- The only crossings between ``clk`` and ``hclk`` are the bridge's handshake synchronizers, the
+  ``irq`` level and the reset synchronizers. Each is bounded by a maximum delay in the constraints.
+- Full scan with muxed-D flops. Every clock gate is a ``dse_clock_gate`` whose test enable is
+  ``scan_en``. Chains stay within one level and one clock, with about 1,000 flops each, and never
+  end on a synchronizer's first stage. Each partition declares its scan ports in its RTL.
+- In the clock tree the SRAM clock pins hang on the register tree, not on a separate macro tree.
+
+Budgets
+-------
+
+**Latency.** A byte pair in a lane's output register in cycle 0 passes one top register (cycle 1),
+six scan stages (cycles 2 to 7) and the egress FIFO (cycle 8), and is in the east output register in
+cycle 9 when its channel has credit. The RTL asserts this for every channel.
+
+**Credit loop.** A credit returns to the lane about 12 cycles after the lane spends it, so each lane
+holds 16 internal credits against an egress FIFO of 16 beats per channel. A lane then sends every
+cycle while the downstream credits are never short.
+
+**Decode budget.** One first-level lookup per cycle. A lookup gives up to three literals in a dynamic
+block, two in a fixed block, or one length code with its extra bits. A match costs a second cycle for
+the distance, and a code longer than 9 bits one more cycle. Stored blocks move 4 bytes per cycle. The
+copy engine moves up to 16 bytes per cycle and is not the limit. The lane decoder notes give the
+block-header and table-build cost. The reference model's estimate of each lane's production rate on
+the project's text set is in the decode budget notes; it must exceed 2 bytes per cycle with margin.
+
+**Throughput.** Each lane sends at most 2 bytes per cycle, so 8.0 bytes per cycle at the east edge is
+both the goal and the ceiling, and any bubble shows. Sustained throughput is the number of bytes
+leaving the east edge per ``clk`` cycle over the window in which every lane is past the first 1,024
+output bytes of its body and before its block's end, shifted by the lane-to-east latency, with
+downstream credits never short and the west stream interleaving four text bodies of at least 16 KB.
+The testbench's workload run prints it as ``FIGURE bytes_per_cycle``. The block-header cost and the
+warm-up rate over a body's first 1,024 bytes are reported separately.
+
+**Power and IR drop.** SRAM power is estimated at 4 mW per 256x128, 2.5 mW per 256x64 and 0.6 mW per
+64x28. The fakeram Liberty already gives each macro about 2.28 mW at 800 MHz (1.345 pJ per edge and
+0.129 mW leakage), so sign-off adds 1.72 mW per 256x128 and 0.22 mW per 256x64, and the 64x28 stays at
+its Liberty figure. The drops of the levels add, so the 3% limit is split as 2.5% at the top and 0.5%
+in each partition.
+
+**Threshold voltages.** SLVT cells are at most 32% of each level's cells. Flops and clock buffers
+are RVT.
+
+Floorplan
+---------
+
+Utilization is standard cells (taps included, fill and decap excluded) plus macros, over the core, as
+OpenROAD reports it. At 52% in the lane and 54% in the scan partition, with about 0.15 um2 per cell
+after scan and repair, the first sizes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Macro area
+     - Cells
+     - Core
+     - First shape (W x H)
+   * - lane
+     - 3 x 702.2 + 8 x 1,404.5 = 13,343 um2
+     - 22,000 x 0.15 = 3,300 um2
+     - (13,343 + 3,300) / 0.52 = 32,000 um2
+     - 234 x 137 um
+   * - scan partition
+     - 8 x 1,404.5 + 12 x 87.8 = 12,289 um2
+     - 3,300 um2
+     - (12,289 + 3,300) / 0.54 = 28,900 um2
+     - 101 x 285 um
+   * - top
+     - five partitions
+     -
+     - 191,000 um2
+     - 617 x 310 um
+
+- The top is about 2:1. The lanes form a 2 x 2 array on the west and the scan partition a
+  full-height column on the east: 12 + 234 + 12 + 234 + 12 + 101 + 12 = 617 um wide and
+  12 + 137 + 12 + 137 + 12 = 310 um high, with 12 um channels between partitions and at the die edge.
+- Lanes 0 and 1 (north row) are placed R0 and lanes 2 and 3 (south row) MX, so every lane's ports face
+  the central east-west channel and its macros sit on the die's outer edge. In the lane's own frame the
+  port edge is south; input pins sit at its west end and output pins at its east end.
+- M7 runs vertically and is the only top signal layer above the partitions, so east-west top wiring
+  uses the channels on M2, M4 and M6. The 32-bit lane links and 2-byte output links keep that narrow.
+  The dispatcher sits in the west channel, the AHB slave and register file in the south channel and
+  the egress in the east channel.
+- Inside a lane, macros stay R0 or MY with their M4 pins facing a logic channel. The first-level
+  tables sit beside the bit window and decoder, and the eight history banks face the copy engine's
+  rotator. In the scan partition each automaton's two transition macros face its state loop.
+- Signals use M1 to M6 in partitions and up to M7 at the top. Power uses M8 and M9 at the top.
+  Partitions bring their grid to M6 pins, and the top's strap pattern stands for the chip's bump grid.
+
+Integration notes
+-----------------
+
+- The east credit loop is one reset domain. The downstream channel buffers and the open bodies must be
+  cleared by the same ``rst_n``, because the credit counters return to 8 at reset and credits that
+  arrive during reset are ignored.
+- The source opens at most four bodies at once, and no more than there are lanes with ``HOLD`` clear.
+- Software loads all four automata after power-up, since their tables are SRAM and reset does not
+  clear them. To reload an automaton, software holds its lane, waits for the lane to go idle, writes
+  the tables and releases the lane.
+- Every body ends with exactly one terminal beat, which may carry no bytes, so the downstream can close
+  every tag.
+
+Later change
+------------
+
+After closure the lane takes a decompression-bomb guard: a per-body limit on output bytes over input
+bytes, set and reported through the existing lane window, with outline and pins kept. The frozen lane
+therefore leaves free register offsets in its window, input and output byte counters whose cones can
+be extended, and an error path to which a new code can be added.
