@@ -239,7 +239,8 @@ west stream.
 Error codes
 ~~~~~~~~~~~
 
-The first error in stream order is reported.
+The first error in stream order is reported, with one exception: data after the end (9) is reported
+in preference to a trailer mismatch (7), because the trailer is compared only after ``in_last``.
 
 .. list-table::
    :header-rows: 1

@@ -41,6 +41,12 @@ def need(body, position, count):
         raise DeflateError(deflate.TRUNCATED, "body ends inside the wrapper")
 
 
+# Data after the end wins over a trailer mismatch: the lane compares the trailer only after in_last.
+def excess(body, end):
+    if len(body.data) > end:
+        raise DeflateError(deflate.AFTER_END, "%d bytes after the end" % (len(body.data) - end))
+
+
 def zlib_header(body):
     need(body, 0, 2)
     cmf, flg = body.data[0], body.data[1]
@@ -111,6 +117,7 @@ def decode_body(data, fmt):
             need(body, end, 4)
             body.checksum = int.from_bytes(body.data[end:end + 4], "big")
             end += 4
+            excess(body, end)
             if body.checksum != zlib.adler32(body.out):
                 return body.fail(deflate.TRAILER, "Adler-32")
         elif fmt == GZIP:
@@ -118,6 +125,7 @@ def decode_body(data, fmt):
             body.checksum = int.from_bytes(body.data[end:end + 4], "little")
             body.size = int.from_bytes(body.data[end + 4:end + 8], "little")
             end += 8
+            excess(body, end)
             if body.checksum != zlib.crc32(body.out):
                 return body.fail(deflate.TRAILER, "CRC-32")
             if body.size != len(body.out) & 0xFFFFFFFF:
@@ -125,6 +133,8 @@ def decode_body(data, fmt):
     except DeflateError as error:
         return body.fail(error.code, error.reason)
 
-    if len(body.data) > end:
-        return body.fail(deflate.AFTER_END, "%d bytes after the end" % (len(body.data) - end))
+    try:
+        excess(body, end)
+    except DeflateError as error:
+        return body.fail(error.code, error.reason)
     return body
