@@ -1,0 +1,251 @@
+// Output link of a lane: body records, internal credits, data beats and the terminal beat.
+module dse_lane_output
+  import dse_pkg::*;
+#(
+  localparam int SLOT_BITS = $clog2(ROB_DEPTH)
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 record_open,
+  input  logic [7:0]           record_tag,
+  input  logic [1:0]           record_format,
+  input  logic                 record_close,
+  input  logic [16:0]          record_end,
+  input  logic [3:0]           record_code,
+  input  logic [31:0]          record_check,
+  input  logic                 record_size_ok,
+  output logic                 record_room,
+  input  logic [16:0]          prod,
+  output logic [12:0]          send_line,
+  output logic [SLOT_BITS-1:0] send_slot,
+  output logic [2:0]           send_pair,
+  input  logic [15:0]          send_data,
+  output logic                 credit_wait,
+  output logic                 out_valid,
+  output logic [15:0]          out_data,
+  output logic [1:0]           out_keep,
+  output logic                 out_last,
+  output logic                 out_error,
+  output logic [7:0]           out_tag,
+  input  logic                 out_credit
+);
+
+  function automatic logic [SLOT_BITS-1:0] next_slot(input logic [SLOT_BITS-1:0] slot);
+    return (slot == SLOT_BITS'(ROB_DEPTH - 1)) ? '0 : slot + 1'b1;
+  endfunction
+
+  // BODY RECORDS
+  // Two records, so the sequencer can open the next body while this one drains.
+  logic        open_pointer;   // record for the next BEGIN
+  logic        send_pointer;   // record being sent
+  logic [1:0]  records;
+  logic [7:0]  tag [2];
+  logic [1:0]  format [2];
+  logic [1:0]  closed;
+  logic [16:0] end_position [2];
+  logic [3:0]  code [2];
+  logic [31:0] check [2];
+  logic [1:0]  size_ok;
+  logic        pop;
+
+  assign record_room = (records != 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_pointer <= 1'b0;
+      send_pointer <= 1'b0;
+      records <= '0;
+      closed <= '0;
+      tag[0] <= '0;
+      tag[1] <= '0;
+      format[0] <= '0;
+      format[1] <= '0;
+    end else begin
+      if (record_open) begin
+        open_pointer <= !open_pointer;
+        tag[open_pointer] <= record_tag;
+        format[open_pointer] <= record_format;
+        closed[open_pointer] <= 1'b0;
+      end
+      if (record_close) begin
+        closed[!open_pointer] <= 1'b1;
+      end
+      if (pop) begin
+        send_pointer <= !send_pointer;
+      end
+      records <= records + {1'b0, record_open} - {1'b0, pop};
+    end
+  end
+
+  for (genvar index = 0; index < 2; index++) begin : g_record
+    logic        record_clock;
+    logic [16:0] end_value;
+    logic [3:0]  code_value;
+    logic [31:0] check_value;
+    logic        size_value;
+
+    dse_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (!rst_n || (record_close && open_pointer != 1'(index))),
+      .test_enable(scan_en),
+      .gclk       (record_clock)
+    );
+
+    always_ff @(posedge record_clock) begin
+      if (!rst_n) begin
+        end_value <= '0;
+        code_value <= '0;
+        check_value <= '0;
+        size_value <= 1'b0;
+      end else begin
+        end_value <= record_end;
+        code_value <= record_code;
+        check_value <= record_check;
+        size_value <= record_size_ok;
+      end
+    end
+
+    assign end_position[index] = end_value;
+    assign code[index] = code_value;
+    assign check[index] = check_value;
+    assign size_ok[index] = size_value;
+  end
+
+  // BEAT CHOICE
+  logic [16:0] send;
+  logic [8:0]  remaining;  // a closed body's bytes are all in the buffer, so nine bits suffice
+  logic [8:0]  available;
+  logic        present;
+  logic        at_end;
+  logic        last_byte;
+  logic        data_ready;
+  logic        final_ready;
+  logic [4:0]  credits;
+  logic        credit_pulse;
+  logic        send_beat;
+  logic        checksum_busy;
+  logic [31:0] adler;
+  logic [31:0] crc;
+  logic        trailer_bad;
+  logic [3:0]  final_code;
+  logic [16:0] send_next;
+
+  assign present = (records != 2'd0);
+  assign remaining = end_position[send_pointer][8:0] - send[8:0];
+  assign available = prod[8:0] - send[8:0];
+  assign at_end = closed[send_pointer] && remaining == 9'd0;
+  assign last_byte = closed[send_pointer] && remaining == 9'd1;
+  assign data_ready = present && !at_end && (available[8:1] != 8'd0 || (last_byte && available != 9'd0));
+  assign final_ready = present && at_end && !checksum_busy;
+  assign send_beat = (data_ready || final_ready) && credits != 5'd0;
+  assign credit_wait = (data_ready || final_ready) && credits == 5'd0;
+  assign pop = send_beat && at_end;
+
+  always_comb begin
+    trailer_bad = 1'b0;
+    if (format[send_pointer] == FORMAT_ZLIB) begin
+      trailer_bad = (adler != check[send_pointer]);
+    end
+    if (format[send_pointer] == FORMAT_GZIP) begin
+      trailer_bad = (crc != check[send_pointer]) || !size_ok[send_pointer];
+    end
+    if (code[send_pointer] != ERR_NONE) begin
+      final_code = code[send_pointer];
+    end else if (trailer_bad) begin
+      final_code = ERR_TRAILER;
+    end else begin
+      final_code = ERR_NONE;
+    end
+  end
+
+  // A data beat leaves the line after its last pair, and the terminal beat leaves a partly sent line.
+  logic line_done;
+
+  assign line_done = at_end ? (send[3:0] != 4'd0) : (send[3:1] == 3'd7 && !last_byte);
+
+  always_comb begin
+    if (line_done) begin
+      send_next = {send[16:4] + 13'd1, 4'd0};
+    end else if (at_end) begin
+      send_next = send;
+    end else begin
+      send_next = send + (last_byte ? 17'd1 : 17'd2);
+    end
+  end
+
+  assign send_line = send[16:4];
+  assign send_pair = send[3:1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send <= '0;
+      send_slot <= '0;
+    end else if (send_beat) begin
+      send <= send_next;
+      if (line_done) begin
+        send_slot <= next_slot(send_slot);
+      end
+    end
+  end
+
+  // CREDITS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_pulse <= 1'b0;
+      credits <= 5'(LANE_CREDITS);
+    end else begin
+      credit_pulse <= out_credit;
+      credits <= credits + {4'd0, credit_pulse} - {4'd0, send_beat};
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n || !send_beat) begin
+      out_valid <= 1'b0;
+      out_data <= '0;
+      out_keep <= '0;
+      out_last <= 1'b0;
+      out_error <= 1'b0;
+      out_tag <= '0;
+    end else begin
+      out_valid <= 1'b1;
+      out_tag <= tag[send_pointer];
+      out_last <= at_end;
+      if (at_end) begin
+        out_data <= {12'd0, final_code};
+        out_keep <= 2'b00;
+        out_error <= (final_code != ERR_NONE);
+      end else begin
+        out_data <= last_byte ? {8'd0, send_data[7:0]} : send_data;
+        out_keep <= last_byte ? 2'b01 : 2'b11;
+        out_error <= 1'b0;
+      end
+    end
+  end
+
+  // CHECKSUMS
+  dse_checksum u_checksum (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .beat_valid(out_valid && out_keep[0]),
+    .beat_pair (out_keep[1]),
+    .beat_data (out_data),
+    .restart   (out_valid && out_last),
+    .busy      (checksum_busy),
+    .adler     (adler),
+    .crc       (crc)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (credits <= 5'(LANE_CREDITS));
+      assert (prod - send < 17'd256);
+      assert (!present || !closed[send_pointer] || end_position[send_pointer] - send < 17'd256);
+      assert (!record_open || record_room);
+      assert (!record_close || records != 2'd0);
+    end
+  end
+
+endmodule
