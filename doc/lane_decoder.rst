@@ -1,0 +1,356 @@
+Lane decoder half
+=================
+
+The decoder half of a lane (``dse_lane_front``) turns the compressed words of one body at a time
+into the lane's token stream. Words enter a 16-word input FIFO and are merged into a bit window. One
+control state machine reads the zlib or gzip header, the block headers, stored blocks and the
+trailer from the window. Dynamic block headers go to the code-length decoder and the table builder,
+which fill the three table macros. The symbol decoder then reads Huffman codes from the window, one
+lookup per cycle, and every step it takes enters a three-stage token pipeline that forms the tokens,
+checks distances and drives ``tok_*``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``dse_lane_front``
+     - the three table macros and their port selection, unit wiring
+   * - ``dse_input_fifo``
+     - edge capture register, 16 words of 47 bits, head register, ``in_ready``
+   * - ``dse_bit_window``
+     - 64-bit window, refill and shift, input byte count
+   * - ``dse_block_parser``
+     - wrapper headers, block headers, stored blocks, trailer, body start and end, discard
+   * - ``dse_code_lengths``
+     - HLIT, HDIST, HCLEN, code-length code, code lengths with repeats, length store, counts
+   * - ``dse_table_builder``
+     - code-set checks, limits, sorted symbols, distance table, first-level table
+   * - ``dse_symbol_decoder``
+     - the decode loop of fixed and dynamic blocks, long codes
+   * - ``dse_fixed_decoder``
+     - hard-wired fixed literal/length and distance codes
+   * - ``dse_token_stage``
+     - extra-bit values, length and distance bases, distance check, token register
+   * - ``dse_deflate_pkg``
+     - step kinds, entry kinds, base and extra-bit tables
+
+Input FIFO and bit window
+-------------------------
+
+Link words are registered at the lane edge and written into the FIFO whether or not ``in_ready`` is
+high, because the top sends on its own registered copy. Each entry holds the data, the byte count
+(0 to 4), ``in_first``, ``in_last``, ``in_format`` and ``in_tag``, and has its own clock gate that
+opens on a write. The oldest word is kept in a head register, so the window merge starts from flops.
+``in_ready`` is a register that is high when the FIFO holds at most 8 words after the cycle's push
+and load.
+
+The window holds ``N`` valid bits (0 to 64), the next stream bit in bit 0. A word of the current
+body is merged at bit ``N`` whenever ``N`` is 32 or less, before the cycle's shift, so the merged
+window holds ``M = N + 8 x bytes`` bits. A unit that takes a step shifts the merged window right by
+the bits it consumed. Bits above ``N`` are always zero. The window stops taking words after the word
+with ``in_last`` (the tail), and from then on ``M = N``. A step may run when ``M`` is at least 32,
+which covers every field and symbol, or in the tail. A step in the tail that needs more bits than
+``M`` marks the body truncated.
+
+Every word popped from the FIFO for the current body, merged or discarded, adds its bytes to
+``in_bytes`` one cycle later. The count is cleared when the next body starts. It reaches its final
+value when the discard after an error has passed ``in_last``, which can be after the terminal token.
+
+Body control
+------------
+
+The parser starts a body when the FIFO head is valid and the token pipeline is empty, which keeps a
+late distance error of the previous body from reaching the new one. It sends BEGIN with the tag and
+format from the first word and then reads, by format:
+
+- zlib: CMF and FLG (CM 8, CINFO at most 7, FCHECK, FDICT clear);
+- gzip: ten bytes (ID1 0x1F, ID2 0x8B, CM 8, FLG bits 5 to 7 clear). The check is applied after the
+  ten bytes are in, so a short body reports code 8, as the reference model does. FEXTRA, FNAME,
+  FCOMMENT and FHCRC are then skipped, up to 4 bytes per cycle;
+- raw: nothing;
+- format 3: ERROR 10 at once.
+
+A block header takes one cycle. A stored block aligns to a byte, reads LEN and NLEN in one step and
+then passes up to 4 bytes per cycle as LIT tokens. A fixed block starts the symbol decoder at once.
+A dynamic block goes through the code-length decoder and the table builder first. After the final
+block the parser aligns to a byte, reads the trailer (zlib Adler-32 big-endian, gzip CRC-32 and
+ISIZE little-endian) and waits for the tail. A whole byte left in the window, before or in the tail,
+is ERROR 9, which the specification prefers to a trailer mismatch. Otherwise END carries the trailer
+values (zeros for raw bodies).
+
+After any ERROR token the parser pops the body's remaining words up to the one with ``in_last``,
+unless the tail is already in the window.
+
+Dynamic block headers
+---------------------
+
+The code-length decoder reads HLIT, HDIST and HCLEN in one step and four code-length code lengths
+per cycle. It counts the codes of each length (one length per cycle, the count registered before it
+is added), checks that the code-length code is complete and gives each of the 19 symbols its
+canonical code, one symbol per cycle. Code-length symbols are then decoded one per cycle by 19
+parallel comparators on the window. The consumed bits and repeat fields of the three repeat symbols
+sit at offsets known from registers, so a match only selects among values formed in parallel.
+
+Each decoded symbol gives a run (one length, or a repeat of 3 to 138). A repeat with no previous
+length is code 3 at once. Truncation and a run past HLIT + HDIST are reported one cycle later, which
+keeps them off the decode path. Runs are expanded into a 64-bit register of 16 lengths, which is
+written to word ``k`` of the low first-level macro when full, so lengths ``16k`` to ``16k + 15`` sit
+in word ``k``. The expander writes up to 16 lengths per cycle, and the decoder waits only while a
+run does not fit in the register's free places. The counts per length of both codes and the
+presence of end-of-block are kept as the runs are expanded.
+
+Table build
+-----------
+
+The builder works in four passes over the counts and the length store.
+
+1. **Limits** (15 cycles, one length ``L`` per cycle for both codes). With ``first(1) = 0`` and
+   ``first(L + 1) = 2 x limit(L)``, the limit of length ``L`` is ``limit(L) = first(L) + count(L)``,
+   at the scale of ``L`` bits. A code value ``v`` of ``L`` bits (first stream bit as its most
+   significant bit) has length ``L`` when it lies below ``limit(L)`` and no shorter prefix does. A
+   limit above ``2^L`` marks the set over-subscribed. After length 15, a limit of 32768 is a
+   complete set and 16384 with one code of length 1 is the single code that zlib accepts. An empty
+   distance set is also accepted. End-of-block must have a length.
+2. **Sort**. Literal/length symbols are written to the sorted list in the third macro in canonical
+   order. Every length starts on a new word, so each word is written whole from a three-entry buffer
+   per length, and a last pass writes the partial words. Distance symbols go to a 30-entry register
+   list in canonical order, each with its code length plus extra bits.
+3. **Distance table**. The 128 words of the first-level distance table are written in canonical
+   order by walking the distance list, and the words after the last code of at most 9 bits are
+   filled with long-code or invalid entries.
+4. **First-level table** (771 cycles). Entry ``i`` is built from the first code of the 9 window bits
+   ``i`` (its length from the limits, its symbol from the sorted list) and from entry ``i >> L``,
+   which holds the codes that follow it. That entry was built earlier and sits in the low macro, so
+   the upper half takes one entry per cycle, while the lower half reads and writes the same macro
+   and takes two.
+
+The block-header cost of a dynamic block, counted in ``header_busy`` cycles from the block header to
+the first lookup, is
+
+``T = 836 + ceil(HCLEN / 4) + C + R + W + Z + Twalk``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Meaning
+   * - ``C``
+     - code-length symbols in the header
+   * - ``R``
+     - cycles in which a run of repeats is still being expanded and the next symbol waits
+   * - ``W``
+     - words of the length store, ``ceil((HLIT + HDIST) / 16)``
+   * - ``Z``
+     - code lengths that are not zero, both codes
+   * - ``Twalk``
+     - ``2^(7 - L)`` cycles for each distance code of length ``L`` up to 7, one for each of length 8
+       or 9, and one for each table word after the last of them (128 when the set is empty)
+
+The constant holds 771 cycles of the first-level table, 15 of limits, 15 of partial sort words, 19
+of code assignment, 8 of code-length counts and 8 cycles of state changes. The bound for the largest
+header (HCLEN 19, 316 lengths without repeats) is about 1,670 cycles. Text blocks from zlib take 1,160
+to 1,240.
+
+Table formats
+-------------
+
+The first-level literal/length table has 512 entries of 64 bits, entry ``i`` in word ``i[7:0]`` of
+the low macro when ``i[8]`` is 0 and of the high macro otherwise. The index is the next 9 window
+bits, bit 0 first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[4:0]``
+     - bits consumed (literals, or a length code with its extra bits, or end-of-block); zero for a long code
+   * - ``[7:5]``
+     - kind: 0 literals, 1 length, 2 end-of-block, 3 long code, 4 invalid
+   * - ``[9:8]``
+     - literal count, 1 to 3
+   * - ``[17:10]``, ``[25:18]``, ``[33:26]``
+     - literals; ``[14:10]`` is the length symbol minus 257 for a length
+   * - ``[37:34]``, ``[41:38]``, ``[45:42]``
+     - code lengths of the literals or of the length code
+   * - ``[48:46]``
+     - extra bits of a length code
+
+The third macro holds 1024 entries of 16 bits, entry ``e`` in bits ``[16(e mod 4) + 15 : 16(e mod
+4)]`` of word ``e / 4``. Entries 0 to 511 are the distance table, indexed by the next 9 window bits
+in code order (the first bit is the most significant index bit). Entries from 512 are the sorted
+literal/length symbols.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Bits
+     - Field
+   * - distance
+     - ``[4:0]``
+     - bits consumed (code and extra bits); zero for a long code
+   * -
+     - ``[6:5]``
+     - kind: 0 code, 1 long code, 2 invalid
+   * -
+     - ``[11:7]``, ``[15:12]``
+     - distance symbol, extra bits
+   * - sorted symbol
+     - ``[8:0]``, ``[13:9]``
+     - literal/length symbol, its code length plus extra bits
+
+Every legal literal/length set needs at most 286 + 3 x 15 = 331 sorted entries with the alignment,
+within the 512 that are free. Long codes need no second-level table, so the worst case of
+second-level entries does not arise.
+
+Symbol decoder
+--------------
+
+In a dynamic block the decoder reads both first-level macros and the distance table in every cycle.
+The loop is the macro read, the 2:1 macro select (index bit 8) or the 4:1 entry select of the third
+macro, an AND-OR of the consumed field with the step conditions, the shift of the merged window and
+the next index, which is the macro address. The decoder shifts its own 9-bit index by the
+table-driven consumed bits only, because the macros are read only in the dynamic states. The fixed
+decoder and the other units shift the full window, whose register has the whole cycle. The distance
+table address is the same index with its bits in code order. A length code is followed by a cycle in
+the distance state that uses the distance entry.
+
+A code longer than 9 bits gives a long-code entry, which consumes nothing. In that cycle six
+comparators of the window against ``limit(10)`` to ``limit(15)`` find the length and the position of
+the symbol in the sorted list, ``v >> (15 - L)`` plus a per-length offset, which addresses the third
+macro. The next cycle reads the symbol, whose entry carries the code length plus extra bits to
+consume. A long distance code is resolved the same way from the distance register list. A long code
+therefore costs exactly one more cycle. Because the comparators work on the window register, a
+long-code step waits when the window holds fewer than 15 bits outside the tail.
+
+When the token pipeline is stalled the decoder takes no step. The window then does not move, so the
+addresses repeat, and the macros keep ``ce`` high in every cycle.
+
+In a fixed block the hard-wired decoder decodes the first code and, at its length of 7, 8 or 9 bits,
+a second one. Two literals are taken together. A length code takes its extra bits in the same
+cycle, and the distance (5 bits and extra bits) takes the next one. The fixed decoder works on the
+window register and waits when it holds fewer than 18 bits outside the tail.
+
+Token pipeline
+--------------
+
+Every step enters the first stage with its kind, its literal bytes, or the window bits that hold its
+extra bits. The second stage adds the length and distance bases to the extra bits. The third stage
+holds the length of a match until its distance arrives, checks the distance against the bytes
+produced in the body (saturating at 32768), gives ERROR 5 when it reaches before the body start,
+and loads the token register. After an ERROR token the stage drops every step up to the next BEGIN,
+and a distance error also sends the parser to the discard state. The whole pipeline and the decoder
+stop while the token register holds a token that ``tok_ready`` does not take.
+
+Decode cost
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - block header (fixed or stored)
+     - 1, and for a stored block 1 for the byte alignment and 1 for LEN and NLEN
+   * - dynamic block header and table build
+     - ``T`` above
+   * - first-level lookup, 1 to 3 literals or a length code
+     - 1
+   * - fixed block, 1 or 2 literals or a length code
+     - 1
+   * - distance
+     - 1
+   * - code longer than 9 bits
+     - 1 more
+   * - stored data
+     - 1 per 4 bytes
+
+Results
+-------
+
+Measured with the unit testbench, ``tok_ready`` always high and no input gaps. Bytes per cycle
+exclude the block-header cycles. The link words come from beats of random size, so stored blocks are
+limited by the input to about 3.3 bytes per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Body
+     - Header cycles
+     - Steps per decode cycle
+     - Bytes per cycle
+   * - 24 KB text, zlib level 1
+     - 1,233
+     - 0.98
+     - 2.16
+   * - 24 KB text, zlib level 6
+     - 1,240
+     - 0.99
+     - 2.43
+   * - 24 KB text, zlib level 9
+     - 1,233
+     - 0.98
+     - 2.45
+   * - 4 KB text, fixed block
+     - 1
+     - 0.97
+     - 2.30
+   * - deepest legal codes, 15-bit literal/length and distance codes
+     - 1,590 to 1,599
+     - 0.98
+     - 8.9 to 9.9 (long matches)
+
+The synthesis check (project synthesis script, ASAP7 SS libraries) gives the decoder half about
+20,900 logic cells of which 3,590 are flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module (synthesized alone)
+     - Logic cells
+     - Flops
+   * - ``dse_table_builder``
+     - 8,930
+     - 1,628
+   * - ``dse_code_lengths``
+     - 4,779
+     - 624
+   * - ``dse_input_fifo``
+     - 2,221
+     - 862
+   * - ``dse_symbol_decoder`` with ``dse_fixed_decoder``
+     - 2,099
+     - 18
+   * - ``dse_bit_window``
+     - 1,591
+     - 111
+   * - ``dse_token_stage``
+     - 1,358
+     - 252
+   * - ``dse_block_parser``
+     - 963
+     - 113
+
+Static timing of that netlist uses the typical fakeram view and wire-load estimates, before any
+sizing, so its figures are estimates. The dynamic loop through the first-level macros takes 768 ps
+and the loop through the third macro 811 ps, against a required 1,160 ps at the macro's address
+pins. The worst paths lie outside the loop and miss by up to 130 ps. They run from the window
+register through the fixed decoder's consumed bits and the truncation compare into the state
+registers, and from the refill decision into the parser's field checks.
+
+Verification
+------------
+
+The unit testbench in ``tests/unit/lane_front`` drives 227 bodies per seed from Python's zlib (raw,
+zlib and gzip at levels 1, 6 and 9), fixed and stored blocks, mixed blocks, dynamic blocks with the
+deepest legal codes and with skewed literals, single and empty distance codes, every error code but
+7, gzip optional fields, truncations, data after the end and random bit flips. The link words come
+from beats of random size with empty beats, and each run repeats with input gaps and with
+``tok_ready`` low on up to 60 percent of cycles. A script compares the tokens with the reference
+model: output bytes and copies in order, the END values, the error code, a prefix of the model's
+output for an error, and ``in_bytes``. Seeds 1 to 7 pass on all four settings.
+
+Not covered yet: reset in mid-body, the four-state start-up, a gate-level run, and long runs with
+``tok_ready`` patterns that follow the output half's FIFO.

@@ -1,0 +1,494 @@
+// Body control of the lane decoder: wrapper headers, block headers, stored blocks, trailer and discard.
+module dse_block_parser
+  import dse_pkg::*;
+  import dse_deflate_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        head_valid,
+  input  logic [1:0]  head_format,
+  input  logic [7:0]  head_tag,
+
+  input  logic [31:0] merged,
+  input  logic [6:0]  merged_count,
+  input  logic        tail,
+  input  logic [2:0]  bit_phase,
+  output logic [5:0]  consume,
+  output logic        window_clear,
+  output logic        body_active,
+  output logic        discard,
+
+  input  logic        stall,
+  input  logic        pipe_empty,
+  input  logic        kill,
+  output logic        step_valid,
+  output logic [2:0]  step_kind,
+  output logic [31:0] step_data,
+  output logic [2:0]  step_count,
+  output logic [31:0] end_aux,
+
+  output logic        lengths_start,
+  input  logic        lengths_done,
+  input  logic        lengths_error,
+  input  logic [3:0]  lengths_error_code,
+  output logic        tables_start,
+  input  logic        tables_done,
+  input  logic        tables_error,
+  output logic        decode_fixed,
+  output logic        decode_dynamic,
+  input  logic        decode_eob,
+  input  logic        decode_error,
+  output logic        abort,
+
+  output logic        header_busy,
+  output logic        block_seen
+);
+
+  typedef enum logic [4:0] {
+    P_IDLE,
+    P_ZLIB,
+    P_GZIP_ID,
+    P_GZIP_TIME,
+    P_GZIP_OS,
+    P_GZIP_XLEN,
+    P_GZIP_EXTRA,
+    P_GZIP_NAME,
+    P_GZIP_COMMENT,
+    P_GZIP_HCRC,
+    P_BLOCK,
+    P_STORED_ALIGN,
+    P_STORED_LEN,
+    P_STORED_DATA,
+    P_CODE_LENGTHS,
+    P_TABLES,
+    P_DECODE,
+    P_END_ALIGN,
+    P_TRAILER_CHECK,
+    P_TRAILER_SIZE,
+    P_EXCESS,
+    P_ERROR,
+    P_DISCARD
+  } state_t;
+
+  state_t     state;
+  state_t     state_next;
+  logic [1:0] format;
+  logic       final_block;
+  logic [7:0] gzip_flags;
+  logic       gzip_bad;
+  logic [15:0] extra_left;
+  logic [15:0] stored_left;
+  logic [31:0] check;
+  logic [3:0]  error_code;
+  logic [3:0]  error_next;
+  logic        error_take;
+
+  // FIELD SIZES
+  logic [5:0] need;
+  logic       have;
+  logic [2:0] align_bits;
+  logic [2:0] extra_bytes;
+  logic [2:0] stored_bytes;
+
+  assign align_bits   = 3'd0 - bit_phase;
+  assign extra_bytes  = extra_left < 16'd4 ? extra_left[2:0] : 3'd4;
+  assign stored_bytes = stored_left < 16'd4 ? stored_left[2:0] : 3'd4;
+
+  always_comb begin
+    case (state)
+      P_ZLIB, P_GZIP_OS, P_GZIP_XLEN, P_GZIP_HCRC:        need = 6'd16;
+      P_GZIP_ID, P_GZIP_TIME, P_STORED_LEN,
+      P_TRAILER_CHECK, P_TRAILER_SIZE:                     need = 6'd32;
+      P_GZIP_EXTRA:                                        need = {extra_bytes, 3'd0};
+      P_STORED_DATA:                                       need = {stored_bytes, 3'd0};
+      P_BLOCK:                                             need = 6'd3;
+      P_STORED_ALIGN, P_END_ALIGN:                         need = {3'd0, align_bits};
+      default:                                             need = 6'd0;
+    endcase
+  end
+
+  // Fixed field sizes are compared with constants, which keeps the compare short after the refill.
+  always_comb begin
+    case (state)
+      P_ZLIB, P_GZIP_OS, P_GZIP_XLEN, P_GZIP_HCRC:        have = merged_count >= 7'd16;
+      P_GZIP_ID, P_GZIP_TIME, P_STORED_LEN,
+      P_TRAILER_CHECK, P_TRAILER_SIZE:                     have = merged_count >= 7'd32;
+      P_BLOCK:                                             have = merged_count >= 7'd3;
+      default:                                             have = {1'b0, need} <= merged_count;
+    endcase
+  end
+
+  // GZIP STRINGS
+  logic [2:0] string_bytes;
+  logic [2:0] string_take;
+  logic       string_end;
+
+  always_comb begin
+    string_bytes = 3'd4;
+    if (merged_count < 7'd32) begin
+      string_bytes = tail ? merged_count[5:3] : 3'd0;
+    end
+    string_take = string_bytes;
+    string_end  = 1'b0;
+    for (int index = 3; index >= 0; index--) begin
+      if (3'(index) < string_bytes && merged[8*index +: 8] == 8'd0) begin
+        string_take = 3'(index + 1);
+        string_end  = 1'b1;
+      end
+    end
+  end
+
+  // ZLIB HEADER CHECK
+  logic [6:0] fold;
+  logic       zlib_bad;
+
+  assign fold     = {2'd0, merged[12:8]} + {2'd0, merged[1:0], merged[15:13]}
+                    + {2'd0, merged[6:2]} + {6'd0, merged[7]};
+  assign zlib_bad = merged[3:0] != 4'd8 || merged[7:4] > 4'd7 || merged[13]
+                    || !(fold == 7'd0 || fold == 7'd31 || fold == 7'd62 || fold == 7'd93);
+
+  // Next gzip field after the one that ends now
+  function automatic state_t gzip_next(input logic [7:0] flags, input logic [2:0] done_fields);
+    if (done_fields < 3'd1 && flags[2]) begin
+      gzip_next = P_GZIP_XLEN;
+    end else if (done_fields < 3'd2 && flags[3]) begin
+      gzip_next = P_GZIP_NAME;
+    end else if (done_fields < 3'd3 && flags[4]) begin
+      gzip_next = P_GZIP_COMMENT;
+    end else if (done_fields < 3'd4 && flags[1]) begin
+      gzip_next = P_GZIP_HCRC;
+    end else begin
+      gzip_next = P_BLOCK;
+    end
+  endfunction
+
+  // STEP AND TRANSITIONS
+  always_comb begin
+    state_next     = state;
+    consume        = '0;
+    window_clear   = 1'b0;
+    step_valid     = 1'b0;
+    step_kind      = STEP_ERROR;
+    step_data      = {28'd0, error_code};
+    step_count     = 3'd0;
+    lengths_start  = 1'b0;
+    tables_start   = 1'b0;
+    decode_fixed   = 1'b0;
+    decode_dynamic = 1'b0;
+    block_seen     = 1'b0;
+    error_take     = 1'b0;
+    error_next     = ERR_TRUNCATED;
+
+    case (state)
+      P_IDLE: begin
+        if (head_valid && pipe_empty && !stall) begin
+          step_valid   = 1'b1;
+          step_kind    = STEP_BEGIN;
+          step_data    = {22'd0, head_format, head_tag};
+          window_clear = 1'b1;
+          case (head_format)
+            FORMAT_RAW:  state_next = P_BLOCK;
+            FORMAT_ZLIB: state_next = P_ZLIB;
+            FORMAT_GZIP: state_next = P_GZIP_ID;
+            default: begin
+              error_take = 1'b1;
+              error_next = ERR_FORMAT;
+            end
+          endcase
+        end
+      end
+
+      P_ZLIB: begin
+        if (have) begin
+          consume = need;
+          if (zlib_bad) begin
+            error_take = 1'b1;
+            error_next = ERR_HEADER;
+          end else begin
+            state_next = P_BLOCK;
+          end
+        end
+      end
+
+      P_GZIP_ID: begin
+        if (have) begin
+          consume    = need;
+          state_next = P_GZIP_TIME;
+        end
+      end
+
+      P_GZIP_TIME: begin
+        if (have) begin
+          consume    = need;
+          state_next = P_GZIP_OS;
+        end
+      end
+
+      P_GZIP_OS: begin
+        if (have) begin
+          consume = need;
+          if (gzip_bad) begin
+            error_take = 1'b1;
+            error_next = ERR_HEADER;
+          end else begin
+            state_next = gzip_next(gzip_flags, 3'd0);
+          end
+        end
+      end
+
+      P_GZIP_XLEN: begin
+        if (have) begin
+          consume    = need;
+          state_next = merged[15:0] == 16'd0 ? gzip_next(gzip_flags, 3'd1) : P_GZIP_EXTRA;
+        end
+      end
+
+      P_GZIP_EXTRA: begin
+        if (have) begin
+          consume = need;
+          if (extra_left == {13'd0, extra_bytes}) begin
+            state_next = gzip_next(gzip_flags, 3'd1);
+          end
+        end
+      end
+
+      P_GZIP_NAME,
+      P_GZIP_COMMENT: begin
+        if (string_bytes != 3'd0) begin
+          consume = {string_take, 3'd0};
+          if (string_end) begin
+            state_next = gzip_next(gzip_flags, state == P_GZIP_NAME ? 3'd2 : 3'd3);
+          end
+        end else if (tail) begin
+          error_take = 1'b1;
+        end
+      end
+
+      P_GZIP_HCRC: begin
+        if (have) begin
+          consume    = need;
+          state_next = P_BLOCK;
+        end
+      end
+
+      P_BLOCK: begin
+        if (have) begin
+          consume    = need;
+          block_seen = 1'b1;
+          case (merged[2:1])
+            2'd0: state_next = P_STORED_ALIGN;
+            2'd1: begin
+              decode_fixed = 1'b1;
+              state_next   = P_DECODE;
+            end
+            2'd2: begin
+              lengths_start = 1'b1;
+              state_next    = P_CODE_LENGTHS;
+            end
+            default: begin
+              error_take = 1'b1;
+              error_next = ERR_BLOCK_TYPE;
+            end
+          endcase
+        end
+      end
+
+      P_STORED_ALIGN: begin
+        if (have) begin
+          consume    = need;
+          state_next = P_STORED_LEN;
+        end
+      end
+
+      P_STORED_LEN: begin
+        if (have) begin
+          consume = need;
+          if (merged[15:0] != ~merged[31:16]) begin
+            error_take = 1'b1;
+            error_next = ERR_STORED_LEN;
+          end else if (merged[15:0] == 16'd0) begin
+            state_next = final_block ? P_END_ALIGN : P_BLOCK;
+          end else begin
+            state_next = P_STORED_DATA;
+          end
+        end
+      end
+
+      P_STORED_DATA: begin
+        if (have && !stall) begin
+          consume    = need;
+          step_valid = 1'b1;
+          step_kind  = STEP_LIT;
+          step_data  = merged;
+          step_count = stored_bytes;
+          if (stored_left == {13'd0, stored_bytes}) begin
+            state_next = final_block ? P_END_ALIGN : P_BLOCK;
+          end
+        end
+      end
+
+      P_CODE_LENGTHS: begin
+        if (lengths_error) begin
+          error_take = 1'b1;
+          error_next = lengths_error_code;
+        end else if (lengths_done) begin
+          tables_start = 1'b1;
+          state_next   = P_TABLES;
+        end
+      end
+
+      P_TABLES: begin
+        if (tables_error) begin
+          error_take = 1'b1;
+          error_next = ERR_CODE_SET;
+        end else if (tables_done) begin
+          decode_dynamic = 1'b1;
+          state_next     = P_DECODE;
+        end
+      end
+
+      P_DECODE: begin
+        if (decode_error) begin
+          state_next = P_DISCARD;
+        end else if (decode_eob) begin
+          state_next = final_block ? P_END_ALIGN : P_BLOCK;
+        end
+      end
+
+      P_END_ALIGN: begin
+        if (have) begin
+          consume    = need;
+          state_next = format == FORMAT_RAW ? P_EXCESS : P_TRAILER_CHECK;
+        end
+      end
+
+      P_TRAILER_CHECK: begin
+        if (have) begin
+          consume    = need;
+          state_next = format == FORMAT_GZIP ? P_TRAILER_SIZE : P_EXCESS;
+        end
+      end
+
+      P_TRAILER_SIZE: begin
+        if (have) begin
+          consume    = need;
+          state_next = P_EXCESS;
+        end
+      end
+
+      P_EXCESS: begin
+        if (merged_count >= 7'd8) begin
+          error_take = 1'b1;
+          error_next = ERR_EXCESS;
+        end else if (tail && !stall) begin
+          step_valid = 1'b1;
+          step_kind  = STEP_END;
+          step_data  = check;
+          state_next = P_IDLE;
+        end
+      end
+
+      P_ERROR: begin
+        if (!stall) begin
+          step_valid = 1'b1;
+          state_next = P_DISCARD;
+        end
+      end
+
+      P_DISCARD: begin
+        if (tail) begin
+          state_next = P_IDLE;
+        end
+      end
+
+      default: begin
+        state_next = P_IDLE;
+      end
+    endcase
+
+    // Fields that the body ends inside
+    if (!have && tail && need != 6'd0) begin
+      error_take = 1'b1;
+      error_next = ERR_TRUNCATED;
+    end
+    if (error_take) begin
+      state_next = P_ERROR;
+    end
+    if (kill && state != P_IDLE && state != P_DISCARD) begin
+      state_next = P_DISCARD;
+    end
+  end
+
+  assign abort       = kill && state != P_IDLE && state != P_DISCARD;
+  assign discard     = state == P_DISCARD;
+  assign body_active = state != P_IDLE && state != P_DISCARD;
+  assign header_busy = state == P_BLOCK || state == P_STORED_ALIGN || state == P_STORED_LEN
+                       || state == P_CODE_LENGTHS || state == P_TABLES;
+
+  // REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state       <= P_IDLE;
+      format      <= '0;
+      final_block <= 1'b0;
+      gzip_flags  <= '0;
+      gzip_bad    <= 1'b0;
+      extra_left  <= '0;
+      stored_left <= '0;
+      check       <= '0;
+      end_aux     <= '0;
+      error_code  <= '0;
+    end else begin
+      state <= state_next;
+      if (error_take) begin
+        error_code <= error_next;
+      end
+      case (state)
+        P_IDLE: begin
+          format <= head_format;
+          if (window_clear) begin
+            check   <= '0;
+            end_aux <= '0;
+          end
+        end
+        P_GZIP_ID: begin
+          gzip_flags <= merged[31:24];
+          gzip_bad   <= merged[15:0] != 16'h8B1F || merged[23:16] != 8'd8 || merged[31:29] != 3'd0;
+        end
+        P_GZIP_XLEN: begin
+          extra_left <= merged[15:0];
+        end
+        P_GZIP_EXTRA: begin
+          if (have) begin
+            extra_left <= extra_left - {13'd0, extra_bytes};
+          end
+        end
+        P_BLOCK: begin
+          final_block <= merged[0];
+        end
+        P_STORED_LEN: begin
+          stored_left <= merged[15:0];
+        end
+        P_STORED_DATA: begin
+          if (have && !stall) begin
+            stored_left <= stored_left - {13'd0, stored_bytes};
+          end
+        end
+        P_TRAILER_CHECK: begin
+          if (format == FORMAT_GZIP) begin
+            check <= merged;
+          end else begin
+            check <= {merged[7:0], merged[15:8], merged[23:16], merged[31:24]};
+          end
+        end
+        P_TRAILER_SIZE: begin
+          end_aux <= merged;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+endmodule
