@@ -2,7 +2,7 @@
 package dse_pkg;
 
   // SIZES
-  localparam int ROB_DEPTH      = 8;   // reorder-buffer lines of 16 bytes in each lane
+  localparam int ROB_DEPTH      = 4;   // reorder-buffer lines of 16 bytes in each lane; set from the first synthesis
   localparam int LANE_CREDITS   = 16;  // internal credits of a lane, equal to the egress FIFO depth
   localparam int EGRESS_DEPTH   = 16;
   localparam int EG_CREDITS     = 8;   // downstream buffer depth per east channel
