@@ -76,12 +76,26 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=blocks",
+      "+test=corrupt",
+      "+test=automata",
+      "+test=backpressure",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_bus",
+      "+test=reset_min"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/dse_model.py",
-  "macros": [],
+  "macros": [
+    "dse_lane",
+    "dse_scan",
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/levels/dse_top.tcl",

@@ -78,13 +78,24 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=blocks",
+      "+test=corrupt",
+      "+test=automata",
+      "+test=backpressure",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_bus",
+      "+test=reset_min"
     ],
     "instance": "dut.u_lane0"
   },
   "spec": "doc/interface.rst",
   "model": "model/dse_model.py",
-  "macros": [],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/levels/dse_lane.tcl",

@@ -1,0 +1,744 @@
+  // VECTOR SETS
+  task automatic use_set(string name);
+    string root;
+    root = "tests/cases/vectors";
+    void'($value$plusargs("vectors=%s", root));
+    read_vectors({root, "/", name});
+    note($sformatf("set %s: %0d beats, %0d bodies, %0d table writes", name, beat_count, body_count, table_count));
+  endtask
+
+  function automatic int longest_body();
+    int best;
+    int best_beats;
+    int beats;
+    best = 0;
+    best_beats = -1;
+    for (int body = 0; body < body_count; body++) begin
+      beats = 0;
+      for (int line = 0; line < beat_count; line++) begin
+        beats += int'(beat_body[line] == body);
+      end
+      if (beats > best_beats) begin
+        best = body;
+        best_beats = beats;
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic int first_on_channel(int first_dispatch, int channel);
+    for (int index = first_dispatch; index < dispatch_count; index++) begin
+      if (dispatch_lane[index] == channel) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Cycle in which a channel's byte count since a cycle reaches a number
+  function automatic int unsigned cycle_of_byte(int channel, int unsigned from_cycle, int count);
+    int total;
+    total = 0;
+    for (int unsigned index = from_cycle; index < trace_base + TRACE_CYCLES; index++) begin
+      total += trace_bytes[channel][index - trace_base];
+      if (total >= count) begin
+        return index;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic start_trace();
+    trace_base = cycle;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int index = 0; index < TRACE_CYCLES; index++) begin
+        trace_bytes[channel][index] = 0;
+      end
+    end
+    trace_on = 1;
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    logic [31:0] value;
+    int first;
+    real rate;
+
+    use_set("workload");
+    power_up(1);
+    set_all_policies(0, 100);
+    start_trace();
+    first = dispatch_count;
+    send_set(0, 0, 0, 1);
+    drain();
+    print_bodies();
+    rate = window_rate(first, "workload", 1);
+
+    // every lane sent at full rate without waiting for internal credit
+    for (int lane = 0; lane < CHANNELS; lane++) begin
+      u_ahb.read(lane_register(lane, CREDIT_WAIT), value);
+      if (value != 0) begin
+        miss($sformatf("lane %0d CREDIT_WAIT is %0d after the workload", lane, value));
+      end
+    end
+    check_end_registers();
+  endtask
+
+  // PLAIN TRAFFIC
+  task automatic test_traffic(string name, bit west_watch, logic [3:0] tables);
+    use_set(name);
+    power_up(1);
+    if (tables != 4'h0) begin
+      load_tables(tables);
+    end
+    set_all_policies(0, 100);
+    if (west_watch) begin
+      west_stall_limit = 2000;
+    end
+    start_trace();
+    send_set(0, 0, 0, 1);
+    drain();
+    print_bodies();
+    check_end_registers();
+  endtask
+
+  // BACKPRESSURE
+  task automatic test_backpressure();
+    logic [31:0] value;
+    int unsigned start;
+
+    use_set("automata");
+    power_up(1);
+    load_tables(4'h4);
+    set_policy(0, 1, 50);
+    set_policy(1, 1, 85);
+    set_policy(2, 2, 0);
+    set_policy(3, 1, 30);
+    start_trace();
+    send_set(0, 0, 25, 1);
+
+    // channel 2 spends its eight credits and then stops
+    start = cycle;
+    while (sink_buffered(2) < 8 && cycle - start < 30000) begin
+      cycles(1);
+    end
+    if (sink_buffered(2) < 8) begin
+      miss("channel 2 never used its eight credits");
+    end
+    cycles(600);
+    u_ahb.read_check(CREDITS, 32'h0, "CREDITS with channel 2 withheld", 32'h0F00);
+    cycles(1500);
+    set_policy(2, 1, 60);
+
+    drain(400000);
+    set_all_policies(0, 100);
+    cycles(40);
+    print_bodies();
+    check_end_registers();
+  endtask
+
+  // AHB
+  task automatic test_ahb();
+    logic [31:0] value;
+    logic [11:0] read_only [$];
+    logic [31:0] read_only_value [$];
+    logic [11:0] unmapped [$];
+    logic [127:0] saved_row;
+    logic [127:0] new_row;
+    int ids [$];
+    int id;
+    int body;
+    int changed;
+    int unsigned start;
+    realtime delay;
+
+    use_set("small");
+    power_up(0);
+
+    // hclk registers while the core is in reset
+    u_ahb.read_check(ID, ID_VALUE, "ID");
+    u_ahb.read_check(SCRATCH, 32'h0, "SCRATCH");
+    u_ahb.read_check(BRIDGE, 32'h1, "BRIDGE in reset", 32'h1);
+    u_ahb.write(SCRATCH, 32'h1357_9BDF);
+    u_ahb.read_check(SCRATCH, 32'h1357_9BDF, "SCRATCH");
+    u_ahb.write(HOLD, 32'hF, ERROR);
+    u_ahb.read(HOLD, value, ERROR);
+    u_ahb.read(STATUS, value, ERROR);
+    u_ahb.read(lane_register(2, LANE_INFO), value, ERROR);
+    u_ahb.read(scan_register(SCAN_STATUS), value, ERROR);
+    u_ahb.write(scan_register(COMMIT), 32'h0, ERROR);
+
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_ready();
+    check_reset_values();
+    u_ahb.read_check(SCRATCH, 32'h1357_9BDF, "SCRATCH after the core reset");
+
+    // read-write registers
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      value = pattern == 0 ? 32'hFFFF_FFFF : pattern == 1 ? 32'hA5A5_A5A5 : pattern == 2 ? 32'h5A5A_5A5A : 32'h0;
+      u_ahb.write(SCRATCH, value);
+      u_ahb.read_check(SCRATCH, value, "SCRATCH");
+      u_ahb.write(scan_register(STAGE0 + 8'(4 * pattern)), value ^ 32'h0F0F_0F0F);
+    end
+    for (int word = 0; word < 4; word++) begin
+      value = (word == 0 ? 32'hFFFF_FFFF : word == 1 ? 32'hA5A5_A5A5 : word == 2 ? 32'h5A5A_5A5A : 32'h0)
+              ^ 32'h0F0F_0F0F;
+      u_ahb.read_check(scan_register(STAGE0 + 8'(4 * word)), value, $sformatf("STAGE%0d", word));
+      stage_model[32 * word +: 32] = value;
+    end
+    u_ahb.write(HOLD, 32'h5);
+    u_ahb.read_check(HOLD, 32'h5, "HOLD", 32'hF);
+    u_ahb.write(HOLD, 32'hA);
+    u_ahb.read_check(HOLD, 32'hA, "HOLD", 32'hF);
+    u_ahb.write(HOLD, 32'h0);
+    u_ahb.write(IRQ_ENABLE, 32'hA5);
+    u_ahb.read_check(IRQ_ENABLE, 32'hA5, "IRQ_ENABLE", 32'hFF);
+    u_ahb.write(IRQ_ENABLE, 32'h0);
+
+    // write-only registers read zero
+    u_ahb.read_check(scan_register(COMMIT), 32'h0, "COMMIT");
+    for (int lane = 0; lane < CHANNELS; lane++) begin
+      u_ahb.read_check(lane_register(lane, LANE_CTRL), 32'h0, $sformatf("lane %0d LANE_CTRL", lane));
+    end
+
+    // read-only registers refuse writes and keep their value
+    read_only = '{ID, BRIDGE, STATUS, CREDITS, DROPPED, scan_register(SCAN_STATUS)};
+    read_only_value = '{ID_VALUE, 32'h0, 32'h0, 32'h8888, 32'h0, 32'h0};
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      read_only.push_back(scan_register(MATCH_COUNT0 + 8'(4 * channel)));
+      read_only_value.push_back(32'h0);
+    end
+    for (int lane = 0; lane < CHANNELS; lane++) begin
+      read_only.push_back(lane_register(lane, LANE_INFO));
+      read_only_value.push_back({16'h0001, 8'(dse_pkg::LANE_CREDITS), 8'(dse_pkg::ROB_DEPTH)});
+      for (int offset = 8; offset <= 8'h24; offset += 4) begin
+        if (lane == 0 || lane == 3 || offset == 8 + 4 * lane) begin
+          read_only.push_back(lane_register(lane, 8'(offset)));
+          read_only_value.push_back(32'h0);
+        end
+      end
+    end
+    foreach (read_only[index]) begin
+      u_ahb.write(read_only[index], 32'hFFFF_FFFF, ERROR);
+      u_ahb.read_check(read_only[index], read_only_value[index], "read-only register after a write");
+    end
+
+    // unmapped addresses
+    unmapped = '{12'h00C, 12'h010, 12'h0FC, 12'h118, 12'h11C, 12'h1FC, 12'h200, 12'h3FC, 12'h428, 12'h4FC,
+                 12'h528, 12'h6FC, 12'h7A8, 12'h7FC, 12'h828, 12'h8FC, 12'h900, 12'hC00, 12'hFFC};
+    foreach (unmapped[index]) begin
+      u_ahb.read(unmapped[index], value, ERROR);
+      u_ahb.write(unmapped[index], 32'hFFFF_FFFF, ERROR);
+    end
+
+    // sizes other than 32 bits, and unaligned addresses
+    u_ahb.write(SCRATCH, 32'h2468_ACE0);
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        ids.push_back(u_ahb.post(AHB_TRANSFER, 1, SCRATCH, 32'hDEAD_BEEF, 3'(size), ERROR));
+        ids.push_back(u_ahb.post(AHB_TRANSFER, 0, ID, 32'h0, 3'(size), ERROR));
+        ids.push_back(u_ahb.post(AHB_TRANSFER, 1, HOLD, 32'hF, 3'(size), ERROR));
+        ids.push_back(u_ahb.post(AHB_TRANSFER, 0, lane_register(1, LANE_INFO), 32'h0, 3'(size), ERROR));
+      end
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      ids.push_back(u_ahb.post(AHB_TRANSFER, 1, SCRATCH + 12'(offset), 32'hDEAD_BEEF, 3'd2, ERROR));
+      ids.push_back(u_ahb.post(AHB_TRANSFER, 1, HOLD + 12'(offset), 32'hF, 3'd2, ERROR));
+      ids.push_back(u_ahb.post(AHB_TRANSFER, 0, lane_register(3, LANE_INFO) + 12'(offset), 32'h0, 3'd2, ERROR));
+    end
+    u_ahb.wait_all();
+    u_ahb.read_check(SCRATCH, 32'h2468_ACE0, "SCRATCH after refused writes");
+    u_ahb.read_check(HOLD, 32'h0, "HOLD after refused writes");
+
+    // transfers that are not taken, and an address phase stretched by another slave
+    u_ahb.write(SCRATCH, 32'h1111_2222);
+    id = u_ahb.post(AHB_UNSELECTED, 1, SCRATCH, 32'h3333_4444, 3'd2, ANY);
+    id = u_ahb.post(AHB_IDLE, 1, SCRATCH, 32'h3333_4444, 3'd2, ANY);
+    id = u_ahb.post(AHB_BUSY, 1, SCRATCH, 32'h3333_4444, 3'd2, ANY);
+    id = u_ahb.post(AHB_IDLE, 1, HOLD, 32'hF, 3'd2, ANY);
+    u_ahb.wait_all();
+    u_ahb.read_check(SCRATCH, 32'h1111_2222, "SCRATCH after transfers that were not taken");
+    u_ahb.read_check(HOLD, 32'h0, "HOLD after transfers that were not taken");
+    u_ahb.post_stalled_write(SCRATCH, 32'h5555_6666, 3);
+    u_ahb.post_stalled_write(HOLD, 32'h3, 2);
+    u_ahb.wait_all();
+    u_ahb.read_check(SCRATCH, 32'h5555_6666, "SCRATCH after a stretched address phase");
+    u_ahb.read_check(HOLD, 32'h3, "HOLD after a stretched address phase", 32'hF);
+
+    // back-to-back transfers
+    ids.delete();
+    ids.push_back(u_ahb.post_write(SCRATCH, 32'h0BAD_F00D));
+    ids.push_back(u_ahb.post_read(SCRATCH));
+    ids.push_back(u_ahb.post_write(HOLD, 32'hC));
+    ids.push_back(u_ahb.post_read(HOLD));
+    ids.push_back(u_ahb.post_read(ID));
+    ids.push_back(u_ahb.post_write(HOLD, 32'h0));
+    ids.push_back(u_ahb.post_read(HOLD));
+    ids.push_back(u_ahb.post_read(12'h0FC, ERROR));
+    ids.push_back(u_ahb.post_read(SCRATCH));
+    u_ahb.wait_all();
+    if (u_ahb.response_data(ids[1]) != 32'h0BAD_F00D || u_ahb.response_data(ids[3])[3:0] != 4'hC
+        || u_ahb.response_data(ids[4]) != ID_VALUE || u_ahb.response_data(ids[6])[3:0] != 4'h0
+        || u_ahb.response_data(ids[8]) != 32'h0BAD_F00D) begin
+      miss($sformatf("back-to-back reads gave %08h %08h %08h %08h %08h", u_ahb.response_data(ids[1]),
+                     u_ahb.response_data(ids[3]), u_ahb.response_data(ids[4]), u_ahb.response_data(ids[6]),
+                     u_ahb.response_data(ids[8])));
+    end
+
+    // tables, then commits that must be refused and change nothing
+    load_tables(4'h1);
+    for (int word = 0; word < 4; word++) begin
+      u_ahb.write(scan_register(STAGE0 + 8'(4 * word)), 32'hFFFF_FFFF);
+      stage_model[32 * word +: 32] = 32'hFFFF_FFFF;
+    end
+    u_ahb.write(scan_register(COMMIT), {18'h0, 2'd0, 1'b0, 3'd5, 8'h19}, ERROR);
+    u_ahb.write(scan_register(COMMIT), {18'h0, 2'd0, 1'b0, 3'd6, 8'h19}, ERROR);
+    u_ahb.write(scan_register(COMMIT), {18'h0, 2'd0, 1'b0, 3'd7, 8'h00}, ERROR);
+    u_ahb.write(scan_register(COMMIT), {18'h0, 2'd0, 1'b0, 3'd0, 8'h59}, ERROR);
+    u_ahb.write(scan_register(COMMIT), {18'h0, 2'd0, 1'b0, 3'd1, 8'h59}, ERROR);
+    u_ahb.write(scan_register(COMMIT), {18'h0, 2'd0, 1'b0, 3'd2, 8'h40}, ERROR);
+    u_ahb.write(scan_register(COMMIT), {18'h0, 2'd0, 1'b0, 3'd2, 8'hC0}, ERROR);
+    u_ahb.write(scan_register(COMMIT), {18'h0, 2'd0, 1'b0, 3'd1, 8'hFF}, ERROR);
+    u_ahb.read_check(scan_register(SCAN_STATUS), 32'h0, "SCAN_STATUS", 32'hF);
+
+    // traffic, with the interrupt of channel 0's terminal beats
+    u_ahb.write(IRQ_ENABLE, 32'h10);
+    u_sink0.first_terminal_time = 0;
+    u_ahb.irq_rise_time = 0;
+    set_all_policies(0, 100);
+    start_trace();
+    send_set(0, 0, 0, 1);
+    drain();
+    delay = u_ahb.irq_rise_time - u_sink0.first_terminal_time;
+    note($sformatf("irq seen %0.3f ns after channel 0's first terminal beat", delay));
+    if (u_ahb.irq_rise_time == 0 || delay < hclk_period || delay > period_ns + 4.0 * hclk_period) begin
+      miss($sformatf("irq rose %0.3f ns after the terminal beat (set at %0.3f ns), not two to three hclk cycles after",
+                     delay, u_sink0.first_terminal_time));
+    end
+    u_ahb.read_check(IRQ_STATUS, {24'h0, irq_model}, "IRQ_STATUS", 32'hFF);
+
+    // write-one-to-clear
+    u_ahb.write(IRQ_ENABLE, 32'hFF);
+    u_ahb.write(IRQ_STATUS, 32'h0);
+    u_ahb.read_check(IRQ_STATUS, {24'h0, irq_model}, "IRQ_STATUS after writing zero", 32'hFF);
+    u_ahb.write(IRQ_STATUS, 32'h0F);
+    irq_model &= 8'hF0;
+    u_ahb.read_check(IRQ_STATUS, {24'h0, irq_model}, "IRQ_STATUS after clearing [3:0]", 32'hFF);
+    hclk_cycles(6);
+    if (!irq) begin
+      miss("irq low with IRQ_STATUS and IRQ_ENABLE set");
+    end
+    u_ahb.write(IRQ_STATUS, 32'hF0);
+    irq_model = '0;
+    u_ahb.read_check(IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing every bit", 32'hFF);
+    hclk_cycles(6);
+    if (irq) begin
+      miss("irq high with IRQ_STATUS clear");
+    end
+    u_ahb.write(IRQ_ENABLE, 32'h0);
+    check_end_registers();
+
+    // counter clear
+    u_ahb.write(lane_register(0, LANE_CTRL), 32'h1);
+    body_done_model[0] = 0;
+    error_done_model[0] = 0;
+    u_ahb.read_check(lane_register(0, LANE_CTRL), 32'h0, "LANE_CTRL after a clear");
+    u_ahb.read_check(lane_register(0, BODY_COUNT), 32'h0, "BODY_COUNT after a clear");
+    u_ahb.read_check(lane_register(0, ERROR_COUNT), 32'h0, "ERROR_COUNT after a clear");
+    u_ahb.read_check(lane_register(0, BLOCK_COUNT), 32'h0, "BLOCK_COUNT after a clear");
+    u_ahb.read_check(lane_register(0, HEADER_CYCLES), 32'h0, "HEADER_CYCLES after a clear");
+    u_ahb.read_check(lane_register(0, CREDIT_WAIT), 32'h0, "CREDIT_WAIT after a clear");
+    if (last_dispatch[0] >= 0) begin
+      u_ahb.read_check(lane_register(0, OUT_BYTES), out_bytes[last_dispatch[0]], "OUT_BYTES after a clear");
+    end
+
+    // beats whose tag no body holds are dropped and counted
+    u_source.inject({8{16'hBEEF}}, 16'hFFFF, 1'b0, 1'b0, 8'hEE, 2'd0);
+    cycles(4);
+    u_source.inject('0, 16'h0, 1'b0, 1'b1, 8'hED, 2'd0);
+    cycles(20);
+    u_ahb.read_check(DROPPED, dropped_model, "DROPPED", 32'hFFFF);
+
+    // A commit to the automaton of an open body is refused and leaves the flags alone
+    body = longest_body();
+    saved_row = row_word[0][0][0];
+    new_row = '0;
+    for (int entry = 0; entry < 8; entry++) begin
+      new_row[16 * entry +: 16] = {4'hF, 4'hF, 8'h00};
+    end
+    send_set(1, 8'h40, 0, 0, body, 1);
+    u_source.pause_at = u_source.last_position_of(body);
+    start = cycle;
+    while (!(sink_current(0) >= 0 && dispatch_body[sink_current(0)] == body && sink_position(0) > 0)
+           && cycle - start < 50000) begin
+      cycles(1);
+    end
+    if (cycle - start >= 50000) begin
+      miss($sformatf("tag %02h never started on channel 0 before its last beat", body_tag[body] ^ 8'h40));
+    end
+    cycles(20);
+    u_ahb.read_check(STATUS, 32'h11, "STATUS with a body open on lane 0", 32'h11);
+    u_ahb.read_check(scan_register(SCAN_STATUS), 32'h1, "SCAN_STATUS with a body open on automaton 0", 32'h1);
+    for (int word = 0; word < 4; word++) begin
+      u_ahb.write(scan_register(STAGE0 + 8'(4 * word)), new_row[32 * word +: 32]);
+    end
+    stage_model = new_row;
+    u_ahb.write(scan_register(COMMIT), {18'h0, 2'd0, 1'b0, 3'd3, 8'h00}, ERROR);
+    u_source.pause_at = -1;
+    drain();
+
+    // After draining under HOLD the commit is taken and the next body on the lane uses it
+    u_ahb.write(HOLD, 32'h1);
+    hold_model = 4'h1;
+    send_set(1, 8'h60, 0, 0, 0, 2);
+    u_source.pause_at = u_source.position_of_beat(1, 0);
+    start = cycle;
+    while (u_source.position != u_source.pause_at && cycle - start < 50000) begin
+      cycles(1);
+    end
+    for (int poll = 0; poll < 200; poll++) begin
+      u_ahb.read(STATUS, value);
+      if (!value[0]) begin
+        break;
+      end
+    end
+    if (value[0]) begin
+      miss("lane 0 stays busy under HOLD");
+    end
+    u_ahb.read_check(scan_register(SCAN_STATUS), 32'h0, "SCAN_STATUS with lane 0 drained", 32'h1);
+    u_ahb.write(scan_register(COMMIT), {18'h0, 2'd0, 1'b0, 3'd3, 8'h00});
+    row_word[0][0][0] = new_row;
+    table_pristine[0] = 0;
+    u_ahb.write(HOLD, 32'h0);
+    hold_model = 4'h0;
+    changed = sink_changed(0);
+    u_source.pause_at = -1;
+    drain();
+    if (sink_changed(0) == changed) begin
+      miss("the table committed under HOLD changed no flag on lane 0's next body");
+    end
+    note($sformatf("%0d bytes on channel 0 flagged by the new table", sink_changed(0) - changed));
+    check_end_registers();
+
+    // core reset while the bus side works on
+    #(0.37);
+    rst_n = 1'b0;
+    cycles(20);
+    u_ahb.read_check(BRIDGE, 32'h1, "BRIDGE in reset", 32'h1);
+    u_ahb.read(HOLD, value, ERROR);
+    u_ahb.write(IRQ_ENABLE, 32'hFF, ERROR);
+    u_ahb.write(SCRATCH, 32'h7777_8888);
+    u_ahb.read_check(SCRATCH, 32'h7777_8888, "SCRATCH with the core in reset");
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_ready();
+    u_ahb.read_check(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a refused write");
+
+    // the counter saturates at 15, and the core reset restores it
+    send_extra_credits(3, 10);
+    cycles(30);
+    u_ahb.read_check(CREDITS, 32'hF888, "CREDITS after ten extra credits on channel 3", 32'hFFFF);
+    #(0.52);
+    rst_n = 1'b0;
+    cycles(20);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_ready();
+    u_ahb.read_check(CREDITS, 32'h8888, "CREDITS after the core reset", 32'hFFFF);
+  endtask
+
+  // CORE RESET IN MID-TRAFFIC
+  function automatic bit channels_reached(int first_dispatch, int bytes [CHANNELS]);
+    int current;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      current = sink_current(channel);
+      if (current < first_dispatch || sink_position(channel) < bytes[channel]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic test_reset_core();
+    int first;
+    int second;
+    int dispatch;
+    int target [CHANNELS];
+    int reached [CHANNELS];
+    int unsigned cycles_before [CHANNELS];
+    int unsigned cycles_after [CHANNELS];
+    int id;
+    int ids [$];
+    bit in_flight;
+    int unsigned start;
+
+    use_set("workload");
+    power_up(1);
+    load_tables(4'h1);
+    set_all_policies(0, 100);
+    start_trace();
+    first = dispatch_count;
+    send_set(0, 0, 0, 1);
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      target[channel] = 2500;
+    end
+    start = cycle;
+    while (!channels_reached(first, target) && cycle - start < 100000) begin
+      cycles(1);
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      reached[channel] = sink_position(channel);
+    end
+    note($sformatf("rst_n asserted with %0d, %0d, %0d and %0d bytes out", reached[0], reached[1], reached[2],
+                   reached[3]));
+
+    // a core read in flight when rst_n asserts
+    id = u_ahb.post_read(lane_register(1, OUT_BYTES), ANY);
+    while (u_ahb.data_id != id) begin
+      @(posedge hclk);
+    end
+    #(0.37);
+    in_flight = !u_ahb.response_done(id);
+    rst_n = 1'b0;
+    set_sinks(1, 1);
+    cycles(24);
+    u_ahb.wait_done(id);
+    if (in_flight && !u_ahb.response_error(id)) begin
+      miss("a core read in flight when rst_n asserted was answered OKAY");
+    end
+    u_ahb.read_check(BRIDGE, 32'h1, "BRIDGE in reset", 32'h1);
+
+    // a write and a read in the first hclk cycle after rst_n
+    @(posedge hclk);
+    #(u_ahb.quarter + 0.05);
+    ids.delete();
+    ids.push_back(u_ahb.post_write(HOLD, 32'hF, ERROR));
+    ids.push_back(u_ahb.post_read(HOLD, ANY));
+    ids.push_back(u_ahb.post_write(SCRATCH, 32'h600D_0001));
+    ids.push_back(u_ahb.post_read(SCRATCH));
+    @(posedge hclk);
+    #(u_ahb.quarter + 0.1);
+    rst_n = 1'b1;
+    set_sinks(1, 0);
+    u_ahb.wait_all();
+    if (u_ahb.response_data(ids[3]) != 32'h600D_0001) begin
+      miss($sformatf("SCRATCH reads %08h in the first cycles after rst_n", u_ahb.response_data(ids[3])));
+    end
+    if (!u_ahb.response_error(ids[1]) && u_ahb.response_data(ids[1]) != 32'h0) begin
+      miss($sformatf("HOLD reads %08h after a refused write", u_ahb.response_data(ids[1])));
+    end
+    wait_core_ready();
+
+    // what rst_n clears, and what it keeps
+    u_ahb.read_check(CREDITS, 32'h8888, "CREDITS after rst_n with credits sent during it", 32'hFFFF);
+    u_ahb.read_check(HOLD, 32'h0, "HOLD after rst_n");
+    u_ahb.read_check(STATUS, 32'h0, "STATUS after rst_n");
+    u_ahb.read_check(IRQ_STATUS, 32'h0, "IRQ_STATUS after rst_n");
+    u_ahb.read_check(DROPPED, 32'h0, "DROPPED after rst_n");
+    for (int lane = 0; lane < CHANNELS; lane++) begin
+      u_ahb.read_check(lane_register(lane, BODY_COUNT), 32'h0, $sformatf("lane %0d BODY_COUNT after rst_n", lane));
+      u_ahb.read_check(lane_register(lane, LANE_STATUS), 32'h0, $sformatf("lane %0d LANE_STATUS after rst_n", lane));
+      u_ahb.read_check(scan_register(MATCH_COUNT0 + 8'(4 * lane)), 32'h0, $sformatf("MATCH_COUNT%0d after rst_n", lane));
+    end
+
+    // the same bodies again under new tags, as fast as before over the same bytes
+    second = dispatch_count;
+    send_set(0, 8'h80, 0, 1);
+    start = cycle;
+    while (!channels_reached(second, reached) && cycle - start < 100000) begin
+      cycles(1);
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      dispatch = first_on_channel(first, channel);
+      cycles_before[channel] = cycle_of_byte(channel, dispatch_cycle[dispatch], reached[channel])
+                               - cycle_of_byte(channel, dispatch_cycle[dispatch], 1024);
+      dispatch = first_on_channel(second, channel);
+      cycles_after[channel] = cycle_of_byte(channel, dispatch_cycle[dispatch], reached[channel])
+                              - cycle_of_byte(channel, dispatch_cycle[dispatch], 1024);
+      $display("RATE channel %0d bytes 1,024 to %0d: %0d cycles before rst_n, %0d after", channel, reached[channel],
+               cycles_before[channel], cycles_after[channel]);
+      if (cycles_after[channel] > cycles_before[channel] + cycles_before[channel] / 100 + 2) begin
+        miss($sformatf("channel %0d is slower after rst_n: %0d cycles for bytes 1,024 to %0d, %0d before",
+                       channel, cycles_after[channel], reached[channel], cycles_before[channel]));
+      end
+    end
+
+    // a reset of minimum length ends the replay in mid-traffic as well
+    #(0.61);
+    rst_n = 1'b0;
+    #(16.0 * period_ns);
+    rst_n = 1'b1;
+    wait_core_ready();
+    check_end_registers();
+  endtask
+
+  // BUS RESET IN MID-TRAFFIC
+  task automatic test_reset_bus();
+    logic [31:0] value;
+    int id;
+    int ids [$];
+    int unsigned start;
+
+    use_set("automata");
+    power_up(1);
+    set_all_policies(0, 100);
+    u_ahb.write(IRQ_ENABLE, 32'hF0);
+    u_ahb.write(SCRATCH, 32'hCAFE_F00D);
+    start_trace();
+    send_set(0, 0, 0, 1);
+
+    start = cycle;
+    while (!irq && cycle - start < 50000) begin
+      cycles(1);
+    end
+    if (!irq) begin
+      miss("irq never rose for a terminal beat");
+    end
+
+    // hresetn with a core read in flight, then a write and a read in the first cycle after it
+    id = u_ahb.post_read(lane_register(2, OUT_BYTES), ANY);
+    while (u_ahb.data_id != id) begin
+      @(posedge hclk);
+    end
+    u_ahb.reset_cycles = 4;
+    ids.delete();
+    ids.push_back(u_ahb.post_write(SCRATCH, 32'h5151_A0A0));
+    ids.push_back(u_ahb.post_read(SCRATCH));
+    ids.push_back(u_ahb.post_write(HOLD, 32'h0));
+    ids.push_back(u_ahb.post_read(IRQ_ENABLE));
+    u_ahb.wait_all();
+    if (!u_ahb.response_abandoned(id)) begin
+      note("the core read finished before hresetn");
+    end
+    if (u_ahb.response_data(ids[1]) != 32'h5151_A0A0 || u_ahb.response_data(ids[3])[7:0] != 8'hF0) begin
+      miss($sformatf("first reads after hresetn gave SCRATCH %08h and IRQ_ENABLE %08h", u_ahb.response_data(ids[1]),
+                     u_ahb.response_data(ids[3])));
+    end
+    hclk_cycles(6);
+    if (!irq) begin
+      miss("irq stays low after hresetn with IRQ_STATUS and IRQ_ENABLE set");
+    end
+
+    // hresetn with a core write in flight, then SCRATCH reads its reset value
+    id = u_ahb.post_write(HOLD, 32'h0, ANY);
+    while (u_ahb.data_id != id) begin
+      @(posedge hclk);
+    end
+    hclk_cycles(1);
+    u_ahb.reset_cycles = 5;
+    ids.delete();
+    ids.push_back(u_ahb.post_read(SCRATCH));
+    ids.push_back(u_ahb.post_read(lane_register(0, LANE_INFO)));
+    u_ahb.wait_all();
+    if (u_ahb.response_data(ids[0]) != 32'h0) begin
+      miss($sformatf("SCRATCH reads %08h after hresetn", u_ahb.response_data(ids[0])));
+    end
+
+    drain();
+    print_bodies();
+    check_end_registers();
+  endtask
+
+  // MINIMUM RESETS
+  task automatic test_reset_min();
+    int id;
+    int ids [$];
+    int transfer;
+    int cases;
+    int mode;
+    int offset;
+    int flip;
+    bit core;
+    bit bus;
+    bit in_flight;
+    realtime reset_time;
+    int unsigned random_state;
+
+    random_state = 32'h0051_7e5d;
+    use_set("small");
+    power_up(1);
+
+    // length of a core transfer, in hclk cycles from its address phase
+    id = u_ahb.post_read(lane_register(0, LANE_INFO));
+    u_ahb.wait_done(id);
+    transfer = u_ahb.response_waits(id) + 1;
+    cases = 2 * (transfer + 2) + 3;
+    note($sformatf("a core read takes %0d hclk cycles, %0d reset cases", transfer, cases));
+
+    flip = 0;
+    for (int index = 0; index < cases; index++) begin
+      // rst_n alone and hresetn alone in every cycle of the transfer, then both together in three
+      if (index < 2 * (transfer + 2)) begin
+        mode = index % 2;
+        offset = index / 2;
+      end else begin
+        mode = 2;
+        offset = (index - 2 * (transfer + 2)) * transfer / 2;
+      end
+      core = mode != 1;
+      bus = mode != 0;
+
+      // random traffic
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        set_policy(channel, 1, 40 + random_below(random_state, 60));
+      end
+      if (u_source.finished) begin
+        flip = (flip + 8'h35) & 8'hFF;
+        send_set(0, flip, 20, 0);
+      end
+      cycles(60 + random_below(random_state, 400));
+
+      // a core access with the reset edge placed in one of its cycles
+      case (index % 4)
+        0: id = u_ahb.post_read(lane_register(index % 4, OUT_BYTES), ANY);
+        1: id = u_ahb.post_write(HOLD, 32'h0, ANY);
+        2: id = u_ahb.post_read(STATUS, ANY);
+        default: id = u_ahb.post_write(IRQ_ENABLE, 32'h0, ANY);
+      endcase
+      while (u_ahb.data_id != id && !u_ahb.response_done(id)) begin
+        #(hclk_period / 8.0);
+      end
+      #(real'(offset) * hclk_period + real'(random_below(random_state, 1000)) * hclk_period / 1000.0);
+      in_flight = !u_ahb.response_done(id);
+      reset_time = $realtime;
+      if (bus) begin
+        u_ahb.reset_cycles = 4;
+        ids.delete();
+        ids.push_back(u_ahb.post_write(SCRATCH, 32'(index)));
+        ids.push_back(u_ahb.post_read(SCRATCH));
+      end
+      if (core) begin
+        rst_n = 1'b0;
+        #(16.0 * period_ns);
+        rst_n = 1'b1;
+      end
+      u_ahb.wait_done(id);
+      if (core && in_flight && !u_ahb.response_abandoned(id) && !u_ahb.response_error(id)
+          && u_ahb.response_time(id) - reset_time > 3.0 * hclk_period) begin
+        miss($sformatf("reset case %0d: a core access in flight at rst_n was answered OKAY", index));
+      end
+      if (bus) begin
+        u_ahb.wait_all();
+        if (u_ahb.response_data(ids[1]) != 32'(index)) begin
+          miss($sformatf("reset case %0d: SCRATCH reads %08h in the first cycles after hresetn", index,
+                         u_ahb.response_data(ids[1])));
+        end
+      end
+      wait_core_ready();
+      if (core) begin
+        u_ahb.read_check(CREDITS, 32'h8888, $sformatf("reset case %0d: CREDITS", index), 32'hFFFF);
+        u_ahb.read_check(STATUS, 32'h0, $sformatf("reset case %0d: STATUS", index));
+      end
+    end
+
+    // after every case a clean set passes at full credit
+    set_all_policies(0, 100);
+    drain();
+    u_ahb.write(HOLD, 32'h0);
+    u_ahb.write(IRQ_ENABLE, 32'h0);
+    send_set(0, 8'h80, 0, 1);
+    drain();
+    check_end_registers();
+  endtask
