@@ -28,8 +28,10 @@ Clocks and resets
      - the AHB-Lite slave, the ``hclk`` registers and the bus half of the bridge
 
 ``rst_n`` resets the core domain. It is asserted asynchronously and released through a reset
-synchronizer in ``clk``; every core flop then has a synchronous reset, taken from pipelined copies
-of the synchronizer's output. ``hresetn`` is released in step with ``hclk``, as AMBA requires, and
+synchronizer in ``clk``. Every core control flop (valid flags, states, pointers, counters) then has a
+synchronous reset, taken from pipelined copies of the synchronizer's output. Data flops behind a
+valid flag (buffer entries, pipeline data fields) have no reset, since nothing reads them until their
+flag is set. ``hresetn`` is released in step with ``hclk``, as AMBA requires, and
 resets the AHB slave and the ``hclk`` registers directly, as a timed input. A resynchronized copy of
 each reset is used only where it enters the other domain.
 
@@ -43,9 +45,9 @@ Both clocks run during reset. The minimum lengths are:
      - Why
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - two synchronizer stages, two distribution stages to the partitions, and the ``hclk`` side must
-       see the core in reset for at least one ``hclk`` cycle before it is released (16 cycles of
-       ``clk`` are 8 of ``hclk``)
+     - two synchronizer stages, two distribution stages to the partitions, one reset register in
+       each lane, and the ``hclk`` side must see the core in reset for at least one ``hclk`` cycle
+       before it is released (16 cycles of ``clk`` are 8 of ``hclk``)
    * - ``hresetn``
      - 4 ``hclk`` cycles
      - the bridge's core half is cleared through a reset synchronizer in ``clk`` that asserts at once;

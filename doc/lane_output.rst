@@ -173,12 +173,18 @@ so the sequencer may start the next body while the link still sends the last one
 while both are in use.
 
 When every byte of a body has been sent and the checksum pipeline is empty, the terminal beat
-leaves with ``out_keep`` 00, ``out_last`` high and the code in ``out_data[7:0]``. The code is the
-ERROR token's code if there was one, else 7 when the trailer check fails, else 0. An ERROR token
-ends the body after every byte produced before it has been sent, which satisfies every code. The
-checksum pipeline leaves three idle cycles between the last data beat and the terminal beat. The
-next body's first beat may follow the terminal beat directly, and a body without bytes waits one
-cycle more while the checksums restart.
+leaves with ``out_keep`` 00, ``out_last`` high and the code in ``out_data[7:0]``. A body that ends
+inside a line must also wait until ``prod`` has moved past its end, because the terminal beat moves
+``send`` to the next line and ``send`` must never pass ``prod``. The END or ERROR token closes the
+record in the sequence stage, but its line alignment reaches the ROB three cycles later. The wait
+therefore matters only when the token comes after the link has sent the last byte, for example while
+the decoder reads a trailer.
+
+The code is the ERROR token's code if there was one, else 7 when the trailer check fails, else 0. An
+ERROR token ends the body after every byte produced before it has been sent, which satisfies every
+code. The checksum pipeline leaves three idle cycles between the last data beat and the terminal
+beat. The next body's first beat may follow the terminal beat directly, and a body without bytes
+waits one cycle more while the checksums restart.
 
 Checksums
 ~~~~~~~~~
@@ -214,6 +220,8 @@ Where requests meet
      - The sequencer holds the token and issues nothing.
    * - A BEGIN token while two bodies are unfinished
      - The sequencer holds the token until the older body's terminal beat.
+   * - An END or ERROR token taken after the body's last byte has been sent, the end inside a line
+     - The terminal beat waits for ``prod`` to pass the end position, up to three cycles.
    * - A beat ready and no internal credit
      - The beat waits and ``CREDIT_WAIT`` counts the cycle.
    * - An ``out_credit`` pulse in the cycle a beat leaves
@@ -253,12 +261,59 @@ pipeline.
 Results
 -------
 
-The unit testbench of the output half drives token streams made from Python's zlib and the
-reference decoder, and from generated patterns, into ``dse_lane_back`` and compares every beat and
-the lane window. With tokens offered in every cycle, credits returned about 12 cycles after each beat and one body
-per run, the link carries 2.000 bytes per cycle on text, distance-1 runs, copies at distance 32768
-and bank-conflict patterns. Runs of small bodies reach 1.5 to 1.99 bytes per cycle because of the
-terminal beat and the checksum gap of each body.
+The unit testbench of the output half drives token streams made from Python's zlib and the reference
+decoder, and from generated patterns, into ``dse_lane_back`` and compares every beat and the lane
+window. Some runs hold every END and ERROR token back for 9 or 12 cycles after the token before it,
+so that bodies close after their last byte has been sent. With tokens offered in every cycle,
+credits returned about 12 cycles after each beat and one body per run, the link carries 2.000 bytes
+per cycle on text, distance-1 runs, copies at distance 32768 and bank-conflict patterns. Runs of
+small bodies reach 1.5 to 1.99 bytes per cycle because of the terminal beat and the checksum gap of
+each body.
+
+We counted, cycle by cycle, where each lane of the top-level testbench spends the measurement
+window of its workload run (7,876 cycles, ``ROB_DEPTH`` 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Bytes per cycle
+     - Link sending
+     - Decoder short of input
+     - Decoder held by the output half
+     - Sequencer waiting for ROB room
+   * - 0
+     - 1.285
+     - 64.2%
+     - 46.7%
+     - 2.3%
+     - 6.4%
+   * - 1
+     - 1.394
+     - 69.7%
+     - 41.0%
+     - 3.9%
+     - 8.7%
+   * - 2
+     - 1.988
+     - 99.4%
+     - 0.0%
+     - 43.2%
+     - 41.6%
+   * - 3
+     - 1.256
+     - 62.8%
+     - 43.5%
+     - 2.8%
+     - 5.8%
+
+The output half is not the limit. The link sends in all but two of the cycles in which the sequencer
+waits for ROB room, and a line write waits for its history bank in at most 25 cycles of the window.
+Lane 2 runs at the link rate and takes about 0.5 input bytes per cycle. Its input FIFO is full, so
+the dispatcher's head waits for lane 2 in 6,824 of the 7,876 cycles, and every lane receives input
+at lane 2's pace (3,928 to 3,964 bytes each in the window). Fed alone, each of the four bodies is
+sent at 1.949 to 1.996 bytes per cycle after its first 1,024 bytes. ``ROB_DEPTH`` 6 and 8 raise the
+workload figure from 5.922 to 5.960 and 5.975 bytes per cycle only.
 
 Synthesis with the project's script gives these counts for ``dse_lane`` with the decoder half as a
 black box (logic cells, buffers and ties aside).

@@ -98,8 +98,8 @@ Clocking and reset
   and the bus half of the bridge.
 - Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% derates on
   cells and nets and 10% on the typical-only fakeram views.
-- ASAP7 scan flops have no asynchronous reset, so every functional flop has a synchronous reset. The
-  reset synchronizers are the only flops with an asynchronous reset and are kept out of the chains.
+- ASAP7 scan flops have no asynchronous reset, so every functional control flop has a synchronous
+  reset. Data flops behind a valid flag have no reset. The reset synchronizers are the only flops with an asynchronous reset and are kept out of the chains.
 - The only crossings between ``clk`` and ``hclk`` are the bridge's handshake synchronizers, the
   ``irq`` level and the reset synchronizers. Each is bounded by a maximum delay in the constraints.
 - Full scan with muxed-D flops. Every clock gate is a ``dse_clock_gate`` whose test enable is

@@ -29,6 +29,17 @@ module dse_lane (
   output logic [4:0]  scan_out
 );
 
+  // RESET DISTRIBUTION
+  // The reset is registered at the port, so the tree to every flop of the lane starts from a local
+  // register and not from the top's wire.
+  logic front_rst_n;
+  logic back_rst_n;
+
+  always_ff @(posedge clk) begin
+    front_rst_n <= rst_n;
+    back_rst_n <= rst_n;
+  end
+
   // DECODER HALF
   logic        tok_valid;
   logic [2:0]  tok_kind;
@@ -44,7 +55,7 @@ module dse_lane (
 
   dse_lane_front u_front (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (front_rst_n),
     .scan_en    (scan_en),
     .in_valid   (in_valid),
     .in_data    (in_data),
@@ -70,7 +81,7 @@ module dse_lane (
   // OUTPUT HALF
   dse_lane_back u_back (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (back_rst_n),
     .scan_en    (scan_en),
     .tok_valid  (tok_valid),
     .tok_kind   (tok_kind),

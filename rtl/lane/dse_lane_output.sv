@@ -121,6 +121,7 @@ module dse_lane_output
   logic        last_byte;
   logic        data_ready;
   logic        final_ready;
+  logic        end_aligned;
   logic [4:0]  credits;
   logic        credit_pulse;
   logic        send_beat;
@@ -137,10 +138,15 @@ module dse_lane_output
   assign at_end = closed[send_pointer] && remaining == 9'd0;
   assign last_byte = closed[send_pointer] && remaining == 9'd1;
   assign data_ready = present && !at_end && (available[8:1] != 8'd0 || (last_byte && available != 9'd0));
-  assign final_ready = present && at_end && !checksum_busy;
+  assign final_ready = present && at_end && end_aligned && !checksum_busy;
   assign send_beat = (data_ready || final_ready) && credits != 5'd0;
   assign credit_wait = (data_ready || final_ready) && credits == 5'd0;
   assign pop = send_beat && at_end;
+
+  // The record closes in the sequence stage, three cycles before the body's line alignment reaches
+  // the buffer. A body that ends inside a line holds its terminal beat until prod has moved past the
+  // end, because the beat moves send to the next line and send must never pass prod.
+  assign end_aligned = (send[3:0] == 4'd0) || (available != 9'd0);
 
   always_comb begin
     trailer_bad = 1'b0;

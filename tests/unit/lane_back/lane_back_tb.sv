@@ -105,6 +105,7 @@ module lane_back_tb;
   string  directory;
   int     gap = 0;
   int     starve = 0;
+  int     close_delay = 0;
   int     seed = 1;
   real    min_rate = 0.0;
   int     failures = 0;
@@ -126,6 +127,7 @@ module lane_back_tb;
     end
     void'($value$plusargs("gap=%d", gap));
     void'($value$plusargs("starve=%d", starve));
+    void'($value$plusargs("close_delay=%d", close_delay));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("min_rate=%f", min_rate));
     void'($urandom(seed));
@@ -142,12 +144,20 @@ module lane_back_tb;
     handle = $fopen({directory, "/summary.txt"}, "r");
     void'($fscanf(handle, "%h %h %h %h %h", expect_bodies, expect_errors, expect_code, expect_tag, expect_bytes));
     $fclose(handle);
-    $display("case %s: %0d tokens, %0d beats, gap %0d, starve %0d", directory, tokens.size(), beats.size(), gap, starve);
+    $display("case %s: %0d tokens, %0d beats, gap %0d, starve %0d, close delay %0d", directory, tokens.size(), beats.size(), gap,
+             starve, close_delay);
   end
 
   // TOKEN SOURCE
+  // An END or ERROR token can be held back after the token before it, as the decoder does while it
+  // reads a trailer, so that the link has sent every byte of the body before the body closes.
   int token_index = 0;
   longint stall_cycles = 0;
+  longint accept_cycle = 0;
+
+  function automatic bit close_held();
+    return (tokens[token_index].kind == 3'd3 || tokens[token_index].kind == 3'd4) && cycle < accept_cycle + close_delay;
+  endfunction
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -159,12 +169,13 @@ module lane_back_tb;
       if (tok_valid && tok_ready) begin
         body_open <= (tok_kind == 3'd0);
         token_index = token_index + 1;
+        accept_cycle = cycle;
       end
       if (tok_valid && !tok_ready) begin
         stall_cycles <= stall_cycles + 1;
       end
       if (!tok_valid || tok_ready) begin
-        if (token_index < tokens.size() && $urandom_range(99) >= gap) begin
+        if (token_index < tokens.size() && $urandom_range(99) >= gap && !close_held()) begin
           tok_valid <= 1'b1;
           tok_kind <= tokens[token_index].kind;
           tok_data <= tokens[token_index].data;

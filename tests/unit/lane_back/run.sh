@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build/unit/lane_back}
 mkdir -p "$build"
 python3 "$root/tests/unit/lane_back/make_cases.py" "$build/cases"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j ${JOBS:-4} \
   --top-module lane_back_tb -Mdir "$build/obj" -o lane_back_tb \
   "$root/rtl/common/dse_pkg.sv" "$root/rtl/common/dse_clock_gate.sv" "$root/rtl/common/dse_sram_256x128.sv" \
   "$root/rtl/models/fakeram_256x128.sv" "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
@@ -37,4 +37,10 @@ for name in distance_one runs conflict long_copies far in_flight text dense; do
 done
 run bodies +gap=10 +starve=1 +seed=5
 run text +gap=20 +starve=1 +seed=7
+
+# Bodies that close only after the link has sent their last byte.
+for name in bodies errors trailer; do
+  run $name +gap=0 +close_delay=12
+  run $name +gap=30 +close_delay=9 +seed=11
+done
 exit $status
