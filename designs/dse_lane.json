@@ -94,7 +94,8 @@
   "model": "model/dse_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeram7_64x28"
   ],
   "platform": "asap7",
   "flow": {

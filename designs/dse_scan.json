@@ -93,6 +93,7 @@
   "spec": "doc/interface.rst",
   "model": "model/dse_model.py",
   "macros": [
+    "fakeram_256x64",
     "fakeram_256x128",
     "fakeram7_64x28"
   ],

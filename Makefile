@@ -1,0 +1,195 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+PARTITIONS := dse_lane dse_scan
+LEVELS := $(PARTITIONS) dse_top
+BUILD := build
+THREADS := 8
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export FLOW_DIR := $(CURDIR)/flow
+export THREADS
+
+OPENROAD = openroad -no_init -no_splash -threads $(1) -exit
+OPENROAD_PYTHON := openroad -python -no_splash -exit
+STAMP := python3 flow/stamp.py
+CONSTRAINT_CHECK ?= flow/synth/check_constraints.tcl
+BLOCK_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level))
+
+.PHONY: all place pictures ci-flow check FORCE
+all: place
+
+FORCE:
+
+# SYNTHESIS
+$(BUILD)/%/synth/synth.v: FORCE
+	$(MAKE) -f flow/synth/synth.mk LEVEL=$* OUT=$(BUILD)/$*/synth
+
+# STAGES
+# Each stage reads the previous database and writes its own. A stage runs again when the
+# digest of its inputs changes: scripts, its section of the level's settings and the data.
+define level_rules
+NETLIST_$(1) ?= $(BUILD)/$(1)/synth/synth.v
+SDC_$(1) ?= constraints/$(1).func.sdc
+$(1)_VIEWS := $(if $(filter dse_top,$(1)),$(BLOCK_VIEWS))
+$(1)_VIEW_FILES := $$(foreach view,$$($(1)_VIEWS),$$(view).lef $$(view)_ss.lib $$(view)_ff.lib)
+$(1)_THREADS ?= $(THREADS)
+$(1)_ENV := THREADS=$$($(1)_THREADS) LEVEL=$(1) SETTINGS=flow/levels/$(1).tcl NETLIST=$$(NETLIST_$(1)) SDC=$$(SDC_$(1)) \
+  CONSTRAINT_CHECK=$$(CONSTRAINT_CHECK) REPORTS=$(BUILD)/$(1)/reports BLOCK_VIEWS="$$($(1)_VIEWS)"
+
+.PHONY: synth-$(1) place-$(1) check-$(1) picture-$(1)
+synth-$(1): $(BUILD)/$(1)/synth/synth.v
+place-$(1): $(BUILD)/$(1)/place.odb
+
+$(BUILD)/$(1)/floorplan.inputs: FORCE $$(NETLIST_$(1)) $$($(1)_VIEW_FILES)
+	@$$(STAMP) $$@ flow/floorplan.tcl flow/liberty.tcl flow/levels/$(1).tcl@FLOORPLAN \
+	  $$(NETLIST_$(1)) $$(SDC_$(1)) $$(CONSTRAINT_CHECK) $$($(1)_VIEW_FILES)
+$(BUILD)/$(1)/scan.inputs: FORCE $(BUILD)/$(1)/floorplan.odb
+	@$$(STAMP) $$@ flow/scan_swap.py flow/netlist.py flow/settings.py flow/levels/$(1).tcl@SCAN $(BUILD)/$(1)/floorplan.odb
+$(BUILD)/$(1)/macros.inputs: FORCE $(BUILD)/$(1)/scan.odb
+	@$$(STAMP) $$@ flow/macros.py flow/check_macros.py flow/settings.py flow/levels/$(1).tcl@MACROS $(BUILD)/$(1)/scan.odb
+$(BUILD)/$(1)/pins.inputs: FORCE $(BUILD)/$(1)/macros.odb
+	@$$(STAMP) $$@ flow/pins.py flow/settings.py flow/levels/$(1).tcl@PINS $(BUILD)/$(1)/macros.odb
+$(BUILD)/$(1)/power.inputs: FORCE $(BUILD)/$(1)/pins.odb
+	@$$(STAMP) $$@ flow/power.tcl flow/levels/$(1).tcl@POWER flow/levels/$(1).tcl@MACROS $(BUILD)/$(1)/pins.odb
+$(BUILD)/$(1)/place.inputs: FORCE $(BUILD)/$(1)/power.odb
+	@$$(STAMP) $$@ flow/place.tcl flow/scan_stitch.tcl flow/liberty.tcl flow/check_macros.py \
+	  flow/levels/$(1).tcl@SCAN flow/levels/$(1).tcl@PLACEMENT \
+	  $$(SDC_$(1)) $$(CONSTRAINT_CHECK) $$($(1)_VIEW_FILES) $(BUILD)/$(1)/power.odb
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.inputs
+	$$(call openroad,$(1),floorplan,floorplan.tcl,)
+$(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/scan.inputs
+	$$(call openroad_python,$(1),scan,scan_swap.py,floorplan)
+$(BUILD)/$(1)/macros.odb: $(BUILD)/$(1)/macros.inputs
+	$$(call openroad_python,$(1),macros,macros.py,scan)
+	$$(call check_macros,$(1),macros)
+$(BUILD)/$(1)/pins.odb: $(BUILD)/$(1)/pins.inputs
+	$$(call openroad_python,$(1),pins,pins.py,macros)
+$(BUILD)/$(1)/power.odb: $(BUILD)/$(1)/power.inputs
+	$$(call openroad,$(1),power,power.tcl,pins)
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.inputs
+	$$(call openroad,$(1),place,place.tcl,power)
+	$$(call check_macros,$(1),place)
+
+check-$(1): $(BUILD)/$(1)/place.odb
+	@env SETTINGS=flow/levels/$(1).tcl LEVEL=$(1) INPUT=$$< $$(OPENROAD_PYTHON) tests/flow/check_targets.py 2>&1 \
+	  | grep -v -E '^(swig/python detected|\[WARNING ORD-0039\])' 
+
+picture-$(1): runs/$(1)-placement.png
+runs/$(1)-placement.png: $(BUILD)/$(1)/place.odb flow/picture.py
+	@echo "$(1): picture"
+	@env INPUT=$$< OUTPUT=$$@ $$(OPENROAD_PYTHON) flow/picture.py > $(BUILD)/$(1)/logs/picture.log 2>&1
+endef
+
+# openroad,LEVEL,STAGE,SCRIPT,PREVIOUS
+define openroad
+	@echo "$(1): $(2)"
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@env $($(1)_ENV) INPUT=$(BUILD)/$(1)/$(4).odb OUTPUT=$(BUILD)/$(1)/$(2).odb \
+	  $(call OPENROAD,$($(1)_THREADS)) flow/$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	@test -f $(BUILD)/$(1)/$(2).odb
+	@grep -h -E '^(Design area|(ss|ff) +(setup|hold)|scan stitch|top outline)' $(BUILD)/$(1)/logs/$(2).log | uniq || true
+endef
+
+define openroad_python
+	@echo "$(1): $(2)"
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@env $($(1)_ENV) INPUT=$(BUILD)/$(1)/$(4).odb OUTPUT=$(BUILD)/$(1)/$(2).odb \
+	  $(OPENROAD_PYTHON) flow/$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	@test -f $(BUILD)/$(1)/$(2).odb
+	@grep -h -E '^(scan swap: [0-9]|pin placement)' $(BUILD)/$(1)/logs/$(2).log || true
+endef
+
+# check_macros,LEVEL,STAGE
+define check_macros
+	@env $($(1)_ENV) INPUT=$(BUILD)/$(1)/$(2).odb $(OPENROAD_PYTHON) flow/check_macros.py 2>&1 | grep '^macro check' \
+	  | tee $(BUILD)/$(1)/reports/$(2)_macros.rpt
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# PARTITION VIEWS
+# Each corner is written in a session of its own, so that the fast view keeps its own delays.
+define view_rules
+$(BUILD)/$(1)/abstract.inputs: FORCE $(BUILD)/$(1)/place.odb
+	@$$(STAMP) $$@ flow/abstract.tcl flow/liberty.tcl $$(SDC_$(1)) $(BUILD)/$(1)/place.odb
+$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib &: $(BUILD)/$(1)/abstract.inputs
+	$$(call abstract,$(1),SS)
+$(BUILD)/$(1)/abstract/$(1)_ff.lib: $(BUILD)/$(1)/abstract.inputs
+	$$(call abstract,$(1),FF)
+$(BUILD)/$(1)/abstract/$(1)_tt.lib: $(BUILD)/$(1)/abstract.inputs
+	$$(call abstract,$(1),TT)
+endef
+
+define abstract
+	@echo "$(1): abstract $(2)"
+	@mkdir -p $(BUILD)/$(1)/abstract $(BUILD)/$(1)/logs
+	@env $($(1)_ENV) CORNER=$(2) INPUT=$(BUILD)/$(1)/place.odb OUTPUT=$(BUILD)/$(1)/abstract/$(1) \
+	  $(call OPENROAD,$($(1)_THREADS)) flow/abstract.tcl > $(BUILD)/$(1)/logs/abstract_$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/abstract_$(2).log; exit 1; }
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+
+# GROUPS
+place: $(foreach level,$(LEVELS),place-$(level))
+check: $(foreach level,$(LEVELS),check-$(level))
+pictures: $(foreach level,$(LEVELS),picture-$(level))
+
+# CONTINUOUS INTEGRATION
+# The level runs of signoff, the lane's flow through placement with its own target checks and their test on bad
+# inputs, and the early sign-off of every level. Independent parts run side by side (CI_JOBS). Mutants join through
+# MUTANTS, a list of further targets.
+CI := $(BUILD)/ci
+CI_JOBS ?= 3
+SIGNOFF_JOBS ?= 2
+MUTANTS ?=
+SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD)
+# The top is judged on its netlist with the partitions' views, since its placement would take CI past 20 minutes.
+EARLY_dse_lane := $(BUILD)/dse_lane/place.odb
+EARLY_dse_scan ?= $(BUILD)/dse_scan/place.odb
+EARLY_dse_top ?= $(BUILD)/dse_top/synth/synth.v
+EARLY_VIEWS_dse_top := $(foreach view,$(BLOCK_VIEWS),$(view).lef $(view)_ss.lib $(view)_tt.lib $(view)_ff.lib)
+
+.PHONY: ci ci-parts ci-levels ci-early ci-bad-inputs
+CI_PARTS = check-dse_lane ci-bad-inputs $(foreach level,$(LEVELS),ci-early-$(level) ci-level-$(level)) $(MUTANTS)
+
+ci:
+	@mkdir -p $(CI)
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) ci-parts
+	@echo "ci: $(words $(CI_PARTS)) passed, 0 failed"
+
+ci-parts: $(CI_PARTS)
+
+define ci_rules
+.PHONY: ci-level-$(1) ci-early-$(1)
+ci-levels: ci-level-$(1)
+ci-early: ci-early-$(1)
+
+ci-level-$(1):
+	@echo "$(1): signoff lock, design, bench"
+	@mkdir -p $(CI)
+	@$$(call SIGNOFF_RUN,$(1)) --only lock,design,bench --out $(CI)/$(1) > $(CI)/$(1).log 2>&1 \
+	  || { grep -E '^(PASS|FAIL|ERROR|SIGNOFF| +fail)' $(CI)/$(1).log; exit 1; }
+	@grep -E '^(PASS|FAIL|SIGNOFF)' $(CI)/$(1).log
+
+ci-early-$(1): $$(EARLY_$(1)) $$(EARLY_VIEWS_$(1))
+	@echo "$(1): signoff early on $$<"
+	@mkdir -p $(CI)
+	@$$(call SIGNOFF_RUN,$(1)) --early $$< --out $(CI)/$(1).early > $(CI)/$(1).early.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL|ERROR|SIGNOFF| +fail)' $(CI)/$(1).early.log; exit 1; }
+	@grep -E '^(PASS|FAIL|SIGNOFF)' $(CI)/$(1).early.log
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
+
+ci-flow: check-dse_lane ci-bad-inputs
+
+ci-bad-inputs: $(BUILD)/dse_lane/place.odb
+	@echo "dse_lane: target checks on bad inputs"
+	@env SETTINGS=flow/levels/dse_lane.tcl LEVEL=dse_lane INPUT=$< WORK=$(BUILD)/dse_lane/bad_inputs \
+	  $(OPENROAD_PYTHON) tests/flow/bad_inputs.py 2>&1 | grep -E '^(pass|FAIL|bad_inputs)' 

@@ -1,0 +1,45 @@
+# FLOORPLAN
+set die_area {0 0 256.128 143.376}
+set core_margin 1.08
+set site asap7sc7p5t
+
+# SCAN
+set scan_chains 5
+set scan_exclude {}
+set scan_band 4.32 ;# 16 rows
+
+# MACROS
+set macro_halo 2.0
+set macro_orientations {R0 MY}
+set macro_grid {0.054 0.048}
+
+# PINS
+# Groups are placed in order along their edge, from the west end or the north end.
+set pin_groups {
+  {in_*        south 0.03 0.30}
+  {cfg_*       south 0.33 0.52}
+  {clk         south 0.54 0.54}
+  {rst_n       south 0.55 0.55}
+  {scan_*      south 0.56 0.60}
+  {sts_*       south 0.62 0.78}
+  {out_*       south 0.80 0.97}
+}
+set pin_channels 1
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# POWER
+set tap_distance 25
+set power_pin_layer M6
+
+# PLACEMENT
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.60
+set place_bins 128
+set cell_padding 1
+set repair_tns_percent 100
+set repair_passes 100
+set utilization_target 52
+set utilization_tolerance 2
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

@@ -1,0 +1,49 @@
+# FLOORPLAN
+# Two lane rows and their channel set the height. The width holds two automata side by side, four
+# transition macros and two state-loop channels, at the partition's utilization.
+set die_area {0 0 85.2 298.752}
+set core_margin 1.08
+set site asap7sc7p5t
+
+# SCAN
+set scan_chains 2
+set scan_exclude {}
+set scan_band 4.32 ;# 16 rows
+
+# MACROS
+set macro_halo 2.0
+set macro_orientations {R0 MY}
+set macro_grid {0.054 0.048}
+
+# PINS
+# Groups are placed in order along their edge, from the west end or the north end.
+# Beats leave on the east edge, toward the egress and the east ports. The register answers leave on the west edge
+# beside the requests, because the scan column blocks the way around to the top's register file.
+set pin_groups {
+  {in_*        west  0.39 0.54}
+  {clk         west  0.55 0.55}
+  {rst_n       west  0.555 0.555}
+  {scan_*      west  0.56 0.565}
+  {cfg_*       west  0.57 0.61}
+  {sts_*       west  0.615 0.65}
+  {out_*       east  0.39 0.55}
+}
+set pin_channels 4
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# POWER
+set tap_distance 25
+set power_pin_layer M6
+
+# PLACEMENT
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.60
+set place_bins 128
+set cell_padding 1
+set repair_tns_percent 100
+set repair_passes 100
+set utilization_target 54
+set utilization_tolerance 2
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

@@ -1,0 +1,85 @@
+source $::env(SETTINGS)
+set_thread_count $::env(THREADS)
+read_db $::env(INPUT)
+set level $::env(LEVEL)
+
+# TAPS
+tapcell -distance $tap_distance \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# STANDARD CELL GRID
+define_pdn_grid -name core -pins $power_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# TOP STRAPS
+# Vias from M6 up keep the spacing of the V6 and V8 rules only with these cut pitches.
+if {$level eq "dse_top"} {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+}
+
+# MACRO GRIDS
+set srams [list]
+set partitions [list]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[string match fakeram* [$master getName]]} {
+    lappend srams [$master getName]
+  } else {
+    lappend partitions [$master getName]
+  }
+}
+if {[llength $srams]} {
+  define_pdn_grid -name sram -macro -cells [lsort -unique $srams] -halo $macro_halo
+  add_pdn_connect -grid sram -layers {M4 M5}
+}
+if {[llength $partitions]} {
+  define_pdn_grid -name partition -macro -cells [lsort -unique $partitions] -halo $macro_halo
+  add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+}
+pdngen
+
+# SUPPLY CHECK
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      puts "supply check: [$inst getName] pin [[$iterm getMTerm] getName] has no supply net"
+      incr unconnected
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -error_file $::env(REPORTS)/power_grid_$net.rpt} result] || !$result} {
+    puts "supply check: the $net grid does not reach every instance"
+    incr unconnected
+  }
+}
+if {$unconnected} {
+  error "supply check failed: $unconnected problems"
+}
+
+write_db $::env(OUTPUT)

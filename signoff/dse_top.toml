@@ -1,0 +1,100 @@
+include = "signoff/dse_top.limits.toml"
+design = "design.json"
+
+# The build folder can be moved by -D build=FOLDER.
+[vars]
+build = "build"
+
+[files]
+synth = "$build/dse_top/synth/synth.v"
+odb = "$build/dse_top/final.odb"
+gds = "$build/dse_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dse_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dse_top.shift.sdc"]
+
+# SCAN PORT BUDGET
+# The chain ends are timed in functional mode too, so that hold repair covers them. Their budget leaves the lanes
+# room for the wire from the south edge.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+# HARDENED BLOCKS
+[[macro]]
+name = "dse_lane"
+lef = "$build/dse_lane/abstract/dse_lane.lef"
+gds = "$build/dse_lane/final.gds"
+lib = { slow = "$build/dse_lane/abstract/dse_lane_ss.lib", typical = "$build/dse_lane/abstract/dse_lane_tt.lib", fast = "$build/dse_lane/abstract/dse_lane_ff.lib" }
+
+[[macro]]
+name = "dse_scan"
+lef = "$build/dse_scan/abstract/dse_scan.lef"
+gds = "$build/dse_scan/final.gds"
+lib = { slow = "$build/dse_scan/abstract/dse_scan_ss.lib", typical = "$build/dse_scan/abstract/dse_scan_tt.lib", fast = "$build/dse_scan/abstract/dse_scan_ff.lib" }
+
+# MACROS INSIDE THE BLOCKS
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched during placement, after synthesis"
+
+# CLOCK CROSSINGS
+# Registers go by their instance names, which synthesis forms from the output net and _reg.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset asserts at once and is released through reset synchronizers in clk and in hclk"
+
+# hresetn is an hclk input elsewhere, so only its way into clk is a crossing.
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_reset_tree.u_bridge_sync.stage1_reg", "bridge_hreset_n_reg"]
+reason = "the bus reset reaches clk only through the reset synchronizer of the bridge's core half"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bridge_req_reg"]
+reason = "request level, held by the bus half until the core half acknowledges it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge_addr[*]_reg", "bridge_write_reg", "bridge_wdata[*]_reg"]
+reason = "request fields, held while the request is high and taken in clk only after its synchronized copy rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bridge_ack_reg"]
+reason = "acknowledge level, held by the core half until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["resp_error_reg", "resp_rdata[*]_reg"]
+reason = "answer fields, written before the acknowledge rises and held until the next request, read in hclk after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["irq_core_reg"]
+reason = "interrupt level of the core registers, which hclk uses only as a level"
