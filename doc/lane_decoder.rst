@@ -19,7 +19,7 @@ checks distances and drives ``tok_*``.
    * - ``dse_input_fifo``
      - edge capture register, 16 words of 47 bits, head register, ``in_ready``
    * - ``dse_bit_window``
-     - 64-bit window, refill and shift, input byte count
+     - 96-bit window, refill and shift, input byte count
    * - ``dse_block_parser``
      - wrapper headers, block headers, stored blocks, trailer, body start and end, discard
    * - ``dse_code_lengths``
@@ -45,17 +45,21 @@ opens on a write. The oldest word is kept in a head register, so the window merg
 ``in_ready`` is a register that is high when the FIFO holds at most 8 words after the cycle's push
 and load.
 
-The window holds ``N`` valid bits (0 to 64), the next stream bit in bit 0. A word of the current
-body is merged at bit ``N`` whenever ``N`` is 32 or less, before the cycle's shift, so the merged
-window holds ``M = N + 8 x bytes`` bits. A unit that takes a step shifts the merged window right by
-the bits it consumed. Bits above ``N`` are always zero. The window stops taking words after the word
-with ``in_last`` (the tail), and from then on ``M = N``. A step may run when ``M`` is at least 32,
-which covers every field and symbol, or in the tail. A step in the tail that needs more bits than
-``M`` marks the body truncated.
+The window register holds ``N`` valid bits (0 to 96), the next stream bit in bit 0. A word of the
+current body is merged at bit ``N`` whenever ``N`` is 64 or less, and the merged window is shifted
+right by the bits that the cycle's step consumed. Bits above ``N`` are always zero. Every unit reads
+the window register and ``N`` only, never the merged word, so the refill is off every decode path.
+A step may run when ``N`` is at least 32, which covers every field and symbol, or once the word with
+``in_last`` is in the window (the tail). A long distance code waits for 40 bits (see below). Because
+words are merged up to 64 bits, ``N`` stays at 32 or more while the FIFO has data, and a step
+rarely waits. A step in the tail that needs more bits than ``N`` marks the body truncated.
 
-Every word popped from the FIFO for the current body, merged or discarded, adds its bytes to
-``in_bytes`` one cycle later. The count is cleared when the next body starts. It reaches its final
-value when the discard after an error has passed ``in_last``, which can be after the terminal token.
+Every word popped from the FIFO for the current body, merged or discarded, is counted in
+``in_bytes``. The low byte of the count takes the word's bytes in the cycle after the pop, and its
+carry enters the upper bits one cycle later together with a delayed copy of the low byte, so the
+count is whole in every cycle and shows a pop two clock edges after it. The count is cleared when
+the next body starts. It reaches its final value when the discard after an error has passed
+``in_last``, which can be after the terminal token.
 
 Body control
 ------------
@@ -79,26 +83,31 @@ ISIZE little-endian) and waits for the tail. A whole byte left in the window, be
 is ERROR 9, which the specification prefers to a trailer mismatch. Otherwise END carries the trailer
 values (zeros for raw bodies).
 
-After any ERROR token the parser pops the body's remaining words up to the one with ``in_last``,
-unless the tail is already in the window.
+The parser sees the end of a block and a decode error one cycle after the decoder finds them, from
+registers in the decoder. After any ERROR token the parser pops the body's remaining words up to
+the one with ``in_last``, unless the tail is already in the window.
 
 Dynamic block headers
 ---------------------
 
 The code-length decoder reads HLIT, HDIST and HCLEN in one step and four code-length code lengths
-per cycle. It counts the codes of each length (one length per cycle, the count registered before it
-is added), checks that the code-length code is complete and gives each of the 19 symbols its
-canonical code, one symbol per cycle. Code-length symbols are then decoded one per cycle by 19
-parallel comparators on the window. The consumed bits and repeat fields of the three repeat symbols
-sit at offsets known from registers, so a match only selects among values formed in parallel.
+per cycle. It counts the codes of each length, one length per cycle in three steps: the symbols of
+length ``L`` are marked in a register, counted in the next cycle and added to the canonical code in
+the one after. It then gives each of the 19 symbols its canonical code, one symbol per cycle, and
+checks in the first of these cycles that the code-length code is complete. Code-length symbols are
+then decoded one per cycle by 19 parallel comparators on the window. The code is complete, so
+exactly one comparator matches. The consumed bits and repeat fields of the three repeat symbols sit
+at offsets known from registers, so a match only selects among values formed in parallel.
 
 Each decoded symbol gives a run (one length, or a repeat of 3 to 138). A repeat with no previous
-length is code 3 at once. Truncation and a run past HLIT + HDIST are reported one cycle later, which
-keeps them off the decode path. Runs are expanded into a 64-bit register of 16 lengths, which is
-written to word ``k`` of the low first-level macro when full, so lengths ``16k`` to ``16k + 15`` sit
-in word ``k``. The expander writes up to 16 lengths per cycle, and the decoder waits only while a
-run does not fit in the register's free places. The counts per length of both codes and the
-presence of end-of-block are kept as the runs are expanded.
+length is code 3. Truncation and a run past HLIT + HDIST are found one cycle after the symbol, which
+keeps them off the decode path, and every error of the code-length decoder reaches the parser one
+cycle after it is found. Runs are expanded into a 64-bit register of 16 lengths, which is written to
+word ``k`` of the low first-level macro when full, so lengths ``16k`` to ``16k + 15`` sit in word
+``k``. The expander writes up to 16 lengths per cycle, and the decoder waits only while a run does
+not fit in the register's free places, a condition kept in a flop. The counts per length of both
+codes are added one cycle after the expansion, and the presence of end-of-block is kept as the runs
+are expanded.
 
 Table build
 -----------
@@ -109,21 +118,29 @@ The builder works in four passes over the counts and the length store.
    ``first(L + 1) = 2 x limit(L)``, the limit of length ``L`` is ``limit(L) = first(L) + count(L)``,
    at the scale of ``L`` bits. A code value ``v`` of ``L`` bits (first stream bit as its most
    significant bit) has length ``L`` when it lies below ``limit(L)`` and no shorter prefix does. A
-   limit above ``2^L`` marks the set over-subscribed. After length 15, a limit of 32768 is a
-   complete set and 16384 with one code of length 1 is the single code that zlib accepts. An empty
-   distance set is also accepted. End-of-block must have a length.
+   limit above ``2^L`` marks the set over-subscribed. It leaves ``first(L + 1)`` above
+   ``2^(L + 1)``, so the check is made on the registered first code of each length, and the
+   completeness test covers length 15. After length 15, a limit of 32768 is a complete set and
+   16384 with one code of length 1 is the single code that zlib accepts. An empty distance set is
+   also accepted. End-of-block must have a length.
 2. **Sort**. Literal/length symbols are written to the sorted list in the third macro in canonical
-   order. Every length starts on a new word, so each word is written whole from a three-entry buffer
-   per length, and a last pass writes the partial words. Distance symbols go to a 30-entry register
-   list in canonical order, each with its code length plus extra bits.
+   order. A symbol is picked from the loaded word of lengths in one cycle and placed in the next,
+   which reads and advances the position of its length. Every length starts on a new word, so each
+   word is written whole from a three-entry buffer per length, and a last pass writes the partial
+   words once the last symbol is placed. Distance symbols go to a 30-entry register list in
+   canonical order, each with its code length plus extra bits.
 3. **Distance table**. The 128 words of the first-level distance table are written in canonical
    order by walking the distance list, and the words after the last code of at most 9 bits are
    filled with long-code or invalid entries.
 4. **First-level table** (771 cycles). Entry ``i`` is built from the first code of the 9 window bits
    ``i`` (its length from the limits, its symbol from the sorted list) and from entry ``i >> L``,
-   which holds the codes that follow it. That entry was built earlier and sits in the low macro, so
-   the upper half takes one entry per cycle, while the lower half reads and writes the same macro
-   and takes two.
+   which holds the codes that follow it. The length is registered first, then the sorted position
+   and ``i >> L``, the macros are read in the next cycle, and the entry is written in the cycle
+   after. The first two stages use no macro, so they fill while the distance table is written.
+   Entry ``i >> L`` was built earlier and sits in the low macro, so the upper half takes one entry
+   per cycle, while the lower half reads and writes the same macro and takes two. A long-code entry
+   also carries the code length when every code under its 9-bit prefix has the same length, which
+   holds when the first and the last 15-bit value of the prefix have the same length.
 
 The block-header cost of a dynamic block, counted in ``header_busy`` cycles from the block header to
 the first lookup, is
@@ -209,40 +226,55 @@ Symbol decoder
 --------------
 
 In a dynamic block the decoder reads both first-level macros and the distance table in every cycle.
-The loop is the macro read, the 2:1 macro select (index bit 8) or the 4:1 entry select of the third
-macro, an AND-OR of the consumed field with the step conditions, the shift of the merged window and
-the next index, which is the macro address. The decoder shifts its own 9-bit index by the
-table-driven consumed bits only, because the macros are read only in the dynamic states. The fixed
-decoder and the other units shift the full window, whose register has the whole cycle. The distance
-table address is the same index with its bits in code order. A length code is followed by a cycle in
-the distance state that uses the distance entry.
+The loop is the macro read, the 2:1 macro select or the 4:1 entry select of the third macro, an
+AND-OR of the consumed field with the step conditions, the shift of the window register and the
+next index, which is the macro address. The selects are driven by registered bits 7 and 8 of the
+index that addressed the macros, which equal the window bits whenever the entry is used. The
+decoder shifts its own 9-bit index by the table-driven consumed bits only, because the macros are
+read only in the dynamic states. A step runs with 32 window bits or more (or in the tail), so the
+register always holds the 9 bits of the next index and the refill stays off the loop. An entry is
+used only when its index had 9 valid bits, which a flop records. The distance table address is the
+same index with its bits in code order. A length code is followed by a cycle in the distance state
+that uses the distance entry.
 
-A code longer than 9 bits gives a long-code entry, which consumes nothing. In that cycle six
-comparators of the window against ``limit(10)`` to ``limit(15)`` find the length and the position of
-the symbol in the sorted list, ``v >> (15 - L)`` plus a per-length offset, which addresses the third
-macro. The next cycle reads the symbol, whose entry carries the code length plus extra bits to
-consume. A long distance code is resolved the same way from the distance register list. A long code
-therefore costs exactly one more cycle. Because the comparators work on the window register, a
-long-code step waits when the window holds fewer than 15 bits outside the tail.
+A code longer than 9 bits gives a long-code entry, which consumes nothing. When the entry carries
+the code length ``L``, the position of the symbol in the sorted list, ``v >> (15 - L)`` plus a
+per-length offset, is selected by ``L`` among six sums formed from registers and addresses the
+third macro at once. The next cycle reads the symbol, whose entry carries the code length plus
+extra bits to consume, so such a code costs one more cycle. For any other long code, six
+comparators of the window against ``limit(10)`` to ``limit(15)`` find the length and the position,
+which is registered, and the symbol is read one cycle later, so the code costs two more cycles. A
+long distance code is found by the same comparators in the cycle of its distance entry. The index
+into the distance register list is registered, the symbol and its consumed bits are read from the
+list into registers in the next cycle, and the step runs in the cycle after, two more cycles in all.
+A long distance step waits for 40 window bits, because it can consume 28.
 
 When the token pipeline is stalled the decoder takes no step. The window then does not move, so the
 addresses repeat, and the macros keep ``ce`` high in every cycle.
 
-In a fixed block the hard-wired decoder decodes the first code and, at its length of 7, 8 or 9 bits,
-a second one. Two literals are taken together. A length code takes its extra bits in the same
-cycle, and the distance (5 bits and extra bits) takes the next one. The fixed decoder works on the
-window register and waits when it holds fewer than 18 bits outside the tail.
+In a fixed block the hard-wired decoder decodes the first code and, at its length of 8 or 9 bits
+(a literal), a second one. Both possible second codes, at bit 8 and at bit 9, are decoded at once,
+and the kind, the extra bits and the consumed bits come from small tables on the code bits. Two
+literals are taken together. A length code takes its extra bits in the same cycle, and the distance
+(5 bits and extra bits) takes the next one.
+
+A step in the tail that consumes more bits than the window holds is passed to the token pipeline
+with a truncation flag, which turns it into ERROR 8. The decoder stops in the next cycle, and the
+parser sees end-of-block and decode errors one cycle after the step.
 
 Token pipeline
 --------------
 
 Every step enters the first stage with its kind, its literal bytes, or the window bits that hold its
-extra bits. The second stage adds the length and distance bases to the extra bits. The third stage
-holds the length of a match until its distance arrives, checks the distance against the bytes
-produced in the body (saturating at 32768), gives ERROR 5 when it reaches before the body start,
-and loads the token register. After an ERROR token the stage drops every step up to the next BEGIN,
-and a distance error also sends the parser to the discard state. The whole pipeline and the decoder
-stop while the token register holds a token that ``tok_ready`` does not take.
+extra bits. The second stage turns a truncated step into ERROR 8 and forms the length less 3 or the
+distance less 1. The base less that offset has zeros where the extra bits go, so the value is an OR
+of the shifted base and the extra bits. The third stage adds the offset, holds the length of a match
+until its distance arrives, checks the distance against the bytes produced in the body (saturating
+at 32768), gives ERROR 5 when it reaches before the body start, and loads the token register.
+After an ERROR token the stage drops every step up to the next BEGIN. A distance error also sends
+the parser to the discard state and stops the units, one cycle after the ERROR token is loaded. The
+steps taken in that cycle are dropped. The whole pipeline and the decoder stop while the token
+register holds a token that ``tok_ready`` does not take.
 
 Decode cost
 -----------
@@ -262,8 +294,10 @@ Decode cost
      - 1
    * - distance
      - 1
-   * - code longer than 9 bits
+   * - literal/length code longer than 9 bits, its length in the entry
      - 1 more
+   * - any other code longer than 9 bits
+     - 2 more
    * - stored data
      - 1 per 4 bytes
 

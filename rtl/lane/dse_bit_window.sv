@@ -14,21 +14,22 @@ module dse_bit_window (
   input  logic        discard,        // drop words up to in_last
   input  logic [5:0]  consume,
 
-  output logic [63:0] window,
+  output logic [95:0] window,
   output logic [6:0]  count,
-  output logic [63:0] merged,
-  output logic [6:0]  merged_count,
-  output logic        tail,           // the word with in_last has left the FIFO
+  output logic        tail,           // the word with in_last is in the window
   output logic [2:0]  bit_phase,      // bits consumed modulo 8
   output logic [31:0] in_bytes
 );
 
   // REFILL
+  // A word is merged while 64 bits or fewer are held, so the window register keeps at least 32 bits
+  // ahead of a step. Every unit works on the register alone and none waits for the merge. The first
+  // word of a body is loaded in the cycle that clears the window.
   logic        refill;
   logic        drop;
   logic [31:0] word_masked;
 
-  assign refill = active && !discard && !tail && head_valid && count <= 7'd32;
+  assign refill = head_valid && !discard && (clear || (active && !tail && count <= 7'd64));
   assign drop   = discard && !tail && head_valid;
   assign pop    = refill || drop;
 
@@ -41,43 +42,63 @@ module dse_bit_window (
     end
   end
 
+  logic [95:0] merged;
+  logic [6:0]  merged_count;
+
   always_comb begin
-    merged       = window;
-    merged_count = count;
-    if (refill) begin
-      merged       = window | ({32'd0, word_masked} << count[5:0]);
+    merged       = clear ? 96'd0 : window;
+    merged_count = clear ? 7'd0 : count;
+    if (refill && clear) begin
+      merged       = {64'd0, word_masked};
+      merged_count = {1'b0, head_bytes, 3'd0};
+    end else if (refill) begin
+      merged       = window | ({64'd0, word_masked} << count);
       merged_count = count + {1'b0, head_bytes, 3'd0};
     end
   end
 
   // SHIFT
   logic        overrun;
-  logic [63:0] window_next;
+  logic [95:0] window_next;
 
   assign overrun     = {1'b0, consume} > merged_count;
-  assign window_next = discard ? 64'd0 : merged >> consume;
+  assign window_next = discard ? 96'd0 : merged >> consume;
 
-  // The byte count is added one cycle after the pop, to keep the 32-bit adder off the refill decision.
-  logic       popped;
-  logic [2:0] popped_bytes;
+  // BYTE COUNT
+  // The low byte takes the popped bytes, and its carry goes into the upper bits one cycle later
+  // together with a delayed copy of the low byte. The count is whole in every cycle, and no wide
+  // adder sits behind the refill decision.
+  logic [7:0] low_bytes;
+  logic       low_carry;
+  logic [8:0] low_sum;
+
+  assign low_sum = {1'b0, clear ? 8'd0 : low_bytes} + {6'd0, pop ? head_bytes : 3'd0};
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      popped       <= 1'b0;
-      popped_bytes <= '0;
+    if (!rst_n) begin
+      low_bytes <= '0;
+      low_carry <= 1'b0;
+      in_bytes  <= '0;
+    end else if (clear) begin
+      low_bytes <= low_sum[7:0];
+      low_carry <= 1'b0;
+      in_bytes  <= '0;
     end else begin
-      popped       <= pop;
-      popped_bytes <= head_bytes;
+      low_bytes     <= low_sum[7:0];
+      low_carry     <= low_sum[8];
+      in_bytes[7:0] <= low_bytes;
+      if (low_carry) begin
+        in_bytes[31:8] <= in_bytes[31:8] + 24'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!rst_n) begin
       window    <= '0;
       count     <= '0;
       tail      <= 1'b0;
       bit_phase <= '0;
-      in_bytes  <= '0;
     end else begin
       window <= window_next;
       if (discard || overrun) begin
@@ -85,13 +106,8 @@ module dse_bit_window (
       end else begin
         count <= merged_count - {1'b0, consume};
       end
-      if (pop && head_last) begin
-        tail <= 1'b1;
-      end
-      bit_phase <= bit_phase + consume[2:0];
-      if (popped) begin
-        in_bytes <= in_bytes + {29'd0, popped_bytes};
-      end
+      tail      <= (tail && !clear) || (pop && head_last);
+      bit_phase <= clear ? 3'd0 : bit_phase + consume[2:0];
     end
   end
 

@@ -10,8 +10,8 @@ module dse_block_parser
   input  logic [1:0]  head_format,
   input  logic [7:0]  head_tag,
 
-  input  logic [31:0] merged,
-  input  logic [6:0]  merged_count,
+  input  logic [31:0] window,
+  input  logic [6:0]  count,
   input  logic        tail,
   input  logic [2:0]  bit_phase,
   output logic [5:0]  consume,
@@ -108,14 +108,14 @@ module dse_block_parser
     endcase
   end
 
-  // Fixed field sizes are compared with constants, which keeps the compare short after the refill.
+  // Fixed field sizes are compared with constants, which keeps the compare short.
   always_comb begin
     case (state)
-      P_ZLIB, P_GZIP_OS, P_GZIP_XLEN, P_GZIP_HCRC:        have = merged_count >= 7'd16;
+      P_ZLIB, P_GZIP_OS, P_GZIP_XLEN, P_GZIP_HCRC:        have = count >= 7'd16;
       P_GZIP_ID, P_GZIP_TIME, P_STORED_LEN,
-      P_TRAILER_CHECK, P_TRAILER_SIZE:                     have = merged_count >= 7'd32;
-      P_BLOCK:                                             have = merged_count >= 7'd3;
-      default:                                             have = {1'b0, need} <= merged_count;
+      P_TRAILER_CHECK, P_TRAILER_SIZE:                     have = count >= 7'd32;
+      P_BLOCK:                                             have = count >= 7'd3;
+      default:                                             have = {1'b0, need} <= count;
     endcase
   end
 
@@ -126,13 +126,13 @@ module dse_block_parser
 
   always_comb begin
     string_bytes = 3'd4;
-    if (merged_count < 7'd32) begin
-      string_bytes = tail ? merged_count[5:3] : 3'd0;
+    if (count < 7'd32) begin
+      string_bytes = tail ? count[5:3] : 3'd0;
     end
     string_take = string_bytes;
     string_end  = 1'b0;
     for (int index = 3; index >= 0; index--) begin
-      if (3'(index) < string_bytes && merged[8*index +: 8] == 8'd0) begin
+      if (3'(index) < string_bytes && window[8*index +: 8] == 8'd0) begin
         string_take = 3'(index + 1);
         string_end  = 1'b1;
       end
@@ -143,9 +143,9 @@ module dse_block_parser
   logic [6:0] fold;
   logic       zlib_bad;
 
-  assign fold     = {2'd0, merged[12:8]} + {2'd0, merged[1:0], merged[15:13]}
-                    + {2'd0, merged[6:2]} + {6'd0, merged[7]};
-  assign zlib_bad = merged[3:0] != 4'd8 || merged[7:4] > 4'd7 || merged[13]
+  assign fold     = {2'd0, window[12:8]} + {2'd0, window[1:0], window[15:13]}
+                    + {2'd0, window[6:2]} + {6'd0, window[7]};
+  assign zlib_bad = window[3:0] != 4'd8 || window[7:4] > 4'd7 || window[13]
                     || !(fold == 7'd0 || fold == 7'd31 || fold == 7'd62 || fold == 7'd93);
 
   // Next gzip field after the one that ends now
@@ -240,7 +240,7 @@ module dse_block_parser
       P_GZIP_XLEN: begin
         if (have) begin
           consume    = need;
-          state_next = merged[15:0] == 16'd0 ? gzip_next(gzip_flags, 3'd1) : P_GZIP_EXTRA;
+          state_next = window[15:0] == 16'd0 ? gzip_next(gzip_flags, 3'd1) : P_GZIP_EXTRA;
         end
       end
 
@@ -276,7 +276,7 @@ module dse_block_parser
         if (have) begin
           consume    = need;
           block_seen = 1'b1;
-          case (merged[2:1])
+          case (window[2:1])
             2'd0: state_next = P_STORED_ALIGN;
             2'd1: begin
               decode_fixed = 1'b1;
@@ -304,10 +304,10 @@ module dse_block_parser
       P_STORED_LEN: begin
         if (have) begin
           consume = need;
-          if (merged[15:0] != ~merged[31:16]) begin
+          if (window[15:0] != ~window[31:16]) begin
             error_take = 1'b1;
             error_next = ERR_STORED_LEN;
-          end else if (merged[15:0] == 16'd0) begin
+          end else if (window[15:0] == 16'd0) begin
             state_next = final_block ? P_END_ALIGN : P_BLOCK;
           end else begin
             state_next = P_STORED_DATA;
@@ -320,7 +320,7 @@ module dse_block_parser
           consume    = need;
           step_valid = 1'b1;
           step_kind  = STEP_LIT;
-          step_data  = merged;
+          step_data  = window;
           step_count = stored_bytes;
           if (stored_left == {13'd0, stored_bytes}) begin
             state_next = final_block ? P_END_ALIGN : P_BLOCK;
@@ -378,7 +378,7 @@ module dse_block_parser
       end
 
       P_EXCESS: begin
-        if (merged_count >= 7'd8) begin
+        if (count >= 7'd8) begin
           error_take = 1'b1;
           error_next = ERR_EXCESS;
         end else if (tail && !stall) begin
@@ -453,11 +453,11 @@ module dse_block_parser
           end
         end
         P_GZIP_ID: begin
-          gzip_flags <= merged[31:24];
-          gzip_bad   <= merged[15:0] != 16'h8B1F || merged[23:16] != 8'd8 || merged[31:29] != 3'd0;
+          gzip_flags <= window[31:24];
+          gzip_bad   <= window[15:0] != 16'h8B1F || window[23:16] != 8'd8 || window[31:29] != 3'd0;
         end
         P_GZIP_XLEN: begin
-          extra_left <= merged[15:0];
+          extra_left <= window[15:0];
         end
         P_GZIP_EXTRA: begin
           if (have) begin
@@ -465,10 +465,10 @@ module dse_block_parser
           end
         end
         P_BLOCK: begin
-          final_block <= merged[0];
+          final_block <= window[0];
         end
         P_STORED_LEN: begin
-          stored_left <= merged[15:0];
+          stored_left <= window[15:0];
         end
         P_STORED_DATA: begin
           if (have && !stall) begin
@@ -477,13 +477,13 @@ module dse_block_parser
         end
         P_TRAILER_CHECK: begin
           if (format == FORMAT_GZIP) begin
-            check <= merged;
+            check <= window;
           end else begin
-            check <= {merged[7:0], merged[15:8], merged[23:16], merged[31:24]};
+            check <= {window[7:0], window[15:8], window[23:16], window[31:24]};
           end
         end
         P_TRAILER_SIZE: begin
-          end_aux <= merged;
+          end_aux <= window;
         end
         default: begin
         end

@@ -11,8 +11,6 @@ module dse_code_lengths
 
   input  logic [15:0]       window,
   input  logic [6:0]        count,
-  input  logic [31:0]       merged,
-  input  logic [6:0]        merged_count,
   input  logic              tail,
   output logic [5:0]        consume,
 
@@ -74,7 +72,6 @@ module dse_code_lengths
   endfunction
 
   // HEADER FIELDS
-  logic [4:0] hclen;
   logic [4:0] clen_position;
   logic [8:0] total;
 
@@ -82,9 +79,9 @@ module dse_code_lengths
   logic [8:0] hlit_field;
   logic [5:0] hdist_field;
 
-  assign hlit_field  = 9'd257 + {4'd0, merged[4:0]};
-  assign hdist_field = 6'd1 + {1'b0, merged[9:5]};
-  assign head_go     = state == CL_HEAD && merged_count >= 7'd14;
+  assign hlit_field  = 9'd257 + {4'd0, window[4:0]};
+  assign hdist_field = 6'd1 + {1'b0, window[9:5]};
+  assign head_go     = state == CL_HEAD && count >= 7'd14;
 
   // CODE-LENGTH CODE LENGTHS
   logic [18:0][2:0] clen;
@@ -93,32 +90,35 @@ module dse_code_lengths
   logic [18:0][6:0] rcode;
   logic             code_load;
 
-  always_comb begin
-    clen_fields = 3'd4;
-    if (hclen - clen_position < 5'd4) begin
-      clen_fields = 3'(hclen - clen_position);
-    end
-  end
+  // Fields still to read are kept in a register, so the consumed bits follow from a flop
+  logic [4:0] clen_left;
 
-  assign clen_go = state == CL_CLEN && merged_count >= 7'(3 * clen_fields);
+  assign clen_fields = clen_left < 5'd4 ? clen_left[2:0] : 3'd4;
+
+  assign clen_go = state == CL_CLEN && count >= 7'(3 * clen_fields);
 
   // CANONICAL CODES
-  // The count of each length is registered first and added in the next cycle, so length L is added
-  // while length L + 1 is counted.
+  // The codes of each length are counted as the code lengths arrive. The count of a length is then
+  // registered and added in the next cycle, so length L is added while length L + 1 is read.
+  logic [7:1][4:0] clen_counts;
+  logic [7:1][2:0] field_counts;
   logic [3:0]      length;
   logic [2:0]      added_length;
   logic [7:1][7:0] next_code;
   logic [7:0]      code;
   logic [10:0]     space;
-  logic [4:0]      length_count;
   logic [4:0]      counted;
   logic [10:0]     space_next;
   logic [4:0]      assign_index;
 
   always_comb begin
-    length_count = '0;
-    for (int symbol = 0; symbol < 19; symbol++) begin
-      length_count = length_count + {4'd0, {1'b0, clen[symbol]} == length};
+    for (int value = 1; value <= 7; value++) begin
+      field_counts[value] = '0;
+      for (int field = 0; field < 4; field++) begin
+        if (3'(field) < clen_fields && window[3*field +: 3] == 3'(value)) begin
+          field_counts[value] = field_counts[value] + 3'd1;
+        end
+      end
     end
   end
 
@@ -137,7 +137,6 @@ module dse_code_lengths
   // SYMBOL MATCH
   logic [18:0] match;
   logic [4:0]  symbol;
-  logic [2:0]  symbol_length;
   logic [3:0]  symbol_consume;
 
   always_comb begin
@@ -147,16 +146,13 @@ module dse_code_lengths
     end
   end
 
+  // The code-length code is complete, so exactly one symbol matches and its index is an OR.
   always_comb begin
     symbol = '0;
     for (int index = 0; index < 19; index++) begin
-      if (match[index]) begin
-        symbol = 5'(index);
-      end
+      symbol = symbol | ({5{match[index]}} & 5'(index));
     end
   end
-
-  assign symbol_length = clen[symbol];
 
   // Every symbol's consumed bits and repeat field sit at offsets known from the registers, so the
   // match only selects among values formed in parallel.
@@ -174,9 +170,9 @@ module dse_code_lengths
     consume_of[18] = {1'b0, clen[18]} + 4'd7;
   end
 
-  assign field16 = 7'(merged[13:0] >> clen[16]);
-  assign field17 = 7'(merged[13:0] >> clen[17]);
-  assign field18 = 7'(merged[13:0] >> clen[18]);
+  assign field16 = 7'(window[13:0] >> clen[16]);
+  assign field17 = 7'(window[13:0] >> clen[17]);
+  assign field18 = 7'(window[13:0] >> clen[18]);
 
   always_comb begin
     symbol_consume = '0;
@@ -194,24 +190,31 @@ module dse_code_lengths
   logic [4:0] room;
   logic [4:0] take;
   logic       run_fits;
+  logic [7:0] run_left_next;
+  logic [3:0] fill_next;
   logic       symbol_ready;
   logic       symbol_go;
   logic       symbol_overrun;
   logic [3:0] new_value;
   logic [7:0] new_count;
   logic       repeat_error;
+  logic       check_error;
+  logic [3:0] check_code;
 
-  // Truncation and runs past the end are reported one cycle after the symbol, to keep them off the
-  // decode path. Nothing that the late cycle does is kept, because the body then ends in an error.
+  // Truncation, a repeat with no previous length and runs past the end are found one cycle after the
+  // symbol, to keep them off the decode path. Nothing that the late cycle does is kept, because the
+  // body then ends in an error.
   logic       late_overrun;
+  logic       late_repeat;
   logic       late_check;
 
-  assign room     = 5'd16 - {1'b0, fill};
-  assign take     = (run_left < {3'd0, room}) ? run_left[4:0] : room;
-  assign run_fits = run_left <= {3'd0, room};
+  assign room = 5'd16 - {1'b0, fill};
+  assign take = (run_left < {3'd0, room}) ? run_left[4:0] : room;
 
-  assign symbol_ready = state == CL_SYMBOLS && decoded < total && run_fits && !late_overrun
-                        && ((count >= 7'd7 && merged_count >= 7'd14) || tail);
+  // Whether the pending run ends within the register's free places is kept in a flop, computed from
+  // the next run and fill, so that the decision to take a symbol starts from registers.
+  assign symbol_ready = state == CL_SYMBOLS && decoded < total && run_fits && !late_overrun && !late_repeat
+                        && (count >= 7'd14 || tail);
   assign symbol_go    = symbol_ready;
 
   logic [8:0] decoded_one;
@@ -245,8 +248,8 @@ module dse_code_lengths
     end
   end
 
-  assign symbol_overrun = {3'd0, symbol_consume} > merged_count;
-  assign repeat_error   = symbol == 5'd16 && decoded == 9'd0 && {4'd0, symbol_length} <= merged_count;
+  assign symbol_overrun = {3'd0, symbol_consume} > count;
+  assign repeat_error   = match[16] && decoded == 9'd0 && {4'd0, clen[16]} <= count;
 
   // EXPANDER
   logic [8:0]  position;
@@ -273,6 +276,9 @@ module dse_code_lengths
   assign distance_take = take - literal_take;
   assign word_full     = {1'b0, fill} + take == 5'd16;
 
+  assign run_left_next = symbol_go ? new_count : run_left - {3'd0, take};
+  assign fill_next     = word_full ? 4'd0 : fill + take[3:0];
+
   assign store_write   = (run_left != 8'd0 && word_full) || (state == CL_FLUSH && fill != 4'd0);
   assign store_address = {3'd0, word_index};
   assign store_data    = lengths_next;
@@ -289,32 +295,43 @@ module dse_code_lengths
     end
   end
 
+  // Errors reach the parser one cycle after they are found.
   always_comb begin
-    error      = 1'b0;
-    error_code = ERR_CODE_SET;
+    check_error = 1'b0;
+    check_code  = ERR_CODE_SET;
     if (state == CL_HEAD) begin
       if (head_go) begin
-        error = hlit_field > 9'd286 || hdist_field > 6'd30;
+        check_error = hlit_field > 9'd286 || hdist_field > 6'd30;
       end else if (tail) begin
-        error      = 1'b1;
-        error_code = ERR_TRUNCATED;
+        check_error = 1'b1;
+        check_code  = ERR_TRUNCATED;
       end
     end else if (state == CL_CLEN) begin
       if (!clen_go && tail) begin
-        error      = 1'b1;
-        error_code = ERR_TRUNCATED;
+        check_error = 1'b1;
+        check_code  = ERR_TRUNCATED;
       end
-    end else if (state == CL_FIRST) begin
-      error = length == 4'd8 && space_next != 11'd128;
+    end else if (state == CL_ASSIGN) begin
+      check_error = assign_index == 5'd0 && space != 11'd128;
     end else if (state == CL_SYMBOLS) begin
-      if (late_overrun) begin
-        error      = 1'b1;
-        error_code = ERR_TRUNCATED;
+      if (late_repeat) begin
+        check_error = 1'b1;
+      end else if (late_overrun) begin
+        check_error = 1'b1;
+        check_code  = ERR_TRUNCATED;
       end else if (late_check && decoded > total) begin
-        error = 1'b1;
-      end else if (symbol_go) begin
-        error = repeat_error;
+        check_error = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort || start) begin
+      error      <= 1'b0;
+      error_code <= '0;
+    end else begin
+      error      <= check_error;
+      error_code <= check_code;
     end
   end
 
@@ -334,33 +351,33 @@ module dse_code_lengths
           end
         end
         CL_HEAD: begin
-          if (error) begin
+          if (check_error) begin
             state <= CL_IDLE;
           end else if (head_go) begin
             state <= CL_CLEN;
           end
         end
         CL_CLEN: begin
-          if (error) begin
+          if (check_error) begin
             state <= CL_IDLE;
-          end else if (clen_go && clen_position + {2'd0, clen_fields} == hclen) begin
+          end else if (clen_go && clen_left <= 5'd4) begin
             state <= CL_FIRST;
           end
         end
         CL_FIRST: begin
-          if (error) begin
-            state <= CL_IDLE;
-          end else if (length == 4'd8) begin
+          if (length == 4'd8) begin
             state <= CL_ASSIGN;
           end
         end
         CL_ASSIGN: begin
-          if (assign_index == 5'd18) begin
+          if (check_error) begin
+            state <= CL_IDLE;
+          end else if (assign_index == 5'd18) begin
             state <= CL_SYMBOLS;
           end
         end
         CL_SYMBOLS: begin
-          if (error) begin
+          if (check_error) begin
             state <= CL_IDLE;
           end else if (decoded == total && run_left == 8'd0 && !late_check) begin
             state <= CL_FLUSH;
@@ -378,11 +395,12 @@ module dse_code_lengths
     if (!rst_n) begin
       hlit          <= '0;
       hdist         <= '0;
-      hclen         <= '0;
       total         <= '0;
       clen_position <= '0;
+      clen_left     <= '0;
       length        <= '0;
       counted       <= '0;
+      clen_counts   <= '0;
       code          <= '0;
       space         <= '0;
       next_code     <= '0;
@@ -391,12 +409,20 @@ module dse_code_lengths
       if (head_go) begin
         hlit          <= hlit_field;
         hdist         <= hdist_field;
-        hclen         <= 5'd4 + {1'b0, merged[13:10]};
         total         <= hlit_field + {3'd0, hdist_field};
         clen_position <= '0;
+        clen_left     <= 5'd4 + {1'b0, window[13:10]};
       end
       if (clen_go) begin
         clen_position <= clen_position + {2'd0, clen_fields};
+        clen_left     <= clen_left - {2'd0, clen_fields};
+      end
+      if (head_go) begin
+        clen_counts <= '0;
+      end else if (clen_go) begin
+        for (int value = 1; value <= 7; value++) begin
+          clen_counts[value] <= clen_counts[value] + {2'd0, field_counts[value]};
+        end
       end
       if (state == CL_CLEN) begin
         length  <= 4'd1;
@@ -404,7 +430,7 @@ module dse_code_lengths
         space   <= '0;
         counted <= '0;
       end else if (state == CL_FIRST) begin
-        counted <= length_count;
+        counted <= length == 4'd8 ? 5'd0 : clen_counts[length[2:0]];
         length  <= length + 4'd1;
         if (length != 4'd1) begin
           next_code[added_length] <= code;
@@ -439,7 +465,7 @@ module dse_code_lengths
     end else if (state == CL_CLEN && clen_go) begin
       for (int field = 0; field < 4; field++) begin
         if (3'(field) < clen_fields) begin
-          clen[clen_symbol(clen_position + 5'(field))] <= merged[3*field +: 3];
+          clen[clen_symbol(clen_position + 5'(field))] <= window[3*field +: 3];
         end
       end
     end
@@ -449,46 +475,65 @@ module dse_code_lengths
   end
 
   // RUNS AND EXPANSION
+  // The counts per length are added one cycle after the expansion, from registered parts of the run.
+  // Every addition reads the count it writes, so runs of one value in a row need no bypass.
+  logic       tally_valid;
+  logic [3:0] tally_value;
+  logic [4:0] tally_literals;
+  logic [4:0] tally_distances;
+
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       decoded         <= '0;
       previous        <= '0;
       run_value       <= '0;
       run_left        <= '0;
+      run_fits        <= 1'b1;
       fill            <= '0;
       lengths         <= '0;
       position        <= '0;
       word_index      <= '0;
+      tally_valid     <= 1'b0;
+      tally_value     <= '0;
+      tally_literals  <= '0;
+      tally_distances <= '0;
       literal_counts  <= '0;
       distance_counts <= '0;
       eob_present     <= 1'b0;
       late_overrun    <= 1'b0;
+      late_repeat     <= 1'b0;
       late_check      <= 1'b0;
     end else begin
       late_overrun <= symbol_go && symbol_overrun;
+      late_repeat  <= symbol_go && repeat_error;
       late_check   <= symbol_go;
+      run_left     <= run_left_next;
+      fill         <= fill_next;
+      run_fits     <= {1'b0, run_left_next} <= 9'd16 - {5'd0, fill_next};
       if (run_left != 8'd0) begin
-        run_left <= run_left - {3'd0, take};
         position <= position + {4'd0, take};
         if (word_full) begin
-          fill       <= '0;
           lengths    <= '0;
           word_index <= word_index + 5'd1;
         end else begin
-          fill    <= fill + take[3:0];
           lengths <= lengths_next;
         end
-        if (run_value != 4'd0) begin
-          literal_counts[run_value]  <= literal_counts[run_value] + {4'd0, literal_take};
-          distance_counts[run_value] <= distance_counts[run_value] + distance_take;
-          if (position <= 9'd256 && position + {4'd0, take} > 9'd256) begin
-            eob_present <= 1'b1;
-          end
+        if (run_value != 4'd0 && position <= 9'd256 && position + {4'd0, take} > 9'd256) begin
+          eob_present <= 1'b1;
         end
       end
-      if (symbol_go && !error) begin
+      tally_valid     <= run_left != 8'd0 && run_value != 4'd0;
+      tally_value     <= run_value;
+      tally_literals  <= literal_take;
+      tally_distances <= distance_take;
+      if (tally_valid) begin
+        literal_counts[tally_value]  <= literal_counts[tally_value] + {4'd0, tally_literals};
+        distance_counts[tally_value] <= distance_counts[tally_value] + tally_distances;
+      end
+      // A symbol that ends in an error still loads its run. The unit is then idle until the next
+      // start, which clears it.
+      if (symbol_go) begin
         run_value <= new_value;
-        run_left  <= new_count;
         decoded   <= decoded_next;
         previous  <= new_value;
       end

@@ -20,68 +20,113 @@ module dse_fixed_decoder
   output logic [4:0]  distance_consume
 );
 
-  // First code of a window slice as symbol and length
-  function automatic logic [12:0] fixed_code(input logic [8:0] slice);
-    logic [6:0] code7;
-    logic [7:0] code8;
+  // Literal codes are 8 bits (00110000 to 10111111) or 9 bits (110010000 and up), so the second
+  // code of a step starts at bit 8 or 9. Both are decoded at once, and every control output is a
+  // short function of the code bits rather than of the decoded symbol.
+  function automatic logic is_short(input logic [8:0] slice);
+    is_short = !slice[0] && !slice[1] && !(slice[2] && slice[3]);
+  endfunction
+
+  function automatic logic is_literal(input logic [8:0] slice);
+    is_literal = !is_short(slice) && !(slice[0] && slice[1] && !slice[2] && !slice[3] && !slice[4]);
+  endfunction
+
+  function automatic logic is_long(input logic [8:0] slice);
+    is_long = slice[0] && slice[1] && (slice[2] || slice[3] || slice[4]);
+  endfunction
+
+  // Byte of a literal code: 8-bit codes start at 0x30, 9-bit codes at 0x190 for byte 144
+  function automatic logic [7:0] literal_byte(input logic [8:0] slice);
     logic [8:0] code9;
     code9 = reverse9(slice);
-    code8 = code9[8:1];
-    code7 = code9[8:2];
-    if (code7 < 7'd24) begin
-      fixed_code = {9'(9'd256 + {2'd0, code7}), 4'd7};
-    end else if (code8 < 8'hC0) begin
-      fixed_code = {9'({1'b0, code8} - 9'h030), 4'd8};
-    end else if (code8 < 8'hC8) begin
-      fixed_code = {9'({1'b0, code8} + 9'd88), 4'd8};
+    if (is_long(slice)) begin
+      literal_byte = code9[7:0];
     end else begin
-      fixed_code = {9'(code9 - 9'h100), 4'd9};
+      literal_byte = 8'(code9[8:1] - 8'h30);
     end
   endfunction
 
-  logic [8:0] first_symbol;
-  logic [3:0] first_length;
-  logic [8:0] second_symbol;
-  logic [3:0] second_length;
-  logic [8:0] second_slice;
+  logic [8:0] first;
+  logic [6:0] code7;
+  logic [2:0] code_low;
+  logic       first_short;
+  logic       first_literal;
+  logic       first_long;
+  logic       second8_literal;
+  logic       second8_long;
+  logic       second9_literal;
+  logic       second9_long;
+  logic       second_literal;
 
-  assign {first_symbol, first_length} = fixed_code(bits[8:0]);
+  assign first           = bits[8:0];
+  assign code7           = {bits[0], bits[1], bits[2], bits[3], bits[4], bits[5], bits[6]};
+  assign code_low        = {bits[5], bits[6], bits[7]};
+  assign first_short     = is_short(first);
+  assign first_literal   = is_literal(first);
+  assign first_long      = is_long(first);
+  assign second8_literal = is_literal(bits[16:8]);
+  assign second8_long    = is_long(bits[16:8]);
+  assign second9_literal = is_literal(bits[17:9]);
+  assign second9_long    = is_long(bits[17:9]);
+  assign second_literal  = first_long ? second9_literal : second8_literal;
+
+  // LENGTH CODES
+  // 7-bit codes 1 to 23 are symbols 257 to 279, and 8-bit codes 11000000 to 11000101 are 280 to 285.
+  // Extra bits and consumed bits come from tables on the code bits, with no sum after the decode.
+  logic [2:0] short_extra;
+  logic [2:0] long_extra;
+  logic [4:0] length_consume;
 
   always_comb begin
-    case (first_length)
-      4'd7:    second_slice = bits[15:7];
-      4'd8:    second_slice = bits[16:8];
-      default: second_slice = bits[17:9];
+    case (code7)
+      7'd9, 7'd10, 7'd11, 7'd12:   short_extra = 3'd1;
+      7'd13, 7'd14, 7'd15, 7'd16:  short_extra = 3'd2;
+      7'd17, 7'd18, 7'd19, 7'd20:  short_extra = 3'd3;
+      7'd21, 7'd22, 7'd23:         short_extra = 3'd4;
+      default:                     short_extra = 3'd0;
+    endcase
+    case (code_low)
+      3'd0:                        long_extra = 3'd4;
+      3'd1, 3'd2, 3'd3, 3'd4:      long_extra = 3'd5;
+      default:                     long_extra = 3'd0;
     endcase
   end
 
-  assign {second_symbol, second_length} = fixed_code(second_slice);
+  always_comb begin
+    if (first_short) begin
+      kind           = code7 == 7'd0 ? ENTRY_EOB : ENTRY_LEN;
+      length_index   = 5'(code7 - 7'd1);
+      code_length    = 4'd7;
+      extra          = short_extra;
+      length_consume = 5'd7 + {2'd0, short_extra};
+    end else if (first_literal) begin
+      kind           = ENTRY_LIT;
+      length_index   = 5'd23 + {2'd0, code_low};
+      code_length    = first_long ? 4'd9 : 4'd8;
+      extra          = 3'd0;
+      length_consume = 5'd8;
+    end else begin
+      kind           = code_low > 3'd5 ? ENTRY_INVALID : ENTRY_LEN;
+      length_index   = 5'd23 + {2'd0, code_low};
+      code_length    = 4'd8;
+      extra          = long_extra;
+      length_consume = 5'd8 + {2'd0, long_extra};
+    end
+  end
 
-  // LITERAL/LENGTH
-  logic [4:0] first_index;
-
-  assign first_index  = 5'(first_symbol - 9'd257);
-  assign length_index = first_index;
-  assign code_length  = first_length;
-  assign extra        = (first_symbol > 9'd256 && first_symbol < 9'd286) ? length_extra(first_index) : 3'd0;
-  assign literals     = {second_symbol[7:0], first_symbol[7:0]};
+  assign literals = {first_long ? literal_byte(bits[17:9]) : literal_byte(bits[16:8]), literal_byte(first)};
 
   always_comb begin
     literal_count = 2'd1;
-    consume       = {1'b0, first_length};
-    if (first_symbol < 9'd256) begin
-      kind = ENTRY_LIT;
-      if (second_symbol < 9'd256) begin
-        literal_count = 2'd2;
-        consume       = {1'b0, first_length} + {1'b0, second_length};
-      end
-    end else if (first_symbol == 9'd256) begin
-      kind = ENTRY_EOB;
-    end else if (first_symbol < 9'd286) begin
-      kind    = ENTRY_LEN;
-      consume = {1'b0, first_length} + {2'b0, extra};
-    end else begin
-      kind = ENTRY_INVALID;
+    consume       = first_literal ? (first_long ? 5'd9 : 5'd8) : length_consume;
+    if (first_literal && second_literal) begin
+      literal_count = 2'd2;
+      case ({first_long, first_long ? second9_long : second8_long})
+        2'b00:   consume = 5'd16;
+        2'b01:   consume = 5'd17;
+        2'b10:   consume = 5'd17;
+        default: consume = 5'd18;
+      endcase
     end
   end
 

@@ -43,39 +43,47 @@ module dse_input_fifo
   end
 
   // POINTERS
-  logic [3:0] write_pointer;
-  logic [3:0] read_pointer;
-  logic [4:0] count;
-  logic [4:0] count_next;
-  logic       push;
-  logic       load;
-  logic       head_next;
+  // The pointers are one-hot, so each entry's clock gate and its share of the head select take a
+  // single flop each.
+  logic [DEPTH-1:0] write_select;
+  logic [DEPTH-1:0] read_select;
+  logic [4:0]       count;
+  logic [4:0]       count_next;
+  logic             push;
+  logic             bypass;
+  logic             store;
+  logic             load;
+  logic             head_next;
 
+  // A word that arrives at an empty FIFO with the head free goes straight to the head, so a starved
+  // lane sees it one cycle earlier.
   assign push      = capture_valid;
   assign load      = count != 5'd0 && (!head_valid || pop);
-  assign head_next = load || (head_valid && !pop);
+  assign bypass    = push && count == 5'd0 && (!head_valid || pop);
+  assign store     = push && !bypass;
+  assign head_next = load || bypass || (head_valid && !pop);
 
   always_comb begin
     count_next = count;
-    if (push && !load) begin
+    if (store && !load) begin
       count_next = count + 5'd1;
-    end else if (!push && load) begin
+    end else if (!store && load) begin
       count_next = count - 5'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
+      write_select  <= DEPTH'(1);
+      read_select   <= DEPTH'(1);
       count         <= '0;
       in_ready      <= 1'b0;
     end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 4'd1;
+      if (store) begin
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (load) begin
-        read_pointer <= read_pointer + 4'd1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       count    <= count_next;
       in_ready <= count_next + {4'd0, head_next} <= 5'd8;
@@ -89,7 +97,7 @@ module dse_input_fifo
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     dse_clock_gate u_gate (
       .clk        (clk),
-      .enable     (push && write_pointer == 4'(index)),
+      .enable     (store && write_select[index]),
       .test_enable(scan_en),
       .gclk       (entry_clock[index])
     );
@@ -102,6 +110,14 @@ module dse_input_fifo
   // HEAD REGISTER
   // The head is registered so that the window merge starts from flops.
   logic [WIDTH-1:0] head_word;
+  logic [WIDTH-1:0] read_word;
+
+  always_comb begin
+    read_word = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      read_word = read_word | ({WIDTH{read_select[index]}} & entry[index]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,8 +125,10 @@ module dse_input_fifo
       head_word  <= '0;
     end else begin
       head_valid <= head_next;
-      if (load) begin
-        head_word <= entry[read_pointer];
+      if (bypass) begin
+        head_word <= capture_word;
+      end else if (load) begin
+        head_word <= read_word;
       end
     end
   end
@@ -125,7 +143,7 @@ module dse_input_fifo
   // The top keeps eight words of margin, so a full FIFO is a protocol fault.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push && !load && count == 5'd16))
+      assert (!(store && !load && count == 5'd16))
         else $error("input FIFO overflow");
     end
   end

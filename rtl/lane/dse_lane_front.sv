@@ -66,10 +66,8 @@ module dse_lane_front
   logic        body_active;
   logic        discard;
   logic [5:0]  consume;
-  logic [63:0] window;
+  logic [95:0] window;
   logic [6:0]  count;
-  logic [63:0] merged;
-  logic [6:0]  merged_count;
   logic        tail;
   logic [2:0]  bit_phase;
 
@@ -87,8 +85,6 @@ module dse_lane_front
     .consume     (consume),
     .window      (window),
     .count       (count),
-    .merged      (merged),
-    .merged_count(merged_count),
     .tail        (tail),
     .bit_phase   (bit_phase),
     .in_bytes    (in_bytes)
@@ -102,33 +98,35 @@ module dse_lane_front
   logic [4:0]  step_symbol;
   logic [3:0]  step_offset;
   logic [3:0]  step_extra;
+  logic        step_truncated;
   logic [31:0] end_aux;
   logic        stall;
   logic        pipe_empty;
   logic        kill;
 
   dse_token_stage u_tokens (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .step_valid (step_valid),
-    .step_kind  (step_kind),
-    .step_data  (step_data),
-    .step_count (step_count),
-    .step_symbol(step_symbol),
-    .step_offset(step_offset),
-    .step_extra (step_extra),
-    .end_aux    (end_aux),
-    .stall      (stall),
-    .empty      (pipe_empty),
-    .kill       (kill),
-    .tok_valid  (tok_valid),
-    .tok_kind   (tok_kind),
-    .tok_data   (tok_data),
-    .tok_aux    (tok_aux),
-    .tok_count  (tok_count),
-    .tok_len    (tok_len),
-    .tok_dist   (tok_dist),
-    .tok_ready  (tok_ready)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .step_valid    (step_valid),
+    .step_kind     (step_kind),
+    .step_data     (step_data),
+    .step_count    (step_count),
+    .step_symbol   (step_symbol),
+    .step_offset   (step_offset),
+    .step_extra    (step_extra),
+    .step_truncated(step_truncated),
+    .end_aux       (end_aux),
+    .stall         (stall),
+    .empty         (pipe_empty),
+    .kill          (kill),
+    .tok_valid     (tok_valid),
+    .tok_kind      (tok_kind),
+    .tok_data      (tok_data),
+    .tok_aux       (tok_aux),
+    .tok_count     (tok_count),
+    .tok_len       (tok_len),
+    .tok_dist      (tok_dist),
+    .tok_ready     (tok_ready)
   );
 
   // BODY CONTROL
@@ -156,8 +154,8 @@ module dse_lane_front
     .head_valid        (head_valid),
     .head_format       (head_format),
     .head_tag          (head_tag),
-    .merged            (merged[31:0]),
-    .merged_count      (merged_count),
+    .window            (window[31:0]),
+    .count             (count),
     .tail              (tail),
     .bit_phase         (bit_phase),
     .consume           (parser_consume),
@@ -208,8 +206,6 @@ module dse_lane_front
     .abort          (abort),
     .window         (window[15:0]),
     .count          (count),
-    .merged         (merged[31:0]),
-    .merged_count   (merged_count),
     .tail           (tail),
     .consume        (lengths_consume),
     .busy           (lengths_busy),
@@ -288,6 +284,7 @@ module dse_lane_front
   logic [2:0]  decode_step_kind;
   logic [31:0] decode_step_data;
   logic [2:0]  decode_step_count;
+  logic        decode_step_truncated;
 
   dse_symbol_decoder u_decoder (
     .clk            (clk),
@@ -296,10 +293,8 @@ module dse_lane_front
     .start_dynamic  (decode_dynamic),
     .abort          (abort),
     .stall          (stall),
-    .window         (window[17:0]),
+    .window         (window[39:0]),
     .count          (count),
-    .merged         (merged[31:0]),
-    .merged_count   (merged_count),
     .tail           (tail),
     .consume        (decode_consume),
     .low_rdata      (low_rdata),
@@ -321,15 +316,17 @@ module dse_lane_front
     .step_count     (decode_step_count),
     .step_symbol    (step_symbol),
     .step_offset    (step_offset),
-    .step_extra     (step_extra)
+    .step_extra     (step_extra),
+    .step_truncated (decode_step_truncated)
   );
 
   // Only one unit consumes window bits or takes a step in a cycle
-  assign consume    = parser_consume | lengths_consume | decode_consume;
-  assign step_valid = parser_step_valid | decode_step_valid;
-  assign step_kind  = decode_step_valid ? decode_step_kind : parser_step_kind;
-  assign step_data  = decode_step_valid ? decode_step_data : parser_step_data;
-  assign step_count = decode_step_valid ? decode_step_count : parser_step_count;
+  assign consume        = parser_consume | lengths_consume | decode_consume;
+  assign step_valid     = parser_step_valid | decode_step_valid;
+  assign step_kind      = decode_step_valid ? decode_step_kind : parser_step_kind;
+  assign step_data      = decode_step_valid ? decode_step_data : parser_step_data;
+  assign step_count     = decode_step_valid ? decode_step_count : parser_step_count;
+  assign step_truncated = decode_step_valid && decode_step_truncated;
 
   // TABLE MACROS
   logic        low_write;

@@ -130,6 +130,9 @@ module dse_table_builder
   assign error             = state == TB_CHECK && !(literal_ok && distance_ok);
 
   // SORT
+  // A symbol is picked from the loaded word in one cycle and placed in the next, so that the
+  // priority pick and the position update of its length are registered apart. Only the placing
+  // stage reads and writes the positions, so symbols of one length in a row need no bypass.
   logic [8:0]        total;
   logic [4:0]        sort_word;
   logic [4:0]        sort_words;
@@ -139,14 +142,13 @@ module dse_table_builder
   logic [8:0]        sort_base;
   logic [3:0]        sort_nibble;
   logic [8:0]        sort_symbol;
-  logic [3:0]        sort_length;
   logic [15:0]       sort_mask_next;
-  logic              sort_literal;
   logic [15:1][9:0]  next_position;
   logic [15:1][4:0]  distance_next;
   logic [15:1][2:0][8:0] sort_buffer;
   logic [9:0]        sort_position;
   logic [3:0]        flush_length;
+  logic              flushing;
 
   assign total      = hlit + {3'd0, hdist};
   assign sort_words = 5'((total + 9'd15) >> 4);
@@ -167,15 +169,41 @@ module dse_table_builder
     end
   end
 
-  // The flush walks the lengths through the same buffer port as the sort.
-  logic [3:0] buffer_length;
-
-  assign sort_symbol    = sort_base + {5'd0, sort_nibble};
-  assign sort_length    = state == TB_SORT_FLUSH ? flush_length : sort_lengths[4*sort_nibble +: 4];
-  assign buffer_length  = sort_length;
+  assign sort_symbol    = {sort_base[8:4], sort_nibble};
   assign sort_mask_next = sort_mask & ~(16'd1 << sort_nibble);
-  assign sort_literal   = sort_symbol < hlit;
-  assign sort_position  = next_position[sort_length];
+
+  // Picked symbol
+  logic       pick_valid;
+  logic [8:0] pick_symbol;
+  logic [3:0] pick_length;
+  logic       pick_literal;
+  logic [4:0] pick_distance;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      pick_valid    <= 1'b0;
+      pick_symbol   <= '0;
+      pick_length   <= '0;
+      pick_literal  <= 1'b0;
+      pick_distance <= '0;
+    end else begin
+      pick_valid <= state == TB_SORT_EMIT;
+      if (state == TB_SORT_EMIT) begin
+        pick_symbol   <= sort_symbol;
+        pick_length   <= sort_lengths[4*sort_nibble +: 4];
+        pick_literal  <= sort_symbol < hlit;
+        pick_distance <= 5'(sort_symbol - hlit);
+      end
+    end
+  end
+
+  // The flush walks the lengths through the same buffer port, once the last literal pick is placed.
+  // A distance pick uses other registers, so the flush runs beside it.
+  logic [3:0] port_length;
+
+  assign flushing      = state == TB_SORT_FLUSH && !(pick_valid && pick_literal);
+  assign port_length   = flushing ? flush_length : pick_length;
+  assign sort_position = next_position[port_length];
 
   // A sorted entry carries its code length plus extra bits, so that a long code needs no addition.
   function automatic logic [15:0] sorted_entry(input logic [8:0] symbol, input logic [3:0] code_length);
@@ -189,18 +217,18 @@ module dse_table_builder
   always_comb begin
     sort_word_data = '0;
     sort_write     = 1'b0;
-    if (state == TB_SORT_EMIT && sort_literal) begin
+    if (pick_valid && pick_literal) begin
       for (int lane = 0; lane < 3; lane++) begin
         if (2'(lane) < sort_position[1:0]) begin
-          sort_word_data[16*lane +: 16] = sorted_entry(sort_buffer[sort_length][lane], sort_length);
+          sort_word_data[16*lane +: 16] = sorted_entry(sort_buffer[port_length][lane], port_length);
         end
       end
-      sort_word_data[16*sort_position[1:0] +: 16] = sorted_entry(sort_symbol, sort_length);
+      sort_word_data[16*sort_position[1:0] +: 16] = sorted_entry(pick_symbol, port_length);
       sort_write = sort_position[1:0] == 2'd3;
-    end else if (state == TB_SORT_FLUSH) begin
+    end else if (flushing) begin
       for (int lane = 0; lane < 3; lane++) begin
         if (2'(lane) < sort_position[1:0]) begin
-          sort_word_data[16*lane +: 16] = sorted_entry(sort_buffer[buffer_length][lane], buffer_length);
+          sort_word_data[16*lane +: 16] = sorted_entry(sort_buffer[port_length][lane], port_length);
         end
       end
       sort_write = sort_position[1:0] != 2'd0;
@@ -210,7 +238,7 @@ module dse_table_builder
   logic sort_load;
   logic sort_clock;
 
-  assign sort_load = limits_load || state == TB_SORT_EMIT;
+  assign sort_load = limits_load || pick_valid;
 
   dse_clock_gate u_sort_gate (
     .clk        (clk),
@@ -223,15 +251,15 @@ module dse_table_builder
     if (limits_load) begin
       next_position[length] <= SORTED_BASE + literal_offset;
       distance_next[length] <= distance_offset;
-    end else if (sort_literal) begin
-      next_position[sort_length] <= sort_position + 10'd1;
+    end else if (pick_literal) begin
+      next_position[pick_length] <= sort_position + 10'd1;
       if (sort_position[1:0] != 2'd3) begin
-        sort_buffer[sort_length][sort_position[1:0]] <= sort_symbol;
+        sort_buffer[pick_length][sort_position[1:0]] <= pick_symbol;
       end
     end else begin
-      distance_next[sort_length]                  <= distance_next[sort_length] + 5'd1;
-      distance_list[distance_next[sort_length]]    <= 5'(sort_symbol - hlit);
-      distance_consume[distance_next[sort_length]] <= {1'b0, sort_length} + {1'b0, distance_extra(5'(sort_symbol - hlit))};
+      distance_next[pick_length]                  <= distance_next[pick_length] + 5'd1;
+      distance_list[distance_next[pick_length]]    <= pick_distance;
+      distance_consume[distance_next[pick_length]] <= {1'b0, pick_length} + {1'b0, distance_extra(pick_distance)};
     end
   end
 
@@ -335,8 +363,34 @@ module dse_table_builder
     end
   end
 
+  // A long-code entry carries the code length when every code under its 9-bit prefix has the same
+  // one, that is when the first and the last 15-bit value of the prefix have the same length. The
+  // decoder then reads the sorted symbol at once. Otherwise the field is zero, and the pipeline
+  // carries length 9 in its place.
+  logic [15:10] low_below;
+  logic [15:10] high_below;
+  logic [3:0]   low_length;
+  logic [3:0]   high_length;
+
   always_comb begin
-    first_code_length = 4'd9;
+    for (int index = 10; index <= 15; index++) begin
+      low_below[index]  = 16'({first_code, 6'd0} >> (15 - index)) < literal_limits[index];
+      high_below[index] = 16'({first_code, 6'h3F} >> (15 - index)) < literal_limits[index];
+    end
+    low_length  = 4'd0;
+    high_length = 4'd0;
+    for (int index = 15; index >= 10; index--) begin
+      if (low_below[index]) begin
+        low_length = 4'(index);
+      end
+      if (high_below[index]) begin
+        high_length = 4'(index);
+      end
+    end
+  end
+
+  always_comb begin
+    first_code_length = (low_length == high_length && high_length != 4'd0) ? high_length : 4'd9;
     first_short       = 1'b0;
     for (int index = 9; index >= 1; index--) begin
       if (first_below[index]) begin
@@ -347,9 +401,28 @@ module dse_table_builder
   end
 
   // Kinds carried to the second stage: 0 short code, 1 long code, 2 invalid
-  assign first_kind     = first_short ? 2'd0 : (first_value < literal_limits[15] ? 2'd1 : 2'd2);
-  assign first_position = literal_deltas[first_code_length] + 10'(first_code >> (4'd9 - first_code_length));
-  assign first_rest     = first_index[8:0] >> first_code_length;
+  assign first_kind = first_short ? 2'd0 : (first_value < literal_limits[15] ? 2'd1 : 2'd2);
+
+  // The length of an entry's first code is registered, then its sorted position, and only then are
+  // the macros read, so that the limit compares and the position sum stay off the address pins. A
+  // read waits while the last stage writes the low macro, which is also the port of the following
+  // entries.
+  logic       find_valid;
+  logic [8:0] find_index;
+  logic [3:0] find_length;
+  logic [1:0] find_kind;
+  logic       find_take;
+
+  assign first_position = literal_deltas[find_length] + 10'(reverse9(find_index) >> (4'd9 - find_length));
+  assign first_rest     = find_index >> find_length;
+
+  logic       look_valid;
+  logic [8:0] look_index;
+  logic [3:0] look_length;
+  logic [9:0] look_position;
+  logic [1:0] look_kind;
+  logic [7:0] look_rest;
+  logic       look_read;
 
   logic       stage_valid;
   logic [8:0] stage_index;
@@ -357,8 +430,13 @@ module dse_table_builder
   logic [1:0] stage_lane;
   logic [1:0] stage_kind;
 
-  assign first_issue = state == TB_FIRST && first_index < 10'd512 && !(stage_valid && !stage_index[8])
-                       && !table_write_held;
+  // The first two stages use no macro, so they fill while the distance table is written.
+  logic first_early;
+
+  assign first_early = state == TB_DIST || state == TB_DIST_FILL || state == TB_FIRST;
+  assign look_read   = look_valid && state == TB_FIRST && !table_write_held && !(stage_valid && !stage_index[8]);
+  assign find_take   = find_valid && (!look_valid || look_read);
+  assign first_issue = first_early && first_index < 10'd512 && (!find_valid || find_take);
 
   // Second stage: symbol from the sorted list, following literals from the entry of the rest
   logic [15:0] stage_sorted;
@@ -407,7 +485,8 @@ module dse_table_builder
   always_comb begin
     entry = '0;
     if (stage_kind == 2'd1) begin
-      entry[7:5] = ENTRY_LONG;
+      entry[7:5]   = ENTRY_LONG;
+      entry[37:34] = stage_length == 4'd9 ? 4'd0 : stage_length;
     end else if (stage_kind == 2'd2) begin
       entry[4:0] = 5'd1;
       entry[7:5] = ENTRY_INVALID;
@@ -457,7 +536,7 @@ module dse_table_builder
 
   always_comb begin
     table_write   = table_write_held;
-    table_address = table_write_held ? table_address_held : first_position[9:2];
+    table_address = table_write_held ? table_address_held : look_position[9:2];
     table_data    = table_data_held;
   end
 
@@ -480,7 +559,10 @@ module dse_table_builder
         table_data_next    = sort_word_data;
       end
       TB_SORT_LOAD: begin
-        low_address = {3'd0, sort_word + 5'd1};
+        low_address        = {3'd0, sort_word + 5'd1};
+        table_write_next   = sort_write;
+        table_address_next = sort_position[9:2];
+        table_data_next    = sort_word_data;
       end
       TB_SORT_FLUSH: begin
         table_write_next   = sort_write;
@@ -498,7 +580,7 @@ module dse_table_builder
           low_write   = 1'b1;
           low_address = stage_index[7:0];
         end else begin
-          low_address = first_rest[7:0];
+          low_address = look_rest;
         end
         high_write = stage_valid && stage_index[8];
       end
@@ -545,7 +627,7 @@ module dse_table_builder
           end
         end
         TB_SORT_FLUSH: begin
-          if (flush_length == 4'd15) begin
+          if (flushing && flush_length == 4'd15) begin
             state <= TB_DIST_START;
           end
         end
@@ -563,7 +645,7 @@ module dse_table_builder
           end
         end
         TB_FIRST: begin
-          if (first_index == 10'd512 && !stage_valid) begin
+          if (first_index == 10'd512 && !find_valid && !look_valid && !stage_valid) begin
             state <= TB_DONE;
           end
         end
@@ -595,6 +677,16 @@ module dse_table_builder
       walk_left       <= '0;
       walk_buffer     <= '0;
       first_index     <= '0;
+      find_valid      <= 1'b0;
+      find_index      <= '0;
+      find_length     <= '0;
+      find_kind       <= '0;
+      look_valid      <= 1'b0;
+      look_index      <= '0;
+      look_length     <= '0;
+      look_position   <= '0;
+      look_kind       <= '0;
+      look_rest       <= '0;
       stage_valid     <= 1'b0;
       stage_index     <= '0;
       stage_length    <= '0;
@@ -610,11 +702,13 @@ module dse_table_builder
         literal_offset  <= '0;
         distance_offset <= '0;
       end else if (state == TB_LIMITS) begin
-        // After length 15 the first-code registers hold twice the final limit.
+        // After length 15 the first-code registers hold twice the final limit. A set over-subscribed
+        // at length L leaves first(L + 1) above 2^(L + 1), so the first code of each length is checked
+        // instead of its limit, and the completeness test after length 15 covers the last length.
         literal_first   <= {literal_limit[15:0], 1'b0};
         distance_first  <= {distance_limit[15:0], 1'b0};
-        literal_over    <= literal_over || literal_limit > (17'd1 << length);
-        distance_over   <= distance_over || distance_limit > (17'd1 << length);
+        literal_over    <= literal_over || literal_first > (17'd1 << length);
+        distance_over   <= distance_over || distance_first > (17'd1 << length);
         literal_offset  <= literal_offset + {1'b0, (literal_count + 9'd3) & 9'h1FC};
         distance_offset <= distance_offset + distance_count;
         if (length != 4'd15) begin
@@ -635,7 +729,7 @@ module dse_table_builder
 
       if (state == TB_SORT_LOAD) begin
         flush_length <= 4'd1;
-      end else if (state == TB_SORT_FLUSH) begin
+      end else if (flushing) begin
         flush_length <= flush_length + 4'd1;
       end
 
@@ -666,15 +760,39 @@ module dse_table_builder
 
       if (state == TB_DIST_START) begin
         first_index <= '0;
+        find_valid  <= 1'b0;
+        look_valid  <= 1'b0;
         stage_valid <= 1'b0;
-      end else if (state == TB_FIRST) begin
-        stage_valid <= first_issue;
+      end else if (first_early) begin
         if (first_issue) begin
-          first_index  <= first_index + 10'd1;
-          stage_index  <= first_index[8:0];
-          stage_length <= first_code_length;
-          stage_lane   <= first_position[1:0];
-          stage_kind   <= first_kind;
+          first_index <= first_index + 10'd1;
+          find_index  <= first_index[8:0];
+          find_length <= first_code_length;
+          find_kind   <= first_kind;
+        end
+        if (first_issue) begin
+          find_valid <= 1'b1;
+        end else if (find_take) begin
+          find_valid <= 1'b0;
+        end
+        if (find_take) begin
+          look_index    <= find_index;
+          look_length   <= find_length;
+          look_position <= first_position;
+          look_kind     <= find_kind;
+          look_rest     <= first_rest[7:0];
+        end
+        if (find_take) begin
+          look_valid <= 1'b1;
+        end else if (look_read) begin
+          look_valid <= 1'b0;
+        end
+        stage_valid <= look_read;
+        if (look_read) begin
+          stage_index  <= look_index;
+          stage_length <= look_length;
+          stage_lane   <= look_position[1:0];
+          stage_kind   <= look_kind;
         end
       end
     end

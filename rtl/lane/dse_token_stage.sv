@@ -13,6 +13,7 @@ module dse_token_stage
   input  logic [4:0]  step_symbol,
   input  logic [3:0]  step_offset,
   input  logic [3:0]  step_extra,
+  input  logic        step_truncated,   // the step reads past the body
   input  logic [31:0] end_aux,
 
   output logic        stall,
@@ -39,38 +40,60 @@ module dse_token_stage
   logic [4:0]  first_symbol;
   logic [3:0]  first_offset;
   logic [3:0]  first_extra;
+  logic        first_truncated;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_valid  <= 1'b0;
-      first_kind   <= '0;
-      first_data   <= '0;
-      first_count  <= '0;
-      first_symbol <= '0;
-      first_offset <= '0;
-      first_extra  <= '0;
+      first_valid     <= 1'b0;
+      first_kind      <= '0;
+      first_data      <= '0;
+      first_count     <= '0;
+      first_symbol    <= '0;
+      first_offset    <= '0;
+      first_extra     <= '0;
+      first_truncated <= 1'b0;
     end else if (!stall) begin
-      first_valid  <= step_valid;
-      first_kind   <= step_kind;
-      first_data   <= step_data;
-      first_count  <= step_count;
-      first_symbol <= step_symbol;
-      first_offset <= step_offset;
-      first_extra  <= step_extra;
+      first_valid     <= step_valid;
+      first_kind      <= step_kind;
+      first_data      <= step_data;
+      first_count     <= step_count;
+      first_symbol    <= step_symbol;
+      first_offset    <= step_offset;
+      first_extra     <= step_extra;
+      first_truncated <= step_truncated;
     end
   end
 
   // STAGE 2
   logic [12:0] extra_value;
-  logic [15:0] base_value;
+  logic [15:0] value_less;
   logic        second_valid;
   logic [2:0]  second_kind;
   logic [31:0] second_data;
   logic [2:0]  second_count;
-  logic [15:0] second_value;
+  logic [15:0] second_value;   // length less 3 or distance less 1
 
   assign extra_value = 13'(first_data >> first_offset) & 13'((14'd1 << first_extra) - 14'd1);
-  assign base_value  = first_kind == STEP_LEN ? {7'd0, length_base(first_symbol)} : distance_base(first_symbol);
+
+  // A length less 3 and a distance less 1 have zeros where their extra bits go, so this stage forms
+  // them with an OR, and the offset is added in the third stage from registers.
+  always_comb begin
+    if (first_kind == STEP_LEN) begin
+      if (first_symbol < 5'd8) begin
+        value_less = {11'd0, first_symbol};
+      end else if (first_symbol == 5'd28) begin
+        value_less = 16'd255;
+      end else begin
+        value_less = (16'({1'b1, first_symbol[1:0]}) << first_extra) | {3'd0, extra_value};
+      end
+    end else begin
+      if (first_symbol < 5'd4) begin
+        value_less = {11'd0, first_symbol};
+      end else begin
+        value_less = (16'({1'b1, first_symbol[0]}) << first_extra) | {3'd0, extra_value};
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -81,10 +104,10 @@ module dse_token_stage
       second_value <= '0;
     end else if (!stall) begin
       second_valid <= first_valid;
-      second_kind  <= first_kind;
-      second_data  <= first_data;
+      second_kind  <= first_truncated ? STEP_ERROR : first_kind;
+      second_data  <= first_truncated ? {28'd0, ERR_TRUNCATED} : first_data;
       second_count <= first_count;
-      second_value <= base_value + {3'd0, extra_value};
+      second_value <= value_less;
     end
   end
 
@@ -98,7 +121,7 @@ module dse_token_stage
   logic [16:0] produced_sum;
   logic [15:0] produced_next;
 
-  assign too_far = second_value > produced;
+  assign too_far = second_value >= produced;
 
   always_comb begin
     produced_sum = {1'b0, produced};
@@ -110,7 +133,15 @@ module dse_token_stage
     produced_next = produced_sum > 17'd32768 ? 16'd32768 : produced_sum[15:0];
   end
 
-  assign kill = !stall && second_valid && !drop && second_kind == STEP_DIST && too_far;
+  // A distance error stops the parser and the units one cycle after the ERROR token is loaded. Steps
+  // taken in that cycle are dropped with the rest of the body.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kill <= 1'b0;
+    end else begin
+      kill <= !stall && second_valid && !drop && second_kind == STEP_DIST && too_far;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -148,7 +179,7 @@ module dse_token_stage
             produced  <= produced_next;
           end
           STEP_LEN: begin
-            pending_length <= second_value[8:0];
+            pending_length <= second_value[8:0] + 9'd3;
           end
           STEP_DIST: begin
             tok_valid <= 1'b1;
@@ -159,7 +190,7 @@ module dse_token_stage
             end else begin
               tok_kind <= TOK_COPY;
               tok_len  <= pending_length;
-              tok_dist <= second_value;
+              tok_dist <= second_value + 16'd1;
               produced <= produced_next;
             end
           end

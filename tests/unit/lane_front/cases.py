@@ -237,6 +237,12 @@ def build_cases(seed):
     complete = encode.limited_lengths([1] * 286, 15)
     add("distance-incomplete", header_only(complete, [2, 2]), 0)
     add("distance-over", header_only(complete, [1, 1, 1]), 0)
+    # Six codes of length 1 reach twice the full limit at length 15, which looks complete in 16 bits
+    add("distance-over-wrap", header_only(complete, [1] * 6), 0)
+    # Sets that are over-subscribed at length 15 only
+    deep = [length + 1 for length in range(14)] + [15] + [0] * 241 + [15]
+    add("litlen-over-15", header_only(deep[:15] + [15] + deep[16:], [1]), 0)
+    add("distance-over-15", header_only(deep, [length + 1 for length in range(14)] + [15, 15, 15]), 0)
     add("repeat-first", header_only([8] * 257, [1], symbols=[(16, 2, 0)] + [(8, 0, 0)] * 255), 0)
     add("repeat-past-end", header_only([8] * 257, [1],
                                        symbols=[(8, 0, 0)] * 250 + [(18, 7, 127)]), 0)

@@ -17,7 +17,7 @@ endmodule
 MODEL
 
 if [ ! -x "$build/obj/Vtb_lane_front" ] || [ -n "$REBUILD" ]; then
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --assert \
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j ${JOBS:-4} --assert \
     --top-module tb_lane_front -Mdir "$build/obj" \
     "$root/rtl/common/dse_pkg.sv" "$root/rtl/lane/dse_deflate_pkg.sv" \
     "$root/rtl/common/dse_clock_gate.sv" "$root/rtl/common/dse_sram_256x64.sv" \

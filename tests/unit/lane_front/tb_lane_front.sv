@@ -222,7 +222,7 @@ module tb_lane_front;
     if (debug && rst_n) begin
       $display("%0d P%0d D%0d L%0d B%0d n%0d m%0d t%0d c%0d w%h step%0d/%0d stall%0d pop%0d", cycle,
                dut.u_parser.state, dut.u_decoder.state, dut.u_lengths.state, dut.u_builder.state,
-               dut.count, dut.merged_count, dut.tail, dut.consume, dut.window[31:0], dut.step_valid,
+               dut.count, dut.u_window.merged_count, dut.tail, dut.consume, dut.window[31:0], dut.step_valid,
                dut.step_kind, dut.stall, dut.pop);
     end
   end
