@@ -27,7 +27,7 @@ FORCE:
 
 # SYNTHESIS
 $(BUILD)/%/synth/synth.v: FORCE
-	$(MAKE) -f flow/synth/synth.mk LEVEL=$* OUT=$(BUILD)/$*/synth
+	@$(MAKE) -s --no-print-directory -f flow/synth/synth.mk LEVEL=$* OUT=$(BUILD)/$*/synth
 
 # STAGES
 # Each stage reads the previous database and writes its own. A stage runs again when the

@@ -43,7 +43,9 @@ set_input_delay {*}$outside -min 0 [get_ports out_credit]
 # REGISTER WINDOW
 set_input_delay {*}$outside -max 750 [get_ports cfg_*]
 set_input_delay {*}$outside -min 0 [get_ports cfg_*]
-set_output_delay {*}$outside -max 750 [get_ports sts_*]
+# The top merges the five windows' answers by OR before the bridge's answer register, which took up to 850 ps
+# after the pin at placement, so the answers leave the partition within 310 ps.
+set_output_delay {*}$outside -max 900 [get_ports sts_*]
 set_output_delay {*}$outside -min 0 [get_ports sts_*]
 
 # SCAN

@@ -7,7 +7,7 @@ Every partition port is registered at the partition edge (interface specificatio
 path that the partition pin splits in two. These notes give the outlines that the floorplan takes,
 the share of each path on either side of the pin, and the register stages from a lane's output to
 the east edge. All figures were read at placement: global placement, electrical repair and setup
-repair at SS and FF, ideal clocks, wires estimated from placement. Nothing here has been routed.
+repair at SS and FF, ideal clocks and wires estimated from placement. Nothing has been routed yet.
 
 Outlines
 --------
@@ -22,48 +22,49 @@ over the core. The core is the outline less a 1.08 um margin on every side.
      - Outline (um)
      - Core (um2)
      - Macros (um2)
-     - Standard cells, placed (um2)
+     - Cells at placement (um2)
      - Utilization (target)
    * - lane
      - 256.128 x 143.376
-     - 35,865
+     - 35,862
      - 13,343
-     - LANE_CELLS
-     - LANE_UTIL (52 +- 2)
+     - 5,147
+     - 51.6% (52 +- 2)
    * - scan partition
      - 85.200 x 298.752
-     - 24,629
+     - 24,606
      - 12,289
-     - SCAN_CELLS
-     - SCAN_UTIL (54 +- 2)
+     - 946
+     - 53.8% (54 +- 2)
    * - top
      - 645.456 x 322.752
-     - 206,936
-     - five partitions
-     - TOP_CELLS
+     - 206,155
+     - 172,344 (partitions)
+     - 2,675
      - no target
 
 The plan's first shapes (234 x 137 and 101 x 285 um) gave 60% in the lane and 43% in the scan
-partition with the synthesized netlists of that time, so both were resized. The standard-cell area
-changed by less than 1% from the synthesized netlist to the repaired placement in both partitions,
-so the outlines follow from the synthesized area.
+partition, so both were resized. The outlines follow from the placed cell area, not the synthesized
+one. Scan flops, taps and repair buffers added 14% to the lane's cells between floorplan and
+placement, and 47% to the scan partition's, whose wires between the four corners of automata took
+about 1,000 buffers.
 
 **Lane.** The eleven macros stand in one row on the north edge, 84 um deep: the two first-level
-tables stacked, the second-level table, and the eight history banks in facing pairs. That is ten
-macro columns of 16.72 um, so the width sets the five logic channels between them, 17.35 um each at
-this width. The core area is the macro and cell area over 0.52, about 35,860 um2. How it splits into
-width and height is set by the top's aspect ratio (below), which gives a height of 143.376 um and a
-band of 57 um under the macros for the rest of the logic.
+tables stacked, the second-level table, and the eight history banks in pairs that face each other.
+That is ten macro columns of 16.72 um, and the width sets the five logic channels between them,
+17.3 um each. The core area is the macro and cell area over 0.52, about 35,500 um2. How it splits
+into width and height is set by the top's aspect ratio (below), which gives a height of 143.376 um
+and a band of 57 um under the macros for the rest of the logic.
 
 **Scan partition.** It is the full-height column of the top, so its height is two lane rows and
 the channel between them, 2 x 143.376 + 12 = 298.752 um. Its width then follows from 54%: 12,289 um2
 of macros and about 1,000 um2 of cells over 0.54 and a core height of 296.6 um give a core width of
 83 um. Two automata still fit side by side. Their four transition macros take 4 x 16.72 = 66.88 um,
 and the two state-loop channels get 8.08 um each, of which 4.08 um has rows between the 2 um
-keep-outs. The loop logic of an automaton is about 200 um2, so it fills that strip and spills into
-the band between the north and south automata, within 90 um of the macro pins. The class maps sit
-at the outer edges under and over the transition macros. A single column of automata would need
-four transition macros stacked, 336 um, which is taller than the column.
+keep-outs. An automaton's loop logic is about 200 um2, so it fills that strip and spills into the
+band between the north and south automata, within 90 um of the macro pins. The class maps sit at
+the outer edges next to the transition macros. A single column of automata would stack four
+transition macros, 336 um, which is taller than the column.
 
 **Top.** The lanes form a 2 x 2 array with 12 um channels between partitions and along the die
 edge, and the scan column stands east of them:
@@ -79,9 +80,10 @@ partition is resized.
 Channels
 --------
 
-Every channel is 12 um wide. The partitions keep a 1 um keep-out at the top, which leaves 10 um of
+Every channel is 12 um wide. The partitions have a 1 um keep-out in the top, which leaves 10 um of
 rows in each channel. M7 runs vertically over the partitions, so east-west wiring of the top uses
-the channels only, and the scan column can only be passed at its north and south ends.
+the channels only, and the scan column can be passed only at its north and south ends. The top's own
+cells (13,018 instances, 2,675 um2) fill about 8% of the 33,900 um2 of channels.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +103,7 @@ the channels only, and the scan column can only be passed at its north and south
      - register window and bridge logic
    * - east of the lanes
      - x 536.256 to 548.256
-     - hop registers of lanes 1 and 3, scan partition inputs and register requests
+     - hop registers of lanes 1 and 3, scan partition inputs, requests and answers
    * - east edge
      - x 633.456 to 645.456
      - egress FIFOs, credit counters and east registers, next to the ``eg_*`` pins
@@ -109,87 +111,107 @@ the channels only, and the scan column can only be passed at its north and south
      - y 0 to 12
      - AHB-Lite slave and ``hclk`` registers, next to the bus pins
 
-TOP_CHANNEL_NOTE
-
 Port budgets
 ------------
 
 The period is 1,250 ps with 40 ps of setup uncertainty, so a crossing has 1,210 ps less the setup
-of the capturing register. The partition side of every port is short, since its register is next
-to the pin, and the top side carries the channel wire. We therefore give the top 750 ps and the
-partition 460 ps:
+of the capturing register. The partition side of a port is short, since its register is next to
+the pin, and the top side carries the channel wire. We therefore give the top 750 ps and the
+partition 460 ps on most ports:
 
 - An input delay of 750 ps leaves the partition 460 ps from its pin, through the port buffer, to the
   setup of its input register.
 - An output delay of 750 ps leaves the partition 460 ps from the clock to its pin, for the output
   register, the port buffer and the 10 fF load of the constraints.
-- The top keeps 750 ps for its own register, its wire and, for the register answers, the OR of the
-  five windows' answers.
+- The top keeps 750 ps for its own register and the wire.
+
+The table gives the input and output delays of the functional constraints. The same numbers stand
+in each partition's sign-off configuration (``[[timing.port]]``) as the least delay that sign-off
+accepts. In shift mode every port has 5,000 ps, half of the 10 ns shift period. The last two columns
+were read at the placement of the top, with the partitions' views: the longest wire from a top
+register to a pin (Manhattan distance), and the arrival at the pin (input) or the top's delay from
+the pin to its register (output).
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Lane, in / out (ps)
-     - Scan partition, in / out (ps)
+     - Lane in / out (ps)
+     - Scan in / out (ps)
      - Other end in the top
-     - Longest top wire at placement
-   * - ``in_*``, ``in_ready``
-     - 750 / 750
+     - Longest wire (um)
+     - Top side (ps)
+   * - ``in_*``
      - 750 / --
-     - beat buffer link registers (lane), hop registers (scan)
-     - WIRE_LINK
-   * - ``out_*``
+     - 750 / --
+     - link registers (lane), hop registers (scan)
+     - 101, 278
+     - 255, 509
+   * - ``in_ready``, ``out_*``
      - -- / 750
      - -- / 750
      - hop registers (lane), egress FIFO entries (scan)
-     - WIRE_OUT
+     - 128, 111
+     - 59, 103
    * - ``out_credit``
      - 800 / --
      - --
      - credit register of the egress channel
-     - WIRE_CREDIT
-   * - ``cfg_*``, ``sts_*``
-     - 750 / 750
-     - 750 / 750
-     - core registers and bridge
-     - WIRE_CFG
+     - 72
+     - 253
+   * - ``cfg_*``
+     - 750 / --
+     - 750 / --
+     - request registers of the core registers
+     - 190, 282
+     - 317, 443
+   * - ``sts_*``
+     - -- / 900
+     - -- / 900
+     - answer register of the bridge, through the OR of five windows
+     - 171, 247
+     - 739, 865
    * - ``rst_n``
      - 750 / --
      - 750 / --
      - reset distribution registers
-     - WIRE_RST
+     - 21, 92
+     - 177, 276
    * - ``scan_in``, ``scan_out``
      - 750 / 750
      - 750 / 750
      - top scan ports
-     - not judged in ``func``
+     - --
+     - --
 
-The same numbers stand in each partition's functional constraints and, as the least port delay that
-sign-off accepts, in its sign-off configuration (``[[timing.port]]``). In shift mode every port has
-5,000 ps, half of the 10 ns shift period.
+Where two figures stand in a cell, the first is for the lanes and the second for the scan partition.
 
-Notes on single numbers:
+Single numbers:
 
+- ``sts_*`` has 900 ps. The five windows' answers are merged by OR and cross the top to the
+  bridge's answer register. At placement that took 739 ps from a lane pin and 865 ps from the scan
+  partition's pin, more than 750. The partitions register their answers at the edge and reached
+  their pins after 182 ps (lane ``sts_ack``) and 191 ps (scan), within the 310 ps that remain. The
+  lane's slowest answer bit (``sts_rdata[24]``) kept 38 ps.
 - ``out_credit`` has 800 ps. The egress sits in the east edge channel, and a credit for lane 0 or 2
-  that left from there would go round the north or south end of the scan column and back along the
-  central channel, about 700 um. Placed, the credit register stands next to the lane (WIRE_CREDIT),
-  and the long wire is inside the top, between the egress read and that register.
-- ``rst_n`` is registered at the lane's port, as every other input. Before that register was added,
-  the port fed every flop of the lane, and the lane had 500 ps on its side for the buffer tree.
-- The lane's outputs were the tightest partition side at placement: PORT_SLACK_LANE. In the scan
-  partition: PORT_SLACK_SCAN.
+  that left from there would go round an end of the scan column and back along the central channel,
+  about 700 um. Placed, the credit register stands within 72 um of the lane pin, and the long wire
+  is inside the top, before that register.
+- ``rst_n`` is registered at the lane's port like every other input. The lane had 500 ps on its side
+  while the port fed every flop of the lane.
+- The scan partition's register answers leave on its west edge, beside the requests. On the east
+  edge they had to go round the scan column, 349 um to the first gate of the merge, and now take
+  247 um.
 
-The register answers (``sts_*``) of the scan partition leave on its west edge, next to the requests.
-On the east edge they had to go round the scan column to the register window, and that path
-arrived at the bridge's answer register 860 ps after the scan pin, more than the top's 750 ps.
+The tightest partition sides at placement were the lane's ``sts_rdata[24]`` (38 ps) and ``in_first``
+(201 ps), and the scan partition's ``sts_rdata[16]`` (106 ps) and ``rst_n`` (185 ps).
 
 Lane-to-east latency
 --------------------
 
 A beat takes nine cycles from the lane's output register to the east register (plan, section
-"Budgets"). Each stage is one register-to-register path, and none needs a further pipeline register
-in the channels.
+"Budgets"). Each stage is one register-to-register path, and no channel needs a further pipeline
+register.
 
 .. list-table::
    :header-rows: 1
@@ -201,11 +223,11 @@ in the channels.
    * - 0
      - lane output register
      - lane, at its ``out_*`` pins
-     - port buffer, then the channel to the hop register (LAT_0)
+     - port buffer and up to 128 um to the hop register
    * - 1
      - top hop register (``hop_*``)
-     - central channel, by the lane's pins
-     - channel wire to the scan partition's ``in_*`` pins (LAT_1)
+     - central channel, next to the lane's pins
+     - up to 278 um to the scan partition's ``in_*`` pins (lanes 0 and 2), arrival 509 ps
    * - 2 to 7
      - scan partition stages S1 to S6
      - scan partition
@@ -213,8 +235,19 @@ in the channels.
    * - 8
      - egress FIFO entry
      - east edge channel
-     - FIFO head select, credit check
+     - FIFO head select and credit check, 111 um from the scan partition's pins
    * - 9
      - east register
      - east edge channel, at the ``eg_*`` pins
      - ``eg_*`` pins
+
+Open points
+-----------
+
+- The budgets hold against ideal clocks. Once the trees are built, the constraints count each port
+  delay from the mean clock arrival at the registers, and the port paths are read again.
+- ``eg_credit`` reaches the load enable of the east registers in the same cycle, and its 625 ps
+  budget left 2 ps of slack at placement (between -0.4 and +3 ps over four runs). It is the top's
+  worst path.
+- The top's scan ports sit at the west end of the south edge, up to 540 um from the scan partition's
+  chain ends, against a 250 ps functional budget.

@@ -20,6 +20,11 @@ sdc = ["constraints/dse_lane.shift.sdc"]
 
 # PORT BUDGETS
 [[timing.port]]
+name = ["sts_*"]
+modes = ["func"]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]
 name = ["out_credit"]
 modes = ["func"]
 input_ns = [0.0, 0.8]

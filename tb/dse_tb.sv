@@ -142,12 +142,16 @@ module dse_tb;
   int unsigned watchdog_cycles;
   bit checks_armed;
   int reset_low_cycles;
+  int release_edges;
+  bit release_ready;
   int west_stall_cycles;
   int west_stall_limit;
+  int west_stall_longest;
   bit finishing;
 
   always @(posedge clk) begin
     cycle++;
+    release_edges = rst_n ? release_edges + 1 : 0;
     if (cycle > watchdog_cycles && !finishing) begin
       miss($sformatf("watchdog: the run did not end within %0d cycles", watchdog_cycles));
       for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -161,24 +165,36 @@ module dse_tb;
   end
 
   // RESET AND STALL CHECKS
-  // The core takes its reset through a synchronizer and a register tree, so the ports are judged from
-  // the fifth cycle of a reset on.
+  // in_ready is gated by the synchronizer, which asserts at once. The east register takes its reset
+  // through the register tree, so eg_valid is judged from the fifth cycle of a reset on.
   always @(negedge clk) begin
     if (!rst_n) begin
       reset_low_cycles++;
     end else begin
       reset_low_cycles = 0;
     end
+    // The core leaves reset at the fifth clk edge after rst_n rises (two synchronizer and two
+    // distribution edges), and in_ready may rise only from then on.
+    if (checks_armed && rst_n && release_edges >= 1 && release_edges <= 4 && in_ready) begin
+      miss($sformatf("in_ready high %0d clk edges after rst_n rose", release_edges));
+    end
+    release_ready = rst_n && (release_ready || in_ready);
+    if (checks_armed && rst_n && release_edges == 8 && !release_ready) begin
+      miss("in_ready still low 8 clk edges after rst_n rose");
+    end
+    if (checks_armed && reset_low_cycles > 0 && in_ready) begin
+      miss($sformatf("in_ready high in cycle %0d of rst_n low", reset_low_cycles));
+    end
     if (checks_armed && reset_low_cycles > 4) begin
-      if (in_ready) begin
-        miss($sformatf("in_ready high in the %0dth cycle of rst_n low", reset_low_cycles));
-      end
       if (eg_valid != 4'd0) begin
         miss($sformatf("eg_valid %b in the %0dth cycle of rst_n low", eg_valid, reset_low_cycles));
       end
     end
     if (rst_n && in_valid && !in_ready) begin
       west_stall_cycles++;
+      if (west_stall_cycles > west_stall_longest) begin
+        west_stall_longest = west_stall_cycles;
+      end
       if (west_stall_limit > 0 && west_stall_cycles == west_stall_limit) begin
         miss($sformatf("the west stream has waited %0d cycles for in_ready", west_stall_limit));
       end
@@ -405,6 +421,133 @@ module dse_tb;
                    rows, cycle - start));
   endtask
 
+  // Random tables over sixteen states whose numbers use every state bit, so that each entry, each
+  // flag bit and each bit of the state loop can show at the east edge. The maps give every byte a
+  // random class and every class pair a random pair class.
+  task automatic load_random_tables(logic [3:0] mask, int unsigned seed);
+    logic [7:0] states [16];
+    logic [127:0] word;
+    logic [27:0] map;
+    logic [3:0] flags0;
+    logic [3:0] flags1;
+    logic [31:0] command;
+    int unsigned random_state;
+    int writes;
+    int unsigned start;
+
+    states = '{8'h00, 8'h01, 8'h02, 8'h04, 8'h08, 8'h10, 8'h20, 8'h40, 8'h80, 8'hFF, 8'h5A, 8'hA5, 8'h3C,
+               8'hC3, 8'h0F, 8'hF0};
+    random_state = seed;
+    writes = 0;
+    start = cycle;
+    for (int automaton = 0; automaton < CHANNELS; automaton++) begin
+      if (!mask[automaton]) begin
+        continue;
+      end
+
+      // byte-class maps and pair-class map
+      for (int target = 0; target < 3; target++) begin
+        for (int address = 0; address < 64; address++) begin
+          map = '0;
+          for (int field = 0; field < 4; field++) begin
+            map[7 * field +: 4] = 4'(random_below(random_state, 16));
+          end
+          word = {100'h0, map};
+          if (stage_model[31:0] !== word[31:0]) begin
+            u_ahb.queue_write(scan_register(STAGE0), word[31:0]);
+            stage_model[31:0] = word[31:0];
+            writes++;
+          end
+          command = {18'h0, 2'(automaton), 1'b0, 3'(target), 8'(address)};
+          u_ahb.queue_write(scan_register(COMMIT), command);
+          commit_model(command);
+          writes++;
+        end
+      end
+
+      // transition rows of the sixteen states, flags on about one byte in four
+      for (int state = 0; state < 16; state++) begin
+        for (int target = 3; target < 5; target++) begin
+          for (int entry = 0; entry < 8; entry++) begin
+            flags0 = 4'(random_below(random_state, 16)) & 4'(random_below(random_state, 16));
+            flags1 = 4'(random_below(random_state, 16)) & 4'(random_below(random_state, 16));
+            word[16 * entry +: 16] = {flags1, flags0, states[random_below(random_state, 16)]};
+          end
+          for (int stage = 0; stage < 4; stage++) begin
+            if (stage_model[32 * stage +: 32] !== word[32 * stage +: 32]) begin
+              u_ahb.queue_write(scan_register(STAGE0 + 8'(4 * stage)), word[32 * stage +: 32]);
+              stage_model[32 * stage +: 32] = word[32 * stage +: 32];
+              writes++;
+            end
+          end
+          command = {18'h0, 2'(automaton), 1'b0, 3'(target), states[state]};
+          u_ahb.queue_write(scan_register(COMMIT), command);
+          commit_model(command);
+          writes++;
+        end
+      end
+    end
+    u_ahb.wait_all();
+    note($sformatf("random tables in automata %b with %0d writes in %0d cycles", mask, writes, cycle - start));
+  endtask
+
+  // Core write and read pairs across the release of rst_n. A transfer whose address phase comes
+  // more than four hclk cycles after the release must be answered OKAY, because core_down falls
+  // after two synchronizer edges and one register. Every read must return the last write taken.
+  task automatic release_core_at(realtime release_time, string label);
+    int ids [$];
+    int id;
+    int first_okay;
+    bit okay;
+    logic [7:0] written;
+    realtime phase;
+
+    if (release_time - 2.0 * hclk_period > $realtime) begin
+      #(release_time - 2.0 * hclk_period - $realtime);
+    end
+    for (int pair = 0; pair < 6; pair++) begin
+      ids.push_back(u_ahb.post_write(IRQ_ENABLE, 32'(8'h11 * (pair + 1)), ANY));
+      ids.push_back(u_ahb.post_read(IRQ_ENABLE, ANY));
+    end
+    if (release_time > $realtime) begin
+      #(release_time - $realtime);
+    end
+    rst_n = 1'b1;
+    u_ahb.wait_done(ids[$]);
+
+    first_okay = -1;
+    written = 8'h00;
+    foreach (ids[index]) begin
+      id = ids[index];
+      if (u_ahb.response_abandoned(id)) begin
+        continue;
+      end
+      okay = !u_ahb.response_error(id);
+      phase = u_ahb.response_address_time(id) - release_time;
+      if (okay && first_okay < 0) begin
+        first_okay = index;
+        note($sformatf("%s: first core transfer taken %0.2f hclk cycles after rst_n rose", label,
+                       phase / hclk_period));
+      end
+      if (!okay && first_okay >= 0) begin
+        miss($sformatf("%s: core transfer %0d answered ERROR after an OKAY one", label, index));
+      end else if (!okay && phase > 4.0 * hclk_period) begin
+        miss($sformatf("%s: core transfer %0d answered ERROR %0.2f hclk cycles after rst_n rose", label, index,
+                       phase / hclk_period));
+      end
+      if (okay && index % 2 == 0) begin
+        written = 8'(8'h11 * (index / 2 + 1));
+      end else if (okay && u_ahb.response_data(id)[7:0] !== written) begin
+        miss($sformatf("%s: IRQ_ENABLE reads %02h after rst_n, %02h written", label, u_ahb.response_data(id)[7:0],
+                       written));
+      end
+    end
+    if (first_okay < 0) begin
+      miss($sformatf("%s: no core transfer taken after rst_n rose", label));
+    end
+    u_ahb.write(IRQ_ENABLE, 32'h0);
+  endtask
+
   // Traffic until every dispatched body has ended on its channel
   task automatic drain(int limit = 200000);
     int unsigned start;
@@ -531,11 +674,23 @@ module dse_tb;
     return total;
   endfunction
 
+  function automatic int sink_lowest_credits(int channel);
+    case (channel)
+      0: return u_sink0.lowest_credits;
+      1: return u_sink1.lowest_credits;
+      2: return u_sink2.lowest_credits;
+      default: return u_sink3.lowest_credits;
+    endcase
+  endfunction
+
   // Window from the cycle after the last channel passes its body's first 1,024 bytes to the cycle
-  // before the first channel sends its body's last data byte
+  // before the first channel sends its body's last data byte. Both events are seen at the east edge,
+  // where they arrive LANE_TO_EAST cycles after the lane output register, so the lane-side window
+  // is printed beside the east one. dse_top stops the run if any beat takes another latency.
   function automatic real window_rate(int first_dispatch, string label, bit figure);
     int unsigned window_start;
     int unsigned window_end;
+    int unsigned warm_cycles;
     int dispatch;
     int bytes;
     int total;
@@ -554,9 +709,11 @@ module dse_tb;
         miss($sformatf("%s: channel %0d has no body of 1,024 bytes or more", label, channel));
         return 0.0;
       end
-      $display("WARMUP %s channel %0d tag %02h: first byte %0d cycles and byte 1,024 %0d cycles after the first beat",
+      warm_cycles = warm_cycle[dispatch] - first_data_cycle[dispatch] + 1;
+      $display("WARMUP %s channel %0d tag %02h: first byte %0d cycles after the first beat, bytes 1 to 1,024 in %0d cycles, %0.4f bytes per cycle",
                label, channel, dispatch_tag[dispatch], first_data_cycle[dispatch] - dispatch_cycle[dispatch],
-               warm_cycle[dispatch] - dispatch_cycle[dispatch]);
+               warm_cycles, real'(trace_sum(channel, first_data_cycle[dispatch], warm_cycle[dispatch]))
+                            / real'(warm_cycles));
       if (warm_cycle[dispatch] + 1 > window_start) begin
         window_start = warm_cycle[dispatch] + 1;
       end
@@ -576,8 +733,9 @@ module dse_tb;
       $display("RATE %s channel %0d: %0d bytes in %0d cycles, %0.4f bytes per cycle", label, channel, bytes,
                length, real'(bytes) / real'(length));
     end
-    $display("WINDOW %s: cycles %0d to %0d (%0d cycles), %0d bytes, %0.4f bytes per cycle", label,
-             window_start - trace_base, window_end - trace_base, length, total, real'(total) / real'(length));
+    $display("WINDOW %s: east cycles %0d to %0d, lane cycles %0d to %0d (latency %0d), %0d cycles, %0d bytes, %0.4f bytes per cycle",
+             label, window_start - trace_base, window_end - trace_base, window_start - trace_base - LANE_TO_EAST,
+             window_end - trace_base - LANE_TO_EAST, LANE_TO_EAST, length, total, real'(total) / real'(length));
     if (figure) begin
       $display("FIGURE bytes_per_cycle %0.4f", real'(total) / real'(length));
     end
@@ -608,8 +766,11 @@ module dse_tb;
     finishing = 0;
     checks_armed = 0;
     reset_low_cycles = 0;
+    release_edges = 0;
+    release_ready = 0;
     west_stall_cycles = 0;
     west_stall_limit = 0;
+    west_stall_longest = 0;
     watchdog_cycles = 400000;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     trace_on = 0;

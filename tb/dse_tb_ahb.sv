@@ -38,6 +38,7 @@ module dse_tb_ahb
   logic [31:0] read_data [SLOTS];
   int waits [SLOTS];
   realtime done_time [SLOTS];
+  realtime address_time [SLOTS];
   int posted;
   int issued;
 
@@ -116,6 +117,7 @@ module dse_tb_ahb
     error_seen[slot] = 0;
     read_data[slot] = '0;
     waits[slot] = 0;
+    address_time[slot] = 0;
     return id;
   endfunction
 
@@ -189,6 +191,11 @@ module dse_tb_ahb
 
   function automatic realtime response_time(int id);
     return done_time[id % SLOTS];
+  endfunction
+
+  // time of the rising edge that took the address phase
+  function automatic realtime response_address_time(int id);
+    return address_time[id % SLOTS];
   endfunction
 
   task automatic post_stalled_write(logic [11:0] addr, logic [31:0] data, int stall);
@@ -274,6 +281,7 @@ module dse_tb_ahb
       // address phase taken at this edge
       if (address_id >= 0 && sample_ready) begin
         slot = address_id % SLOTS;
+        address_time[slot] = $realtime - quarter;
         if (request_kind[slot] == AHB_TRANSFER) begin
           data_id = address_id;
           last_address_cycle = hclk_cycle;

@@ -10,6 +10,7 @@ package dse_tb_pkg;
   localparam int MAX_BODIES     = 4096;
   localparam int MAX_DISPATCH   = 16384;
   localparam int TRACE_CYCLES   = 1 << 16;
+  localparam int LANE_TO_EAST   = 9;  // lane output register to east register, empty FIFO and credit
 
   // RESPONSES
   localparam int OKAY  = 0;
@@ -335,6 +336,35 @@ package dse_tb_pkg;
     if (body != body_count) begin
       miss($sformatf("ingress.hex opens %0d bodies, expect.hex has %0d", body, body_count));
     end
+  endfunction
+
+  // One-beat body made by the bench, appended to the set with its expected bytes and end
+  function automatic void add_body(logic [7:0] tag, logic [1:0] format, logic [127:0] data, int in_bytes,
+                                   logic [7:0] out_bytes [$], int kind, int code);
+    int body;
+    body = body_count;
+    body_count++;
+    ingress_mem[beat_count] = {4'd0, 8'd0, 1'b1, 1'b1, format, tag, 16'((17'd1 << in_bytes) - 17'd1), data};
+    beat_body[beat_count] = body;
+    beat_count++;
+    ingress_mem[beat_count] = '1;
+    body_tag[body] = int'(tag);
+    body_lane[body] = -1;
+    body_format[body] = int'(format);
+    body_kind[body] = kind;
+    body_code[body] = code;
+    body_in_bytes[body] = in_bytes;
+    expect_mem[expect_count] = {4'd4, tag, 4'd0, 6'd0, format};
+    expect_count++;
+    body_line[body] = expect_count;
+    body_bytes[body] = out_bytes.size();
+    foreach (out_bytes[index]) begin
+      expect_mem[expect_count] = {4'd0, tag, 4'd0, out_bytes[index]};
+      expect_count++;
+    end
+    expect_mem[expect_count] = {4'(kind), tag, 4'd0, 8'(code)};
+    expect_count++;
+    expect_mem[expect_count] = '1;
   endfunction
 
   function automatic void clear_dispatch();

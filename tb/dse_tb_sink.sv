@@ -30,6 +30,7 @@ module dse_tb_sink
   int beats;
   int quiet_cycles;
   int extra_credits;
+  int lowest_credits;
   int changed_flags;
   realtime first_terminal_time;
 
@@ -60,6 +61,7 @@ module dse_tb_sink
   function automatic void clear();
     buffered = 0;
     credits = EG_CREDITS_VALUE;
+    lowest_credits = EG_CREDITS_VALUE;
     credit_sent = 0;
     current = -1;
     position = 0;
@@ -257,6 +259,9 @@ module dse_tb_sink
           miss($sformatf("%s: beat (tag %02h keep %b) with no credit", where_text(), eg_tag, eg_keep));
         end
         credits--;
+        if (credits < lowest_credits) begin
+          lowest_credits = credits;
+        end
         buffered++;
         if (eg_keep == 2'b10) begin
           miss($sformatf("%s: keep 10", where_text()));

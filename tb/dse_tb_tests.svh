@@ -61,6 +61,7 @@
   // WORKLOAD
   task automatic test_workload();
     logic [31:0] value;
+    logic [31:0] blocks;
     int first;
     real rate;
 
@@ -74,6 +75,27 @@
     print_bodies();
     rate = window_rate(first, "workload", 1);
 
+    // east credits were never short, so no beat waited in an egress FIFO
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (sink_lowest_credits(channel) < 1) begin
+        miss($sformatf("channel %0d ran out of east credit in the workload", channel));
+      end
+    end
+
+    // Each body is one block, so the window ends before every block's end. Header cycles are the
+    // block-header cost, kept out of the window.
+    for (int lane = 0; lane < CHANNELS; lane++) begin
+      u_ahb.read(lane_register(lane, BLOCK_COUNT), blocks);
+      u_ahb.read(lane_register(lane, HEADER_CYCLES), value);
+      $display("HEADER workload lane %0d: %0d block headers, %0d header cycles", lane, blocks, value);
+      if (blocks != 1) begin
+        miss($sformatf("lane %0d read %0d block headers, the workload bodies hold one block each", lane, blocks));
+      end
+      if (value == 0) begin
+        miss($sformatf("lane %0d counted no header cycles for a dynamic block", lane));
+      end
+    end
+
     // every lane sent at full rate without waiting for internal credit
     for (int lane = 0; lane < CHANNELS; lane++) begin
       u_ahb.read(lane_register(lane, CREDIT_WAIT), value);
@@ -86,6 +108,8 @@
 
   // PLAIN TRAFFIC
   task automatic test_traffic(string name, bit west_watch, logic [3:0] tables);
+    int first;
+
     use_set(name);
     power_up(1);
     if (tables != 4'h0) begin
@@ -99,7 +123,27 @@
     send_set(0, 0, 0, 1);
     drain();
     print_bodies();
+    note($sformatf("longest wait of the west stream: %0d cycles", west_stall_longest));
     check_end_registers();
+
+    // Fixed blocks of one literal and a length code that end right after distance code 30 or 31,
+    // one bit short of any extra bits. The reference model gives code 4 after the literal.
+    if (name == "corrupt") begin
+      first = body_count;
+      add_body(8'hF0, 2'd0, 128'h3E044B, 3, '{8'h61}, 2, 4);
+      add_body(8'hF1, 2'd0, 128'h7E044B, 3, '{8'h61}, 2, 4);
+      send_set(1, 0, 0, 0, first, 2);
+      drain();
+      check_end_registers();
+    end
+
+    // The rule tables use few states, entries and flag bits, so the set runs again on random tables.
+    if (tables != 4'h0) begin
+      load_random_tables(tables, 32'h7ab1_e5ed);
+      send_set(0, 8'h80, 0, 1);
+      drain();
+      check_end_registers();
+    end
   endtask
 
   // BACKPRESSURE
@@ -128,6 +172,14 @@
     cycles(600);
     u_ahb.read_check(CREDITS, 32'h0, "CREDITS with channel 2 withheld", 32'h0F00);
     cycles(1500);
+
+    // lane 2 has spent its internal credits on the beats held in the egress FIFO and waits
+    u_ahb.read(lane_register(2, CREDIT_WAIT), value);
+    note($sformatf("lane 2 CREDIT_WAIT %0d with channel 2 withheld", value));
+    if (value == 0) begin
+      miss("lane 2 never waited for internal credit while channel 2 was withheld");
+    end
+    u_ahb.read_check(STATUS, 32'h4, "STATUS with channel 2 withheld", 32'h4);
     set_policy(2, 1, 60);
 
     drain(400000);
@@ -388,6 +440,14 @@
     u_source.pause_at = -1;
     drain();
 
+    // a whole body after the refused commit still sees the old table
+    changed = sink_changed(0);
+    send_set(1, 8'h50, 0, 0, body, 1);
+    drain();
+    if (sink_changed(0) != changed) begin
+      miss("flags changed on lane 0 after a refused commit");
+    end
+
     // After draining under HOLD the commit is taken and the next body on the lane uses it
     u_ahb.write(HOLD, 32'h1);
     hold_model = 4'h1;
@@ -434,6 +494,15 @@
     rst_n = 1'b1;
     wait_core_ready();
     u_ahb.read_check(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a refused write");
+
+    // the core reset clears the staging word
+    if (stage_model == '0) begin
+      miss("the staging word was zero before the core reset, so its reset is not seen");
+    end
+    for (int word = 0; word < 4; word++) begin
+      u_ahb.read_check(scan_register(STAGE0 + 8'(4 * word)), 32'h0, $sformatf("STAGE%0d after the core reset", word));
+    end
+    stage_model = '0;
 
     // the counter saturates at 15, and the core reset restores it
     send_extra_credits(3, 10);
@@ -519,8 +588,7 @@
     ids.push_back(u_ahb.post_write(SCRATCH, 32'h600D_0001));
     ids.push_back(u_ahb.post_read(SCRATCH));
     @(posedge hclk);
-    #(u_ahb.quarter + 0.1);
-    rst_n = 1'b1;
+    release_core_at($realtime + u_ahb.quarter + 0.1, "rst_n in mid-traffic");
     set_sinks(1, 0);
     u_ahb.wait_all();
     if (u_ahb.response_data(ids[3]) != 32'h600D_0001) begin
@@ -565,12 +633,18 @@
       end
     end
 
-    // a reset of minimum length ends the replay in mid-traffic as well
+    // A reset of minimum length ends the replay in mid-traffic, and a third replay waits on the
+    // west port from the first cycle after it.
     #(0.61);
     rst_n = 1'b0;
-    #(16.0 * period_ns);
-    rst_n = 1'b1;
-    wait_core_ready();
+    fork
+      release_core_at($realtime + 16.0 * period_ns, "rst_n of minimum length");
+      begin
+        #(16.0 * period_ns + 0.05);
+        send_set(0, 8'h40, 0, 1);
+      end
+    join
+    drain();
     check_end_registers();
   endtask
 
@@ -664,18 +738,22 @@
     id = u_ahb.post_read(lane_register(0, LANE_INFO));
     u_ahb.wait_done(id);
     transfer = u_ahb.response_waits(id) + 1;
-    cases = 2 * (transfer + 2) + 3;
+    cases = 3 * (transfer + 2) + 3;
     note($sformatf("a core read takes %0d hclk cycles, %0d reset cases", transfer, cases));
 
+    // rst_n alone in every clk cycle of the transfer, hresetn alone in every hclk cycle, then both
+    // together in three
     flip = 0;
     for (int index = 0; index < cases; index++) begin
-      // rst_n alone and hresetn alone in every cycle of the transfer, then both together in three
       if (index < 2 * (transfer + 2)) begin
-        mode = index % 2;
-        offset = index / 2;
+        mode = 0;
+        offset = index;
+      end else if (index < 3 * (transfer + 2)) begin
+        mode = 1;
+        offset = index - 2 * (transfer + 2);
       end else begin
         mode = 2;
-        offset = (index - 2 * (transfer + 2)) * transfer / 2;
+        offset = (index - 3 * (transfer + 2)) * transfer / 2;
       end
       core = mode != 1;
       bus = mode != 0;
@@ -700,7 +778,11 @@
       while (u_ahb.data_id != id && !u_ahb.response_done(id)) begin
         #(hclk_period / 8.0);
       end
-      #(real'(offset) * hclk_period + real'(random_below(random_state, 1000)) * hclk_period / 1000.0);
+      if (mode == 0) begin
+        #(real'(offset) * period_ns + real'(random_below(random_state, 1000)) * period_ns / 1000.0);
+      end else begin
+        #(real'(offset) * hclk_period + real'(random_below(random_state, 1000)) * hclk_period / 1000.0);
+      end
       in_flight = !u_ahb.response_done(id);
       reset_time = $realtime;
       if (bus) begin
@@ -711,8 +793,7 @@
       end
       if (core) begin
         rst_n = 1'b0;
-        #(16.0 * period_ns);
-        rst_n = 1'b1;
+        release_core_at(reset_time + 16.0 * period_ns, $sformatf("reset case %0d", index));
       end
       u_ahb.wait_done(id);
       if (core && in_flight && !u_ahb.response_abandoned(id) && !u_ahb.response_error(id)
