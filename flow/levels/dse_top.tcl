@@ -17,6 +17,7 @@ set macro_grid {0.048 0.048}
 
 # PINS
 # Groups are placed in order along their edge, from the west end or the north end.
+# The scan ports sit east of the middle, nearer the scan column and the egress, whose chains end farthest from them.
 set pin_groups {
   {in_*        west  0.25 0.75}
   {eg_*        east  0.20 0.80}
@@ -24,7 +25,7 @@ set pin_groups {
   {irq         south 0.57 0.57}
   {clk         south 0.60 0.60}
   {rst_n       south 0.62 0.62}
-  {scan_*      south 0.06 0.24}
+  {scan_*      south 0.64 0.84}
 }
 set pin_channels 4
 set pin_layer_horizontal M4
