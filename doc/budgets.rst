@@ -40,7 +40,7 @@ over the core. The core is the outline less a 1.08 um margin on every side.
      - 645.456 x 322.752
      - 206,155
      - 172,344 (partitions)
-     - 2,675
+     - 2,658
      - no target
 
 The plan's first shapes (234 x 137 and 101 x 285 um) gave 60% in the lane and 43% in the scan
@@ -83,7 +83,7 @@ Channels
 Every channel is 12 um wide. The partitions have a 1 um keep-out in the top, which leaves 10 um of
 rows in each channel. M7 runs vertically over the partitions, so east-west wiring of the top uses
 the channels only, and the scan column can be passed only at its north and south ends. The top's own
-cells (13,018 instances, 2,675 um2) fill about 8% of the 33,900 um2 of channels.
+cells (12,911 instances, 2,658 um2) fill about 8% of the 33,900 um2 of channels.
 
 .. list-table::
    :header-rows: 1
@@ -202,6 +202,9 @@ Single numbers:
 - The scan partition's register answers leave on its west edge, beside the requests. On the east
   edge they had to go round the scan column, 349 um to the first gate of the merge, and now take
   247 um.
+- The top's scan ports sit on the south edge east of the middle. At its west end, the chains that
+  end in the egress and in the scan partition kept 6 and 13 ps of their 250 ps functional budget.
+  There, the worst chain end (lane 2) keeps 62 ps. In shift mode these ports have 4,000 ps.
 
 The tightest partition sides at placement were the lane's ``sts_rdata[24]`` (38 ps) and ``in_first``
 (201 ps), and the scan partition's ``sts_rdata[16]`` (106 ps) and ``rst_n`` (185 ps).
@@ -247,7 +250,5 @@ Open points
 - The budgets hold against ideal clocks. Once the trees are built, the constraints count each port
   delay from the mean clock arrival at the registers, and the port paths are read again.
 - ``eg_credit`` reaches the load enable of the east registers in the same cycle, and its 625 ps
-  budget left 2 ps of slack at placement (between -0.4 and +3 ps over four runs). It is the top's
-  worst path.
-- The top's scan ports sit at the west end of the south edge, up to 540 um from the scan partition's
-  chain ends, against a 250 ps functional budget.
+  budget left 3 ps of slack at placement (between -0.4 and +3 ps over five runs of the top). It is
+  the top's worst path.

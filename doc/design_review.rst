@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases
 through it. Each fault below was shown with a failing case and the plan was fixed. The last column
 names the run, assertion or case that covers the fix; the status says whether that cover passes on
-the current design.
+the current design, from the bench run of commit d1a604e (all nine runs pass).
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,8 @@ the current design.
        the cell count.
      - Decode budget notes (model estimate); bench runs ``test=workload`` (per-channel rates) and
        ``test=blocks`` (fixed blocks)
-     - open
+     - open: 1.26 to 1.99 bytes per cycle per channel in ``test=workload``, held by the
+       workload's input pacing (lane output notes)
    * - R2
      - A throughput window opened when the last lane began its data phase missed at least 22 bytes of
        4,096, so 8.0 could never be reached.
@@ -34,13 +35,13 @@ the current design.
        its body's first 1,024 output bytes and before its block's end; warm-up and block cost are
        reported apart.
      - ``test=workload``: ``FIGURE bytes_per_cycle`` and the printed window bounds
-     - open
+     - closed for the window; the 8.0 goal is open (5.92)
    * - R3
      - With 8 credits and a 12-cycle internal credit loop a lane sent 8 beats in 12 cycles.
      - high
      - Egress FIFO of 16 beats per channel and 16 internal credits per lane, both deeper than the loop.
      - ``test=workload`` reads every lane's ``CREDIT_WAIT`` and fails if it is not zero
-     - open
+     - closed
    * - R4
      - With ``hresetn`` synchronized in two stages, a write in the first ``hclk`` cycle after reset
        was lost and answered OKAY.
@@ -48,7 +49,7 @@ the current design.
      - ``hresetn`` is released in step with ``hclk`` and resets the slave directly as a timed input;
        only its copy into ``clk`` is resynchronized.
      - ``test=reset_bus``: a write and a read in the first cycle after ``hresetn`` rises
-     - open
+     - closed
    * - R5
      - ``rst_n`` alone reset the credit counters to 8 while the downstream still held beats, so
        credits wrapped or beats were lost.
@@ -57,7 +58,7 @@ the current design.
        open bodies to be cleared by the same ``rst_n``, and credits during reset are ignored.
      - ``test=reset_core``: downstream model cleared with ``rst_n``, no beat lost or duplicated,
        every channel back at full rate
-     - open
+     - closed
    * - R6
      - ``03 00``, ``01 00 00 FF FF``, ``07`` and one-byte bodies gave no output beat, so their tags
        never closed, and a failed lane with undrained input stalled the west stream.
@@ -66,7 +67,7 @@ the current design.
        code; after an error the lane discards input up to ``in_last``.
      - The four bodies in the corrupt set; ``test=corrupt`` checks one terminal beat per body and that
        other lanes keep running
-     - open
+     - closed
    * - R7
      - A table write either took the automaton's single-port macro from a pair in flight or waited
        for a whole body with ``hreadyout`` low; a 32-bit write into a 128-bit word needed staging.
@@ -75,7 +76,7 @@ the current design.
        registers into an idle automaton only; a commit to a busy automaton gets ERROR at once.
      - ``test=ahb``: a commit in mid-body (ERROR, flags unchanged) and one after draining (new rules
        on the next body)
-     - open
+     - closed
    * - R8
      - gzip bodies started with 0x1F, read as a reserved block type; zlib bodies started with 0x78,
        read as a stored block with a bad length.
@@ -84,7 +85,7 @@ the current design.
        checks the trailer; the input byte count includes the wrapper.
      - Raw, zlib and gzip bodies in the blocks set (gzip optional fields) and bad trailers in the
        corrupt set; ``test=blocks`` and ``test=corrupt``
-     - open
+     - closed
    * - R9
      - SRAM power was counted twice (Liberty plus the estimate), and 1% of drop per partition did not
        match a block's own drop.
@@ -93,7 +94,7 @@ the current design.
        split 2.5% at the top and 0.5% per partition.
      - ``signoff`` ir at each level and the project's script that sums the levels' drops (from the
        routed milestone)
-     - open
+     - open (not routed yet)
    * - R10
      - Areas assumed placed cells while ``ROB_DEPTH`` was to be set on a synthesized count, about 17%
        lower.
@@ -101,14 +102,14 @@ the current design.
      - The count is the synthesized logic (buffers and ties aside, lanes counted four times); the
        placed count after tree and repair is reported beside it.
      - Cell-count table in runs/ at first synthesis and after the clock tree
-     - open
+     - open: synthesized counts are in runs/; placed counts after the tree are not measured yet
    * - R11
      - The largest legal code sets need 340 second-level literal/length entries and 592 distance
        entries, which fit one 256x64 only at 16 bits an entry.
      - medium
      - A packed 16-bit entry format in the lane decoder notes that fits the worst case.
      - Deepest legal code set in the blocks set; ``test=blocks``
-     - open
+     - closed
    * - R12
      - A fakeram's output is unknown after a cycle with ``ce_in`` low; a unit that idles its macro
        carried X into its loop.
@@ -116,4 +117,4 @@ the current design.
      - A unit that idles a macro keeps its last read in a register or keeps ``ce_in`` high.
      - Stalls in ``test=backpressure`` and ``test=workload``; the four-state simulation after reset
        (from the routed milestone)
-     - open
+     - open: the stall runs pass; the four-state simulation does not compile under Icarus

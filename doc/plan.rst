@@ -173,6 +173,11 @@ after scan and repair, the first sizes are:
      - 191,000 um2
      - 617 x 310 um
 
+The first shapes gave 60% in the lane and 43% in the scan partition at placement, since the lane
+synthesized to 31,922 logic cells and the scan partition to 4,290. The outlines in use are derived
+from the placed cell areas in the partition budget notes (section "Outlines"): lane 256.128 x 143.376
+um, scan partition 85.2 x 298.752 um, top 645.456 x 322.752 um. The arrangement below is unchanged.
+
 - The top is about 2:1. The lanes form a 2 x 2 array on the west and the scan partition a
   full-height column on the east: 12 + 234 + 12 + 234 + 12 + 101 + 12 = 617 um wide and
   12 + 137 + 12 + 137 + 12 = 310 um high, with 12 um channels between partitions and at the die edge.

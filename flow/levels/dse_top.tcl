@@ -17,7 +17,7 @@ set macro_grid {0.048 0.048}
 
 # PINS
 # Groups are placed in order along their edge, from the west end or the north end.
-# The scan ports sit east of the middle, nearer the scan column and the egress, whose chains end farthest from them.
+# The scan ports sit east of the middle, closer to the chain ends of the scan column and the egress.
 set pin_groups {
   {in_*        west  0.25 0.75}
   {eg_*        east  0.20 0.80}
