@@ -23,11 +23,14 @@ Budget
      - one literal, length code (with its extra bits) or end-of-block, code of 9 bits or less
      - 1
    * - dynamic
-     - the same with a code longer than 9 bits (second-level lookup)
+     - the same with a code longer than 9 bits whose first-level entry gives its length
      - 2
    * - dynamic
+     - the same with any other code longer than 9 bits
+     - 3
+   * - dynamic
      - distance of a match (with its extra bits), code of 9 bits or less, else
-     - 1, else 2
+     - 1, else 3
    * - fixed
      - two literals, or one when the next symbol is not a literal
      - 1
@@ -41,15 +44,24 @@ Budget
      - 4 bytes
      - 1
    * - header
-     - dynamic block: 20 + code-length symbols + 768 for the table build
-     - about 920
+     - dynamic block, the table-build cost of the lane decoder notes
+     - 1,234 to 1,242 for text
    * - header
      - stored block (LEN and NLEN), fixed block
      - 2, 1
 
-The 768 cycles of the table build are a placeholder until the lane RTL measures its own figure,
-and the stored and fixed header costs are assumed. The copy engine and the reorder buffer are
-taken to move 16 bytes per cycle, so they do not limit production by themselves.
+The dynamic header cost is ``836 + ceil(HCLEN / 4) + C + R + W + Z + Twalk`` cycles as derived in
+the Lane decoder half notes (section Table build), 1,234 to 1,242 cycles for the 24 KB text blocks
+of the lane's unit testbench. A long code costs 2 cycles when its first-level entry gives its length,
+which holds for every long code except those under a 9-bit prefix that mixes code lengths, and 3
+otherwise. Long distance codes always cost 3. The stored and fixed header costs are assumed. The
+copy engine and the reorder buffer are taken to move 16 bytes per cycle, so they do not limit
+production by themselves.
+
+The figures below were computed before the lane RTL measured these costs, with 20 + code-length
+symbols + 768 cycles for a dynamic header and 2 cycles for every long code. They have not been
+rerun. The header cost is about 320 cycles a block above that figure. On the four workload bodies
+the slower long codes are 5 to 13 literal codes and 0 to 4 distance codes per body.
 
 Method
 ------
@@ -143,8 +155,8 @@ The same script recompresses each text at zlib levels 1 and 9 and as our own fix
      - 2.94, 3.28, 4.55, 3.01
      - 0.0%
 
-Each level-6 body is one dynamic block of about 920 header cycles. Counted in, the rates fall to
-2.26, 2.22, 2.75 and 2.22 bytes per cycle.
+Each level-6 body is one dynamic block of about 920 header cycles at that figure. Counted in, the
+rates fall to 2.26, 2.22, 2.75 and 2.22 bytes per cycle.
 
 ``python3 -m model.rate --warm-up 2048`` counts bubbles after 2,048 bytes instead. With
 ``ROB_DEPTH`` 8 they are then 0.2%, 0.0%, 0.0% and 0.3%.
@@ -170,5 +182,4 @@ Conclusion
   body. On this set the lanes lose 0% to 1.9% of their cycles in it, so a measured
   ``bytes_per_cycle`` between 7.9 and 8.0 is expected from the decoder alone.
 - A dynamic block header costs about 1,840 bytes of link time at the placeholder figure, close to
-  10% of a 17 KB body. The lane RTL must measure its table build and this note must be updated
-  with it.
+  10% of a 17 KB body. At the measured 1,240 cycles it is about 2,480 bytes, close to 15%.

@@ -33,7 +33,7 @@ checks distances and drives ``tok_*``.
    * - ``dse_token_stage``
      - extra-bit values, length and distance bases, distance check, token register
    * - ``dse_deflate_pkg``
-     - step kinds, entry kinds, base and extra-bit tables
+     - step kinds, entry kinds, extra-bit tables
 
 Input FIFO and bit window
 -------------------------
@@ -41,9 +41,10 @@ Input FIFO and bit window
 Link words are registered at the lane edge and written into the FIFO whether or not ``in_ready`` is
 high, because the top sends on its own registered copy. Each entry holds the data, the byte count
 (0 to 4), ``in_first``, ``in_last``, ``in_format`` and ``in_tag``, and has its own clock gate that
-opens on a write. The oldest word is kept in a head register, so the window merge starts from flops.
-``in_ready`` is a register that is high when the FIFO holds at most 8 words after the cycle's push
-and load.
+opens on a write. The write and read pointers are one-hot. The oldest word is kept in a head
+register, so the window merge starts from flops. A word that arrives while the FIFO is empty and the
+head is free goes straight to the head register. ``in_ready`` is a register that is high when the
+FIFO holds at most 8 words after the cycle's push and load.
 
 The window register holds ``N`` valid bits (0 to 96), the next stream bit in bit 0. A word of the
 current body is merged at bit ``N`` whenever ``N`` is 64 or less, and the merged window is shifted
@@ -52,13 +53,14 @@ the window register and ``N`` only, never the merged word, so the refill is off 
 A step may run when ``N`` is at least 32, which covers every field and symbol, or once the word with
 ``in_last`` is in the window (the tail). A long distance code waits for 40 bits (see below). Because
 words are merged up to 64 bits, ``N`` stays at 32 or more while the FIFO has data, and a step
-rarely waits. A step in the tail that needs more bits than ``N`` marks the body truncated.
+rarely waits. The first word of a body is loaded in the cycle that clears the window. A step in the
+tail that needs more bits than ``N`` marks the body truncated.
 
 Every word popped from the FIFO for the current body, merged or discarded, is counted in
 ``in_bytes``. The low byte of the count takes the word's bytes in the cycle after the pop, and its
 carry enters the upper bits one cycle later together with a delayed copy of the low byte, so the
-count is whole in every cycle and shows a pop two clock edges after it. The count is cleared when
-the next body starts. It reaches its final value when the discard after an error has passed
+count is whole in every cycle and shows a pop two clock edges after it. The count restarts from the
+first word of the next body. It reaches its final value when the discard after an error has passed
 ``in_last``, which can be after the terminal token.
 
 Body control
@@ -91,23 +93,23 @@ Dynamic block headers
 ---------------------
 
 The code-length decoder reads HLIT, HDIST and HCLEN in one step and four code-length code lengths
-per cycle. It counts the codes of each length, one length per cycle in three steps: the symbols of
-length ``L`` are marked in a register, counted in the next cycle and added to the canonical code in
-the one after. It then gives each of the 19 symbols its canonical code, one symbol per cycle, and
-checks in the first of these cycles that the code-length code is complete. Code-length symbols are
-then decoded one per cycle by 19 parallel comparators on the window. The code is complete, so
-exactly one comparator matches. The consumed bits and repeat fields of the three repeat symbols sit
-at offsets known from registers, so a match only selects among values formed in parallel.
+per cycle. The codes of each length are counted as these lengths arrive. The count of each length is
+then registered and added to the canonical code in the next cycle, one length per cycle. Each of the
+19 symbols then gets its canonical code, one symbol per cycle, and the first of these cycles checks
+that the code-length code is complete. Code-length symbols are then decoded one per cycle by 19
+parallel comparators on the window. The code is complete, so exactly one comparator matches. The
+consumed bits and repeat fields of the three repeat symbols sit at offsets known from registers, so
+a match only selects among values formed in parallel.
 
 Each decoded symbol gives a run (one length, or a repeat of 3 to 138). A repeat with no previous
-length is code 3. Truncation and a run past HLIT + HDIST are found one cycle after the symbol, which
-keeps them off the decode path, and every error of the code-length decoder reaches the parser one
-cycle after it is found. Runs are expanded into a 64-bit register of 16 lengths, which is written to
-word ``k`` of the low first-level macro when full, so lengths ``16k`` to ``16k + 15`` sit in word
-``k``. The expander writes up to 16 lengths per cycle, and the decoder waits only while a run does
-not fit in the register's free places, a condition kept in a flop. The counts per length of both
-codes are added one cycle after the expansion, and the presence of end-of-block is kept as the runs
-are expanded.
+length is code 3. This error, truncation and a run past HLIT + HDIST are found one cycle after the
+symbol, which keeps them off the decode path, and every error of the code-length decoder reaches the
+parser one cycle after it is found. Runs are expanded into a 64-bit register of 16 lengths, which is
+written to word ``k`` of the low first-level macro when full, so lengths ``16k`` to ``16k + 15`` sit
+in word ``k``. The expander writes up to 16 lengths per cycle, and the decoder waits only while a
+run does not fit in the register's free places, a condition kept in a flop. The counts per length of
+both codes are added one cycle after the expansion, and the presence of end-of-block is kept as the
+runs are expanded.
 
 Table build
 -----------
@@ -165,9 +167,10 @@ the first lookup, is
        or 9, and one for each table word after the last of them (128 when the set is empty)
 
 The constant holds 771 cycles of the first-level table, 15 of limits, 15 of partial sort words, 19
-of code assignment, 8 of code-length counts and 8 cycles of state changes. The bound for the largest
-header (HCLEN 19, 316 lengths without repeats) is about 1,670 cycles. Text blocks from zlib take 1,160
-to 1,240.
+of code assignment, 8 of code-length counts and 8 cycles of state changes. A block with no distance
+code takes one cycle more, because its last sorted symbol is a literal/length symbol and the pass
+that writes the partial words waits for it. The bound for the largest header (HCLEN 19, 316 lengths
+without repeats) is about 1,670 cycles. Text blocks from zlib take 1,160 to 1,240.
 
 Table formats
 -------------
@@ -190,7 +193,8 @@ bits, bit 0 first.
    * - ``[17:10]``, ``[25:18]``, ``[33:26]``
      - literals; ``[14:10]`` is the length symbol minus 257 for a length
    * - ``[37:34]``, ``[41:38]``, ``[45:42]``
-     - code lengths of the literals or of the length code
+     - code lengths of the literals or of the length code; for a long code, ``[37:34]`` is its
+       length (10 to 15) when every code under the prefix has that length, else zero
    * - ``[48:46]``
      - extra bits of a length code
 
@@ -316,28 +320,28 @@ limited by the input to about 3.3 bytes per cycle.
      - Steps per decode cycle
      - Bytes per cycle
    * - 24 KB text, zlib level 1
-     - 1,233
-     - 0.98
-     - 2.16
+     - 1,235
+     - 1.00
+     - 2.18
    * - 24 KB text, zlib level 6
-     - 1,240
-     - 0.99
-     - 2.43
-   * - 24 KB text, zlib level 9
-     - 1,233
-     - 0.98
+     - 1,242
+     - 1.00
      - 2.45
+   * - 24 KB text, zlib level 9
+     - 1,234
+     - 1.00
+     - 2.48
    * - 4 KB text, fixed block
      - 1
-     - 0.97
-     - 2.30
+     - 1.00
+     - 2.36
    * - deepest legal codes, 15-bit literal/length and distance codes
-     - 1,590 to 1,599
-     - 0.98
-     - 8.9 to 9.9 (long matches)
+     - 1,591 to 1,599
+     - 0.86 to 0.87
+     - 7.8 to 8.6 (long matches)
 
 The synthesis check (project synthesis script, ASAP7 SS libraries) gives the decoder half about
-20,900 logic cells of which 3,590 are flops.
+21,800 logic cells of which 3,780 are flops.
 
 .. list-table::
    :header-rows: 1
@@ -346,45 +350,52 @@ The synthesis check (project synthesis script, ASAP7 SS libraries) gives the dec
      - Logic cells
      - Flops
    * - ``dse_table_builder``
-     - 8,930
-     - 1,628
+     - 9,679
+     - 1,701
    * - ``dse_code_lengths``
-     - 4,779
-     - 624
-   * - ``dse_input_fifo``
-     - 2,221
-     - 862
+     - 4,869
+     - 679
    * - ``dse_symbol_decoder`` with ``dse_fixed_decoder``
-     - 2,099
-     - 18
+     - 2,272
+     - 38
    * - ``dse_bit_window``
-     - 1,591
-     - 111
+     - 2,125
+     - 148
+   * - ``dse_input_fifo``
+     - 1,664
+     - 886
    * - ``dse_token_stage``
-     - 1,358
-     - 252
+     - 1,186
+     - 231
    * - ``dse_block_parser``
      - 963
      - 113
 
-Static timing of that netlist uses the typical fakeram view and wire-load estimates, before any
-sizing, so its figures are estimates. The dynamic loop through the first-level macros takes 768 ps
-and the loop through the third macro 811 ps, against a required 1,160 ps at the macro's address
-pins. The worst paths lie outside the loop and miss by up to 130 ps. They run from the window
-register through the fixed decoder's consumed bits and the truncation compare into the state
-registers, and from the refill decision into the parser's field checks.
+Static timing of the lane netlist at SS with the lane's functional constraints, after gate sizing
+and before placement, leaves no path of the decoder half below zero slack. The dynamic loop through
+the macros keeps at least 210 ps. The paths below 200 ps run from the window register through the
+fixed decoder or the code-length comparators into the consumed bits, and from there into the window
+shift, ``N`` and the decoder state. The window bits and the consumed bits each drive about a
+hundred loads, which only the placement's buffering brings to normal slews. After placement and
+timing repair the decoder half has no failing path. Its worst paths, within 10 ps of zero, are the
+loop through the third macro, the window loop and the decoder state, because the wires between the
+macros take much of the margin. These figures use the typical fakeram view with the doubled derate.
 
 Verification
 ------------
 
-The unit testbench in ``tests/unit/lane_front`` drives 227 bodies per seed from Python's zlib (raw,
+The unit testbench in ``tests/unit/lane_front`` drives 230 bodies per seed from Python's zlib (raw,
 zlib and gzip at levels 1, 6 and 9), fixed and stored blocks, mixed blocks, dynamic blocks with the
 deepest legal codes and with skewed literals, single and empty distance codes, every error code but
-7, gzip optional fields, truncations, data after the end and random bit flips. The link words come
-from beats of random size with empty beats, and each run repeats with input gaps and with
-``tok_ready`` low on up to 60 percent of cycles. A script compares the tokens with the reference
-model: output bytes and copies in order, the END values, the error code, a prefix of the model's
-output for an error, and ``in_bytes``. Seeds 1 to 7 pass on all four settings.
+7, code sets over-subscribed at length 15 only or by a margin that wraps in 16 bits, gzip optional
+fields, truncations, data after the end and random bit flips. The link words come from beats of
+random size with empty beats, and each run repeats with input gaps and with ``tok_ready`` low on up
+to 60 percent of cycles. A script compares the tokens with the reference model: output bytes and
+copies in order, the END values, the error code, a prefix of the model's output for an error, and
+``in_bytes``. Seeds 1 to 7 pass on all four settings. Assertions in the decoder check that the
+consumed bits match the step, that the next index lies within the window, that the registered entry
+selects equal the window bits, and that the length carried by a long-code entry gives the same
+position as the comparators.
 
 Not covered yet: reset in mid-body, the four-state start-up, a gate-level run, and long runs with
 ``tok_ready`` patterns that follow the output half's FIFO.

@@ -271,7 +271,7 @@ round ran on the final bench with the same draw.
      - 26 / 14
    * - ``dse_top``
      - 29 of 30 / 18 of 20
-     - TOP2
+     - 29 of 30 / 17 of 20
      - 26 / 14
 
 Survivors of the first round and what answered them:

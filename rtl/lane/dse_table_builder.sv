@@ -223,7 +223,11 @@ module dse_table_builder
           sort_word_data[16*lane +: 16] = sorted_entry(sort_buffer[port_length][lane], port_length);
         end
       end
-      sort_word_data[16*sort_position[1:0] +: 16] = sorted_entry(pick_symbol, port_length);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (2'(lane) == sort_position[1:0]) begin
+          sort_word_data[16*lane +: 16] = sorted_entry(pick_symbol, port_length);
+        end
+      end
       sort_write = sort_position[1:0] == 2'd3;
     end else if (flushing) begin
       for (int lane = 0; lane < 3; lane++) begin
