@@ -93,7 +93,7 @@ the current design, from the bench run of commit d1a604e (all nine runs pass).
      - Sign-off adds 1.72 mW per 256x128 and 0.22 mW per 256x64 to the Liberty figure; the drop is
        split 2.5% at the top and 0.5% per partition.
      - ``signoff`` ir at each level and the project's script that sums the levels' drops (from the
-       routed milestone)
+       routed design)
      - open (not routed yet)
    * - R10
      - Areas assumed placed cells while ``ROB_DEPTH`` was to be set on a synthesized count, about 17%
@@ -116,5 +116,5 @@ the current design, from the bench run of commit d1a604e (all nine runs pass).
      - medium
      - A unit that idles a macro keeps its last read in a register or keeps ``ce_in`` high.
      - Stalls in ``test=backpressure`` and ``test=workload``; the four-state simulation after reset
-       (from the routed milestone)
+       (from the routed design)
      - open: the stall runs pass; the four-state simulation does not compile under Icarus
