@@ -38,7 +38,7 @@ buffer and the automaton table writes.
 Runs
 ----
 
-All nine runs take about 16 s of Verilator time together.
+All nine runs take about 17 s of Verilator time together.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,8 @@ All nine runs take about 16 s of Verilator time together.
      - 27 bodies: zlib levels 1, 6 and 9 in all formats, gzip optional fields, fixed, stored and
        dynamic blocks, the deepest legal code sets, distance-1, 258-byte and 32768-distance copies,
        multi-block bodies, incomplete sets that zlib accepts
-     - every byte and terminal beat, lane counters
+     - every byte and terminal beat, lane counters; then the deepest code set cut at eight points,
+       each ending in code 8 after a prefix of its bytes
      - R1, R8, R11
    * - ``corrupt``
      - 63 bodies with every error code, bad trailers, the empty and one-byte bodies, ``in_format``
@@ -126,22 +127,23 @@ first 1,024 bytes and the header cycles of each lane.
    * - Item
      - Result
    * - window
-     - east cycles 2,179 to 10,054 (lane cycles 2,170 to 10,045), 7,876 cycles
+     - east cycles 2,177 to 10,054 (lane cycles 2,168 to 10,045), 7,878 cycles
    * - ``bytes_per_cycle``
-     - 5.922 (channels 1.285, 1.394, 1.988, 1.256), against the goal of 8.0
+     - 5.920 (channels 1.285, 1.392, 1.988, 1.255), against the goal of 8.0
    * - warm-up, bytes 1 to 1,024
-     - 889, 743, 741 and 745 cycles (1.15 to 1.38 bytes per cycle)
+     - 888, 743, 742 and 745 cycles (1.15 to 1.38 bytes per cycle)
    * - header cycles
      - 1,262, 1,264, 1,272 and 1,261
 
 With the window of the failing case in the review (opened when the last lane sends its first byte)
-the same run gives 5.865, because the warm-up falls inside it.
+the same run gave 5.865 against 5.922 on the decoder half before its pipelining, because the
+warm-up falls inside it.
 
 Design-review findings
 ----------------------
 
 For each finding we broke the property once in a scratch copy of the RTL or of the bench and ran the
-covering run. None of these edits is kept.
+covering run, on the RTL before the decoder half was pipelined. None of these edits is kept.
 
 .. list-table::
    :header-rows: 1
@@ -154,8 +156,8 @@ covering run. None of these edits is kept.
    * - R1
      - ``bytes_per_cycle`` against the goal of 8.0 (sign-off goals), per-channel rates in
        ``workload``
-     - none needed: the lanes make 1.26 to 1.99 bytes per cycle
-     - the goal fails at 5.922
+     - none needed: the lanes make 1.25 to 1.99 bytes per cycle
+     - the goal fails at 5.920
    * - R2
      - the window of ``workload`` and its printed bounds
      - bench window opened at the last lane's first byte
@@ -201,8 +203,10 @@ covering run. None of these edits is kept.
      - the decoder's table macros idle (``ce`` low) while the token pipeline stalls
      - ``backpressure`` stops on a copy-engine assertion, ``workload`` ends a body with code 5
 
-The lane-to-east latency checks of ``dse_top`` stop ``workload`` at its first lane beat when a
-second link register is put in front of the scan partition.
+Verilator gives zeros where the fakeram model gives an unknown read, so R12 shows in the two-state
+runs only where the zeros change the output. The lane-to-east latency checks of ``dse_top`` stop
+``workload`` at its first lane beat when a second link register is put in front of the scan
+partition.
 
 Four-state check
 ----------------
@@ -220,61 +224,73 @@ and that ``hreadyout``, ``hresp`` and ``irq`` are known from the second ``hclk``
 ``hresetn`` low. It also checks the bytes of the four bodies and the register values. The script
 exits non-zero on any miss or when Icarus cannot build the design.
 
-Icarus 13 does not elaborate two lane files as written:
+Icarus 13 does not elaborate three lane files as written:
 
-- ``dse_block_parser.sv`` and ``dse_table_builder.sv`` assign a conditional expression of enum values
-  to an enum variable (``state_next = final_block ? P_END_ALIGN : P_BLOCK``), which Icarus accepts only
-  with an explicit cast;
+- ``dse_block_parser.sv``, ``dse_symbol_decoder.sv`` and ``dse_table_builder.sv`` assign a
+  conditional expression of enum values to an enum variable
+  (``state_next = final_block ? P_END_ALIGN : P_BLOCK``), which Icarus accepts only with a cast;
 - ``dse_table_builder.sv`` selects an element of the packed array ``sort_buffer [15:1][2:0][8:0]``
   with variable indices in two dimensions.
 
 The script therefore fails on the tree as it stands. With those lines rewritten in a scratch copy
-(casts, and ``sort_buffer`` flattened to one vector) it passes on the committed RTL: 1,214 cycles,
-4,841 bytes, under 15 s. With the reset of the east credit counter taken out of a copy of
+(casts, and ``sort_buffer`` flattened to one vector) it passes on the committed RTL: 1,206 cycles,
+4,841 bytes, about 6 s. With the reset of the east credit counter taken out of a copy of
 ``dse_egress_channel.sv`` it fails, first on a ``CREDITS`` read of ``0000xxxx`` and then on
 ``eg_valid`` and the lanes' credit returns as the traffic starts.
 
 Mutants
 -------
 
-The sign-off mutant check was run at the three levels on the committed RTL with two changes that
-it needs, each in a copy and not in the tree:
-
-- The lane and scan configurations name no model for the fakeram of the partitions around them
-  (``fakeram7_64x28`` at the lane level, ``fakeram_256x64`` at the scan level), so the bench does
-  not build at those levels. The copies add the two ``[[macro]]`` entries.
-- With no mutant on, every run fails on the netlist that Yosys writes for ``dse_top`` and
-  ``dse_lane``. The variable part-select write ``sort_word_data[16*sort_position[1:0] +: 16]`` in
-  ``dse_table_builder`` becomes a part-select with a negative base, which Verilator reads as zero,
-  so the sorted-symbol words lose their current entry and the lanes decode wrong literals. The same
-  statement written as a loop of constant part-selects gives outputs equal to the RTL's in every
-  cycle of ``workload`` and ``blocks`` and removes the failure. The copies use that form.
-
-The first round ran on the bench before the random tables, the crafted fixed blocks and the check of
-the staging words after ``rst_n`` were added. Those were written for its survivors, and the second
-round ran on the final bench with the same draw.
+The sign-off mutant check was run at each level on the committed RTL, with the decoder half
+pipelined, by ``signoff run signoff/LEVEL.toml --only mutants --out build/tb/mut_LEVEL -j 3``.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - First round, all / control
-     - Second round, all / control
+     - All
+     - Control
      - Bar
+   * - ``dse_scan``
+     - 30 of 30
+     - 20 of 20
+     - 26 / 14
+   * - ``dse_lane``
+     - 28 of 30
+     - 18 of 20
+     - 26 / 14
+   * - ``dse_top``
+     - 27 of 30
+     - 17 of 20
+     - 26 / 14
+
+Verilator reads the part-select with a negative base that Yosys writes for a variable part-select
+write as zero. The table builder once placed the current symbol's entry with
+``sort_word_data[16*sort_position[1:0] +: 16]``, so every run with no mutant on failed at the lane
+and top levels. That write is now a loop of constant part-selects.
+
+An earlier round ran on the previous decoder half in a scratch copy with that write recoded, first
+with the bench before the random tables, the crafted fixed blocks and the check of the staging words
+after ``rst_n``, then with the final bench on the same draw. Those three additions answer its
+survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First bench, all / control
+     - Final bench, all / control
    * - ``dse_scan``
      - 26 of 30 / 19 of 20
      - 30 of 30 / 20 of 20
-     - 26 / 14
    * - ``dse_lane``
      - 28 of 30 / 19 of 20
      - 29 of 30 / 19 of 20
-     - 26 / 14
    * - ``dse_top``
      - 29 of 30 / 18 of 20
      - 29 of 30 / 17 of 20
-     - 26 / 14
 
-Survivors of the first round and what answered them:
+The second round's control draw at the top holds one mutant that the first set aside and redrew.
 
 - Scan partition: a stuck next-state bit and an inverted next-state select moved every state and
   the table writes together, and two flag bits were never set by the rule tables. The set now runs a
@@ -284,17 +300,28 @@ Survivors of the first round and what answered them:
   stream, as code 8 instead of 4. The bench now adds two fixed blocks that end right after such a
   code.
 
-The remaining survivors change nothing at the ports, as far as we can see from the RTL, and no test
-is written for them:
+All but two of the survivors of both rounds change nothing at the ports, as far as we can see from
+the RTL, and no test is written for them:
 
+- ``dse_table_builder``: the reset of ``pick_distance``, which is read only with ``pick_valid``;
+  ``first_early`` held high outside the table states, whose early stages are cleared when the
+  distance table starts; ``high_write`` outside ``TB_FIRST``, where ``stage_valid`` is low.
+- ``dse_token_stage``: a bit of ``tok_aux`` on tokens other than END, which the output unit reads
+  only for END.
+- ``dse_rob``: the reset load of one byte of a line, which is never sent before it is written.
 - ``dse_fixed_decoder``: the second-code slice after a 7-bit first code. A 7-bit fixed code is never a
   literal, so that slice is not used.
 - ``dse_block_parser``: clearing ``check`` and ``end_aux`` at a body start. A raw body's END carries
   them but the output unit does not compare them, and other formats overwrite them from the trailer.
-- ``dse_table_builder``: ``high_write`` outside ``TB_FIRST``, where ``stage_valid`` is always low.
-- ``dse_token_stage``: a bit of ``tok_aux`` on tokens other than END, which the output unit reads
-  only for END.
-- ``dse_rob``: the reset load of one byte of a line, which is never sent before it is written.
+- ``dse_code_lengths``: bit 2 of the first code of length 2, which no code of that length uses;
+  ``busy`` low in ``CL_ASSIGN``, where the length store is not written; the error code chosen with
+  ``head_go`` when the header holds no error.
+
+The two others, at the top level, are open. Both concern a decoder step that reads past the body's
+end: the truncation flag of the symbol decoder held off a long distance step, and the decoder's
+truncation bit of a step on its way to the token stage. The ``blocks`` run cuts the deepest code set
+at eight points for them, and neither shows there, so a cut that ends inside a long distance code
+or a step that reads past the end is still to be found.
 
 Not tested
 ----------
@@ -303,6 +330,9 @@ Not tested
   rates are bounded by the input.
 - The lane-to-east latency is taken from the RTL assertions, because the bench does not reach into
   the design.
+- ``HEADER_CYCLES`` against the block-header cost of the lane decoder notes; the bench only prints it
+  and requires it to be above zero.
+- A decoder step that reads past the body's end (the two open mutants).
 - ``rst_n`` while ``hresetn`` is already low for a long time, and resets shorter than the minimum.
 - A random start state at the RTL level; the bench starts from the simulator's initial values.
 - Scan shift (``scan_en`` high) and the scan chains.

@@ -367,6 +367,54 @@ package dse_tb_pkg;
     expect_mem[expect_count] = '1;
   endfunction
 
+  // Copy of a body cut after its first `cut` input bytes, expected to end in code 8 after a prefix
+  // of the body's bytes
+  function automatic void add_cut_body(int source, int cut, logic [7:0] tag);
+    int body;
+    int taken;
+    int count;
+    logic [167:0] line;
+    body = body_count;
+    body_count++;
+    taken = 0;
+    for (int index = 0; index < beat_count && taken < cut; index++) begin
+      if (beat_body[index] != source) begin
+        continue;
+      end
+      line = ingress_mem[index];
+      count = keep_bytes(line[143:128]);
+      if (taken + count >= cut) begin
+        count = cut - taken;
+        line[143:128] = 16'((17'd1 << count) - 17'd1);
+        line[154] = 1'b1;
+      end
+      line[151:144] = tag;
+      line[163:156] = 8'd0;
+      taken += count;
+      ingress_mem[beat_count] = line;
+      beat_body[beat_count] = body;
+      beat_count++;
+    end
+    ingress_mem[beat_count] = '1;
+    body_tag[body] = int'(tag);
+    body_lane[body] = -1;
+    body_format[body] = body_format[source];
+    body_kind[body] = 2;
+    body_code[body] = 8;
+    body_line[body] = body_line[source];
+    body_bytes[body] = body_bytes[source];
+    body_in_bytes[body] = taken;
+  endfunction
+
+  function automatic int body_named(int in_bytes, int out_bytes);
+    for (int body = 0; body < body_count; body++) begin
+      if (body_in_bytes[body] == in_bytes && body_bytes[body] == out_bytes) begin
+        return body;
+      end
+    end
+    return -1;
+  endfunction
+
   function automatic void clear_dispatch();
     dispatch_count = 0;
     for (int channel = 0; channel < CHANNELS; channel++) begin

@@ -109,6 +109,7 @@
   // PLAIN TRAFFIC
   task automatic test_traffic(string name, bit west_watch, logic [3:0] tables);
     int first;
+    int source;
 
     use_set(name);
     power_up(1);
@@ -125,6 +126,22 @@
     print_bodies();
     note($sformatf("longest wait of the west stream: %0d cycles", west_stall_longest));
     check_end_registers();
+
+    // The deepest code set cut at eight points, each inside its compressed data
+    if (name == "blocks") begin
+      source = body_named(4246, 6167);
+      if (source < 0) begin
+        miss("blocks has no body of 4,246 input and 6,167 output bytes (deepest-codes)");
+      end else begin
+        first = body_count;
+        for (int cut = 1; cut <= 8; cut++) begin
+          add_cut_body(source, body_in_bytes[source] * cut / 9 + 3 * cut, 8'(8'hE0 + cut));
+        end
+        send_set(1, 0, 0, 0, first, 8);
+        drain();
+        check_end_registers();
+      end
+    end
 
     // Fixed blocks of one literal and a length code that end right after distance code 30 or 31,
     // one bit short of any extra bits. The reference model gives code 4 after the literal.

@@ -1,6 +1,4 @@
 #!/bin/bash
-# Four-state simulation of dse_top under Icarus Verilog. Arguments are files that stand in for the
-# RTL files of the same name, for example a copy with a fault put in.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -8,7 +6,7 @@ OUT=${XPROP_OUT:-build/xprop}
 mkdir -p "$OUT"
 CELLS="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
-# RTL file list of the design, with the stand-ins
+# RTL file list of the design. A file given as an argument stands in for the RTL file of its name.
 declare -A STAND_IN
 for file in "$@"; do
   STAND_IN[$(basename "$file")]=$file
