@@ -50,23 +50,32 @@ Both clocks run during reset. The minimum lengths are:
        before it is released (16 cycles of ``clk`` are 8 of ``hclk``)
    * - ``hresetn``
      - 4 ``hclk`` cycles
-     - the bridge's core half is cleared through a reset synchronizer in ``clk`` that asserts at once;
-       four cycles cover the AHB slave's own pipeline
+     - the bridge's core half is cleared through a reset synchronizer in ``clk`` that asserts at once
+       and takes one ``clk`` cycle; its acknowledge then falls through the two-stage synchronizer into
+       ``hclk`` before the bus half may start a new request; four cycles cover both and the AHB
+       slave's own pipeline
 
 A reset of one domain alone does the following.
 
 - ``rst_n`` alone clears the dispatcher, the lanes, the scan pipelines and automaton states, the
-  egress FIFOs, both credit counters, ``HOLD``, ``IRQ_STATUS``, ``IRQ_ENABLE`` and every core
-  counter. The automaton tables (SRAM) keep their contents. Open bodies are dropped without a
+  egress FIFOs, both credit counters, ``IRQ_STATUS``, ``IRQ_ENABLE`` and every core counter, and it
+  sets every ``HOLD`` bit. The automaton tables (SRAM) keep their contents. Open bodies are dropped without a
   terminal beat. ``in_ready`` is low from the assertion until the core is out of reset. East
   credits that arrive during reset are ignored. The downstream channel buffers and open bodies must
   be cleared by the same ``rst_n`` (see the integration notes). On the bus side, an access to a core
   address while the core is in reset, as seen in ``hclk``, gets an ERROR response. A core access in
   flight when ``rst_n`` asserts is answered with ERROR, and its write may or may not have been done.
   ``hclk`` registers keep working.
-- ``hresetn`` alone clears the AHB slave, ``SCRATCH`` and both halves of the bridge. A core access in
-  flight is abandoned (its write may or may not be done). Traffic through the core is not disturbed.
-  ``irq`` is low while ``hresetn`` is low.
+- ``hresetn`` alone clears the AHB slave, ``SCRATCH`` and the handshake of both halves of the
+  bridge. A core access in flight is abandoned: its write is either done in full, with its own
+  address and data, or not done at all. ``HOLD`` and every other core register keep their values,
+  and traffic through the core is not disturbed. ``irq`` is low while ``hresetn`` is low.
+
+The bridge's request payload (address, direction and write data) has no reset. It is loaded only
+when a core access starts, with no request or acknowledge pending in either domain, and it is held
+until the core half has answered and both handshake signals are low again, or until the core half
+has been reset. The core half can therefore sample it at any point of a reset of either domain
+without taking a mixture of old and new bits.
 
 No port accepts a transfer while the logic behind it is in reset: ``in_ready`` is low, ``eg_credit``
 is ignored and the AHB slave answers core addresses with ERROR. The AHB slave accepts a transfer in
@@ -106,6 +115,21 @@ Channel ``c`` (0 to 3) of a per-channel bus takes the slice shown. Inputs are dr
      - 1
      - clk
      - west beat taken when ``in_valid`` and ``in_ready`` are both high at a rising edge
+   * - ``in_room``
+     - out
+     - 4
+     - clk
+     - ``[l]``: a beat of the body open on lane ``l`` is taken if offered in this cycle
+   * - ``in_open``
+     - out
+     - 1
+     - clk
+     - a beat with ``in_first`` is taken if offered in this cycle, and opens its body on lane ``in_lane``
+   * - ``in_lane``
+     - out
+     - 2
+     - clk
+     - the lane on which a first beat taken in this cycle opens; valid while ``in_open`` is high
    * - ``in_data``
      - in
      - 128
@@ -208,8 +232,7 @@ dispatcher from its first beat to its last beat. The tags of open bodies differ.
 
 - A beat with ``in_first`` opens a body on the lowest-numbered lane that holds no open body and whose
   ``HOLD`` bit is clear. ``in_format`` is read on this beat only. If no such lane exists, the beat
-  waits (``in_ready`` low) until one does. The source must therefore open no more bodies at once than
-  there are lanes with ``HOLD`` clear, or the stream stalls.
+  waits (``in_ready`` low) until one does.
 - A beat without ``in_first`` goes to the lane whose open body has its tag. A beat whose tag matches
   no open body is dropped and counted in ``DROPPED``.
 - The beat with ``in_last`` closes the body at the dispatcher; the lane becomes free for the next
@@ -218,6 +241,33 @@ dispatcher from its first beat to its last beat. The tags of open bodies differ.
 
 ``in_ready`` is a register output. It is low during reset and while the dispatcher's ingress buffer
 cannot take a beat. A lane takes at most 4 bytes per cycle from the dispatcher.
+
+Pacing by lane
+~~~~~~~~~~~~~~
+
+One lane whose buffers are full stops the whole stream, because every beat passes the same ingress
+buffer. Bodies that compress unequally would then run every lane at the rate of the slowest one, and
+a first beat that waits for a free lane would hold back the beats of the open bodies behind it. The
+source is therefore shown, in registers, which beats will be taken:
+
+- ``in_room[l]`` high in a cycle means that a beat of the body open on lane ``l``, offered in that
+  cycle, is taken in that cycle (``in_ready`` is then high).
+- ``in_open`` high means that a first beat offered in that cycle is taken and opens its body on lane
+  ``in_lane``. The source pairs the body's tag with that lane.
+- Both are conservative. They may be low although the beat would be taken, and in the cycle after a
+  beat is taken for lane ``l`` (or after a first beat is taken) the bit that it used may be low.
+- ``in_open`` is low while no lane is free of open bodies and clear of ``HOLD``, and while the free
+  lane that would be chosen has no room for a beat. ``in_open`` and ``in_lane`` always agree with the
+  dispatcher's choice, also in a cycle in which ``HOLD`` is written.
+- During reset all of ``in_room`` and ``in_open`` are low.
+
+The source must offer a first beat only while ``in_open`` is high. It may offer any other beat at any
+time, but it should offer a beat of a body only while ``in_room`` of that body's lane is high. A source
+that keeps both rules never finds ``in_ready`` low outside reset, never lets one lane hold back another,
+and cannot stall the stream whatever ``HOLD`` holds: a held lane only keeps ``in_open`` low until an
+open body ends on another lane or software clears the bit. A source that offers a first beat while
+``in_open`` is low can stall the stream for good when every free lane is held, since the beats that
+would end the open bodies wait behind it.
 
 Output stream
 -------------
@@ -231,8 +281,11 @@ Bodies on one channel leave in the order of their first beats; the order between
 
 On an error, the bytes before the terminal beat are:
 
-- all decoded bytes for a trailer mismatch (code 7) and for data after the end (code 9);
-- none for a wrapper header error (code 6) and an invalid format (code 10);
+- all decoded bytes for data after the end (code 9);
+- for a trailer mismatch (code 7), all decoded bytes, or, when a later gzip member fails as well,
+  the bytes that its own error gives;
+- for a wrapper header error (code 6), the bytes of the gzip members before the failing header (none
+  when the body's first header fails), and none for an invalid format (code 10);
 - otherwise a prefix of the bytes decoded before the failing symbol; the lane may stop early.
 
 After an error the lane discards the body's input up to ``in_last``, so a bad body never blocks the
@@ -282,13 +335,23 @@ in preference to a trailer mismatch (7), because the trailer is compared only af
      - ``in_last`` comes before the stream, trailer included, is complete
    * - 9
      - data after end
-     - a whole byte of the body follows the final block (raw) or the trailer
+     - a whole byte of the body follows the final block (raw) or the trailer (zlib)
    * - 10
      - format
      - ``in_format`` 3
 
 gzip members: FTEXT is ignored; FEXTRA (XLEN and its bytes), FNAME and FCOMMENT (zero-terminated)
-and FHCRC (two bytes) are skipped, and the header CRC is not checked. A body holds one member.
+and FHCRC (two bytes) are skipped, and the header CRC is not checked.
+
+A gzip body holds one or more members, one after the other, as RFC 1952 allows, and every member is
+decoded and scanned as part of the body. Each member is an independent Deflate stream: its trailer is
+checked against its own output bytes, and a copy that reaches before the member's first output byte is
+a distance error (code 5). After a member's trailer, any further byte of the body starts another
+member, whose header is checked like the first one. Bytes that do not form a valid member header are
+therefore reported as a header error (code 6), and a body that ends inside a member is truncated
+(code 8). A trailer mismatch does not stop the body. The members after it are decoded and sent, and
+the terminal beat carries code 7, the first error in stream order. ``OUT_BYTES``, ``IN_BYTES`` and the
+output stream run on across members.
 
 Egress credits and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,8 +392,9 @@ A terminal beat (``keep`` 00) has zero flags and leaves the state unchanged. Aft
 ``last`` the state is 0, and reset sets it to 0. Bit ``r`` of a byte's flags means that rule ``r``
 of the automaton's table ends at that byte; the meaning of rules is the table's.
 
-The tables are SRAM and are not cleared by reset; software loads all of them before traffic.
-The unused field bits ``[6:4]`` are written as zero.
+The tables are SRAM and are not cleared by reset. Because reset sets every ``HOLD`` bit, no body opens
+on a lane until software has loaded its automaton's tables and cleared the lane's ``HOLD`` bit. The
+unused field bits ``[6:4]`` are written as zero.
 
 AHB-Lite slave
 --------------
@@ -382,8 +446,9 @@ Register map
      - ``HOLD``
      - RW
      - clk
-     - 0
-     - ``[3:0]`` lane ``c`` takes no new body while bit ``c`` is set
+     - 0xF
+     - ``[3:0]`` lane ``c`` takes no new body while bit ``c`` is set; set by ``rst_n``, kept by
+       ``hresetn``
    * - 0x104
      - ``STATUS``
      - RO
@@ -469,12 +534,12 @@ Offsets within the lane's 256-byte window. Counters are 32 bits and wrap.
    * - 0x14
      - ``IN_BYTES``
      - RO
-     - input bytes of the current body (all bytes as received, wrapper included), kept after its end
-       until the next body starts
+     - input bytes of the current body that the decoder has consumed, wrapper included, kept after
+       its end until the next body starts (see below)
    * - 0x18
      - ``OUT_BYTES``
      - RO
-     - output bytes of the current body, kept likewise
+     - output bytes of the current body that the decoder has produced, kept likewise
    * - 0x1C
      - ``BLOCK_COUNT``
      - RO
@@ -489,6 +554,16 @@ Offsets within the lane's 256-byte window. Counters are 32 bits and wrap.
      - cycles in which the lane held a beat to send but had no internal credit
 
 Offsets 0x28 to 0xFC are free and answer with ERROR.
+
+``IN_BYTES`` and ``OUT_BYTES`` are counted together, at each step of the decoder: a wrapper field, a
+block header field, a lookup with its literals, a match with its extra bits, or a run of stored bytes.
+After a step, ``IN_BYTES`` is the number of body bytes that hold the bits consumed so far (a partly
+consumed byte counts as whole) and ``OUT_BYTES`` the number of bytes that the steps so far have
+produced. The pair after each step is therefore a function of the body's bytes alone, not of when they
+arrived or of backpressure. When a body ends without an error, ``IN_BYTES`` is the body's length
+(every byte as received, wrapper included) and ``OUT_BYTES`` the number of bytes sent. A trailer
+mismatch (code 7) does not change this. After any other error both stop at the failing step, and the
+bytes that the lane then discards are not counted.
 
 Scan window
 ~~~~~~~~~~~
@@ -522,8 +597,11 @@ A commit writes the staging word (its low 28 bits into a 64x28 map) into the tar
 It is refused with ERROR when the target is above 4, the address is 64 or more for a map, the
 automaton is busy, or a beat arrives for that automaton in the commit's cycle. An automaton is busy
 while a body is open on it (a beat without ``last`` has entered and its ``last`` has not) or while
-any beat is in its pipeline. To reload an automaton, software sets its lane's ``HOLD`` bit, waits for
-``STATUS`` to show the lane not busy, writes the tables and clears ``HOLD``.
+any beat is in its pipeline. After reset every lane is held, and software loads each automaton and
+then clears its lane's ``HOLD`` bit. To reload an automaton later, software sets its lane's ``HOLD``
+bit, waits for ``STATUS`` to show the lane not busy, writes the tables and clears the bit. Lanes are
+best reloaded one at a time, so that three stay open to traffic. Several lanes may be held at once;
+with the source keeping the pacing rules this only delays new bodies.
 
 Where requests meet
 -------------------
@@ -543,6 +621,14 @@ Where requests meet
      - the counter is unchanged
    * - A bus access to the core and ``rst_n`` assertion
      - ERROR response; a write may or may not be done
+   * - ``hresetn`` asserted while the core half takes a bus request
+     - the access is done in full with its own address and data, or not at all
+   * - A bus write to ``HOLD`` and the ``in_open``/``in_lane`` shown in that cycle
+     - a first beat taken in that cycle opens on ``in_lane``; the new ``HOLD`` applies from the next
+       cycle on
+   * - Two first beats in consecutive cycles
+     - ``in_open`` may be low in the second cycle; a first beat offered then waits, or is taken and
+       opens on the next free lane
    * - ``LANE_CTRL`` clear and a counter increment in one cycle
      - the counter reads zero afterwards
    * - History bank conflicts and reorder-buffer forwarding inside a lane
@@ -680,14 +766,16 @@ output link, registers). A token moves when ``tok_valid`` and ``tok_ready`` are 
    * - 3
      - END
      - ``tok_data`` the expected Adler-32 (zlib) or CRC-32 (gzip), ``tok_aux`` the gzip ISIZE; raw
-       bodies carry zeros
+       bodies carry zeros; ``tok_count[0]`` set ends a gzip member with another one to follow, so the
+       output unit checks the trailer, restarts its checksum and byte count, and keeps the body open
    * - 4
      - ERROR
      - ``tok_data[3:0]`` the error code (never 7)
 
 Widths: ``tok_kind[2:0]``, ``tok_data[31:0]``, ``tok_aux[31:0]``, ``tok_count[2:0]``,
 ``tok_len[8:0]``, ``tok_dist[15:0]``. Each body gives BEGIN, then LIT and COPY tokens, then END or
-ERROR. The output unit checks the trailer against its own checksum of the output bytes and reports
-code 7 on a mismatch. The decoder also gives the input byte count of the current body
-(``in_bytes[31:0]``) for ``IN_BYTES``, and the block and header-cycle counts as one-cycle pulses
-(``block_seen``, ``header_busy``).
+ERROR, with one END per gzip member. The output unit checks the trailer against its own checksum of
+the output bytes and reports code 7 on a mismatch. The decoder also gives the consumed and produced
+byte counts of the current body (``in_bytes[31:0]``, ``out_bytes[31:0]``) for ``IN_BYTES`` and
+``OUT_BYTES``, and the block and header-cycle counts as one-cycle pulses (``block_seen``,
+``header_busy``).

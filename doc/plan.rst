@@ -200,10 +200,12 @@ Integration notes
 - The east credit loop is one reset domain. The downstream channel buffers and the open bodies must be
   cleared by the same ``rst_n``, because the credit counters return to 8 at reset and credits that
   arrive during reset are ignored.
-- The source opens at most four bodies at once, and no more than there are lanes with ``HOLD`` clear.
-- Software loads all four automata after power-up, since their tables are SRAM and reset does not
-  clear them. To reload an automaton, software holds its lane, waits for the lane to go idle, writes
-  the tables and releases the lane.
+- The source opens at most four bodies at once. It offers a first beat only while ``in_open`` is high,
+  and a beat of an open body while ``in_room`` of its lane is high, so that one lane never holds back
+  another and a held lane never stalls the stream.
+- Reset holds every lane. Software loads each automaton's tables, which are SRAM and survive reset,
+  and then releases its lane. To reload an automaton later, software holds its lane, waits for the
+  lane to go idle, writes the tables and releases the lane.
 - Every body ends with exactly one terminal beat, which may carry no bytes, so the downstream can close
   every tag.
 
