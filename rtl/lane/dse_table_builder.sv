@@ -146,6 +146,7 @@ module dse_table_builder
   logic [15:1][9:0]  next_position;
   logic [15:1][4:0]  distance_next;
   logic [15:1][2:0][8:0] sort_buffer;
+  logic [2:0][8:0]   sort_row;
   logic [9:0]        sort_position;
   logic [3:0]        flush_length;
   logic              flushing;
@@ -214,13 +215,23 @@ module dse_table_builder
   logic [63:0] sort_word_data;
   logic        sort_write;
 
+  // The row is picked by a loop of constant indices, which every simulator takes.
+  always_comb begin
+    sort_row = '0;
+    for (int row = 1; row < 16; row++) begin
+      if (4'(row) == port_length) begin
+        sort_row = sort_buffer[row];
+      end
+    end
+  end
+
   always_comb begin
     sort_word_data = '0;
     sort_write     = 1'b0;
     if (pick_valid && pick_literal) begin
       for (int lane = 0; lane < 3; lane++) begin
         if (2'(lane) < sort_position[1:0]) begin
-          sort_word_data[16*lane +: 16] = sorted_entry(sort_buffer[port_length][lane], port_length);
+          sort_word_data[16*lane +: 16] = sorted_entry(sort_row[lane], port_length);
         end
       end
       for (int lane = 0; lane < 4; lane++) begin
@@ -232,7 +243,7 @@ module dse_table_builder
     end else if (flushing) begin
       for (int lane = 0; lane < 3; lane++) begin
         if (2'(lane) < sort_position[1:0]) begin
-          sort_word_data[16*lane +: 16] = sorted_entry(sort_buffer[port_length][lane], port_length);
+          sort_word_data[16*lane +: 16] = sorted_entry(sort_row[lane], port_length);
         end
       end
       sort_write = sort_position[1:0] != 2'd0;
@@ -257,8 +268,12 @@ module dse_table_builder
       distance_next[length] <= distance_offset;
     end else if (pick_literal) begin
       next_position[pick_length] <= sort_position + 10'd1;
-      if (sort_position[1:0] != 2'd3) begin
-        sort_buffer[pick_length][sort_position[1:0]] <= pick_symbol;
+      for (int row = 1; row < 16; row++) begin
+        for (int lane = 0; lane < 3; lane++) begin
+          if (4'(row) == pick_length && 2'(lane) == sort_position[1:0]) begin
+            sort_buffer[row][lane] <= pick_symbol;
+          end
+        end
       end
     end else begin
       distance_next[pick_length]                  <= distance_next[pick_length] + 5'd1;
@@ -613,7 +628,7 @@ module dse_table_builder
           end
         end
         TB_CHECK: begin
-          state <= error ? TB_IDLE : TB_SORT_READ;
+          state <= state_t'(error ? TB_IDLE : TB_SORT_READ);
         end
         TB_SORT_READ: begin
           state <= TB_SORT_LOAD;
@@ -627,7 +642,7 @@ module dse_table_builder
         end
         TB_SORT_EMIT: begin
           if (sort_mask_next == 16'd0) begin
-            state <= sort_word == sort_words ? TB_SORT_FLUSH : TB_SORT_LOAD;
+            state <= state_t'(sort_word == sort_words ? TB_SORT_FLUSH : TB_SORT_LOAD);
           end
         end
         TB_SORT_FLUSH: begin
@@ -636,11 +651,11 @@ module dse_table_builder
           end
         end
         TB_DIST_START: begin
-          state <= first_found ? TB_DIST : TB_DIST_FILL;
+          state <= state_t'(first_found ? TB_DIST : TB_DIST_FILL);
         end
         TB_DIST: begin
           if (walk_code_done && walk_left == 5'd1 && !walk_next_found) begin
-            state <= walk_position + walk_step == 10'd512 ? TB_FIRST : TB_DIST_FILL;
+            state <= state_t'(walk_position + walk_step == 10'd512 ? TB_FIRST : TB_DIST_FILL);
           end
         end
         TB_DIST_FILL: begin
