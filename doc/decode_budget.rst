@@ -44,24 +44,36 @@ Budget
      - 4 bytes
      - 1
    * - header
-     - dynamic block, the table-build cost of the lane decoder notes
-     - 1,234 to 1,242 for text
+     - dynamic block, the table build of the lane decoder (``T`` below)
+     - 1,260 to 1,271 on the workload bodies
    * - header
-     - stored block (LEN and NLEN), fixed block
-     - 2, 1
+     - stored block (block header, alignment, LEN and NLEN), fixed block
+     - 3, 1
 
-The dynamic header cost is ``836 + ceil(HCLEN / 4) + C + R + W + Z + Twalk`` cycles as derived in
-the Lane decoder half notes (section Table build), 1,234 to 1,242 cycles for the 24 KB text blocks
-of the lane's unit testbench. A long code costs 2 cycles when its first-level entry gives its length,
-which holds for every long code except those under a 9-bit prefix that mixes code lengths, and 3
-otherwise. Long distance codes always cost 3. The stored and fixed header costs are assumed. The
-copy engine and the reorder buffer are taken to move 16 bytes per cycle, so they do not limit
-production by themselves.
+The dynamic header cost is the lane decoder's own figure from the Lane decoder half notes (section
+Table build), ``T = 836 + ceil(HCLEN / 4) + C + R + W + Z + Twalk``, and one cycle more for a block
+without distance codes. ``C`` is the number of code-length symbols, ``R`` the cycles in which the next
+symbol waits for a repeat run to be expanded into the 16-length store, ``W`` the words of that store,
+``Z`` the code lengths that are not zero and ``Twalk`` the cycles that write the first-level distance
+table. ``model/budget.py`` takes every term from the decoded header, and ``R`` from a replay of the
+expander.
 
-The figures below were computed before the lane RTL measured these costs, with 20 + code-length
-symbols + 768 cycles for a dynamic header and 2 cycles for every long code. They have not been
-rerun. The header cost is about 320 cycles a block above that figure. On the four workload bodies
-the slower long codes are 5 to 13 literal codes and 0 to 4 distance codes per body.
+A literal/length code longer than 9 bits costs 2 cycles when every code under its 9-bit prefix has the
+same length, since the first-level entry then carries that length, and 3 cycles otherwise. A distance
+code longer than 9 bits always costs 3. On the four workload bodies 51 to 135 long literal and length
+codes per body cost 2 cycles and 7 to 16 cost 3, and 0 to 4 distance codes per body are long. The copy
+engine and the reorder buffer are taken to move 16 bytes per cycle, so they do not limit production
+by themselves.
+
+We compared these costs once with the lane decoder's unit testbench (seed 1, no input gaps,
+``tok_ready`` always high) on the committed lane RTL, which does not yet decode several gzip members.
+Of its 104 bodies without an error, 96 hold one fixed or dynamic block, long codes included. Their
+decode cycles after the block headers exceed the budget's step cycles by 6 to 8 for raw bodies, 8 to
+10 for zlib and 11 to 17 for gzip, which is the wrapper and the token pipeline, and by about 90 more
+for one gzip body that skips 321 bytes of optional fields. The measured header count of a dynamic
+block is ``T`` plus 1, or plus 2 in a few bodies whose input arrives in beats of random size, so the
+rates with headers below are high by at most 2 cycles a block. Stored and fixed headers measure 3
+and 1 or 2 cycles.
 
 Method
 ------
@@ -88,7 +100,7 @@ zlib at level 6. Body ``c`` is dispatched to lane ``c``.
 Results
 -------
 
-Figures from ``python3 -m model.rate`` (bubbles after 1,024 bytes):
+Figures from ``python3 -m model.rate`` with the costs above (bubbles after 1,024 bytes):
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +110,7 @@ Figures from ``python3 -m model.rate`` (bubbles after 1,024 bytes):
      - Output bytes
      - Ratio
      - Bytes per cycle
+     - With header
      - Bubbles, ROB_DEPTH 4
      - 8
      - 12
@@ -105,15 +118,17 @@ Figures from ``python3 -m model.rate`` (bubbles after 1,024 bytes):
      - HTML, raw
      - 17,014
      - 2.58
-     - 2.58
-     - 1.2%
-     - 1.2%
-     - 1.2%
+     - 2.57
+     - 2.16
+     - 1.3%
+     - 1.3%
+     - 1.3%
    * - 1
      - JSON, zlib
      - 16,687
      - 2.73
      - 2.52
+     - 2.12
      - 0.1%
      - 0.0%
      - 0.0%
@@ -121,7 +136,8 @@ Figures from ``python3 -m model.rate`` (bubbles after 1,024 bytes):
      - headers, gzip
      - 16,902
      - 3.66
-     - 3.23
+     - 3.22
+     - 2.59
      - 0.4%
      - 0.0%
      - 0.0%
@@ -130,56 +146,66 @@ Figures from ``python3 -m model.rate`` (bubbles after 1,024 bytes):
      - 18,916
      - 2.53
      - 2.48
-     - 2.3%
-     - 1.9%
+     - 2.13
+     - 2.4%
+     - 2.0%
      - 1.7%
 
-The same script recompresses each text at zlib levels 1 and 9 and as our own fixed-code blocks:
+Each level-6 body is one dynamic block, with 1,261, 1,263, 1,271 and 1,260 header cycles on lanes 0
+to 3. The same script recompresses each text at zlib levels 1 and 9 and as our own fixed-code blocks:
 
 .. list-table::
    :header-rows: 1
 
    * - Encoding
      - Bytes per cycle, lanes 0 to 3
-     - Worst bubbles, ROB_DEPTH 8
+     - With headers
+     - Worst bubbles, ROB_DEPTH 4
    * - zlib level 1
-     - 2.38, 2.27, 3.10, 2.28
-     - 2.3%
+     - 2.38, 2.27, 3.09, 2.28
+     - 2.02, 1.94, 2.51, 1.98
+     - 2.8%
    * - zlib level 6
-     - 2.58, 2.52, 3.23, 2.48
-     - 1.9%
+     - 2.57, 2.52, 3.22, 2.48
+     - 2.16, 2.12, 2.59, 2.13
+     - 2.4%
    * - zlib level 9
-     - 2.58, 2.55, 3.32, 2.48
-     - 1.9%
+     - 2.57, 2.54, 3.31, 2.48
+     - 2.16, 2.13, 2.65, 2.13
+     - 2.3%
    * - fixed blocks
      - 2.94, 3.28, 4.55, 3.01
+     - 2.94, 3.27, 4.54, 3.01
      - 0.0%
 
-Each level-6 body is one dynamic block of about 920 header cycles at that figure. Counted in, the
-rates fall to 2.26, 2.22, 2.75 and 2.22 bytes per cycle.
-
 ``python3 -m model.rate --warm-up 2048`` counts bubbles after 2,048 bytes instead. With
-``ROB_DEPTH`` 8 they are then 0.2%, 0.0%, 0.0% and 0.3%.
+``ROB_DEPTH`` 4 they are then 0.2%, 0.1%, 0.1% and 0.8%.
+
+Against the earlier figures, which charged 20 + code-length symbols + 768 cycles for a dynamic header
+and 2 cycles for every long code, the header grows by 337 to 352 cycles a block and the rates without
+headers fall by at most 0.01 bytes per cycle.
 
 Conclusion
 ----------
 
-- Every body is produced at 2.48 to 3.23 bytes per cycle at level 6, 24% to 61% above the link.
-  Level 1 is the worst case, at 2.27. The hard-wired fixed-code decoder keeps fixed blocks at 2.94
-  or more.
+- Without block headers every level-6 body is produced at 2.48 to 3.22 bytes per cycle, 24% to 61%
+  above the link, and level 1 at 2.27 or more. The hard-wired fixed-code decoder keeps fixed blocks
+  at 2.94 or more.
+- With its one dynamic header counted, a 17 KB body runs at 2.12 to 2.65 bytes per cycle at levels
+  6 and 9, 6% to 8% over the link on three of the four texts and about 30% on the headers text. At
+  level 1 two bodies fall below the link, to 1.94 and 1.98 bytes per cycle, so over a whole 17 KB
+  level-1 body of this text the decoder does not keep up with the link. A header of about 1,265
+  cycles costs some 2,530 bytes of link time, close to 15% of such a body.
 - The margin comes from matches. A run of literals decodes at one byte per cycle, and the rate
   stays close to the compression ratio below a ratio of about 3. Text that compresses two to one
-  or worse would fall under 2 bytes per cycle.
-  Random words and hexadecimal identifiers make our set compress less than template-heavy pages
-  do, so we take it as a hard case.
-- Bubbles remain where a body has little history to copy from. Most fall between 1 and 2.5 KB
-  into the two bodies that open with HTML prose, and a few in the mixed body where HTML gives way
-  to JSON for the first time. The decoder starts a body behind the link (by 370 to 780 bytes over
-  the first 4 KB of these bodies) and later stretches fall up to 318 bytes further behind, which a
-  reorder buffer of 4 to 12 lines (64 to 192 bytes) cannot cover. ``ROB_DEPTH`` 8 removes the
-  bubbles that 4 leaves on lanes 1 and 2, and 12 gains at most 0.2 points more, so we keep 8.
+  or worse would fall under 2 bytes per cycle. Random words and hexadecimal identifiers make our set
+  compress less than template-heavy pages do, so we take it as a hard case.
+- Bubbles remain where a body has little history to copy from, early in the two bodies that open
+  with HTML prose and where the mixed body changes from one kind of text to another. The reorder
+  buffer cannot cover these stretches at any of the depths tried. ``ROB_DEPTH`` is 4 in the RTL, set
+  from the first synthesis, where the worst body loses 2.4% of its output cycles, 0.4 points more
+  than at 8.
 - The sustained-throughput window at the east edge starts once every lane is 1,024 bytes into its
-  body. On this set the lanes lose 0% to 1.9% of their cycles in it, so a measured
-  ``bytes_per_cycle`` between 7.9 and 8.0 is expected from the decoder alone.
-- A dynamic block header costs about 1,840 bytes of link time at the placeholder figure, close to
-  10% of a 17 KB body. At the measured 1,240 cycles it is about 2,480 bytes, close to 15%.
+  body, after the block header. On this set the lanes lose 0.1% to 2.4% of their cycles in it at
+  ``ROB_DEPTH`` 4, so a measured ``bytes_per_cycle`` between 7.9 and 8.0 is expected from the
+  decoder alone.

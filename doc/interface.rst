@@ -5,7 +5,7 @@ Lisnaskea-DSE takes compressed HTTP bodies on a 128-bit stream at its west edge,
 lanes, flags rule matches in four stride-2 automata and sends the bytes with their flags on four
 channels at its east edge. Software reaches the subsystem through a 32-bit AHB-Lite slave on the south
 edge. This document gives what is seen at the ports and registers of every level, fully enough to
-verify from. Sizes that the RTL takes from its package are named in capitals (``ROB_DEPTH`` = 8,
+verify from. Sizes that the RTL takes from its package are named in capitals (``ROB_DEPTH`` = 4,
 ``LANE_CREDITS`` = 16, ``EGRESS_DEPTH`` = 16, ``EG_CREDITS`` = 8).
 
 Clocks and resets

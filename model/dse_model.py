@@ -3,7 +3,7 @@ from model.budget import body_steps
 from model.stream import GZIP, RAW, decode_body
 
 LANES = 4
-ROB_DEPTH = 8
+ROB_DEPTH = 4
 LANE_CREDITS = 16
 EG_CREDITS = 8
 
@@ -78,24 +78,25 @@ class Record:
 
     def tokens(self):
         """Decoder tokens as dicts of kind, count, length, distance, aux, data."""
+        body = self.body
         tokens = [token_fields(BEGIN, data=self.tag | self.format << 8)]
-        if self.body.deflate_start is not None:
-            for _, _, steps in body_steps(self.body):
+        blocks = list(body_steps(body))
+        for member in body.members:
+            for _, _, steps in blocks[member.block_start:member.block_end]:
                 for _, token in steps:
                     if token[0] == "lit":
                         value = int.from_bytes(token[1], "little")
                         tokens.append(token_fields(LIT, count=len(token[1]), data=value))
                     elif token[0] == "copy":
                         tokens.append(token_fields(COPY, length=token[1], distance=token[2]))
-        code = self.body.code
-        if code in (0, 7):
-            if self.format == RAW:
-                tokens.append(token_fields(END))
-            else:
-                size = self.body.size if self.format == GZIP else 0
-                tokens.append(token_fields(END, data=self.body.checksum, aux=size))
-        else:
-            tokens.append(token_fields(FAIL, data=code))
+            # A gzip member with another one behind it ends with tok_count[0] set.
+            if self.format == GZIP and member.trailer:
+                tokens.append(token_fields(END, count=1 if member.follows else 0, data=member.checksum,
+                                           aux=member.size))
+        if body.stop:
+            tokens.append(token_fields(FAIL, data=body.stop))
+        elif self.format != GZIP:
+            tokens.append(token_fields(END, data=body.checksum if self.format != RAW else 0))
         return tokens
 
 
@@ -114,7 +115,7 @@ REGISTERS = {
     0x000: Register("ID", "RO", 0x44534501),
     0x004: Register("SCRATCH", "RW"),
     0x008: Register("BRIDGE", "RO"),
-    0x100: Register("HOLD", "RW"),
+    0x100: Register("HOLD", "RW", 0xF),
     0x104: Register("STATUS", "RO"),
     0x108: Register("CREDITS", "RO", sum(EG_CREDITS << (4 * lane) for lane in range(LANES))),
     0x10C: Register("IRQ_STATUS", "W1C"),
@@ -150,6 +151,9 @@ SCAN_REGISTERS = {
     0x24: Register("MATCH_COUNT3", "RO"),
 }
 
+# Top registers in the hclk domain, which only hresetn clears
+BUS_REGISTERS = ("ID", "SCRATCH", "BRIDGE")
+
 # Cycle counts that this untimed model leaves to the bench
 UNTIMED = ("HEADER_CYCLES", "CREDIT_WAIT")
 
@@ -176,17 +180,32 @@ class DseModel:
 
     def __init__(self):
         self.values = {address: register.reset for address, register in REGISTERS.items()}
-        self.lane_values = [{offset: register.reset for offset, register in LANE_REGISTERS.items()}
-                            for _ in range(LANES)]
         self.scan_values = {offset: 0 for offset in SCAN_REGISTERS}
         self.images = [{target: [0] * (automaton.MAP_WORDS if target < automaton.TRANSITION0
                                        else automaton.ROWS)
                         for target in range(5)} for _ in range(LANES)]
         self.loaded = [set() for _ in range(LANES)]
-        self.open = {}
-        self.lane_record = [None] * LANES
         self.records = []
         self.egress = [[] for _ in range(LANES)]
+        self.reset_core()
+
+    # RESETS
+
+    def reset_core(self):
+        """rst_n alone: open bodies are dropped and HOLD is set; the automaton tables keep their contents."""
+        for address, register in REGISTERS.items():
+            if register.name not in BUS_REGISTERS:
+                self.values[address] = register.reset
+        self.lane_values = [{offset: register.reset for offset, register in LANE_REGISTERS.items()}
+                            for _ in range(LANES)]
+        for offset in range(0x18, 0x28, 4):
+            self.scan_values[offset] = 0
+        self.open = {}
+        self.lane_record = [None] * LANES
+
+    def reset_bus(self):
+        """hresetn alone: SCRATCH only; HOLD and every other core register keep their values."""
+        self.values[0x004] = REGISTERS[0x004].reset
 
     # INGRESS
 
@@ -199,6 +218,8 @@ class DseModel:
             if not free:
                 raise ModelError("no free lane for tag %d, the west stream would stall" % beat.tag)
             lane = free[0]
+            self.lane_values[lane][0x14] = 0
+            self.lane_values[lane][0x18] = 0
             record = Record(beat.tag, beat.format, lane)
             self.records.append(record)
             self.lane_record[lane] = record
@@ -243,8 +264,8 @@ class DseModel:
         window[0x0C] = (window[0x0C] + 1) & 0xFFFFFFFF
         if code:
             window[0x10] = (window[0x10] + 1) & 0xFFFFFFFF
-        window[0x14] = len(record.data) & 0xFFFFFFFF
-        window[0x18] = len(out) & 0xFFFFFFFF
+        window[0x14] = record.body.in_bytes & 0xFFFFFFFF
+        window[0x18] = record.body.out_bytes & 0xFFFFFFFF
         window[0x1C] = (window[0x1C] + len(record.body.trace.blocks)) & 0xFFFFFFFF
         self.values[0x10C] |= 1 << (lane + 4) | (1 << lane if code else 0)
 
@@ -330,9 +351,11 @@ class DseModel:
     # RUNS
 
     def run(self, beats, writes=()):
+        """Load the tables, release every lane as software does after reset, and send the beats."""
         for address, data in writes:
             if self.ahb_write(address, data) != OKAY:
                 raise ModelError("table write %03x %08x refused" % (address, data))
+        self.ahb_write(0x100, 0)
         for beat in beats:
             self.ingress(beat)
         if self.open:

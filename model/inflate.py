@@ -33,6 +33,22 @@ class DeflateError(Exception):
         self.reason = reason
 
 
+class Progress:
+    """Bits consumed and bytes produced after the last whole decoder step."""
+
+    def __init__(self):
+        self.bit = 0
+        self.out = 0
+
+    def step(self, bit, out):
+        self.bit = bit
+        self.out = out
+
+    @property
+    def in_bytes(self):
+        return (self.bit + 7) >> 3
+
+
 class BitReader:
     def __init__(self, data, position=0):
         self.data = data
@@ -125,7 +141,7 @@ class Trace:
         return self.blocks[-1]
 
 
-def read_code_lengths(reader, block):
+def read_code_lengths(reader, block, mark):
     hlit = reader.read(5) + 257
     hdist = reader.read(5) + 1
     hclen = reader.read(4) + 4
@@ -135,22 +151,27 @@ def read_code_lengths(reader, block):
         raise DeflateError(CODE_SET, "HLIT over 286")
     if hdist > 30:
         raise DeflateError(CODE_SET, "HDIST over 30")
+    mark()
 
+    # four code-length code lengths per step, as the lane reads them
     lengths = [0] * 19
     for index in range(hclen):
         lengths[CODE_LENGTH_ORDER[index]] = reader.read(3)
+        if index % 4 == 3 or index == hclen - 1:
+            mark()
     length_code = Code(lengths)
     if length_code.state() != "complete":
         raise DeflateError(CODE_SET, "code-length code is %s" % length_code.state())
 
     total = hlit + hdist
     lengths = []
-    symbols = 0
+    runs = []
     while len(lengths) < total:
         symbol, _ = length_code.decode(reader)
-        symbols += 1
         if symbol < 16:
             lengths.append(symbol)
+            runs.append(1)
+            mark()
             continue
         if symbol == 16:
             if not lengths:
@@ -166,8 +187,11 @@ def read_code_lengths(reader, block):
         if len(lengths) + repeat > total:
             raise DeflateError(CODE_SET, "repeat past the end")
         lengths.extend([value] * repeat)
+        runs.append(repeat)
+        mark()
     if block is not None:
-        block["header_symbols"] = symbols
+        block["header_symbols"] = len(runs)
+        block["runs"] = runs
 
     litlen = lengths[:hlit] + [0] * (288 - hlit)
     dist = lengths[hlit:] + [0] * (32 - hdist)
@@ -182,15 +206,17 @@ def read_code_lengths(reader, block):
     return litlen_code, dist_code
 
 
-def inflate_codes(reader, out, litlen_code, dist_code, events):
+def inflate_codes(reader, out, litlen_code, dist_code, events, base, mark):
     while True:
         symbol, length = litlen_code.decode(reader)
         if symbol < 256:
             out.append(symbol)
+            mark()
             if events is not None:
                 events.append(("lit", symbol, length))
             continue
         if symbol == 256:
+            mark()
             if events is not None:
                 events.append(("end", length))
             return
@@ -202,20 +228,30 @@ def inflate_codes(reader, out, litlen_code, dist_code, events):
         if dist_symbol > 29:
             raise DeflateError(SYMBOL, "distance symbol %d" % dist_symbol)
         distance = DIST_BASE[dist_symbol] + reader.read(DIST_EXTRA[dist_symbol])
-        if distance > len(out):
-            raise DeflateError(DISTANCE, "distance %d with %d bytes produced" % (distance, len(out)))
+        if distance > len(out) - base:
+            raise DeflateError(DISTANCE, "distance %d with %d bytes produced" % (distance, len(out) - base))
         start = len(out) - distance
         for offset in range(count):
             out.append(out[start + offset])
+        mark()
         if events is not None:
-            events.append(("copy", count, distance, length, dist_length))
+            events.append(("copy", count, distance, length, dist_length, symbol))
 
 
-def inflate(data, position=0, out=None, trace=None):
-    """Return (out, end, error); `end` is the byte after the final block, `out` stops before a failing symbol."""
+def inflate(data, position=0, out=None, trace=None, base=0, progress=None):
+    """Return (out, end, error); `end` is the byte after the final block, `out` stops before a failing symbol.
+
+    Copies may not reach before out[base]. `progress` follows the decoder steps.
+    """
     if out is None:
         out = bytearray()
+    if progress is None:
+        progress = Progress()
     reader = BitReader(data, position)
+
+    def mark():
+        progress.step(reader.bit, len(out))
+
     try:
         final = 0
         while not final:
@@ -223,24 +259,29 @@ def inflate(data, position=0, out=None, trace=None):
             kind = reader.read(2)
             block = trace.begin(kind, final) if trace is not None else None
             events = block["events"] if block is not None else None
+            if kind != 3:
+                mark()
             if kind == 0:
                 reader.align()
                 length = reader.read(16)
                 complement = reader.read(16)
                 if length != complement ^ 0xFFFF:
                     raise DeflateError(STORED_LENGTH, "LEN %04x NLEN %04x" % (length, complement))
+                mark()
                 if events is not None:
                     events.append(("stored", length))
-                for _ in range(length):
+                for index in range(length):
                     out.append(reader.read(8))
+                    if index % 4 == 3 or index == length - 1:
+                        mark()
             elif kind == 1:
-                inflate_codes(reader, out, FIXED_LITLEN_CODE, FIXED_DIST_CODE, events)
+                inflate_codes(reader, out, FIXED_LITLEN_CODE, FIXED_DIST_CODE, events, base, mark)
             elif kind == 2:
-                litlen_code, dist_code = read_code_lengths(reader, block)
+                litlen_code, dist_code = read_code_lengths(reader, block, mark)
                 if block is not None:
                     block["litlen"] = litlen_code.lengths
                     block["dist"] = dist_code.lengths
-                inflate_codes(reader, out, litlen_code, dist_code, events)
+                inflate_codes(reader, out, litlen_code, dist_code, events, base, mark)
             else:
                 raise DeflateError(BLOCK_TYPE, "BTYPE 3")
     except DeflateError as error:

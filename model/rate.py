@@ -32,7 +32,7 @@ class Estimate:
                 else:
                     self.steps.append((cycles, 0))
         self.decode_cycles = sum(cycles for cycles, _ in self.steps)
-        self.header_cycles = sum(header for kind, header in self.blocks if kind == 2)
+        self.header_cycles = sum(header for _, header in self.blocks)
         self.dynamic_blocks = sum(1 for kind, _ in self.blocks if kind == 2)
 
     @property
@@ -128,7 +128,7 @@ def main():
 
     print()
     print("Same text, other encodings")
-    print("lane  encoding        ratio  B/cycle  bubbles ROB 4 / 8 / 12")
+    print("lane  encoding        ratio  B/cycle  with headers  bubbles ROB 4 / 8 / 12")
     failed = False
     for record in records:
         for name, stream in variants(bytes(record.body.out)):
@@ -139,8 +139,8 @@ def main():
                 continue
             estimate = Estimate(body)
             bubbles = " / ".join("%.3f" % estimate.bubbles(depth, warm_up) for depth in ROB_DEPTHS)
-            print("%4d  %-14s  %5.2f  %7.2f  %s" % (record.lane, name, estimate.size / estimate.input,
-                                                   estimate.rate, bubbles))
+            print("%4d  %-14s  %5.2f  %7.2f  %12.2f  %s" % (
+                record.lane, name, estimate.size / estimate.input, estimate.rate, estimate.rate_with_headers, bubbles))
     return 1 if failed else 0
 
 

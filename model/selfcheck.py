@@ -31,10 +31,63 @@ def zlib_decode(data, fmt):
     return out, "ok"
 
 
+def zlib_members(data, body):
+    """Return (output, outcomes) from zlib, one gzip member at a time.
+
+    zlib stops at a trailer mismatch, so the next member starts where the model ends the failing one.
+    """
+    out = bytearray()
+    outcomes = []
+    position = 0
+    while True:
+        decoder = zlib.decompressobj(WINDOW_BITS[2])
+        try:
+            for index in range(position, len(data)):
+                out += decoder.decompress(data[index:index + 1])
+                if decoder.eof:
+                    break
+        except zlib.error as error:
+            number = len(outcomes)
+            if "incorrect data check" not in str(error) and "incorrect length check" not in str(error):
+                return out, outcomes + ["error"]
+            if number >= len(body.members) or body.members[number].end is None:
+                return out, outcomes + ["trailer"]
+            outcomes.append("trailer")
+            position = body.members[number].end
+            if position == len(data):
+                return out, outcomes
+            continue
+        if not decoder.eof:
+            return out, outcomes + ["truncated"]
+        outcomes.append("ok")
+        position = index + 1
+        if position == len(data):
+            return out, outcomes
+
+
+def member_outcomes(body):
+    """What zlib must find member by member, from the model's own parse."""
+    outcomes = []
+    for member in body.members:
+        if not member.trailer:
+            break
+        output = body.out[member.out_start:member.out_end]
+        good = member.checksum == zlib.crc32(output) and member.size == len(output) & 0xFFFFFFFF
+        outcomes.append("ok" if good else "trailer")
+    if body.stop:
+        outcomes.append({8: "truncated"}.get(body.stop, "error"))
+    return outcomes
+
+
 def zlib_agrees(record):
-    out, outcome = zlib_decode(record.body.data, record.format)
+    body = record.body
+    if record.format == 2:
+        out, outcomes = zlib_members(body.data, body)
+        agrees = outcomes == member_outcomes(body) and bytes(out) == bytes(body.out)
+        return agrees, ",".join(outcomes), len(out)
+    out, outcome = zlib_decode(body.data, record.format)
     wanted = {0: "ok", 8: "truncated", 9: "after end"}.get(record.code, "error")
-    return outcome == wanted and bytes(out) == bytes(record.body.out), outcome, len(out)
+    return outcome == wanted and bytes(out) == bytes(body.out), outcome, len(out)
 
 
 def replay(tokens):
@@ -57,7 +110,7 @@ def read_bodies(path):
             if line.startswith("#"):
                 continue
             fields = line.split()
-            notes[int(fields[0])] = (fields[6], fields[7])
+            notes[int(fields[0])] = (fields[8], fields[9])
     return notes
 
 
@@ -89,6 +142,13 @@ def check_set(directory, report):
         if replay(tokens[position:position + count]) != record.body.out:
             report("%s: tokens of tag %d do not rebuild its output" % (name, record.tag))
         position += count
+
+    # byte counts of a good body from the decoder steps against its length and output
+    for record in records:
+        body = record.body
+        if body.stop == 0 and (body.progress.in_bytes, body.progress.out) != (len(body.data), len(body.out)):
+            report("%s: steps of tag %d end at %d input and %d output bytes, the body has %d and %d" % (
+                name, record.tag, body.progress.in_bytes, body.progress.out, len(body.data), len(body.out)))
 
     # flags from the loaded tables against a plain search
     for record in records:

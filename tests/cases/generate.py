@@ -52,6 +52,68 @@ def zlib_header(cmf=0x78, level=2, dictionary=False, check=True):
     return bytes([cmf, flg if check else flg ^ 1])
 
 
+def gzip_member(text, level=6, header=None):
+    return enc.gzip_wrap(enc.zlib_compress(text, level, RAW), text, header)
+
+
+# HAND-BUILT DEFLATE
+# The member whose first copy reaches back is packed here without the model's encoder.
+
+class HandBits:
+    def __init__(self):
+        self.value = 0
+        self.count = 0
+
+    def put(self, value, count):
+        self.value |= value << self.count
+        self.count += count
+
+    def huffman(self, code, length):
+        for shift in range(length - 1, -1, -1):
+            self.put(code >> shift & 1, 1)
+
+    def bytes(self):
+        return self.value.to_bytes((self.count + 7) // 8, "little")
+
+
+def fixed_code(symbol):
+    if symbol < 144:
+        return 0x30 + symbol, 8
+    if symbol < 256:
+        return 0x190 + symbol - 144, 9
+    if symbol < 280:
+        return symbol - 256, 7
+    return 0xC0 + symbol - 280, 8
+
+
+def reach_back_block(literal):
+    """Final fixed block: one literal, a copy of 10 bytes at distance 100, end-of-block."""
+    bits = HandBits()
+    bits.put(1, 1)
+    bits.put(1, 2)                         # fixed codes
+    bits.huffman(*fixed_code(literal))
+    bits.huffman(*fixed_code(264))         # length 10
+    bits.huffman(13, 5)                    # distances 97 to 128
+    bits.put(100 - 97, 5)
+    bits.huffman(*fixed_code(256))
+    return bits.bytes()
+
+
+def reach_back_member(history, literal):
+    """gzip member whose copy is legal only with `history` in front of it."""
+    block = reach_back_block(literal)
+    whole = bytearray(history) + bytes([literal])
+    for _ in range(10):
+        whole.append(whole[-100])
+    output = bytes(whole[len(history):])
+
+    # the block must decode to `output` once the history is given
+    decoder = zlib.decompressobj(-15, zdict=bytes(history[-32768:]))
+    if decoder.decompress(block) + decoder.flush() != output or not decoder.eof:
+        raise SystemExit("hand-built block does not decode as intended")
+    return enc.gzip_header() + block + struct.pack("<II", zlib.crc32(output), len(output))
+
+
 # WORKLOAD
 
 def workload_cases():
@@ -322,6 +384,24 @@ def blocks_cases():
 
     cases.append(Case("beats-random-sizes", ZLIB, enc.zlib_compress(generator.text("headers", 1500), 6, ZLIB),
                       sizes="random"))
+
+    # gzip bodies of several members
+    members = TextGenerator(33)
+    first = members.text("json", 700)
+    second = members.text("html", 500)
+    cases.append(Case("gzip-two-members", GZIP, gzip_member(first, 6) + gzip_member(second, 9)).expect(0))
+    third = members.text("headers", 300)
+    header = enc.gzip_header(extra=b"MB\x02\x00m2", name=b"second.html", comment=b"member two",
+                             header_crc=True, text=True, mtime=0x5F000100)
+    writer = enc.BitWriter()
+    enc.stored_block(writer, third[:120], 0)
+    enc.fixed_block(writer, enc.tokenize(third[120:]), 1)
+    cases.append(Case("gzip-three-members-fields", GZIP,
+                      gzip_member(first[:400], 1) + gzip_member(second, 6, header)
+                      + enc.gzip_wrap(writer.bytes(), third), sizes="random").expect(0))
+    first = members.text("html", 4000)
+    second = members.text("json", 4000)
+    cases.append(Case("gzip-two-members-long", GZIP, gzip_member(first, 6) + gzip_member(second, 6)).expect(0))
     return cases
 
 
@@ -525,7 +605,21 @@ def corrupt_cases():
     cases.append(Case("raw-extra-byte", RAW, body + b"\x00").expect(9))
     cases.append(Case("zlib-extra-bytes", ZLIB, good + b"tail").expect(9))
     second = enc.gzip_wrap(enc.zlib_compress(b"x", 6, RAW), b"x")
-    cases.append(Case("gzip-second-member", GZIP, member + second).expect(9))
+    cases.append(Case("gzip-second-member", GZIP, member + second).expect(0))
+
+    # gzip members after the first
+    members = TextGenerator(43)
+    first = members.text("html", 600)
+    good = gzip_member(first)
+    later = gzip_member(members.text("json", 400))
+    bad_crc = good[:-8] + bytes([good[-8] ^ 0x04]) + good[-7:]
+    cases.append(Case("gzip-bad-crc-then-good", GZIP, bad_crc + later).expect(7))
+    cases.append(Case("gzip-member-then-garbage", GZIP, good + b"trailing bytes that are not a member").expect(6))
+    cases.append(Case("gzip-member-then-zeros", GZIP, good + b"\x00" * 16).expect(6))
+    cases.append(Case("gzip-member-then-short-header", GZIP, good + later[:6]).expect(8))
+    cases.append(Case("gzip-second-member-reaches-back", GZIP, good + reach_back_member(first, ord("q"))).expect(5))
+    bad_size = good[:-4] + struct.pack("<I", len(first) + 3)
+    cases.append(Case("gzip-bad-isize-then-garbage", GZIP, bad_size + b"\xff" * 12).expect(7))
 
     # 10 format
     cases.append(Case("format-3", INVALID, good, zlib_note="n/a").expect(10))
@@ -576,6 +670,9 @@ def small_cases():
     cases.append(Case("short-empty", RAW, b"\x03\x00"))
     good = enc.zlib_compress(b"checksum will not match", 6, ZLIB)
     cases.append(Case("short-bad-adler", ZLIB, good[:-1] + bytes([good[-1] ^ 0xFF])).expect(7))
+    members = TextGenerator(62)
+    cases.append(Case("short-two-members", GZIP, gzip_member(members.text("json", 150)[:150])
+                      + gzip_member(members.text("html", 120)[:120], 9)).expect(0))
     return cases
 
 
@@ -645,14 +742,15 @@ def write_set(root, name, beats, names, writes, notes=()):
 
     with open(os.path.join(directory, "bodies.txt"), "w") as handle:
         handle.write("# made by %s\n" % GENERATOR)
-        handle.write("# tag lane format code in_bytes out_bytes zlib name (reason)\n")
+        handle.write("# tag lane format code body_bytes out_bytes IN_BYTES OUT_BYTES zlib name (reason)\n")
         for note in notes:
             handle.write("# %s\n" % note)
         for record in records:
             case = names[record.tag]
-            handle.write("%3d %d %-7s %2d %6d %6d %-8s %s%s\n" % (
+            handle.write("%3d %d %-7s %2d %6d %6d %6d %6d %-8s %s%s\n" % (
                 record.tag, record.lane, FORMAT_NAMES[record.format], record.code, len(record.data),
-                len(record.body.out), case.zlib_note.split(":")[0], case.name,
+                len(record.body.out), record.body.in_bytes, record.body.out_bytes, case.zlib_note.split(":")[0],
+                case.name,
                 " (%s)" % record.body.reason if record.code else ""))
     output = sum(len(record.body.out) for record in records)
     print("%-9s %3d bodies %5d beats %7d output bytes %6d token lines" % (
