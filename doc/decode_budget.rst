@@ -66,7 +66,9 @@ engine and the reorder buffer are taken to move 16 bytes per cycle, so they do n
 by themselves.
 
 We compared these costs once with the lane decoder's unit testbench (seed 1, no input gaps,
-``tok_ready`` always high) on the committed lane RTL, which does not yet decode several gzip members.
+``tok_ready`` always high) on the lane RTL of commit 7c182bd, which does not yet decode several gzip
+members. The comparison script was a one-off and is not kept, so these figures cannot be rebuilt from
+the repository.
 Of its 104 bodies without an error, 96 hold one fixed or dynamic block, long codes included. Their
 decode cycles after the block headers exceed the budget's step cycles by 6 to 8 for raw bodies, 8 to
 10 for zlib and 11 to 17 for gzip, which is the wrapper and the token pipeline, and by about 90 more
