@@ -19,9 +19,9 @@ checks distances and drives ``tok_*``.
    * - ``dse_input_fifo``
      - edge capture register, 16 words of 47 bits, head register, ``in_ready``
    * - ``dse_bit_window``
-     - 96-bit window, refill and shift, input byte count
+     - 96-bit window, refill and shift, bit phase
    * - ``dse_block_parser``
-     - wrapper headers, block headers, stored blocks, trailer, body start and end, discard
+     - wrapper headers and gzip members, block headers, stored blocks, trailer, body start, discard
    * - ``dse_code_lengths``
      - HLIT, HDIST, HCLEN, code-length code, code lengths with repeats, length store, counts
    * - ``dse_table_builder``
@@ -31,7 +31,7 @@ checks distances and drives ``tok_*``.
    * - ``dse_fixed_decoder``
      - hard-wired fixed literal/length and distance codes
    * - ``dse_token_stage``
-     - extra-bit values, length and distance bases, distance check, token register
+     - extra-bit values, length and distance bases, distance check, byte counts, token register
    * - ``dse_deflate_pkg``
      - step kinds, entry kinds, extra-bit tables
 
@@ -56,12 +56,8 @@ words are merged up to 64 bits, ``N`` stays at 32 or more while the FIFO has dat
 rarely waits. The first word of a body is loaded in the cycle that clears the window. A step in the
 tail that needs more bits than ``N`` marks the body truncated.
 
-Every word popped from the FIFO for the current body, merged or discarded, is counted in
-``in_bytes``. The low byte of the count takes the word's bytes in the cycle after the pop, and its
-carry enters the upper bits one cycle later together with a delayed copy of the low byte, so the
-count is whole in every cycle and shows a pop two clock edges after it. The count restarts from the
-first word of the next body. It reaches its final value when the discard after an error has passed
-``in_last``, which can be after the terminal token.
+The window also keeps ``bit_phase``, the bits consumed in the body modulo 8, for the byte counts
+(see the token pipeline).
 
 Body control
 ------------
@@ -71,9 +67,9 @@ late distance error of the previous body from reaching the new one. It sends BEG
 format from the first word and then reads, by format:
 
 - zlib: CMF and FLG (CM 8, CINFO at most 7, FCHECK, FDICT clear);
-- gzip: ten bytes (ID1 0x1F, ID2 0x8B, CM 8, FLG bits 5 to 7 clear). The check is applied after the
-  ten bytes are in, so a short body reports code 8, as the reference model does. FEXTRA, FNAME,
-  FCOMMENT and FHCRC are then skipped, up to 4 bytes per cycle;
+- gzip: ten bytes (ID1 0x1F, ID2 0x8B, CM 8, FLG bits 5 to 7 clear) in three fields of 4, 4 and 2
+  bytes. The check is applied after the ten bytes are in, so a short body reports code 8, as the
+  reference model does. FEXTRA, FNAME, FCOMMENT and FHCRC are then skipped, up to 4 bytes per cycle;
 - raw: nothing;
 - format 3: ERROR 10 at once.
 
@@ -81,9 +77,22 @@ A block header takes one cycle. A stored block aligns to a byte, reads LEN and N
 then passes up to 4 bytes per cycle as LIT tokens. A fixed block starts the symbol decoder at once.
 A dynamic block goes through the code-length decoder and the table builder first. After the final
 block the parser aligns to a byte, reads the trailer (zlib Adler-32 big-endian, gzip CRC-32 and
-ISIZE little-endian) and waits for the tail. A whole byte left in the window, before or in the tail,
-is ERROR 9, which the specification prefers to a trailer mismatch. Otherwise END carries the trailer
-values (zeros for raw bodies).
+ISIZE little-endian) and waits for the tail. For raw and zlib bodies, a whole byte left in the
+window, before or in the tail, is ERROR 9, which the specification prefers to a trailer mismatch.
+Otherwise END carries the trailer values (zeros for raw bodies).
+
+A gzip body may hold several members. After a gzip trailer the parser waits until the window holds a
+byte or the tail has arrived. A byte starts another member: the parser sends END with
+``tok_count`` 1 and reads the next member header from the start, so bytes that are not a header give
+ERROR 6, or ERROR 8 when the body ends within ten bytes. The END of the last member has
+``tok_count`` 0. The parser never compares a trailer. The output half checks each member's trailer
+and reports a mismatch at the end of the body, so a body whose first member has a bad trailer still
+sends the members after it.
+
+Header fields and trailers are taken, like every step, only while the token register can move
+(``tok_ready`` high or the register empty). The code-length decoder waits in the same way. This
+keeps every consumed bit in step with the token pipeline, which the byte counts need, and costs a
+header cycle only while the output half holds the decoder back.
 
 The parser sees the end of a block and a decode error one cycle after the decoder finds them, from
 registers in the decoder. After any ERROR token the parser pops the body's remaining words up to
@@ -278,7 +287,44 @@ at 32768), gives ERROR 5 when it reaches before the body start, and loads the to
 After an ERROR token the stage drops every step up to the next BEGIN. A distance error also sends
 the parser to the discard state and stops the units, one cycle after the ERROR token is loaded. The
 steps taken in that cycle are dropped. The whole pipeline and the decoder stop while the token
-register holds a token that ``tok_ready`` does not take.
+register holds a token that ``tok_ready`` does not take. The END of a gzip member with another to
+follow restarts the distance check, so a copy that reaches before the member's first byte is
+ERROR 5.
+
+Byte counts
+~~~~~~~~~~~
+
+``in_bytes`` and ``out_bytes`` (``IN_BYTES`` and ``OUT_BYTES``) are counted in the third stage, from
+what every cycle's step carries through the first two. Each cycle that the pipeline moves, the first
+stage takes the window bits consumed in that cycle, ``bit_phase`` and two flags from the units: the
+bits belong to a failing step, or they start a step that ends in a later cycle. The second stage
+turns the bits into bytes. With ``p`` bits of the current byte already consumed, ``c`` more bits add
+``ceil((p + c) / 8)`` bytes, less one when ``p`` is not zero, so a partly consumed byte counts once.
+The third stage then adds the bytes of the step to ``in_bytes`` and its output bytes (the literal
+count, or the match length) to ``out_bytes`` in the same cycle.
+
+The steps are the ones that the units take: a wrapper field, a block header, a code-length header
+field or symbol, a group of four code-length code lengths, a lookup with its literals, an
+end-of-block code, a match, a stored-block length or up to 4 stored bytes, and up to 4 bytes of a
+gzip extra field or string. Three steps span several cycles and are counted once, when they end:
+
+- a match, whose length code waits in a 4-bit register for its distance;
+- the fixed gzip header (4, 4 and 2 bytes), so a bad member header adds nothing;
+- the gzip trailer (4 and 4 bytes).
+
+A cycle that consumes no byte and carries no step changes nothing, because the waits inside a step
+depend on the input. Since the units consume bits only in cycles in which the pipeline moves, every
+step enters the first stage alone, and the counts change in the order of the steps whatever the
+input timing and backpressure. BEGIN clears both counts. The bits of a failing step are not counted
+(the parser's header checks, the code-length decoder's checks, an invalid or truncated symbol, and a
+copy that reaches too far), and a register then holds both counts until the next BEGIN. The steps
+that the decoder takes after a failing one, before it stops, are therefore never counted.
+
+A guard against bodies that expand too far would compare the two counts in the third stage, on the
+values that a step is about to write, and turn that step into an ERROR token with ``kill``, as the
+distance check does. The registers ``in_bytes`` and ``out_bytes``, ``in_step`` and ``out_step`` and
+the distance check's ``too_far`` are all in ``dse_token_stage``, so the comparator and the error
+step fit there without touching the decode loop. No guard is built.
 
 Decode cost
 -----------
@@ -304,6 +350,8 @@ Decode cost
      - 2 more
    * - stored data
      - 1 per 4 bytes
+   * - END of a gzip member, and the wait for its next byte
+     - 1, and 1 more when the next byte is not yet in the window
 
 Results
 -------
@@ -341,7 +389,9 @@ limited by the input to about 3.3 bytes per cycle.
      - 7.8 to 8.6 (long matches)
 
 The synthesis check (project synthesis script, ASAP7 SS libraries) gives the decoder half about
-21,800 logic cells of which 3,780 are flops.
+21,800 logic cells of which 3,780 are flops. The table below was taken before the byte counts moved
+into the token pipeline and before gzip members. Those changes took the whole lane from 31,431 to
+32,087 logic cells and from 5,640 to 5,736 flops.
 
 .. list-table::
    :header-rows: 1
@@ -384,18 +434,35 @@ macros take much of the margin. These figures use the typical fakeram view with 
 Verification
 ------------
 
-The unit testbench in ``tests/unit/lane_front`` drives 230 bodies per seed from Python's zlib (raw,
+The unit testbench in ``tests/unit/lane_front`` drives 249 bodies per seed from Python's zlib (raw,
 zlib and gzip at levels 1, 6 and 9), fixed and stored blocks, mixed blocks, dynamic blocks with the
 deepest legal codes and with skewed literals, single and empty distance codes, every error code but
 7, code sets over-subscribed at length 15 only or by a margin that wraps in 16 bits, gzip optional
-fields, truncations, data after the end and random bit flips. The link words come from beats of
-random size with empty beats, and each run repeats with input gaps and with ``tok_ready`` low on up
-to 60 percent of cycles. A script compares the tokens with the reference model: output bytes and
-copies in order, the END values, the error code, a prefix of the model's output for an error, and
-``in_bytes``. Seeds 1 to 7 pass on all four settings. Assertions in the decoder check that the
+fields, truncations, data after the end and random bit flips. Nineteen gzip bodies hold several
+members: two, three and twelve members, empty and stored members, a member with every optional
+field, trailer mismatches in the first and a middle member followed by good members, by a bad header
+or by a truncated member, bytes after a member that are not a header (one, nine and 27 bytes), a
+truncated second header, a truncated trailer and string, and a copy that reaches one byte before the
+second member next to one that stays within it. The expected results of gzip bodies come from
+zlib, member by member, unless zlib rejects their Deflate data. Those and the other bodies are
+expected as the reference model decodes them.
+
+The link words come from beats of random size with empty beats, and each seed runs five timings:
+words in every cycle, 30 and 85 percent of the cycles without a word, ``tok_ready`` low on 40 percent
+of cycles, and both at 40 and 60 percent. A script compares the tokens with the expected results:
+output bytes and copies in order, the END values of every member, the error code, a prefix of the
+expected output for an error, ``out_bytes`` after every token, and ``in_bytes`` and ``out_bytes`` at
+the end of each body (the body length and the bytes of its tokens without an error, at most the body
+length after one). The testbench writes every change of the pair, and the script requires the same
+sequence of pairs from all five timings (about 205,000 pairs per seed). With the counting that the
+lane used before (words popped into the window, and bytes as the output half took the tokens), the
+pairs already differ within the first body once ``tok_ready`` is held low or 85 percent of the input
+cycles are empty. Seeds 1 to 3 pass on all five timings. Assertions in the decoder check that the
 consumed bits match the step, that the next index lies within the window, that the registered entry
 selects equal the window bits, and that the length carried by a long-code entry gives the same
 position as the comparators.
 
-Not covered yet: reset in mid-body, the four-state start-up, a gate-level run, and long runs with
-``tok_ready`` patterns that follow the output half's FIFO.
+Not covered yet: reset in mid-body, the four-state start-up, a gate-level run, long runs with
+``tok_ready`` patterns that follow the output half's FIFO, and the value of ``in_bytes`` after an
+error, which is checked for its order, its bound and its sameness across timings but not against a
+model of the steps.

@@ -24,7 +24,7 @@ bytes two at a time with their checksums and the terminal beat of each body.
    * - ``dse_rob``
      - ``ROB_DEPTH`` line registers, merge and ``dse_rotator``, line and slot pointers
    * - ``dse_lane_output``
-     - body records, credits, output register, terminal beat, ``dse_checksum``
+     - body records, gzip member ends, credits, output register, terminal beat, ``dse_checksum``
    * - ``dse_lane_regs``
      - lane window and its counters
 
@@ -120,6 +120,8 @@ per cycle.
      - the doubling chunks, then ``ceil(rest / 16)`` (a 258-byte copy at distance 1 takes 20)
    * - BEGIN, END, ERROR
      - 1
+   * - END of a gzip member with another to follow
+     - 1, once the previous member end has been checked
 
 Forwarding
 ~~~~~~~~~~
@@ -180,11 +182,32 @@ record in the sequence stage, but its line alignment reaches the ROB three cycle
 therefore matters only when the token comes after the link has sent the last byte, for example while
 the decoder reads a trailer.
 
-The code is the ERROR token's code if there was one, else 7 when the trailer check fails, else 0. An
+The code is 7 when the trailer of an earlier gzip member failed, else the ERROR token's code if
+there was one, else 7 when the last trailer check fails, else 0. An
 ERROR token ends the body after every byte produced before it has been sent, which satisfies every
 code. The checksum pipeline leaves three idle cycles between the last data beat and the terminal
 beat. The next body's first beat may follow the terminal beat directly, and a body without bytes
 waits one cycle more while the checksums restart.
+
+gzip members
+~~~~~~~~~~~~
+
+The END of a gzip member with another to follow (``tok_count`` 1) takes its own kind in the token
+FIFO. It does not close the record or align ``dst``, because the next member's bytes follow in the
+same line. The sequencer compares its ISIZE with the member's byte count, restarts the count, and
+loads a member-end register with the position ``dst``, the expected CRC-32, the ISIZE result and the
+record. One member end waits at a time, and the next member END waits in the FIFO until the link has
+checked it, which slows only bodies of many small members.
+
+The link checks the member end when ``send`` reaches it, in the record that it belongs to. When the
+end lies between two beats, the link sends nothing for one cycle and marks the checksum pipeline,
+which compares the CRC-32 of the bytes so far and restarts it. When the end falls inside a pair beat
+(a member of odd length), the beat is sent as usual and the checksum takes byte 0 into the old
+member's CRC-32 and starts the new member from byte 1. A failed comparison sets a flag of the record.
+The terminal beat waits while a member end of its record is pending. The flag gives code 7 whatever
+happens later in the body, because the failing trailer comes first in the stream. The position is
+kept in nine bits, like the remaining count, because the end lies less than 256 bytes ahead of
+``send``.
 
 Checksums
 ~~~~~~~~~
@@ -195,7 +218,7 @@ The second Adler-32 sum follows one cycle later from a registered term (the firs
 twice, plus the byte weights), so that each update has one carry chain. Both sums are kept below
 65521 in every cycle. Adler-32 is compared with the END token's value for zlib
 bodies. CRC-32 is compared for gzip bodies, and ISIZE is compared with the sequencer's byte count
-of the body when the END token is taken. Raw bodies are not checked.
+of the member when the END token is taken. Raw bodies are not checked.
 
 Where requests meet
 -------------------
@@ -228,6 +251,14 @@ Where requests meet
      - The counter is unchanged.
    * - A ``LANE_CTRL`` clear and a counter increment in one cycle
      - The counter reads zero afterwards.
+   * - The END of a gzip member while the previous member end is not yet checked
+     - The sequencer holds the token until the link has checked the previous end.
+   * - A gzip member end inside a pair beat
+     - The beat leaves as usual. The checksum closes the old member after byte 0 and starts the new
+       one with byte 1.
+   * - A gzip member end at the end of the body, or several at one position (empty members)
+     - Each end is checked in turn in a cycle without a beat, and the terminal beat waits for the
+       last check.
 
 Lane window
 -----------
@@ -248,15 +279,14 @@ access at 0x28 or above answer ERROR. The counters are fed as follows.
    * - ``IN_BYTES``
      - the decoder's ``in_bytes``
    * - ``OUT_BYTES``
-     - bytes issued by the sequencer since the body's BEGIN
+     - the decoder's ``out_bytes``
    * - ``BLOCK_COUNT``, ``HEADER_CYCLES``
      - ``block_seen`` and ``header_busy`` pulses
    * - ``CREDIT_WAIT``
      - cycles with a beat ready and the credit counter at zero
 
-``OUT_BYTES`` and the error code of the body record are taken in the sequencer, ahead of the ROB,
-so that a limit on output bytes can stop a body and report a new code there without touching the
-pipeline.
+Both byte counts come from the decoder's token pipeline, which counts them together at each step
+(Lane decoder half, section Byte counts). The output half only shows them.
 
 Results
 -------
@@ -264,7 +294,11 @@ Results
 The unit testbench of the output half drives token streams made from Python's zlib and the reference
 decoder, and from generated patterns, into ``dse_lane_back`` and compares every beat and the lane
 window. Some runs hold every END and ERROR token back for 9 or 12 cycles after the token before it,
-so that bodies close after their last byte has been sent. With tokens offered in every cycle,
+so that bodies close after their last byte has been sent. The ``members`` case sends gzip bodies of
+one to 40 members, with members of odd and even length, empty members, trailer mismatches of a
+member followed by good members, by ERROR tokens or by a bad last trailer, and errors after good
+members. Its expected code is 7 whenever a member before the end failed. A checksum that carries the
+odd member's second byte into the old CRC-32 fails these runs. With tokens offered in every cycle,
 credits returned about 12 cycles after each beat and one body per run, the link carries 2.000 bytes
 per cycle on text, distance-1 runs, copies at distance 32768 and bank-conflict patterns. Runs of
 small bodies reach 1.5 to 1.99 bytes per cycle because of the terminal beat and the checksum gap of
@@ -334,9 +368,9 @@ black box (logic cells, buffers and ties aside).
      - 15,251
      - 2,925
 
-Each ROB line costs about 600 cells. Before placement, with buffering and sizing by OpenROAD at
-the SS corner and no wire load, every path meets 1.25 ns with 1.1 ps to spare. The limit is the
-32-bit counters (``OUT_BYTES`` and the event counters), which the mapper builds as carry chains.
-The other paths have 42 ps or more with buffering alone. A history read reaches the
-history vector register 408 ps after the clock edge, an estimate because the SRAM view is
-typical only.
+Each ROB line costs about 600 cells. Before placement, with buffering and sizing by OpenROAD at the
+SS corner and no wire load, every path meets 1.25 ns with 1.1 ps to spare. The limit is the 32-bit
+counters (``OUT_BYTES``, since moved to the decoder, and the event counters), which the mapper
+builds as carry chains. The other paths have 42 ps or more with buffering alone. A history read
+reaches the history vector register 408 ps after the clock edge, an estimate because the SRAM view
+is typical only.

@@ -17,8 +17,7 @@ module dse_bit_window (
   output logic [95:0] window,
   output logic [6:0]  count,
   output logic        tail,           // the word with in_last is in the window
-  output logic [2:0]  bit_phase,      // bits consumed modulo 8
-  output logic [31:0] in_bytes
+  output logic [2:0]  bit_phase       // bits consumed modulo 8
 );
 
   // REFILL
@@ -63,35 +62,6 @@ module dse_bit_window (
 
   assign overrun     = {1'b0, consume} > merged_count;
   assign window_next = discard ? 96'd0 : merged >> consume;
-
-  // BYTE COUNT
-  // The low byte takes the popped bytes, and its carry goes into the upper bits one cycle later
-  // together with a delayed copy of the low byte. The count is whole in every cycle, and no wide
-  // adder sits behind the refill decision.
-  logic [7:0] low_bytes;
-  logic       low_carry;
-  logic [8:0] low_sum;
-
-  assign low_sum = {1'b0, clear ? 8'd0 : low_bytes} + {6'd0, pop ? head_bytes : 3'd0};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      low_bytes <= '0;
-      low_carry <= 1'b0;
-      in_bytes  <= '0;
-    end else if (clear) begin
-      low_bytes <= low_sum[7:0];
-      low_carry <= 1'b0;
-      in_bytes  <= '0;
-    end else begin
-      low_bytes     <= low_sum[7:0];
-      low_carry     <= low_sum[8];
-      in_bytes[7:0] <= low_bytes;
-      if (low_carry) begin
-        in_bytes[31:8] <= in_bytes[31:8] + 24'd1;
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -18,6 +18,8 @@ module dse_block_parser
   output logic        window_clear,
   output logic        body_active,
   output logic        discard,
+  output logic        consume_void,     // the bits consumed now belong to a failing step
+  output logic        consume_defer,    // they begin a step that ends in a later cycle
 
   input  logic        stall,
   input  logic        pipe_empty,
@@ -66,6 +68,7 @@ module dse_block_parser
     P_END_ALIGN,
     P_TRAILER_CHECK,
     P_TRAILER_SIZE,
+    P_MEMBER,
     P_EXCESS,
     P_ERROR,
     P_DISCARD
@@ -87,6 +90,7 @@ module dse_block_parser
   // FIELD SIZES
   logic [5:0] need;
   logic       have;
+  logic       take;
   logic [2:0] align_bits;
   logic [2:0] extra_bytes;
   logic [2:0] stored_bytes;
@@ -118,6 +122,10 @@ module dse_block_parser
       default:                                             have = {1'b0, need} <= count;
     endcase
   end
+
+  // Fields are taken only while the token pipeline moves, so that every step's bits enter the
+  // pipeline in the cycle of the step and the byte counts follow the steps.
+  assign take = have && !stall;
 
   // GZIP STRINGS
   logic [2:0] string_bytes;
@@ -200,7 +208,7 @@ module dse_block_parser
       end
 
       P_ZLIB: begin
-        if (have) begin
+        if (take) begin
           consume = need;
           if (zlib_bad) begin
             error_take = 1'b1;
@@ -212,21 +220,21 @@ module dse_block_parser
       end
 
       P_GZIP_ID: begin
-        if (have) begin
+        if (take) begin
           consume    = need;
           state_next = P_GZIP_TIME;
         end
       end
 
       P_GZIP_TIME: begin
-        if (have) begin
+        if (take) begin
           consume    = need;
           state_next = P_GZIP_OS;
         end
       end
 
       P_GZIP_OS: begin
-        if (have) begin
+        if (take) begin
           consume = need;
           if (gzip_bad) begin
             error_take = 1'b1;
@@ -238,14 +246,14 @@ module dse_block_parser
       end
 
       P_GZIP_XLEN: begin
-        if (have) begin
+        if (take) begin
           consume    = need;
-          state_next = window[15:0] == 16'd0 ? gzip_next(gzip_flags, 3'd1) : P_GZIP_EXTRA;
+          state_next = state_t'(window[15:0] == 16'd0 ? gzip_next(gzip_flags, 3'd1) : P_GZIP_EXTRA);
         end
       end
 
       P_GZIP_EXTRA: begin
-        if (have) begin
+        if (take) begin
           consume = need;
           if (extra_left == {13'd0, extra_bytes}) begin
             state_next = gzip_next(gzip_flags, 3'd1);
@@ -256,9 +264,11 @@ module dse_block_parser
       P_GZIP_NAME,
       P_GZIP_COMMENT: begin
         if (string_bytes != 3'd0) begin
-          consume = {string_take, 3'd0};
-          if (string_end) begin
-            state_next = gzip_next(gzip_flags, state == P_GZIP_NAME ? 3'd2 : 3'd3);
+          if (!stall) begin
+            consume = {string_take, 3'd0};
+            if (string_end) begin
+              state_next = gzip_next(gzip_flags, state == P_GZIP_NAME ? 3'd2 : 3'd3);
+            end
           end
         end else if (tail) begin
           error_take = 1'b1;
@@ -266,14 +276,14 @@ module dse_block_parser
       end
 
       P_GZIP_HCRC: begin
-        if (have) begin
+        if (take) begin
           consume    = need;
           state_next = P_BLOCK;
         end
       end
 
       P_BLOCK: begin
-        if (have) begin
+        if (take) begin
           consume    = need;
           block_seen = 1'b1;
           case (window[2:1])
@@ -295,20 +305,20 @@ module dse_block_parser
       end
 
       P_STORED_ALIGN: begin
-        if (have) begin
+        if (take) begin
           consume    = need;
           state_next = P_STORED_LEN;
         end
       end
 
       P_STORED_LEN: begin
-        if (have) begin
+        if (take) begin
           consume = need;
           if (window[15:0] != ~window[31:16]) begin
             error_take = 1'b1;
             error_next = ERR_STORED_LEN;
           end else if (window[15:0] == 16'd0) begin
-            state_next = final_block ? P_END_ALIGN : P_BLOCK;
+            state_next = state_t'(final_block ? P_END_ALIGN : P_BLOCK);
           end else begin
             state_next = P_STORED_DATA;
           end
@@ -316,14 +326,14 @@ module dse_block_parser
       end
 
       P_STORED_DATA: begin
-        if (have && !stall) begin
+        if (take) begin
           consume    = need;
           step_valid = 1'b1;
           step_kind  = STEP_LIT;
           step_data  = window;
           step_count = stored_bytes;
           if (stored_left == {13'd0, stored_bytes}) begin
-            state_next = final_block ? P_END_ALIGN : P_BLOCK;
+            state_next = state_t'(final_block ? P_END_ALIGN : P_BLOCK);
           end
         end
       end
@@ -352,28 +362,46 @@ module dse_block_parser
         if (decode_error) begin
           state_next = P_DISCARD;
         end else if (decode_eob) begin
-          state_next = final_block ? P_END_ALIGN : P_BLOCK;
+          state_next = state_t'(final_block ? P_END_ALIGN : P_BLOCK);
         end
       end
 
       P_END_ALIGN: begin
-        if (have) begin
+        if (take) begin
           consume    = need;
-          state_next = format == FORMAT_RAW ? P_EXCESS : P_TRAILER_CHECK;
+          state_next = state_t'(format == FORMAT_RAW ? P_EXCESS : P_TRAILER_CHECK);
         end
       end
 
       P_TRAILER_CHECK: begin
-        if (have) begin
+        if (take) begin
           consume    = need;
-          state_next = format == FORMAT_GZIP ? P_TRAILER_SIZE : P_EXCESS;
+          state_next = state_t'(format == FORMAT_GZIP ? P_TRAILER_SIZE : P_EXCESS);
         end
       end
 
       P_TRAILER_SIZE: begin
-        if (have) begin
+        if (take) begin
           consume    = need;
-          state_next = P_EXCESS;
+          state_next = P_MEMBER;
+        end
+      end
+
+      // Any byte after a gzip trailer starts another member, whose END carries tok_count 1.
+      P_MEMBER: begin
+        if (count >= 7'd8) begin
+          if (!stall) begin
+            step_valid = 1'b1;
+            step_kind  = STEP_END;
+            step_data  = check;
+            step_count = 3'd1;
+            state_next = P_GZIP_ID;
+          end
+        end else if (tail && !stall) begin
+          step_valid = 1'b1;
+          step_kind  = STEP_END;
+          step_data  = check;
+          state_next = P_IDLE;
         end
       end
 
@@ -420,11 +448,16 @@ module dse_block_parser
     end
   end
 
-  assign abort       = kill && state != P_IDLE && state != P_DISCARD;
-  assign discard     = state == P_DISCARD;
-  assign body_active = state != P_IDLE && state != P_DISCARD;
-  assign header_busy = state == P_BLOCK || state == P_STORED_ALIGN || state == P_STORED_LEN
-                       || state == P_CODE_LENGTHS || state == P_TABLES;
+  assign abort        = kill && state != P_IDLE && state != P_DISCARD;
+  assign consume_void = error_take;
+
+  // The fixed gzip header and the gzip trailer are one step each for the byte counts.
+  assign consume_defer = state == P_GZIP_ID || state == P_GZIP_TIME
+                         || (state == P_TRAILER_CHECK && format == FORMAT_GZIP);
+  assign discard      = state == P_DISCARD;
+  assign body_active  = state != P_IDLE && state != P_DISCARD;
+  assign header_busy  = state == P_BLOCK || state == P_STORED_ALIGN || state == P_STORED_LEN
+                        || state == P_CODE_LENGTHS || state == P_TABLES;
 
   // REGISTERS
   always_ff @(posedge clk) begin
@@ -460,7 +493,7 @@ module dse_block_parser
           extra_left <= window[15:0];
         end
         P_GZIP_EXTRA: begin
-          if (have) begin
+          if (take) begin
             extra_left <= extra_left - {13'd0, extra_bytes};
           end
         end
@@ -471,7 +504,7 @@ module dse_block_parser
           stored_left <= window[15:0];
         end
         P_STORED_DATA: begin
-          if (have && !stall) begin
+          if (take) begin
             stored_left <= stored_left - {13'd0, stored_bytes};
           end
         end

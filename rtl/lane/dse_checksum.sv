@@ -1,14 +1,18 @@
-// Adler-32 and CRC-32 of a body's output bytes, two bytes per cycle.
+// Adler-32 and CRC-32 of the output bytes of a body or gzip member, two bytes per cycle.
 module dse_checksum (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        beat_valid,  // a data beat on the link
-  input  logic        beat_pair,   // both bytes valid, else byte 0 alone
+  input  logic        beat_valid,    // a data beat on the link
+  input  logic        beat_pair,     // both bytes valid, else byte 0 alone
   input  logic [15:0] beat_data,
-  input  logic        restart,     // terminal beat on the link
+  input  logic        restart,       // terminal beat on the link
+  input  logic        member_mark,   // a gzip member ends before the next byte, without a beat
+  input  logic        member_split,  // a gzip member ends after byte 0 of this beat
   output logic        busy,
   output logic [31:0] adler,
-  output logic [31:0] crc
+  output logic [31:0] crc,
+  output logic        member_valid,
+  output logic [31:0] member_crc
 );
 
   localparam int MODULUS = 65521;
@@ -25,6 +29,8 @@ module dse_checksum (
   // BYTE SUMS
   logic       stage_valid;
   logic       stage_pair;
+  logic       stage_mark;
+  logic       stage_split;
   logic [7:0] stage_first;
   logic [7:0] stage_second;
   logic [8:0] stage_sum;     // bytes added to s1
@@ -34,6 +40,8 @@ module dse_checksum (
     if (!rst_n || restart) begin
       stage_valid <= 1'b0;
       stage_pair <= 1'b0;
+      stage_mark <= 1'b0;
+      stage_split <= 1'b0;
       stage_first <= '0;
       stage_second <= '0;
       stage_sum <= '0;
@@ -41,6 +49,8 @@ module dse_checksum (
     end else begin
       stage_valid <= beat_valid;
       stage_pair <= beat_pair;
+      stage_mark <= member_mark;
+      stage_split <= member_split;
       stage_first <= beat_data[7:0];
       stage_second <= beat_data[15:8];
       if (beat_pair) begin
@@ -84,12 +94,18 @@ module dse_checksum (
   end
 
   // CRC-32
+  // At a member end inside a beat, byte 0 closes the old member and byte 1 opens the new one.
   logic [31:0] crc_state;
   logic [31:0] crc_one;
   logic [31:0] crc_two;
+  logic [31:0] crc_fresh;
 
   assign crc_one = crc_byte(crc_state, stage_first);
   assign crc_two = crc_byte(crc_one, stage_second);
+  assign crc_fresh = crc_byte(32'hFFFFFFFF, stage_second);
+
+  assign member_valid = stage_mark || (stage_valid && stage_split);
+  assign member_crc = stage_mark ? ~crc_state : ~crc_one;
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
@@ -103,6 +119,12 @@ module dse_checksum (
       if (stage_valid) begin
         sum_low <= low_next;
         weighted <= (stage_pair ? {1'b0, sum_low, 1'b0} : {2'b0, sum_low}) + {8'd0, stage_weight};
+      end
+      if (stage_mark) begin
+        crc_state <= 32'hFFFFFFFF;
+      end else if (stage_valid && stage_split) begin
+        crc_state <= crc_fresh;
+      end else if (stage_valid) begin
         crc_state <= stage_pair ? crc_two : crc_one;
       end
       if (weighted_valid) begin
@@ -111,7 +133,7 @@ module dse_checksum (
     end
   end
 
-  assign busy = beat_valid || stage_valid || weighted_valid || restart;
+  assign busy = beat_valid || stage_valid || weighted_valid || restart || member_mark || stage_mark;
   assign adler = {sum_high, sum_low};
   assign crc = ~crc_state;
 

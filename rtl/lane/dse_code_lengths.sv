@@ -8,11 +8,13 @@ module dse_code_lengths
 
   input  logic              start,
   input  logic              abort,
+  input  logic              stall,
 
   input  logic [15:0]       window,
   input  logic [6:0]        count,
   input  logic              tail,
   output logic [5:0]        consume,
+  output logic              consume_void,   // the bits consumed belong to a failing step
 
   output logic              busy,
   output logic              error,
@@ -81,7 +83,7 @@ module dse_code_lengths
 
   assign hlit_field  = 9'd257 + {4'd0, window[4:0]};
   assign hdist_field = 6'd1 + {1'b0, window[9:5]};
-  assign head_go     = state == CL_HEAD && count >= 7'd14;
+  assign head_go     = state == CL_HEAD && count >= 7'd14 && !stall;
 
   // CODE-LENGTH CODE LENGTHS
   logic [18:0][2:0] clen;
@@ -95,7 +97,7 @@ module dse_code_lengths
 
   assign clen_fields = clen_left < 5'd4 ? clen_left[2:0] : 3'd4;
 
-  assign clen_go = state == CL_CLEN && count >= 7'(3 * clen_fields);
+  assign clen_go = state == CL_CLEN && count >= 7'(3 * clen_fields) && !stall;
 
   // CANONICAL CODES
   // The codes of each length are counted as the code lengths arrive. The count of a length is then
@@ -214,7 +216,7 @@ module dse_code_lengths
   // Whether the pending run ends within the register's free places is kept in a flop, computed from
   // the next run and fill, so that the decision to take a symbol starts from registers.
   assign symbol_ready = state == CL_SYMBOLS && decoded < total && run_fits && !late_overrun && !late_repeat
-                        && (count >= 7'd14 || tail);
+                        && (count >= 7'd14 || tail) && !stall;
   assign symbol_go    = symbol_ready;
 
   logic [8:0] decoded_one;
@@ -295,6 +297,11 @@ module dse_code_lengths
     end
   end
 
+  // The byte counts leave out the bits of a failing field or symbol. The checks here are the ones
+  // that the late flags and check_error make, taken in the cycle of the step.
+  assign consume_void = (head_go && (hlit_field > 9'd286 || hdist_field > 6'd30))
+                        || (symbol_go && (symbol_overrun || repeat_error || decoded_next > total));
+
   // Errors reach the parser one cycle after they are found.
   always_comb begin
     check_error = 1'b0;
@@ -302,12 +309,12 @@ module dse_code_lengths
     if (state == CL_HEAD) begin
       if (head_go) begin
         check_error = hlit_field > 9'd286 || hdist_field > 6'd30;
-      end else if (tail) begin
+      end else if (tail && count < 7'd14) begin
         check_error = 1'b1;
         check_code  = ERR_TRUNCATED;
       end
     end else if (state == CL_CLEN) begin
-      if (!clen_go && tail) begin
+      if (tail && count < 7'(3 * clen_fields)) begin
         check_error = 1'b1;
         check_code  = ERR_TRUNCATED;
       end

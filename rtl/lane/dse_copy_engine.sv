@@ -22,7 +22,11 @@ module dse_copy_engine
   output logic [3:0]           record_code,
   output logic [31:0]          record_check,
   output logic                 record_size_ok,
-  output logic [31:0]          body_bytes,
+  input  logic                 member_room,
+  output logic                 member_close,     // a gzip member ends and another follows
+  output logic [16:0]          member_end,
+  output logic [31:0]          member_check,
+  output logic                 member_size_ok,
   output logic                 read_low,
   output logic                 read_high,
   output logic [12:0]          read_line,
@@ -46,6 +50,7 @@ module dse_copy_engine
   localparam logic [2:0] KIND_COPY = 3'd2;
   localparam logic [2:0] KIND_END = 3'd3;
   localparam logic [2:0] KIND_ERROR = 3'd4;
+  localparam logic [2:0] KIND_MEMBER = 3'd5;
 
   function automatic logic [SLOT_BITS-1:0] next_slot(input logic [SLOT_BITS-1:0] slot);
     return (slot == SLOT_BITS'(ROB_DEPTH - 1)) ? '0 : slot + 1'b1;
@@ -71,6 +76,7 @@ module dse_copy_engine
   logic        token_lit;
   logic        token_copy;
   logic        token_close;
+  logic        token_member;
   logic [8:0]  token_length;
   logic [15:0] token_distance;
   logic [4:0]  token_chunk;
@@ -80,6 +86,7 @@ module dse_copy_engine
   assign token_lit = head_valid && head_kind == KIND_LIT;
   assign token_copy = head_valid && head_kind == KIND_COPY;
   assign token_close = head_valid && (head_kind == KIND_END || head_kind == KIND_ERROR);
+  assign token_member = head_valid && head_kind == KIND_MEMBER;
   assign token_length = head_payload[24:16];
   assign token_distance = head_payload[15:0];
   assign token_chunk = head_payload[29:25];
@@ -129,6 +136,8 @@ module dse_copy_engine
         head_pop = record_room;
       end else if (token_lit || token_copy) begin
         head_pop = room;
+      end else if (token_member) begin
+        head_pop = member_room;
       end else begin
         head_pop = 1'b1;
       end
@@ -153,11 +162,16 @@ module dse_copy_engine
     end
   end
 
+  // Bytes of the current gzip member, for its ISIZE
+  logic [31:0] member_bytes;
+
+  assign member_close = !copy_active && token_member && member_room;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || issue_begin) begin
-      body_bytes <= '0;
+    if (!rst_n || issue_begin || member_close) begin
+      member_bytes <= '0;
     end else if (issue_write) begin
-      body_bytes <= body_bytes + {27'd0, write_length};
+      member_bytes <= member_bytes + {27'd0, write_length};
     end
   end
 
@@ -230,7 +244,12 @@ module dse_copy_engine
   assign record_end = dst;
   assign record_code = (head_kind == KIND_ERROR) ? head_payload[3:0] : ERR_NONE;
   assign record_check = head_payload[31:0];
-  assign record_size_ok = (body_bytes == head_payload[63:32]);
+  assign record_size_ok = (member_bytes == head_payload[63:32]);
+
+  // A member ends at dst, without the line alignment of a body end.
+  assign member_end = dst;
+  assign member_check = head_payload[31:0];
+  assign member_size_ok = record_size_ok;
 
   // A line two or more lines past head_line is still in the buffer at the merge, since at most
   // one line leaves per cycle, so its bank read is skipped.

@@ -50,6 +50,7 @@ module dse_lane (
   logic [15:0] tok_dist;
   logic        tok_ready;
   logic [31:0] in_bytes;
+  logic [31:0] out_bytes;
   logic        block_seen;
   logic        header_busy;
 
@@ -74,6 +75,7 @@ module dse_lane (
     .tok_dist   (tok_dist),
     .tok_ready  (tok_ready),
     .in_bytes   (in_bytes),
+    .out_bytes  (out_bytes),
     .block_seen (block_seen),
     .header_busy(header_busy)
   );
@@ -92,6 +94,7 @@ module dse_lane (
     .tok_dist   (tok_dist),
     .tok_ready  (tok_ready),
     .in_bytes   (in_bytes),
+    .out_bytes  (out_bytes),
     .block_seen (block_seen),
     .header_busy(header_busy),
     .body_open  (in_valid && in_first),

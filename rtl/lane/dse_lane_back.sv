@@ -14,6 +14,7 @@ module dse_lane_back
   input  logic [15:0] tok_dist,
   output logic        tok_ready,
   input  logic [31:0] in_bytes,
+  input  logic [31:0] out_bytes,
   input  logic        block_seen,
   input  logic        header_busy,
   input  logic        body_open,
@@ -72,7 +73,11 @@ module dse_lane_back
   logic [3:0]           record_code;
   logic [31:0]          record_check;
   logic                 record_size_ok;
-  logic [31:0]          body_bytes;
+  logic                 member_room;
+  logic                 member_close;
+  logic [16:0]          member_end;
+  logic [31:0]          member_check;
+  logic                 member_size_ok;
   logic                 read_low;
   logic                 read_high;
   logic [12:0]          read_line;
@@ -109,7 +114,11 @@ module dse_lane_back
     .record_code      (record_code),
     .record_check     (record_check),
     .record_size_ok   (record_size_ok),
-    .body_bytes       (body_bytes),
+    .member_room      (member_room),
+    .member_close     (member_close),
+    .member_end       (member_end),
+    .member_check     (member_check),
+    .member_size_ok   (member_size_ok),
     .read_low         (read_low),
     .read_high        (read_high),
     .read_line        (read_line),
@@ -200,6 +209,11 @@ module dse_lane_back
     .record_check  (record_check),
     .record_size_ok(record_size_ok),
     .record_room   (record_room),
+    .member_close  (member_close),
+    .member_end    (member_end),
+    .member_check  (member_check),
+    .member_size_ok(member_size_ok),
+    .member_room   (member_room),
     .prod          (prod),
     .send_line     (send_line),
     .send_slot     (send_slot),
@@ -234,7 +248,7 @@ module dse_lane_back
     .header_busy(header_busy),
     .credit_wait(credit_wait),
     .in_bytes   (in_bytes),
-    .out_bytes  (body_bytes)
+    .out_bytes  (out_bytes)
   );
 
 endmodule

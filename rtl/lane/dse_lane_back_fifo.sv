@@ -20,6 +20,8 @@ module dse_lane_back_fifo (
   localparam int DEPTH = 4;
   localparam logic [2:0] KIND_LIT = 3'd1;
   localparam logic [2:0] KIND_COPY = 3'd2;
+  localparam logic [2:0] KIND_END = 3'd3;
+  localparam logic [2:0] KIND_MEMBER = 3'd5;
 
   logic       push;
   logic [2:0] count;
@@ -43,7 +45,7 @@ module dse_lane_back_fifo (
 
   // PACKING
   // A COPY keeps its first chunk length, length and distance in the low word, a LIT its count in
-  // the high word. The chunk length is min(len, dist, 16), worked out here to keep it off the
+  // the high word. The END of a gzip member with another to follow gets a kind of its own. The chunk length is min(len, dist, 16), worked out here to keep it off the
   // sequencer's path.
   logic        short_length;
   logic        short_distance;
@@ -72,6 +74,9 @@ module dse_lane_back_fifo (
     end
     if (tok_kind == KIND_LIT) begin
       packed_token[63:32] = {29'd0, tok_count};
+    end
+    if (tok_kind == KIND_END && tok_count[0]) begin
+      packed_token[66:64] = KIND_MEMBER;
     end
     if (!rst_n) begin
       packed_token = '0;

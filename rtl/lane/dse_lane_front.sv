@@ -25,6 +25,7 @@ module dse_lane_front
   input  logic        tok_ready,
 
   output logic [31:0] in_bytes,
+  output logic [31:0] out_bytes,
   output logic        block_seen,
   output logic        header_busy
 );
@@ -86,8 +87,7 @@ module dse_lane_front
     .window      (window),
     .count       (count),
     .tail        (tail),
-    .bit_phase   (bit_phase),
-    .in_bytes    (in_bytes)
+    .bit_phase   (bit_phase)
   );
 
   // TOKEN PIPELINE
@@ -103,6 +103,9 @@ module dse_lane_front
   logic        stall;
   logic        pipe_empty;
   logic        kill;
+  logic        parser_void;
+  logic        parser_defer;
+  logic        lengths_void;
 
   dse_token_stage u_tokens (
     .clk           (clk),
@@ -116,6 +119,10 @@ module dse_lane_front
     .step_extra    (step_extra),
     .step_truncated(step_truncated),
     .end_aux       (end_aux),
+    .consume       (consume),
+    .bit_phase     (bit_phase),
+    .consume_void  (parser_void | lengths_void),
+    .consume_defer (parser_defer),
     .stall         (stall),
     .empty         (pipe_empty),
     .kill          (kill),
@@ -126,7 +133,9 @@ module dse_lane_front
     .tok_count     (tok_count),
     .tok_len       (tok_len),
     .tok_dist      (tok_dist),
-    .tok_ready     (tok_ready)
+    .tok_ready     (tok_ready),
+    .in_bytes      (in_bytes),
+    .out_bytes     (out_bytes)
   );
 
   // BODY CONTROL
@@ -162,6 +171,8 @@ module dse_lane_front
     .window_clear      (window_clear),
     .body_active       (body_active),
     .discard           (discard),
+    .consume_void      (parser_void),
+    .consume_defer     (parser_defer),
     .stall             (stall),
     .pipe_empty        (pipe_empty),
     .kill              (kill),
@@ -204,10 +215,12 @@ module dse_lane_front
     .scan_en        (scan_en),
     .start          (lengths_start),
     .abort          (abort),
+    .stall          (stall),
     .window         (window[15:0]),
     .count          (count),
     .tail           (tail),
     .consume        (lengths_consume),
+    .consume_void   (lengths_void),
     .busy           (lengths_busy),
     .error          (lengths_error),
     .error_code     (lengths_error_code),

@@ -16,6 +16,11 @@ module dse_lane_output
   input  logic [31:0]          record_check,
   input  logic                 record_size_ok,
   output logic                 record_room,
+  input  logic                 member_close,
+  input  logic [16:0]          member_end,
+  input  logic [31:0]          member_check,
+  input  logic                 member_size_ok,
+  output logic                 member_room,
   input  logic [16:0]          prod,
   output logic [12:0]          send_line,
   output logic [SLOT_BITS-1:0] send_slot,
@@ -131,14 +136,19 @@ module dse_lane_output
   logic        trailer_bad;
   logic [3:0]  final_code;
   logic [16:0] send_next;
+  logic        member_here;
+  logic        member_inside;
+  logic        member_held;
+  logic [1:0]  member_bad;
 
   assign present = (records != 2'd0);
   assign remaining = end_position[send_pointer][8:0] - send[8:0];
   assign available = prod[8:0] - send[8:0];
   assign at_end = closed[send_pointer] && remaining == 9'd0;
   assign last_byte = closed[send_pointer] && remaining == 9'd1;
-  assign data_ready = present && !at_end && (available[8:1] != 8'd0 || (last_byte && available != 9'd0));
-  assign final_ready = present && at_end && end_aligned && !checksum_busy;
+  assign data_ready = present && !at_end && !member_here
+                      && (available[8:1] != 8'd0 || (last_byte && available != 9'd0));
+  assign final_ready = present && at_end && end_aligned && !checksum_busy && !member_held;
   assign send_beat = (data_ready || final_ready) && credits != 5'd0;
   assign credit_wait = (data_ready || final_ready) && credits == 5'd0;
   assign pop = send_beat && at_end;
@@ -148,6 +158,7 @@ module dse_lane_output
   // end, because the beat moves send to the next line and send must never pass prod.
   assign end_aligned = (send[3:0] == 4'd0) || (available != 9'd0);
 
+  // A trailer mismatch of an earlier member comes first in the stream, so it wins over later errors.
   always_comb begin
     trailer_bad = 1'b0;
     if (format[send_pointer] == FORMAT_ZLIB) begin
@@ -156,7 +167,9 @@ module dse_lane_output
     if (format[send_pointer] == FORMAT_GZIP) begin
       trailer_bad = (crc != check[send_pointer]) || !size_ok[send_pointer];
     end
-    if (code[send_pointer] != ERR_NONE) begin
+    if (member_bad[send_pointer]) begin
+      final_code = ERR_TRAILER;
+    end else if (code[send_pointer] != ERR_NONE) begin
       final_code = code[send_pointer];
     end else if (trailer_bad) begin
       final_code = ERR_TRAILER;
@@ -231,17 +244,82 @@ module dse_lane_output
     end
   end
 
+  // GZIP MEMBERS
+  // One member end waits at a time, for the record that the sequencer has open. When send reaches
+  // it, the link sends nothing for a cycle and marks the checksum, and a pair beat that straddles it
+  // is split there instead. Like the remaining count, the position needs nine bits.
+  logic        member_pending;
+  logic        member_fired;
+  logic        member_record;
+  logic [8:0]  member_position;
+  logic [31:0] member_expected;
+  logic        member_size;
+  logic        member_ours;
+  logic        member_mark;
+  logic        member_split;
+  logic        member_checked;
+  logic [31:0] member_crc;
+
+  assign member_room = !member_pending;
+  assign member_held = member_pending && member_record == send_pointer;
+  assign member_ours = member_held && !member_fired && present;
+  assign member_here = member_ours && member_position == send[8:0];
+  assign member_inside = member_ours && member_position == send[8:0] + 9'd1 && !last_byte;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      member_pending <= 1'b0;
+      member_fired <= 1'b0;
+      member_mark <= 1'b0;
+      member_split <= 1'b0;
+      member_bad <= '0;
+    end else begin
+      member_mark <= member_here;
+      member_split <= send_beat && member_inside;
+      if (member_close) begin
+        member_pending <= 1'b1;
+        member_fired <= 1'b0;
+      end else begin
+        if (member_here || (send_beat && member_inside)) begin
+          member_fired <= 1'b1;
+        end
+        if (member_checked) begin
+          member_pending <= 1'b0;
+        end
+      end
+      if (record_open) begin
+        member_bad[open_pointer] <= 1'b0;
+      end
+      if (member_checked && (member_crc != member_expected || !member_size)) begin
+        member_bad[member_record] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (member_close) begin
+      member_record <= !open_pointer;
+      member_position <= member_end[8:0];
+      member_expected <= member_check;
+      member_size <= member_size_ok;
+    end
+  end
+
   // CHECKSUMS
   dse_checksum u_checksum (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .beat_valid(out_valid && out_keep[0]),
-    .beat_pair (out_keep[1]),
-    .beat_data (out_data),
-    .restart   (out_valid && out_last),
-    .busy      (checksum_busy),
-    .adler     (adler),
-    .crc       (crc)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .beat_valid  (out_valid && out_keep[0]),
+    .beat_pair   (out_keep[1]),
+    .beat_data   (out_data),
+    .restart     (out_valid && out_last),
+    .member_mark (member_mark),
+    .member_split(member_split),
+    .busy        (checksum_busy),
+    .adler       (adler),
+    .crc         (crc),
+    .member_valid(member_checked),
+    .member_crc  (member_crc)
   );
 
   always_ff @(posedge clk) begin
@@ -251,6 +329,8 @@ module dse_lane_output
       assert (!present || !closed[send_pointer] || end_position[send_pointer] - send < 17'd256);
       assert (!record_open || record_room);
       assert (!record_close || records != 2'd0);
+      assert (!member_close || !member_pending);
+      assert (!member_checked || member_pending);
     end
   end
 

@@ -255,7 +255,7 @@ module dse_symbol_decoder
             state_next = D_IDLE;
           end
           ENTRY_LONG: begin
-            state_next = entry_long_length != 4'd0 ? D_LONG_LIT : D_LONG_FIND;
+            state_next = state_t'(entry_long_length != 4'd0 ? D_LONG_LIT : D_LONG_FIND);
           end
           default: begin
             has_step   = 1'b1;

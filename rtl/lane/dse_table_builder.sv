@@ -145,7 +145,7 @@ module dse_table_builder
   logic [15:0]       sort_mask_next;
   logic [15:1][9:0]  next_position;
   logic [15:1][4:0]  distance_next;
-  logic [15:1][2:0][8:0] sort_buffer;
+  logic [404:0]      sort_buffer;    // rows 1 to 15 of three 9-bit symbols, row 1 lowest
   logic [2:0][8:0]   sort_row;
   logic [9:0]        sort_position;
   logic [3:0]        flush_length;
@@ -215,12 +215,12 @@ module dse_table_builder
   logic [63:0] sort_word_data;
   logic        sort_write;
 
-  // The row is picked by a loop of constant indices, which every simulator takes.
+  // Rows are picked by loops over part-selects, which every simulator takes.
   always_comb begin
     sort_row = '0;
     for (int row = 1; row < 16; row++) begin
       if (4'(row) == port_length) begin
-        sort_row = sort_buffer[row];
+        sort_row = sort_buffer[27*(row-1) +: 27];
       end
     end
   end
@@ -271,7 +271,7 @@ module dse_table_builder
       for (int row = 1; row < 16; row++) begin
         for (int lane = 0; lane < 3; lane++) begin
           if (4'(row) == pick_length && 2'(lane) == sort_position[1:0]) begin
-            sort_buffer[row][lane] <= pick_symbol;
+            sort_buffer[27*(row-1) + 9*lane +: 9] <= pick_symbol;
           end
         end
       end

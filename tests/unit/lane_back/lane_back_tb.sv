@@ -58,6 +58,7 @@ module lane_back_tb;
     .tok_dist   (tok_dist),
     .tok_ready  (tok_ready),
     .in_bytes   (32'h1234_5678),
+    .out_bytes  (32'h0BAD_F00D),
     .block_seen (block_seen),
     .header_busy(header_busy),
     .body_open  (body_open),
@@ -101,7 +102,6 @@ module lane_back_tb;
   int     expect_errors;
   int     expect_code;
   int     expect_tag;
-  int     expect_bytes;
   string  directory;
   int     gap = 0;
   int     starve = 0;
@@ -142,7 +142,7 @@ module lane_back_tb;
     end
     $fclose(handle);
     handle = $fopen({directory, "/summary.txt"}, "r");
-    void'($fscanf(handle, "%h %h %h %h %h", expect_bodies, expect_errors, expect_code, expect_tag, expect_bytes));
+    void'($fscanf(handle, "%h %h %h %h", expect_bodies, expect_errors, expect_code, expect_tag));
     $fclose(handle);
     $display("case %s: %0d tokens, %0d beats, gap %0d, starve %0d, close delay %0d", directory, tokens.size(), beats.size(), gap,
              starve, close_delay);
@@ -150,7 +150,7 @@ module lane_back_tb;
 
   // TOKEN SOURCE
   // An END or ERROR token can be held back after the token before it, as the decoder does while it
-  // reads a trailer, so that the link has sent every byte of the body before the body closes.
+  // reads a trailer, so that the link has sent every byte of the body or member before it closes.
   int token_index = 0;
   longint stall_cycles = 0;
   longint accept_cycle = 0;
@@ -358,7 +358,7 @@ module lane_back_tb;
     expect_read(6'h03, expect_bodies, "BODY_COUNT");
     expect_read(6'h04, expect_errors, "ERROR_COUNT");
     expect_read(6'h05, 32'h1234_5678, "IN_BYTES");
-    expect_read(6'h06, expect_bytes, "OUT_BYTES");
+    expect_read(6'h06, 32'h0BAD_F00D, "OUT_BYTES");
     expect_read(6'h07, blocks, "BLOCK_COUNT");
     access(1'b0, 6'h09, '0, error, data);
     $display("credit wait %0d cycles, most beats in flight %0d, token stalls %0d cycles", data, most_outstanding, stall_cycles);
@@ -379,7 +379,7 @@ module lane_back_tb;
     expect_read(6'h03, 32'd0, "BODY_COUNT after clear");
     expect_read(6'h04, 32'd0, "ERROR_COUNT after clear");
     expect_read(6'h09, 32'd0, "CREDIT_WAIT after clear");
-    expect_read(6'h06, expect_bytes, "OUT_BYTES after clear");
+    expect_read(6'h06, 32'h0BAD_F00D, "OUT_BYTES after clear");
 
     if (first_data >= 0) begin
       $display("rate %0d bytes in %0d cycles, %.3f bytes per cycle", data_bytes, last_data - first_data + 1,

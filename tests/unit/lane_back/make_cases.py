@@ -35,6 +35,12 @@ class Body:
         self.bad_check = False
         self.bad_size = False
         self.error = None
+        self.member_start = 0
+        self.member_bad = False
+
+    @property
+    def member_bytes(self):
+        return len(self.out) - self.member_start
 
     def lit(self, data):
         data = bytes(data)
@@ -43,10 +49,19 @@ class Body:
         self.out += data
 
     def copy(self, length, distance):
-        assert 3 <= length <= 258 and 1 <= distance <= min(32768, len(self.out))
+        assert 3 <= length <= 258 and 1 <= distance <= min(32768, self.member_bytes)
         self.tokens.append((COPY, 0, 0, 0, length, distance))
         for _ in range(length):
             self.out.append(self.out[-distance])
+
+    def member_end(self, bad_check=False, bad_size=False):
+        """END of a gzip member with another to follow (tok_count 1)."""
+        member = bytes(self.out[self.member_start:])
+        check = zlib.crc32(member) ^ (1 << 3 if bad_check else 0)
+        size = (len(member) + (1 if bad_size else 0)) & 0xFFFFFFFF
+        self.tokens.append((END, check, size, 1, 0, 0))
+        self.member_bad = self.member_bad or bad_check or bad_size
+        self.member_start = len(self.out)
 
     def literals(self, data, rng):
         position = 0
@@ -57,22 +72,24 @@ class Body:
 
     def stream(self):
         tokens = [(BEGIN, self.tag | self.format << 8, 0, 0, 0, 0)] + self.tokens
+        # A trailer mismatch of an earlier member comes first in the stream.
         if self.error is not None:
             tokens.append((ERROR, self.error, 0, 0, 0, 0))
-            self.code = self.error
+            self.code = 7 if self.member_bad else self.error
             return tokens
         check = 0
         size = 0
+        member = bytes(self.out[self.member_start:])
         if self.format == ZLIB:
-            check = zlib.adler32(bytes(self.out))
+            check = zlib.adler32(member)
         elif self.format == GZIP:
-            check = zlib.crc32(bytes(self.out))
-            size = len(self.out) & 0xFFFFFFFF
+            check = zlib.crc32(member)
+            size = len(member) & 0xFFFFFFFF
         if self.bad_check:
             check ^= 1 << 9
         if self.bad_size:
             size = (size + 1) & 0xFFFFFFFF
-        if self.format != RAW and (self.bad_check or self.bad_size):
+        if self.format != RAW and (self.bad_check or self.bad_size or self.member_bad):
             self.code = 7
         tokens.append((END, check, size, 0, 0, 0))
         return tokens
@@ -126,12 +143,13 @@ def from_deflate(body, data, rng, level=9):
 
 
 def random_body(body, rng, size):
+    size += len(body.out)
     while len(body.out) < size:
-        if len(body.out) < 4 or rng.random() < 0.5:
+        if body.member_bytes < 4 or rng.random() < 0.5:
             body.lit(bytes(rng.randrange(256) for _ in range(rng.randint(1, 4))))
         else:
             distance = rng.choice([rng.randint(1, 16), rng.randint(1, 64), rng.randint(1, 32768)])
-            body.copy(rng.randint(3, 258), min(distance, len(body.out)))
+            body.copy(rng.randint(3, 258), min(distance, body.member_bytes))
 
 
 def case_literals(rng):
@@ -280,6 +298,42 @@ def case_random(rng):
     return bodies
 
 
+def case_members(rng):
+    """gzip bodies of several members: odd and even member ends, empty members, trailer mismatches
+    before and after good members, and errors after a bad member."""
+    bodies = []
+    sizes = [[3, 4, 1], [1, 1], [0, 0, 5], [17, 0], [0], [2000, 33, 700], [31, 16, 15, 1, 2]]
+    for index, members in enumerate(sizes):
+        body = Body(0x70 + index, GZIP)
+        for number, size in enumerate(members):
+            if size:
+                random_body(body, rng, size)
+            if number < len(members) - 1:
+                body.member_end()
+        bodies.append(body)
+    many = Body(0x7A, GZIP)
+    for _ in range(40):
+        random_body(many, rng, rng.randint(0, 9))
+        many.member_end()
+    bodies.append(many)
+    for index, (bad_check, bad_size, error, last_bad) in enumerate(
+            ((True, False, None, False), (False, True, None, False), (True, False, 6, False),
+             (False, True, 8, False), (False, False, 5, False), (False, False, None, True),
+             (False, False, 6, False))):
+        body = Body(0x80 + index, GZIP)
+        random_body(body, rng, rng.randint(1, 600))
+        body.member_end(bad_check, bad_size)
+        if error != 6:
+            random_body(body, rng, rng.randint(1, 600))
+        body.error = error
+        body.bad_check = last_bad
+        bodies.append(body)
+        good = Body(0x90 + index, rng.choice([ZLIB, GZIP]))
+        random_body(good, rng, 50)
+        bodies.append(good)
+    return bodies
+
+
 CASES = {
     "literals": case_literals,
     "distance_one": case_distance_one,
@@ -294,6 +348,7 @@ CASES = {
     "text": case_text,
     "dense": case_dense,
     "random": case_random,
+    "members": case_members,
 }
 
 
@@ -311,8 +366,7 @@ def write_case(name, directory, seed):
                 handle.write("%x %x %x %x %x\n" % beat)
     last = bodies[-1]
     with open(os.path.join(directory, "summary.txt"), "w") as handle:
-        handle.write("%x %x %x %x %x\n" % (len(bodies), sum(1 for body in bodies if body.code),
-                                            last.code, last.tag, len(last.out)))
+        handle.write("%x %x %x %x\n" % (len(bodies), sum(1 for body in bodies if body.code), last.code, last.tag))
 
 
 def main():

@@ -25,7 +25,7 @@ run() {
     status=1
   fi
 }
-for name in literals bodies errors trailer random; do
+for name in literals bodies errors trailer random members; do
   run $name +gap=0
   run $name +gap=40 +seed=3
 done
@@ -39,7 +39,7 @@ run bodies +gap=10 +starve=1 +seed=5
 run text +gap=20 +starve=1 +seed=7
 
 # Bodies that close only after the link has sent their last byte.
-for name in bodies errors trailer; do
+for name in bodies errors trailer members; do
   run $name +gap=0 +close_delay=12
   run $name +gap=30 +close_delay=9 +seed=11
 done

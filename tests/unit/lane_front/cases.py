@@ -1,6 +1,8 @@
 import json
 import random
+import struct
 import sys
+import zlib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[3]))
@@ -152,6 +154,137 @@ def zlib_header_bytes(cmf, flg_bits):
         if (cmf * 256 + flg) % 31 == 0:
             return bytes([cmf, flg])
     raise ValueError
+
+
+# GZIP MEMBERS
+# Members are made with zlib and checked with zlib, member by member, so these cases do not depend on
+# how the reference model treats bodies of several members.
+
+def gzip_member(data, level=6, flags=0, extra=b"", name=b"", comment=b"", crc=None, size=None):
+    header = bytes([0x1F, 0x8B, 8, flags, 0, 0, 0, 0, 0, 255])
+    if flags & 0x04:
+        header += struct.pack("<H", len(extra)) + extra
+    if flags & 0x08:
+        header += name + b"\x00"
+    if flags & 0x10:
+        header += comment + b"\x00"
+    if flags & 0x02:
+        header += struct.pack("<H", zlib.crc32(header) & 0xFFFF)
+    compressor = zlib.compressobj(level, zlib.DEFLATED, -15)
+    deflated = compressor.compress(data) + compressor.flush()
+    crc = zlib.crc32(data) if crc is None else crc
+    size = len(data) & 0xFFFFFFFF if size is None else size
+    return header + deflated + struct.pack("<II", crc, size)
+
+
+def inflate_prefix(data):
+    """Bytes that zlib produces from a raw Deflate stream before it fails, fed one byte at a time."""
+    decompressor = zlib.decompressobj(-15)
+    out = bytearray()
+    for position in range(len(data)):
+        try:
+            out += decompressor.decompress(data[position:position + 1])
+        except zlib.error as error:
+            return out, str(error)
+        if decompressor.eof:
+            break
+    return out, None
+
+
+def gzip_expect(data):
+    """Decoder result of a gzip body from zlib, or None when Deflate data fails other than by a copy
+    from before its member, which the reference model then decides."""
+    result = {"stop": 0, "code": 0, "out": bytearray(), "ends": [], "complete": True}
+
+    def stop(code, complete=True):
+        result["stop"] = code
+        result["code"] = result["code"] or code
+        result["complete"] = complete
+        return result
+
+    position = 0
+    while True:
+        if len(data) - position < 10:
+            return stop(8)
+        flags = data[position + 3]
+        if data[position:position + 3] != b"\x1f\x8b\x08" or flags & 0xE0:
+            return stop(6)
+        start = position + 10
+        if flags & 0x04:
+            if start + 2 > len(data):
+                return stop(8)
+            start += 2 + struct.unpack("<H", data[start:start + 2])[0]
+            if start > len(data):
+                return stop(8)
+        for mask in (0x08, 0x10):
+            if flags & mask:
+                end = data.find(b"\x00", start)
+                if end < 0:
+                    return stop(8)
+                start = end + 1
+        if flags & 0x02:
+            start += 2
+            if start > len(data):
+                return stop(8)
+        decompressor = zlib.decompressobj(-15)
+        try:
+            member = decompressor.decompress(data[start:])
+        except zlib.error:
+            member, reason = inflate_prefix(data[start:])
+            if reason is None or "too far back" not in reason:
+                return None
+            result["out"] += member
+            return stop(5, False)
+        result["out"] += member
+        if not decompressor.eof:
+            return stop(8, False)
+        end = len(data) - len(decompressor.unused_data)
+        if len(data) - end < 8:
+            return stop(8)
+        crc, size = struct.unpack("<II", data[end:end + 8])
+        if crc != zlib.crc32(member) or size != len(member) & 0xFFFFFFFF:
+            result["code"] = result["code"] or 7
+        position = end + 8
+        result["ends"].append([crc, size, int(position < len(data))])
+        if position == len(data):
+            return result
+
+
+def member_cases(seed, add):
+    rng = random.Random(seed + 700)
+    one = text(3000, seed + 701)
+    two = text(777, seed + 702)
+    three = skewed(1501, seed + 703)
+    first = gzip_member(one, 6)
+    second = gzip_member(two, 9)
+    add("members-two", first + second, 2)
+    add("members-three", first + gzip_member(three, 1) + gzip_member(two, 6, flags=0x01), 2)
+    add("members-odd-even", gzip_member(b"abc", 6) + gzip_member(b"defg", 6) + gzip_member(b"h", 6), 2)
+    add("members-empty", gzip_member(b"", 6) + gzip_member(b"", 9) + gzip_member(two, 6) + gzip_member(b"", 1), 2)
+    add("members-stored", gzip_member(one[:600], 0) + gzip_member(one[:9], 0), 2)
+    add("members-fields", first + gzip_member(two, 6, flags=0x1E, extra=b"xy" * 150, name=b"second.txt",
+                                              comment=b"member with every optional field"), 2)
+    add("members-many", b"".join(gzip_member(text(rng.randint(0, 90), seed + 710 + index), 6)
+                                 for index in range(12)), 2)
+    bad_crc = gzip_member(one, 6, crc=zlib.crc32(one) ^ 0x10)
+    bad_size = gzip_member(two, 6, size=len(two) + 1)
+    add("members-crc-bad-first", bad_crc + second, 2)
+    add("members-size-bad-middle", first + bad_size + second, 2)
+    add("members-crc-bad-then-header", bad_crc + b"\x1f\x8b\x07" + b"\x00" * 20, 2)
+    add("members-crc-bad-then-cut", bad_crc + second[:len(second) // 2], 2)
+    add("members-garbage", first + b"more bytes after the member", 2)
+    add("members-garbage-byte", first + b"\x00", 2)
+    add("members-garbage-nine", first + second[:9], 2)
+    add("members-header-cut", first + second[:4], 2)
+    add("members-trailer-cut", first + second[:-3], 2)
+    add("members-fields-cut", first + gzip_member(two, 6, flags=0x08, name=b"name")[:14], 2)
+    # A copy that reaches one byte before the second member's first byte
+    reach = fixed_symbols([("l", 97, 0, 0), ("l", 257, 0, 0), ("d", 1, 0, 0), ("l", 256, 0, 0)])
+    add("members-copy-before", first + bytes([0x1F, 0x8B, 8, 0, 0, 0, 0, 0, 0, 255]) + reach
+        + struct.pack("<II", 0, 4), 2)
+    add("members-copy-within", first + bytes([0x1F, 0x8B, 8, 0, 0, 0, 0, 0, 0, 255])
+        + fixed_symbols([("l", 97, 0, 0), ("l", 98, 0, 0), ("l", 257, 0, 0), ("d", 1, 0, 0), ("l", 256, 0, 0)])
+        + struct.pack("<II", zlib.crc32(b"ababa"), 5), 2)
 
 
 # CASES
@@ -327,6 +460,8 @@ def build_cases(seed):
             position = rng.randrange(len(body))
             body[position] ^= 1 << rng.randrange(8)
         add("corrupt-%d" % index, body, formats[pick])
+
+    member_cases(seed, add)
     return cases
 
 
@@ -374,18 +509,29 @@ def generate(seed, out, only=None):
     for index, (name, data, fmt) in enumerate(cases):
         tag = index % 256
         lines += words_of(data, fmt, tag, random.Random("%d-%s" % (seed, name)))
-        body = stream.decode_body(data, fmt)
-        copies = []
-        for block in body.trace.blocks:
-            for event in block["events"]:
-                if event[0] == "copy":
-                    copies.append([event[1], event[2]])
-        expected.append({"name": name, "format": fmt, "tag": tag, "size": len(data), "code": body.code,
-                         "reason": body.reason, "out": body.out.hex(), "copies": copies,
-                         "checksum": body.checksum, "isize": body.size,
-                         "blocks": [block["kind"] for block in body.trace.blocks],
-                         "headers": [header_terms(block) for block in body.trace.blocks]})
+        expect = {"name": name, "format": fmt, "tag": tag, "size": len(data)}
+        members = gzip_expect(data) if fmt == stream.GZIP else None
+        if members is not None:
+            expect.update(stop=members["stop"], code=members["code"], reason="from zlib",
+                          out=members["out"].hex(), complete=members["complete"], ends=members["ends"],
+                          blocks=[], headers=[])
+        else:
+            body = stream.decode_body(data, fmt)
+            copies = []
+            for block in body.trace.blocks:
+                for event in block["events"]:
+                    if event[0] == "copy":
+                        copies.append([event[1], event[2]])
+            # The decoder ends with END for a trailer mismatch, which the output half reports.
+            stop = getattr(body, "stop", 0 if body.code == inflate.TRAILER else body.code)
+            expect.update(stop=stop, code=body.code, reason=body.reason, out=body.out.hex(), copies=copies,
+                          complete=stop in (0, inflate.HEADER, inflate.AFTER_END, inflate.FORMAT),
+                          ends=[[body.checksum, body.size, 0]] if stop == 0 else [],
+                          blocks=[block["kind"] for block in body.trace.blocks],
+                          headers=[header_terms(block) for block in body.trace.blocks])
+        expected.append(expect)
     Path(out, "words.txt").write_text("\n".join(lines) + "\n")
+    Path(out, "pairs.txt").unlink(missing_ok=True)
     Path(out, "expected.json").write_text(json.dumps(expected))
     print("cases %d words %d" % (len(cases), len(lines)))
 
@@ -396,13 +542,17 @@ def read_tokens(path):
     bodies = []
     current = None
     sizes = []
+    pairs = []
     for line in Path(path).read_text().split("\n"):
         fields = line.split()
         if not fields:
             continue
+        if fields[0] == "P":
+            pairs.append((int(fields[1]), int(fields[2])))
         if fields[0] == "T":
             kind = int(fields[1])
-            token = (kind, int(fields[2], 16), int(fields[3], 16), int(fields[4]), int(fields[5]), int(fields[6]))
+            token = (kind, int(fields[2], 16), int(fields[3], 16), int(fields[4]), int(fields[5]), int(fields[6]),
+                     int(fields[7]), int(fields[8]))
             if kind == 0:
                 current = {"tokens": [], "stats": None}
                 bodies.append(current)
@@ -413,10 +563,10 @@ def read_tokens(path):
         elif fields[0] == "S" and current is not None:
             current["stats"] = [int(value) for value in fields[1:]]
         elif fields[0] == "C":
-            sizes.append(int(fields[1]))
+            sizes.append((int(fields[1]), int(fields[2])))
     for body, size in zip(bodies, sizes):
-        body["in_bytes"] = size
-    return bodies
+        body["counts"] = size
+    return bodies, pairs
 
 
 def check_body(expect, got):
@@ -428,49 +578,67 @@ def check_body(expect, got):
         return "BEGIN %03x" % begin[1]
     out = bytearray()
     copies = []
-    for kind, data, _, count, length, distance in tokens[1:-1]:
+    ends = []
+    member = 0
+    seen_in = 0
+    for kind, data, aux, count, length, distance, in_bytes, out_bytes in tokens[1:]:
         if kind == 1:
             if not 1 <= count <= 4:
                 return "LIT count %d" % count
             out += data.to_bytes(4, "little")[:count]
         elif kind == 2:
-            if not (3 <= length <= 258 and 1 <= distance <= 32768) or distance > len(out):
-                return "COPY %d %d at %d" % (length, distance, len(out))
+            if not (3 <= length <= 258 and 1 <= distance <= 32768) or distance > len(out) - member:
+                return "COPY %d %d at %d of its member" % (length, distance, len(out) - member)
             for _ in range(length):
                 out.append(out[-distance])
             copies.append([length, distance])
-        else:
+        elif kind == 3:
+            ends.append([data, aux, count & 1])
+            member = len(out)
+        elif kind != 4:
             return "token kind %d inside the body" % kind
+        if out_bytes != len(out) or in_bytes < seen_in or in_bytes > expect["size"]:
+            return "byte counts %d %d after %d bytes" % (in_bytes, out_bytes, len(out))
+        seen_in = in_bytes
     last = tokens[-1]
+    if any(token[0] == 4 or (token[0] == 3 and not token[3] & 1) for token in tokens[1:-1]):
+        return "END or ERROR inside the body"
     model_out = bytes.fromhex(expect["out"])
-    code = expect["code"]
-    if code in (0, inflate.TRAILER):
-        if last[0] != 3:
-            return "ERROR %d where the model ends with code %d" % (last[1], code)
-        if expect["format"] != 0 and (last[1] != expect["checksum"] or last[2] != expect["isize"]):
-            return "END %08x %08x" % (last[1], last[2])
-        if expect["format"] == 0 and (last[1] or last[2]):
-            return "END of a raw body not zero"
-        if bytes(out) != model_out or copies != expect["copies"]:
-            return "output differs (%d bytes, model %d)" % (len(out), len(model_out))
-        return None
-    if last[0] != 4:
-        return "END where the model gives code %d (%s)" % (code, expect["reason"])
-    if last[1] != code:
-        return "code %d, model %d (%s)" % (last[1], code, expect["reason"])
-    if code in (inflate.HEADER, inflate.FORMAT) and out:
-        return "bytes before a code %d" % code
-    if code == inflate.AFTER_END:
-        if bytes(out) != model_out or copies != expect["copies"]:
-            return "output differs before code 9"
-    elif not model_out.startswith(bytes(out)) or copies != expect["copies"][:len(copies)]:
-        return "output is not a prefix of the model's"
+    stop = expect["stop"]
+    if stop == 0:
+        if last[0] != 3 or last[3] & 1:
+            return "ERROR %d where the body ends without an error" % last[1]
+        if ends != expect["ends"]:
+            return "END values %s, expected %s" % (ends, expect["ends"])
+    else:
+        if last[0] != 4:
+            return "END where the body stops with code %d (%s)" % (stop, expect["reason"])
+        if last[1] != stop:
+            return "code %d, expected %d (%s)" % (last[1], stop, expect["reason"])
+        if ends != expect["ends"][:len(ends)]:
+            return "END values %s, expected %s" % (ends, expect["ends"])
+    if expect["complete"]:
+        if bytes(out) != model_out:
+            return "output differs (%d bytes, expected %d)" % (len(out), len(model_out))
+    elif not model_out.startswith(bytes(out)):
+        return "output is not a prefix of the expected one"
+    if "copies" in expect and copies != expect["copies"][:len(copies)]:
+        return "copies differ"
+    if "copies" in expect and expect["complete"] and copies != expect["copies"]:
+        return "copies differ"
+    counts = got.get("counts")
+    if counts is None or counts[1] != len(out):
+        return "final OUT_BYTES %s, %d bytes" % (counts, len(out))
+    if stop == 0 and counts[0] != expect["size"]:
+        return "final IN_BYTES %d, body %d" % (counts[0], expect["size"])
+    if counts[0] > expect["size"] or counts[0] < seen_in:
+        return "final IN_BYTES %d" % counts[0]
     return None
 
 
 def check(out, report_rate=False):
     expected = json.loads(Path(out, "expected.json").read_text())
-    bodies = read_tokens(Path(out, "tokens.txt"))
+    bodies, pairs = read_tokens(Path(out, "tokens.txt"))
     failures = 0
     rates = []
     for index, expect in enumerate(expected):
@@ -480,8 +648,6 @@ def check(out, report_rate=False):
             continue
         reason = check_body(expect, bodies[index])
         stats = bodies[index]["stats"]
-        if reason is None and bodies[index].get("in_bytes") != expect["size"]:
-            reason = "in_bytes %s, body %d" % (bodies[index].get("in_bytes"), expect["size"])
         if reason is not None:
             print("FAIL %s: %s" % (expect["name"], reason))
             failures += 1
@@ -490,6 +656,24 @@ def check(out, report_rate=False):
     if len(bodies) > len(expected):
         print("FAIL %d extra bodies" % (len(bodies) - len(expected)))
         failures += 1
+
+    # The pairs of IN_BYTES and OUT_BYTES must come in the same order at every input and token timing.
+    # The first run of a seed writes them, and the others compare.
+    reference = Path(out, "pairs.txt")
+    text_pairs = "".join("%d %d\n" % pair for pair in pairs)
+    if not reference.exists():
+        reference.write_text(text_pairs)
+        print("pairs %d written" % len(pairs))
+    else:
+        first = [tuple(int(value) for value in line.split()) for line in reference.read_text().split("\n") if line]
+        if first != pairs:
+            at = next((index for index, (one, two) in enumerate(zip(first, pairs)) if one != two),
+                      min(len(first), len(pairs)))
+            print("FAIL byte count pairs differ from the first timing at pair %d of %d: %s, first run %s"
+                  % (at, len(first), pairs[at] if at < len(pairs) else None, first[at] if at < len(first) else None))
+            failures += 1
+        else:
+            print("pairs %d equal to the first timing" % len(pairs))
     if report_rate:
         for name, size, stats, blocks in rates:
             if size >= 3000:

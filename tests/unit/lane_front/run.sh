@@ -35,7 +35,7 @@ mkdir -p "$run"
 python3 "$here/cases.py" generate "$run" "$seed"
 bodies=$(python3 -c "import json,sys; print(len(json.load(open(sys.argv[1]))))" "$run/expected.json")
 status=0
-for setting in "0 0" "30 0" "0 40" "40 60"; do
+for setting in "0 0" "30 0" "85 0" "0 40" "40 60"; do
   set -- $setting
   "$build/obj/Vtb_lane_front" +seed=$seed +idle=$1 +block=$2 +bodies=$bodies \
     +words="$run/words.txt" +tokens="$run/tokens.txt" > "$run/sim.log" 2>&1 || true

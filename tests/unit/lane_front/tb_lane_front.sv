@@ -20,6 +20,7 @@ module tb_lane_front;
   logic [15:0] tok_dist;
   logic        tok_ready;
   logic [31:0] in_bytes;
+  logic [31:0] out_bytes;
   logic        block_seen;
   logic        header_busy;
 
@@ -44,6 +45,7 @@ module tb_lane_front;
     .tok_dist   (tok_dist),
     .tok_ready  (tok_ready),
     .in_bytes   (in_bytes),
+    .out_bytes  (out_bytes),
     .block_seen (block_seen),
     .header_busy(header_busy)
   );
@@ -86,6 +88,8 @@ module tb_lane_front;
   longint blocks;
   int     finished;
   bit     started;
+  logic [31:0] in_seen;
+  logic [31:0] out_seen;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -157,8 +161,17 @@ module tb_lane_front;
       blocks        <= 0;
       finished      <= 0;
       started       <= 1'b0;
+      in_seen       <= '0;
+      out_seen      <= '0;
     end else begin
       cycle <= cycle + 1;
+      // Every change of the byte counts is written, so that runs with other input and token timing
+      // can be compared step by step.
+      in_seen  <= in_bytes;
+      out_seen <= out_bytes;
+      if (in_bytes != in_seen || out_bytes != out_seen) begin
+        $fwrite(tokens_fd, "P %0d %0d\n", in_bytes, out_bytes);
+      end
       if (header_busy) begin
         header_cycles <= header_cycles + 1;
       end
@@ -170,7 +183,7 @@ module tb_lane_front;
       end
       if (dut.window_clear) begin
         if (started) begin
-          $fwrite(tokens_fd, "C %0d\n", in_bytes);
+          $fwrite(tokens_fd, "C %0d %0d\n", in_bytes, out_bytes);
         end
         started       <= 1'b1;
         body_start    <= cycle;
@@ -179,15 +192,15 @@ module tb_lane_front;
         blocks        <= 0;
       end
       if (tok_valid && tok_ready) begin
-        $fwrite(tokens_fd, "T %0d %h %h %0d %0d %0d\n", tok_kind, tok_data, tok_aux, tok_count, tok_len,
-                tok_dist);
-        if (tok_kind == 3'd3 || tok_kind == 3'd4) begin
+        $fwrite(tokens_fd, "T %0d %h %h %0d %0d %0d %0d %0d\n", tok_kind, tok_data, tok_aux, tok_count, tok_len,
+                tok_dist, in_bytes, out_bytes);
+        if ((tok_kind == 3'd3 && !tok_count[0]) || tok_kind == 3'd4) begin
           $fwrite(tokens_fd, "S %0d %0d %0d %0d\n", cycle - body_start, header_cycles, blocks, decode_steps);
           finished <= finished + 1;
         end
       end
       if (finished == bodies && dut.u_parser.state == 0 && !dut.head_valid) begin
-        $fwrite(tokens_fd, "C %0d\n", in_bytes);
+        $fwrite(tokens_fd, "C %0d %0d\n", in_bytes, out_bytes);
         $fclose(tokens_fd);
         $display("DONE %0d bodies in %0d cycles", bodies, cycle);
         $finish;
