@@ -28,6 +28,10 @@ set_input_delay {*}$core -max 560 $west_in
 set_input_delay {*}$core -min 0 $west_in
 set_output_delay {*}$core -max 625 [get_ports in_ready]
 set_output_delay {*}$core -min 0 [get_ports in_ready]
+# The pacing outputs decide the source's offer in the same cycle, so they get the budget of in_ready.
+set west_pacing [get_ports {in_room* in_open in_lane*}]
+set_output_delay {*}$core -max 625 $west_pacing
+set_output_delay {*}$core -min 0 $west_pacing
 
 # EAST CHANNELS
 set east_out [get_ports {eg_valid* eg_data* eg_keep* eg_match* eg_last* eg_error* eg_tag*}]

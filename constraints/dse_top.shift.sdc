@@ -24,7 +24,7 @@ set bus [at_mean_arrival hclk]
 
 # CORE PORTS
 set core_in [get_ports {in_valid in_data* in_keep* in_first in_last in_tag* in_format* eg_credit* scan_in*}]
-set core_out [get_ports {in_ready eg_valid* eg_data* eg_keep* eg_match* eg_last* eg_error* eg_tag* scan_out*}]
+set core_out [get_ports {in_ready in_room* in_open in_lane* eg_valid* eg_data* eg_keep* eg_match* eg_last* eg_error* eg_tag* scan_out*}]
 set_input_delay {*}$core -max 4000 $core_in
 set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max 4000 $core_out

@@ -14,10 +14,10 @@ specification leaves to the implementation.
      - Contents
    * - ``dse_dispatch``
      - clk
-     - ingress queue (head and skid entries), lane choice, open-body table
+     - ingress queue (head and skid entries), lane choice, open-body table, pacing outputs
    * - ``dse_beat_buffer``
      - clk
-     - one per lane, a held beat and the link register toward the lane
+     - one per lane, a queue of three beats and the link register toward the lane
    * - ``dse_egress``, ``dse_egress_channel``
      - clk
      - per channel a 16-beat FIFO, the east credit counter and the east register
@@ -45,20 +45,24 @@ asserts at once, so that ``in_ready`` is low from the assertion of ``rst_n`` and
 
 The head beat is handled in one cycle:
 
-- A first beat takes the lowest lane with no open body and ``HOLD`` clear. It waits when there is no
-  such lane or when that lane's beat buffer is still busy. It never skips to a higher lane.
+- A first beat that was taken while ``in_open`` was high carries ``in_lane`` through the queue and
+  opens its body on that lane, whatever has changed since. The lane was free and an entry of its
+  buffer was reserved when ``in_open`` was set, so this beat never waits.
+- Any other first beat takes the lowest lane with no open body and ``HOLD`` clear. It waits when there
+  is no such lane or when that lane's beat buffer is full. It never skips to a higher lane.
 - Any other beat looks up its tag in the open-body table (one tag register and one open flag per
   lane). A hit sends the beat to that lane's buffer, a miss drops it and pulses the ``DROPPED``
   counter.
 - A last beat clears the lane's open flag in the same cycle it is dispatched, so the next first beat
   may take the lane at once.
 
-Each lane has one beat buffer. It splits the beat into ``ceil(k/4)`` link words (one word with
-``in_keep`` zero when ``k`` is zero). ``in_first`` goes on the first word and ``in_last`` on the
-last, while ``in_tag`` and ``in_format`` go on every word of the beat. The buffer sends one word in
-each cycle in which its registered copy of the lane's ``in_ready`` is high, and it can be reloaded in
-the cycle its final word is sent. A lane can therefore receive a word in every cycle. The link word
-is a register in the beat buffer, and its fields are zero when ``in_valid`` is low.
+Each lane has one beat buffer, a queue of three beats. It splits the beat at its head into
+``ceil(k/4)`` link words (one word with ``in_keep`` zero when ``k`` is zero). ``in_first`` goes on the
+first word and ``in_last`` on the last, while ``in_tag`` and ``in_format`` go on every word of the
+beat. The buffer sends one word in each cycle in which its registered copy of the lane's ``in_ready``
+is high, and an entry can be reloaded in the cycle its final word is sent. Each entry is a register
+bank behind its own clock gate. The link word is a register in the beat buffer, and its fields are
+zero when ``in_valid`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +78,51 @@ is a register in the beat buffer, and its fields are zero when ``in_valid`` is l
    * - ``in_tag``, ``in_format``
      - the beat's, on every word
 
-The head blocks the queue while its lane's buffer is busy, so a lane that stops taking words stalls
-the west stream for every lane. The specification accepts this for a single west stream.
+Pacing outputs
+~~~~~~~~~~~~~~
+
+The head still blocks the queue while its lane's buffer is full, so a lane that stops taking words
+would stall the west stream for every lane. ``in_room``, ``in_open`` and ``in_lane`` let the source
+avoid this. They are registers, loaded at every edge from the state after that edge. The beat taken
+in the same edge is not looked up, which keeps the tag compare off the input pins. Only ``in_valid``,
+``in_first`` and ``in_last`` reach them, through the queue control.
+
+- ``in_room[l]`` is set when the skid entry will be empty and lane ``l``'s buffer will have two free
+  entries, or one when the head will be empty. The second entry is reserved for the beat in the head,
+  whose lane is not known yet. The empty skid entry makes ``in_ready`` high in the same cycle, and the
+  reserved entry lets the offered beat leave the head in the cycle after it is taken.
+- ``in_open`` is set when the skid entry will be empty, the head will hold neither a first nor a last
+  beat, and the lowest lane free of open bodies and clear of ``HOLD`` will have a free buffer entry.
+  ``in_lane`` is that lane. A first beat in the head may still take a lane and a last beat may free a
+  lower one, so ``in_open`` is low in the cycle after either is taken. ``in_lane`` is then always the
+  lowest free lane in the order in which beats are taken.
+- ``HOLD`` reaches ``in_open`` and ``in_lane`` from its register, so a write applies to them from the
+  cycle after the register changes. A first beat taken in the cycle of the change opens on the
+  ``in_lane`` shown, because it carries that lane.
+- The core reset clears all three, and ``in_room`` and ``in_open`` are ANDed with the synchronizer
+  output as ``in_ready`` is.
+
+A beat taken under ``in_room`` of its lane, or a first beat taken under ``in_open``, therefore never
+waits at the head. A source that keeps the pacing rules never finds ``in_ready`` low and one lane
+never holds back another.
+
+The buffer depth follows from the lane's rate. A lane takes one word per cycle, so a beat of 16 bytes
+lasts four cycles. With the head counted against every lane, ``in_room[l]`` is high while at most one
+entry holds a beat. When the final word of a beat is sent in cycle ``t``, ``in_room[l]`` can rise in
+``t + 1``, the beat offered then is in the head in ``t + 2`` and in the buffer in ``t + 3``. By then the
+beat that was already waiting has two more words to send, so the lane sees no gap. With two entries
+``in_room[l]`` would rise only on an empty buffer, and the lane would then wait two cycles after
+each beat.
+
+``dse_dispatch`` carries simulation checks for these rules (excluded from synthesis): a beat offered
+while ``in_room`` of its lane or ``in_open`` is high is taken, such a beat never waits at the head, and
+a first beat taken under ``in_open`` opens on ``in_lane``. The unit testbench drives a source that keeps
+the rules and counts, for each lane, the cycles without a link word between its first and last word.
+It found none with four lanes fed at once (160 words each), and none on lanes 1 to 3 while lane 0 took
+about two bytes per cycle. A source that ignores the pacing outputs gave 122 such cycles on each of
+lanes 1 to 3 in the same case. The checks were seen to fail with two buffer entries (37 idle cycles
+on a lane), with ``in_room`` that ignores the head, with ``in_open`` that ignores a last beat in the
+head or the buffer's room, and with a first beat that does not carry its lane.
 
 Lane-to-scan links and latency
 ------------------------------
@@ -160,6 +207,9 @@ held at ``EG_CREDITS`` by the core reset, which ignores credits during reset.
 Core registers
 --------------
 
+``HOLD`` is set to 0xF by the core reset and is not touched by the bus reset, so no body opens on a
+lane before software has loaded its tables and cleared the bit.
+
 ``dse_core_regs`` registers the dispatcher and egress events once before use. ``STATUS[3:0]`` comes
 from a 7-bit count per lane of bodies opened and not yet finished at the east register. A count is
 needed because a lane can hold several short bodies whose terminal beats are still inside. The
@@ -185,17 +235,28 @@ two-cycle ERROR. Core addresses that are unmapped or read-only are refused by th
 Core accesses use a four-phase level handshake. A level handshake returns to a known state after a
 reset of either side, which a toggle handshake does not.
 
-1. In the first data-phase cycle the bus half captures ``hwdata``. When the previous handshake has
-   closed (acknowledge low) it raises ``bridge_req``, with the address, direction and data held in
-   registers that stay unchanged while the request is high.
+1. The address phase is kept in its own register. When the previous handshake has closed
+   (acknowledge low in ``hclk``), the bus half loads the payload (address, direction and ``hwdata``)
+   and raises ``bridge_req`` in the same edge.
 2. The core half sees the request through ``dse_sync``, captures the held fields and issues a
    one-cycle request to the core registers.
 3. The answer (error flag and read data) is stored in the core half, then the acknowledge is raised.
 4. The bus half sees the acknowledge through ``dse_sync``, completes the transfer (OKAY with the data,
    or ERROR) and lowers the request. The core half then lowers the acknowledge.
 
-The answer registers of the core half are cleared by the bus reset only. A core reset therefore
-cannot change them while the bus half samples them.
+The payload has no reset and is loaded only in the edge that raises the request, when no request or
+acknowledge is pending in either domain. It stays unchanged until the acknowledge has fallen again,
+or until the core half has been reset, so the core half can sample it at any point of a reset of
+either domain and still take one access whole. The answer (error flag and read data) of the core half
+follows the same rule in the other direction. It has no reset and changes only in the edge that
+raises the acknowledge. A bus reset that asserts asynchronously could otherwise clear it just as the
+bus half takes it.
+
+``dse_ahb_slave`` checks in simulation that the payload never changes at an ``hclk`` edge where the
+request or the synchronized acknowledge was high. With the earlier design, whose payload was cleared
+by ``hresetn`` and whose address was loaded in every address phase, the unit testbench failed this
+check when ``hresetn`` hit a core write with the request high, and at every core access that followed
+another one while the acknowledge was still high.
 
 Wait states
 ~~~~~~~~~~~
@@ -216,10 +277,12 @@ Reset behaviour
   that waits for the core is ended with ERROR and drops its request. An access whose acknowledge has
   already been seen in ``hclk`` before that completes with OKAY. The core half is held in reset,
   including its request synchronizer, so it cannot see a request raised before the reset.
-- Bus reset alone. The slave and the bus half are cleared at the next ``hclk`` edge. The core half is
-  cleared through its own synchronizer of ``hresetn``, which asserts at once, and drops any access in
-  progress. Traffic is not affected. The first transfer after ``hresetn`` rises is taken, because the
-  slave's registers reset to the idle, ready state and ``core_down`` is not reset by ``hresetn``.
+- Bus reset alone. The slave and the bus half are cleared at the next ``hclk`` edge, except the
+  payload. The core half is cleared through its own synchronizer of ``hresetn``, which asserts at
+  once, and drops any access in progress. An access that it has already issued is done with its own
+  address and data. Traffic is not affected. The first transfer after ``hresetn`` rises is taken,
+  because the slave's registers reset to the idle, ready state and ``core_down`` is not reset by
+  ``hresetn``.
 
 Reset tree
 ----------
@@ -238,7 +301,7 @@ Reset tree
      - partitions, dispatcher, egress, link registers, core registers
    * - ``bridge_hreset_n``
      - ``dse_reset_sync`` of ``hresetn`` in ``clk``
-     - core half of the bridge (with ``top_rst_n``), its answer registers alone
+     - core half of the bridge (with ``top_rst_n``)
    * - ``core_down``
      - ``dse_reset_sync`` of ``rst_n`` in ``hclk``, then one register
      - AHB slave, ``BRIDGE``
@@ -270,17 +333,24 @@ Clock gating and size
 ---------------------
 
 Clock gates (``dse_clock_gate``, test enable ``scan_en``) are placed on the head and skid entries of the
-ingress queue, the four beat buffers and the 64 egress FIFO entries, 70 in all. They are enabled by the
-load of the bank they drive.
+ingress queue, the twelve beat buffer entries and the 64 egress FIFO entries, 78 in all. They are
+enabled by the load of the bank they drive.
 
-A Yosys synthesis with the partitions as black boxes and the ASAP7 RVT SS libraries gives 10,585
-cells, 4,175 of them flops (a count that includes buffers from the mapping). OpenSTA on that netlist,
-without wires or clock tree, gives positive slack in ``clk`` of about 145 ps on two paths:
+A Yosys synthesis with the partitions as black boxes and the ASAP7 SS libraries gives 14,273 cells,
+5,502 of them flops (a count that includes buffers from the mapping). The two extra entries of each
+beat buffer account for about 1,270 of those flops. OpenROAD's ``repair_design`` on that netlist, with
+the platform's wire RC but no placement and therefore no wire lengths, leaves positive slack in
+``clk`` on these paths:
 
-- ``eg_credit`` (input at 625 ps) through the credit check to the east register and FIFO count;
-- ``top_rst_n`` to the lane busy counters, which is the reset fanout of about 900 flops and is left to
-  the flow's buffering.
+- the skid flag through the queue control to the ``in_open`` register, 199 ps, and to the ``in_room``
+  registers, 295 ps;
+- ``eg_credit`` (input at 625 ps) through the credit check to the FIFO count, 261 ps;
+- ``in_valid`` (input at 560 ps) to the ``in_open`` register, 366 ps.
 
-The ``hclk`` domain has more than 350 ps of slack. The longest paths that the floorplan will add to
-are the link words to the lanes, the ``out_credit`` return from the east channel to the lanes and the
-shared ``cfg_*`` bus, all of which leave a register and end at a partition's input register.
+The pacing outputs leave their registers through the reset gate with 349 ps to spare, ``in_lane``
+with 445 ps.
+
+In ``hclk`` the worst path is ``hresetn`` through the gate of ``irq`` to its port, with 312 ps. The
+longest paths that the floorplan will add to are the link words to the lanes, the ``out_credit``
+return from the east channel to the lanes and the shared ``cfg_*`` bus, all of which leave a register
+and end at a partition's input register.

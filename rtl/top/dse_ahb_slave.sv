@@ -55,6 +55,9 @@ module dse_ahb_slave (
   logic [31:0] hrdata_next;
   logic        irq_sync;
   logic        irq_q;
+  logic [11:2] access_addr;
+  logic        access_write;
+  logic        payload_load;
 
   dse_sync u_ack_sync (
     .clk  (hclk),
@@ -145,22 +148,31 @@ module dse_ahb_slave (
   end
 
   // BRIDGE REQUEST
-  // Address, direction and data stay unchanged while the request is high.
+  // The address phase is kept apart from the payload, because the payload may
+  // change only while the handshake is idle in both domains. It has no reset,
+  // so that a bus reset cannot change it while the core half samples it.
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      bridge_req   <= 1'b0;
-      bridge_addr  <= '0;
-      bridge_write <= 1'b0;
-      bridge_wdata <= '0;
-    end else begin
-      if (accept) begin
-        bridge_addr  <= haddr[11:2];
-        bridge_write <= hwrite;
-      end
-      if (state == CORE_START)
-        bridge_wdata <= hwdata;
-      bridge_req <= (state_next == CORE_WAIT);
+    if (accept) begin
+      access_addr  <= haddr[11:2];
+      access_write <= hwrite;
     end
+  end
+
+  assign payload_load = (state == CORE_START) && (state_next == CORE_WAIT);
+
+  always_ff @(posedge hclk) begin
+    if (payload_load) begin
+      bridge_addr  <= access_addr;
+      bridge_write <= access_write;
+      bridge_wdata <= hwdata;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn)
+      bridge_req <= 1'b0;
+    else
+      bridge_req <= (state_next == CORE_WAIT);
   end
 
   // HCLK REGISTERS
@@ -205,6 +217,33 @@ module dse_ahb_slave (
   always_ff @(posedge hclk) begin
     if (hresetn && checks_armed) begin
       assert (!(bridge_req && state != CORE_WAIT)) else $error("bridge request outside a core access");
+    end
+  end
+
+  // The core half may sample the payload from the rise of the request until its
+  // acknowledge has fallen again, and a bus reset must not end that early. The
+  // check starts one cycle after the first reset, once the handshake is known.
+  logic [42:0] payload;
+  logic [42:0] payload_before;
+  logic        request_before;
+  logic        ack_before;
+  logic        payload_armed = 1'b0;
+
+  assign payload = {bridge_addr, bridge_write, bridge_wdata};
+
+  always_ff @(posedge hclk) begin
+    payload_before <= payload;
+    request_before <= bridge_req;
+    ack_before     <= ack_sync;
+    payload_armed  <= checks_armed;
+  end
+
+  always_ff @(posedge hclk) begin
+    if (payload_armed) begin
+      assert (!request_before || payload == payload_before)
+        else $error("bridge payload changed while the request was high");
+      assert (!ack_before || payload == payload_before)
+        else $error("bridge payload changed while the acknowledge was high");
     end
   end
 `endif

@@ -1,11 +1,13 @@
-// Per-lane beat buffer that sends a dispatched 128-bit beat as 32-bit link words.
+// Per-lane queue of three dispatched 128-bit beats, sent to the lane as 32-bit link words.
 module dse_beat_buffer (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         load,
   input  logic [155:0] beat,        // {format, tag, last, first, keep, data}
-  output logic         free,
+  output logic         space,       // a load is taken in this cycle
+  output logic         room_one,    // at least one entry free after this edge
+  output logic         room_two,    // at least two entries free after this edge
   input  logic         lane_ready,
   output logic         link_valid,
   output logic [31:0]  link_data,
@@ -16,20 +18,32 @@ module dse_beat_buffer (
   output logic [7:0]   link_tag
 );
 
-  logic         ready_q;         // registered copy of the lane's in_ready
-  logic         valid;
-  logic [1:0]   word;
-  logic         held_clk;
-  logic [127:0] held_data;
-  logic [15:0]  held_keep;
-  logic         held_first;
-  logic         held_last;
-  logic [7:0]   held_tag;
-  logic [1:0]   held_format;
-  logic [1:0]   held_last_word;
-  logic [1:0]   last_word;
-  logic         send;
-  logic         final_word;
+  // Three entries let one lane take a link word in every cycle: a beat lasts
+  // four words, and a freed entry is refilled two cycles after in_room rises,
+  // while in_room already reserves one entry for the beat in the ingress head.
+  localparam int DEPTH      = 3;
+  localparam int ENTRY_BITS = 158;
+
+  logic                  ready_q;         // registered copy of the lane's in_ready
+  logic [1:0]            count;
+  logic [1:0]            count_next;
+  logic [1:0]            write_ptr;
+  logic [1:0]            read_ptr;
+  logic [1:0]            word;
+  logic [1:0]            last_word;
+  logic [DEPTH-1:0]      entry_clk;
+  logic [ENTRY_BITS-1:0] entry [DEPTH];
+  logic [ENTRY_BITS-1:0] current;
+  logic [127:0]          current_data;
+  logic [15:0]           current_keep;
+  logic                  current_first;
+  logic                  current_last;
+  logic [7:0]            current_tag;
+  logic [1:0]            current_format;
+  logic [1:0]            current_last_word;
+  logic                  send;
+  logic                  final_word;
+  logic                  release_entry;
 
   // WORD COUNT
   always_comb begin
@@ -43,41 +57,57 @@ module dse_beat_buffer (
       last_word = 2'd0;
   end
 
-  // HELD BEAT
-  dse_clock_gate u_held_gate (
-    .clk        (clk),
-    .enable     (load),
-    .test_enable(scan_en),
-    .gclk       (held_clk)
-  );
+  // ENTRIES
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    dse_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (load && (write_ptr == 2'(i))),
+      .test_enable(scan_en),
+      .gclk       (entry_clk[i])
+    );
 
-  always_ff @(posedge held_clk) begin
-    held_data      <= beat[127:0];
-    held_keep      <= beat[143:128];
-    held_first     <= beat[144];
-    held_last      <= beat[145];
-    held_tag       <= beat[153:146];
-    held_format    <= beat[155:154];
-    held_last_word <= last_word;
+    logic [ENTRY_BITS-1:0] stored;
+
+    always_ff @(posedge entry_clk[i]) begin
+      stored <= {last_word, beat};
+    end
+
+    assign entry[i] = stored;
   end
 
-  // WORD SEQUENCE
-  assign send       = valid && ready_q;
-  assign final_word = (word == held_last_word);
-  assign free       = !valid || (send && final_word);
+  assign current           = entry[read_ptr];
+  assign current_data      = current[127:0];
+  assign current_keep      = current[143:128];
+  assign current_first     = current[144];
+  assign current_last      = current[145];
+  assign current_tag       = current[153:146];
+  assign current_format    = current[155:154];
+  assign current_last_word = current[157:156];
+
+  // OCCUPANCY
+  assign send          = (count != 2'd0) && ready_q;
+  assign final_word    = (word == current_last_word);
+  assign release_entry = send && final_word;
+  assign space         = (count != 2'(DEPTH)) || release_entry;
+  assign count_next    = count + 2'(load) - 2'(release_entry);
+  assign room_one      = (count_next != 2'(DEPTH));
+  assign room_two      = (count_next < 2'(DEPTH - 1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q <= 1'b0;
-      valid   <= 1'b0;
-      word    <= 2'd0;
+      ready_q   <= 1'b0;
+      count     <= 2'd0;
+      write_ptr <= 2'd0;
+      read_ptr  <= 2'd0;
+      word      <= 2'd0;
     end else begin
       ready_q <= lane_ready;
-      if (load) begin
-        valid <= 1'b1;
-        word  <= 2'd0;
-      end else if (send && final_word) begin
-        valid <= 1'b0;
+      count   <= count_next;
+      if (load)
+        write_ptr <= (write_ptr == 2'(DEPTH - 1)) ? 2'd0 : write_ptr + 2'd1;
+      if (release_entry) begin
+        read_ptr <= (read_ptr == 2'(DEPTH - 1)) ? 2'd0 : read_ptr + 2'd1;
+        word     <= 2'd0;
       end else if (send) begin
         word <= word + 2'd1;
       end
@@ -96,12 +126,12 @@ module dse_beat_buffer (
       link_tag    <= '0;
     end else begin
       link_valid  <= send;
-      link_data   <= send ? held_data[32*word +: 32] : '0;
-      link_keep   <= send ? held_keep[4*word +: 4] : '0;
-      link_first  <= send && held_first && (word == 2'd0);
-      link_last   <= send && held_last && final_word;
-      link_format <= send ? held_format : '0;
-      link_tag    <= send ? held_tag : '0;
+      link_data   <= send ? current_data[32*word +: 32] : '0;
+      link_keep   <= send ? current_keep[4*word +: 4] : '0;
+      link_first  <= send && current_first && (word == 2'd0);
+      link_last   <= send && current_last && final_word;
+      link_format <= send ? current_format : '0;
+      link_tag    <= send ? current_tag : '0;
     end
   end
 
@@ -116,7 +146,7 @@ module dse_beat_buffer (
 
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed)
-      assert (!load || free) else $error("beat buffer loaded while busy");
+      assert (!load || space) else $error("beat buffer loaded while full");
   end
 `endif
 

@@ -2,7 +2,6 @@
 module dse_bridge_core (
   input  logic        clk,
   input  logic        rst_n,          // core reset or bus reset
-  input  logic        resp_rst_n,     // bus reset only
 
   // BUS HALF, HELD STABLE WHILE bus_req IS HIGH
   input  logic        bus_req,
@@ -77,13 +76,11 @@ module dse_bridge_core (
   end
 
   // ANSWER
-  // The answer is cleared by the bus reset only. A core reset then cannot
-  // change it while the bus half may still be sampling it.
+  // The answer has no reset and changes only in the edge that raises the
+  // acknowledge, so no reset of either domain can change it while the bus half
+  // samples it.
   always_ff @(posedge clk) begin
-    if (!resp_rst_n) begin
-      resp_error <= 1'b0;
-      resp_rdata <= '0;
-    end else if (state == BUSY && core_ack) begin
+    if (state == BUSY && core_ack) begin
       resp_error <= core_error;
       resp_rdata <= core_rdata;
     end

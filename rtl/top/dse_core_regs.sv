@@ -140,7 +140,7 @@ module dse_core_regs (
   // HOLD
   always_ff @(posedge clk) begin
     if (!rst_n)
-      hold <= 4'd0;
+      hold <= 4'hf;
     else if (local_write && core_addr[7:2] == REG_HOLD)
       hold <= core_wdata[3:0];
   end

@@ -8,6 +8,9 @@ module dse_top (
   // WEST STREAM
   input  logic         in_valid,
   output logic         in_ready,
+  output logic [3:0]   in_room,
+  output logic         in_open,
+  output logic [1:0]   in_lane,
   input  logic [127:0] in_data,
   input  logic [15:0]  in_keep,
   input  logic         in_first,
@@ -147,6 +150,9 @@ module dse_top (
     .core_sync_n(core_sync_n),
     .in_valid   (in_valid),
     .in_ready   (in_ready),
+    .in_room    (in_room),
+    .in_open    (in_open),
+    .in_lane    (in_lane),
     .in_data    (in_data),
     .in_keep    (in_keep),
     .in_first   (in_first),
@@ -397,7 +403,6 @@ module dse_top (
   dse_bridge_core u_bridge_core (
     .clk       (clk),
     .rst_n     (bridge_rst_n),
-    .resp_rst_n(bridge_hreset_n),
     .bus_req   (bridge_req),
     .bus_addr  (bridge_addr),
     .bus_write (bridge_write),

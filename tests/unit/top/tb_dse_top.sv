@@ -25,6 +25,9 @@ module tb_dse_top;
   // DUT
   logic         in_valid = 1'b0;
   logic         in_ready;
+  logic [3:0]   in_room;
+  logic         in_open;
+  logic [1:0]   in_lane;
   logic [127:0] in_data = '0;
   logic [15:0]  in_keep = '0;
   logic         in_first = 1'b0;
@@ -53,7 +56,8 @@ module tb_dse_top;
 
   dse_top u_dut (
     .clk(clk), .rst_n(rst_n), .hclk(hclk), .hresetn(hresetn),
-    .in_valid(in_valid), .in_ready(in_ready), .in_data(in_data), .in_keep(in_keep),
+    .in_valid(in_valid), .in_ready(in_ready), .in_room(in_room), .in_open(in_open), .in_lane(in_lane),
+    .in_data(in_data), .in_keep(in_keep),
     .in_first(in_first), .in_last(in_last), .in_tag(in_tag), .in_format(in_format),
     .eg_valid(eg_valid), .eg_data(eg_data), .eg_keep(eg_keep), .eg_match(eg_match),
     .eg_last(eg_last), .eg_error(eg_error), .eg_tag(eg_tag), .eg_credit(eg_credit),
@@ -80,7 +84,9 @@ module tb_dse_top;
   body_t bodies[$];
   int    expected[4][$];     // body indices in channel order
   int    open_body[4];       // body index open on each lane, -1 if none
-  logic [3:0] hold_model = 4'd0;
+  logic [3:0] hold_model = 4'hf;  // HOLD as last written, set by rst_n
+  logic [3:0] hold_before = 4'hf;  // HOLD before a write in progress
+  bit    hold_busy = 1'b0;
   int    dropped_model = 0;
   int    done_count = 0;
   int    failed_done = 0;
@@ -96,14 +102,34 @@ module tb_dse_top;
   beat_t source[$];
   int    source_rate = 100;
 
-  // Lane choice of the dispatcher, taken in acceptance order.
-  task automatic accept_beat(beat_t beat);
+  // Lowest lane with no open body and HOLD clear, -1 if none.
+  function automatic int free_lane(logic [3:0] hold);
+    for (int l = 0; l < 4; l++)
+      if (open_body[l] < 0 && !hold[l])
+        return l;
+    return -1;
+  endfunction
+
+  int opened_first = 0;
+
+  // Lane choice of the dispatcher, taken in acceptance order. A first beat taken
+  // with in_open high must open on in_lane, which is the model's choice unless
+  // HOLD is being written.
+  task automatic accept_beat(beat_t beat, logic opened, logic [1:0] opened_lane);
     int lane = -1;
     int index;
     if (beat.first) begin
-      for (int l = 3; l >= 0; l--)
-        if (open_body[l] < 0 && !hold_model[l])
-          lane = l;
+      lane = free_lane(hold_model);
+      if (opened) begin
+        if (open_body[opened_lane] >= 0)
+          fail($sformatf("in_lane %0d shows a lane with an open body", opened_lane));
+        if (hold_busy && hold_before[opened_lane] && hold_model[opened_lane])
+          fail($sformatf("in_lane %0d shows a lane held before and after a HOLD write", opened_lane));
+        if (!hold_busy && lane != int'(opened_lane))
+          fail($sformatf("in_lane %0d, expected the lowest free lane %0d", opened_lane, lane));
+        lane = opened_lane;
+        opened_first++;
+      end
       if (lane < 0) begin
         fail("first beat accepted with no free lane");
         return;
@@ -138,32 +164,111 @@ module tb_dse_top;
   endtask
 
   // WEST DRIVER
+  // The free source offers the front beat at source_rate. The paced source keeps
+  // the pacing rules: it looks at in_room and in_open just after the edge and
+  // offers, in the same cycle, the oldest beat that they allow, a body's beats in
+  // order. Its beats must never meet in_ready low.
+  bit  paced = 1'b0;
+  int  offer_index = 0;
+  bit  offer_paced = 1'b0;
+  int  paced_offers = 0;
+
+  function automatic int paced_pick();
+    logic [7:0] seen[$];
+    int limit = (source.size() < 64) ? source.size() : 64;
+    for (int i = 0; i < limit; i++) begin
+      bit earlier = 1'b0;
+      foreach (seen[j])
+        if (seen[j] == source[i].tag)
+          earlier = 1'b1;
+      if (!earlier) begin
+        seen.push_back(source[i].tag);
+        if (source[i].first) begin
+          if (in_open)
+            return i;
+        end else begin
+          for (int l = 0; l < 4; l++)
+            if (open_body[l] >= 0 && bodies[open_body[l]].tag == source[i].tag && in_room[l])
+              return i;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic offer(int index);
+    offer_index = index;
+    in_valid  = 1'b1;
+    in_data   = source[index].data;
+    in_keep   = source[index].keep;
+    in_first  = source[index].first;
+    in_last   = source[index].last;
+    in_tag    = source[index].tag;
+    in_format = 2'd1;
+  endtask
+
+  task automatic offer_nothing();
+    in_valid  = 1'b0;
+    in_data   = '0;
+    in_keep   = '0;
+    in_first  = 1'b0;
+    in_last   = 1'b0;
+    in_tag    = '0;
+  endtask
+
   always @(posedge clk) begin
     if (in_valid && in_ready) begin
-      accept_beat(source.pop_front());
+      beat_t beat;
+      beat = source[offer_index];
+      source.delete(offer_index);
+      accept_beat(beat, in_open, in_lane);
+    end else if (in_valid && offer_paced && rst_n) begin
+      fail("beat offered under in_room or in_open was not taken");
     end
-    if (source.size() > 0 && rst_n && ($urandom % 100) < source_rate) begin
-      in_valid  <= 1'b1;
-      in_data   <= source[0].data;
-      in_keep   <= source[0].keep;
-      in_first  <= source[0].first;
-      in_last   <= source[0].last;
-      in_tag    <= source[0].tag;
-      in_format <= 2'd1;
+    #1;
+    offer_paced = 1'b0;
+    if (source.size() > 0 && rst_n && paced) begin
+      int pick;
+      pick = paced_pick();
+      if (pick >= 0) begin
+        offer(pick);
+        offer_paced = 1'b1;
+        paced_offers++;
+      end else begin
+        offer_nothing();
+      end
+    end else if (source.size() > 0 && rst_n && ($urandom % 100) < source_rate) begin
+      offer(0);
     end else begin
-      in_valid  <= 1'b0;
-      in_data   <= '0;
-      in_keep   <= '0;
-      in_first  <= 1'b0;
-      in_last   <= 1'b0;
-      in_tag    <= '0;
+      offer_nothing();
     end
   end
 
-  // in_ready low from rst_n assertion
-  always @(posedge clk) begin
-    if (!rst_n && in_ready)
+  // WEST OUTPUTS IN RESET
+  // in_ready, in_room and in_open are low from the assertion of rst_n. They are
+  // checked 1 ps after it falls and at every clk edge while it is low, except an
+  // edge in the very time step of the fall.
+  time rst_fall = 0;
+
+  task automatic check_west_reset();
+    if (in_ready)
       fail("in_ready high while rst_n is low");
+    if (in_room != 4'd0 || in_open)
+      fail("in_room or in_open high while rst_n is low");
+  endtask
+
+  always @(negedge rst_n) begin
+    rst_fall = $time;
+    #1;
+    if (!rst_n)
+      check_west_reset();
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n && $time != rst_fall)
+      check_west_reset();
+    if ((in_room != 4'd0 || in_open) && !in_ready)
+      fail("in_room or in_open high while in_ready is low");
   end
 
   // Builds interleaved bodies with up to `open_limit` open at once.
@@ -298,6 +403,63 @@ module tb_dse_top;
       open_body[c] = -1;
     end
   endtask
+
+  task automatic set_hold(logic [3:0] value);
+    hold_before = hold_model;
+    hold_model  = value;
+    hold_busy   = 1'b1;
+    bus_write(12'h100, 32'(value));
+    hold_busy   = 1'b0;
+  endtask
+
+  // Bodies of equal length whose beats are queued lane by lane in turn.
+  task automatic make_round_robin(int count, int beats, logic [7:0] tag_base);
+    for (int b = 0; b < beats; b++) begin
+      for (int i = 0; i < count; i++) begin
+        beat_t beat;
+        beat.data  = {$urandom, $urandom, $urandom, $urandom};
+        beat.keep  = 16'hffff;
+        beat.first = (b == 0);
+        beat.last  = (b == beats - 1);
+        beat.tag   = tag_base + 8'(i);
+        source.push_back(beat);
+      end
+    end
+  endtask
+
+  // LINK WORDS
+  // Words sent to each lane between its first and last word; a gap is a cycle
+  // in between without a word.
+  int link_words[4];
+  int link_start[4];
+  int link_end[4];
+  int cycle = 0;
+  int hold_write_opens = 0;   // first beats taken with in_open in a HOLD write cycle
+
+  always @(posedge clk) begin
+    cycle++;
+    for (int l = 0; l < 4; l++) begin
+      if (u_dut.link_valid[l]) begin
+        if (link_words[l] == 0)
+          link_start[l] = cycle;
+        link_words[l]++;
+        link_end[l] = cycle;
+      end
+    end
+    if (in_valid && in_ready && in_first && in_open && u_dut.u_core_regs.local_write
+        && u_dut.u_core_regs.core_addr[7:2] == 6'h00)
+      hold_write_opens++;
+  end
+
+  task automatic clear_link_counts();
+    for (int l = 0; l < 4; l++)
+      link_words[l] = 0;
+  endtask
+
+  function automatic int link_gaps(int l);
+    return (link_words[l] == 0) ? 0 : link_end[l] - link_start[l] + 1 - link_words[l];
+  endfunction
+
 
   task automatic wait_traffic(int limit);
     int cycles = 0;
@@ -457,13 +619,18 @@ module tb_dse_top;
   endtask
 
   // RESET PULSES
+  // rst_n never changes in the time step of a clk edge, and a core reset ends
+  // just after an hclk edge, so that no check or transfer races an edge.
   task automatic pulse_core_reset(int cycles);
     @(posedge clk);
-    #($urandom % 1200);
+    #(1 + $urandom % 1199);
     rst_n = 1'b0;
+    hold_model = 4'hf;
     repeat (cycles) @(posedge clk);
-    #($urandom % 1200);
+    #(1 + $urandom % 1199);
     rst_n = 1'b1;
+    @(posedge hclk);
+    #1;
   endtask
 
   // hresetn changes just after an hclk edge.
@@ -482,12 +649,15 @@ module tb_dse_top;
     #1;
     hresetn = 1'b0;
     rst_n = 1'b0;
+    hold_model = 4'hf;
     repeat (4) @(posedge hclk);
     #1;
     hresetn = 1'b1;
     repeat (10) @(posedge clk);
-    #($urandom % 1200);
+    #(1 + $urandom % 1199);
     rst_n = 1'b1;
+    @(posedge hclk);
+    #1;
   endtask
 
   // One core read hit by each reset, k hclk cycles after its address phase.
@@ -519,6 +689,28 @@ module tb_dse_top;
     join
   endtask
 
+  // A write hit by a bus reset is done in full or not at all.
+  task automatic write_under_bus_reset(int k, logic [11:0] addr, logic [31:0] first_value, logic [31:0] second_value);
+    bus_write(addr, first_value);
+    fork
+      begin
+        set_transfer(0, addr, 1'b1, second_value);
+        ahb_run(1);
+      end
+      begin
+        repeat (k) @(posedge hclk);
+        pulse_bus_reset(4);
+      end
+    join
+    bus_read(addr, 32'd0, 1'b0, 32'd0);
+    if (r_rdata[0] == second_value)
+      writes_done++;
+    else if (r_rdata[0] == first_value)
+      writes_lost++;
+    else
+      fail($sformatf("write %03x under a bus reset at offset %0d left %08x", addr, k, r_rdata[0]));
+  endtask
+
   task automatic read_under_both_resets(int k);
     fork
       begin
@@ -544,14 +736,20 @@ module tb_dse_top;
     ahb_run(2);
     if (r_error[0] || r_rdata[0] != 32'h200 + k || r_error[1])
       fail($sformatf("access after a bus reset at offset %0d", k));
+    write_under_bus_reset(k, 12'h60C, 32'h300 + k, 32'hCAFE_0000 + k);
+    write_under_bus_reset(k, 12'h100, 32'h3, 32'hC);
+    hold_model = r_rdata[0][3:0];
     read_under_both_resets(k);
     wait_core_up();
     bus_read(12'h60C, 32'd0);
   endtask
 
   // TESTS
+  int writes_done = 0;
+  int writes_lost = 0;
   int worst_waits = 0;
   int irq_rise;
+  int first_body;
 
   initial begin
     for (int c = 0; c < 4; c++)
@@ -589,7 +787,7 @@ module tb_dse_top;
     wait_core_up();
 
     // REGISTERS
-    bus_read(12'h100, 32'd0);
+    bus_read(12'h100, 32'hf);
     bus_read(12'h104, 32'd0);
     bus_read(12'h108, 32'h8888);
     bus_read(12'h10C, 32'd0);
@@ -597,7 +795,7 @@ module tb_dse_top;
     bus_read(12'h114, 32'd0);
     bus_write(12'h100, 32'hffff_fff5);
     bus_read(12'h100, 32'h5);
-    bus_write(12'h100, 32'd0);
+    set_hold(4'h0);
     bus_write(12'h110, 32'h1ff);
     bus_read(12'h110, 32'hff);
     bus_write(12'h110, 32'h0);
@@ -623,7 +821,7 @@ module tb_dse_top;
       fail("size checks");
     bus_read(12'h100, 32'd0);
     for (int l = 0; l < 4; l++) begin
-      bus_read(12'h400 + 12'(l * 256), 32'h0001_1008);
+      bus_read(12'h400 + 12'(l * 256), {16'h0001, 8'(dse_pkg::LANE_CREDITS), 8'(dse_pkg::ROB_DEPTH)});
       bus_write(12'h404 + 12'(l * 256) + 4, 32'hA0 + l);
       bus_read(12'h404 + 12'(l * 256) + 4, 32'hA0 + l);
       bus_read(12'h428 + 12'(l * 256), 32'd0, 1'b1);
@@ -665,15 +863,13 @@ module tb_dse_top;
     bus_read(12'h108, 32'h8888);
 
     // HOLD
-    hold_model = 4'b0101;
-    bus_write(12'h100, 32'h5);
+    set_hold(4'b0101);
     make_bodies(20, 2, 60, 0);
     wait_traffic(40000);
     foreach (bodies[i])
       if (i >= bodies.size() - 20 && hold_model[bodies[i].lane])
         fail("body opened on a held lane");
-    hold_model = 4'b0000;
-    bus_write(12'h100, 32'h0);
+    set_hold(4'b0000);
     $display("hold and backpressure done at %0t", $time);
 
     // STATUS busy while a body sits in its lane
@@ -723,6 +919,83 @@ module tb_dse_top;
     release eg_credit;
     bus_read(12'h108, 32'h88f8);
 
+    // PACING, FOUR LANES AT FULL RATE
+    // 40 beats of 16 bytes per lane; every lane must take a link word in every
+    // cycle from its first word to its last.
+    paced = 1'b1;
+    clear_link_counts();
+    make_round_robin(4, 40, 8'h40);
+    wait_traffic(20000);
+    for (int l = 0; l < 4; l++)
+      if (link_words[l] != 160 || link_gaps(l) != 0)
+        fail($sformatf("paced source, lane %0d: %0d words with %0d gaps", l, link_words[l], link_gaps(l)));
+    $display("paced source, four lanes: gaps %0d %0d %0d %0d over %0d cycles",
+             link_gaps(0), link_gaps(1), link_gaps(2), link_gaps(3), link_end[0] - link_start[0] + 1);
+
+    // PACING, ONE SLOW LANE
+    // Lane 0 takes about two bytes per cycle. With the paced source the other
+    // lanes keep full rate; with the free source they are held back.
+    u_dut.u_lane0.byte_limit = 8;
+    clear_link_counts();
+    make_round_robin(4, 40, 8'h50);
+    wait_traffic(40000);
+    for (int l = 1; l < 4; l++)
+      if (link_gaps(l) != 0)
+        fail($sformatf("paced source, lane %0d held back by a slow lane: %0d gaps", l, link_gaps(l)));
+    if (link_gaps(0) == 0)
+      fail("slow lane took a word in every cycle");
+    $display("paced source, lane 0 slow: gaps %0d %0d %0d %0d", link_gaps(0), link_gaps(1), link_gaps(2), link_gaps(3));
+    paced = 1'b0;
+    clear_link_counts();
+    make_round_robin(4, 40, 8'h60);
+    wait_traffic(40000);
+    if (link_gaps(1) + link_gaps(2) + link_gaps(3) == 0)
+      fail("free source not held back by a slow lane");
+    $display("free source, lane 0 slow: gaps %0d %0d %0d %0d", link_gaps(0), link_gaps(1), link_gaps(2), link_gaps(3));
+    u_dut.u_lane0.byte_limit = 4096;
+
+    // PACING, HOLD WRITTEN WHILE BODIES OPEN
+    paced = 1'b1;
+    make_bodies(150, 4, 40, 0);
+    fork
+      wait_traffic(60000);
+      begin
+        repeat (60) begin
+          repeat ($urandom % 30) @(posedge hclk);
+          set_hold(4'($urandom));
+        end
+        set_hold(4'h0);
+      end
+    join
+    $display("paced source with HOLD writes: %0d first beats opened on in_lane, %0d of them in a HOLD write cycle",
+             opened_first, hold_write_opens);
+
+    // PACING, EVERY FREE LANE HELD
+    // Bodies open on lanes 0 and 1 only, and once every lane is held the open
+    // bodies still finish while in_open stays low.
+    set_hold(4'hc);
+    first_body = bodies.size();
+    make_bodies(12, 4, 240, 0, 160);
+    repeat (100) @(posedge clk);
+    set_hold(4'hf);
+    repeat (600) begin
+      @(posedge clk);
+      if (in_open)
+        fail("in_open high while every lane is held");
+    end
+    if (u_dut.u_dispatch.open_q != 4'd0)
+      fail("open bodies did not finish while every lane was held");
+    if (source.size() == 0)
+      fail("no body left waiting for a lane");
+    for (int i = first_body; i < bodies.size(); i++)
+      if (bodies[i].lane > 1)
+        fail("body opened on a held lane");
+    set_hold(4'h0);
+    wait_traffic(40000);
+    paced = 1'b0;
+    $display("pacing checks done at %0t: %0d paced offers", $time, paced_offers);
+
+
     // CORE RESET ALONE IN MID-TRAFFIC
     make_bodies(40, 4, 120, 0);
     repeat (300) @(posedge clk);
@@ -741,15 +1014,24 @@ module tb_dse_top;
     bus_read(12'h10C, 32'd0);
     bus_read(12'h104, 32'd0);
     bus_read(12'h114, 32'd0);
+    bus_read(12'h100, 32'hf);
     dropped_model = 0;
+    paced = 1'b1;
+    make_bodies(2, 2, 40, 0);
+    repeat (200) @(posedge clk);
+    if (in_open || u_dut.u_dispatch.open_q != 4'd0 || eg_valid != 4'd0)
+      fail("in_open high or a body opened while every lane is held after reset");
+    set_hold(4'h0);
+    wait_traffic(10000);
+    paced = 1'b0;
     make_bodies(30, 4, 90, 0);
     wait_traffic(40000);
     $display("core reset alone done at %0t", $time);
 
     // BUS RESET ALONE IN MID-TRAFFIC, WITH A CORE ACCESS IN FLIGHT
-    bus_write(12'h100, 32'h0);
+    set_hold(4'h8);
     bus_write(12'h110, 32'hff);
-    make_bodies(40, 4, 120, 0);
+    make_bodies(40, 3, 120, 0);
     repeat (200) @(posedge clk);
     fork
       begin
@@ -765,9 +1047,12 @@ module tb_dse_top;
     // the first cycle after hresetn
     set_transfer(0, 12'h004, 1'b0, 0);
     set_transfer(1, 12'h110, 1'b0, 0);
-    ahb_run(2);
+    set_transfer(2, 12'h100, 1'b0, 0);
+    ahb_run(3);
     if (r_error[0] || r_rdata[0] != 0 || r_error[1] || r_rdata[1] != 32'hff)
       fail("first accesses after a bus reset alone");
+    if (r_error[2] || r_rdata[2] != 32'h8)
+      fail("HOLD not kept by a bus reset");
     wait_traffic(40000);
     bus_write(12'h110, 32'h0);
     bus_write(12'h10C, 32'hff);
@@ -776,9 +1061,11 @@ module tb_dse_top;
     // RESETS IN EVERY CYCLE OF A CORE ACCESS
     for (int k = 0; k < 14; k++)
       reset_sweep_step(k);
+    bus_read(12'h100, 32'hf);
+    set_hold(4'h0);
     make_bodies(20, 4, 60, 0);
     wait_traffic(40000);
-    $display("reset sweep done at %0t", $time);
+    $display("reset sweep done at %0t: writes under a bus reset %0d done, %0d not done", $time, writes_done, writes_lost);
 
     if (errors == 0)
       $display("PASS tb_dse_top: %0d bodies, %0d beats", done_count, total_beats);
