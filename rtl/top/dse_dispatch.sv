@@ -272,6 +272,13 @@ module dse_dispatch (
   // of a first beat with its tag still in the queue that carries its lane.
   logic [3:0] offered_lane;
   logic [2:0] first_taken [$];   // {assigned, lane} of first beats taken, in order
+  logic [2:0] first_oldest;
+
+  always_comb begin
+    first_oldest = 3'd0;
+    if (first_taken.size() > 0)
+      first_oldest = first_taken[0];
+  end
 
   always_comb begin
     for (int l = 0; l < 4; l++)
@@ -287,9 +294,9 @@ module dse_dispatch (
       first_taken.delete();
     end else begin
       if (buffer_load != 4'd0 && head_first && first_taken.size() > 0) begin
-        if (checks_armed && first_taken[0][2])
-          assert (buffer_load == 4'(1 << first_taken[0][1:0]))
-            else $error("first beat taken with in_open did not open on in_lane %0d", first_taken[0][1:0]);
+        if (checks_armed && first_oldest[2])
+          assert (buffer_load == 4'(1 << first_oldest[1:0]))
+            else $error("first beat taken with in_open did not open on in_lane %0d", first_oldest[1:0]);
         void'(first_taken.pop_front());
       end
       if (take && in_first)

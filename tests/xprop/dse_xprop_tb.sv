@@ -21,6 +21,9 @@ module dse_xprop_tb;
   logic         hresetn = 1'b0;
   logic         in_valid = 1'b0;
   wire          in_ready;
+  wire  [3:0]   in_room;
+  wire          in_open;
+  wire  [1:0]   in_lane;
   logic [127:0] in_data = '0;
   logic [15:0]  in_keep = '0;
   logic         in_first = 1'b0;
@@ -54,6 +57,9 @@ module dse_xprop_tb;
     .hresetn   (hresetn),
     .in_valid  (in_valid),
     .in_ready  (in_ready),
+    .in_room   (in_room),
+    .in_open   (in_open),
+    .in_lane   (in_lane),
     .in_data   (in_data),
     .in_keep   (in_keep),
     .in_first  (in_first),
@@ -128,6 +134,9 @@ module dse_xprop_tb;
     core_reset_cycles = rst_n ? core_reset_cycles : core_reset_cycles + 1;
     if (core_reset_cycles >= 8) begin
       if (unknown(in_ready)) miss($sformatf("in_ready is %b", in_ready));
+      if (unknown(in_room)) miss($sformatf("in_room is %b", in_room));
+      if (unknown(in_open)) miss($sformatf("in_open is %b", in_open));
+      if (in_open === 1'b1 && unknown(in_lane)) miss($sformatf("in_lane is %b while in_open is high", in_lane));
       if (unknown(eg_valid)) miss($sformatf("eg_valid is %b", eg_valid));
       if (unknown(eg_last)) miss($sformatf("eg_last is %b", eg_last));
       if (unknown(dut.link_valid)) miss($sformatf("lane in_valid is %b", dut.link_valid));
