@@ -14,21 +14,39 @@ Testbench
 The bench reads its stimulus and expectations from the vector sets in ``tests/cases/vectors``,
 which the reference model writes. It holds these parts:
 
-- The source offers the west beats of a set as the set interleaves them, with the set's idle gaps,
-  and can also send them body by body, add random gaps, flip every tag to replay a set, pause
-  before a given beat or inject single crafted beats. It keeps its own model of the open bodies and
-  of ``HOLD``, so it knows the lane that each body must open on.
+- The source has two modes. In the first it offers the west beats of a set as the set interleaves
+  them, with the set's idle gaps, and looks only at ``in_ready``. It can also send them body by body
+  or in a given order, add random gaps, flip every tag to replay a set, pause before a given beat or
+  inject single crafted beats. It keeps its own model of the open bodies and of ``HOLD``, so it
+  knows the lane that each body must open on, also for a first beat that waits while every free
+  lane is held.
+- In the paced mode the source keeps one queue per body and serves the bodies round-robin. It
+  offers a first beat only while ``in_open`` is high and records ``in_lane`` as the body's lane,
+  and any other beat only while ``in_room`` of its body's lane is high. Such a beat must be taken in
+  that cycle. While ``in_open`` is high, ``in_lane`` must name a lane that holds no open body and is
+  not held. A body's limit of beats lets a test keep it open.
 - Four sinks model the downstream of the east channels. Each holds a buffer of ``EG_CREDITS`` beats
   and returns credits at once, at random or not at all. A sink checks every byte and its flags,
   ``eg_keep``, the tag, exactly one terminal beat per body with its error code, the order of bodies
-  on its channel, zero fields while ``eg_valid`` is low, and that no beat leaves without credit.
-  A bench model of each automaton gives the expected flags from the tables that the bench loaded.
+  on its channel (so a paced body must come out on the channel of its ``in_lane``), zero fields
+  while ``eg_valid`` is low, and that no beat leaves without credit. A bench model of each
+  automaton gives the expected flags from the tables that the bench loaded.
 - The AHB-Lite master posts transfers back to back and monitors the slave: the two-cycle ERROR,
   ``hrdata`` zero outside a read's data phase, at most 16 wait states, and ``irq`` low while
-  ``hresetn`` is low.
-- Port checks in every run: ``in_ready`` low in every cycle of ``rst_n`` low and in the first four
-  ``clk`` edges after its release and high by the eighth, ``eg_valid`` low from the fifth cycle of a
-  core reset, and a watchdog.
+  ``hresetn`` is low. It can assert ``hresetn`` at any time between ``hclk`` edges.
+- Port checks in every run: ``in_ready``, ``in_room`` and ``in_open`` low in every cycle of
+  ``rst_n`` low and in the first four ``clk`` edges after its release, ``in_ready`` high by the
+  eighth, ``eg_valid`` low from the fifth cycle of a core reset, and a watchdog. While the paced
+  source runs, ``in_ready`` must never be low once the core is out of reset.
+
+Reset sets every ``HOLD`` bit, so after each ``rst_n`` the bench checks that ``HOLD`` reads 0xF,
+loads the tables of the automata whose flags it checks and clears ``HOLD`` before it sends
+traffic, as software must. For the last body of each lane at the end of a set, and for single
+bodies sent alone in ``blocks`` and ``corrupt``, ``IN_BYTES`` and ``OUT_BYTES`` are compared with
+the model's values in the set's ``bodies.txt`` for bodies without an error and for bad trailers
+(code 7). After other errors the model's counts are not exact, so the bench only requires
+``IN_BYTES`` to stay within the body and ``OUT_BYTES`` to lie between the bytes sent and the bytes
+that the model decoded.
 
 The RTL assertions run in every run. Those of ``dse_top`` check on every channel that each lane
 beat reaches the egress exactly 7 cycles after the lane's output register and, with an empty FIFO
@@ -38,7 +56,9 @@ buffer and the automaton table writes.
 Runs
 ----
 
-All nine runs take about 17 s of Verilator time together.
+All nine runs take about 28 s of Verilator time together, against 21 s before the pacing and
+held-lane tests and the member cases were added. The last column names the findings of the first
+design review (R) and the cases of the second (C, listed below) that a run covers.
 
 .. list-table::
    :header-rows: 1
@@ -47,66 +67,85 @@ All nine runs take about 17 s of Verilator time together.
    * - Run
      - Drives
      - Checks
-     - Findings
+     - Covers
    * - ``workload``
-     - four text bodies of about 17 KB (HTML raw, JSON zlib, headers gzip, mixed zlib), interleaved
-       beat by beat; credits returned at once
-     - bytes and terminal beats; ``FIGURE bytes_per_cycle`` with its window, warm-up and header
-       cost; east credits never short; one block per body; ``CREDIT_WAIT`` zero on every lane; end
-       registers
-     - R1, R2, R3, R12
+     - four text bodies of about 17 KB (HTML raw, JSON zlib, headers gzip, mixed zlib) from the paced
+       source; then the same bodies from the in_ready-only source, beat by beat in turn; credits
+       returned at once
+     - bytes and terminal beats; ``FIGURE bytes_per_cycle`` of the paced pass with its window,
+       warm-up and header cost, and the rate of the in_ready-only pass as a note; east credits never
+       short; one block per body; ``CREDIT_WAIT`` zero on every lane; end registers
+     - R1, R2, R3, R12, C1
    * - ``blocks``
-     - 27 bodies: zlib levels 1, 6 and 9 in all formats, gzip optional fields, fixed, stored and
-       dynamic blocks, the deepest legal code sets, distance-1, 258-byte and 32768-distance copies,
-       multi-block bodies, incomplete sets that zlib accepts
-     - every byte and terminal beat, lane counters; then the deepest code set cut at eight points,
-       each ending in code 8 after a prefix of its bytes
-     - R1, R8, R11
+     - 30 bodies: zlib levels 1, 6 and 9 in all formats, gzip optional fields, gzip bodies of two and
+       three members, fixed, stored and dynamic blocks, the deepest legal code sets, distance-1,
+       258-byte and 32768-distance copies, multi-block bodies, incomplete sets that zlib accepts;
+       in_ready-only source
+     - every byte and terminal beat, lane counters; ``IN_BYTES`` and ``OUT_BYTES`` after each gzip
+       body of several members sent alone; then the deepest code set cut at eight points, each
+       ending in code 8 after a prefix of its bytes
+     - R1, R8, R11, C2, C5
    * - ``corrupt``
-     - 63 bodies with every error code, bad trailers, the empty and one-byte bodies, ``in_format``
+     - 69 bodies with every error code, bad trailers, gzip members followed by garbage, zeros or a
+       cut header, a good member after a bad trailer, the empty and one-byte bodies, ``in_format``
        3, long bad bodies beside good ones, one beat of an unknown tag; then two fixed blocks made by
-       the bench that end right after distance code 30 or 31
+       the bench that end right after distance code 30 or 31; in_ready-only source
      - error codes, a prefix or all of the bytes as the code requires, exactly one terminal beat
-       per body, the west stream never waits 2,000 cycles, ``DROPPED``
-     - R6, R8
+       per body, the west stream never waits 2,000 cycles, ``DROPPED``; ``IN_BYTES`` and
+       ``OUT_BYTES`` after every bad trailer sent alone
+     - R6, R8, C2, C5
    * - ``automata``
-     - all four automata loaded through the scan window; text dense in rule matches, odd lengths;
-       the set again on random tables over 16 states whose numbers use every state bit
-     - flags of every byte against the bench's automata and ``expect.hex``, ``MATCH_COUNT``
-     - R7
+     - the set offered at power-up before any table is loaded, then all four automata loaded and
+       the lanes released; text dense in rule matches, odd lengths; held lanes with four bodies
+       open (see C3); the set again on random tables over 16 states whose numbers use every state
+       bit
+     - nothing taken beyond the ingress buffer while every lane is held, ``in_ready`` low,
+       ``in_open`` low, nothing at the east edge and ``STATUS`` zero during the table load; flags
+       of every byte against the bench's automata and ``expect.hex``, ``MATCH_COUNT``
+     - R7, C3, C6
    * - ``backpressure``
-     - random credits on three channels, channel 2 withheld for more than 2,000 cycles, random west gaps
+     - random credits on three channels, channel 2 withheld for more than 2,000 cycles; paced
+       source with random west gaps
      - no beat without credit, ``CREDITS`` of channel 2 at zero, lane 2 waiting on internal credit
-       and busy, every byte after the release
-     - R3, R12
+       and busy, ``in_ready`` never low while lane 2 is full, every byte after the release
+     - R3, R12, C1
    * - ``ahb``
      - register map with the core in reset and out of it; sizes, alignment, read-only and unmapped
        addresses, IDLE, BUSY and unselected transfers, stretched address phases, back-to-back
        transfers; commits refused and taken; ``irq``; ``LANE_CTRL``; ``DROPPED``; credit saturation
-     - every answer and read value, ERROR with nothing changed, staging words cleared by
-       ``rst_n``, a refused commit to a busy
-       automaton with no flag changed on the rest of the body and on a whole body after it, a
-       commit after draining under ``HOLD`` that changes the flags of the lane's next body
-     - R7
+     - every answer and read value, ERROR with nothing changed, reset values (``HOLD`` 0xF),
+       staging words cleared and ``HOLD`` set by ``rst_n``, a refused commit to a busy automaton
+       with no flag changed on the rest of the body and on a whole body after it, a commit after
+       draining under ``HOLD`` that changes the flags of the lane's next body
+     - R7, C6
    * - ``reset_core``
-     - ``rst_n`` with all four channels in mid-body, credits sent during reset, a core read in
-       flight; the workload again; ``rst_n`` of minimum length in mid-traffic
+     - ``rst_n`` with all four channels in mid-body from the paced source, credits sent during
+       reset, a core read in flight; the workload again; ``rst_n`` of minimum length in
+       mid-traffic, then the in_ready-only source from the first cycle after it
      - ERROR for the read in flight, core transfers refused while the core is in reset and taken
-       from the fifth ``hclk`` cycle after release, what ``rst_n`` clears and keeps, the replay as
-       fast as before, a west beat waiting from the first cycle after the minimum-length reset
-     - R5
+       from the fifth ``hclk`` cycle after release, what ``rst_n`` clears and keeps, ``HOLD`` 0xF
+       after each ``rst_n`` and a refused write to it, the replay as fast as before, a first beat
+       that waits until the lanes are released
+     - R5, C6
    * - ``reset_bus``
-     - ``hresetn`` with a core read and a core write in flight, in mid-traffic
+     - ``hresetn`` with a core read and a core write in flight, in mid-traffic from the paced
+       source; ``hresetn`` in the middle of a table reload under ``HOLD``
      - a write and a read in the first ``hclk`` cycle after ``hresetn``, ``SCRATCH`` cleared,
-       ``IRQ_ENABLE`` kept, ``irq`` back, traffic undisturbed
-     - R4
+       ``HOLD`` and ``IRQ_ENABLE`` kept, ``irq`` back, traffic undisturbed; ``HOLD`` still set after
+       the interrupted reload, then the set on the automaton reloaded in full
+     - R4, C6
    * - ``reset_min``
      - 33 resets at their minimum length from random traffic and random credits: ``rst_n`` alone in
        every ``clk`` cycle of a core transfer, ``hresetn`` alone in every ``hclk`` cycle of it, both
-       together at three points
+       together at three points; in_ready-only source; then ``hresetn`` alone in each half ``clk``
+       cycle of a core write to ``STAGE1`` (twice), ``IRQ_ENABLE`` and ``HOLD``, with ``hclk``
+       drifting against ``clk``
      - the transfer in flight, core transfers across the release, ``SCRATCH`` in the first cycle
-       after ``hresetn``, ``CREDITS`` and ``STATUS`` after ``rst_n``, a clean set afterwards
-     - R4, R5
+       after ``hresetn``, ``CREDITS``, ``STATUS`` and ``HOLD`` 0xF after ``rst_n``, ``HOLD`` kept by
+       ``hresetn`` alone; after each interrupted write the target holds its old value or exactly
+       the new one, and ``HOLD``, ``IRQ_ENABLE``, ``IRQ_STATUS`` and the four staging words keep
+       theirs; a clean set afterwards
+     - R4, R5, C4, C6
 
 Throughput
 ----------
@@ -121,23 +160,40 @@ waited in an egress FIFO, and that each lane read one block header, so the body'
 end. The run prints the window at both edges, the rate of each channel, the warm-up over each body's
 first 1,024 bytes and the header cycles of each lane.
 
+The figure comes from the paced source. The run then sends the same four bodies from the
+in_ready-only source, which offers them beat by beat in turn, and prints that pass's rate as a note
+beside the figure. The gzip body compresses 3.66 to 1 and the other three 2.5 to 2.7 to 1, so the
+lane of the gzip body takes its input more slowly than the others.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Result
-   * - window
-     - east cycles 2,177 to 10,054 (lane cycles 2,168 to 10,045), 7,878 cycles
-   * - ``bytes_per_cycle``
-     - 5.920 (channels 1.285, 1.392, 1.988, 1.255), against the goal of 8.0
+     - Paced source (figure)
+     - in_ready-only source (note)
+   * - window, east cycles
+     - 2,093 to 9,840, 7,748 cycles
+     - 2,135 to 10,054, 7,920 cycles
+   * - bytes per cycle
+     - 7.905
+     - 5.967
+   * - channels 0 to 3
+     - 1.973, 1.996, 1.982, 1.954
+     - 1.303, 1.405, 1.984, 1.275
    * - warm-up, bytes 1 to 1,024
-     - 888, 743, 742 and 745 cycles (1.15 to 1.38 bytes per cycle)
+     - 804, 698, 742 and 667 cycles
+     - 846, 698, 742 and 667 cycles
    * - header cycles
      - 1,262, 1,264, 1,272 and 1,261
+     - the same
+   * - longest wait for ``in_ready``
+     - none
+     - 1,094 cycles
 
-With the window of the failing case in the review (opened when the last lane sends its first byte)
-the same run gave 5.865 against 5.922 on the decoder half before its pipelining, because the
-warm-up falls inside it.
+With the in_ready-only source the lane of the gzip body fills its buffers first, the shared ingress
+buffer then waits for it, and the other three lanes run at its input rate. With the paced source
+every lane stays close to its limit of 2 bytes per cycle, and the figure falls short of 8.0 by the
+lanes' own decode rate.
 
 Design-review findings
 ----------------------
@@ -156,8 +212,9 @@ covering run, on the RTL before the decoder half was pipelined. None of these ed
    * - R1
      - ``bytes_per_cycle`` against the goal of 8.0 (sign-off goals), per-channel rates in
        ``workload``
-     - none needed: the lanes make 1.25 to 1.99 bytes per cycle
-     - the goal fails at 5.920
+     - none needed: the lanes made 1.25 to 1.99 bytes per cycle at the time, 1.95 to 2.0 now with
+       the paced source
+     - the goal failed at 5.920; it now fails at 7.905
    * - R2
      - the window of ``workload`` and its printed bounds
      - bench window opened at the last lane's first byte
@@ -207,6 +264,84 @@ Verilator gives zeros where the fakeram model gives an unknown read, so R12 show
 runs only where the zeros change the output. The lane-to-east latency checks of ``dse_top`` stop
 ``workload`` at its first lane beat when a second link register is put in front of the scan
 partition.
+
+Second-review cases
+-------------------
+
+The interface specification was extended for six cases of a second review of the plan: pacing by
+lane (C1), gzip bodies of several members (C2), held lanes that could stall the west stream (C3),
+a bridge write under ``hresetn`` alone (C4), byte counts taken per decoder step (C5) and lanes held
+from reset (C6). As for the first review, we broke each property once in a scratch copy of the RTL
+with the pacing outputs and ran the covering runs. Some of these copies also trip the RTL's own
+assertions, which end a run at the first one, so we ran them again with Verilator's error limit
+raised to see the bench's own checks. The second C1 fault and the first C6 fault were put in one
+copy together. None of these edits is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - Case
+     - Covered by
+     - Fault put in
+     - Result
+   * - C1
+     - ``FIGURE bytes_per_cycle`` of the paced source and the in_ready-only rate beside it; a paced
+       beat is taken in its cycle; ``in_ready`` never low while the paced source runs
+       (``workload``, ``automata``, ``backpressure``, ``reset_core``, ``reset_bus``); ``in_room``
+       and ``in_open`` low in reset
+     - ``in_room`` high whenever the skid entry is free, whatever the lane's buffers hold, and not
+       gated by the reset synchronizer
+     - ``workload``, ``automata``, ``backpressure`` and ``reset_bus`` fail with ``in_ready`` low in
+       a paced run; ``reset_min`` fails with ``in_room`` 1111 in the first cycle of ``rst_n`` low
+   * - C1
+     - the same
+     - ``in_room`` taken from the lane's buffer alone, without the head beat and the skid entry
+     - ``workload`` and ``reset_core`` fail: a beat of tag 20 offered with ``in_room[0]`` high and
+       ``in_ready`` low
+   * - C2
+     - the member cases of ``blocks``, ``corrupt`` and ``small``
+     - the lane RTL before the member change
+     - ``blocks`` ends ``gzip-two-members`` with code 9 after 775 of 1,422 bytes; ``corrupt`` ends
+       ``gzip-bad-isize-then-garbage`` with code 9 instead of 7
+   * - C3
+     - ``automata``: four bodies open, all four lanes held, the first body ends and a fifth is
+       next; then lanes 0 to 2 held and the fifth waiting for lane 3
+     - ``in_open`` and ``in_lane`` computed without ``HOLD``
+     - ``automata`` fails: ``in_open`` high with ``in_lane`` 0 while lane 0 is held, the fifth body
+       opens with every lane held and on lane 0 after lane 2 alone was released; at power-up a
+       first beat of the in_ready-only source opens on held lane 0 (``STATUS`` reads 0x11)
+   * - C4
+     - ``reset_min``: ``hresetn`` in each half ``clk`` cycle of a core write
+     - the bridge's write data cleared by ``hresetn`` and the core half's reset taken one ``clk``
+       cycle later
+     - ``reset_min`` fails in 2 of 128 cases: ``STAGE1`` reads 0 after ``hresetn`` 6 half cycles
+       into a write of 0xB4A59687 over 0x4B5A6978, and ``HOLD`` reads 0 after a write of 9 over 6
+   * - C5
+     - ``IN_BYTES`` and ``OUT_BYTES`` against the model after single bodies in ``blocks`` and
+       ``corrupt`` and at the end of every set
+     - ``IN_BYTES`` one short after a body with code 7
+     - ``corrupt`` fails on all five bodies with a bad trailer, first ``IN_BYTES`` 922 against the
+       model's 923
+   * - C6
+     - ``HOLD`` 0xF after every ``rst_n`` in every run; the set offered at power-up in
+       ``automata``; ``HOLD`` kept by ``hresetn`` in ``reset_bus`` and ``reset_min``
+     - ``HOLD`` reset to 0
+     - every run fails on ``HOLD`` after ``rst_n``; ``automata`` takes 34 beats and sends bytes to
+       the east edge before any lane is released
+   * - C6
+     - the same
+     - ``HOLD`` also set by ``hresetn``
+     - ``reset_bus`` and ``reset_min`` fail: ``HOLD`` reads 0xF after ``hresetn`` alone
+
+The same C4 fault showed in no case while the sweep ran in ``reset_bus``, whose ``hclk`` edges
+stay on the falling edges of ``clk``. There the write data is cleared only after the core half has
+taken it or been reset, so the sweep now runs in ``reset_min``, where ``hclk`` drifts.
+
+For C3 the in_ready-only source offers the fifth body's first beat right after the first body's
+last beat. On the RTL with the pacing outputs the west stream then took no beat for 2,000 cycles
+with ``HOLD`` at 0xF (3 of 64 beats sent) and finished 2,424 cycles after the lanes were released.
+The run prints this as a note, since the specification allows the stall for such a source.
 
 Four-state check
 ----------------
@@ -337,3 +472,13 @@ Not tested
 - A random start state at the RTL level; the bench starts from the simulator's initial values.
 - Scan shift (``scan_en`` high) and the scan chains.
 - Power, IR drop and cell counts (R9, R10).
+- How conservative ``in_room`` and ``in_open`` are. The bench checks what they promise and prints the
+  cycles in which a body waited for ``in_open``, and the figure shows the rest.
+- A ``HOLD`` write in the cycle in which ``in_open`` is shown, and two first beats in consecutive
+  cycles, are met only as the traffic brings them, with no directed test.
+- A workload body that compresses 4 to 1 or more. The most unequal pair in the ``workload`` set is
+  3.66 against 2.53 to 1.
+- ``hresetn`` during a write is swept over the phases that the drift of ``hclk`` gives in one run,
+  and in the middle of a table reload at one point only.
+- The exact ``IN_BYTES`` and ``OUT_BYTES`` after errors other than code 7, for which the model's
+  counts are not exact.

@@ -15,6 +15,9 @@ module dse_tb;
   // WEST
   wire         in_valid;
   wire         in_ready;
+  wire [3:0]   in_room;
+  wire         in_open;
+  wire [1:0]   in_lane;
   wire [127:0] in_data;
   wire [15:0]  in_keep;
   wire         in_first;
@@ -55,6 +58,9 @@ module dse_tb;
     .hresetn   (hresetn),
     .in_valid  (in_valid),
     .in_ready  (in_ready),
+    .in_room   (in_room),
+    .in_open   (in_open),
+    .in_lane   (in_lane),
     .in_data   (in_data),
     .in_keep   (in_keep),
     .in_first  (in_first),
@@ -90,6 +96,9 @@ module dse_tb;
     .rst_n     (rst_n),
     .in_valid  (in_valid),
     .in_ready  (in_ready),
+    .in_room   (in_room),
+    .in_open   (in_open),
+    .in_lane   (in_lane),
     .in_data   (in_data),
     .in_keep   (in_keep),
     .in_first  (in_first),
@@ -147,6 +156,8 @@ module dse_tb;
   int west_stall_cycles;
   int west_stall_limit;
   int west_stall_longest;
+  bit paced_watch;
+  int ready_low_cycles;
   bit finishing;
 
   always @(posedge clk) begin
@@ -184,6 +195,20 @@ module dse_tb;
     end
     if (checks_armed && reset_low_cycles > 0 && in_ready) begin
       miss($sformatf("in_ready high in cycle %0d of rst_n low", reset_low_cycles));
+    end
+    if (checks_armed && reset_low_cycles > 0 && (in_room != 4'd0 || in_open)) begin
+      miss($sformatf("in_room %b in_open %b in cycle %0d of rst_n low", in_room, in_open, reset_low_cycles));
+    end
+    if (checks_armed && rst_n && release_edges >= 1 && release_edges <= 4 && (in_room != 4'd0 || in_open)) begin
+      miss($sformatf("in_room %b in_open %b %0d clk edges after rst_n rose", in_room, in_open, release_edges));
+    end
+
+    // A source that keeps the pacing rules never finds in_ready low once the core is out of reset
+    if (paced_watch && rst_n && release_ready && !in_ready) begin
+      ready_low_cycles++;
+      if (ready_low_cycles <= 3) begin
+        miss("in_ready low in a paced run");
+      end
     end
     if (checks_armed && reset_low_cycles > 4) begin
       if (eg_valid != 4'd0) begin
@@ -302,6 +327,25 @@ module dse_tb;
       end
     end
     miss("BRIDGE still shows the core in reset after 64 reads");
+  endtask
+
+  // HOLD writes. While one is on its way, only the bits set before and after are sure.
+  task automatic write_hold(logic [3:0] value);
+    hold_sure = hold_model & value;
+    u_ahb.write(HOLD, {28'h0, value});
+    hold_model = value;
+    cycles(1);
+    hold_sure = value;
+    u_source.settle_waiting();
+  endtask
+
+  // Software's start: the tables of the given automata, then every lane released
+  task automatic open_lanes(logic [3:0] tables);
+    u_ahb.read_check(HOLD, 32'hF, "HOLD after rst_n");
+    if (tables != 4'h0) begin
+      load_tables(tables);
+    end
+    write_hold(4'h0);
   endtask
 
   // Both resets from time zero, the core's released unless the run keeps it
@@ -586,6 +630,39 @@ module dse_tb;
   endtask
 
   // REGISTER CHECKS
+  // After a body without an error or with a bad trailer both counts are the model's (IN_BYTES is
+  // the body's length unless a later gzip member fails). After another error both stop at the
+  // failing step, which the model gives only roughly: the lane may stop a lookup earlier and may
+  // have sent fewer bytes than that step had produced, never more.
+  task automatic check_counts(int lane, int dispatch);
+    logic [31:0] in_value;
+    logic [31:0] out_value;
+    int body;
+    body = dispatch_body[dispatch];
+    u_ahb.read(lane_register(lane, IN_BYTES), in_value);
+    u_ahb.read(lane_register(lane, OUT_BYTES), out_value);
+    if (body_code[body] == 0 || body_code[body] == 7) begin
+      if (body_model_in[body] >= 0 && (int'(in_value) != body_model_in[body] || int'(out_value) != body_model_out[body])) begin
+        miss($sformatf("lane %0d IN_BYTES %0d and OUT_BYTES %0d after tag %02h (code %0d), the model's %0d and %0d",
+                       lane, in_value, out_value, dispatch_tag[dispatch], body_code[body], body_model_in[body],
+                       body_model_out[body]));
+      end else if (body_model_in[body] < 0 && body_code[body] == 0 && int'(in_value) != body_in_bytes[body]) begin
+        miss($sformatf("lane %0d IN_BYTES %0d after tag %02h, the body has %0d", lane, in_value,
+                       dispatch_tag[dispatch], body_in_bytes[body]));
+      end
+    end else if (int'(in_value) > body_in_bytes[body]) begin
+      miss($sformatf("lane %0d IN_BYTES %0d after tag %02h (code %0d), more than the body's %0d", lane, in_value,
+                     dispatch_tag[dispatch], body_code[body], body_in_bytes[body]));
+    end
+    if (body_kind[body] != 2 && int'(out_value) != out_bytes[dispatch]) begin
+      miss($sformatf("lane %0d OUT_BYTES %0d after tag %02h (code %0d), %0d bytes sent", lane, out_value,
+                     dispatch_tag[dispatch], body_code[body], out_bytes[dispatch]));
+    end else if (body_kind[body] == 2 && (int'(out_value) < out_bytes[dispatch] || int'(out_value) > body_bytes[body])) begin
+      miss($sformatf("lane %0d OUT_BYTES %0d after tag %02h (code %0d), %0d bytes sent and %0d decoded by the model",
+                     lane, out_value, dispatch_tag[dispatch], body_code[body], out_bytes[dispatch], body_bytes[body]));
+    end
+  endtask
+
   task automatic check_end_registers();
     logic [31:0] value;
     int dispatch;
@@ -603,10 +680,7 @@ module dse_tb;
         body = dispatch_body[dispatch];
         u_ahb.read_check(lane_register(lane, LANE_STATUS), {16'h0, 8'(dispatch_tag[dispatch]), 4'(body_code[body]), 4'h0},
                          $sformatf("lane %0d LANE_STATUS", lane), 32'hFFF1);
-        u_ahb.read_check(lane_register(lane, OUT_BYTES), out_bytes[dispatch], $sformatf("lane %0d OUT_BYTES", lane));
-        if (body_code[body] == 0) begin
-          u_ahb.read_check(lane_register(lane, IN_BYTES), body_in_bytes[body], $sformatf("lane %0d IN_BYTES", lane));
-        end
+        check_counts(lane, dispatch);
       end
       u_ahb.read(lane_register(lane, BLOCK_COUNT), value);
       note($sformatf("lane %0d: BLOCK_COUNT %0d", lane, value));
@@ -623,7 +697,7 @@ module dse_tb;
   endtask
 
   task automatic check_reset_values();
-    u_ahb.read_check(HOLD, 32'h0, "HOLD");
+    u_ahb.read_check(HOLD, 32'hF, "HOLD");
     u_ahb.read_check(STATUS, 32'h0, "STATUS");
     u_ahb.read_check(CREDITS, 32'h8888, "CREDITS");
     u_ahb.read_check(IRQ_STATUS, 32'h0, "IRQ_STATUS");
@@ -771,6 +845,8 @@ module dse_tb;
     west_stall_cycles = 0;
     west_stall_limit = 0;
     west_stall_longest = 0;
+    paced_watch = 0;
+    ready_low_cycles = 0;
     watchdog_cycles = 400000;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     trace_on = 0;
@@ -831,7 +907,7 @@ module dse_tb;
       "workload":     test_workload();
       "blocks":       test_traffic("blocks", 0, 4'h0);
       "corrupt":      test_traffic("corrupt", 1, 4'h0);
-      "automata":     test_traffic("automata", 0, 4'hF);
+      "automata":     test_automata();
       "backpressure": test_backpressure();
       "ahb":          test_ahb();
       "reset_core":   test_reset_core();

@@ -208,6 +208,12 @@ module dse_tb_ahb
     return done[id % SLOTS];
   endfunction
 
+  // hresetn asserted at once, between edges, and released with hclk after `cycles` rising edges
+  function automatic void reset_now(int cycles);
+    hresetn = 1'b0;
+    reset_cycles = cycles;
+  endfunction
+
   task automatic bus_reset(int cycles);
     reset_cycles = cycles;
     while (reset_cycles > 0 || !hresetn) begin

@@ -142,6 +142,9 @@ package dse_tb_pkg;
   int body_line [MAX_BODIES];
   int body_bytes [MAX_BODIES];
   int body_in_bytes [MAX_BODIES];
+  int body_model_in [MAX_BODIES];   // the model's IN_BYTES and OUT_BYTES after the body, -1 if unknown
+  int body_model_out [MAX_BODIES];
+  string body_name [MAX_BODIES];
 
   function automatic logic [7:0] expect_byte(int body, int position);
     return expect_mem[body_line[body] + position][7:0];
@@ -172,6 +175,7 @@ package dse_tb_pkg;
 
   // REGISTER EXPECTATIONS
   logic [3:0] hold_model;
+  logic [3:0] hold_sure;    // bits set before and after a HOLD write in progress
   int dropped_model;
   logic [7:0] irq_model;
   int body_done_model [CHANNELS];
@@ -299,6 +303,9 @@ package dse_tb_pkg;
         body_line[body] = line + 1;
         body_bytes[body] = 0;
         body_in_bytes[body] = 0;
+        body_model_in[body] = -1;
+        body_model_out[body] = -1;
+        body_name[body] = "";
       end else if (body < 0 || int'(expect_mem[line][19:12]) != body_tag[body] || body_kind[body] != 0) begin
         miss($sformatf("expect.hex line %0d (%06h) is outside a body", line, expect_mem[line]));
       end else if (kind == 4'd0) begin
@@ -336,6 +343,60 @@ package dse_tb_pkg;
     if (body != body_count) begin
       miss($sformatf("ingress.hex opens %0d bodies, expect.hex has %0d", body, body_count));
     end
+    read_counts(folder);
+  endfunction
+
+  // The model's byte counts from bodies.txt, one line per body in the order of first beats
+  function automatic void read_counts(string folder);
+    int file;
+    int fields;
+    int body;
+    int tag;
+    int lane;
+    int code;
+    int length;
+    int bytes;
+    int model_in;
+    int model_out;
+    string line;
+    string format;
+    string zlib;
+    string name;
+    file = $fopen({folder, "/bodies.txt"}, "r");
+    if (file == 0) begin
+      miss($sformatf("%s/bodies.txt cannot be read", folder));
+      return;
+    end
+    body = 0;
+    while ($fgets(line, file) > 0) begin
+      if (line.len() == 0 || line[0] == "#") begin
+        continue;
+      end
+      fields = $sscanf(line, "%d %d %s %d %d %d %d %d %s %s", tag, lane, format, code, length, bytes, model_in,
+                       model_out, zlib, name);
+      if (fields != 10 || body >= body_count || tag != body_tag[body] || code != body_code[body]
+          || length != body_in_bytes[body]) begin
+        miss($sformatf("%s/bodies.txt: line for body %0d does not match the vectors: %s", folder, body, line));
+      end else begin
+        body_model_in[body] = model_in;
+        body_model_out[body] = model_out;
+        body_name[body] = name;
+      end
+      body++;
+    end
+    $fclose(file);
+    if (body != body_count) begin
+      miss($sformatf("%s/bodies.txt lists %0d bodies, the vectors hold %0d", folder, body, body_count));
+    end
+  endfunction
+
+  function automatic bit name_has(string name, string part);
+    for (int index = 0; index + part.len() <= name.len(); index++) begin
+      if (name.substr(index, index + part.len() - 1) == part) begin
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   // One-beat body made by the bench, appended to the set with its expected bytes and end
@@ -354,6 +415,8 @@ package dse_tb_pkg;
     body_kind[body] = kind;
     body_code[body] = code;
     body_in_bytes[body] = in_bytes;
+    body_model_in[body] = -1;
+    body_model_out[body] = -1;
     expect_mem[expect_count] = {4'd4, tag, 4'd0, 6'd0, format};
     expect_count++;
     body_line[body] = expect_count;
@@ -404,6 +467,8 @@ package dse_tb_pkg;
     body_line[body] = body_line[source];
     body_bytes[body] = body_bytes[source];
     body_in_bytes[body] = taken;
+    body_model_in[body] = -1;
+    body_model_out[body] = -1;
   endfunction
 
   function automatic int body_named(int in_bytes, int out_bytes);
@@ -424,7 +489,8 @@ package dse_tb_pkg;
   endfunction
 
   function automatic void clear_core_models();
-    hold_model = '0;
+    hold_model = 4'hF;
+    hold_sure = 4'hF;
     dropped_model = 0;
     irq_model = '0;
     for (int channel = 0; channel < CHANNELS; channel++) begin

@@ -64,16 +64,20 @@
     logic [31:0] blocks;
     int first;
     real rate;
+    real ready_only_rate;
 
     use_set("workload");
     power_up(1);
+    open_lanes(4'h0);
     set_all_policies(0, 100);
+    paced_watch = 1;
     start_trace();
     first = dispatch_count;
-    send_set(0, 0, 0, 1);
+    u_source.start_paced(0, 0, 1);
     drain();
     print_bodies();
     rate = window_rate(first, "workload", 1);
+    note($sformatf("paced source: %0d cycles with a body waiting for in_open", u_source.open_wait_cycles));
 
     // east credits were never short, so no beat waited in an egress FIFO
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -104,18 +108,31 @@
       end
     end
     check_end_registers();
+
+    // The same bodies from a source that sees only in_ready and sends them beat by beat in turn.
+    // Its rate is printed for comparison and is not a figure.
+    paced_watch = 0;
+    start_trace();
+    first = dispatch_count;
+    west_stall_longest = 0;
+    send_set(0, 8'h80, 0, 1);
+    drain();
+    ready_only_rate = window_rate(first, "workload-ready-only", 0);
+    note($sformatf("bytes per cycle: %0.4f with the paced source, %0.4f with the in_ready-only source (longest wait for in_ready %0d cycles)",
+                   rate, ready_only_rate, west_stall_longest));
+    check_end_registers();
   endtask
 
   // PLAIN TRAFFIC
   task automatic test_traffic(string name, bit west_watch, logic [3:0] tables);
     int first;
     int source;
+    int set_bodies;
+    int counted;
 
     use_set(name);
     power_up(1);
-    if (tables != 4'h0) begin
-      load_tables(tables);
-    end
+    open_lanes(tables);
     set_all_policies(0, 100);
     if (west_watch) begin
       west_stall_limit = 2000;
@@ -126,6 +143,23 @@
     print_bodies();
     note($sformatf("longest wait of the west stream: %0d cycles", west_stall_longest));
     check_end_registers();
+
+    // Byte counts of single bodies, read before their lane takes the next one: the gzip bodies of
+    // several members in blocks, whose counts run on across members, and every bad trailer of corrupt
+    set_bodies = body_count;
+    counted = 0;
+    for (int body = 0; body < set_bodies; body++) begin
+      if ((name == "blocks" && name_has(body_name[body], "members")) || (name == "corrupt" && body_code[body] == 7)) begin
+        first = dispatch_count;
+        send_set(1, 8'hC0, 0, 0, body, 1);
+        drain();
+        if (dispatch_count == first + 1 && ended[first]) begin
+          check_counts(dispatch_lane[first], first);
+          counted++;
+        end
+      end
+    end
+    note($sformatf("IN_BYTES and OUT_BYTES read after %0d single bodies", counted));
 
     // The deepest code set cut at eight points, each inside its compressed data
     if (name == "blocks") begin
@@ -153,30 +187,215 @@
       drain();
       check_end_registers();
     end
+  endtask
+
+  // AUTOMATA
+  // After power-up every lane is held. The set is offered before any table is loaded, waits on
+  // the west port while all four automata are loaded, and then runs on those tables.
+  task automatic test_automata();
+    int taken;
+    bit loaded;
+
+    use_set("automata");
+    power_up(1);
+    u_ahb.read_check(HOLD, 32'hF, "HOLD after power-up");
+    set_all_policies(0, 100);
+    start_trace();
+    send_set(0, 0, 0, 1);
+    cycles(100);
+    taken = u_source.accepted;
+    note($sformatf("%0d beats taken with every lane held, in_ready %b after 100 cycles", taken, in_ready));
+    if (in_ready) begin
+      miss("in_ready high 100 cycles after a first beat was offered with every lane held");
+    end
+    loaded = 0;
+    fork
+      begin
+        load_tables(4'hF);
+        loaded = 1;
+      end
+      begin
+        while (!loaded) begin
+          @(negedge clk);
+          if (in_open) begin
+            miss("in_open high with every lane held");
+          end
+          if (eg_valid != 4'd0) begin
+            miss($sformatf("eg_valid %b before any lane was released", eg_valid));
+          end
+          if (u_source.accepted != taken) begin
+            miss($sformatf("beat %0d taken with every lane held", u_source.accepted));
+            taken = u_source.accepted;
+          end
+        end
+      end
+    join
+    u_ahb.read_check(STATUS, 32'h0, "STATUS with a body waiting for a lane");
+    u_ahb.read_check(HOLD, 32'hF, "HOLD after the table load");
+    write_hold(4'h0);
+    drain();
+    print_bodies();
+    check_end_registers();
+
+    hold_stall();
 
     // The rule tables use few states, entries and flag bits, so the set runs again on random tables.
-    if (tables != 4'h0) begin
-      load_random_tables(tables, 32'h7ab1_e5ed);
-      send_set(0, 8'h80, 0, 1);
-      drain();
-      check_end_registers();
+    load_random_tables(4'hF, 32'h7ab1_e5ed);
+    send_set(0, 8'h80, 0, 1);
+    drain();
+    check_end_registers();
+  endtask
+
+  // HELD LANES
+  // Four bodies open on lanes 0 to 3, the lanes are held, and the first body ends while a fifth
+  // body is next. The paced source must finish the open bodies and open the fifth only where a
+  // lane is free and released. The in_ready-only source offers the fifth body's first beat at
+  // once, which stalls the stream until the lanes are released.
+  function automatic void limit_bodies(int first_body, int left [5]);
+    for (int index = 0; index < 5; index++) begin
+      u_source.body_limit[first_body + index] = u_source.body_beats[first_body + index] - left[index];
     end
+  endfunction
+
+  task automatic wait_source_idle(string label);
+    int unsigned start;
+    start = cycle;
+    while (!u_source.paced_idle() && cycle - start < 20000) begin
+      cycles(1);
+    end
+    if (!u_source.paced_idle()) begin
+      miss($sformatf("%s: the paced source did not reach its limits within 20,000 cycles", label));
+    end
+    cycles(30);
+  endtask
+
+  task automatic wait_ended(int dispatch, string label);
+    int unsigned start;
+    start = cycle;
+    while (!ended[dispatch] && cycle - start < 30000) begin
+      cycles(1);
+    end
+    if (!ended[dispatch]) begin
+      miss($sformatf("%s: tag %02h did not end within 30,000 cycles", label, dispatch_tag[dispatch]));
+    end
+  endtask
+
+  task automatic hold_stall();
+    localparam int FIRST = 4;
+    int opened;
+    int fifth;
+    int taken;
+    int lines [$];
+    int unsigned start;
+    int unsigned stalled;
+
+    fifth = FIRST + 4;
+
+    // paced, all four lanes held: the fifth body opens only after a release
+    paced_watch = 1;
+    opened = dispatch_count;
+    u_source.start_paced(8'h40, 0, 0, FIRST, 5);
+    limit_bodies(FIRST, '{1, 4, 4, 4, u_source.body_beats[fifth]});
+    wait_source_idle("four lanes held");
+    u_ahb.read_check(STATUS, 32'hF0, "STATUS with four bodies open", 32'hF0);
+    write_hold(4'hF);
+    limit_bodies(FIRST, '{0, 0, 0, 0, 0});
+    for (int dispatch = opened; dispatch < opened + 4; dispatch++) begin
+      wait_ended(dispatch, "four lanes held");
+    end
+    cycles(200);
+    if (u_source.body_sent[fifth] != 0) begin
+      miss("a body opened while every lane was held");
+    end
+    u_ahb.read_check(STATUS, 32'h0, "STATUS with every lane held and idle");
+    write_hold(4'hB);
+    drain();
+    if (dispatch_count != opened + 5 || dispatch_lane[opened + 4] != 2) begin
+      miss($sformatf("the fifth body opened on lane %0d after lane 2 alone was released",
+                     dispatch_count == opened + 5 ? dispatch_lane[opened + 4] : -1));
+    end
+
+    // paced, lanes 0 to 2 held: the fifth body waits until lane 3 frees
+    write_hold(4'h0);
+    opened = dispatch_count;
+    u_source.start_paced(8'h50, 0, 0, FIRST, 5);
+    limit_bodies(FIRST, '{1, 4, 4, 4, u_source.body_beats[fifth]});
+    wait_source_idle("three lanes held");
+    write_hold(4'h7);
+    limit_bodies(FIRST, '{0, 0, 0, 1, 0});
+    for (int dispatch = opened; dispatch < opened + 3; dispatch++) begin
+      wait_ended(dispatch, "three lanes held");
+    end
+    cycles(200);
+    if (u_source.body_sent[fifth] != 0) begin
+      miss("a body opened on a held lane while lane 3 was still open");
+    end
+    limit_bodies(FIRST, '{0, 0, 0, 0, 0});
+    drain();
+    if (dispatch_count != opened + 5 || dispatch_lane[opened + 4] != 3) begin
+      miss($sformatf("the fifth body opened on lane %0d, lane 3 being the only free lane released",
+                     dispatch_count == opened + 5 ? dispatch_lane[opened + 4] : -1));
+    end
+    write_hold(4'h0);
+    note($sformatf("paced source with held lanes: %0d cycles with a body waiting for in_open", u_source.open_wait_cycles));
+
+    // in_ready-only: the first beat of the fifth body right after the first body's last beat
+    paced_watch = 0;
+    opened = dispatch_count;
+    u_source.start_paced(8'h60, 0, 0, FIRST, 5);
+    limit_bodies(FIRST, '{1, 4, 4, 4, u_source.body_beats[fifth]});
+    wait_source_idle("in_ready-only source");
+    write_hold(4'hF);
+    lines.push_back(u_source.beat_line_of(FIRST, u_source.body_beats[FIRST] - 1));
+    lines.push_back(u_source.beat_line_of(fifth, 0));
+    for (int beat = 4; beat >= 1; beat--) begin
+      for (int body = FIRST + 1; body < fifth; body++) begin
+        lines.push_back(u_source.beat_line_of(body, u_source.body_beats[body] - beat));
+      end
+    end
+    for (int beat = 1; beat < u_source.body_beats[fifth]; beat++) begin
+      lines.push_back(u_source.beat_line_of(fifth, beat));
+    end
+    u_source.start_lines(lines, 8'h60);
+    start = cycle;
+    taken = u_source.accepted;
+    stalled = cycle;
+    while (cycle - stalled < 2000 && cycle - start < 20000) begin
+      cycles(1);
+      if (u_source.accepted != taken || in_ready) begin
+        taken = u_source.accepted;
+        stalled = cycle;
+      end
+    end
+    if (cycle - stalled >= 2000) begin
+      note($sformatf("in_ready-only source: the west stream took no beat for 2,000 cycles with HOLD 0xF, %0d of %0d beats sent, the fifth body's first beat waiting",
+                     u_source.position, u_source.order_count));
+    end else begin
+      note($sformatf("in_ready-only source: the west stream did not stall with HOLD 0xF (%0d of %0d beats sent)",
+                     u_source.position, u_source.order_count));
+    end
+    write_hold(4'h0);
+    start = cycle;
+    drain();
+    note($sformatf("in_ready-only source: the stream finished %0d cycles after the release", cycle - start));
   endtask
 
   // BACKPRESSURE
   task automatic test_backpressure();
     logic [31:0] value;
+    int sent;
     int unsigned start;
 
     use_set("automata");
     power_up(1);
-    load_tables(4'h4);
+    open_lanes(4'h4);
     set_policy(0, 1, 50);
     set_policy(1, 1, 85);
     set_policy(2, 2, 0);
     set_policy(3, 1, 30);
     start_trace();
-    send_set(0, 0, 25, 1);
+    paced_watch = 1;
+    u_source.start_paced(0, 25, 0);
 
     // channel 2 spends its eight credits and then stops
     start = cycle;
@@ -188,7 +407,12 @@
     end
     cycles(600);
     u_ahb.read_check(CREDITS, 32'h0, "CREDITS with channel 2 withheld", 32'h0F00);
+    sent = u_source.position;
+    start = cycle;
     cycles(1500);
+    note($sformatf("with channel 2 withheld for 1,500 cycles the paced source sent %0d beats, channels 0, 1 and 3 %0d bytes",
+                   u_source.position - sent, trace_sum(0, start, cycle) + trace_sum(1, start, cycle)
+                   + trace_sum(3, start, cycle)));
 
     // lane 2 has spent its internal credits on the beats held in the egress FIFO and waits
     u_ahb.read(lane_register(2, CREDIT_WAIT), value);
@@ -230,7 +454,7 @@
     u_ahb.read_check(BRIDGE, 32'h1, "BRIDGE in reset", 32'h1);
     u_ahb.write(SCRATCH, 32'h1357_9BDF);
     u_ahb.read_check(SCRATCH, 32'h1357_9BDF, "SCRATCH");
-    u_ahb.write(HOLD, 32'hF, ERROR);
+    u_ahb.write(HOLD, 32'h0, ERROR);
     u_ahb.read(HOLD, value, ERROR);
     u_ahb.read(STATUS, value, ERROR);
     u_ahb.read(lane_register(2, LANE_INFO), value, ERROR);
@@ -372,6 +596,7 @@
     u_ahb.read_check(scan_register(SCAN_STATUS), 32'h0, "SCAN_STATUS", 32'hF);
 
     // traffic, with the interrupt of channel 0's terminal beats
+    write_hold(4'h0);
     u_ahb.write(IRQ_ENABLE, 32'h10);
     u_sink0.first_terminal_time = 0;
     u_ahb.irq_rise_time = 0;
@@ -381,7 +606,9 @@
     drain();
     delay = u_ahb.irq_rise_time - u_sink0.first_terminal_time;
     note($sformatf("irq seen %0.3f ns after channel 0's first terminal beat", delay));
-    if (u_ahb.irq_rise_time == 0 || delay < hclk_period || delay > period_ns + 4.0 * hclk_period) begin
+    // The event is registered once and IRQ_STATUS once in clk, then two synchronizer stages and a
+    // register in hclk follow, and the bench sees irq three quarters into an hclk cycle.
+    if (u_ahb.irq_rise_time == 0 || delay < hclk_period || delay > 2.0 * period_ns + 3.75 * hclk_period + 0.05) begin
       miss($sformatf("irq rose %0.3f ns after the terminal beat (set at %0.3f ns), not two to three hclk cycles after",
                      delay, u_sink0.first_terminal_time));
     end
@@ -466,8 +693,7 @@
     end
 
     // After draining under HOLD the commit is taken and the next body on the lane uses it
-    u_ahb.write(HOLD, 32'h1);
-    hold_model = 4'h1;
+    write_hold(4'h1);
     send_set(1, 8'h60, 0, 0, 0, 2);
     u_source.pause_at = u_source.position_of_beat(1, 0);
     start = cycle;
@@ -487,8 +713,7 @@
     u_ahb.write(scan_register(COMMIT), {18'h0, 2'd0, 1'b0, 3'd3, 8'h00});
     row_word[0][0][0] = new_row;
     table_pristine[0] = 0;
-    u_ahb.write(HOLD, 32'h0);
-    hold_model = 4'h0;
+    write_hold(4'h0);
     changed = sink_changed(0);
     u_source.pause_at = -1;
     drain();
@@ -511,6 +736,7 @@
     rst_n = 1'b1;
     wait_core_ready();
     u_ahb.read_check(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a refused write");
+    u_ahb.read_check(HOLD, 32'hF, "HOLD after rst_n");
 
     // the core reset clears the staging word
     if (stage_model == '0) begin
@@ -561,11 +787,12 @@
 
     use_set("workload");
     power_up(1);
-    load_tables(4'h1);
+    open_lanes(4'h1);
     set_all_policies(0, 100);
     start_trace();
     first = dispatch_count;
-    send_set(0, 0, 0, 1);
+    paced_watch = 1;
+    u_source.start_paced(0, 0, 1);
 
     for (int channel = 0; channel < CHANNELS; channel++) begin
       target[channel] = 2500;
@@ -600,7 +827,7 @@
     @(posedge hclk);
     #(u_ahb.quarter + 0.05);
     ids.delete();
-    ids.push_back(u_ahb.post_write(HOLD, 32'hF, ERROR));
+    ids.push_back(u_ahb.post_write(HOLD, 32'h0, ERROR));
     ids.push_back(u_ahb.post_read(HOLD, ANY));
     ids.push_back(u_ahb.post_write(SCRATCH, 32'h600D_0001));
     ids.push_back(u_ahb.post_read(SCRATCH));
@@ -611,14 +838,14 @@
     if (u_ahb.response_data(ids[3]) != 32'h600D_0001) begin
       miss($sformatf("SCRATCH reads %08h in the first cycles after rst_n", u_ahb.response_data(ids[3])));
     end
-    if (!u_ahb.response_error(ids[1]) && u_ahb.response_data(ids[1]) != 32'h0) begin
+    if (!u_ahb.response_error(ids[1]) && u_ahb.response_data(ids[1]) != 32'hF) begin
       miss($sformatf("HOLD reads %08h after a refused write", u_ahb.response_data(ids[1])));
     end
     wait_core_ready();
 
     // what rst_n clears, and what it keeps
     u_ahb.read_check(CREDITS, 32'h8888, "CREDITS after rst_n with credits sent during it", 32'hFFFF);
-    u_ahb.read_check(HOLD, 32'h0, "HOLD after rst_n");
+    u_ahb.read_check(HOLD, 32'hF, "HOLD after rst_n");
     u_ahb.read_check(STATUS, 32'h0, "STATUS after rst_n");
     u_ahb.read_check(IRQ_STATUS, 32'h0, "IRQ_STATUS after rst_n");
     u_ahb.read_check(DROPPED, 32'h0, "DROPPED after rst_n");
@@ -629,8 +856,9 @@
     end
 
     // the same bodies again under new tags, as fast as before over the same bytes
+    write_hold(4'h0);
     second = dispatch_count;
-    send_set(0, 8'h80, 0, 1);
+    u_source.start_paced(8'h80, 0, 1);
     start = cycle;
     while (!channels_reached(second, reached) && cycle - start < 100000) begin
       cycles(1);
@@ -650,10 +878,12 @@
       end
     end
 
-    // A reset of minimum length ends the replay in mid-traffic, and a third replay waits on the
-    // west port from the first cycle after it.
+    // A reset of minimum length ends the replay in mid-traffic, and a third replay from the
+    // in_ready-only source waits on the west port from the first cycle after it, until the lanes
+    // are released again.
     #(0.61);
     rst_n = 1'b0;
+    paced_watch = 0;
     fork
       release_core_at($realtime + 16.0 * period_ns, "rst_n of minimum length");
       begin
@@ -661,6 +891,9 @@
         send_set(0, 8'h40, 0, 1);
       end
     join
+    wait_core_ready();
+    u_ahb.read_check(HOLD, 32'hF, "HOLD after rst_n of minimum length");
+    write_hold(4'h0);
     drain();
     check_end_registers();
   endtask
@@ -674,11 +907,13 @@
 
     use_set("automata");
     power_up(1);
+    open_lanes(4'h0);
     set_all_policies(0, 100);
     u_ahb.write(IRQ_ENABLE, 32'hF0);
     u_ahb.write(SCRATCH, 32'hCAFE_F00D);
     start_trace();
-    send_set(0, 0, 0, 1);
+    paced_watch = 1;
+    u_source.start_paced(0, 0, 0);
 
     start = cycle;
     while (!irq && cycle - start < 50000) begin
@@ -697,15 +932,16 @@
     ids.delete();
     ids.push_back(u_ahb.post_write(SCRATCH, 32'h5151_A0A0));
     ids.push_back(u_ahb.post_read(SCRATCH));
-    ids.push_back(u_ahb.post_write(HOLD, 32'h0));
+    ids.push_back(u_ahb.post_read(HOLD));
     ids.push_back(u_ahb.post_read(IRQ_ENABLE));
     u_ahb.wait_all();
     if (!u_ahb.response_abandoned(id)) begin
       note("the core read finished before hresetn");
     end
-    if (u_ahb.response_data(ids[1]) != 32'h5151_A0A0 || u_ahb.response_data(ids[3])[7:0] != 8'hF0) begin
-      miss($sformatf("first reads after hresetn gave SCRATCH %08h and IRQ_ENABLE %08h", u_ahb.response_data(ids[1]),
-                     u_ahb.response_data(ids[3])));
+    if (u_ahb.response_data(ids[1]) != 32'h5151_A0A0 || u_ahb.response_data(ids[2]) != 32'h0
+        || u_ahb.response_data(ids[3])[7:0] != 8'hF0) begin
+      miss($sformatf("first reads after hresetn gave SCRATCH %08h, HOLD %08h and IRQ_ENABLE %08h",
+                     u_ahb.response_data(ids[1]), u_ahb.response_data(ids[2]), u_ahb.response_data(ids[3])));
     end
     hclk_cycles(6);
     if (!irq) begin
@@ -730,6 +966,136 @@
     drain();
     print_bodies();
     check_end_registers();
+
+    // hresetn in the middle of a reload under HOLD, then the reload again in full and the set on
+    // the new tables
+    write_hold(4'h2);
+    fork
+      load_tables(4'h2);
+      begin
+        cycles(1500);
+        @(posedge hclk);
+        u_ahb.reset_cycles = 4;
+      end
+    join
+    u_ahb.read_check(HOLD, 32'h2, "HOLD after hresetn in a table reload");
+    stage_model = 'x;
+    load_tables(4'h2);
+    u_ahb.read_check(HOLD, 32'h2, "HOLD after the reload");
+    write_hold(4'h0);
+    u_ahb.write(IRQ_ENABLE, 32'h0);
+    u_source.start_paced(8'h80, 0, 0);
+    drain();
+    check_end_registers();
+  endtask
+
+  // WRITES THROUGH THE BRIDGE UNDER hresetn
+  // hresetn is asserted alone in each half clk cycle of a core write, from its address phase to
+  // its answer. The target must then hold its old value or exactly the written one, and the other
+  // read-write core registers must keep theirs.
+  task automatic bridge_write_sweep(logic [11:0] target);
+    logic [11:0] names [7];
+    logic [31:0] masks [7];
+    logic [31:0] values [7];
+    logic [31:0] value;
+    logic [31:0] written;
+    int id;
+    int slot;
+    int transfer;
+    int done_count;
+    int kept_count;
+    int before_count;
+    bit in_flight;
+    string outcome;
+
+    names[0] = HOLD;
+    names[1] = IRQ_ENABLE;
+    names[2] = IRQ_STATUS;
+    masks[0] = 32'hF;
+    masks[1] = 32'hFF;
+    masks[2] = 32'hFF;
+    for (int word = 0; word < 4; word++) begin
+      names[3 + word] = scan_register(STAGE0 + 8'(4 * word));
+      masks[3 + word] = 32'hFFFF_FFFF;
+    end
+    values = '{32'h6, 32'h5A, 32'h0, 32'h0F1E_2D3C, 32'h4B5A_6978, 32'h8796_A5B4, 32'hC3D2_E1F0};
+    slot = 0;
+    for (int index = 0; index < 7; index++) begin
+      if (names[index] == target) begin
+        slot = index;
+      end
+      if (names[index] != IRQ_STATUS) begin
+        u_ahb.write(names[index], values[index]);
+      end else begin
+        u_ahb.read(IRQ_STATUS, values[index]);
+      end
+    end
+
+    // length of the write, in hclk cycles from its address phase
+    id = u_ahb.post_write(target, values[slot]);
+    u_ahb.wait_done(id);
+    transfer = u_ahb.response_waits(id) + 1;
+
+    done_count = 0;
+    kept_count = 0;
+    before_count = 0;
+    for (int offset = 0; offset < 4 * transfer + 2; offset++) begin
+      written = ~values[slot] & masks[slot];
+      if (target == HOLD) begin
+        hold_sure = values[0][3:0] & written[3:0];
+      end
+      id = u_ahb.post_write(target, written, ANY);
+      while (u_ahb.data_id != id && !u_ahb.response_done(id)) begin
+        #(hclk_period / 8.0);
+      end
+      #(real'(offset) * period_ns / 2.0 + 0.07);
+      in_flight = !u_ahb.response_done(id);
+      u_ahb.reset_now(4);
+      u_ahb.wait_done(id);
+      while (!hresetn) begin
+        @(posedge hclk);
+      end
+      hclk_cycles(2);
+
+      outcome = "";
+      for (int index = 0; index < 7; index++) begin
+        u_ahb.read(names[index], value);
+        value &= masks[index];
+        if (index == slot && value == written) begin
+          done_count++;
+          outcome = "written";
+        end else if (index == slot && value == values[index]) begin
+          kept_count++;
+          outcome = "not written";
+        end else if (index == slot) begin
+          miss($sformatf("hresetn %0d half cycles into a write of %08h to %03h: it reads %08h, before %08h",
+                         offset, written, target, value, values[index]));
+        end else if (value != values[index]) begin
+          miss($sformatf("hresetn %0d half cycles into a write to %03h: %03h reads %08h, before %08h", offset, target,
+                         names[index], value, values[index]));
+        end
+      end
+      if (outcome == "written") begin
+        values[slot] = written;
+      end
+      if (target == HOLD) begin
+        hold_model = values[0][3:0];
+        hold_sure = values[0][3:0];
+      end
+      before_count += int'(!in_flight);
+      if (verbose) begin
+        $display("SWEEP %03h offset %0d: %s%s", target, offset, outcome, in_flight ? "" : " (answered before hresetn)");
+      end
+    end
+    note($sformatf("hresetn in %0d half clk cycles of a write to %03h (%0d hclk cycles long): %0d written, %0d not written, %0d answered before the reset",
+                   4 * transfer + 2, target, transfer, done_count, kept_count, before_count));
+
+    // the bench's own models follow what the registers now hold
+    hold_model = values[0][3:0];
+    hold_sure = values[0][3:0];
+    for (int word = 0; word < 4; word++) begin
+      stage_model[32 * word +: 32] = values[3 + word];
+    end
   endtask
 
   // MINIMUM RESETS
@@ -750,6 +1116,7 @@
     random_state = 32'h0051_7e5d;
     use_set("small");
     power_up(1);
+    open_lanes(4'h0);
 
     // length of a core transfer, in hclk cycles from its address phase
     id = u_ahb.post_read(lane_register(0, LANE_INFO));
@@ -828,13 +1195,24 @@
       if (core) begin
         u_ahb.read_check(CREDITS, 32'h8888, $sformatf("reset case %0d: CREDITS", index), 32'hFFFF);
         u_ahb.read_check(STATUS, 32'h0, $sformatf("reset case %0d: STATUS", index));
+        u_ahb.read_check(HOLD, 32'hF, $sformatf("reset case %0d: HOLD after rst_n", index));
+        write_hold(4'h0);
+      end else begin
+        u_ahb.read_check(HOLD, 32'h0, $sformatf("reset case %0d: HOLD after hresetn alone", index));
       end
     end
 
-    // after every case a clean set passes at full credit
+    // Writes through the bridge under hresetn. hclk drifts against clk in this run, so every case
+    // meets the two clocks at another phase.
     set_all_policies(0, 100);
     drain();
-    u_ahb.write(HOLD, 32'h0);
+    bridge_write_sweep(scan_register(STAGE0 + 8'h4));
+    bridge_write_sweep(IRQ_ENABLE);
+    bridge_write_sweep(HOLD);
+    bridge_write_sweep(scan_register(STAGE0 + 8'h4));
+
+    // after every case a clean set passes at full credit
+    write_hold(4'h0);
     u_ahb.write(IRQ_ENABLE, 32'h0);
     send_set(0, 8'h80, 0, 1);
     drain();
