@@ -25,8 +25,8 @@ the current design, from the bench run of commit d1a604e (all nine runs pass).
        the cell count.
      - Decode budget notes (model estimate); bench runs ``test=workload`` (per-channel rates) and
        ``test=blocks`` (fixed blocks)
-     - open: 1.26 to 1.99 bytes per cycle per channel in ``test=workload``, held by the
-       workload's input pacing (lane output notes)
+     - open: 1.954 to 1.996 bytes per cycle per channel in ``test=workload`` with the paced
+       source (commit a2e3f97)
    * - R2
      - A throughput window opened when the last lane began its data phase missed at least 22 bytes of
        4,096, so 8.0 could never be reached.
@@ -35,7 +35,7 @@ the current design, from the bench run of commit d1a604e (all nine runs pass).
        its body's first 1,024 output bytes and before its block's end; warm-up and block cost are
        reported apart.
      - ``test=workload``: ``FIGURE bytes_per_cycle`` and the printed window bounds
-     - closed for the window; the 8.0 goal is open (5.92)
+     - closed for the window; the 8.0 goal is open (7.905 at commit a2e3f97)
    * - R3
      - With 8 credits and a 12-cycle internal credit loop a lane sent 8 beats in 12 cycles.
      - high
@@ -117,4 +117,80 @@ the current design, from the bench run of commit d1a604e (all nine runs pass).
      - A unit that idles a macro keeps its last read in a register or keeps ``ce_in`` high.
      - Stalls in ``test=backpressure`` and ``test=workload``; the four-state simulation after reset
        (from the routed design)
-     - open: the stall runs pass; the four-state simulation does not compile under Icarus
+     - closed on RTL: the stall runs pass and the four-state simulation (``tests/xprop/run.sh``)
+       passes at commit 3617695; not yet run on the routed netlist
+
+Second review
+-------------
+
+A second review read the plan and the requirements again and worked six more cases through them.
+Each case held for the plan. The specification now settles each one, and the fix and its test are in
+the RTL and the bench. Status is from the bench runs of commit a2e3f97, where all nine runs pass at
+every level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - One shared ``in_ready``: a body that compresses 4:1 fills its lane's buffers, its next beat
+       blocks the stream and every lane takes input at that lane's pace, about 5.75 bytes per cycle
+       in all. The source sees only ``in_ready`` and cannot order its beats better.
+     - high
+     - Registered west outputs ``in_room``, ``in_open`` and ``in_lane`` tell the source which beats
+       will be taken; the source offers a beat only when its lane has room. Three beats of buffer
+       per lane at the dispatcher.
+     - ``test=workload`` with the paced source (``FIGURE bytes_per_cycle``) and the in_ready-only
+       source as a printed note; RTL assertions that a paced beat is taken
+     - fixed: 7.905 paced against 5.967 unpaced; the 8.0 goal stays open (R2)
+   * - S2
+     - A gzip body of two members: the plan checked one trailer and left the bytes after it
+       undefined, so the second member could pass unscanned while a server decodes it.
+     - high
+     - Every member is decoded and scanned as part of the body, with its own trailer check and
+       distance limit; bytes that do not form a member header are a header error; code 9 stays for
+       raw and zlib.
+     - Member bodies in the blocks, corrupt and small sets; lane decoder unit test (19 member cases)
+     - fixed
+   * - S3
+     - Software holds several lanes; a first beat waits for a free lane that is not held, and the
+       beats that would end the open bodies wait behind it, so the lanes never drain.
+     - high
+     - The source offers a first beat only while ``in_open`` is high, so a held lane only delays new
+       bodies. Reload one lane at a time is the recommended sequence.
+     - ``test=automata``: all four and three lanes held with the paced source; the in_ready-only stall
+       recorded as a note
+     - fixed
+   * - S4
+     - ``hresetn`` alone cleared the bridge's address and data while the core half sampled them, so
+       a table write could land as a mixture of old and cleared bits.
+     - medium
+     - The payload and the answer of the bridge have no reset, are loaded only with the handshake idle
+       and are held until it is idle again.
+     - RTL assertion in the AHB slave (seen to fire on the old reset); ``test=reset_min`` sweeps
+       ``hresetn`` across a write and reads back old or new value only
+     - fixed
+   * - S5
+     - The input count was taken as bytes arrived, so the output-to-input ratio of the same body
+       depended on upstream timing, and a later bomb guard could pass or fail the same body.
+     - medium
+     - ``IN_BYTES`` and ``OUT_BYTES`` are counted together at each decoder step, from the bits
+       consumed and the bytes produced.
+     - Lane decoder unit test: the same count pairs under five input and token pacings; the bench
+       compares the final counts with the model
+     - fixed
+   * - S6
+     - Both resets end and bodies are taken at once, while the automaton tables still hold random
+       SRAM contents, so a body is scanned with meaningless tables and leaves without an error.
+     - high
+     - ``rst_n`` sets every ``HOLD`` bit and ``hresetn`` leaves them alone; software loads each
+       automaton and then releases its lane.
+     - ``test=automata``: traffic offered before the tables load; ``test=reset_bus``: ``hresetn`` in
+       the middle of a reload
+     - fixed
