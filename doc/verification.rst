@@ -42,11 +42,11 @@ which the reference model writes. It holds these parts:
 Reset sets every ``HOLD`` bit, so after each ``rst_n`` the bench checks that ``HOLD`` reads 0xF,
 loads the tables of the automata whose flags it checks and clears ``HOLD`` before it sends
 traffic, as software must. For the last body of each lane at the end of a set, and for single
-bodies sent alone in ``blocks`` and ``corrupt``, ``IN_BYTES`` and ``OUT_BYTES`` are compared with
-the model's values in the set's ``bodies.txt`` for bodies without an error and for bad trailers
-(code 7). After other errors the model's counts are not exact, so the bench only requires
-``IN_BYTES`` to stay within the body and ``OUT_BYTES`` to lie between the bytes sent and the bytes
-that the model decoded.
+bodies sent alone in ``blocks`` and ``corrupt``, ``IN_BYTES`` and ``OUT_BYTES`` must equal the
+model's values in the set's ``bodies.txt``, whatever the error code. The model takes the lane
+decoder's steps up to a failing one (see the test case notes, Model decisions). Only the bodies that
+the bench makes itself have no model values. For those, ``IN_BYTES`` must stay within the body and
+``OUT_BYTES`` must lie between the bytes sent and the bytes that the model decoded.
 
 The RTL assertions run in every run. Those of ``dse_top`` check on every channel that each lane
 beat reaches the egress exactly 7 cycles after the lane's output register and, with an empty FIFO
@@ -56,8 +56,10 @@ buffer and the automaton table writes.
 Runs
 ----
 
-All nine runs take about 28 s of Verilator time together, against 21 s before the pacing and
-held-lane tests and the member cases were added. The last column names the findings of the first
+All nine runs take 30.5 s of Verilator time together at the top level and 29.6 s at the lane level,
+and 36.0 s at the scan level with three builds sharing the machine. Sending every bad body of
+``corrupt`` alone took that run from 2.6 s to 4.8 to 6.5 s. Before the pacing and held-lane tests
+and the member cases were added, the runs took 21 s. The last column names the findings of the first
 design review (R) and the cases of the second (C, listed below) that a run covers.
 
 .. list-table::
@@ -88,11 +90,12 @@ design review (R) and the cases of the second (C, listed below) that a run cover
    * - ``corrupt``
      - 69 bodies with every error code, bad trailers, gzip members followed by garbage, zeros or a
        cut header, a good member after a bad trailer, the empty and one-byte bodies, ``in_format``
-       3, long bad bodies beside good ones, one beat of an unknown tag; then two fixed blocks made by
-       the bench that end right after distance code 30 or 31; in_ready-only source
+       3, long bad bodies beside good ones, one beat of an unknown tag; every bad body again alone;
+       then two fixed blocks made by the bench that end right after distance code 30 or 31;
+       in_ready-only source
      - error codes, a prefix or all of the bytes as the code requires, exactly one terminal beat
        per body, the west stream never waits 2,000 cycles, ``DROPPED``; ``IN_BYTES`` and
-       ``OUT_BYTES`` after every bad trailer sent alone
+       ``OUT_BYTES`` against the model after every bad body sent alone
      - R6, R8, C2, C5
    * - ``automata``
      - the set offered at power-up before any table is loaded, then all four automata loaded and
@@ -452,11 +455,100 @@ the RTL, and no test is written for them:
   ``busy`` low in ``CL_ASSIGN``, where the length store is not written; the error code chosen with
   ``head_go`` when the header holds no error.
 
-The two others, at the top level, are open. Both concern a decoder step that reads past the body's
-end: the truncation flag of the symbol decoder held off a long distance step, and the decoder's
-truncation bit of a step on its way to the token stage. The ``blocks`` run cuts the deepest code set
-at eight points for them, and neither shows there, so a cut that ends inside a long distance code
-or a step that reads past the end is still to be found.
+The two others, at the top level, concerned a decoder step that reads past the body's end. The
+first of them came back in the round below, where the RTL shows that it changes nothing.
+
+Survivors on the pipelined decoder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The round on the pipelined decoder half passed both bars at every level and left eight survivors,
+four at each of the top and lane levels. We answered them in two ways:
+
+- Each change was put into a scratch copy of the lane decoder, and the whole token and byte-count
+  trace of its unit testbench was compared with that of the clean RTL, on seeds 1 to 3 with the
+  five timings each (15 runs).
+- The mutated netlists of the sign-off check were built again with the new bench, and the
+  ``corrupt`` and ``blocks`` runs were repeated with each survivor on.
+
+The new test is the exact byte counts after errors. The model now takes the lane decoder's steps
+(test case notes, Model decisions), and its counts equal the unit testbench's at the end of all
+741 of its bodies of seeds 1 to 3 outside ``in_format`` 3, and of every body of ``corrupt`` and
+``small``. The bench compares them
+exactly wherever the model gives them, and ``corrupt`` sends each of its 63 bad bodies alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 36 24
+
+   * - Mutant
+     - Change
+     - Answer
+     - Result
+   * - lane 98
+     - a length code's bits counted before its distance (``second_defer``)
+     - exact ``IN_BYTES`` after single bad bodies in ``corrupt``
+     - caught: ``corrupt`` fails on seven bodies with code 4 or 5, first ``IN_BYTES`` 26 against
+       the model's 25 (``dist-empty-used``)
+   * - lane 94
+     - ``first_void`` loaded while the pipeline is stalled
+     - none that works yet
+     - survives the new bench; see below
+   * - top 105
+     - ``count_stop`` never set
+     - none, changes nothing
+     - traces equal
+   * - top 7
+     - ``busy`` of the code-length decoder low in ``CL_ASSIGN``
+     - none, changes nothing
+     - traces equal
+   * - top 11
+     - the truncation flag left out of ``long_distance_ok``
+     - none, changes nothing
+     - traces equal
+   * - top 103
+     - ``high_write`` outside ``TB_FIRST``
+     - none, changes nothing
+     - traces equal
+   * - lane 24
+     - ``pick_distance`` kept through ``abort``
+     - none, changes nothing
+     - traces equal
+   * - lane 109
+     - ``first_early`` high in every state
+     - none, changes nothing
+     - traces equal
+
+All seven that change nothing also pass ``corrupt`` and ``blocks`` of the new bench.
+
+The reasons, read from the RTL:
+
+- 105: ``count_stop`` covers the cycles between a failing step that carries no token (the bits of
+  a refused header field or code-length symbol) and the ERROR token, which sets ``drop``. No unit
+  consumes bits in those cycles, because the parser is in its error state and the code-length
+  decoder stops on its late flags or on ``decoded`` past the total.
+- 7: in ``CL_ASSIGN`` the length store is not written and the table builder is idle, so only the
+  read address of the low table macro changes, and nothing reads that macro in this state.
+- 11: ``truncated`` is high only in the cycle after a step that reads past the body, and then the
+  state goes to ``D_IDLE``. ``D_LONG_DIST`` is entered only from ``D_DIST_FIND``, which takes no
+  step, and is left by its own step, so ``truncated`` is never high in ``D_LONG_DIST``.
+- 24, 103 and 109: ``abort`` is a distance error one cycle after its ERROR token, and the token
+  pipeline has moved past any distance before a code-length header is read, so no abort reaches a
+  table build. The sort clock opens only with ``limits_load`` or ``pick_valid``, which follows the
+  load of ``pick_distance`` by one cycle. ``stage_valid`` is set only in ``TB_FIRST`` and is low when
+  the builder leaves it, and the early stages are cleared in ``TB_DIST_START``. Even a stray write
+  to the high macro would be rewritten by the ``TB_FIRST`` pass before any lookup.
+
+Mutant 94 does change ``IN_BYTES``. The unit testbench shows it in 6 of the 15 runs, all with
+``tok_ready`` low on 40 or 60 percent of the cycles: a refused HLIT in a raw body counts 3 bytes
+instead of 1, a cut stored block 4 bytes less. The failing step must be taken in the cycle before
+the token register is held, which here means that the lane's token FIFO is full when the body's
+BEGIN reaches the token register. We tried the 32 bad bodies of at most 256 bytes, each on lane 0
+behind a good body of 571 output bytes with one east credit in ten cycles. The mutant survived, and
+a trace of a scratch copy showed the token FIFO with room (``tok_ready`` high) as each bad body's
+BEGIN passed. The pass cost 133,000 cycles (about 12 s), so it was taken out again with its good
+body. A test for 94
+needs the east credit held back so that the FIFO is full at that BEGIN, with one credit then
+released to let the good body's END in.
 
 Not tested
 ----------
@@ -467,7 +559,6 @@ Not tested
   the design.
 - ``HEADER_CYCLES`` against the block-header cost of the lane decoder notes; the bench only prints it
   and requires it to be above zero.
-- A decoder step that reads past the body's end (the two open mutants).
 - ``rst_n`` while ``hresetn`` is already low for a long time, and resets shorter than the minimum.
 - A random start state at the RTL level; the bench starts from the simulator's initial values.
 - Scan shift (``scan_en`` high) and the scan chains.
@@ -480,5 +571,6 @@ Not tested
   3.66 against 2.53 to 1.
 - ``hresetn`` during a write is swept over the phases that the drift of ``hclk`` gives in one run,
   and in the middle of a table reload at one point only.
-- The exact ``IN_BYTES`` and ``OUT_BYTES`` after errors other than code 7, for which the model's
-  counts are not exact.
+- ``IN_BYTES`` after a failing step taken in the cycle before the token register is held. The lane
+  decoder's unit testbench, whose ``tok_ready`` is random in every cycle, shows such a step, but the
+  east backpressure of this bench did not bring it about (see Mutants).

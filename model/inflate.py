@@ -130,6 +130,34 @@ class Code:
 FIXED_LITLEN_CODE = Code(FIXED_LITLEN)
 FIXED_DIST_CODE = Code(FIXED_DIST)
 
+# Literals per lookup of the lane decoder
+ROOT_BITS = 9
+DYNAMIC_LITERALS = 3
+FIXED_LITERALS = 2
+
+
+def lookup_literals(data, bit, code):
+    """Literals that one lane lookup at `bit` takes.
+
+    The lane reads bits past the body as zeros, so near the end a lookup can hold literals that the
+    body does not finish, and the whole lookup then fails as truncated.
+    """
+    fixed = code is FIXED_LITLEN_CODE
+    reader = BitReader(bytes(data) + bytes(8))
+    reader.bit = bit
+    total = 0
+    count = 0
+    while count < (FIXED_LITERALS if fixed else DYNAMIC_LITERALS):
+        try:
+            symbol, length = code.decode(reader)
+        except DeflateError:
+            break
+        if symbol >= 256 or (not fixed and total + length > ROOT_BITS):
+            break
+        total += length
+        count += 1
+    return max(count, 1)
+
 
 class Trace:
     def __init__(self):
@@ -207,14 +235,20 @@ def read_code_lengths(reader, block, mark):
 
 
 def inflate_codes(reader, out, litlen_code, dist_code, events, base, mark):
+    group = 0
     while True:
+        if group == 0:
+            group = lookup_literals(reader.data, reader.bit, litlen_code)
         symbol, length = litlen_code.decode(reader)
         if symbol < 256:
             out.append(symbol)
-            mark()
+            group -= 1
+            if group == 0:
+                mark()
             if events is not None:
                 events.append(("lit", symbol, length))
             continue
+        group = 0
         if symbol == 256:
             mark()
             if events is not None:

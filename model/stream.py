@@ -10,6 +10,8 @@ INVALID = 3
 
 FORMAT_NAMES = {RAW: "raw", ZLIB: "zlib", GZIP: "gzip", INVALID: "invalid"}
 
+EXTRA_CHUNK = 4
+
 # Codes whose terminal beat follows every decoded byte
 COMPLETE_OUTPUT_CODES = (0, deflate.HEADER, deflate.TRAILER, deflate.AFTER_END, deflate.FORMAT)
 
@@ -117,17 +119,25 @@ def gzip_header(body, position):
     position += 10
     body.step(position)
 
+    # The lane takes XLEN alone, then the extra field 4 bytes at a time, and a string byte by byte
+    # as the window holds them, so a cut string counts to the end of the body.
     if flags & 0x04:
         need(body, position, 2)
         extra = data[position] | data[position + 1] << 8
-        need(body, position + 2, extra)
-        position += 2 + extra
+        position += 2
         body.step(position)
+        while extra:
+            chunk = min(EXTRA_CHUNK, extra)
+            need(body, position, chunk)
+            position += chunk
+            extra -= chunk
+            body.step(position)
 
     for mask in (0x08, 0x10):
         if flags & mask:
             end = data.find(b"\x00", position)
             if end < 0:
+                body.step(len(data))
                 raise DeflateError(deflate.TRUNCATED, "body ends inside a gzip string")
             position = end + 1
             body.step(position)

@@ -630,10 +630,9 @@ module dse_tb;
   endtask
 
   // REGISTER CHECKS
-  // After a body without an error or with a bad trailer both counts are the model's (IN_BYTES is
-  // the body's length unless a later gzip member fails). After another error both stop at the
-  // failing step, which the model gives only roughly: the lane may stop a lookup earlier and may
-  // have sent fewer bytes than that step had produced, never more.
+  // Both counts are the model's, which follows the lane's steps up to a failing one. A body made
+  // by the bench has no model counts, so IN_BYTES is its length without an error and within it
+  // after one.
   task automatic check_counts(int lane, int dispatch);
     logic [31:0] in_value;
     logic [31:0] out_value;
@@ -641,12 +640,14 @@ module dse_tb;
     body = dispatch_body[dispatch];
     u_ahb.read(lane_register(lane, IN_BYTES), in_value);
     u_ahb.read(lane_register(lane, OUT_BYTES), out_value);
-    if (body_code[body] == 0 || body_code[body] == 7) begin
-      if (body_model_in[body] >= 0 && (int'(in_value) != body_model_in[body] || int'(out_value) != body_model_out[body])) begin
+    if (body_model_in[body] >= 0) begin
+      if (int'(in_value) != body_model_in[body] || int'(out_value) != body_model_out[body]) begin
         miss($sformatf("lane %0d IN_BYTES %0d and OUT_BYTES %0d after tag %02h (code %0d), the model's %0d and %0d",
                        lane, in_value, out_value, dispatch_tag[dispatch], body_code[body], body_model_in[body],
                        body_model_out[body]));
-      end else if (body_model_in[body] < 0 && body_code[body] == 0 && int'(in_value) != body_in_bytes[body]) begin
+      end
+    end else if (body_code[body] == 0) begin
+      if (int'(in_value) != body_in_bytes[body]) begin
         miss($sformatf("lane %0d IN_BYTES %0d after tag %02h, the body has %0d", lane, in_value,
                        dispatch_tag[dispatch], body_in_bytes[body]));
       end

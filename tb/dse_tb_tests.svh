@@ -145,17 +145,19 @@
     check_end_registers();
 
     // Byte counts of single bodies, read before their lane takes the next one: the gzip bodies of
-    // several members in blocks, whose counts run on across members, and every bad trailer of corrupt
+    // several members in blocks, whose counts run on across members, and every bad body of corrupt
     set_bodies = body_count;
     counted = 0;
     for (int body = 0; body < set_bodies; body++) begin
-      if ((name == "blocks" && name_has(body_name[body], "members")) || (name == "corrupt" && body_code[body] == 7)) begin
+      if ((name == "blocks" && name_has(body_name[body], "members")) || (name == "corrupt" && body_code[body] != 0)) begin
         first = dispatch_count;
         send_set(1, 8'hC0, 0, 0, body, 1);
         drain();
         if (dispatch_count == first + 1 && ended[first]) begin
           check_counts(dispatch_lane[first], first);
           counted++;
+        end else begin
+          miss($sformatf("%s sent alone did not end, so its byte counts were not read", body_name[body]));
         end
       end
     end
