@@ -8,6 +8,7 @@ PARTITIONS := dse_lane dse_scan
 LEVELS := $(PARTITIONS) dse_top
 BUILD := build
 THREADS := 8
+SIGNOFF_THREADS := 4
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -76,6 +77,40 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.inputs
 	$$(call openroad,$(1),place,place.tcl,power)
 	$$(call check_macros,$(1),place)
 
+$(BUILD)/$(1)/cts.inputs: FORCE $(BUILD)/$(1)/place.odb
+	@$$(STAMP) $$@ flow/cts.tcl flow/reports.tcl flow/liberty.tcl flow/levels/$(1).tcl@PLACEMENT \
+	  'flow/levels/$(1).tcl@CLOCK TREE' $$(SDC_$(1)) $$($(1)_VIEW_FILES) $(BUILD)/$(1)/place.odb
+$(BUILD)/$(1)/grt.inputs: FORCE $(BUILD)/$(1)/cts.odb
+	@$$(STAMP) $$@ flow/grt.tcl flow/reports.tcl flow/liberty.tcl flow/levels/$(1).tcl@PLACEMENT \
+	  'flow/levels/$(1).tcl@CLOCK TREE' 'flow/levels/$(1).tcl@GLOBAL ROUTE' $$(SDC_$(1)) $$($(1)_VIEW_FILES) \
+	  $(BUILD)/$(1)/cts.odb
+$(BUILD)/$(1)/final.inputs: FORCE $(BUILD)/$(1)/grt.odb
+	@$$(STAMP) $$@ flow/route.tcl flow/reports.tcl flow/liberty.tcl flow/levels/$(1).tcl@PLACEMENT \
+	  'flow/levels/$(1).tcl@DETAILED ROUTE' $$(SDC_$(1)) $$($(1)_VIEW_FILES) $(BUILD)/$(1)/grt.odb
+$(BUILD)/$(1)/gds.inputs: FORCE $(BUILD)/$(1)/final.odb
+	@$$(STAMP) $$@ flow/gds.py $(BUILD)/$(1)/final.odb
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.inputs
+	$$(call openroad,$(1),cts,cts.tcl,place)
+$(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.inputs
+	$$(call openroad,$(1),grt,grt.tcl,cts)
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.inputs
+	$$(call openroad,$(1),final,route.tcl,grt)
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.inputs
+	@echo "$(1): gds"
+	@env LEVEL=$(1) INPUT=$(BUILD)/$(1)/final.odb OUTPUT=$(BUILD)/$(1)/final.gds \
+	  $$(OPENROAD_PYTHON) flow/gds.py > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@grep -h '^gds' $(BUILD)/$(1)/logs/gds.log || true
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) gds-$(1) signoff-$(1)
+cts-$(1): $(BUILD)/$(1)/cts.odb
+grt-$(1): $(BUILD)/$(1)/grt.odb
+route-$(1): $(BUILD)/$(1)/final.odb
+gds-$(1): $(BUILD)/$(1)/final.gds
+
+signoff-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/synth/synth.v $$($(1)_VIEW_FILES)
+	signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/$(1)/signoff
+
 check-$(1): $(BUILD)/$(1)/place.odb
 	@env SETTINGS=flow/levels/$(1).tcl LEVEL=$(1) INPUT=$$< $$(OPENROAD_PYTHON) tests/flow/check_targets.py 2>&1 \
 	  | grep -v -E '^(swig/python detected|\[WARNING ORD-0039\])' 
@@ -84,6 +119,12 @@ picture-$(1): runs/$(1)-placement.png
 runs/$(1)-placement.png: $(BUILD)/$(1)/place.odb flow/picture.py
 	@echo "$(1): picture"
 	@env INPUT=$$< OUTPUT=$$@ $$(OPENROAD_PYTHON) flow/picture.py > $(BUILD)/$(1)/logs/picture.log 2>&1
+
+.PHONY: picture-$(1)-route
+picture-$(1)-route: runs/$(1)-route.png
+runs/$(1)-route.png: $(BUILD)/$(1)/final.odb flow/picture.py
+	@echo "$(1): picture of the routed block"
+	@env INPUT=$$< OUTPUT=$$@ $$(OPENROAD_PYTHON) flow/picture.py > $(BUILD)/$(1)/logs/picture_route.log 2>&1
 endef
 
 # openroad,LEVEL,STAGE,SCRIPT,PREVIOUS
@@ -93,7 +134,7 @@ define openroad
 	@env $($(1)_ENV) INPUT=$(BUILD)/$(1)/$(4).odb OUTPUT=$(BUILD)/$(1)/$(2).odb \
 	  $(call OPENROAD,$($(1)_THREADS)) flow/$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 	@test -f $(BUILD)/$(1)/$(2).odb
-	@grep -h -E '^(Design area|(ss|ff) +(setup|hold)|scan stitch|top outline)' $(BUILD)/$(1)/logs/$(2).log | uniq || true
+	@grep -h -E '^(Design area|cells |(ss|ff) +(setup|hold)|scan stitch|top outline|overflow|drc )' $(BUILD)/$(1)/logs/$(2).log | uniq || true
 endef
 
 define openroad_python
@@ -114,10 +155,13 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # PARTITION VIEWS
-# Each corner is written in a session of its own, so that the fast view keeps its own delays.
+# Each corner is written in a session of its own, so that the fast view keeps its own delays. The views come from the
+# routed partition, whose clock latency is what the top balances against. VIEW_STAGE=place gives views of the placed
+# partition with an ideal clock, for a top that starts before its partitions are routed.
+VIEW_STAGE ?= final
 define view_rules
-$(BUILD)/$(1)/abstract.inputs: FORCE $(BUILD)/$(1)/place.odb
-	@$$(STAMP) $$@ flow/abstract.tcl flow/liberty.tcl $$(SDC_$(1)) $(BUILD)/$(1)/place.odb
+$(BUILD)/$(1)/abstract.inputs: FORCE $(BUILD)/$(1)/$(VIEW_STAGE).odb
+	@$$(STAMP) $$@ flow/abstract.tcl flow/liberty.tcl $$(SDC_$(1)) $(BUILD)/$(1)/$(VIEW_STAGE).odb
 $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib &: $(BUILD)/$(1)/abstract.inputs
 	$$(call abstract,$(1),SS)
 $(BUILD)/$(1)/abstract/$(1)_ff.lib: $(BUILD)/$(1)/abstract.inputs
@@ -129,38 +173,59 @@ endef
 define abstract
 	@echo "$(1): abstract $(2)"
 	@mkdir -p $(BUILD)/$(1)/abstract $(BUILD)/$(1)/logs
-	@env $($(1)_ENV) CORNER=$(2) INPUT=$(BUILD)/$(1)/place.odb OUTPUT=$(BUILD)/$(1)/abstract/$(1) \
+	@env $($(1)_ENV) CORNER=$(2) INPUT=$(BUILD)/$(1)/$(VIEW_STAGE).odb OUTPUT=$(BUILD)/$(1)/abstract/$(1) \
 	  $(call OPENROAD,$($(1)_THREADS)) flow/abstract.tcl > $(BUILD)/$(1)/logs/abstract_$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/abstract_$(2).log; exit 1; }
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 
 # GROUPS
+.PHONY: cts route gds views signoff
 place: $(foreach level,$(LEVELS),place-$(level))
+cts: $(foreach level,$(PARTITIONS),cts-$(level))
+route: $(foreach level,$(PARTITIONS),route-$(level))
+gds: $(foreach level,$(PARTITIONS),gds-$(level))
+views: $(foreach view,$(BLOCK_VIEWS),$(view).lef $(view)_ss.lib $(view)_tt.lib $(view)_ff.lib)
+signoff: $(foreach level,$(LEVELS),signoff-$(level))
 check: $(foreach level,$(LEVELS),check-$(level))
 pictures: $(foreach level,$(LEVELS),picture-$(level))
 
+# OWN CHECKS
+# The scan shift simulation flushes every chain of a level's database (SCAN_STAGE), the partitions' own netlists
+# included at the top. The four-state simulation runs the top's RTL after reset under Icarus.
+SCAN_STAGE ?= place
+.PHONY: scan-flush xprop
+scan-flush: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(SCAN_STAGE).odb)
+	python3 tests/scan/flush.py $(LEVELS) --out $(BUILD)/scansim \
+	  $(foreach level,$(LEVELS),--database $(level)=$(BUILD)/$(level)/$(SCAN_STAGE).odb)
+
+xprop:
+	XPROP_OUT=$(BUILD)/xprop bash tests/xprop/run.sh
+
 # CONTINUOUS INTEGRATION
-# The level runs of signoff, the lane's flow through placement with its own target checks and their test on bad
-# inputs, and the early sign-off of every level. Independent parts run side by side (CI_JOBS). Mutants join through
-# MUTANTS, a list of further targets.
+# The level runs of signoff with mutants, the lane's flow through placement with its own target checks and their test
+# on bad inputs, the early sign-off of every level and the four-state simulation. Independent parts run side by side
+# (CI_JOBS). The level runs are the longest, so they come first, the top's leading.
 CI := $(BUILD)/ci
-CI_JOBS ?= 3
+CI_JOBS ?= 5
 SIGNOFF_JOBS ?= 2
-MUTANTS ?=
+LEVEL_CHECKS ?= lock,design,bench,mutants
+LEVEL_JOBS ?= 4
 SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD)
-# The top is judged on its netlist with the partitions' views, since its placement would take CI past 20 minutes.
+# The top is judged on its netlist with the placed partitions' views, since routing the partitions and placing the
+# top would take CI past 20 minutes.
 EARLY_dse_lane := $(BUILD)/dse_lane/place.odb
 EARLY_dse_scan ?= $(BUILD)/dse_scan/place.odb
 EARLY_dse_top ?= $(BUILD)/dse_top/synth/synth.v
 EARLY_VIEWS_dse_top := $(foreach view,$(BLOCK_VIEWS),$(view).lef $(view)_ss.lib $(view)_tt.lib $(view)_ff.lib)
 
 .PHONY: ci ci-parts ci-levels ci-early ci-bad-inputs
-CI_PARTS = check-dse_lane ci-bad-inputs $(foreach level,$(LEVELS),ci-early-$(level) ci-level-$(level)) $(MUTANTS)
+CI_PARTS = ci-level-dse_top ci-level-dse_lane ci-level-dse_scan check-dse_lane ci-bad-inputs \
+  $(foreach level,$(LEVELS),ci-early-$(level)) ci-xprop
 
 ci:
 	@mkdir -p $(CI)
-	@$(MAKE) --no-print-directory -j $(CI_JOBS) ci-parts
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) ci-parts VIEW_STAGE=place
 	@echo "ci: $(words $(CI_PARTS)) passed, 0 failed"
 
 ci-parts: $(CI_PARTS)
@@ -171,9 +236,10 @@ ci-levels: ci-level-$(1)
 ci-early: ci-early-$(1)
 
 ci-level-$(1):
-	@echo "$(1): signoff lock, design, bench"
+	@echo "$(1): signoff $(LEVEL_CHECKS)"
 	@mkdir -p $(CI)
-	@$$(call SIGNOFF_RUN,$(1)) --only lock,design,bench --out $(CI)/$(1) > $(CI)/$(1).log 2>&1 \
+	@signoff run signoff/$(1).toml -j $(LEVEL_JOBS) -D build=$(BUILD) --only $(LEVEL_CHECKS) --out $(CI)/$(1) \
+	  > $(CI)/$(1).log 2>&1 \
 	  || { grep -E '^(PASS|FAIL|ERROR|SIGNOFF| +fail)' $(CI)/$(1).log; exit 1; }
 	@grep -E '^(PASS|FAIL|SIGNOFF)' $(CI)/$(1).log
 
@@ -188,6 +254,13 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
 
 ci-flow: check-dse_lane ci-bad-inputs
+
+.PHONY: ci-xprop
+ci-xprop:
+	@echo "dse_top: four-state simulation"
+	@mkdir -p $(CI)
+	@XPROP_OUT=$(CI)/xprop bash tests/xprop/run.sh > $(CI)/xprop.log 2>&1 || { tail -n 20 $(CI)/xprop.log; exit 1; }
+	@grep '^XPROP' $(CI)/xprop.log | tail -n 2
 
 ci-bad-inputs: $(BUILD)/dse_lane/place.odb
 	@echo "dse_lane: target checks on bad inputs"

@@ -247,8 +247,10 @@ register.
 Open points
 -----------
 
-- The budgets hold against ideal clocks. Once the trees are built, the constraints count each port
-  delay from the mean clock arrival at the registers, and the port paths are read again.
+- The budgets were set against ideal clocks. Once the trees are built, the constraints count each
+  port delay from the mean clock arrival at the registers. On the routed scan partition sign-off read
+  them so, and its clock, constraint and slack checks passed (worst setup +94.6 ps at SS, worst hold
+  +0.5 ps at FF). The lane's port paths have not yet been read after its tree.
 - ``eg_credit`` reaches the load enable of the east registers in the same cycle, and its 625 ps
   budget left 3 ps of slack at placement (between -0.4 and +3 ps over five runs of the top). It is
   the top's worst path.

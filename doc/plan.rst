@@ -106,6 +106,17 @@ Clocking and reset
   ``scan_en``. Chains stay within one level and one clock, with about 1,000 flops each, and never
   end on a synchronizer's first stage. Each partition declares its scan ports in its RTL.
 - In the clock tree the SRAM clock pins hang on the register tree, not on a separate macro tree.
+  The SRAM clock pins are taken off the clock net before the tree is built. Each then gets a
+  ``BUFx12`` in parallel with its nearest leaf buffer, fed from the same net, so that the SRAM sees
+  a flop's latency without loading the leaf's flops with its 25 fF pin.
+- Each partition's tree has a ``BUFx12`` root and ``BUFx4``, ``BUFx8`` and ``BUFx12`` buffers, all
+  RVT. Clock wires use M4 to M6 and are estimated on M5 while the tree is built. Clock gates are
+  sinks of the register tree, and the builder balances their subtrees against the free flops. In
+  the lane every clock wire longer than 30 um is buffered after the tree, since global routing made
+  the far end of such a wire up to 90 ps later than the estimate.
+- After the tree, the constraints are read again so that the port budgets count from the mean
+  clock arrival. Setup is repaired with 5 ps of margin at SS, and hold with 8 ps at SS and FF,
+  since hold inside a partition reads a few picoseconds worse in flat timing than alone.
 
 Budgets
 -------
@@ -190,7 +201,9 @@ um, scan partition 85.2 x 298.752 um, top 645.456 x 322.752 um. The arrangement 
   the egress in the east channel.
 - Inside a lane, macros stay R0 or MY with their M4 pins facing a logic channel. The first-level
   tables sit beside the bit window and decoder, and the eight history banks face the copy engine's
-  rotator. In the scan partition each automaton's two transition macros face its state loop.
+  rotator. In the scan partition each automaton's two transition macros face its state loop, and its
+  three class maps stand at the partition edge, 4 um apart so that the wire to a map's lowest pin
+  keeps its spacing to the map below.
 - Signals use M1 to M6 in partitions and up to M7 at the top. Power uses M8 and M9 at the top.
   Partitions bring their grid to M6 pins, and the top's strap pattern stands for the chip's bump grid.
 

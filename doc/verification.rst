@@ -362,25 +362,19 @@ and that ``hreadyout``, ``hresp`` and ``irq`` are known from the second ``hclk``
 ``hresetn`` low. It also checks the bytes of the four bodies and the register values. The script
 exits non-zero on any miss or when Icarus cannot build the design.
 
-Icarus 13 does not elaborate three lane files as written:
-
-- ``dse_block_parser.sv``, ``dse_symbol_decoder.sv`` and ``dse_table_builder.sv`` assign a
-  conditional expression of enum values to an enum variable
-  (``state_next = final_block ? P_END_ALIGN : P_BLOCK``), which Icarus accepts only with a cast;
-- ``dse_table_builder.sv`` selects an element of the packed array ``sort_buffer [15:1][2:0][8:0]``
-  with variable indices in two dimensions.
-
-The script therefore fails on the tree as it stands. With those lines rewritten in a scratch copy
-(casts, and ``sort_buffer`` flattened to one vector) it passes on the committed RTL: 1,206 cycles,
-4,841 bytes, about 6 s. With the reset of the east credit counter taken out of a copy of
-``dse_egress_channel.sv`` it fails, first on a ``CREDITS`` read of ``0000xxxx`` and then on
-``eg_valid`` and the lanes' credit returns as the traffic starts.
+The script passes on the RTL of commit 3617695 and in every CI run since: 1,196 cycles, 4,841
+bytes, about 10 s. It also checks that ``in_room`` and ``in_open`` are never unknown after reset, and
+``in_lane`` while ``in_open`` is high. With the reset of the east credit counter taken out of a copy
+of ``dse_egress_channel.sv`` it fails, first on a ``CREDITS`` read of ``0000xxxx``; with the lane
+register of the dispatcher left unassigned in a copy of ``dse_dispatch.sv`` it fails on ``in_lane is
+xx while in_open is high``. Icarus needed a cast on each ``?:`` of enum values that is assigned to a
+state, and the table builder's sort buffer written through part-selects of one vector.
 
 Mutants
 -------
 
-The sign-off mutant check was run at each level on the committed RTL, with the decoder half
-pipelined, by ``signoff run signoff/LEVEL.toml --only mutants --out build/tb/mut_LEVEL -j 3``.
+The sign-off mutant check runs in CI at every level. The last full run by hand was on commit
+dda9eab, by ``signoff run signoff/LEVEL.toml --only design,bench,mutants -j 2``.
 
 .. list-table::
    :header-rows: 1
@@ -394,13 +388,15 @@ pipelined, by ``signoff run signoff/LEVEL.toml --only mutants --out build/tb/mut
      - 20 of 20
      - 26 / 14
    * - ``dse_lane``
+     - 29 of 30
+     - 17 of 20
+     - 26 / 14
+   * - ``dse_top``
      - 28 of 30
      - 18 of 20
      - 26 / 14
-   * - ``dse_top``
-     - 27 of 30
-     - 17 of 20
-     - 26 / 14
+
+The survivors of that run and the tests that followed are in "Survivors on the pipelined decoder".
 
 Verilator reads the part-select with a negative base that Yosys writes for a variable part-select
 write as zero. The table builder once placed the current symbol's entry with

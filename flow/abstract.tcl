@@ -3,47 +3,51 @@ set_thread_count $::env(THREADS)
 read_db $::env(INPUT)
 source $::env(FLOW_DIR)/liberty.tcl
 
-# CLOCK DRIVE
-# The model would count the clock port's driving cell into every arc, so the clock ports are
-# left out of set_driving_cell while the constraints are read, which OpenSTA evaluates in its
-# own namespace. The top applies its own driver.
-rename ::sta::set_driving_cell ::sta::constraint_set_driving_cell
-proc ::sta::set_driving_cell {args} {
-  if {![llength [all_clocks]]} {
-    error "set_driving_cell comes before the clocks are defined"
-  }
-  set clock_ports [list]
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  set kept [list]
-  foreach port [lindex $args end] {
-    if {[get_full_name $port] ni $clock_ports} {
-      lappend kept $port
-    }
-  }
-  ::sta::constraint_set_driving_cell {*}[lrange $args 0 end-1] $kept
+# CONSTRAINTS WITHOUT DRIVERS
+# write_timing_model counts a port's driving cell into every arc, so the views are read from a copy of the constraints
+# without set_driving_cell. The top applies its own drivers.
+set corner_name [string tolower $corner]
+set handle [open $::env(SDC)]
+set text [read $handle]
+close $handle
+if {![regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text]} {
+  error "abstract: no set_driving_cell in $::env(SDC)"
 }
-rename ::set_driving_cell {}
-interp alias {} ::set_driving_cell {} ::sta::set_driving_cell
-read_sdc $::env(SDC)
+set view_sdc $::env(OUTPUT)_$corner_name.sdc
+set handle [open $view_sdc w]
+puts -nonewline $handle $text
+close $handle
+
+set tree_built [llength [get_cells -quiet clkbuf_*]]
+set ::clock_tree_built $tree_built
+read_sdc $view_sdc
 set level $::env(LEVEL)
 
+# PARASITICS
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+
 # TIMING MODEL
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
-set suffix [string tolower $corner]
-set model $::env(OUTPUT)_$suffix.lib
-write_timing_model -library_name ${level}_$suffix -cell_name $level $model
+set model $::env(OUTPUT)_$corner_name.lib
+write_timing_model -library_name ${level}_$corner_name -cell_name $level $model
 
 # CLOCK TREE PATH
 # Until the tree is built, each clock gate drives its flops through one unbuffered net, and the model gives the clock
 # pin a clock tree path of about 2.7 ns, which the top subtracts from every output arc. The path is zeroed, as for the
 # ideal clock that the partition was placed with. Views from a database with its tree (clkbuf cells) keep theirs.
-if {![llength [get_cells -quiet clkbuf_*]]} {
+if {!$tree_built} {
   set handle [open $model]
   set text [read $handle]
   close $handle

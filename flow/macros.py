@@ -136,14 +136,17 @@ def place_scan():
         place(transition[0], first, y, 'MY')
         place(transition[1], second, y, 'R0')
 
+        # The maps' lowest output pin lies 48 nm above their bottom edge, so stacked flush its wire breaks M4
+        # spacing to the map below. They keep two keep-outs apart, as from the transition macro.
         map_width, map_height = size(maps[0])
+        map_pitch = map_height + 2 * halo
         map_x = core.xMin() if west else snap_down(core.xMax() - map_width, grid_x)
         orient = 'MY' if west else 'R0'
         for step, inst in enumerate(maps):
             if north:
-                map_y = y - 2 * halo - (step + 1) * map_height
+                map_y = y - 2 * halo - map_height - step * map_pitch
             else:
-                map_y = y + height + 2 * halo + step * map_height
+                map_y = y + height + 2 * halo + step * map_pitch
             place(inst, map_x, snap_down(map_y, grid_y), orient)
 
 

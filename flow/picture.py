@@ -26,6 +26,8 @@ HALO = (190, 205, 235)
 PIN = (210, 30, 30)
 MACRO_PIN = (250, 170, 40)
 EDGE = (40, 40, 40)
+CLOCK = (150, 40, 150)
+HOLD = (230, 130, 60)
 
 
 def fill(box, colour):
@@ -56,9 +58,20 @@ def frame(box, colour):
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 for blockage in block.getBlockages():
     fill(blockage.getBBox(), HALO)
+# Fillers are left out, so that a routed block still shows where its logic sits.
 for inst in block.getInsts():
-    if not inst.getMaster().isBlock() and inst.isPlaced():
-        fill(inst.getBBox(), TAP if inst.getMaster().getName().startswith('TAPCELL') else CELL)
+    master = inst.getMaster().getName()
+    if inst.getMaster().isBlock() or not inst.isPlaced() or master.startswith(('FILLER', 'DECAP')):
+        continue
+    if master.startswith('TAPCELL'):
+        colour = TAP
+    elif inst.getName().startswith('clkbuf'):
+        colour = CLOCK
+    elif inst.getName().startswith('hold'):
+        colour = HOLD
+    else:
+        colour = CELL
+    fill(inst.getBBox(), colour)
 for inst in macros:
     fill(inst.getBBox(), MACRO)
     frame(inst.getBBox(), EDGE)

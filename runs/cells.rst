@@ -2,7 +2,8 @@ Cell counts
 ===========
 
 Counts are those of the size check: synthesized logic cells, buffers and ties aside, the lane
-counted four times. They come from ``flow/synth/cell_report.py`` in the CI run of commit d1a604e.
+counted four times. They come from ``flow/synth/cell_report.py`` in the clean CI build of the RTL of
+commit e713c39 (run place-d). The first synthesis figures, of commit d1a604e, are given beside them.
 
 .. list-table::
    :header-rows: 1
@@ -15,25 +16,25 @@ counted four times. They come from ``flow/synth/cell_report.py`` in the CI run o
      - SLVT share
    * - lane (each of four)
      - 22,000
-     - 31,922
-     - 5,640
+     - 32,152 (31,922 at d1a604e)
+     - 5,736
      - 89
-     - 7.8%
+     - 8.1%
    * - scan partition
      - 22,000
-     - 4,290
+     - 4,290 (unchanged)
      - 1,271
      - 4
      - 4.6%
    * - top, its own
      - 10,000
-     - 10,965
-     - 4,194
-     - 70
-     - 5.0%
+     - 13,516 (10,965 at d1a604e)
+     - 5,502
+     - 78
+     - 4.9%
    * - total
      - 120,000
-     - 142,943
+     - 146,414 (142,943 at d1a604e)
      -
      -
      -
@@ -42,11 +43,39 @@ counted four times. They come from ``flow/synth/cell_report.py`` in the CI run o
 the first synthesis the output half counted 10,457 logic cells at depth 4, 12,660 at 8 and 15,251 at
 12, so depth 4 comes nearest.
 
-The total is 22,943 cells (19%) over the plan. The lane's decoder half alone is about the size that
+The total is 26,414 cells (22%) over the plan. Since the first synthesis the lane gained about 230
+cells for gzip members and the byte counts per decoder step, and the top about 2,550 for the pacing
+outputs, mostly the two further beats of buffer per lane at the dispatcher (1,300 flops). The lane's decoder half alone is about the size that
 the plan gave the whole lane: the table builder, code-length decoder, wrapper stage with its CRC-32
 and Adler-32 trailer checks and the 64-bit bit window come to about 21,500 cells, and the output half
 adds about 10,500. The scan partition is far below its estimate, since its automata are mostly macros
 and the state loop is a 16:1 select of 16-bit entries. Nothing was added or removed to move the total.
 
-Placed counts after the clock tree and repair are not measured yet, since nothing has been through
-the tree.
+After the clock tree and repair (run route-a), the stage reports count every instance but taps and
+fill. These come from older netlists than the table above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Netlist
+     - Stage
+     - Cells
+     - Clock buffers
+     - Hold buffers
+   * - scan partition
+     - 8b9a4b0
+     - global route
+     - 6,116
+     - 205
+     - 511
+   * - lane
+     - 7c182bd (31,431 logic cells)
+     - global route
+     - 39,957
+     - 964
+     - 4,477
+
+The lane's hold buffers are about 11% of its cells, mostly on the history banks' inputs and on scan
+paths into the reorder buffer's gated flops. Buffers added by ``repair_clock_nets`` are not named as
+clock buffers, so the clock-buffer figures leave them out. The top has not been through its tree.

@@ -1,9 +1,11 @@
 Runs
 ====
 
-One row per run that reached a stage. Slack is at SS for setup and at SS and FF for hold, with
-ideal clocks and wires estimated from placement. Nothing has been routed yet, so overflow and DRC
-count are not measured. Area is the standard-cell area that OpenROAD reports, with taps.
+One row per run that reached a stage. Slack is at SS for setup and at SS and FF for hold. Up to
+placement the clocks are ideal and wires are estimated from placement. After the tree the clocks are
+propagated, wires are estimated from placement (``cts``) or from global routing (``grt``), and the
+final row is timed on OpenROAD's extracted parasitics. Overflow is that of global routing and DRC
+the detailed router's marker count. Area is the standard-cell area that OpenROAD reports, with taps.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +80,97 @@ count are not measured. Area is the standard-cell area that OpenROAD reports, wi
      - +8.6 (FF)
      - not routed
      - not routed
-CI_ROWS
+   * - route-a
+     - 8b9a4b0 netlist (unchanged since place-c); flow of this run
+     - scan partition
+     - clock tree and repair
+     - 54%
+     - +96.4
+     - 0
+     - +7.4 (FF)
+     - not routed
+     - not routed
+   * - route-a
+     - same
+     - scan partition
+     - global route and repair
+     - 54%
+     - +100.4
+     - 0
+     - +8.1 (FF)
+     - 0
+     - not routed
+   * - route-a
+     - same
+     - scan partition
+     - detailed route and fill, extracted
+     - 54%
+     - +108.0
+     - 0
+     - +0.9 (FF)
+     - 0
+     - 8 (M4 spacing at the class maps)
+   * - route-a
+     - 7c182bd; flow of this run, long clock wires buffered
+     - lane
+     - clock tree and repair
+     - 53%
+     - -5.1
+     - -5.1
+     - -0.9 (FF)
+     - not routed
+     - not routed
+   * - route-a
+     - same
+     - lane
+     - global route and repair
+     - 53%
+     - +1.1
+     - 0
+     - +0.7 (FF)
+     - 0
+     - detailed route not finished
+   * - route-a2
+     - same netlist; class maps apart
+     - scan partition
+     - detailed route and fill, extracted
+     - 54%
+     - +134.6
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0
+   * - place-d
+     - RTL of e713c39 (members, byte counts, pacing outputs); clean CI build
+     - lane
+     - placement
+     - 52%
+     - +16.3
+     - 0
+     - -9.5 (FF, ideal clocks)
+     - not routed
+     - not routed
+   * - place-d
+     - same
+     - scan partition
+     - placement
+     - 54%
+     - +105.7
+     - 0
+     - -2.2 (FF, ideal clocks)
+     - not routed
+     - not routed
+   * - place-d
+     - same, with the placed partitions' views
+     - top
+     - placement
+     - 85%
+     - -18.8 (``eg_credit[0]`` to the east output registers)
+     - -243.0
+     - +3.1 (FF, ideal clocks)
+     - not routed
+     - not routed
 
-Records: ``lane-a`` and ``place-b`` in ``place-b.rst``, ``place-c`` in ``place-c.rst``. Cell
-counts are in ``cells.rst``.
+Records: ``lane-a`` and ``place-b`` in ``place-b.rst``, ``place-c`` in ``place-c.rst``, ``route-a``
+with its sign-off of the scan partition in ``route-a.rst``. ``place-d`` has no record of its own: it is
+the CI build, and its one new fact is the top's input path from ``eg_credit``, noted in the README. Cell counts are in ``cells.rst``.

@@ -47,3 +47,26 @@ set repair_passes 100
 set utilization_target 54
 set utilization_tolerance 2
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# CLOCK TREE
+# Clock wires are estimated on M5, the middle clock layer, rather than by the platform's average. Buffers and flops
+# are RVT.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set sram_clock_buffer BUFx12_ASAP7_75t_R ;# 25 fF clock pin
+set setup_margin 5
+set hold_margin 8 ;# flat timing of a partition reads hold 4 to 6 ps worse
+set hold_buffer_percent 20
+
+# GLOBAL ROUTE
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+set congestion_iterations 100
+
+# DETAILED ROUTE
+# The router's last passes fix little: the scan partition held 8 markers from the 8th pass to the 21st.
+# Fillers only, since decap placed after routing can break spacing to the wires. The filler placer needs one for
+# each threshold voltage's implant, and stops without (DPL-0050).
+set route_iterations 24
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -363,7 +363,16 @@ module dse_copy_engine
     end
   end
 
+`ifndef SYNTHESIS
   // CHECKS
+  // Checks start with the first reset, not from the power-up state.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // The history vector may stand in only for a source line whose bank was read.
   logic read_low_done;
   logic read_high_done;
@@ -375,20 +384,23 @@ module dse_copy_engine
     end else begin
       read_low_done <= read_low;
       read_high_done <= read_high;
+    end
+    if (rst_n && checks_armed) begin
       assert (13'(lines_used) == dst[16:4] - rob_head_line);
       assert (!select_copy || low_in_rob || read_low_done);
       assert (!select_copy || high_in_rob || read_high_done || {1'b0, select_source[3:0]} + select_length <= 5'd16);
     end
-    if (rst_n && head_pop && token_lit) begin
+    if (rst_n && checks_armed && head_pop && token_lit) begin
       assert (token_count >= 3'd1 && token_count <= 3'd4);
     end
-    if (rst_n && head_pop && token_copy) begin
+    if (rst_n && checks_armed && head_pop && token_copy) begin
       assert (token_length >= 9'd3 && token_length <= 9'd258);
       assert (token_distance >= 16'd1 && token_distance <= 16'd32768);
     end
-    if (rst_n && head_pop && head_kind == KIND_ERROR) begin
+    if (rst_n && checks_armed && head_pop && head_kind == KIND_ERROR) begin
       assert (head_payload[3:0] != ERR_NONE && head_payload[3:0] != ERR_TRAILER);
     end
   end
+`endif
 
 endmodule

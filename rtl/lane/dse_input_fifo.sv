@@ -140,12 +140,22 @@ module dse_input_fifo
   assign head_format = head_word[38:37];
   assign head_tag    = head_word[46:39];
 
+`ifndef SYNTHESIS
+  // Checks start with the first reset, not from the power-up state.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // The top keeps eight words of margin, so a full FIFO is a protocol fault.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(store && !load && count == 5'd16))
         else $error("input FIFO overflow");
     end
   end
+`endif
 
 endmodule

@@ -113,11 +113,21 @@ module dse_lane_back_fifo (
   assign head_kind = entry[0][66:64];
   assign head_payload = entry[0][63:0];
 
+`ifndef SYNTHESIS
+  // Checks start with the first reset, not from the power-up state.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!head_pop || head_valid);
       assert (!push || count < 3'(DEPTH));
     end
   end
+`endif
 
 endmodule

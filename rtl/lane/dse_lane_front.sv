@@ -399,9 +399,18 @@ module dse_lane_front
     .rdata(table_rdata)
   );
 
+`ifndef SYNTHESIS
+  // Checks start with the first reset, not from the power-up state.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // One unit at a time drives the window, and every body starts on a first word
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!window_clear || head_first)
         else $error("body starts on a word without in_first");
       assert ((parser_consume == 6'd0) + (lengths_consume == 6'd0) + (decode_consume == 6'd0) >= 2)
@@ -410,5 +419,6 @@ module dse_lane_front
         else $error("two units take a step");
     end
   end
+`endif
 
 endmodule

@@ -322,8 +322,17 @@ module dse_lane_output
     .member_crc  (member_crc)
   );
 
+`ifndef SYNTHESIS
+  // Checks start with the first reset, not from the power-up state.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (credits <= 5'(LANE_CREDITS));
       assert (prod - send < 17'd256);
       assert (!present || !closed[send_pointer] || end_position[send_pointer] - send < 17'd256);
@@ -333,5 +342,6 @@ module dse_lane_output
       assert (!member_checked || member_pending);
     end
   end
+`endif
 
 endmodule

@@ -130,11 +130,21 @@ module dse_rob
   assign send_line_data = line[send_slot];
   assign send_data = send_line_data[16*send_pair +: 16];
 
+`ifndef SYNTHESIS
+  // Checks start with the first reset, not from the power-up state.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (prod[16:4] - head_line <= 13'(ROB_DEPTH));
       assert (history_line - head_line <= 13'(ROB_DEPTH));
     end
   end
+`endif
 
 endmodule

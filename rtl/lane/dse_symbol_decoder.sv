@@ -467,8 +467,17 @@ module dse_symbol_decoder
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start with the first reset, not from the power-up state.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (consume == (go ? {1'b0, take} : 6'd0))
         else $error("consumed bits differ from the step");
       assert (state == D_FIXED_LIT || state == D_FIXED_DIST || consume == {1'b0, table_take})
@@ -483,6 +492,7 @@ module dse_symbol_decoder
         else $error("entry selected by other bits than the window's");
     end
   end
+`endif
 
   // STATE
   always_ff @(posedge clk) begin

@@ -246,11 +246,21 @@ module dse_automaton (
 
   assign busy = open | s1.valid | s2.valid | s3.valid | s4.valid | s5.valid | out_valid;
 
+`ifndef SYNTHESIS
   // ASSERTIONS
-  write_when_idle: assert property (@(posedge clk) disable iff (!rst_n) !(table_write != 5'd0 && busy));
-  write_one_target: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(table_write));
-  keep_prefix: assert property (@(posedge clk) disable iff (!edge_rst_n) !(in_valid && in_keep == 2'b10));
-  idle_fields_zero: assert property (@(posedge clk) disable iff (!edge_rst_n)
+  // Checks start with the first reset, not from the power-up state.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  write_when_idle: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(table_write != 5'd0 && busy));
+  write_one_target: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) $onehot0(table_write));
+  keep_prefix: assert property (@(posedge clk) disable iff (!edge_rst_n || !checks_armed) !(in_valid && in_keep == 2'b10));
+  idle_fields_zero: assert property (@(posedge clk) disable iff (!edge_rst_n || !checks_armed)
     in_valid || {in_data, in_keep, in_last, in_error, in_tag} == 28'd0);
+`endif
 
 endmodule
