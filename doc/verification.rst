@@ -397,6 +397,8 @@ dda9eab, by ``signoff run signoff/LEVEL.toml --only design,bench,mutants -j 2``.
      - 26 / 14
 
 The survivors of that run and the tests that followed are in "Survivors on the pipelined decoder".
+The CI run of commit dd92f20, with those tests, gave the same figures except in the lane's control
+draw, where 18 of 20 were caught.
 
 Verilator reads the part-select with a negative base that Yosys writes for a variable part-select
 write as zero. The table builder once placed the current symbol's entry with

@@ -2,8 +2,7 @@ Cell counts
 ===========
 
 Counts are those of the size check: synthesized logic cells, buffers and ties aside, the lane
-counted four times. They come from ``flow/synth/cell_report.py`` in the clean CI build of the RTL of
-commit e713c39 (run place-d). The first synthesis figures, of commit d1a604e, are given beside them.
+counted four times. They come from ``flow/synth/cell_report.py`` in the CI run of commit dd92f20. The first synthesis figures, of commit d1a604e, are given beside them.
 
 .. list-table::
    :header-rows: 1
@@ -16,10 +15,10 @@ commit e713c39 (run place-d). The first synthesis figures, of commit d1a604e, ar
      - SLVT share
    * - lane (each of four)
      - 22,000
-     - 32,152 (31,922 at d1a604e)
+     - 32,103 (31,922 at d1a604e)
      - 5,736
      - 89
-     - 8.1%
+     - 7.9%
    * - scan partition
      - 22,000
      - 4,290 (unchanged)
@@ -34,7 +33,7 @@ commit e713c39 (run place-d). The first synthesis figures, of commit d1a604e, ar
      - 4.9%
    * - total
      - 120,000
-     - 146,414 (142,943 at d1a604e)
+     - 146,218 (142,943 at d1a604e)
      -
      -
      -
@@ -43,7 +42,7 @@ commit e713c39 (run place-d). The first synthesis figures, of commit d1a604e, ar
 the first synthesis the output half counted 10,457 logic cells at depth 4, 12,660 at 8 and 15,251 at
 12, so depth 4 comes nearest.
 
-The total is 26,414 cells (22%) over the plan. Since the first synthesis the lane gained about 230
+The total is 26,218 cells (22%) over the plan. Since the first synthesis the lane gained about 180
 cells for gzip members and the byte counts per decoder step, and the top about 2,550 for the pacing
 outputs, mostly the two further beats of buffer per lane at the dispatcher (1,300 flops). The lane's decoder half alone is about the size that
 the plan gave the whole lane: the table builder, code-length decoder, wrapper stage with its CRC-32

@@ -170,7 +170,27 @@ the detailed router's marker count. Area is the standard-cell area that OpenROAD
      - +3.1 (FF, ideal clocks)
      - not routed
      - not routed
+   * - ci
+     - dd92f20, the CI run on a clean clone
+     - lane
+     - placement
+     - 52%
+     - +9.4
+     - 0
+     - -9.5 (FF, ideal clocks)
+     - not routed
+     - not routed
+   * - ci
+     - same
+     - scan partition
+     - placement
+     - 54%
+     - +125.9
+     - 0
+     - +1.5 (FF, ideal clocks)
+     - not routed
+     - not routed
 
 Records: ``lane-a`` and ``place-b`` in ``place-b.rst``, ``place-c`` in ``place-c.rst``, ``route-a``
-with its sign-off of the scan partition in ``route-a.rst``. ``place-d`` has no record of its own: it is
-the CI build, and its one new fact is the top's input path from ``eg_credit``, noted in the README. Cell counts are in ``cells.rst``.
+with its sign-off of the scan partition in ``route-a.rst``. ``place-d`` and ``ci`` have no record of their own: they are CI
+builds, and their one new fact is the top's input path from ``eg_credit``, noted in the README. Cell counts are in ``cells.rst``.
