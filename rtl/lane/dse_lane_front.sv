@@ -400,12 +400,19 @@ module dse_lane_front
   );
 
 `ifndef SYNTHESIS
-  // Checks start with the first reset, not from the power-up state.
-  logic checks_armed = 1'b0;
+  // Checks start after a reset of five cycles. From the power-up state the reset copies can pulse
+  // for a cycle, which resets the units one after another.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else begin
       checks_armed <= 1'b1;
+    end
   end
 
   // One unit at a time drives the window, and every body starts on a first word
