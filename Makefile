@@ -78,14 +78,14 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.inputs
 	$$(call check_macros,$(1),place)
 
 $(BUILD)/$(1)/cts.inputs: FORCE $(BUILD)/$(1)/place.odb
-	@$$(STAMP) $$@ flow/cts.tcl flow/reports.tcl flow/liberty.tcl flow/levels/$(1).tcl@PLACEMENT \
+	@$$(STAMP) $$@ flow/cts.tcl $$(wildcard flow/levels/$(1).cts.tcl) flow/reports.tcl flow/liberty.tcl flow/levels/$(1).tcl@PLACEMENT \
 	  'flow/levels/$(1).tcl@CLOCK TREE' $$(SDC_$(1)) $$($(1)_VIEW_FILES) $(BUILD)/$(1)/place.odb
 $(BUILD)/$(1)/grt.inputs: FORCE $(BUILD)/$(1)/cts.odb
-	@$$(STAMP) $$@ flow/grt.tcl flow/reports.tcl flow/liberty.tcl flow/levels/$(1).tcl@PLACEMENT \
+	@$$(STAMP) $$@ flow/grt.tcl $$(wildcard flow/levels/$(1).grt.tcl) flow/reports.tcl flow/liberty.tcl flow/levels/$(1).tcl@PLACEMENT \
 	  'flow/levels/$(1).tcl@CLOCK TREE' 'flow/levels/$(1).tcl@GLOBAL ROUTE' $$(SDC_$(1)) $$($(1)_VIEW_FILES) \
 	  $(BUILD)/$(1)/cts.odb
 $(BUILD)/$(1)/final.inputs: FORCE $(BUILD)/$(1)/grt.odb
-	@$$(STAMP) $$@ flow/route.tcl flow/reports.tcl flow/liberty.tcl flow/levels/$(1).tcl@PLACEMENT \
+	@$$(STAMP) $$@ flow/route.tcl $$(wildcard flow/levels/$(1).route.tcl) flow/reports.tcl flow/liberty.tcl flow/levels/$(1).tcl@PLACEMENT \
 	  'flow/levels/$(1).tcl@DETAILED ROUTE' $$(SDC_$(1)) $$($(1)_VIEW_FILES) $(BUILD)/$(1)/grt.odb
 $(BUILD)/$(1)/gds.inputs: FORCE $(BUILD)/$(1)/final.odb
 	@$$(STAMP) $$@ flow/gds.py $(BUILD)/$(1)/final.odb

@@ -15,6 +15,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
+# LEVEL STEPS
+# A level can add steps around the tree as procedures in flow/levels/LEVEL.cts.tcl.
+set level_steps $::env(FLOW_DIR)/levels/$::env(LEVEL).cts.tcl
+if {[file exists $level_steps]} {
+  source $level_steps
+}
+
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the flops. Their clock pins
 # come off the net here and get a buffer beside a leaf of the register tree afterwards.
@@ -26,6 +33,10 @@ foreach inst [$block getInsts] {
   set iterm [$inst findITerm clk]
   lappend sram_pins [list $iterm [[$iterm getNet] getName]]
   $iterm disconnect
+}
+
+if {[llength [info procs before_clock_tree]]} {
+  before_clock_tree
 }
 
 # CLOCK TREE
@@ -118,6 +129,10 @@ foreach item $sram_pins {
   puts [format "sram clock: %s beside %s, %.1f um from the leaf" [[$iterm getInst] getName] [$leaf_inst getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   incr index
+}
+
+if {[llength [info procs after_clock_tree]]} {
+  after_clock_tree
 }
 
 # LONG CLOCK WIRES

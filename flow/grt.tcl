@@ -13,9 +13,19 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 set reports $::env(REPORTS)
 
+# LEVEL STEPS
+# A level can add steps as procedures in flow/levels/LEVEL.grt.tcl.
+set level_steps $::env(FLOW_DIR)/levels/$::env(LEVEL).grt.tcl
+if {[file exists $level_steps]} {
+  source $level_steps
+}
+
 # GLOBAL ROUTE
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
+}
+if {[llength [info procs before_global_route]]} {
+  before_global_route
 }
 pin_access
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/grt_congestion.rpt -verbose
@@ -40,6 +50,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
+
+if {[llength [info procs after_global_route]]} {
+  after_global_route
+}
 
 # ANTENNAS
 # The platform's technology LEF has no antenna rules, so the check is run for the record and repair finds nothing.

@@ -11,6 +11,16 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $::env(REPORTS)
 
+# LEVEL STEPS
+# A level can add steps as procedures in flow/levels/LEVEL.route.tcl.
+set level_steps $::env(FLOW_DIR)/levels/$::env(LEVEL).route.tcl
+if {[file exists $level_steps]} {
+  source $level_steps
+}
+if {[llength [info procs before_detailed_route]]} {
+  before_detailed_route
+}
+
 # DETAILED ROUTE
 # The routed database is kept before fill, so that a failure later in the stage does not cost the route.
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
