@@ -87,8 +87,11 @@ $(BUILD)/$(1)/grt.inputs: FORCE $(BUILD)/$(1)/cts.odb
 $(BUILD)/$(1)/final.inputs: FORCE $(BUILD)/$(1)/grt.odb
 	@$$(STAMP) $$@ flow/route.tcl $$(wildcard flow/levels/$(1).route.tcl) flow/reports.tcl flow/liberty.tcl flow/levels/$(1).tcl@PLACEMENT \
 	  'flow/levels/$(1).tcl@DETAILED ROUTE' $$(SDC_$(1)) $$($(1)_VIEW_FILES) $(BUILD)/$(1)/grt.odb
-$(BUILD)/$(1)/gds.inputs: FORCE $(BUILD)/$(1)/final.odb
-	@$$(STAMP) $$@ flow/gds.py $(BUILD)/$(1)/final.odb
+$(BUILD)/$(1)/repair.inputs: FORCE $(BUILD)/$(1)/final.odb
+	@$$(STAMP) $$@ flow/repair.tcl flow/reports.tcl flow/liberty.tcl flow/levels/$(1).tcl@PLACEMENT \
+	  'flow/levels/$(1).tcl@DETAILED ROUTE' $$(SDC_$(1)) $$($(1)_VIEW_FILES) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef
+$(BUILD)/$(1)/gds.inputs: FORCE $(BUILD)/$(1)/repair.odb
+	@$$(STAMP) $$@ flow/gds.py $(BUILD)/$(1)/repair.odb
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.inputs
 	$$(call openroad,$(1),cts,cts.tcl,place)
@@ -96,19 +99,22 @@ $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.inputs
 	$$(call openroad,$(1),grt,grt.tcl,cts)
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.inputs
 	$$(call openroad,$(1),final,route.tcl,grt)
+$(BUILD)/$(1)/repair.odb: $(BUILD)/$(1)/repair.inputs
+	$$(call openroad,$(1),repair,repair.tcl,final)
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.inputs
 	@echo "$(1): gds"
-	@env LEVEL=$(1) INPUT=$(BUILD)/$(1)/final.odb OUTPUT=$(BUILD)/$(1)/final.gds \
+	@env LEVEL=$(1) INPUT=$(BUILD)/$(1)/repair.odb OUTPUT=$(BUILD)/$(1)/final.gds \
 	  $$(OPENROAD_PYTHON) flow/gds.py > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 	@grep -h '^gds' $(BUILD)/$(1)/logs/gds.log || true
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) gds-$(1) signoff-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) repair-$(1) gds-$(1) signoff-$(1)
 cts-$(1): $(BUILD)/$(1)/cts.odb
 grt-$(1): $(BUILD)/$(1)/grt.odb
 route-$(1): $(BUILD)/$(1)/final.odb
+repair-$(1): $(BUILD)/$(1)/repair.odb
 gds-$(1): $(BUILD)/$(1)/final.gds
 
-signoff-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/synth/synth.v $$($(1)_VIEW_FILES)
+signoff-$(1): $(BUILD)/$(1)/repair.odb $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/synth/synth.v $$($(1)_VIEW_FILES)
 	signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) -D build=$(BUILD) --out $(BUILD)/$(1)/signoff
 
 check-$(1): $(BUILD)/$(1)/place.odb
@@ -122,7 +128,7 @@ runs/$(1)-placement.png: $(BUILD)/$(1)/place.odb flow/picture.py
 
 .PHONY: picture-$(1)-route
 picture-$(1)-route: runs/$(1)-route.png
-runs/$(1)-route.png: $(BUILD)/$(1)/final.odb flow/picture.py
+runs/$(1)-route.png: $(BUILD)/$(1)/repair.odb flow/picture.py
 	@echo "$(1): picture of the routed block"
 	@env INPUT=$$< OUTPUT=$$@ $$(OPENROAD_PYTHON) flow/picture.py > $(BUILD)/$(1)/logs/picture_route.log 2>&1
 endef
@@ -158,7 +164,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Each corner is written in a session of its own, so that the fast view keeps its own delays. The views come from the
 # routed partition, whose clock latency is what the top balances against. VIEW_STAGE=place gives views of the placed
 # partition with an ideal clock, for a top that starts before its partitions are routed.
-VIEW_STAGE ?= final
+VIEW_STAGE ?= repair
 define view_rules
 $(BUILD)/$(1)/abstract.inputs: FORCE $(BUILD)/$(1)/$(VIEW_STAGE).odb
 	@$$(STAMP) $$@ flow/abstract.tcl flow/liberty.tcl $$(SDC_$(1)) $(BUILD)/$(1)/$(VIEW_STAGE).odb

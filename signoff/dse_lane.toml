@@ -7,7 +7,7 @@ build = "build"
 
 [files]
 synth = "$build/dse_lane/synth/synth.v"
-odb = "$build/dse_lane/final.odb"
+odb = "$build/dse_lane/repair.odb"
 gds = "$build/dse_lane/final.gds"
 
 [[mode]]

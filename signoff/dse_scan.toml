@@ -7,7 +7,7 @@ build = "build"
 
 [files]
 synth = "$build/dse_scan/synth/synth.v"
-odb = "$build/dse_scan/final.odb"
+odb = "$build/dse_scan/repair.odb"
 gds = "$build/dse_scan/final.gds"
 
 [[mode]]

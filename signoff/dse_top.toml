@@ -7,7 +7,7 @@ build = "build"
 
 [files]
 synth = "$build/dse_top/synth/synth.v"
-odb = "$build/dse_top/final.odb"
+odb = "$build/dse_top/repair.odb"
 gds = "$build/dse_top/final.gds"
 
 [[mode]]
