@@ -215,7 +215,7 @@ xprop:
 CI := $(BUILD)/ci
 CI_JOBS ?= 5
 SIGNOFF_JOBS ?= 2
-LEVEL_CHECKS ?= lock,design,bench,mutants
+LEVEL_CHECKS ?= lock,design,bench,mutants,coverage
 LEVEL_JOBS ?= 4
 SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD)
 # The top is judged on its netlist with the placed partitions' views, since routing the partitions and placing the

@@ -105,3 +105,9 @@ reason = "answer fields, written before the acknowledge rises and held until the
 scheme = "synchroniser"
 from = ["irq_core_reg"]
 reason = "interrupt level of the core registers, which hclk uses only as a level"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "dse_dispatch"
+text = ["if (checks_armed) begin"]
+reason = "checker code under its own guard: the else arm needs the dispatcher's copy of rst_n high at every clk edge before rst_n is first asserted, which the power-up state of the reset tree decides and no input can force"

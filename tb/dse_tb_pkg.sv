@@ -401,7 +401,8 @@ package dse_tb_pkg;
 
   // One-beat body made by the bench, appended to the set with its expected bytes and end
   function automatic void add_body(logic [7:0] tag, logic [1:0] format, logic [127:0] data, int in_bytes,
-                                   logic [7:0] out_bytes [$], int kind, int code);
+                                   logic [7:0] out_bytes [$], int kind, int code, int model_in = -1,
+                                   int model_out = -1);
     int body;
     body = body_count;
     body_count++;
@@ -415,8 +416,8 @@ package dse_tb_pkg;
     body_kind[body] = kind;
     body_code[body] = code;
     body_in_bytes[body] = in_bytes;
-    body_model_in[body] = -1;
-    body_model_out[body] = -1;
+    body_model_in[body] = model_in;
+    body_model_out[body] = model_out;
     expect_mem[expect_count] = {4'd4, tag, 4'd0, 6'd0, format};
     expect_count++;
     body_line[body] = expect_count;
@@ -469,6 +470,81 @@ package dse_tb_pkg;
     body_in_bytes[body] = taken;
     body_model_in[body] = -1;
     body_model_out[body] = -1;
+  endfunction
+
+  // Copy of a body in new beats: each offset of `cuts` starts a beat, whose index goes to `starts`,
+  // and an empty beat with last can follow. The bytes, the end and the model's counts stay those of
+  // the source.
+  function automatic void add_rebeat_body(int source, logic [7:0] tag, int cuts [$], bit empty_last,
+                                          ref int starts [$]);
+    logic [7:0] bytes [$];
+    logic [127:0] data;
+    logic [1:0] format;
+    int body;
+    int count;
+    int made;
+
+    format = 2'd0;
+    for (int index = 0; index < beat_count; index++) begin
+      if (beat_body[index] == source) begin
+        format = beat_format(index);
+        data = beat_data(index);
+        for (int position = 0; position < keep_bytes(beat_keep(index)); position++) begin
+          bytes.push_back(data[8 * position +: 8]);
+        end
+      end
+    end
+    body = body_count;
+    body_count++;
+    starts.delete();
+    made = 0;
+    for (int position = 0; position < bytes.size(); position += count) begin
+      count = bytes.size() - position < 16 ? bytes.size() - position : 16;
+      foreach (cuts[index]) begin
+        if (cuts[index] > position && cuts[index] - position < count) begin
+          count = cuts[index] - position;
+        end
+        if (cuts[index] == position) begin
+          starts.push_back(made);
+        end
+      end
+      data = '0;
+      for (int offset = 0; offset < count; offset++) begin
+        data[8 * offset +: 8] = bytes[position + offset];
+      end
+      ingress_mem[beat_count] = {4'd0, 8'd0, made == 0, 1'b0, format, tag, 16'((17'd1 << count) - 17'd1), data};
+      beat_body[beat_count] = body;
+      beat_count++;
+      made++;
+    end
+    if (empty_last) begin
+      starts.push_back(made);
+      ingress_mem[beat_count] = {4'd0, 8'd0, made == 0, 1'b0, format, tag, 16'd0, 128'd0};
+      beat_body[beat_count] = body;
+      beat_count++;
+    end
+    ingress_mem[beat_count - 1][154] = 1'b1;
+    ingress_mem[beat_count] = '1;
+    body_tag[body] = int'(tag);
+    body_lane[body] = -1;
+    body_format[body] = int'(format);
+    body_kind[body] = body_kind[source];
+    body_code[body] = body_code[source];
+    body_line[body] = body_line[source];
+    body_bytes[body] = body_bytes[source];
+    body_in_bytes[body] = body_in_bytes[source];
+    body_model_in[body] = body_model_in[source];
+    body_model_out[body] = body_model_out[source];
+    body_name[body] = body_name[source];
+  endfunction
+
+  function automatic int body_called(string name);
+    for (int body = 0; body < body_count; body++) begin
+      if (body_name[body] == name) begin
+        return body;
+      end
+    end
+    return -1;
   endfunction
 
   function automatic int body_named(int in_bytes, int out_bytes);

@@ -188,6 +188,160 @@
       send_set(1, 0, 0, 0, first, 2);
       drain();
       check_end_registers();
+      crafted_bodies();
+
+      // Bad bodies whose failing step is the first, second and third after their start, then a good
+      // one
+      begin_held(body_called("r6-reserved-type"));
+      begin_held(body_called("hlit-287"));
+      begin_held(body_called("hdist-31"));
+      begin_held(-1);
+    end
+
+    // The gzip header waits for XLEN and for FHCRC, and a gzip and a zlib body for their empty last
+    // beats
+    if (name == "blocks") begin
+      late_bytes("gzip-optional-fields", '{10, 50}, 8'hE9);
+      late_bytes("zlib-window-1k", '{}, 8'hEA);
+    end
+  endtask
+
+  // One-beat bodies with the model's counts: one that ends inside HLIT, HDIST and HCLEN, one that
+  // ends inside the code-length code, and a literal-only block whose last fifteen code lengths are
+  // zero (HDIST 30 with no distance code). Each is sent alone and its counts are read.
+  task automatic crafted_bodies();
+    logic [7:0] none [$];
+    int first;
+    int dispatch;
+
+    first = body_count;
+    add_body(8'hF2, 2'd0, 128'h05, 1, none, 2, 8, 1, 0);
+    add_body(8'hF3, 2'd0, 128'h01E005, 3, none, 2, 8, 3, 0);
+    add_body(8'hF4, 2'd0, 128'h404E13FF5690000000000081DD05, 14, '{8'h61, 8'h61, 8'h61, 8'h61, 8'h61}, 1, 0, 14,
+             5);
+    for (int body = first; body < body_count; body++) begin
+      dispatch = dispatch_count;
+      send_set(1, 0, 0, 0, body, 1);
+      drain();
+      if (dispatch_count == dispatch + 1 && ended[dispatch]) begin
+        check_counts(dispatch_lane[dispatch], dispatch);
+      end else begin
+        miss($sformatf("tag %02h sent alone did not end", body_tag[body]));
+      end
+    end
+  endtask
+
+  // BODIES THAT BEGIN UNDER BACKPRESSURE
+  // Every body opens on lane 0 while channel 0 returns no credit. The first body has 32 data beats,
+  // more than the lane's 16 credits and the 8 east credits let out, so its terminal beat stays in the
+  // lane and keeps one of the lane's two body records. An empty body takes the other, and two more
+  // empty bodies then fill the token FIFO behind the BEGIN that waits for a record. The last body
+  // starts behind them, so the lane decoder holds after its first two steps. Its counts are read
+  // after the credit is released. With no body given, an empty stored zlib body goes last.
+  task automatic begin_held(int last_body);
+    logic [7:0] none [$];
+    logic [7:0] bytes [$];
+    int lines [$];
+    int first;
+    int dispatch;
+    int unsigned start;
+
+    first = body_count;
+    for (int index = 0; index < 64; index++) begin
+      bytes.push_back(8'h61);
+    end
+    add_body(8'hF5, 2'd0, 128'h000010A44B, 5, bytes, 1, 0, 5, 64);
+    add_body(8'hF6, 2'd0, 128'hFFFF000001, 5, none, 1, 0, 5, 0);
+    if (last_body < 0) begin
+      last_body = body_count;
+      add_body(8'hF7, 2'd1, 128'h01000000FFFF0000010178, 11, none, 1, 0, 11, 0);
+    end
+    lines.push_back(u_source.beat_line_of(first, 0));
+    for (int copy = 0; copy < 3; copy++) begin
+      lines.push_back(u_source.beat_line_of(first + 1, 0));
+    end
+    for (int line = 0; line < beat_count; line++) begin
+      if (beat_body[line] == last_body) begin
+        lines.push_back(line);
+      end
+    end
+
+    write_hold(4'hE);
+    set_policy(0, 2, 0);
+    dispatch = dispatch_count;
+    u_source.start_lines(lines, 0);
+    start = cycle;
+    while (!u_source.finished && cycle - start < 5000) begin
+      cycles(1);
+    end
+    cycles(400);
+    if (dispatch_count != dispatch + 5 || ended[dispatch]) begin
+      miss($sformatf("%0d of 5 bodies opened before channel 0 returned a credit, the first %s", dispatch_count - dispatch,
+                     ended[dispatch] ? "ended" : "open"));
+    end
+    u_ahb.read_check(CREDITS, 32'h0, "CREDITS of channel 0 while it returns none", 32'hF);
+    u_ahb.read_check(STATUS, 32'h1, "STATUS with lane 0 waiting for credit", 32'h1);
+    set_policy(0, 0, 100);
+    start = cycle;
+    drain();
+    note($sformatf("tag %02h began on lane 0 behind a body held for credit, which drained %0d cycles after the release",
+                   body_tag[last_body], cycle - start));
+    if (dispatch_count == dispatch + 5 && ended[dispatch + 4]) begin
+      check_counts(0, dispatch + 4);
+    end
+    write_hold(4'h0);
+  endtask
+
+  // LATE BYTES
+  // A copy of a named body, sent alone in beats that end at the given offsets and with an empty
+  // last beat. The source pauses before each of those beats until the lane has used what it has.
+  // The lane may keep its last bytes until the body ends, but it must not end the body before its
+  // last beat.
+  task automatic late_bytes(string name, int cuts [$], logic [7:0] tag);
+    int source;
+    int body;
+    int dispatch;
+    int starts [$];
+    int sent;
+    int unsigned start;
+    int unsigned still;
+
+    source = body_called(name);
+    if (source < 0) begin
+      miss($sformatf("the set has no body named %s", name));
+      return;
+    end
+    body = body_count;
+    add_rebeat_body(source, tag, cuts, 1, starts);
+    dispatch = dispatch_count;
+    send_set(1, 0, 0, 0, body, 1);
+    foreach (starts[index]) begin
+      u_source.pause_at = starts[index];
+      start = cycle;
+      while (u_source.position != starts[index] && cycle - start < 5000) begin
+        cycles(1);
+      end
+      cycles(200);
+    end
+    start = cycle;
+    still = cycle;
+    sent = out_bytes[dispatch];
+    while (cycle - still < 100 && cycle - start < 20000) begin
+      cycles(1);
+      if (out_bytes[dispatch] != sent) begin
+        sent = out_bytes[dispatch];
+        still = cycle;
+      end
+    end
+    if (dispatch_count != dispatch + 1 || ended[dispatch]) begin
+      miss($sformatf("%s ended before its empty last beat was sent", name));
+    end
+    note($sformatf("%s: %0d of %0d bytes out while its empty last beat waits", name, out_bytes[dispatch],
+                   body_bytes[body]));
+    u_source.pause_at = -1;
+    drain();
+    if (dispatch_count == dispatch + 1 && ended[dispatch]) begin
+      check_counts(dispatch_lane[dispatch], dispatch);
     end
   endtask
 
@@ -1204,10 +1358,31 @@
       end
     end
 
-    // Writes through the bridge under hresetn. hclk drifts against clk in this run, so every case
-    // meets the two clocks at another phase.
+    // Core reads whose address phase is taken one to six hclk edges after rst_n falls, so that one
+    // of them is taken just before the bus side sees the core in reset. Each must get ERROR.
     set_all_policies(0, 100);
     drain();
+    for (int lead = 0; lead < 6; lead++) begin
+      @(posedge hclk);
+      #(0.05);
+      rst_n = 1'b0;
+      reset_time = $realtime;
+      hclk_cycles(lead);
+      #(0.05);
+      id = u_ahb.post_read(lane_register(1, LANE_INFO), ERROR);
+      u_ahb.wait_done(id);
+      if ($realtime < reset_time + 16.0 * period_ns) begin
+        #(reset_time + 16.0 * period_ns - $realtime);
+      end
+      @(negedge clk);
+      rst_n = 1'b1;
+      wait_core_ready();
+      u_ahb.read_check(HOLD, 32'hF, $sformatf("HOLD after a read %0d hclk cycles into rst_n", lead));
+      write_hold(4'h0);
+    end
+
+    // Writes through the bridge under hresetn. hclk drifts against clk in this run, so every case
+    // meets the two clocks at another phase.
     bridge_write_sweep(scan_register(STAGE0 + 8'h4));
     bridge_write_sweep(IRQ_ENABLE);
     bridge_write_sweep(HOLD);
