@@ -208,6 +208,30 @@ scan-flush: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(SCAN_STAGE).odb)
 xprop:
 	XPROP_OUT=$(BUILD)/xprop bash tests/xprop/run.sh
 
+# FLAT TIMING
+# The whole subsystem from the levels' signoff outputs, one sta session for each mode and corner in turn.
+# ALLOW_MISSING_SPEF=1 lets a level without parasitics through while the levels are unrouted, still as a failure.
+FLAT := $(BUILD)/flat
+FLAT_TOP ?= $(BUILD)/dse_top/signoff
+FLAT_LANE ?= $(BUILD)/dse_lane/signoff
+FLAT_SCAN ?= $(BUILD)/dse_scan/signoff
+FLAT_RUNS ?= func-SS func-FF shift-SS shift-FF
+FLAT_THREADS ?= 2
+ALLOW_MISSING_SPEF ?= 0
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT)
+	@status=0; \
+	for run in $(FLAT_RUNS); do \
+	  env MODE=$${run%-*} CORNER=$${run#*-} OUT=$(FLAT)/$$run TOP=$(FLAT_TOP) LANE=$(FLAT_LANE) SCAN=$(FLAT_SCAN) \
+	    THREADS=$(FLAT_THREADS) ALLOW_MISSING_SPEF=$(ALLOW_MISSING_SPEF) \
+	    sta -no_init -no_splash -exit tests/flow/flat_timing.tcl > $(FLAT)/$$run.log 2>&1 || status=1; \
+	  grep -v ': read .* on ' $(FLAT)/$$run.log || true; \
+	  grep -q '^flat .*: PASS' $(FLAT)/$$run.log || status=1; \
+	done; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 # The level runs of signoff with mutants, the lane's flow through placement with its own target checks and their test
 # on bad inputs, the early sign-off of every level and the four-state simulation. Independent parts run side by side
