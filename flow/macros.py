@@ -102,8 +102,10 @@ def place_lane():
     channel = (core.dx() - 10 * width) // 5
     top = core.yMax()
 
+    # The lower table keeps two keep-outs below the upper one: stacked flush, the wire to the upper table's lowest
+    # output pin broke M4 spacing to the lower one's obstruction (route-c).
     place(first[0], core.xMin(), top - size(first[0])[1], 'MY')
-    place(first[1], core.xMin(), top - size(first[0])[1] - size(first[1])[1], 'MY')
+    place(first[1], core.xMin(), snap_down(top - size(first[0])[1] - 2 * halo - size(first[1])[1], grid_y), 'MY')
     x = place(second, first[0].getBBox().xMax() + channel, top - size(second)[1], 'R0')
     for pair in range(4):
         x = place(banks[2 * pair], x, top - height, 'MY')

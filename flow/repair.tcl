@@ -32,6 +32,10 @@ foreach scene [string tolower $corners] {
     incr misses
   }
 }
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+puts [format "before repair: %d slew and %d capacitance violations" $slew_misses $capacitance_misses]
+incr misses [expr {$slew_misses + $capacitance_misses}]
 
 # REPAIR ON THE ROUTED BLOCK
 # Only new and resized cells may move, so the rest keep their wires. The nets whose pins changed lose their wires and
@@ -43,6 +47,9 @@ if {$misses} {
   }
   remove_fillers
   global_route -start_incremental
+  # Hold buffers added after the last slew repair can overload a driver, so slew and capacitance are repaired again
+  # on the extracted wires.
+  repair_design
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $repair_passes
   repair_timing -hold -hold_margin $post_route_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
 

@@ -191,6 +191,47 @@ the detailed router's marker count. Area is the standard-cell area that OpenROAD
      - not routed
      - not routed
 
-Records: ``lane-a`` and ``place-b`` in ``place-b.rst``, ``place-c`` in ``place-c.rst``, ``route-a``
+   * - route-b
+     - RTL of bbfa70b; flow of 4c70849 (class maps apart) with the post-route repair stage
+     - scan partition
+     - routed, repaired, GDS and a full sign-off run (SIGNOFF FAIL: ir, record)
+     - 54%
+     - +130.1 (sign-off)
+     - 0
+     - +1.4 (sign-off)
+     - 0
+     - 0
+   * - route-c
+     - RTL of bbfa70b; flow of bf6b156
+     - lane
+     - global route and repair
+     - 53%
+     - +3.4
+     - 0
+     - +7.3 (FF)
+     - 0
+     - not routed
+   * - route-c
+     - same
+     - lane
+     - detailed route and fill, extracted
+     - 53%
+     - -24.4
+     - -113.8
+     - -6.4 (FF)
+     - 0
+     - 1 (M4 spacing at the first-level tables)
+   * - route-c
+     - same
+     - lane
+     - post-route repair, GDS and a full sign-off run (SIGNOFF FAIL: routing, ir, electrical, structure, record)
+     - 53%
+     - +2.1 (sign-off)
+     - 0
+     - +2.1 (sign-off)
+     - 0
+     - 1
+
+Records: ``route-c`` (the lane routed and signed off) in ``route-c.rst``; ``lane-a`` and ``place-b`` in ``place-b.rst``, ``place-c`` in ``place-c.rst``, ``route-a``
 with its sign-off of the scan partition in ``route-a.rst``. ``place-d`` and ``ci`` have no record of their own: they are CI
 builds, and their one new fact is the top's input path from ``eg_credit``, noted in the README. Cell counts are in ``cells.rst``.

@@ -60,6 +60,14 @@ model = ["rtl/models/fakeram_256x128.sv"]
 name = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.sv"]
 
+# UNREAD INPUTS
+# The lane's write data port is a full word, so that registers added to the lane window later (the
+# decompression-bomb guard's limit among them) need no new pins. Today only LANE_CTRL's clear bit is written.
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[1]", "cfg_wdata[2]", "cfg_wdata[3]", "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the lane window's write data is a full 32-bit word kept for registers added later; only bit 0 (LANE_CTRL clear) is written today"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
