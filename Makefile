@@ -58,7 +58,7 @@ $(BUILD)/$(1)/pins.inputs: FORCE $(BUILD)/$(1)/macros.odb
 $(BUILD)/$(1)/power.inputs: FORCE $(BUILD)/$(1)/pins.odb
 	@$$(STAMP) $$@ flow/power.tcl flow/levels/$(1).tcl@POWER flow/levels/$(1).tcl@MACROS $(BUILD)/$(1)/pins.odb
 $(BUILD)/$(1)/place.inputs: FORCE $(BUILD)/$(1)/power.odb
-	@$$(STAMP) $$@ flow/place.tcl flow/scan_stitch.tcl flow/liberty.tcl flow/check_macros.py \
+	@$$(STAMP) $$@ flow/place.tcl $$(wildcard flow/levels/$(1).place.tcl) flow/scan_stitch.tcl flow/liberty.tcl flow/check_macros.py \
 	  flow/levels/$(1).tcl@SCAN flow/levels/$(1).tcl@PLACEMENT \
 	  $$(SDC_$(1)) $$(CONSTRAINT_CHECK) $$($(1)_VIEW_FILES) $(BUILD)/$(1)/power.odb
 
@@ -296,3 +296,13 @@ ci-bad-inputs: $(BUILD)/dse_lane/place.odb
 	@echo "dse_lane: target checks on bad inputs"
 	@env SETTINGS=flow/levels/dse_lane.tcl LEVEL=dse_lane INPUT=$< WORK=$(BUILD)/dse_lane/bad_inputs \
 	  $(OPENROAD_PYTHON) tests/flow/bad_inputs.py 2>&1 | grep -E '^(pass|FAIL|bad_inputs)' 
+
+# LEVEL TARGETS
+# The targets that sign-off does not judge, on the partitions' final databases and every level's sign-off report.
+# TOP_DATABASE may name an earlier stage of the top while it is not routed. Nothing is built first.
+TOP_DATABASE ?= $(BUILD)/dse_top/repair.odb
+
+.PHONY: measure
+measure:
+	@env BUILD=$(BUILD) TOP_DATABASE=$(TOP_DATABASE) $(OPENROAD_PYTHON) -threads 2 tests/flow/check_levels.py 2>&1 \
+	  | grep -v -E '^(swig/python detected|\[WARNING ORD-0039\]|\[INFO ORD-0030\])'

@@ -70,8 +70,16 @@ set_max_delay 2250 -ignore_clock_latency -from [get_ports hresetn] -to [get_cloc
 
 # SCAN
 # The chain ends carry nothing while scan_en is low, but they are timed here so that hold repair on the functional
-# constraints also covers the first and last stage of every chain.
-set_input_delay {*}$core -max 250 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 250 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# constraints also covers the first and last stage of every chain. Chains 0 to 24 hold clk registers. The stitch
+# gives the hclk registers the last chain, so its ends are timed in hclk, since the bound between the clocks would
+# otherwise count the clk tree's latency into its input delay.
+set core_scan_in [get_ports {scan_in[0:24]}]
+set core_scan_out [get_ports {scan_out[0:24]}]
+set_input_delay {*}$core -max 250 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 250 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$bus -max 250 [get_ports {scan_in[25]}]
+set_input_delay {*}$bus -min 0 [get_ports {scan_in[25]}]
+set_output_delay {*}$bus -max 250 [get_ports {scan_out[25]}]
+set_output_delay {*}$bus -min 0 [get_ports {scan_out[25]}]

@@ -23,16 +23,17 @@ set core [at_mean_arrival clk]
 set bus [at_mean_arrival hclk]
 
 # CORE PORTS
-set core_in [get_ports {in_valid in_data* in_keep* in_first in_last in_tag* in_format* eg_credit* scan_in*}]
-set core_out [get_ports {in_ready in_room* in_open in_lane* eg_valid* eg_data* eg_keep* eg_match* eg_last* eg_error* eg_tag* scan_out*}]
+# Chains 0 to 24 hold clk registers. The last chain holds the hclk registers, so its ends are timed with the bus.
+set core_in [get_ports {in_valid in_data* in_keep* in_first in_last in_tag* in_format* eg_credit* scan_in[0:24]}]
+set core_out [get_ports {in_ready in_room* in_open in_lane* eg_valid* eg_data* eg_keep* eg_match* eg_last* eg_error* eg_tag* scan_out[0:24]}]
 set_input_delay {*}$core -max 4000 $core_in
 set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max 4000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
 # AHB-LITE
-set ahb_in [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn}]
-set ahb_out [get_ports {hreadyout hresp hrdata* irq}]
+set ahb_in [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn scan_in[25]}]
+set ahb_out [get_ports {hreadyout hresp hrdata* irq scan_out[25]}]
 set_input_delay {*}$bus -max 4000 $ahb_in
 set_input_delay {*}$bus -min 0 $ahb_in
 set_output_delay {*}$bus -max 4000 $ahb_out

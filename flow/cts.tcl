@@ -41,9 +41,15 @@ if {[llength [info procs before_clock_tree]]} {
 
 # CLOCK TREE
 # With both corners loaded the tree builder finds no layout for its dummy loads (CTS-0118), so it places none.
+# A level that builds its own trunk names the nets below it in ::clock_tree_nets, so that the builder leaves the
+# trunk alone.
+set tree_nets [list]
+if {[info exists ::clock_tree_nets]} {
+  set tree_nets [list -clk_nets [join $::clock_tree_nets " "]]
+}
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load {*}$tree_nets
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a buffer in parallel with the nearest leaf buffer, fed from the same net, so that its clock pin sees

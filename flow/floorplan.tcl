@@ -37,7 +37,8 @@ if {[info exists partitions]} {
   if {$scan_height > 2 * $lane_height + $partition_channel} {
     error "the scan partition is $scan_height um high, more than two lane rows and their channel"
   }
-  set die_area [list 0 0 [expr {2 * $lane_width + $scan_width + 4 * $partition_channel}] \
+  set east_channel [expr {[info exists east_edge_channel] ? $east_edge_channel : $partition_channel}]
+  set die_area [list 0 0 [expr {2 * $lane_width + $scan_width + 3 * $partition_channel + $east_channel}] \
     [expr {2 * $lane_height + 3 * $partition_channel}]]
   puts "top outline: [lindex $die_area 2] x [lindex $die_area 3] um"
 }

@@ -23,6 +23,14 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -density $place_density -bin_grid_count $place_bins \
   -pad_left $cell_padding -pad_right $cell_padding
 
+# LEVEL STEPS
+# A level can move cells between global placement and the scan chains in flow/levels/LEVEL.place.tcl.
+set level_steps $::env(FLOW_DIR)/levels/$::env(LEVEL).place.tcl
+if {[file exists $level_steps]} {
+  source $level_steps
+  after_global_placement
+}
+
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
 

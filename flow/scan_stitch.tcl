@@ -5,6 +5,24 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set stitch_band [expr {round($scan_band * $dbu)}]
+set band_count [expr {[[$block getCoreArea] yMax] / $stitch_band + 1}]
+
+# COLUMN SPLIT
+# With stitch_by_column set, the flops east of a partition that spans the core's height come after all others, so
+# that a chain crosses that partition once rather than in every band.
+set column_split ""
+if {[info exists stitch_by_column] && $stitch_by_column} {
+  set core [$block getCoreArea]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box yMax] - [$box yMin] > 0.8 * [$core dy]} {
+      set column_split [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  if {$column_split eq ""} {
+    error "scan stitch: stitch_by_column set, but no partition spans the core's height"
+  }
+}
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -155,7 +173,8 @@ foreach root [lsort [dict keys $domains]] {
     lassign [$inst getLocation] x y
     set band [expr {$y / $stitch_band}]
     set along [expr {$band % 2 ? $width - $x : $x}]
-    lappend keyed [list [expr {$band * 4 * $width + $along}] $inst]
+    set side [expr {$column_split ne "" && $x > $column_split}]
+    lappend keyed [list [expr {(($side * $band_count) + $band) * 4 * $width + $along}] $inst]
   }
   set ordered {}
   foreach item [lsort -integer -index 0 $keyed] {

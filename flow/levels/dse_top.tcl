@@ -4,11 +4,16 @@ set core_margin 1.08
 set site asap7sc7p5t
 set partitions {dse_lane dse_scan}
 set partition_channel 12.0
+# The egress (2,592 flops and their read multiplexers) lies east of the scan column, since the column can be passed
+# only at its ends. In 10 um of rows it spilled back west of the column in legalisation and overflowed global routing
+# along the column, so the east edge channel is wider than the others.
+set east_edge_channel 20.0
 
 # SCAN
 set scan_chains 4
 set scan_exclude {}
 set scan_band 4.32 ;# 16 rows
+set stitch_by_column 1
 
 # MACROS
 set macro_halo 1.0
@@ -17,7 +22,8 @@ set macro_grid {0.048 0.048}
 
 # PINS
 # Groups are placed in order along their edge, from the west end or the north end.
-# The scan ports sit east of the middle, closer to the chain ends of the scan column and the egress.
+# The scan ports sit at the mouth of the channel between the lanes and the scan column. The lanes' scan pins face the
+# central channel, and only M7 of the top crosses a lane, so from further west their nets overflowed over the lanes.
 set pin_groups {
   {in_*        west  0.25 0.75}
   {eg_*        east  0.20 0.80}
@@ -25,7 +31,7 @@ set pin_groups {
   {irq         south 0.57 0.57}
   {clk         south 0.60 0.60}
   {rst_n       south 0.62 0.62}
-  {scan_*      south 0.64 0.84}
+  {scan_*      south 0.826 0.852}
 }
 set pin_channels 4
 set pin_layer_horizontal M4
@@ -36,6 +42,7 @@ set tap_distance 25
 set power_pin_layer M9
 
 # PLACEMENT
+set column_east_cells {u_egress.* eg_* credits*} ;# egress registers, kept east of the scan column
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
@@ -46,3 +53,37 @@ set repair_passes 100
 set utilization_target 0
 set utilization_tolerance 0
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# CLOCK TREE
+# Clock wires are estimated on M5 and routed on M4 to M7 in the channels. The top's sinks lie along channels up to
+# 640 um apart, so its buffers are LVT. The partitions hang on the builder's macro tree, which it balances with
+# their views' clock tree paths.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set sram_clock_buffer BUFx12_ASAP7_75t_L ;# no SRAM at the top
+set clock_wire_length 150 ;# um, about the best repeater distance on M5
+set clock_repeater BUFx12_ASAP7_75t_L
+set clock_repeater_distance 120 ;# um
+set clock_tap_levels 2 ;# four taps along each trunk's channel
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+set clock_delay_step 31.0 ;# ps at SS
+set setup_margin 5
+set hold_margin 8
+set hold_buffer_percent 50
+# Most hold repair is on scan hops between clock gates' subtrees, where a BUFx2 adds about 10 ps at FF. The delay
+# cells, which the placement list bars with the other weak cells, are freed for the top's repair.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# GLOBAL ROUTE
+# With a quarter of each layer held back, the router cleared overflow in the full central channel by sending clock
+# and bus nets round whole lanes, and one clock tap came out 1.4 ns late. The channels hold little else, so only a
+# tenth is held back.
+set layer_adjustments {M2 0.1 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+set congestion_iterations 100
+
+# DETAILED ROUTE
+# The filler placer needs a filler for each threshold voltage's implant, and stops without (DPL-0050).
+set route_iterations 24
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
