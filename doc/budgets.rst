@@ -72,6 +72,12 @@ edge, and the scan column stands east of them:
 - width: 4 x 12 + 2 x 256.128 + 85.2 = 645.456 um
 - height: 3 x 12 + 2 x 143.376 = 322.752 um
 
+This outline did not hold at the clock tree stage (run top-a). The egress, with 2,592 flops and
+their read multiplexers, did not fit in the 10 um of rows east of the scan column, and the cells that
+the legaliser put back west of the column sent their nets over it. The east edge channel is
+therefore 20 um wide, and the top is 653.456 x 322.752 um. This misses the specification's 12 um for
+that channel and stands as an open item.
+
 We chose the lane height that makes this 2:1 with both partitions at their utilization. A lower
 lane makes the scan column shorter and wider and the top wider than 2:1, and a higher one the
 reverse. The flow derives the top's outline from the partitions' abstracts, so it follows when a
@@ -105,7 +111,7 @@ cells (12,911 instances, 2,658 um2) fill about 8% of the 33,900 um2 of channels.
      - x 536.256 to 548.256
      - hop registers of lanes 1 and 3, scan partition inputs, requests and answers
    * - east edge
-     - x 633.456 to 645.456
+     - x 633.456 to 653.456 (20 um, see Outlines)
      - egress FIFOs, credit counters and east registers, next to the ``eg_*`` pins
    * - south edge
      - y 0 to 12
@@ -202,9 +208,11 @@ Single numbers:
 - The scan partition's register answers leave on its west edge, beside the requests. On the east
   edge they had to go round the scan column, 349 um to the first gate of the merge, and now take
   247 um.
-- The top's scan ports sit on the south edge east of the middle. At its west end, the chains that
-  end in the egress and in the scan partition kept 6 and 13 ps of their 250 ps functional budget.
-  There, the worst chain end (lane 2) keeps 62 ps. In shift mode these ports have 4,000 ps.
+- The top's scan ports sit on the south edge at the mouth of the channel between the lanes and the
+  scan column. Further west, under a lane, their nets to the lanes' scan pins in the central channel
+  crossed a lane, where the top has only M7, and overflowed global routing (run top-a). The figures
+  at placement above were read with the ports in their former place. In shift mode these ports have
+  4,000 ps.
 
 The tightest partition sides at placement were the lane's ``sts_rdata[24]`` (38 ps) and ``in_first``
 (201 ps), and the scan partition's ``sts_rdata[16]`` (106 ps) and ``rst_n`` (185 ps).

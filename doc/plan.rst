@@ -187,11 +187,13 @@ after scan and repair, the first sizes are:
 The first shapes gave 60% in the lane and 43% in the scan partition at placement, since the lane
 synthesized to 31,922 logic cells and the scan partition to 4,290. The outlines in use are derived
 from the placed cell areas in the partition budget notes (section "Outlines"): lane 256.128 x 143.376
-um, scan partition 85.2 x 298.752 um, top 645.456 x 322.752 um. The arrangement below is unchanged.
+um, scan partition 85.2 x 298.752 um, top 653.456 x 322.752 um. The arrangement below is unchanged,
+except that the east edge channel is 20 um wide, because the egress did not fit in 12 um.
 
 - The top is about 2:1. The lanes form a 2 x 2 array on the west and the scan partition a
   full-height column on the east: 12 + 234 + 12 + 234 + 12 + 101 + 12 = 617 um wide and
-  12 + 137 + 12 + 137 + 12 = 310 um high, with 12 um channels between partitions and at the die edge.
+  12 + 137 + 12 + 137 + 12 = 310 um high, with 12 um channels between partitions and at the die edge
+  (first shapes).
 - Lanes 0 and 1 (north row) are placed R0 and lanes 2 and 3 (south row) MX, so every lane's ports face
   the central east-west channel and its macros sit on the die's outer edge. In the lane's own frame the
   port edge is south; input pins sit at its west end and output pins at its east end.
@@ -206,6 +208,11 @@ um, scan partition 85.2 x 298.752 um, top 645.456 x 322.752 um. The arrangement 
   keeps its spacing to the map below.
 - Signals use M1 to M6 in partitions and up to M7 at the top. Power uses M8 and M9 at the top.
   Partitions bring their grid to M6 pins, and the top's strap pattern stands for the chip's bump grid.
+- The top's clock runs on trunks of its own along the channels, from the port on the south edge up
+  the channel between the lane columns to a balanced tree along the central channel, and along the
+  south edge to a balanced tree up the east edge channel. The partitions' clock pins get a trunk of
+  their own, delayed so that each pin's arrival plus its partition's insertion delay meets the mean
+  arrival at the top's registers, which both levels count their port budgets from.
 
 Integration notes
 -----------------

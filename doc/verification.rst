@@ -44,9 +44,12 @@ loads the tables of the automata whose flags it checks and clears ``HOLD`` befor
 traffic, as software must. For the last body of each lane at the end of a set, and for single
 bodies sent alone in ``blocks`` and ``corrupt``, ``IN_BYTES`` and ``OUT_BYTES`` must equal the
 model's values in the set's ``bodies.txt``, whatever the error code. The model takes the lane
-decoder's steps up to a failing one (see the test case notes, Model decisions). Only the bodies that
-the bench makes itself have no model values. For those, ``IN_BYTES`` must stay within the body and
-``OUT_BYTES`` must lie between the bytes sent and the bytes that the model decoded.
+decoder's steps up to a failing one (see the test case notes, Model decisions). The one-beat dynamic
+bodies and the bodies of the held-credit test that the bench adds to ``corrupt`` carry the model's
+counts in the bench itself, and we checked those values against the model's decoder. Only the cut
+copies of the deepest code set and the two fixed blocks that end after distance code 30 or 31 have
+no model values. For those, ``IN_BYTES`` must stay within the body and ``OUT_BYTES`` must lie
+between the bytes sent and the bytes that the model decoded.
 
 The RTL assertions run in every run. Those of ``dse_top`` check on every channel that each lane
 beat reaches the egress exactly 7 cycles after the lane's output register and, with an empty FIFO
@@ -56,11 +59,17 @@ buffer and the automaton table writes.
 Runs
 ----
 
-All nine runs take 30.5 s of Verilator time together at the top level and 29.6 s at the lane level,
-and 36.0 s at the scan level with three builds sharing the machine. Sending every bad body of
-``corrupt`` alone took that run from 2.6 s to 4.8 to 6.5 s. Before the pacing and held-lane tests
-and the member cases were added, the runs took 21 s. The last column names the findings of the first
-design review (R) and the cases of the second (C, listed below) that a run covers.
+The nine runs took 42.0 s of Verilator wall time together at the lane level in the sign-off run of
+route-c, and 35.7 s at the scan level in that of route-b, both on the present bench and with other
+checks of the same sign-off run beside them. At the lane level ``automata`` took 10.4 s, ``blocks``
+7.5 s, ``corrupt`` 6.8 s and ``reset_min`` 5.0 s, and each other run 1.9 to 2.9 s. The bench should
+stay under 40 s, because the gate simulation and the mutant check repeat it. The lane's sign-off run
+passed its bench check with a note that it went over. At the top level the bench check alone
+(``--only bench -j 2``) took 33.6 s. We have not separated the effect of the machine's load from
+that of the level.
+
+The last column names the findings of the first design review (R) and the cases of the second (C,
+listed below) that a run covers.
 
 .. list-table::
    :header-rows: 1
@@ -82,20 +91,28 @@ design review (R) and the cases of the second (C, listed below) that a run cover
      - 30 bodies: zlib levels 1, 6 and 9 in all formats, gzip optional fields, gzip bodies of two and
        three members, fixed, stored and dynamic blocks, the deepest legal code sets, distance-1,
        258-byte and 32768-distance copies, multi-block bodies, incomplete sets that zlib accepts;
-       in_ready-only source
+       in_ready-only source; then copies of ``gzip-optional-fields`` and ``zlib-window-1k`` sent
+       alone with late beats: the source pauses for 200 cycles before the beats that start at the
+       gzip XLEN and FHCRC fields and before an empty last beat
      - every byte and terminal beat, lane counters; ``IN_BYTES`` and ``OUT_BYTES`` after each gzip
        body of several members sent alone; then the deepest code set cut at eight points, each
-       ending in code 8 after a prefix of its bytes
+       ending in code 8 after a prefix of its bytes; a late body that does not end before its empty
+       last beat, and its counts after it
      - R1, R8, R11, C2, C5
    * - ``corrupt``
      - 69 bodies with every error code, bad trailers, gzip members followed by garbage, zeros or a
        cut header, a good member after a bad trailer, the empty and one-byte bodies, ``in_format``
        3, long bad bodies beside good ones, one beat of an unknown tag; every bad body again alone;
-       then two fixed blocks made by the bench that end right after distance code 30 or 31;
-       in_ready-only source
+       then two fixed blocks made by the bench that end right after distance code 30 or 31; three
+       one-beat dynamic bodies, each alone: one that ends after HLIT, short of HDIST and HCLEN, one
+       that ends inside the code-length code, and a good block of five literals whose 30 distance
+       code lengths are zero; in_ready-only source; last, four bodies that start under held credit
+       (see Mutants)
      - error codes, a prefix or all of the bytes as the code requires, exactly one terminal beat
        per body, the west stream never waits 2,000 cycles, ``DROPPED``; ``IN_BYTES`` and
-       ``OUT_BYTES`` against the model after every bad body sent alone
+       ``OUT_BYTES`` against the model after every bad body sent alone and after each one-beat
+       body; under held credit, five bodies open on lane 0 with the first not ended, ``CREDITS`` of
+       channel 0 zero and lane 0 busy in ``STATUS``, then the last body's counts against the model
      - R6, R8, C2, C5
    * - ``automata``
      - the set offered at power-up before any table is loaded, then all four automata loaded and
@@ -140,15 +157,23 @@ design review (R) and the cases of the second (C, listed below) that a run cover
    * - ``reset_min``
      - 33 resets at their minimum length from random traffic and random credits: ``rst_n`` alone in
        every ``clk`` cycle of a core transfer, ``hresetn`` alone in every ``hclk`` cycle of it, both
-       together at three points; in_ready-only source; then ``hresetn`` alone in each half ``clk``
-       cycle of a core write to ``STAGE1`` (twice), ``IRQ_ENABLE`` and ``HOLD``, with ``hclk``
-       drifting against ``clk``
+       together at three points; in_ready-only source; then six core reads whose address phases come
+       zero to five ``hclk`` cycles after ``rst_n`` falls; then ``hresetn`` alone in each half
+       ``clk`` cycle of a core write to ``STAGE1`` (twice), ``IRQ_ENABLE`` and ``HOLD``, with
+       ``hclk`` drifting against ``clk``
      - the transfer in flight, core transfers across the release, ``SCRATCH`` in the first cycle
        after ``hresetn``, ``CREDITS``, ``STATUS`` and ``HOLD`` 0xF after ``rst_n``, ``HOLD`` kept by
-       ``hresetn`` alone; after each interrupted write the target holds its old value or exactly
-       the new one, and ``HOLD``, ``IRQ_ENABLE``, ``IRQ_STATUS`` and the four staging words keep
-       theirs; a clean set afterwards
+       ``hresetn`` alone; ERROR for each of the six reads; after each interrupted write the target
+       holds its old value or exactly the new one, and ``HOLD``, ``IRQ_ENABLE``, ``IRQ_STATUS`` and
+       the four staging words keep theirs; a clean set afterwards
      - R4, R5, C4, C6
+
+The late bodies of ``blocks`` are checked less than the rest. The run requires only that neither
+body ends before its empty last beat, and then checks its bytes and counts as for any body sent
+alone. The bytes that the lane lets out while the last beat waits are printed and not judged (1,396
+of 1,397 and 660 of 661 in the lane's sign-off run of route-c). The source waits a fixed 200 cycles
+at each late beat, and a beat that it does not reach within 5,000 cycles is not reported, so the
+run does not show that the parser actually waited at XLEN and FHCRC.
 
 Throughput
 ----------
@@ -370,35 +395,91 @@ register of the dispatcher left unassigned in a copy of ``dse_dispatch.sv`` it f
 xx while in_open is high``. Icarus needed a cast on each ``?:`` of enum values that is assigned to a
 state, and the table builder's sort buffer written through part-selects of one vector.
 
-Mutants
--------
+Coverage
+--------
 
-The sign-off mutant check runs in CI at every level. The last full run by hand was on commit
-dda9eab, by ``signoff run signoff/LEVEL.toml --only design,bench,mutants -j 2``.
+The sign-off coverage check runs the nine runs on the RTL and counts lines and branches (both arms
+of every ``if`` and ``?:``, every case item), with the instances of a module counted once. The bar
+is 90% of each. CI runs it at every level. The CI run of commit 77d5763 gave the figures below, and
+``signoff run signoff/LEVEL.toml --only coverage -j 2`` on the same RTL and bench gave them again.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Lines
+     - Branches
+     - Left out
+   * - ``dse_scan``
+     - 100% (126 of 126)
+     - 100% (55 of 55)
+     - none
+   * - ``dse_lane``
+     - 99.900% (2,006 of 2,008)
+     - 99.669% (902 of 905)
+     - none
+   * - ``dse_top``
+     - 99.922% (2,576 of 2,578)
+     - 99.742% (1,158 of 1,161)
+     - one branch in ``dse_dispatch``
+
+The top's one exclusion is the else arm of ``if (checks_armed)`` in ``dse_dispatch``, which belongs
+to the dispatcher's assertion bookkeeping. That arm is taken only while the dispatcher's copy of
+``rst_n`` is high before it has ever been low. The power-up state of the reset tree decides this,
+and no input can force it.
+
+The lane and top levels leave the same points unreached, all in ``dse_block_parser`` and none of
+them excluded. They are two lines and three branches in three places:
+
+- Line 433 (with line 434), the default arm of the state case, serves only the eight unused codes
+  of the 5-bit state, because all 24 named states have their own arms and reset and every
+  transition load a named state.
+- Line 267, the else arm of ``if (!stall)`` in the gzip FNAME and FCOMMENT states, needs the token
+  register held by a full token FIFO while a file name or comment is read, and no run starts a gzip
+  body with those fields that way (the bodies that ``corrupt`` starts under held credit are raw and
+  zlib).
+- Line 393, the else arm of ``if (!stall)`` in ``P_MEMBER``, needs the token register held in the
+  cycle after a gzip trailer's size field is taken while the next member's first byte is present,
+  and no run fills the token FIFO at the end of a member.
+
+Mutants
+-------
+
+The sign-off mutant check runs in CI at every level and in every full sign-off run. The figures
+below are those of the bench as it stands, except at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 10 54
+
+   * - Level
      - All
      - Control
      - Bar
+     - Run
    * - ``dse_scan``
      - 30 of 30
      - 20 of 20
      - 26 / 14
+     - sign-off run of route-b
    * - ``dse_lane``
      - 29 of 30
-     - 17 of 20
+     - 19 of 20
      - 26 / 14
+     - ``signoff run signoff/dse_lane.toml --only mutants`` on the RTL and bench of 7da44f3, which
+       77d5763 keeps unchanged, and the sign-off run of route-c
    * - ``dse_top``
      - 28 of 30
      - 18 of 20
      - 26 / 14
+     - CI run of dd92f20, before the newest cases of ``corrupt``, ``blocks`` and ``reset_min``
 
-The survivors of that run and the tests that followed are in "Survivors on the pipelined decoder".
-The CI run of commit dd92f20, with those tests, gave the same figures except in the lane's control
-draw, where 18 of 20 were caught.
+The top's mutants were not run again after those cases were added. At the lane, mutant 94 is now
+caught by ``corrupt``, and the survivors are 24 and 109, the same place and change as in "Survivors
+on the pipelined decoder". The reasoning there, which judges both unobservable at the ports, and its
+trace comparison were made before the newest cases and were not run again. The mutant reports of
+the later runs list both survivors but hold no reasoning, and the check proved neither of them
+equivalent.
 
 Verilator reads the part-select with a negative base that Yosys writes for a variable part-select
 write as zero. The table builder once placed the current symbol's entry with
@@ -489,8 +570,8 @@ exactly wherever the model gives them, and ``corrupt`` sends each of its 63 bad 
        the model's 25 (``dist-empty-used``)
    * - lane 94
      - ``first_void`` loaded while the pipeline is stalled
-     - none that works yet
-     - survives the new bench; see below
+     - bodies that start behind a full token FIFO under held credit, in ``corrupt``
+     - caught: ``corrupt`` fails on ``hlit-287``, ``IN_BYTES`` 3 against the model's 1; see below
    * - top 105
      - ``count_stop`` never set
      - none, changes nothing
@@ -536,17 +617,36 @@ The reasons, read from the RTL:
   the builder leaves it, and the early stages are cleared in ``TB_DIST_START``. Even a stray write
   to the high macro would be rewritten by the ``TB_FIRST`` pass before any lookup.
 
-Mutant 94 does change ``IN_BYTES``. The unit testbench shows it in 6 of the 15 runs, all with
+Mutant 94 changes ``IN_BYTES``. The unit testbench shows it in 6 of the 15 runs, all with
 ``tok_ready`` low on 40 or 60 percent of the cycles: a refused HLIT in a raw body counts 3 bytes
 instead of 1, a cut stored block 4 bytes less. The failing step must be taken in the cycle before
 the token register is held, which here means that the lane's token FIFO is full when the body's
-BEGIN reaches the token register. We tried the 32 bad bodies of at most 256 bytes, each on lane 0
-behind a good body of 571 output bytes with one east credit in ten cycles. The mutant survived, and
-a trace of a scratch copy showed the token FIFO with room (``tok_ready`` high) as each bad body's
-BEGIN passed. The pass cost 133,000 cycles (about 12 s), so it was taken out again with its good
-body. A test for 94
-needs the east credit held back so that the FIFO is full at that BEGIN, with one credit then
-released to let the good body's END in.
+BEGIN reaches the token register. Slow east credit alone (one credit in ten cycles behind a good
+body) left the FIFO with room at every BEGIN and did not catch it.
+
+The test at the end of ``corrupt`` holds lanes 1 to 3 and returns no credit on channel 0, so every
+body opens on lane 0:
+
+- A body of 32 east beats goes first. The lane's 16 internal credits and the channel's 8 let out
+  only part of it, so its terminal beat stays in the lane and keeps one of the lane's two body
+  records.
+- An empty body takes the other record, and two more empty bodies fill the token FIFO behind the
+  BEGIN that waits for a record.
+- The last body starts behind them, so that the lane decoder holds after its first two steps.
+
+While the credit is withheld the bench checks that all five bodies have opened, that the first has
+not ended, that ``CREDITS`` of channel 0 reads zero and that ``STATUS`` shows lane 0 busy. It then
+returns credit at once, checks every byte as usual and compares the last body's ``IN_BYTES`` and
+``OUT_BYTES`` with the model. The last body is ``r6-reserved-type``, ``hlit-287`` and ``hdist-31``
+in turn, whose failing steps are the first, second and third after the start, and then an empty
+stored zlib body. In the lane's sign-off run of route-c each group drained 74 to 77 cycles after
+the release. With mutant 94 on, ``corrupt`` fails on ``hlit-287`` with ``IN_BYTES`` 3 against the
+model's 1.
+
+The test depends on sizes inside the lane that the bench cannot see: the two body records, the 16
+internal credits, the 8 east credits and the depth of the token FIFO. If one of them changes, the
+last body may no longer start behind a full FIFO, and ``corrupt`` would still pass without testing
+the case. None of the checks made while the credit is held shows that the FIFO is full.
 
 Not tested
 ----------
@@ -569,6 +669,9 @@ Not tested
   3.66 against 2.53 to 1.
 - ``hresetn`` during a write is swept over the phases that the drift of ``hclk`` gives in one run,
   and in the middle of a table reload at one point only.
-- ``IN_BYTES`` after a failing step taken in the cycle before the token register is held. The lane
-  decoder's unit testbench, whose ``tok_ready`` is random in every cycle, shows such a step, but the
-  east backpressure of this bench did not bring it about (see Mutants).
+- ``IN_BYTES`` after a failing step taken in the cycle before the token register is held, apart
+  from the four bodies that ``corrupt`` starts under held credit. That test relies on the lane's
+  present sizes (see Mutants).
+- A full token FIFO while a gzip file name or comment is read, or as a gzip member ends (the two
+  unreached branches under Coverage).
+- How much of a body the lane lets out before the body's last beat arrives (see Runs).

@@ -231,7 +231,47 @@ the detailed router's marker count. Area is the standard-cell area that OpenROAD
      - +2.1 (sign-off)
      - 0
      - 1
+   * - route-d
+     - RTL of bbfa70b; first-level tables two keep-outs apart
+     - lane
+     - detailed route and fill, extracted
+     - 53%
+     - -13.4
+     - -61.2
+     - -8.3 (FF)
+     - 0
+     - 0
+   * - route-d
+     - same
+     - lane
+     - post-route repair stopped (DRT-1231 on a pin without access point)
+     - 53%
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+   * - top-a
+     - RTL of bbfa70b; lane views of route-c, scan partition views of route-b; own clock trunks
+     - top
+     - clock tree and repair
+     - cells 21,113 in the channels
+     - +9.2
+     - 0
+     - +4.7 (SS), +6.1 (FF)
+     - not routed
+     - not routed
+   * - top-a
+     - same, east edge channel 20 um
+     - top
+     - global route, stopped in repair
+     - same
+     - -2,778 (before repair)
+     - not read
+     - -1,848.6 (SS, before repair)
+     - 0, by detours round the lanes
+     - not routed
 
-Records: ``route-c`` (the lane routed and signed off) in ``route-c.rst``; ``lane-a`` and ``place-b`` in ``place-b.rst``, ``place-c`` in ``place-c.rst``, ``route-a``
+Records: ``top-a`` (the top's clock trunks, floorplan fixes and global route) in ``top-a.rst``; ``route-d`` (the lane with its tables apart) in ``route-d.rst``; ``route-c`` (the lane routed and signed off) in ``route-c.rst``; ``route-b`` (the scan partition again) in ``route-b.rst``; ``lane-a`` and ``place-b`` in ``place-b.rst``, ``place-c`` in ``place-c.rst``, ``route-a``
 with its sign-off of the scan partition in ``route-a.rst``. ``place-d`` and ``ci`` have no record of their own: they are CI
 builds, and their one new fact is the top's input path from ``eg_credit``, noted in the README. Cell counts are in ``cells.rst``.
