@@ -111,11 +111,19 @@ The top's settings now hold back a tenth, and the clock arrivals on global route
 of their placement estimate at the ends of the spread. The worst setup path left is the reset
 distribution, which repair at global route can buffer.
 
+The global route stage of the last build, with that setting, then gave::
+
+   overflow 0 after 27 extra iterations (5 min 52 s), 365,037 um
+   ss before repair: setup -848.1 ps, hold -1.1 ps
+   ff before repair: setup -375.3 ps, hold -10.8 ps
+   repair: 216 buffers in 101 nets, 77 setup endpoints, 239 hold endpoints (194 hold buffers)
+   cells 21,530 (clock tree 1,690, hold 3,892, other buffers 2,427)
+   ss setup 0.0 ps, ss hold +12.7 ps, ff setup +253.0 ps, ff hold +7.9 ps
+
 Not done
 --------
 
-- Detailed route, post-route repair, GDS and the full sign-off of the top. The global route stage
-  with the new adjustment was started on the last build's clock tree database as this record was
-  written; its result is in the run table if it ended in time.
+- Post-route repair, GDS and the full sign-off of the top. Detailed routing was started on the
+  global route below; its result is in the run table if it ended in time.
 - Buffering of the detoured nets: the repair at placement sees straight wires.
 - Flat timing, the summed IR drop and the scan shift simulation on a routed top.
