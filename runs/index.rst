@@ -280,7 +280,7 @@ the detailed router's marker count. Area is the standard-cell area that OpenROAD
      - 0
      - +12.7 (SS), +7.9 (FF)
      - 0
-     - not routed
+     - 1,934 after two passes of detailed route, which was still running
 
 Records: ``top-a`` (the top's clock trunks, floorplan fixes and global route) in ``top-a.rst``; ``route-d`` (the lane with its tables apart) in ``route-d.rst``; ``route-c`` (the lane routed and signed off) in ``route-c.rst``; ``route-b`` (the scan partition again) in ``route-b.rst``; ``lane-a`` and ``place-b`` in ``place-b.rst``, ``place-c`` in ``place-c.rst``, ``route-a``
 with its sign-off of the scan partition in ``route-a.rst``. ``place-d`` and ``ci`` have no record of their own: they are CI

@@ -123,7 +123,8 @@ The global route stage of the last build, with that setting, then gave::
 Not done
 --------
 
-- Post-route repair, GDS and the full sign-off of the top. Detailed routing was started on the
-  global route below; its result is in the run table if it ended in time.
+- Post-route repair, GDS and the full sign-off of the top. Detailed routing of the last build was
+  started at 20:13 UTC with eight threads and was still running when this record was written: 11,629
+  markers after its first pass and 1,934 after its second, 67 minutes in, with a peak of 8.9 GB.
 - Buffering of the detoured nets: the repair at placement sees straight wires.
 - Flat timing, the summed IR drop and the scan shift simulation on a routed top.
