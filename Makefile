@@ -20,6 +20,7 @@ OPENROAD_PYTHON := openroad -python -no_splash -exit
 STAMP := python3 flow/stamp.py
 CONSTRAINT_CHECK ?= flow/synth/check_constraints.tcl
 BLOCK_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level))
+BLOCK_GDS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds)
 
 .PHONY: all place pictures ci-flow check FORCE
 all: place
@@ -38,6 +39,7 @@ NETLIST_$(1) ?= $(BUILD)/$(1)/synth/synth.v
 SDC_$(1) ?= constraints/$(1).func.sdc
 $(1)_VIEWS := $(if $(filter dse_top,$(1)),$(BLOCK_VIEWS))
 $(1)_VIEW_FILES := $$(foreach view,$$($(1)_VIEWS),$$(view).lef $$(view)_ss.lib $$(view)_ff.lib)
+$(1)_GDS_FILES := $(if $(filter dse_top,$(1)),$(BLOCK_GDS))
 $(1)_THREADS ?= $(THREADS)
 $(1)_ENV := THREADS=$$($(1)_THREADS) LEVEL=$(1) SETTINGS=flow/levels/$(1).tcl NETLIST=$$(NETLIST_$(1)) SDC=$$(SDC_$(1)) \
   CONSTRAINT_CHECK=$$(CONSTRAINT_CHECK) REPORTS=$(BUILD)/$(1)/reports BLOCK_VIEWS="$$($(1)_VIEWS)"
@@ -90,8 +92,8 @@ $(BUILD)/$(1)/final.inputs: FORCE $(BUILD)/$(1)/grt.odb
 $(BUILD)/$(1)/repair.inputs: FORCE $(BUILD)/$(1)/final.odb
 	@$$(STAMP) $$@ flow/repair.tcl flow/reports.tcl flow/liberty.tcl flow/levels/$(1).tcl@PLACEMENT \
 	  'flow/levels/$(1).tcl@DETAILED ROUTE' $$(SDC_$(1)) $$($(1)_VIEW_FILES) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef
-$(BUILD)/$(1)/gds.inputs: FORCE $(BUILD)/$(1)/repair.odb
-	@$$(STAMP) $$@ flow/gds.py $(BUILD)/$(1)/repair.odb
+$(BUILD)/$(1)/gds.inputs: FORCE $(BUILD)/$(1)/repair.odb $$($(1)_GDS_FILES)
+	@$$(STAMP) $$@ flow/gds.py $(BUILD)/$(1)/repair.odb $$($(1)_VIEW_FILES) $$($(1)_GDS_FILES)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.inputs
 	$$(call openroad,$(1),cts,cts.tcl,place)
@@ -104,6 +106,7 @@ $(BUILD)/$(1)/repair.odb: $(BUILD)/$(1)/repair.inputs
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.inputs
 	@echo "$(1): gds"
 	@env LEVEL=$(1) INPUT=$(BUILD)/$(1)/repair.odb OUTPUT=$(BUILD)/$(1)/final.gds \
+	  BLOCK_VIEWS="$$($(1)_VIEWS)" BLOCK_GDS="$$($(1)_GDS_FILES)" \
 	  $$(OPENROAD_PYTHON) flow/gds.py > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 	@grep -h '^gds' $(BUILD)/$(1)/logs/gds.log || true
 
@@ -192,9 +195,21 @@ cts: $(foreach level,$(PARTITIONS),cts-$(level))
 route: $(foreach level,$(PARTITIONS),route-$(level))
 gds: $(foreach level,$(PARTITIONS),gds-$(level))
 views: $(foreach view,$(BLOCK_VIEWS),$(view).lef $(view)_ss.lib $(view)_tt.lib $(view)_ff.lib)
-signoff: $(foreach level,$(LEVELS),signoff-$(level))
+# Every level's run and the own checks are made, whatever fails first, and the target fails if any of them did.
+signoff:
+	@status=0; \
+	for target in $(foreach level,$(LEVELS),signoff-$(level)) scan-flush flat-timing xprop measure; do \
+	  $(MAKE) --no-print-directory $$target SCAN_STAGE=repair || status=1; \
+	done; \
+	exit $$status
 check: $(foreach level,$(LEVELS),check-$(level))
 pictures: $(foreach level,$(LEVELS),picture-$(level))
+
+# BUMP ARRAY
+# The top's power.sources, written from its grid and committed with the configuration.
+.PHONY: bumps
+bumps: $(BUILD)/dse_top/power.odb
+	@env INPUT=$< OUTPUT=signoff/dse_top.bumps.toml $(OPENROAD_PYTHON) flow/bumps.py 2>&1 | grep '^bumps'
 
 # OWN CHECKS
 # The scan shift simulation flushes every chain of a level's database (SCAN_STAGE), the partitions' own netlists

@@ -117,6 +117,32 @@ cells (12,911 instances, 2,658 um2) fill about 8% of the 33,900 um2 of channels.
      - y 0 to 12
      - AHB-Lite slave and ``hclk`` registers, next to the bus pins
 
+Power grid and bumps
+--------------------
+
+Each partition brings its grid to M6 pins: M5 and M6 straps at a 5.4 um pitch over M1 and M2
+followpins, and SRAM grids joined to M5. The top adds M7 straps at 10.8 um over the partitions and
+the channels, and M8 (horizontal) and M9 (vertical) straps of 1.6 um, VDD and VSS 1.6 um apart, at
+a pitch of 21.6 um for each rail. The M9 straps are the top's supply pins.
+
+The chip feeds this grid from its bump array, which ``power.sources`` stands for in the top's
+sign-off configuration. We sized the array from the densest column. The scan partition draws
+62.0 mW on 25,454 um2 in run route-b, 2.4 W/mm2, against 1.3 W/mm2 in a lane (47.7 mW on
+36,723 um2, run route-c). The top's own logic is spread along the channels and adds little
+density.
+
+- Each rail's bumps stand on a 43.2 um square grid, which is two M9 strap pitches, so every bump
+  sits over one strap of its own rail. The VSS grid is offset by 21.6 um in x and y, so the
+  array is staggered with 30.5 um between neighbouring bumps.
+- One bump then serves 1,866 um2 per rail, about 4.6 mW in the scan column and 2.5 mW in a lane.
+- A bump pad is 16 um square. Sign-off feeds each bump at five points 4 um apart along the strap
+  under its pad, since a single point overstates the drop in the thin M9.
+- The top has 105 bumps per rail. ``flow/bumps.py`` writes their feed points from the top's power
+  grid database into ``signoff/dse_top.bumps.toml``.
+
+A wider array was not chosen, because the drop grows with the square of the pitch and the scan
+column already has twice the lane's density.
+
 Port budgets
 ------------
 

@@ -30,7 +30,8 @@ macros = sorted(name for name in masters if name.startswith('fakeram'))
 options.lefdef_config.lef_files = (
     [os.path.join(lef_dir, 'asap7_tech_1x_201209.lef')]
     + [os.path.join(lef_dir, 'asap7sc7p5t_28_%s_1x_220121a.lef' % vt) for vt in ('R', 'L', 'SL')]
-    + [os.path.join(lef_dir, name + '.lef') for name in macros])
+    + [os.path.join(lef_dir, name + '.lef') for name in macros]
+    + [os.path.abspath(view + '.lef') for view in os.environ.get('BLOCK_VIEWS', '').split()])
 
 # MERGE
 layout = kdb.Layout()
@@ -41,6 +42,15 @@ for cell in layout.each_cell():
         cell.clear()
 for vt in ('R', 'L', 'SL'):
     layout.read(os.path.join(platform, 'gds', 'asap7sc7p5t_28_%s_220121a.gds' % vt))
+
+# HARDENED BLOCKS
+# A block's GDS brings its own copies of the standard cells, which replace the kit's identical ones rather than
+# adding their shapes a second time.
+block_options = kdb.LoadLayoutOptions()
+block_options.cell_conflict_resolution = kdb.LoadLayoutOptions.OverwriteCell
+for block_gds in os.environ.get('BLOCK_GDS', '').split():
+    layout.read(block_gds, block_options)
+    print('gds: merged %s' % block_gds)
 
 merged = kdb.Layout()
 merged.dbu = layout.dbu

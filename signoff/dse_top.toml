@@ -1,4 +1,5 @@
-include = "signoff/dse_top.limits.toml"
+# The bump array is written by flow/bumps.py.
+include = ["signoff/dse_top.limits.toml", "signoff/dse_top.bumps.toml"]
 design = "design.json"
 
 # The build folder can be moved by -D build=FOLDER.
@@ -39,12 +40,14 @@ output_ns = [0.0, 0.625]
 name = "dse_lane"
 lef = "$build/dse_lane/abstract/dse_lane.lef"
 gds = "$build/dse_lane/final.gds"
+report = "$build/dse_lane/signoff/report.json"
 lib = { slow = "$build/dse_lane/abstract/dse_lane_ss.lib", typical = "$build/dse_lane/abstract/dse_lane_tt.lib", fast = "$build/dse_lane/abstract/dse_lane_ff.lib" }
 
 [[macro]]
 name = "dse_scan"
 lef = "$build/dse_scan/abstract/dse_scan.lef"
 gds = "$build/dse_scan/final.gds"
+report = "$build/dse_scan/signoff/report.json"
 lib = { slow = "$build/dse_scan/abstract/dse_scan_ss.lib", typical = "$build/dse_scan/abstract/dse_scan_tt.lib", fast = "$build/dse_scan/abstract/dse_scan_ff.lib" }
 
 # MACROS INSIDE THE BLOCKS
