@@ -35,10 +35,34 @@ the new cells with the one-site padding of the earlier stages as well (169 nets)
 out again, so ``flow/repair.tcl`` is as in route-c. The pin belongs to a flop that the repair did not
 touch, on the scan enable tree, which ``repair_design`` rebuffers.
 
+Repair after DRT-1231
+---------------------
+
+The router's trouble was the pin, not the repaired nets. The repair stage now catches the error,
+reads the pin from the router's message, takes the wires off every net with a pin within 2 um of
+that cell (the guides stay) and starts the detailed route again in the same session. On route-d's
+routed database (``make BUILD=... dse_lane_THREADS=6 repair-dse_lane``, RTL of bbfa70b)::
+
+   ss before repair: setup -13.4 ps, hold 18.6 ps
+   ff before repair: setup 217.1 ps, hold -8.3 ps
+   [INFO RSZ-0038] Inserted 11 buffers in 25 nets.
+   [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
+   [INFO RSZ-0032] Inserted 13 hold buffers.
+   post-route repair: 73 nets routed again
+   [ERROR DRT-1231] Pin u_front.u_lengths.lengths\[50\]_reg/SE does not have access point
+   post-route repair: no access point at u_front.u_lengths.lengths\[50\]_reg/SE, 166 nets near it routed again
+   drc violations 0
+   cells 40490 (clock tree 950, hold 4414, other buffers 3005), taps 4703, fill 505327
+   ss  setup  worst slack       0.3 ps
+   ff  hold   worst slack       2.1 ps
+
+The second route went 1,212, 533 and on to 0 markers. The stage took 107 minutes on six threads,
+with a peak of 21 GB, most of it in the second route's first pass, which covers the whole block.
+The lane's GDS, views (one corner a session) and sign-off were then made from this database, and
+it replaces route-c as the lane that the top uses.
+
 Not done
 --------
 
-- The repaired database, GDS, views and a sign-off run of route-d. The lane's sign-off figures stay
-  those of route-c, and so does the top's view of the lane.
-- A next attempt would route again every net with a pin within a few microns of that flop, or keep
-  the scan enable tree out of the repair.
+- Why the pin lost its access. The flop was not moved, and its neighbours' wires were the only
+  change that the second route removed.
