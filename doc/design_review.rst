@@ -93,8 +93,10 @@ the current design, from the bench run of commit d1a604e (all nine runs pass).
      - Sign-off adds 1.72 mW per 256x128 and 0.22 mW per 256x64 to the Liberty figure; the drop is
        split 2.5% at the top and 0.5% per partition.
      - ``signoff`` ir at each level and the project's script that sums the levels' drops (from the
-       routed design)
-     - open (not routed yet)
+       routed design); the bump array that stands for the chip's supply is derived in the budgets
+       notes (section "Power grid and bumps")
+     - open: lane 0.534% (route-d), scan partition 0.80% (route-b), top 16.8% on VSS at one
+       channel rail (top-a), so the sum fails
    * - R10
      - Areas assumed placed cells while ``ROB_DEPTH`` was to be set on a synthesized count, about 17%
        lower.
@@ -102,7 +104,9 @@ the current design, from the bench run of commit d1a604e (all nine runs pass).
      - The count is the synthesized logic (buffers and ties aside, lanes counted four times); the
        placed count after tree and repair is reported beside it.
      - Cell-count table in runs/ at first synthesis and after the clock tree
-     - open: synthesized counts are in runs/; placed counts after the tree are not measured yet
+     - closed: runs/cells.rst gives the synthesized logic cells and, beside them, the placed cells
+       after tree and repair (lane 40,490 in route-d, scan partition 6,514 in route-b, top 21,530
+       in top-a)
    * - R11
      - The largest legal code sets need 340 second-level literal/length entries and 592 distance
        entries, which fit one 256x64 only at 16 bits an entry.

@@ -50,8 +50,50 @@ and Adler-32 trailer checks and the 64-bit bit window come to about 21,500 cells
 adds about 10,500. The scan partition is far below its estimate, since its automata are mostly macros
 and the state loop is a 16:1 select of 16-bit entries. Nothing was added or removed to move the total.
 
-After the clock tree and repair (run route-a), the stage reports count every instance but taps and
-fill. These come from older netlists than the table above:
+After the clock tree, global route and post-route repair, the stage reports count every instance
+but taps and fill, buffers included. These are the netlists of the table above (RTL of bbfa70b):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run and stage
+     - Synthesized logic cells
+     - Placed cells
+     - Clock buffers
+     - Hold buffers
+     - Other buffers
+   * - lane (each of four)
+     - route-d, post-route repair
+     - 32,103
+     - 40,490
+     - 950
+     - 4,414
+     - 3,005
+   * - scan partition
+     - route-b, post-route repair
+     - 4,290
+     - 6,514
+     - 204
+     - 935
+     - 1,065
+   * - top, its own
+     - top-a, detailed route
+     - 13,516
+     - 21,530
+     - 1,690
+     - 3,892
+     - 2,427
+   * - total
+     -
+     - 146,218
+     - 190,004
+     -
+     -
+     -
+
+The placed total is 30% over the synthesized one. Hold buffers are the largest part of the growth at
+every level. The earlier counts, from older netlists than the table above (run route-a), were:
 
 .. list-table::
    :header-rows: 1
@@ -77,4 +119,4 @@ fill. These come from older netlists than the table above:
 
 The lane's hold buffers are about 11% of its cells, mostly on the history banks' inputs and on scan
 paths into the reorder buffer's gated flops. Buffers added by ``repair_clock_nets`` are not named as
-clock buffers, so the clock-buffer figures leave them out. The top has not been through its tree.
+clock buffers, so the clock-buffer figures leave them out.

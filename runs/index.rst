@@ -242,15 +242,26 @@ the detailed router's marker count. Area is the standard-cell area that OpenROAD
      - 0
      - 0
    * - route-d
-     - same
+     - same; repair routes again after DRT-1231
      - lane
-     - post-route repair stopped (DRT-1231 on a pin without access point)
-     - 53%
-     - not read
-     - not read
-     - not read
+     - post-route repair, GDS, views and a full sign-off run (SIGNOFF FAIL: clocks, and routing on a
+       stale pending row; open: ir, electrical, record)
+     - 53.3%
+     - +0.3 (sign-off)
      - 0
-     - not routed
+     - +2.1 (sign-off, FF)
+     - 0
+     - 0
+   * - route-b
+     - same as route-b above, signed off again
+     - scan partition
+     - full sign-off run on the same database and GDS (SIGNOFF OPEN: ir, record)
+     - 54.2%
+     - +130.1 (sign-off)
+     - 0
+     - +1.4 (sign-off, FF)
+     - 0
+     - 0
    * - top-a
      - RTL of bbfa70b; lane views of route-c, scan partition views of route-b; own clock trunks
      - top
@@ -280,8 +291,39 @@ the detailed router's marker count. Area is the standard-cell area that OpenROAD
      - 0
      - +12.7 (SS), +7.9 (FF)
      - 0
-     - 1,934 after two passes of detailed route, which was still running
+     - 1,934 after two passes of detailed route; that route was ended by the session's stop
+   * - top-a
+     - same, detailed route started again from the global route database
+     - top
+     - detailed route and fill, extracted
+     - cells 21,530 in the channels
+     - -53.2
+     - -1,655.1
+     - +19.4 (SS), -8.5 (FF)
+     - 0
+     - 0
+   * - top-a
+     - same, GDS with route-d and route-b merged, views of route-d
+     - top
+     - full sign-off run on the routed database before repair (SIGNOFF FAIL: structure, electrical,
+       slack, clocks, macros, ir, levels, record; open: goals)
+     - cells 21,530 in the channels
+     - -53.2 (sign-off)
+     - -1,647
+     - -8.5 (sign-off, FF)
+     - 0
+     - 0 router markers; no judged DRC marker in 436 of 2,178 windows
+   * - flat
+     - top-a, route-d and route-b sign-off outputs
+     - all levels, flat
+     - ``make flat-timing``, func and shift at SS and FF
+     -
+     - -163.0
+     - -16,367.0
+     - -43.3 (FF)
+     -
+     -
 
-Records: ``top-a`` (the top's clock trunks, floorplan fixes and global route) in ``top-a.rst``; ``route-d`` (the lane with its tables apart) in ``route-d.rst``; ``route-c`` (the lane routed and signed off) in ``route-c.rst``; ``route-b`` (the scan partition again) in ``route-b.rst``; ``lane-a`` and ``place-b`` in ``place-b.rst``, ``place-c`` in ``place-c.rst``, ``route-a``
+Records: ``top-a`` (the top's clock trunks, floorplan fixes, routes, sign-off and flat timing) in ``top-a.rst``; ``route-d`` (the lane with its tables apart) in ``route-d.rst``; ``route-c`` (the lane routed and signed off) in ``route-c.rst``; ``route-b`` (the scan partition again) in ``route-b.rst``; ``lane-a`` and ``place-b`` in ``place-b.rst``, ``place-c`` in ``place-c.rst``, ``route-a``
 with its sign-off of the scan partition in ``route-a.rst``. ``place-d`` and ``ci`` have no record of their own: they are CI
 builds, and their one new fact is the top's input path from ``eg_credit``, noted in the README. Cell counts are in ``cells.rst``.

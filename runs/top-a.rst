@@ -120,11 +120,124 @@ The global route stage of the last build, with that setting, then gave::
    cells 21,530 (clock tree 1,690, hold 3,892, other buffers 2,427)
    ss setup 0.0 ps, ss hold +12.7 ps, ff setup +253.0 ps, ff hold +7.9 ps
 
+Detailed route
+--------------
+
+The detailed route that was running when the last record was written ended with the session. It was
+started again on the same global route database, with the lane views of route-c and eight threads
+(``make BUILD=... dse_top_THREADS=8 route-dse_top``). The router went 8,431, 1,502, 1,073, 44 and 0
+markers in 113 minutes, with a peak of 8.7 GB. After fill and extraction::
+
+   drc violations 0
+   cells 21530 (clock tree 1690, hold 3892, other buffers 2427), taps 10307, fill 962586
+   ss  setup  worst slack     -53.2 ps   total negative slack     -1655.1 ps
+   ss  hold   worst slack      19.4 ps
+   ff  hold   worst slack      -8.5 ps   total negative slack       -68.9 ps
+
+The setup misses are the credit counter of the egress to the east data registers
+(``credits[8]_reg`` to ``eg_data[40]_reg``, -53.2 ps) and the core reset to the register file
+(``top_rst_n_reg`` to ``u_core_regs.failed_q[2]_reg``, -51.4 ps). Both were met at global route, so
+the extracted wires of the east channel and of the reset are slower than the router's estimate.
+
+Post-route repair
+-----------------
+
+The repair stage ran on the routed database with the views of route-d, the lane that is now signed
+off. The resizer met setup by its estimate and added hold buffers::
+
+   ss before repair: setup -53.2 ps, hold 19.4 ps
+   ff before repair: setup 238.7 ps, hold -8.5 ps
+   [INFO RSZ-0038] Inserted 44 buffers in 65 nets.
+   final |  0 | 23 | 0 | 0 | 1 | +0.0% | 1.712 | ...
+   [INFO RSZ-0032] Inserted 28 hold buffers.
+   post-route repair: 186 nets routed again
+
+Its detailed route reached 681 markers after the second pass, and then stopped on a pin without
+access point, at a flop of the dispatcher's lane buffer that the repair had not touched::
+
+   [ERROR DRT-1231] Pin u_dispatch.g_lane\[3\].u_buffer.entry\[113\]_reg/SE does not have access point
+   post-route repair: no access point at u_dispatch.g_lane\[3\].u_buffer.entry\[113\]_reg/SE, 162 nets near it routed again
+
+Unlike the lane, where the error came in the first pass, here it came only after the second
+pass, and the second route starts again from its first pass. That route went 3,872, 1,400 and
+1,353 markers in its first three passes and was stopped then, to give its cores to the sign-off
+run's DRC. The GDS and the sign-off run below were therefore made from the routed database before
+repair, so the top's timing misses above stand in sign-off.
+
+Sign-off
+--------
+
+The GDS was streamed from the routed database with the GDS of route-d (lane) and route-b (scan
+partition) merged in, 169 cells. ``signoff run signoff/dse_top.toml -j 8`` then ran on a build
+folder that holds that database and GDS, route-d's views, GDS and sign-off report, and route-b's.
+The bump array of ``signoff/dse_top.bumps.toml`` stood for the chip's supply. Its failures::
+
+   FAIL  structure    5 of 6 items passed
+         fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": htrans[0]
+   FAIL  electrical   1 of 13 items passed
+         fail slew/func/SS: 100 pins over; worst u_egress.g_channel[2].u_channel.entry[215]_reg/SI 0.4615 ns
+         fail capacitance/func/SS: 3 pins over; worst _17701_/Y 24.36 fF (at most 23.04)
+   FAIL  slack        33 of 36 items passed
+         fail setup/func/SS: -0.053222 ns, credits[8]_reg/QN to eg_data[40]_reg/D; 51 of 11489 endpoints miss
+         fail hold/func/FF: -0.008494 ns, link_data[71]_reg/QN to u_dispatch.g_lane[0].u_buffer.entry[258]_reg/SI
+   FAIL  clocks       11 of 16 items passed
+         fail port_skew/func/SS/clk: 0.07635 ns (at most 0.0625), u_dispatch.skid[0]_reg/CLK at 0.7191, mean 0.6428
+         fail slew/func/TT: 117.93 ps (at most 60), u_dispatch.g_lane[0].u_buffer.beat[148]_reg/CLK; 154 of 5502 pins over
+   FAIL  macros       10 of 11 items passed
+         fail lef/dse_lane: 12 differences from the LEF that the layout was made with
+   FAIL  ir           1 of 2 items passed
+         fail drop/VSS: 16.802 % (at most 2.5), 118 mV at wire4840 (424.872, 166.32)
+   FAIL  levels       0 of 2 items passed
+         fail dse_lane: no run of its own has judged this GDS; see 'signoff help levels'
+         fail dse_scan: build/rel/dse_scan/signoff/report.json says OPEN
+   PASS  drc          3 of 3 items passed, 4447 s
+         note: the deck ran on 436 of the die's 2178 windows; --seed draws others
+   PASS  lvs          7 of 7 items passed, 1696 s
+   SIGNOFF FAIL dse_top (not signed off): 21 passed; failed: structure, macros, ir, slack, clocks,
+   electrical, levels, record; open: goals; not applicable: frozen, antenna, rebuilt, faults
+
+The run took 74 minutes, DRC being the last to end. VDD dropped 2.389% at the scan partition's
+pins (16.7 mV), within the top's 2.5%. The top's chains, with the partitions' netlists under them,
+were flushed on this database: 29,708 flops on 26 chains, SCAN FLUSH PASS.
+
+The slack and electrical misses are those that the unfinished repair stage had fixed by its own
+estimate. ``htrans[0]`` is now listed under ``[[allow]]``, since the slave takes a transfer on
+``htrans[1]`` alone, and ``--only structure`` passes. The lane LEF differs because the top was
+placed and routed with route-c's lane views and signed off with route-d's. Their pins agree, and
+only the obstructions differ.
+
+Every VSS node over 2.5% lies on one M1 rail, at y 166.32 um, the top edge of the central
+channel's last row. A scratch session on the top's power grid database found that rail running
+from x 1.08 to 547.2 um with its vias up (M2 to M5) only in the vertical channels: the rail lies
+under the north lanes' 1 um keep-out, where the top has no M5 strap. The worst node is midway
+between two channels, at x 424.9 um. VDD, whose rail at the channel's edge is the other one, passes.
+
+Flat timing
+-----------
+
+``make flat-timing`` read the sign-off outputs of this run, route-d and route-b (final netlists and
+extracted parasitics of every level, each lane's read with its instance path), one OpenSTA session
+for each mode and corner::
+
+   flat func SS: setup worst  -163.0 ps  TNS -16367.0 ps  violating endpoints 252
+   flat func SS: hold  worst   -35.2 ps  TNS  -2627.1 ps  violating endpoints 138
+   flat func FF: hold  worst   -43.3 ps  TNS  -7099.3 ps  violating endpoints 311
+   flat shift SS: hold worst   -35.2 ps, flat shift FF: hold worst -43.3 ps; setup met in shift
+   worst setup across a boundary: -31.1 ps, scan_in[13] -> u_lane2/u_front.literal_deltas[147]_reg/SI
+   worst hold across a boundary (FF): -32.8 ps, lane_rst_n[0]_reg/QN -> u_lane0/front_rst_n_reg/D
+
+The worst setup path starts at ``eg_credit[2]`` and ends at the credit counters and the east data
+registers, the same logic that misses by 53.2 ps from ``credits[8]_reg`` in the top's own run. The
+worst hold paths end at the east output ports (``eg_match``, ``eg_tag``), which the top's own run
+passes under its port budgets; the two were not reconciled. The hold misses from the top's lane
+reset and link registers into the lanes are not seen by the top's own run, which times the lanes
+through their views; why the views' hold checks are looser was not analysed.
+
 Not done
 --------
 
-- Post-route repair, GDS and the full sign-off of the top. Detailed routing of the last build was
-  started at 20:13 UTC with eight threads and was still running when this record was written: 11,629
-  markers after its first pass and 1,934 after its second, 67 minutes in, with a peak of 8.9 GB.
 - Buffering of the detoured nets: the repair at placement sees straight wires.
-- Flat timing, the summed IR drop and the scan shift simulation on a routed top.
+- Post-route repair of the top to its end, and a sign-off run on its database.
+- A top rebuilt from its floorplan with route-d's views, which would give the LEF that sign-off
+  compares against.
+- The channel rail's vias, and the reconciliation of flat output hold with the port budgets.

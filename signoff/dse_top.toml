@@ -2,6 +2,9 @@
 include = ["signoff/dse_top.limits.toml", "signoff/dse_top.bumps.toml"]
 design = "design.json"
 
+# The merged GDS holds the four lanes and the scan partition, so the tools get three times their time-outs.
+patience = 3
+
 # The build folder can be moved by -D build=FOLDER.
 [vars]
 build = "build"
@@ -62,6 +65,12 @@ model = ["rtl/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.sv"]
+
+# AHB TRANSFER TYPE
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave takes a transfer when htrans[1] is high (NONSEQ or SEQ), and IDLE and BUSY both carry no transfer, so the low bit decides nothing"
 
 # SCAN
 [[inserted]]
