@@ -24,3 +24,7 @@ uncertainty_ns = [0.010, 0.040]
 [power.macro_mw]
 fakeram_256x128 = 1.72
 fakeram_256x64 = 0.22
+
+[[goal]]
+figure = "die_area_um2"
+max = 36750.0

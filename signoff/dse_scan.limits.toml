@@ -23,3 +23,7 @@ uncertainty_ns = [0.010, 0.040]
 
 [power.macro_mw]
 fakeram_256x128 = 1.72
+
+[[goal]]
+figure = "die_area_um2"
+max = 25480.0

@@ -39,6 +39,11 @@ modes = ["func"]
 output_ns = [0.0, 0.625]
 
 [[timing.port]]
+name = ["in_room*", "in_open", "in_lane*"]
+modes = ["func"]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
 name = ["in_*"]
 modes = ["func"]
 input_ns = [0.0, 0.560]
@@ -73,3 +78,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_bytes_per_cycle"
 min = 8.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 208400.0

@@ -31,13 +31,6 @@ modes = ["func"]
 input_ns = [0.0, 0.25]
 output_ns = [0.0, 0.25]
 
-# WEST PACING OUTPUTS
-# in_room, in_open and in_lane answer the source as in_ready does, so they take its output budget.
-[[timing.port]]
-name = ["in_room*", "in_open", "in_lane*"]
-modes = ["func"]
-output_ns = [0.0, 0.625]
-
 # HARDENED BLOCKS
 [[macro]]
 name = "dse_lane"
