@@ -22,13 +22,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # RESET
+# The top's reset and link registers are clocked ahead of the lane's mean arrival: flat timing read hold at -32.8 ps
+# (FF) into lanes 0 and 1 where the lane's own run passed. So these inputs may change 50 ps before the mean.
+set early_top -50
 set_input_delay {*}$outside -max 750 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $early_top [get_ports rst_n]
 
 # INPUT LINK
 set link_in [get_ports {in_valid in_data* in_keep* in_first in_last in_format* in_tag*}]
 set_input_delay {*}$outside -max 750 $link_in
-set_input_delay {*}$outside -min 0 $link_in
+set_input_delay {*}$outside -min $early_top $link_in
 set_output_delay {*}$outside -max 750 [get_ports in_ready]
 set_output_delay {*}$outside -min 0 [get_ports in_ready]
 

@@ -166,7 +166,7 @@ foreach scene [string tolower $corners] {
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

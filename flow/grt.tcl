@@ -37,7 +37,7 @@ foreach scene [string tolower $corners] {
   puts [format "%s before repair: setup %.1f ps, hold %.1f ps" $scene \
     [sta::worst_slack -scene $scene -max] [sta::worst_slack -scene $scene -min]]
 }
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -39,7 +39,7 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L -separation 2
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H -separation 2
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 
 # DETAILED PLACEMENT
 set_placement_padding -global -left $cell_padding -right $cell_padding

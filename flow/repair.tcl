@@ -49,7 +49,7 @@ if {$misses} {
   global_route -start_incremental
   # Hold buffers added after the last slew repair can overload a driver, so slew and capacitance are repaired again
   # on the extracted wires.
-  repair_design
+  repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $repair_passes
   repair_timing -hold -hold_margin $post_route_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
 

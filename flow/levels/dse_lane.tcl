@@ -31,6 +31,10 @@ set pin_layer_vertical M5
 # POWER
 set tap_distance 25
 set power_pin_layer M6
+# The worst drop of route-d lay on the top rows in the channels between SRAMs, where the SRAM clock buffers and
+# their wire repeaters sit. A rail reaches M5 only through a via stack (V2, V3 and V4, about 46 ohm) every 5.4 um, so
+# at 2.7 um each rail segment has twice the stacks and each SRAM M4 pin twice the V4 cuts.
+set m5_strap_pitch 2.7 ;# um
 
 # PLACEMENT
 set signal_layers M2-M6
@@ -43,6 +47,10 @@ set repair_passes 100
 set utilization_target 52
 set utilization_tolerance 2
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Sign-off read 23 pins up to 378 ps over the 320 ps slew limit on the lane after the flow's own repair had cleared
+# them, and capacitance 6% over on the top, so the electrical repair keeps this much in hand.
+set slew_margin 20 ;# percent
+set capacitance_margin 10 ;# percent
 
 # CLOCK TREE
 # Clock wires are estimated on M5, the middle clock layer, rather than by the platform's average. Buffers and flops
@@ -67,3 +75,6 @@ set congestion_iterations 100
 set route_iterations 24
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+# Hold reads a few picoseconds worse in flat timing than in the partition's own run, and sign-off 0.4 ps below the
+# flow, so the routed partition is repaired to this much.
+set post_route_hold_margin 8

@@ -35,6 +35,9 @@ set pin_layer_vertical M5
 # POWER
 set tap_distance 25
 set power_pin_layer M6
+# The drop (route-b) peaked at the class maps, whose M4 pins meet an M5 strap only every 5.4 um, so the straps are
+# twice as dense.
+set m5_strap_pitch 2.7 ;# um
 
 # PLACEMENT
 set signal_layers M2-M6
@@ -47,6 +50,10 @@ set repair_passes 100
 set utilization_target 54
 set utilization_tolerance 2
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Sign-off read 23 pins up to 378 ps over the 320 ps slew limit on the lane after the flow's own repair had cleared
+# them, and capacitance 6% over on the top, so the electrical repair keeps this much in hand.
+set slew_margin 20 ;# percent
+set capacitance_margin 10 ;# percent
 
 # CLOCK TREE
 # Clock wires are estimated on M5, the middle clock layer, rather than by the platform's average. Buffers and flops
@@ -70,3 +77,6 @@ set congestion_iterations 100
 set route_iterations 24
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+# Hold reads a few picoseconds worse in flat timing than in the partition's own run, and sign-off 0.4 ps below the
+# flow, so the routed partition is repaired to this much.
+set post_route_hold_margin 8

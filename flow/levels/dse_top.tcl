@@ -40,6 +40,7 @@ set pin_layer_vertical M5
 # POWER
 set tap_distance 25
 set power_pin_layer M9
+set m5_strap_pitch 5.4 ;# um
 
 # PLACEMENT
 set column_east_cells {u_egress.* eg_* credits*} ;# egress registers, kept east of the scan column
@@ -53,6 +54,10 @@ set repair_passes 100
 set utilization_target 0
 set utilization_tolerance 0
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Sign-off read 23 pins up to 378 ps over the 320 ps slew limit on the lane after the flow's own repair had cleared
+# them, and capacitance 6% over on the top, so the electrical repair keeps this much in hand.
+set slew_margin 20 ;# percent
+set capacitance_margin 10 ;# percent
 
 # CLOCK TREE
 # Clock wires are estimated on M5 and routed on M4 to M7 in the channels. The top's sinks lie along channels up to
