@@ -24,7 +24,7 @@ if {[file exists $level_steps]} {
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the flops. Their clock pins
-# come off the net here and get a buffer beside a leaf of the register tree afterwards.
+# come off the net here and get a buffer of their own on the finished tree afterwards.
 set sram_pins [list]
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} {
@@ -49,34 +49,16 @@ if {[info exists ::clock_tree_nets]} {
 }
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load {*}$tree_nets
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  {*}$tree_nets
 
-# SRAMS ON THE REGISTER TREE
-# Each SRAM gets a buffer in parallel with the nearest leaf buffer, fed from the same net, so that its clock pin sees
-# a flop's latency and the leaf's flops keep theirs. The tree's buffers are named clkbuf_* and, where the builder
-# delays a branch to balance it, delaybuf_*.
-proc clock_leaves {net {depth 0}} {
-  set leaves [list]
-  set branches 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[regexp {^(clkbuf|delaybuf)} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]] && $depth < 32} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend leaves {*}[clock_leaves [$output getNet] [expr {$depth + 1}]]
-          incr branches
-        }
-      }
-    }
-  }
-  if {!$branches} {
-    lappend leaves $net
-  }
-  return $leaves
-}
+# CONSTRAINTS WITH THE TREE
+# The port budgets count from the registers' mean clock arrival once the tree is built, so the constraints are read
+# again now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -87,55 +69,160 @@ proc net_driver {net} {
   return NULL
 }
 
-set leaf_drivers [dict create]
-foreach item $sram_pins {
-  set net_name [lindex $item 1]
-  if {[dict exists $leaf_drivers $net_name]} {
-    continue
-  }
-  set drivers [list]
-  foreach leaf [clock_leaves [$block findNet $net_name]] {
-    set driver [net_driver $leaf]
-    if {$driver ne "NULL" && [regexp {^(clkbuf|delaybuf)} [[$driver getInst] getName]]} {
-      lappend drivers $driver
-    }
-  }
-  if {![llength $drivers]} {
-    error "no leaf of the tree on $net_name"
-  }
-  dict set leaf_drivers $net_name $drivers
+proc pin_arrival {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
 }
 
+# A register is gated when a clock gate lies between it and the clock port.
+set gated_nets [dict create]
+proc gated_net {net} {
+  global gated_nets
+  set name [$net getName]
+  if {![dict exists $gated_nets $name]} {
+    set gated 0
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set gated 1
+      } elseif {[$inst findITerm A] ne "NULL" && [[$inst findITerm A] getNet] ne "NULL"} {
+        set gated [gated_net [[$inst findITerm A] getNet]]
+      }
+    }
+    dict set gated_nets $name $gated
+  }
+  return [dict get $gated_nets $name]
+}
+
+proc register_means {} {
+  global block
+  set sums {0 0 0 0}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]] || [string match fakeram* [$master getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set gated [gated_net [$clock getNet]]
+    lset sums [expr {2 * $gated}] [expr {[lindex $sums [expr {2 * $gated}]] + [pin_arrival $inst CLK]}]
+    lset sums [expr {2 * $gated + 1}] [expr {[lindex $sums [expr {2 * $gated + 1}]] + 1}]
+  }
+  lassign $sums ungated_sum ungated_count gated_sum gated_count
+  set ungated [expr {$ungated_count ? $ungated_sum / $ungated_count : 0}]
+  set gated [expr {$gated_count ? $gated_sum / $gated_count : $ungated}]
+  set all [expr {($ungated_sum + $gated_sum) / max(1, $ungated_count + $gated_count)}]
+  return [list $ungated $gated $all]
+}
+
+# TRUNK BALANCE
+# The builder delays the register tree's trunk to meet the clock gates' subtrees, and overshoots: after the tree, the
+# ungated registers sat 46 ps behind the gated ones. Delay buffers on that trunk are removed while the gap exceeds
+# half of the buffer's own delay.
+set register_root [$block findNet clk_regs]
+while {$register_root ne "NULL"} {
+  lassign [register_means] ungated gated all
+  puts [format "clock balance: ungated registers %.1f ps, gated %.1f ps" $ungated $gated]
+  set trunk NULL
+  set driver [net_driver $register_root]
+  while {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match delaybuf* [$inst getName]]} {
+      set trunk $inst
+      break
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set driver [net_driver [$input getNet]]
+  }
+  if {$trunk eq "NULL"} {
+    break
+  }
+  set delay [expr {[pin_arrival $trunk Y] - [pin_arrival $trunk A]}]
+  if {$ungated - $gated < 0.5 * $delay} {
+    break
+  }
+  set feed [[$trunk findITerm A] getNet]
+  set drained [[$trunk findITerm Y] getNet]
+  foreach iterm [$drained getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+  }
+  puts [format "clock balance: %s removed from the register trunk (%.1f ps)" [$trunk getName] $delay]
+  odb::dbInst_destroy $trunk
+  odb::dbNet_destroy $drained
+  estimate_parasitics -placement
+}
+
+# SRAMS ON THE TREE
+# Each SRAM gets a buffer of its own, fed from the ungated tree net whose arrival, plus the buffer and the wire to the
+# SRAM, comes nearest the registers' mean. Every 30 um of that wire later gets a buffer of its own (long clock wires
+# below), so the estimate counts one stage delay for each.
+proc ungated_nets {net {depth 0}} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(clkbuf|delaybuf)} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]] && $depth < 32} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend nets {*}[ungated_nets [$output getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $nets
+}
+
+lassign [register_means] ungated gated target
+puts [format "clock balance: ungated registers %.1f ps, gated %.1f ps, SRAM target %.1f ps" $ungated $gated $target]
+set dbu [$block getDbUnitsPerMicron]
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set index 0
 foreach item $sram_pins {
   lassign $item iterm net_name
-  set leaves [dict get $leaf_drivers $net_name]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
-  foreach driver $leaves {
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
+  foreach net [ungated_nets [$block findNet $net_name]] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [string match clkbuf_sram* [[$driver getInst] getName]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set estimate [expr {[pin_arrival $inst Y] + $sram_stage_delay * (1 + floor($distance / $clock_wire_length))}]
+    # Taps beyond two wire lengths are taken only when no nearer one exists.
+    set error [expr {abs($estimate - $target) + ($distance > 2 * $clock_wire_length ? 1000 + $distance : 0)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $inst
+      set best_error $error
+      set best_estimate $estimate
       set best_distance $distance
     }
   }
-  set leaf_inst [$best getInst]
-  set feed [$leaf_inst findITerm A]
   set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$index]
   set net [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [$feed getNet]
+  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  lassign [$leaf_inst getLocation] x y
+  lassign [$best getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "sram clock: %s beside %s, %.1f um from the leaf" [[$iterm getInst] getName] [$leaf_inst getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  puts [format "sram clock: %s from %s, %.1f um, estimate %.1f ps" [[$iterm getInst] getName] [$best getName] \
+    $best_distance $best_estimate]
   incr index
 }
+
+estimate_parasitics -placement
 
 if {[llength [info procs after_clock_tree]]} {
   after_clock_tree
@@ -149,10 +236,7 @@ if {[info exists clock_wire_length]} {
   repair_clock_nets -max_wire_length $clock_wire_length
 }
 
-# CONSTRAINTS WITH THE TREE
-# The port budgets count from the registers' mean clock arrival once the tree is built, so the constraints are read
-# again now.
-set ::clock_tree_built 1
+# The long wires moved the registers' mean arrival, so the port budgets are read again.
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement

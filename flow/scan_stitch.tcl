@@ -167,18 +167,29 @@ for {set spare [expr {$chain_count - [dict size $domains]}]} {$spare > 0} {incr 
 set tie_net [$block findNet scan_tie_low]
 set chain 0
 foreach root [lsort [dict keys $domains]] {
-  set keyed {}
+  # Flops behind one clock gate stay together, since neighbours on different gates see the gates' skew and the
+  # shift path from one to the next then needs hold buffers. The gates follow the snake by their first flop.
+  set groups [dict create]
   set width [[$block getCoreArea] dx]
   foreach inst [dict get $domains $root] {
     lassign [$inst getLocation] x y
     set band [expr {$y / $stitch_band}]
     set along [expr {$band % 2 ? $width - $x : $x}]
     set side [expr {$column_split ne "" && $x > $column_split}]
-    lappend keyed [list [expr {(($side * $band_count) + $band) * 4 * $width + $along}] $inst]
+    set key [expr {(($side * $band_count) + $band) * 4 * $width + $along}]
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $key $inst]
+  }
+  set group_order {}
+  dict for {gate members} $groups {
+    set members [lsort -integer -index 0 $members]
+    dict set groups $gate $members
+    lappend group_order [list [lindex $members 0 0] $gate]
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 $keyed] {
-    lappend ordered [lindex $item 1]
+  foreach item [lsort -integer -index 0 $group_order] {
+    foreach member [dict get $groups [lindex $item 1]] {
+      lappend ordered [lindex $member 1]
+    }
   }
 
   set pieces [dict get $shares $root]
