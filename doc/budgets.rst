@@ -287,6 +287,9 @@ Open points
   port delay from the mean clock arrival at the registers. On the routed scan partition sign-off read
   them so, and its clock, constraint and slack checks passed (worst setup +94.6 ps at SS, worst hold
   +0.5 ps at FF). The lane's port paths have not yet been read after its tree.
-- ``eg_credit`` reaches the load enable of the east registers in the same cycle, and its 625 ps
-  budget left 3 ps of slack at placement (between -0.4 and +3 ps over five runs of the top). It is
-  the top's worst path.
+- ``eg_credit`` reached the load enable of the east registers in the same cycle, and its 625 ps
+  budget left 3 ps of slack at placement (between -0.4 and +3 ps over five runs of the top); it was
+  the top's worst path and failed in the routed run top-a and in flat timing. Since the credit
+  change a pulse pays for a beat from two cycles later on, and ``eg_credit`` ends at its channel's
+  credit counter and allow flag, which sit at the east edge; the load of the east registers comes
+  from flops. The path has not yet been timed in a new placement.

@@ -6,7 +6,7 @@ lanes, flags rule matches in four stride-2 automata and sends the bytes with the
 channels at its east edge. Software reaches the subsystem through a 32-bit AHB-Lite slave on the south
 edge. This document gives what is seen at the ports and registers of every level, fully enough to
 verify from. Sizes that the RTL takes from its package are named in capitals (``ROB_DEPTH`` = 4,
-``LANE_CREDITS`` = 16, ``EGRESS_DEPTH`` = 16, ``EG_CREDITS`` = 8).
+``LANE_CREDITS`` = 13, ``EGRESS_DEPTH`` = 13, ``EG_CREDITS`` = 8).
 
 Clocks and resets
 -----------------
@@ -357,20 +357,79 @@ Egress credits and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each channel has a credit counter that resets to ``EG_CREDITS`` (8), the downstream buffer depth.
-A beat leaves on channel ``c`` only while its counter is above zero, and takes one credit. Each
-cycle with ``eg_credit[c]`` high returns one. A credit that arrives in the cycle a beat leaves
-leaves the counter unchanged, and a returned credit can be spent from the next cycle on. The counter
+A beat leaves on channel ``c`` (is in the east output register, ``eg_valid[c]`` high) only while
+its counter is above zero, and takes one credit. Each cycle with ``eg_credit[c]`` high returns one.
+A credit that arrives in the cycle a beat leaves leaves the counter unchanged. The counter
 saturates at 15; returning more credits than beats received is a protocol error of the downstream.
+Credits that arrive during reset are ignored.
 
-Inside, each lane holds ``LANE_CREDITS`` (16) credits for its channel's egress FIFO of
-``EGRESS_DEPTH`` (16) beats. A lane sends a beat only with an internal credit, and the egress returns
-one as each beat leaves the east register. The FIFO is deeper than the internal credit loop (12
-cycles), so a lane can send every cycle while east credits are never short.
+A returned credit can be spent two cycles after it arrives: a pulse on ``eg_credit[c]`` in cycle
+``t`` can pay for a beat that is in the east output register in cycle ``t + 2`` or later, not for
+one in cycle ``t + 1``. Exactly, counting from the end of the core reset, a beat is in the east
+output register of channel ``c`` in cycle ``u`` only if
+
+  ``EG_CREDITS`` + (pulses on ``eg_credit[c]`` in cycles up to ``u - 2``) - (beats in the east
+  output register in cycles before ``u``) >= 1,
+
+while the downstream keeps the protocol (the counter then never saturates). A beat that is at the
+head of the egress FIFO in cycle ``u - 1`` is in the east output register in cycle ``u`` whenever
+this holds. The rule lets ``eg_credit`` reach only the credit counter and one flag beside it at the
+east edge, not the load of the east output register.
+
+A downstream that returns the credit for a beat ``d`` cycles after that beat is in the east output
+register (``d`` = 0: in the same cycle) keeps each credit for a loop of ``d + 2`` cycles: a beat in
+the register in cycle ``t``, its credit in cycle ``t + d``, the next beat it pays for in cycle
+``t + d + 2``. The channel runs at one beat per cycle only if ``EG_CREDITS`` >= ``d + 2``; with
+fewer credits it sends ``EG_CREDITS`` beats in every ``d + 2`` cycles. With 8 credits the largest
+``d`` at one beat per cycle is 6. At ``d`` = 7 a channel sends 8 beats in 9 cycles (0.89 beats per
+cycle). A downstream that needs a longer delay needs a deeper buffer and a larger ``EG_CREDITS``.
+
+Inside, each lane holds ``LANE_CREDITS`` (13) credits for its channel's egress FIFO of
+``EGRESS_DEPTH`` (13) beats. A lane sends a beat only with an internal credit, and the egress returns
+one on the lane's ``out_credit`` in the cycle after each beat leaves the east register. A credit is
+away from the lane for 13 cycles (counted below), so a lane can send every cycle while east credits
+are never short, and the FIFO, which can hold every beat that holds a lane credit, never overflows.
 
 A beat in a lane's output register in cycle 0 is in the east output register in cycle 9 when its
-channel's egress FIFO is empty and the channel has credit: one top register on the link, six
-registers in the scan partition, the egress FIFO and the east register. The RTL asserts this for
-every channel.
+channel's egress FIFO is empty and the channel has credit for cycle 9 by the rule above: one top
+register on the link, six registers in the scan partition, the egress FIFO and the east register.
+The RTL asserts this for every channel.
+
+The internal credit loop, in the same cycle numbers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Where the beat or its credit is
+   * - -1
+     - the lane has a beat ready and its counter above zero; it spends the credit and loads its
+       output register at the end of the cycle
+   * - 0
+     - lane output register
+   * - 1
+     - top link register
+   * - 2 to 7
+     - the six scan partition stages, the output register in cycle 7; the FIFO entry is written at
+       the end of cycle 7
+   * - 8
+     - head of the egress FIFO; loaded into the east output register at the end of the cycle
+   * - 9
+     - east output register, ``eg_valid[c]`` high
+   * - 10
+     - the egress's credit register, driving the lane's ``out_credit`` (no other top register on the
+       way back)
+   * - 11
+     - the lane's input register of ``out_credit``; the counter adds the credit at the end of the cycle
+   * - 12
+     - the lane's counter holds the credit, and a beat can spend it again
+
+A credit spent in cycle -1 is spent next in cycle 12, 13 cycles later. A lane that sends every cycle
+therefore has 13 credits away at once, so ``LANE_CREDITS`` >= 13; with 12 it sends 12 beats in every
+13 cycles. A beat that holds a lane credit is in the lane's output register, the link, the scan
+pipeline, the FIFO or the east register, and while the east channel is stalled all of them gather in
+the FIFO, so ``EGRESS_DEPTH`` >= ``LANE_CREDITS``. Both are 13, the least that keeps a lane at one beat
+per cycle.
 
 Automata
 --------
@@ -513,7 +572,8 @@ Offsets within the lane's 256-byte window. Counters are 32 bits and wrap.
    * - 0x00
      - ``LANE_INFO``
      - RO
-     - ``[7:0]`` ``ROB_DEPTH``, ``[15:8]`` ``LANE_CREDITS``, ``[31:16]`` 0x0001 (window version)
+     - ``[7:0]`` ``ROB_DEPTH``, ``[15:8]`` ``LANE_CREDITS``, ``[31:16]`` 0x0001 (window version);
+       reads 0x00010D04 (``LANE_CREDITS`` = 13, ``ROB_DEPTH`` = 4)
    * - 0x04
      - ``LANE_CTRL``
      - RW
@@ -618,7 +678,7 @@ Where requests meet
    * - A software clear of an ``IRQ_STATUS`` bit and a new event in one cycle
      - the bit stays set
    * - ``eg_credit[c]`` high in the cycle a beat leaves on channel ``c``
-     - the counter is unchanged
+     - the counter is unchanged; the returned credit can pay for a beat from two cycles later on
    * - A bus access to the core and ``rst_n`` assertion
      - ERROR response; a write may or may not be done
    * - ``hresetn`` asserted while the core half takes a bus request

@@ -50,7 +50,7 @@ Data flow
 free lane and streams its beats to that lane as 32-bit words, since a lane never needs more than 4 bytes
 per cycle. A hold bit per lane keeps new bodies off a lane so that software can drain it and reload its
 automaton tables. Each lane's 2-byte output link passes one top register on its way into the scan
-partition. The egress unit keeps a FIFO of 16 beats per channel, spends the downstream credits, drives
+partition. The egress unit keeps a FIFO of 13 beats per channel, spends the downstream credits, drives
 the east output registers and returns an internal credit to the lane as each beat leaves. The AHB-Lite
 slave and its register file run on ``hclk``; a request/acknowledge bridge carries core accesses into
 ``clk``, where each lane and the scan partition see one window of the map through their ``cfg_*`` and
@@ -125,9 +125,39 @@ Budgets
 six scan stages (cycles 2 to 7) and the egress FIFO (cycle 8), and is in the east output register in
 cycle 9 when its channel has credit. The RTL asserts this for every channel.
 
-**Credit loop.** A credit returns to the lane about 12 cycles after the lane spends it, so each lane
-holds 16 internal credits against an egress FIFO of 16 beats per channel. A lane then sends every
-cycle while the downstream credits are never short.
+**Credit loop.** Counted from the RTL in the cycles of the latency budget, with the beat in the
+lane's output register in cycle 0:
+
+- cycle -1: the lane has a beat ready and its credit counter above zero (``send_beat`` in
+  ``dse_lane_output``); the counter loses the credit and the output register takes the beat at the
+  end of the cycle;
+- cycle 0: lane output register;
+- cycle 1: top link register (``hop_*``);
+- cycles 2 to 7: the six scan stages, the output register in cycle 7; the FIFO entry is written at
+  the end of cycle 7;
+- cycle 8: head of the egress FIFO, loaded into the east output register at the end of the cycle;
+- cycle 9: east output register (``eg_valid``);
+- cycle 10: the egress's credit register (``lane_credit``) drives the lane's ``out_credit``; there is
+  no other top register on the way back;
+- cycle 11: the lane's input register of ``out_credit``; the counter adds the credit at the end of
+  the cycle;
+- cycle 12: the counter holds the credit and a beat can spend it again.
+
+A credit spent in cycle -1 is spent next in cycle 12, so it is away for 13 cycles, and a lane that
+sends a beat every cycle has 13 credits away at once: ``LANE_CREDITS`` >= 13. (The earlier "about
+12 cycles" counted from the lane's output register, not from the spending of the credit.) Every beat
+that holds a lane credit is in the lane's output register, the link, the scan pipeline, the FIFO or
+the east register, and while the east channel is stalled they all gather in the FIFO, so
+``EGRESS_DEPTH`` >= ``LANE_CREDITS``. Both are 13, down from 16. The FIFO pointers wrap at entry 12
+and its count has four bits, like the lane's credit counter. The east side does not lengthen this
+loop: with east credit at hand the allow flag is already high when the head arrives.
+
+The top's sign-off bench shows it (``signoff run signoff/dse_top.toml --only lock,design,bench``,
+run ``top-bench`` of the change that set 13, ``test=workload``): with 13 it gives ``FIGURE
+bytes_per_cycle`` 7.905, as with 16, and ``CREDIT_WAIT`` 0 on every lane. The same bench on a copy
+of the tree with both set to 12 (run ``top-bench-depth12``, not kept) gives 7.340, and the workload
+fails on ``CREDIT_WAIT`` of 659, 669, 677 and 740 cycles on lanes 0 to 3 after the paced pass: a
+lane then sends 12 beats in every 13 cycles.
 
 **Decode budget.** One first-level lookup per cycle. A lookup gives up to three literals in a dynamic
 block, two in a fixed block, or one length code with its extra bits. A match costs a second cycle for
@@ -220,6 +250,12 @@ Integration notes
 - The east credit loop is one reset domain. The downstream channel buffers and the open bodies must be
   cleared by the same ``rst_n``, because the credit counters return to 8 at reset and credits that
   arrive during reset are ignored.
+- A credit returned on ``eg_credit[c]`` in cycle ``t`` pays for a beat in the east output register
+  from cycle ``t + 2`` on (not ``t + 1``), so that ``eg_credit`` reaches only the credit counter and
+  one flag at the east edge. A downstream that returns each credit ``d`` cycles after the beat is in
+  the east output register keeps a credit for ``d + 2`` cycles, and its channel runs at one beat per
+  cycle only if ``EG_CREDITS`` >= ``d + 2``. With the 8 credits the downstream must return each
+  credit within 6 cycles of the beat (``d`` <= 6); at ``d`` = 7 a channel sends 8 beats in 9 cycles.
 - The source opens at most four bodies at once. It offers a first beat only while ``in_open`` is high,
   and a beat of an open body while ``in_room`` of its lane is high, so that one lane never holds back
   another and a held lane never stalls the stream.

@@ -20,7 +20,7 @@ specification leaves to the implementation.
      - one per lane, a queue of three beats and the link register toward the lane
    * - ``dse_egress``, ``dse_egress_channel``
      - clk
-     - per channel a 16-beat FIFO, the east credit counter and the east register
+     - per channel a 13-beat FIFO, the east credit counter with its allow flag and the east register
    * - ``dse_ahb_slave``
      - hclk
      - AHB-Lite protocol, ``ID``, ``SCRATCH``, ``BRIDGE``, bus half of the bridge, ``irq``
@@ -142,7 +142,7 @@ FIFO and a credit the timing is as follows.
    * - 2 to 7
      - scan partition stages, the output register in cycle 7
    * - 8
-     - egress FIFO (written at the end of cycle 7), head of the FIFO, credit checked
+     - egress FIFO (written at the end of cycle 7), head of the FIFO, allow flag checked
    * - 9
      - east register, ``eg_valid[c]`` high
    * - 10
@@ -153,17 +153,19 @@ FIFO and a credit the timing is as follows.
      - lane credit counter updated
 
 A credit taken by the lane when it loads its output register at the end of cycle -1 is usable
-again in cycle 12. That is 13 cycles of credit in flight at full rate, below the 16 credits of the
-lane, so a lane is never short of internal credit while east credit is available. Beats that hold a
-lane credit are in the link, the scan pipeline, the FIFO or the east register, so the FIFO of 16
-entries cannot overflow.
+again in cycle 12. That is 13 cycles of credit in flight at full rate, so the 13 credits of the lane
+(``LANE_CREDITS``) are the least with which a lane is never short of internal credit while east
+credit is available; with 12 the top's workload run drops from 7.905 to 7.340 bytes per cycle (the
+plan's credit loop budget gives both runs). Beats that hold a lane credit are in the link, the scan
+pipeline, the FIFO or the east register, so the FIFO of 13 entries (``EGRESS_DEPTH``) cannot
+overflow.
 
 ``dse_top`` carries two simulation checks per channel (excluded from synthesis):
 
 - every lane output beat appears unchanged at the scan partition's output exactly 7 cycles later
   (valid, data, keep, last, error, tag), which fails for any change of the link or scan latency;
-- a beat in the lane register in cycle 0, whose FIFO is empty in cycle 7 and whose credit check
-  passes in cycle 8, is in the east register in cycle 9.
+- a beat in the lane register in cycle 0, whose FIFO is empty in cycle 7 and whose channel's allow
+  flag is high in cycle 8, is in the east register in cycle 9.
 
 Both were seen to fail with a scan partition of 5 and of 7 stages and with an egress that reads the
 FIFO one cycle late.
@@ -172,9 +174,10 @@ Egress
 ------
 
 Each FIFO entry is a 36-bit register (data, keep, flags, last, error, tag) behind its own clock gate,
-enabled by the write. The head is a 16-to-1 read of the entry at the read pointer. The east register
-loads the head when the FIFO is not empty and the credit check passes, and it loads zero otherwise,
-so the east fields are zero whenever ``eg_valid`` is low.
+enabled by the write. The head is a 13-to-1 read of the entry at the read pointer. The pointers
+count 0 to 12 and wrap, and the count has four bits, all taken from ``EGRESS_DEPTH``. The east
+register loads the head when the FIFO is not empty and the allow flag is high, and it loads zero
+otherwise, so the east fields are zero whenever ``eg_valid`` is low.
 
 The credit counter ``N`` holds the credits available in the current cycle. A beat in the east register
 (``eg_valid``) uses one, and ``eg_credit`` returns one.
@@ -198,11 +201,23 @@ The credit counter ``N`` holds the credits available in the current cycle. A bea
      - 1
      - ``N``
 
-The east register is loaded for the next cycle when ``N - eg_valid > 0`` or ``eg_credit`` is high, so
-a credit that arrives in cycle ``t`` lets a beat leave in cycle ``t + 1``. ``eg_credit`` therefore
-reaches the load enable of the east register in the same cycle. To keep that path short, the FIFO
-count, the empty flag and the counter are formed without it and only selected by it. The counter is
-held at ``EG_CREDITS`` by the core reset, which ignores credits during reset.
+The east register is loaded for the next cycle when the FIFO is not empty and the allow flag ``A``
+is high. ``A`` is a register that equals ``N - eg_valid > 0``: the counter holds a credit beyond the
+beat now in the east register. It is formed one cycle ahead as
+
+``A_next = eg_credit | (N > eg_valid + load)``
+
+where ``load`` is the load of the east register in this cycle, that is the beat in the east register
+in the next cycle. Without ``eg_credit`` this is ``N_next - load > 0``; with it the counter gains one,
+and since ``N`` always covers ``eg_valid + load`` (a load needs ``A``), a returned credit alone leaves
+one for the next load. So a credit that arrives in cycle ``t`` lets a beat leave in cycle ``t + 2``,
+one cycle later than before. ``eg_credit`` reaches only the four counter flops and ``A`` at the east
+edge; the load of the 36 east register flops, the read pointer, the FIFO count and the empty flag
+come from flops alone. Before, ``eg_credit`` went straight into the load decision, and that net, long
+along the 300 um egress channel, failed setup in the top's routed run top-a (-53.2 ps at SS from
+``credits[8]_reg`` to ``eg_data[40]_reg``) and in flat timing (-163.0 ps from ``eg_credit[2]``).
+The RTL asserts ``A == (N > eg_valid)`` in every cycle. The counter and ``A`` are held at
+``EG_CREDITS`` and 1 by the core reset, which ignores credits during reset.
 
 Core registers
 --------------
@@ -333,18 +348,21 @@ Clock gating and size
 ---------------------
 
 Clock gates (``dse_clock_gate``, test enable ``scan_en``) are placed on the head and skid entries of the
-ingress queue, the twelve beat buffer entries and the 64 egress FIFO entries, 78 in all. They are
-enabled by the load of the bank they drive.
+ingress queue, the twelve beat buffer entries and the 52 egress FIFO entries, 66 in all (78 with the
+16-entry FIFOs before the credit change). They are enabled by the load of the bank they drive.
 
-A Yosys synthesis with the partitions as black boxes and the ASAP7 SS libraries gives 14,273 cells,
-5,502 of them flops (a count that includes buffers from the mapping). The two extra entries of each
-beat buffer account for about 1,270 of those flops. OpenROAD's ``repair_design`` on that netlist, with
-the platform's wire RC but no placement and therefore no wire lengths, leaves positive slack in
-``clk`` on these paths:
+A Yosys synthesis with the partitions as black boxes and the ASAP7 SS libraries gave 14,273 cells,
+5,502 of them flops (a count that includes buffers from the mapping), with 16-entry egress FIFOs.
+With 13 entries (``make synth-dse_top``, ``cells.rpt``) it gives 12,397 cells (11,700 logic cells),
+5,070 of them flops; the egress holds 2,096 flops (1,872 in FIFO entries), from 2,528. The two extra
+entries of each beat buffer account for about 1,270 of those flops. OpenROAD's ``repair_design`` on
+the 16-entry netlist, with the platform's wire RC but no placement and therefore no wire lengths, left
+positive slack in ``clk`` on these paths:
 
 - the skid flag through the queue control to the ``in_open`` register, 199 ps, and to the ``in_room``
   registers, 295 ps;
-- ``eg_credit`` (input at 625 ps) through the credit check to the FIFO count, 261 ps;
+- ``eg_credit`` (input at 625 ps) through the credit check to the FIFO count, 261 ps (before the
+  allow flag; ``eg_credit`` now ends at the credit counter and the allow flag);
 - ``in_valid`` (input at 560 ps) to the ``in_open`` register, 366 ps.
 
 The pacing outputs leave their registers through the reset gate with 349 ps to spare, ``in_lane``

@@ -4,7 +4,7 @@ from model.stream import GZIP, RAW, decode_body
 
 LANES = 4
 ROB_DEPTH = 4
-LANE_CREDITS = 16
+LANE_CREDITS = 13
 EG_CREDITS = 8
 
 OKAY = "OKAY"

@@ -3,8 +3,8 @@ package dse_pkg;
 
   // SIZES
   localparam int ROB_DEPTH      = 4;   // reorder-buffer lines of 16 bytes in each lane; set from the first synthesis
-  localparam int LANE_CREDITS   = 16;  // internal credits of a lane, equal to the egress FIFO depth
-  localparam int EGRESS_DEPTH   = 16;
+  localparam int LANE_CREDITS   = 13;  // internal credits of a lane: the 13-cycle internal credit loop
+  localparam int EGRESS_DEPTH   = 13;  // egress FIFO depth per channel, equal to LANE_CREDITS
   localparam int EG_CREDITS     = 8;   // downstream buffer depth per east channel
   localparam int LANES          = 4;
 

@@ -2,7 +2,8 @@
 module dse_lane_output
   import dse_pkg::*;
 #(
-  localparam int SLOT_BITS = $clog2(ROB_DEPTH)
+  localparam int SLOT_BITS = $clog2(ROB_DEPTH),
+  localparam int CREDIT_BITS = $clog2(LANE_CREDITS + 1)
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -127,7 +128,7 @@ module dse_lane_output
   logic        data_ready;
   logic        final_ready;
   logic        end_aligned;
-  logic [4:0]  credits;
+  logic [CREDIT_BITS-1:0] credits;
   logic        credit_pulse;
   logic        send_beat;
   logic        checksum_busy;
@@ -149,8 +150,8 @@ module dse_lane_output
   assign data_ready = present && !at_end && !member_here
                       && (available[8:1] != 8'd0 || (last_byte && available != 9'd0));
   assign final_ready = present && at_end && end_aligned && !checksum_busy && !member_held;
-  assign send_beat = (data_ready || final_ready) && credits != 5'd0;
-  assign credit_wait = (data_ready || final_ready) && credits == 5'd0;
+  assign send_beat = (data_ready || final_ready) && credits != '0;
+  assign credit_wait = (data_ready || final_ready) && credits == '0;
   assign pop = send_beat && at_end;
 
   // The record closes in the sequence stage, three cycles before the body's line alignment reaches
@@ -212,10 +213,10 @@ module dse_lane_output
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_pulse <= 1'b0;
-      credits <= 5'(LANE_CREDITS);
+      credits <= CREDIT_BITS'(LANE_CREDITS);
     end else begin
       credit_pulse <= out_credit;
-      credits <= credits + {4'd0, credit_pulse} - {4'd0, send_beat};
+      credits <= credits + CREDIT_BITS'(credit_pulse) - CREDIT_BITS'(send_beat);
     end
   end
 
@@ -340,7 +341,7 @@ module dse_lane_output
 
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed) begin
-      assert (credits <= 5'(LANE_CREDITS));
+      assert (credits <= CREDIT_BITS'(LANE_CREDITS));
       assert (prod - send < 17'd256);
       assert (!present || !closed[send_pointer] || end_position[send_pointer] - send < 17'd256);
       assert (!record_open || record_room);

@@ -32,20 +32,29 @@ module dse_egress_channel (
 
   import dse_pkg::*;
 
-  localparam int WORD_BITS = 36;
+  localparam int WORD_BITS  = 36;
+  localparam int PTR_BITS   = $clog2(EGRESS_DEPTH);
+  localparam int COUNT_BITS = $clog2(EGRESS_DEPTH + 1);
 
-  logic [WORD_BITS-1:0] in_word;
-  logic [WORD_BITS-1:0] entry [EGRESS_DEPTH];
+  logic [WORD_BITS-1:0]  in_word;
+  logic [WORD_BITS-1:0]  entry [EGRESS_DEPTH];
   logic [EGRESS_DEPTH-1:0] entry_clk;
-  logic [WORD_BITS-1:0] head;
-  logic [WORD_BITS-1:0] east_next;
-  logic [3:0]           write_ptr;
-  logic [3:0]           read_ptr;
-  logic [4:0]           count;
-  logic                 nonempty;
-  logic                 spare;
-  logic                 load;
-  logic [4:0]           count_plus;
+  logic [WORD_BITS-1:0]  head;
+  logic [WORD_BITS-1:0]  east_next;
+  logic [PTR_BITS-1:0]   write_ptr;
+  logic [PTR_BITS-1:0]   read_ptr;
+  logic [COUNT_BITS-1:0] count;
+  logic                  nonempty;
+  logic                  allow;
+  logic                  allow_next;
+  logic                  load;
+  logic [COUNT_BITS-1:0] count_plus;
+  logic [1:0]            committed;
+
+  // The depth need not be a power of two, so the pointers wrap at its last entry.
+  function automatic logic [PTR_BITS-1:0] next_ptr(input logic [PTR_BITS-1:0] ptr);
+    return (ptr == PTR_BITS'(EGRESS_DEPTH - 1)) ? '0 : ptr + 1'b1;
+  endfunction
 
   // FIFO ENTRIES
   assign in_word = {in_tag, in_error, in_last, in_match, in_keep, in_data};
@@ -53,7 +62,7 @@ module dse_egress_channel (
   for (genvar i = 0; i < EGRESS_DEPTH; i++) begin : g_entry
     dse_clock_gate u_entry_gate (
       .clk        (clk),
-      .enable     (in_valid && (write_ptr == 4'(i))),
+      .enable     (in_valid && (write_ptr == PTR_BITS'(i))),
       .test_enable(scan_en),
       .gclk       (entry_clk[i])
     );
@@ -70,33 +79,47 @@ module dse_egress_channel (
   assign head = entry[read_ptr];
 
   // CREDIT CHECK
-  // A credit pulse may be spent by the beat that leaves in the next cycle, so
-  // eg_credit goes straight into the load decision.
-  assign spare      = credits > {3'd0, eg_valid};
-  assign send_allow = spare || eg_credit;
-  assign load       = nonempty && send_allow;
+  // eg_credit reaches only the credit counter and the allow flag, and the load decision comes from
+  // flops alone. allow is high when the counter holds a credit beyond the beat in the east register
+  // (allow == credits > eg_valid, checked below). It is formed one cycle ahead from the counter, the
+  // beat in the east register, the beat loaded now and eg_credit, so a credit pulse in cycle t can be
+  // spent by a beat in the east register from cycle t+2 on. The counter always covers both beats, so
+  // a pulse alone leaves a credit for the next load.
+  assign committed  = {1'b0, eg_valid} + {1'b0, load};
+  assign allow_next = eg_credit || (credits > {2'd0, committed});
+  assign load       = nonempty && allow;
+  assign send_allow = allow;
   assign fifo_empty = !nonempty;
 
-  // The late credit input only selects between sums formed without it.
-  assign count_plus = count + {4'd0, in_valid};
+  assign count_plus = count + COUNT_BITS'(in_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= 4'd0;
-      read_ptr  <= 4'd0;
-      count     <= 5'd0;
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      count     <= '0;
       nonempty  <= 1'b0;
     end else begin
       if (in_valid)
-        write_ptr <= write_ptr + 4'd1;
+        write_ptr <= next_ptr(write_ptr);
       if (load)
-        read_ptr <= read_ptr + 4'd1;
-      count    <= load ? (count_plus - 5'd1) : count_plus;
-      nonempty <= load ? (count_plus > 5'd1) : (count_plus != 5'd0);
+        read_ptr <= next_ptr(read_ptr);
+      count    <= load ? (count_plus - 1'b1) : count_plus;
+      nonempty <= load ? (count_plus > COUNT_BITS'(1)) : (count_plus != '0);
     end
   end
 
   // EAST CREDIT COUNTER
+  // The counter holds the credits of the current cycle: the beat in the east register takes one and
+  // eg_credit returns one. The core reset ignores credits.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allow <= 1'b1;
+    end else begin
+      allow <= allow_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= 4'(EG_CREDITS);
@@ -143,8 +166,9 @@ module dse_egress_channel (
 
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed) begin
-      assert (!(in_valid && count == 5'(EGRESS_DEPTH))) else $error("egress FIFO overflow");
+      assert (!(in_valid && count == COUNT_BITS'(EGRESS_DEPTH))) else $error("egress FIFO overflow");
       assert (!eg_valid || credits != 4'd0) else $error("beat left without east credit");
+      assert (allow == (credits > {3'd0, eg_valid})) else $error("allow flag differs from the credit counter");
     end
   end
 `endif
