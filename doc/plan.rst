@@ -105,18 +105,33 @@ Clocking and reset
 - Full scan with muxed-D flops. Every clock gate is a ``dse_clock_gate`` whose test enable is
   ``scan_en``. Chains stay within one level and one clock, with about 1,000 flops each, and never
   end on a synchronizer's first stage. Each partition declares its scan ports in its RTL.
-- In the clock tree the SRAM clock pins hang on the register tree, not on a separate macro tree.
-  The SRAM clock pins are taken off the clock net before the tree is built. Each then gets a
-  ``BUFx12`` in parallel with its nearest leaf buffer, fed from the same net, so that the SRAM sees
-  a flop's latency without loading the leaf's flops with its 25 fF pin.
 - Each partition's tree has a ``BUFx12`` root and ``BUFx4``, ``BUFx8`` and ``BUFx12`` buffers, all
-  RVT. Clock wires use M4 to M6 and are estimated on M5 while the tree is built. Clock gates are
-  sinks of the register tree, and the builder balances their subtrees against the free flops. In
-  the lane every clock wire longer than 30 um is buffered after the tree, since global routing made
-  the far end of such a wire up to 90 ps later than the estimate.
+  RVT. Clock wires use M4 to M6 and are estimated on M5 while the tree is built. The clock pin sits
+  on the port edge next to the register mass (the lane's at 54% of its south edge), and the builder
+  places the root and the trunk from it.
+- Clock gates are sinks of a tree of their own, and the builder delays the register tree's trunk to
+  meet their subtrees. It overshoots, so after the tree the delay buffers on that trunk are removed
+  while the ungated registers arrive later than the gated ones by more than half a buffer's delay.
+- The SRAM clock pins are taken off the clock net before the tree is built. Each then gets its own
+  ``BUFx12`` on the ungated tree, fed from the net within two wire lengths whose arrival, plus one
+  stage for each 30 um to the SRAM, comes nearest the registers' mean. A gated net is never used.
+- Scan chains keep the flops of one clock gate together, so that a shift path crosses the skew
+  between two gates only once for each gate.
+- In the partitions every clock wire longer than 30 um is buffered after the tree, since global
+  routing made the far end of such a wire up to 90 ps later than the estimate.
 - After the tree, the constraints are read again so that the port budgets count from the mean
   clock arrival. Setup is repaired with 5 ps of margin at SS, and hold with 8 ps at SS and FF,
-  since hold inside a partition reads a few picoseconds worse in flat timing than alone.
+  since hold inside a partition reads a few picoseconds worse in flat timing than alone. After
+  routing the partitions are repaired to 8 ps of hold as well.
+- Slew and capacitance are repaired with 20% and 10% in hand, since sign-off read lane pins up to
+  378 ps against the 320 ps limit after the flow's own repair had cleared them (route-d), and top
+  pins 6% over the capacitance limit (top-a).
+
+Targets for each partition's tree at SS, after routing: every register group (the flops under one
+clock gate, and the ungated flops) within 40 ps of the registers' mean arrival, which leaves 22 ps
+of the 62.5 ps port skew limit to routing; a mean insertion delay of at most 400 ps, since with 5%
+derates each 100 ps of unshared tree costs 10 ps on a path between two leaves; and hold buffers at
+most 6% of the cells. The tree trials on the lane are in the run records (tree-a).
 
 Budgets
 -------
