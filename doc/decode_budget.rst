@@ -211,3 +211,161 @@ Conclusion
   body, after the block header. On this set the lanes lose 0.1% to 2.4% of their cycles in it at
   ``ROB_DEPTH`` 4, so a measured ``bytes_per_cycle`` between 7.9 and 8.0 is expected from the
   decoder alone.
+
+Throughput window
+-----------------
+
+The bench's workload run gives 7.905 bytes per cycle in the window against the goal of 8.0. It rose
+from 5.967 when the west source was paced by ``in_room`` and ``in_open`` (attempt 1). We made
+attempts 2 and 3 below in the model only.
+
+``python3 -m model.window`` runs the four workload lanes cycle by cycle and takes the window as the
+bench does, from the cycle after the last lane's 1,024th byte to the cycle before the first lane's
+last byte. Each lane is modelled from its decoder steps to its output register:
+
+- the decoder steps of the budget above, with the prime and long-code find states that run while
+  the token pipeline stalls, and a bit window that takes a word whenever it holds 64 bits or fewer;
+- the three-stage token pipeline and the token FIFO with its registered ready, stalled together
+  while the token register holds a token that the FIFO cannot take;
+- the sequencer with its ROB room check and copy chunks, the merge three cycles after issue, line
+  writes that wait for a history bank read, and the link sending 2 bytes whenever they are in the
+  ROB.
+
+The first word of lane ``k``'s body reaches its bit window in cycle ``7 + 2k`` of the run, the wrapper
+takes 0, 1 or 3 cycles (raw, zlib, gzip) and the block header ``T + 1``, as the RTL run shows for
+the paced source. Input and east credits are never short in that run, so neither is modelled.
+
+On the RTL as built the model gives the bench's window (lane cycles 2,084 to 9,831) and the bench's
+bytes in it on every lane (15,290, 15,462, 15,358 and 15,138). We also compared the model's beats
+(``--trace``) with ``out_valid`` and ``out_keep`` of the four lanes, recorded cycle by cycle by a
+probe bound into ``dse_lane`` in a scratch copy of the bench, which is not kept. They agree in every
+cycle from each body's first beat to its last, 8,344 to 9,458 beats a lane.
+
+Where the bubbles fall
+~~~~~~~~~~~~~~~~~~~~~~
+
+``python3 -m model.window --stretches --profile`` lists the cycles without a beat and the decoder's
+own rate per 1,024 output bytes:
+
+- Lane 0 loses all its 103 cycles between its output bytes 1,024 and about 2,450. Its 1,024th byte
+  opens the window, and up to then its decoder made 1.27 bytes per cycle, so the lane has nothing
+  queued. Over its next 1,024 bytes the decoder makes 1.72 bytes per cycle.
+- Lane 3 loses 96 cycles between its bytes 1,168 and about 1,750, where the decoder makes 1.53
+  bytes per cycle, and 63 between bytes 4,106 and about 4,620, where it makes 1.83.
+- Lanes 1 and 2 lose 17 and 69 cycles in short stretches, where a run of literals drains the ROB
+  and the token FIFO faster than the decoder fills them.
+
+In these stretches the decoder spends 40% (lane 0) to 57% (lane 3) of its cycles on single literals
+and the rest on matches of a few bytes, at two cycles each. No lookup takes two literals on these
+bodies, because every literal code is 5 bits or longer and two never fit the 9-bit index. Length
+codes are mostly 3 or 4 bits long and so are distance codes, so 44% to 81% of the matches of a body
+have the length code, its extra bits and the distance code within 9 bits.
+
+A buffer only helps where the decoder is ahead of the link. Lanes 0 and 3 are not ahead when the
+window opens, so with any buffer they keep 103 and 97 cycles without a beat, and the window stays
+at 7.9483 with ``--rob-depth 12`` and with ``--token-fifo 1000 --rob-depth 64``.
+
+Attempts
+~~~~~~~~
+
+Every figure is the output of ``python3 -m model.window`` with the options given, on the RTL's
+block headers and the bench's lane starts.
+
+- Attempt 2 deepens the token FIFO, which holds a whole match in one 67-bit entry. The largest
+  buffer is given beside it for the bound.
+- Attempt 3 changes the decoder. A first-level entry whose index holds a length code, its extra
+  bits and the distance code becomes a match entry (kind 5, with the distance symbol, its offset and
+  its extra bits in bits ``[62:49]``), and the match takes one step. The table builder decodes the
+  distance code of the rest of the index from the distance limits of lengths 1 to 8 and the
+  distance list, in one more pipeline stage. Besides, a lookup whose literals end at bit 5 to 9 takes
+  one more literal with a code of 6 bits or fewer from a 64-entry table of short codes, written
+  while entries 0 to 63 of the first-level table are built and read at the five offsets in every
+  cycle, as the fixed-code decoder reads its second literal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Options
+     - Window, bytes per cycle
+     - Lanes 0 to 3
+     - Cells per lane (flops)
+     - Four lanes
+   * - as built
+     - token FIFO 4, ``ROB_DEPTH`` 4
+     - none
+     - 7.9050
+     - 1.9734, 1.9956, 1.9822, 1.9538
+     -
+     -
+   * - 2
+     - token FIFO 16
+     - ``--token-fifo 16``
+     - 7.9299
+     - 1.9734, 2.0000, 1.9940, 1.9625
+     - +1,682 (+806)
+     - +6,728
+   * - 2, bound
+     - ``ROB_DEPTH`` 12
+     - ``--rob-depth 12``
+     - 7.9483
+     - 1.9734, 2.0000, 2.0000, 1.9749
+     - +4,794 (+1,068)
+     - +19,176
+   * - 3a
+     - match entries
+     - ``--match-entries``
+     - 7.9715
+     - 1.9977, 1.9977, 1.9915, 1.9846
+     - about +1,800 (+220)
+     - about +7,200
+   * - 3b
+     - second literal of 6 bits or fewer
+     - ``--pairs 6``
+     - 7.9797
+     - 1.9938, 1.9987, 2.0000, 1.9871
+     - about +6,300 (+704)
+     - about +25,200
+   * - 3
+     - 3a and 3b
+     - ``--match-entries --pairs 6``
+     - 8.0000
+     - 2.0000 on every lane
+     - about +8,100 (+920)
+     - about +32,400
+
+The decoder of attempt 3 makes 3.63 to 4.73 bytes per cycle over a body, against 2.48 to 3.22, and
+the window opens 179 cycles earlier. No step waits for input, since a match entry consumes at most
+22 bits and a pair 15. The builder's extra stage adds one header cycle, and the window stays at
+8.0000 with the lane starts moved by 20 cycles either way (``--match-entries --pairs 6`` with
+``--move=20,-20,0,0`` or ``--move=-20,20,-20,20``). Short codes of 5 bits or fewer are not enough (7.9912 with
+``--match-entries --pairs 5``), and match entries with the deeper token FIFO give 7.9843
+(``--match-entries --token-fifo 16``).
+
+The cell costs come from the project's synthesis script run on single modules, none of them kept:
+``dse_lane_back_fifo`` at ``DEPTH`` 4 and 16 (917 and 2,599 logic cells, 272 and 1,078 flops), and
+sketches of the match-entry logic of the builder and the token stage (1,666 cells, 192 flops) and of
+the short-code table with its five read ports and the next-index select (6,297 cells, 704 flops, 64
+clock gates). The match-entry figure is raised by about 150 cells for the decoder's new entry kind
+and the wider token pipeline stages. The figure for ``ROB_DEPTH`` 12 is the synthesis in the Lane
+output half notes (section Results).
+
+Findings
+~~~~~~~~
+
+- No buffer reaches 8.0. The bound is 7.9483, because lanes 0 and 3 are limited by their decoders
+  when the window opens.
+- The decoder change of attempt 3 reaches 8.0000 in the model. Either half alone leaves lane 3
+  below 2 bytes per cycle. With match entries alone it makes 1.9846, and its second 1,024 bytes
+  decode at 1.85 bytes per cycle with 68% of the cycles on literals. With pairs alone it makes
+  1.9871, and the same bytes decode at 1.87 with 53% of the cycles on matches.
+- Match entries leave the decode loop as it is, since the entry's consumed bits already cover the
+  whole step. The pair decoder puts a select after the macro read on the loop into the next index
+  and the window shift, and that loop is within 10 ps of zero after placement (Lane decoder half
+  notes, section Results).
+- Attempt 3 adds about 32,400 cells to the four lanes, which takes the total in the Cell counts
+  notes from 146,218 to about 178,600 against the plan's 120,000.
+
+Not run: the RTL with any of these changes, and any timing run of the pair select. The model is
+checked against the RTL as built on the workload set only.
