@@ -314,10 +314,15 @@ ci-bad-inputs: $(BUILD)/dse_lane/place.odb
 
 # LEVEL TARGETS
 # The targets that sign-off does not judge, on the partitions' final databases and every level's sign-off report.
-# TOP_DATABASE may name an earlier stage of the top while it is not routed. Nothing is built first.
+# TOP_DATABASE may name an earlier stage of the top while it is not routed. Nothing is built first. The script is
+# first run on stand-in reports that it must fail, and measures nothing if it does not.
 TOP_DATABASE ?= $(BUILD)/dse_top/repair.odb
 
 .PHONY: measure
 measure:
+	@mkdir -p $(BUILD)/measure
+	@WORK=$(BUILD)/measure/bad_inputs python3 tests/flow/bad_levels.py > $(BUILD)/measure/bad_inputs.log 2>&1 \
+	  || { cat $(BUILD)/measure/bad_inputs.log; exit 1; }
+	@tail -n 1 $(BUILD)/measure/bad_inputs.log
 	@env BUILD=$(BUILD) TOP_DATABASE=$(TOP_DATABASE) $(OPENROAD_PYTHON) -threads 2 tests/flow/check_levels.py 2>&1 \
 	  | grep -v -E '^(swig/python detected|\[WARNING ORD-0039\]|\[INFO ORD-0030\])'
