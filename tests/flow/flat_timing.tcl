@@ -265,6 +265,29 @@ if {[llength $test_enables]} { set_case_analysis 0 $test_enables }
 set test_enable_names [lmap pin $test_enables {get_full_name $pin}]
 puts "$tag: SE of [llength $test_enables] clock gates held at 0"
 
+# CLOCK REFERENCE
+# The port budgets count from the mean clock arrival at the top's own registers, as in the top's own sign-off run,
+# where the partitions are abstracts. Seen flat, the partitions' registers, four in five of the whole, would move
+# the mean, and every port budget with it, to their own later arrival. The helper that the constraints source
+# therefore has its register list narrowed to the top's registers each time it is sourced, and the full list is
+# kept for the log.
+proc top_registers_only {command code result operation} {
+  if {$code || [file tail [lindex $command end]] ne "sdc.tcl"} return
+  catch {rename ::clock_arrival::all_latencies {}}
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set ::all_latencies [all_latencies $skip]
+    set found {}
+    dict for {clock pins} $::all_latencies {
+      dict for {pin corners} $pins {
+        if {[::level_of $pin] eq "dse_top"} { dict set found $clock $pin $corners }
+      }
+    }
+    return $found
+  }
+}
+trace add execution source leave top_registers_only
+
 lassign [quietly {read_sdc $sdc}] code result warnings
 foreach warning $warnings {
   if {[regexp {^Warning 1521: .* on pin (.*)\.$} $warning -> name] && $name in $test_enable_names} continue
@@ -275,6 +298,45 @@ if {$code} {
   stop_on_failure
 }
 progress "constraints read"
+
+# The reference of each clock must be a register of the top, and the one that the top's own run chose.
+set top_run_sdc $::env(TOP)/timing/$mode/$corner/effective.sdc
+set top_references {}
+if {![file isfile $top_run_sdc]} {
+  fail "missing $top_run_sdc"
+} else {
+  set handle [open $top_run_sdc]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      dict set top_references $clock $pin
+    }
+  }
+  close $handle
+}
+set references {}
+foreach key [array names ::clock_arrival::chosen] {
+  regexp {^([^,]+),(.*)$} $key -> clock pin
+  dict set references $clock $pin
+}
+if {![dict size $references]} { fail "the constraints set no port budget against a reference pin" }
+dict for {clock pin} $references {
+  set arrivals {}
+  dict for {register corners} [dict get $::all_latencies $clock] {
+    set time [lindex [dict values $corners] 0]
+    dict lappend arrivals [level_of $register] $time
+    dict lappend arrivals all $time
+  }
+  set means [lmap {level times} $arrivals {
+    format "%s %.1f ps (%d)" $level [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}] [llength $times]
+  }]
+  puts "$tag: $clock budgets count from $pin; mean arrival by level, registers in brackets: [join $means {, }]"
+  if {[level_of [sta::find_pin $pin]] ne "dse_top"} { fail "$clock budgets count from $pin, which is not the top's" }
+  if {![dict exists $top_references $clock]} {
+    fail "$top_run_sdc has no reference pin for $clock"
+  } elseif {[dict get $top_references $clock] ne $pin} {
+    fail "$clock budgets count from $pin, the top's own run from [dict get $top_references $clock]"
+  }
+}
 
 # CONSTRAINED
 # A partition whose clock is lost at its pin would leave its registers untimed rather than failing.
@@ -327,6 +389,38 @@ foreach {check delay} {setup max hold min} {
     -digits 1 -fields {slew cap input_pins fanout} > $out/boundary_$check.rpt
 }
 progress "boundary paths"
+
+# PARTITION INPUTS
+# The worst paths into each partition instance, with the partition pin that each enters by, to read against the
+# partitions' input budgets. The pin is named by the net it drives inside, since every partition input feeds a
+# port buffer on the net of its own name.
+set input_paths [expr {[info exists ::env(INPUT_PATHS)] ? $::env(INPUT_PATHS) : 5}]
+foreach {check delay} {setup max hold min} {
+  set handle [open $out/partition_inputs_$check.txt w]
+  foreach {instance module} $blocks {
+    set entries [get_pins -quiet $instance/* -filter "direction == input"]
+    set entries [lsearch -all -inline -not -exact [lmap pin $entries {get_full_name $pin}] $instance/clk]
+    set ends [find_timing_paths -through [get_pins $entries] -path_delay $delay -group_path_count 500 \
+      -endpoint_path_count 1 -sort_by_slack]
+    set shown 0
+    foreach end $ends {
+      set entry "?"
+      foreach pin [lreverse [[$end path] pins]] {
+        if {[level_of $pin] eq $instance} {
+          set entry [get_full_name [$pin net]]
+          break
+        }
+      }
+      set line [format "%9.1f ps  %-28s %s -> %s" [expr {[$end slack] * 1e12}] $entry \
+        [get_full_name [get_property $end startpoint]] [get_full_name [$end pin]]]
+      puts $handle $line
+      if {[incr shown] <= $input_paths} { puts "$tag: $check into $instance: $line" }
+    }
+    if {![llength $ends]} { fail "no $check path enters $instance" }
+  }
+  close $handle
+}
+progress "partition inputs"
 
 # VERDICT
 dict for {file stamp} $inputs {
