@@ -145,6 +145,62 @@ column already has twice the lane's density. In run top-a, VDD dropped 2.389% wi
 at the scan partition's pins. VSS dropped 16.8% on one channel rail that the grid feeds only between
 the lanes, which is a fault of the grid and not of the array.
 
+Drop along a supply path
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification allows a static drop of 3% on each rail. A partition's cells are fed from the
+bumps through the top's grid and then through the partition's own grid, so the drops of the two
+levels add along that path. The limit is therefore split as 2.5% at the top and 0.5% in each
+partition. The lanes and the scan partition hang side by side on the top's grid, and the drop of
+one partition does not reach another, so the top is summed with one partition at a time.
+``make measure`` gives four results, the lane path and the scan partition path on VDD and on VSS,
+each held to 3%. Each term is the worst node of its level, wherever it lies, so a sum is an upper
+bound on the drop along the path.
+
+The sum holds only if the top's run has the partition's current. The top's power check counts a
+partition with the power of the partition's own run where it has that run, and with what its view
+states otherwise. ``make measure`` fails a path whose partition the top's run did not count from its
+own run, whatever the sum.
+
+``make measure`` on the sign-off reports of top-a, route-d and route-b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Rail
+     - Top (%)
+     - Partition (%)
+     - Sum (%)
+     - Result
+   * - lane
+     - VDD
+     - 2.389
+     - 0.534
+     - 2.923
+     - fails: top-a counted the lanes only by their views, which state no power
+   * - lane
+     - VSS
+     - 16.802
+     - 0.525
+     - 17.327
+     - fails (and as above)
+   * - scan partition
+     - VDD
+     - 2.389
+     - 0.783
+     - 3.172
+     - fails
+   * - scan partition
+     - VSS
+     - 16.802
+     - 0.800
+     - 17.602
+     - fails
+
+The lanes' 4 x 47.6 mW (route-d) are missing from top-a's 67.9 mW, so its VDD drop of 2.389% is
+low by their current, and the lane path fails on that ground rather than on its sum.
+
 Port budgets
 ------------
 
@@ -244,6 +300,115 @@ Single numbers:
 
 The tightest partition sides at placement were the lane's ``sts_rdata[24]`` (38 ps) and ``in_first``
 (201 ps), and the scan partition's ``sts_rdata[16]`` (106 ps) and ``rst_n`` (185 ps).
+
+Port budgets in flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's constraints count its port budgets from the mean clock arrival at its registers. The
+top's own sign-off run reads the partitions as views, so that mean is taken over the top's own
+5,369 registers. Flat timing sees all 29,648 registers of the subsystem, and at first it took the
+mean over all of them. The partitions' registers arrive later than the top's, so every budget of the
+top's ports moved later with the mean: by 143 ps at SS and 77 ps at FF (run top-a with route-d and
+route-b). The east outputs then failed hold by up to 43.3 ps at FF, where the top's own run passes
+them (``eg_match[4]``: -43.3 ps flat, +26.6 ps in top-a).
+
+The top's run is the right one. Its port budgets are its contract with the chip, set on the top's own
+registers, and the top's hand-off views are written against them. Flat timing therefore
+narrows the register list of the helper that the constraints source to the top's own registers. It
+prints the mean arrival of each level and fails unless each clock counts from the reference pin that
+the top's own run chose (``cfg_wdata[30]_reg/CLK`` at FF, a dispatcher buffer entry at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup before / after (ps)
+     - Hold before / after (ps)
+     - Worst path after
+   * - func SS
+     - -163.0 / -137.5
+     - -35.2 / -18.2
+     - setup: ``u_lane2`` chain end to ``scan_out[12]``; hold: ``lane_rst_n[0]_reg`` into ``u_lane0``
+   * - func FF
+     - +182.3 / +240.3
+     - -43.3 / -32.8
+     - hold: ``lane_rst_n[0]_reg`` into ``u_lane0`` (``rst_n``)
+   * - shift SS
+     - +579.6 / +579.6
+     - -35.2 / -18.2
+     - as func SS for hold
+   * - shift FF
+     - +891.1 / +891.1
+     - -43.3 / -32.8
+     - as func FF
+
+These are the runs of ``make flat-timing`` on the sign-off outputs of top-a, route-d and route-b,
+before and after the change. After it, the top's own paths read as in top-a: setup +240.3 ps at FF
+in both, and the -53.2 ps at SS from ``credits[8]_reg`` to ``eg_data[40]_reg``. The east output ports
+count from the same register as in top-a, where they pass hold (``eg_match[4]`` +26.6 ps at FF).
+
+What remains are paths between the top and the partitions, and they are real. The mean arrival at
+SS is 642.8 ps at the top's registers, 802.5 to 832.8 ps in the lanes and 742.0 ps in the scan
+partition, and at FF 384.3, 470.8 to 485.0 and 448.5 ps. The top's clock tree brings each partition
+pin, at SS, to the top's mean less the midpoint of the view's minimum and maximum clock tree paths.
+That midpoint is below the partition's own mean arrival: 338.4 against 450.9 ps in the lane at SS
+(route-d), 189.1 against 250.2 ps at FF. It accounts for 113 of the lanes' 160 to 190 ps at SS and
+61 of their 86 to 101 ps at FF. The rest was not analysed. The late lane clocks give:
+
+- setup misses from the lanes' chain ends to the top's ``scan_out`` ports at SS, in func mode,
+  worst -137.5 ps at ``scan_out[12]`` (+44.0 ps in top-a through the lane view);
+- hold misses into the partitions at FF: 46 endpoints in ``u_lane0``, 15 in ``u_lane1``, 36 in
+  ``u_lane2``, 9 in ``u_lane3`` and 39 in ``u_scan``, all from the top's link, hop and reset
+  registers.
+
+Flat timing lists the worst path at every endpoint that a partition input reaches. The hold paths
+from the lane reset and link registers, at FF, in the four placements (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane pin
+     - Start (top) and end (lane)
+     - ``u_lane0``
+     - ``u_lane1``
+     - ``u_lane2``
+     - ``u_lane3``
+   * - ``rst_n``
+     - ``lane_rst_n[l]_reg/QN`` to ``front_rst_n_reg/D``
+     - -32.8
+     - -13.5
+     - +4.8
+     - +12.5
+   * - ``rst_n``
+     - ``lane_rst_n[l]_reg/QN`` to ``back_rst_n_reg/D``
+     - -32.3
+     - -13.0
+     - +5.3
+     - +13.0
+   * - ``in_data[18]``
+     - ``link_data[32l+18]_reg/QN`` to ``u_front.u_fifo.capture_word[18]_reg/D``
+     - -28.5
+     - +25.9
+     - -19.0
+     - +11.0
+   * - ``in_data[1]``
+     - ``link_data[32l+1]_reg/QN`` to ``u_front.u_fifo.capture_word[1]_reg/D``
+     - -22.8
+     - -30.3
+     - -16.4
+     - -5.5
+   * - ``in_data[8]``
+     - ``link_data[32l+8]_reg/QN`` to ``u_front.u_fifo.capture_word[8]_reg/D``
+     - -26.5
+     - -21.9
+     - -19.8
+     - -5.0
+
+The worst path into each lane at FF is ``rst_n`` in ``u_lane0`` (-32.8 ps), ``in_data[1]`` in
+``u_lane1`` (-30.3 ps), ``in_data[20]`` in ``u_lane2`` (-23.5 ps) and ``in_data[0]`` in ``u_lane3``
+(-8.5 ps). The lane's input budgets take ``-min 0`` against the lane's mean, while in flat timing the
+top's registers launch about 100 ps before the lanes' mean at FF. The same paths pass in top-a,
+through the lane view (``u_lane0/rst_n`` +21.6 ps). The constraints were not changed.
 
 Lane-to-east latency
 --------------------
