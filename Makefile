@@ -224,7 +224,8 @@ xprop:
 	XPROP_OUT=$(BUILD)/xprop bash tests/xprop/run.sh
 
 # FLAT TIMING
-# The whole subsystem from the levels' signoff outputs, one sta session for each mode and corner in turn.
+# The whole subsystem from the levels' signoff outputs, one sta session for each mode and corner in turn. The top's
+# port budgets count from the top's own registers, with the reference pin of the top's own run (its timing folder).
 # ALLOW_MISSING_SPEF=1 lets a level without parasitics through while the levels are unrouted, still as a failure.
 FLAT := $(BUILD)/flat
 FLAT_TOP ?= $(BUILD)/dse_top/signoff
