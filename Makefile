@@ -327,3 +327,5 @@ measure:
 	@tail -n 1 $(BUILD)/measure/bad_inputs.log
 	@env BUILD=$(BUILD) TOP_DATABASE=$(TOP_DATABASE) $(OPENROAD_PYTHON) -threads 2 tests/flow/check_levels.py 2>&1 \
 	  | grep -v -E '^(swig/python detected|\[WARNING ORD-0039\]|\[INFO ORD-0030\])'
+
+include flow/handoff.mk
