@@ -148,9 +148,10 @@ Port budgets
 ------------
 
 The budgets are the input and output delays of the constraints, counted from the mean clock
-arrival at the level's registers, with every ``-min`` at zero. The top's budgets are those of the specification. The partitions' budgets split a crossing
-between the top and the partition, and the partition budgets note derives them (section "Port
-budgets"). They are given for the chip's information only.
+arrival at the level's registers, with every ``-min`` at zero. The top's budgets are those of the
+specification. The partitions' budgets split each crossing between the top and the partition, and
+the partition budgets note derives them (section "Port budgets"). They are given for the chip's
+information only.
 
 .. list-table::
    :header-rows: 1
