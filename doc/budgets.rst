@@ -314,7 +314,7 @@ them (``eg_match[4]``: -43.3 ps flat, +26.6 ps in top-a).
 
 The top's run is the right one. Its port budgets are its contract with the chip, set on the top's own
 registers, and the top's hand-off views are written against them. Flat timing therefore
-narrows the register list of the helper that the constraints source to the top's own registers. It
+narrows the register list of the procedure that the constraints source to the top's own registers. It
 prints the mean arrival of each level and fails unless each clock counts from the reference pin that
 the top's own run chose (``cfg_wdata[30]_reg/CLK`` at FF, a dispatcher buffer entry at SS).
 

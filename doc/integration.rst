@@ -325,7 +325,7 @@ others, the ECO top with the ECO lane's views.
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - the committed constraints as read on the routed database, with every port budget placed
        against one register clock pin near the mean arrival at all three corners, so that they can
-       be read without the sign-off helper that the committed constraints source
+       be read without the sign-off procedure that the committed constraints source
 
 It was run on the databases of top-a, route-d and route-b and wrote all 36 files. The partitions'
 LEF and Liberty are, byte for byte, the views that the top was signed off with, and every level's

@@ -7,7 +7,7 @@ foreach corner [string tolower $corners] {
 }
 
 # The budgets count from the mean clock arrival at every corner, which the written constraints hold as a reference
-# pin, so that they can be read without the helper that the committed ones source.
+# pin, so that they can be read without the procedure that the committed ones source.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 write_sdc -no_timestamp $::env(OUTPUT)

@@ -268,7 +268,7 @@ puts "$tag: SE of [llength $test_enables] clock gates held at 0"
 # CLOCK REFERENCE
 # The port budgets count from the mean clock arrival at the top's own registers, as in the top's own sign-off run,
 # where the partitions are abstracts. Seen flat, the partitions' registers, four in five of the whole, would move
-# the mean, and every port budget with it, to their own later arrival. The helper that the constraints source
+# the mean, and every port budget with it, to their own later arrival. The procedure that the constraints source
 # therefore has its register list narrowed to the top's registers each time it is sourced, and the full list is
 # kept for the log.
 proc top_registers_only {command code result operation} {
