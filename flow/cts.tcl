@@ -161,9 +161,10 @@ while {$register_root ne "NULL"} {
 }
 
 # SRAMS ON THE TREE
-# Each SRAM gets a buffer of its own, fed from the ungated tree net whose arrival, plus the buffer and the wire to the
-# SRAM, comes nearest the registers' mean. Every 30 um of that wire later gets a buffer of its own (long clock wires
-# below), so the estimate counts one stage delay for each.
+# An SRAM talks to the registers around it. Its own BUFx12 goes beside the nearest leaf that drives registers alone,
+# fed from the same net, so that it sees a flop's latency without loading the leaf. Where no such leaf lies within two
+# stage lengths, the buffer hangs on the ungated net whose arrival, plus one stage for each stage length to the SRAM,
+# comes nearest the registers' mean. A gated net is never used.
 proc ungated_nets {net {depth 0}} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -181,44 +182,84 @@ proc ungated_nets {net {depth 0}} {
   return $nets
 }
 
+proc register_leaf {net} {
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      return 0
+    }
+    incr registers
+  }
+  return [expr {$registers > 0}]
+}
+
 lassign [register_means] ungated gated target
-puts [format "clock balance: ungated registers %.1f ps, gated %.1f ps, SRAM target %.1f ps" $ungated $gated $target]
+puts [format "clock balance: ungated registers %.1f ps, gated %.1f ps" $ungated $gated]
 set dbu [$block getDbUnitsPerMicron]
+set reach [expr {2 * $sram_stage_length}]
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set index 0
 foreach item $sram_pins {
   lassign $item iterm net_name
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  foreach net [ungated_nets [$block findNet $net_name]] {
+  set tree [ungated_nets [$block findNet $net_name]]
+
+  set leaf ""
+  foreach net $tree {
     set driver [net_driver $net]
-    if {$driver eq "NULL" || [string match clkbuf_sram* [[$driver getInst] getName]]} {
+    if {$driver eq "NULL" || [string match clkbuf_sram* [[$driver getInst] getName]] || ![register_leaf $net]} {
       continue
     }
-    set inst [$driver getInst]
-    lassign [$inst getLocation] x y
+    lassign [[$driver getInst] getLocation] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set estimate [expr {[pin_arrival $inst Y] + $sram_stage_delay * (1 + floor($distance / $clock_wire_length))}]
-    # Taps beyond two wire lengths are taken only when no nearer one exists.
-    set error [expr {abs($estimate - $target) + ($distance > 2 * $clock_wire_length ? 1000 + $distance : 0)}]
-    if {$best eq "" || $error < $best_error} {
-      set best $inst
-      set best_error $error
-      set best_estimate $estimate
-      set best_distance $distance
+    if {$leaf eq "" || $distance < $leaf_distance} {
+      set leaf [$driver getInst]
+      set leaf_distance $distance
     }
   }
+
+  if {$leaf ne "" && $leaf_distance <= $reach} {
+    set feed [[$leaf findITerm A] getNet]
+    set place $leaf
+    set how [format "beside %s, %.1f um" [$leaf getName] $leaf_distance]
+  } else {
+    set best ""
+    foreach net $tree {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || [string match clkbuf_sram* [[$driver getInst] getName]]} {
+        continue
+      }
+      set inst [$driver getInst]
+      lassign [$inst getLocation] x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      set estimate [expr {[pin_arrival $inst Y] + $sram_stage_delay * (1 + floor($distance / $sram_stage_length))}]
+      set error [expr {abs($estimate - $target) + ($distance > $reach ? 1000 + $distance : 0)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $inst
+        set best_error $error
+        set best_estimate $estimate
+        set best_distance $distance
+      }
+    }
+    set feed [[$best findITerm Y] getNet]
+    set place $best
+    set how [format "from %s, %.1f um, estimate %.1f ps for %.1f ps" [$best getName] $best_distance $best_estimate $target]
+  }
+
   set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$index]
   set net [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  lassign [$best getLocation] x y
+  lassign [$place getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "sram clock: %s from %s, %.1f um, estimate %.1f ps" [[$iterm getInst] getName] [$best getName] \
-    $best_distance $best_estimate]
+  puts "sram clock: [[$iterm getInst] getName] $how"
   incr index
 }
 

@@ -59,7 +59,8 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set sram_clock_buffer BUFx12_ASAP7_75t_R ;# 25 fF clock pin
-set sram_stage_delay 40 ;# ps, a BUFx12 clock stage and its 30 um of wire at SS
+set sram_stage_delay 40 ;# ps, a BUFx12 clock stage and its wire at SS
+set sram_stage_length 30 ;# um
 set clock_wire_length 30 ;# um, longest unbuffered clock wire
 set setup_margin 5
 set hold_margin 8 ;# flat timing of a partition reads hold 4 to 6 ps worse
