@@ -113,12 +113,14 @@ Clocking and reset
   meet their subtrees. It overshoots, so after the tree the delay buffers on that trunk are removed
   while the ungated registers arrive later than the gated ones by more than half a buffer's delay.
 - The SRAM clock pins are taken off the clock net before the tree is built. Each then gets its own
-  ``BUFx12`` on the ungated tree, fed from the net within two wire lengths whose arrival, plus one
-  stage for each 30 um to the SRAM, comes nearest the registers' mean. A gated net is never used.
+  ``BUFx12`` beside the nearest leaf that drives registers alone, fed from the same net, so that it
+  sees the latency of the registers around it. Where no such leaf lies within 60 um (history banks
+  at the lane's east end), the buffer hangs on the ungated net whose arrival, plus one 40 ps stage
+  for each 30 um to the SRAM, comes nearest the registers' mean. A gated net is never used.
 - Scan chains keep the flops of one clock gate together, so that a shift path crosses the skew
   between two gates only once for each gate.
-- In the partitions every clock wire longer than 30 um is buffered after the tree, since global
-  routing made the far end of such a wire up to 90 ps later than the estimate.
+- In the lane every clock wire longer than 30 um is buffered after the tree, since global routing
+  made the far end of such a wire up to 90 ps later than the estimate.
 - After the tree, the constraints are read again so that the port budgets count from the mean
   clock arrival. Setup is repaired with 5 ps of margin at SS, and hold with 8 ps at SS and FF,
   since hold inside a partition reads a few picoseconds worse in flat timing than alone. After
