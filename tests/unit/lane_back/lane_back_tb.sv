@@ -5,7 +5,9 @@ module lane_back_tb;
 
   import dse_pkg::*;
 
-  localparam int CREDIT_LOOP = 12;
+  // The top drives out_credit in the tenth cycle after the beat is in the lane's output register (the
+  // 13-cycle internal credit loop of the plan).
+  localparam int CREDIT_RETURN = 10;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -222,7 +224,7 @@ module lane_back_tb;
       out_credit <= 1'b0;
     end else begin
       if (out_valid) begin
-        returns.push_back(cycle + CREDIT_LOOP - 2);
+        returns.push_back(cycle + CREDIT_RETURN - 1);
       end
       if (starve != 0 && cycle % 700 == 100) begin
         starve_until = cycle + 100 + $urandom_range(300);
