@@ -101,6 +101,54 @@ Results at the tree stage, after timing repair:
      - +9.2, +6.2 ps
      - +6.5, +5.5 ps
 
-Open after tree-a2: the sort gate's 930 registers still sit 37 ps ahead of the ungated ones, the
-SRAM pins spread over 156 ps because no tap near banks 0, 1 and 6 matches the mean, and functional
-hold buffers rose by 598, which we did not trace. The routed figures come from the lane's next run.
+After tree-a2 the sort gate's 930 registers still sat 37 ps ahead of the ungated ones, and the SRAM
+pins spread over 156 ps, because the taps were chosen by an estimate of their arrival that was off by
+up to 140 ps (in the scan partition a tap 176 um away was estimated at 307 ps and came to 169 ps).
+On the scan partition's placement the same rule gave 1,649 hold buffers against 841 in route-b.
+
+- tree-a3, kept: each SRAM's buffer goes beside the nearest leaf that drives registers alone, fed
+  from the same net, when one lies within 60 um, and only otherwise on a tap chosen by the estimate
+  (history banks 5 to 7). The scan partition has no long-wire repair, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane tree-a2
+     - lane tree-a3
+     - scan partition, estimate only
+     - scan partition tree-a3
+   * - hold buffers
+     - 2,426
+     - 2,211
+     - 1,649
+     - 771
+   * - functional
+     - 1,695
+     - 1,457
+     - 817
+     - 417
+   * - SRAM inputs
+     - 400
+     - 430
+     - 365
+     - 114
+   * - from input ports
+     - 233
+     - 231
+     - 359
+     - 218
+   * - on shift paths
+     - 98
+     - 93
+     - 108
+     - 22
+   * - cells
+     - 38,275
+     - 38,091
+     - 7,296
+     - 6,362
+
+tree-a3's lane trial kept tree-a2's slew margins of the earlier flow, and its scan trial is the scan
+partition's build with the settings of this commit. Functional hold buffers in the lane (1,457, up
+from 1,097 in route-d) were not traced. The routed figures come from the levels' next runs.
