@@ -149,6 +149,6 @@ On the scan partition's placement the same rule gave 1,649 hold buffers against 
      - 7,296
      - 6,362
 
-tree-a3's lane trial kept tree-a2's slew margins of the earlier flow, and its scan trial is the scan
-partition's build with the settings of this commit. Functional hold buffers in the lane (1,457, up
+tree-a3's lane trial ran on tree-a2's placement with this commit's repair margins, and its scan
+trial is the scan partition's build with this commit's settings. Functional hold buffers in the lane (1,457, up
 from 1,097 in route-d) were not traced. The routed figures come from the levels' next runs.
