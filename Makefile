@@ -171,11 +171,12 @@ VIEW_STAGE ?= repair
 define view_rules
 $(BUILD)/$(1)/abstract.inputs: FORCE $(BUILD)/$(1)/$(VIEW_STAGE).odb
 	@$$(STAMP) $$@ flow/abstract.tcl flow/liberty.tcl $$(SDC_$(1)) $(BUILD)/$(1)/$(VIEW_STAGE).odb
-$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib &: $(BUILD)/$(1)/abstract.inputs
+$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib $(BUILD)/$(1)/abstract/$(1)_ss.clock &: \
+  $(BUILD)/$(1)/abstract.inputs
 	$$(call abstract,$(1),SS)
-$(BUILD)/$(1)/abstract/$(1)_ff.lib: $(BUILD)/$(1)/abstract.inputs
+$(BUILD)/$(1)/abstract/$(1)_ff.lib $(BUILD)/$(1)/abstract/$(1)_ff.clock &: $(BUILD)/$(1)/abstract.inputs
 	$$(call abstract,$(1),FF)
-$(BUILD)/$(1)/abstract/$(1)_tt.lib: $(BUILD)/$(1)/abstract.inputs
+$(BUILD)/$(1)/abstract/$(1)_tt.lib $(BUILD)/$(1)/abstract/$(1)_tt.clock &: $(BUILD)/$(1)/abstract.inputs
 	$$(call abstract,$(1),TT)
 endef
 

@@ -31,12 +31,41 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+# The routed stages write their extraction beside their database. Timing straight from extract_parasitics, without
+# writing and reading it back, put the lane's mean clock arrival at 374 ps where its SPEF gives 474 ps, so the views
+# always read a SPEF.
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file rootname $::env(INPUT)].spef
+  if {![file exists $spef]} {
+    set spef $::env(OUTPUT)_$corner_name.spef
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+  }
+  read_spef $spef
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 }
+
+# CLOCK ARRIVAL
+# The partition's port budgets count from its registers' mean clock arrival, so the top balances the partition's clock
+# pin against that mean. The model's clock tree paths span from the earliest sink to the latest, and their midpoint
+# was 113 ps short of the lane's mean in top-a.
+set arrival_sum 0.0
+set arrival_count 0
+if {$tree_built} {
+  report_worst_slack -max
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+      set arrival_sum [expr {$arrival_sum + [get_property $pin arrival_max_rise]}]
+      incr arrival_count
+    }
+  }
+}
+set handle [open $::env(OUTPUT)_$corner_name.clock w]
+puts $handle [format "clk %.1f" [expr {$arrival_count ? $arrival_sum / $arrival_count : 0.0}]]
+close $handle
 
 # TIMING MODEL
 set_clock_latency -source 0 [all_clocks]
