@@ -313,6 +313,10 @@ ci-bad-inputs: $(BUILD)/dse_lane/place.odb
 	@echo "dse_lane: target checks on bad inputs"
 	@env SETTINGS=flow/levels/dse_lane.tcl LEVEL=dse_lane INPUT=$< WORK=$(BUILD)/dse_lane/bad_inputs \
 	  $(OPENROAD_PYTHON) tests/flow/bad_inputs.py 2>&1 | grep -E '^(pass|FAIL|bad_inputs)' 
+	@echo "measure: level checks on bad inputs"
+	@mkdir -p $(CI)
+	@WORK=$(CI)/bad_levels python3 tests/flow/bad_levels.py > $(CI)/bad_levels.log 2>&1 || { cat $(CI)/bad_levels.log; exit 1; }
+	@tail -n 1 $(CI)/bad_levels.log
 
 # LEVEL TARGETS
 # The targets that sign-off does not judge, on the partitions' final databases and every level's sign-off report.
