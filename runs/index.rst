@@ -323,7 +323,17 @@ the detailed router's marker count. Area is the standard-cell area that OpenROAD
      - -43.3 (FF)
      -
      -
+   * - route-e
+     - flow of this round, RTL of bbfa70b; partitions' tree and grid changes
+     - scan partition
+     - post-route repair, GDS, views, sign-off (SIGNOFF OPEN: ir 0.513%, record)
+     - 54.3%
+     - +44.0
+     - 0
+     - +5.7 (FF, sign-off)
+     - 0
+     - 0
 
-Records: ``top-a`` (the top's clock trunks, floorplan fixes, routes, sign-off and flat timing) in ``top-a.rst``; ``route-d`` (the lane with its tables apart) in ``route-d.rst``; ``route-c`` (the lane routed and signed off) in ``route-c.rst``; ``route-b`` (the scan partition again) in ``route-b.rst``; ``lane-a`` and ``place-b`` in ``place-b.rst``, ``place-c`` in ``place-c.rst``, ``route-a``
+Records: ``route-e`` (the scan partition with the partitions' new tree and grid) in ``route-e.rst``; ``tree-a`` (clock tree trials on the lane's placement) in ``tree-a.rst``; ``top-a`` (the top's clock trunks, floorplan fixes, routes, sign-off and flat timing) in ``top-a.rst``; ``route-d`` (the lane with its tables apart) in ``route-d.rst``; ``route-c`` (the lane routed and signed off) in ``route-c.rst``; ``route-b`` (the scan partition again) in ``route-b.rst``; ``lane-a`` and ``place-b`` in ``place-b.rst``, ``place-c`` in ``place-c.rst``, ``route-a``
 with its sign-off of the scan partition in ``route-a.rst``. ``place-d`` and ``ci`` have no record of their own: they are CI
 builds, and their one new fact is the top's input path from ``eg_credit``, noted in the README. Cell counts are in ``cells.rst``.
