@@ -4,10 +4,6 @@ set core_margin 1.08
 set site asap7sc7p5t
 set partitions {dse_lane dse_scan}
 set partition_channel 12.0
-# The egress (2,592 flops and their read multiplexers) lies east of the scan column, since the column can be passed
-# only at its ends. In 10 um of rows it spilled back west of the column in legalisation and overflowed global routing
-# along the column, so the east edge channel is wider than the others.
-set east_edge_channel 20.0
 
 # SCAN
 set scan_chains 4
@@ -43,7 +39,7 @@ set power_pin_layer M9
 set m5_strap_pitch 5.4 ;# um
 
 # PLACEMENT
-set column_east_cells {u_egress.* eg_* credits*} ;# egress registers, kept east of the scan column
+set egress_cells {u_egress.* eg_* credits*} ;# egress registers, one band of the east channel per channel
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
