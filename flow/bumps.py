@@ -16,14 +16,15 @@ die = block.getDieArea()
 die_height = die.yMax() / units
 
 # STRAP CENTRES
+# Only the straps of the regular pattern, which span the core. Shorter M9 pieces in the channels would shift the
+# choice of every second strap.
 centres = {}
 for rail in ('VDD', 'VSS'):
-    xs = set()
-    for swire in block.findNet(rail).getSWires():
-        for wire in swire.getWires():
-            if not wire.isVia() and wire.getTechLayer().getName() == 'M9':
-                xs.add(round((wire.xMin() + wire.xMax()) / 2 / units, 3))
-    centres[rail] = sorted(xs)
+    straps = [wire for swire in block.findNet(rail).getSWires() for wire in swire.getWires()
+              if not wire.isVia() and wire.getTechLayer().getName() == 'M9']
+    longest = max(wire.yMax() - wire.yMin() for wire in straps)
+    centres[rail] = sorted({round((wire.xMin() + wire.xMax()) / 2 / units, 3) for wire in straps
+                            if wire.yMax() - wire.yMin() == longest})
 
 # BUMP ARRAY
 # Each rail's bumps stand on every second strap of that rail, and the VSS rows are offset by half a pitch in x and

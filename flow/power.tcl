@@ -56,7 +56,7 @@ if {[llength $srams]} {
   add_pdn_connect -grid sram -layers {M4 M5}
 }
 if {[llength $partitions]} {
-  define_pdn_grid -name partition -macro -cells [lsort -unique $partitions] -halo $macro_halo
+  define_pdn_grid -name partition -macro -cells [lsort -unique $partitions] -halo $partition_grid_halo
   add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 }
 pdngen
@@ -76,6 +76,63 @@ foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net -error_file $::env(REPORTS)/power_grid_$net.rpt} result] || !$result} {
     puts "supply check: the $net grid does not reach every instance"
     incr unconnected
+  }
+}
+
+# RAIL VIAS
+# A grid can reach every instance and still feed a rail from far away. Each followpin rail needs a via up from M2 at
+# least every rail_via_pitch, and at most half that from its ends, which are fed from one side.
+if {[info exists rail_via_pitch]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach net_name {VDD VSS} {
+    set rails [list]
+    set vias [dict create]
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} {
+          set via [$wire getBlockVia]
+          if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M2"} {
+            dict lappend vias [expr {([$wire yMin] + [$wire yMax]) / 2}] [expr {([$wire xMin] + [$wire xMax]) / 2}]
+          }
+        } elseif {[[$wire getTechLayer] getName] eq "M2"} {
+          lappend rails [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
+      }
+    }
+    set worst 0
+    set over 0
+    foreach rail $rails {
+      lassign $rail x0 y0 x1 y1
+      set xs [list]
+      dict for {y list} $vias {
+        if {$y >= $y0 && $y <= $y1} {
+          foreach x $list {
+            if {$x >= $x0 && $x <= $x1} {
+              lappend xs $x
+            }
+          }
+        }
+      }
+      if {![llength $xs]} {
+        set gap [expr {2 * ($x1 - $x0)}]
+      } else {
+        set xs [lsort -integer $xs]
+        set gap [expr {2 * max([lindex $xs 0] - $x0, $x1 - [lindex $xs end])}]
+        foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+          set gap [expr {max($gap, $right - $left)}]
+        }
+      }
+      if {$gap > $rail_via_pitch * $dbu} {
+        puts [format "supply check: %s rail at y %.3f um, x %.3f to %.3f um, has vias up %.1f um apart" $net_name \
+          [expr {($y0 + $y1) / 2.0 / $dbu}] [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$gap / double($dbu)}]]
+        incr over
+      }
+      set worst [expr {max($worst, $gap)}]
+    }
+    puts [format "supply check: %d %s rails, vias up at most %.2f um apart (ends counted double), %d over %.1f um" \
+      [llength $rails] $net_name [expr {$worst / double($dbu)}] $over $rail_via_pitch]
+    incr unconnected $over
   }
 }
 if {$unconnected} {

@@ -37,6 +37,11 @@ set pin_layer_vertical M5
 set tap_distance 25
 set power_pin_layer M9
 set m5_strap_pitch 5.4 ;# um
+# The top's straps stop this far from a partition rather than at its keep-out, so that they reach the rail at the edge
+# of the last row before the keep-out. At the keep-out they left the central channel's top rail (y 166.32 um) without a
+# via over 265 um (run top-a).
+set partition_grid_halo 0.5 ;# um
+set rail_via_pitch 10.4 ;# um, derived in the budget notes from the channels' current
 
 # PLACEMENT
 set egress_cells {u_egress.* eg_* credits*} ;# egress registers, one band of the east channel per channel
