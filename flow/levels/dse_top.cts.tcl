@@ -51,6 +51,33 @@ proc clock_path {name net points} {
   return $net
 }
 
+# Repeaters spread evenly along a path with bends, at most clock_repeater_distance apart and the last at its end,
+# so that a short branch with a bend takes one buffer rather than one for each leg. Returns the far net.
+proc clock_route {name net points} {
+  global clock_repeater clock_repeater_distance
+  set master [[ord::get_db] findMaster $clock_repeater]
+  set length [path_length $points]
+  set count [expr {max(1, int(ceil($length / ($clock_repeater_distance * [[ord::get_db_block] getDbUnitsPerMicron]))))}]
+  for {set step 1} {$step <= $count} {incr step} {
+    set remaining [expr {$length * $step / double($count)}]
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+      lassign $from x0 y0
+      lassign $to x1 y1
+      set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$remaining <= $leg || $to eq [lindex $points end]} {
+        set fraction [expr {$leg > 0 ? min(1.0, $remaining / double($leg)) : 1.0}]
+        set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+        set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+        break
+      }
+      set remaining [expr {$remaining - $leg}]
+    }
+    set buffer [clock_buffer_after $master ${name}_[expr {$step - 1}] $net $x $y]
+    set net [[$buffer findITerm Y] getNet]
+  }
+  return $net
+}
+
 # A balanced binary tree along one channel: from the middle of a span, each level halves it. Returns the leaves as
 # {net position} pairs, the position being along the channel's axis.
 proc channel_tree {name net axis fixed low high levels} {
@@ -116,6 +143,355 @@ proc pin_location {iterm} {
   return [list $x $y]
 }
 
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# CHANNELS
+proc partition_boxes {} {
+  set boxes [list]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  return $boxes
+}
+
+# The channel that holds a point, as the free span across it between partitions or die edges: the narrower of the
+# east-west and the north-south span, or a junction where neither is as narrow as two channels.
+proc channel_of {boxes x y} {
+  global partition_channel
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set widest [expr {2 * $partition_channel * [$block getDbUnitsPerMicron]}]
+  set west [$die xMin]
+  set east [$die xMax]
+  set south [$die yMin]
+  set north [$die yMax]
+  foreach box $boxes {
+    if {[$box yMin] <= $y && $y <= [$box yMax]} {
+      if {[$box xMax] <= $x} {
+        set west [expr {max($west, [$box xMax])}]
+      }
+      if {[$box xMin] >= $x} {
+        set east [expr {min($east, [$box xMin])}]
+      }
+    }
+    if {[$box xMin] <= $x && $x <= [$box xMax]} {
+      if {[$box yMax] <= $y} {
+        set south [expr {max($south, [$box yMax])}]
+      }
+      if {[$box yMin] >= $y} {
+        set north [expr {min($north, [$box yMin])}]
+      }
+    }
+  }
+  if {$east - $west <= $widest && $east - $west <= $north - $south} {
+    return [list x $west $east]
+  }
+  if {$north - $south <= $widest} {
+    return [list y $south $north]
+  }
+  return junction
+}
+
+proc segment_free {boxes from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set low_x [expr {min($x0, $x1)}]
+  set high_x [expr {max($x0, $x1)}]
+  set low_y [expr {min($y0, $y1)}]
+  set high_y [expr {max($y0, $y1)}]
+  foreach box $boxes {
+    if {$low_x < [$box xMax] && $high_x > [$box xMin] && $low_y < [$box yMax] && $high_y > [$box yMin]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc path_length {points} {
+  set length 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return $length
+}
+
+# The shortest path between two points that stays in the channels: straight, with one bend, or with two bends
+# through the middle of a channel. Lines that the global router would have to take over a partition are left out.
+proc channel_route {boxes from to} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set candidates [list [list $from $to] [list $from [list $x1 $y0] $to] [list $from [list $x0 $y1] $to]]
+  set xs [list [$die xMin] [$die xMax]]
+  set ys [list [$die yMin] [$die yMax]]
+  foreach box $boxes {
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach {axis edges} [list x [lsort -integer -unique $xs] y [lsort -integer -unique $ys]] {
+    foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+      set middle [expr {($low + $high) / 2}]
+      if {$axis eq "x"} {
+        lappend candidates [list $from [list $middle $y0] [list $middle $y1] $to]
+      } else {
+        lappend candidates [list $from [list $x0 $middle] [list $x1 $middle] $to]
+      }
+    }
+  }
+  set best ""
+  foreach points $candidates {
+    set free 1
+    foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
+      if {![segment_free $boxes $start $end]} {
+        set free 0
+        break
+      }
+    }
+    if {$free && ($best eq "" || [path_length $points] < [path_length $best])} {
+      set best $points
+    }
+  }
+  if {$best eq ""} {
+    return [list $from $to]
+  }
+  set path [list [lindex $best 0]]
+  foreach point [lrange $best 1 end] {
+    if {$point ne [lindex $path end]} {
+      lappend path $point
+    }
+  }
+  return $path
+}
+
+# The nearest point to a given one that no partition covers, half a channel outside the partition's edge.
+proc free_point {boxes point} {
+  global partition_channel
+  set half [expr {$partition_channel * [[ord::get_db_block] getDbUnitsPerMicron] / 2}]
+  lassign $point x y
+  set inside ""
+  foreach box $boxes {
+    if {[$box xMin] < $x && $x < [$box xMax] && [$box yMin] < $y && $y < [$box yMax]} {
+      set inside $box
+    }
+  }
+  if {$inside eq ""} {
+    return $point
+  }
+  set best ""
+  foreach candidate [list [list [expr {[$inside xMin] - $half}] $y] [list [expr {[$inside xMax] + $half}] $y] \
+      [list $x [expr {[$inside yMin] - $half}]] [list $x [expr {[$inside yMax] + $half}]]] {
+    set distance [expr {abs([lindex $candidate 0] - $x) + abs([lindex $candidate 1] - $y)}]
+    if {[segment_free $boxes $candidate $candidate] && ($best eq "" || $distance < $best_distance)} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [pin_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# Sinks of one channel in runs along it, each at most clock_cluster_span long and of at least clock_cluster_least
+# sinks.
+proc channel_clusters {channel iterms} {
+  global clock_cluster_span clock_cluster_least
+  set span [expr {$clock_cluster_span * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set axis [expr {[lindex $channel 0] eq "x" ? 1 : 0}]
+  set sorted [list]
+  foreach iterm $iterms {
+    lappend sorted [list [lindex [pin_location $iterm] $axis] $iterm]
+  }
+  set clusters [list]
+  set cluster [list]
+  foreach item [lsort -integer -index 0 $sorted] {
+    lassign $item position iterm
+    if {[llength $cluster] && $position - $start > $span} {
+      lappend clusters $cluster
+      set cluster [list]
+    }
+    if {![llength $cluster]} {
+      set start $position
+    }
+    lappend cluster $iterm
+  }
+  lappend clusters $cluster
+
+  # A run of a few sinks gets no tree of its own below its branch and would be early, so it joins a neighbour that
+  # is near enough to keep the run within twice the span.
+  set index 0
+  while {$index < [llength $clusters]} {
+    set merged ""
+    if {[llength [lindex $clusters $index]] < $clock_cluster_least} {
+      foreach other [list [expr {$index - 1}] [expr {$index + 1}]] {
+        if {$other < 0 || $other >= [llength $clusters]} {
+          continue
+        }
+        set low [expr {min($index, $other)}]
+        set candidate [concat [lindex $clusters $low] [lindex $clusters [expr {$low + 1}]]]
+        set positions [list]
+        foreach iterm $candidate {
+          lappend positions [lindex [pin_location $iterm] $axis]
+        }
+        if {[tcl::mathfunc::max {*}$positions] - [tcl::mathfunc::min {*}$positions] <= 2 * $span} {
+          set merged $candidate
+          break
+        }
+      }
+    }
+    if {$merged eq ""} {
+      incr index
+      continue
+    }
+    set clusters [lreplace $clusters $low [expr {$low + 1}] $merged]
+    set index 0
+  }
+  return $clusters
+}
+
+# A clock gate whose registers lie on both sides of a partition moves to the free point nearest their centre, before
+# the gates are given to the taps. The global placer had left the head and skid gates 170 um east of most of their
+# registers.
+proc place_clock_gates {} {
+  set block [ord::get_db_block]
+  set boxes [partition_boxes]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sinks [list]
+    set xs [list]
+    set ys [list]
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+        lassign [pin_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $sinks] || [segment_free $boxes [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys]] \
+        [list [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]]} {
+      continue
+    }
+    lassign [free_point $boxes [centre $sinks]] x y
+    place_at $inst $x $y
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "clock gates: %s to (%.1f, %.1f) um" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+
+# CHANNEL BRANCHES
+# The builder draws an H-tree over the box of a net's sinks and puts its buffers at the branch points. The
+# dispatcher's head and skid registers lie along the west edge and along the central channel, so those points fell
+# over lane 0 and lane 2, and the legaliser took the leaf buffers into the central channel, up to 100 um from their
+# registers (147 ps of clock slew at TT). Every net whose sinks span a partition is therefore split before the
+# builder sees it: the sinks of each channel, in runs of at most clock_cluster_span along it, get a branch of their
+# own, repeated along the channels from the net's driver to their centre, and the builder makes one small tree per
+# run. A clock gate with such a net drives its branches through one buffer beside it, so that its own output sees a
+# short wire.
+proc channel_branches {tree_nets} {
+  global clock_repeater
+  set block [ord::get_db_block]
+  set boxes [partition_boxes]
+  set master [[ord::get_db] findMaster $clock_repeater]
+  set branches [list]
+  set split 0
+  foreach net_name $tree_nets {
+    set net [$block findNet $net_name]
+    set driver [clock_driver $net]
+    set sinks [list]
+    set xs [list]
+    set ys [list]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+        lassign [pin_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {$driver eq "NULL" || ![llength $sinks] || [segment_free $boxes \
+        [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys]] \
+        [list [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]]} {
+      lappend branches $net_name
+      continue
+    }
+    set groups [dict create]
+    set junction [list]
+    foreach iterm $sinks {
+      lassign [pin_location $iterm] x y
+      set channel [channel_of $boxes $x $y]
+      if {$channel eq "junction"} {
+        lappend junction $iterm
+      } else {
+        dict lappend groups $channel $iterm
+      }
+    }
+
+    # Sinks where channels cross join the nearest channel's group.
+    set centres [dict create]
+    dict for {channel members} $groups {
+      dict set centres $channel [centre $members]
+    }
+    foreach iterm $junction {
+      lassign [pin_location $iterm] x y
+      set best junction
+      set best_distance ""
+      dict for {channel point} $centres {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $channel
+          set best_distance $distance
+        }
+      }
+      dict lappend groups $best $iterm
+    }
+    set name [string map {clknet_ "" . _ [ _ ] _ \\ ""} $net_name]
+    set root [pin_location $driver]
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set buffer [clock_buffer_after $master clkbuf_channel_${name}_root $net {*}$root]
+      set feed [[$buffer findITerm Y] getNet]
+    } else {
+      set feed $net
+    }
+    set index 0
+    dict for {channel members} $groups {
+      foreach cluster [channel_clusters $channel $members] {
+        set branch [clock_route clkbuf_channel_${name}_$index $feed [channel_route $boxes $root [centre $cluster]]]
+        foreach iterm $cluster {
+          $iterm disconnect
+          $iterm connect $branch
+        }
+        lappend branches [$branch getName]
+        incr index
+      }
+    }
+    incr split
+    puts [format "clock branches: %s in %d channels, %d branches" $net_name [dict size $groups] $index]
+  }
+  puts "clock branches: $split of [llength $tree_nets] nets split by channel"
+  return $branches
+}
+
 # CLOCK TRUNKS
 # The builder draws straight wires between its buffers, but only M7 of the top passes over a partition, so a wire
 # from the clock port to the central channel goes round a lane and one into the east channel round an end of the scan
@@ -128,6 +504,7 @@ proc before_clock_tree {} {
   global hold_delay_cells clock_tap_levels partition_drivers
   unset_dont_use [get_lib_cells $hold_delay_cells]
 
+  place_clock_gates
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -228,7 +605,7 @@ proc before_clock_tree {} {
     }
   }
   lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
-  set ::clock_tree_nets $tree_nets
+  set ::clock_tree_nets [channel_branches $tree_nets]
 }
 
 # BALANCE

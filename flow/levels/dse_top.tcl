@@ -72,6 +72,8 @@ set clock_wire_length 150 ;# um, about the best repeater distance on M5
 set clock_repeater BUFx12_ASAP7_75t_L
 set clock_repeater_distance 120 ;# um
 set clock_tap_levels 2 ;# four taps along each trunk's channel
+set clock_cluster_span 40 ;# um along a channel, for a branch of a net that spans a partition
+set clock_cluster_least 8 ;# sinks on such a branch
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_delay_step 31.0 ;# ps at SS
 set setup_margin 5
