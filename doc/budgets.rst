@@ -121,15 +121,46 @@ Power grid and bumps
 --------------------
 
 Each partition brings its grid to M6 pins: M5 and M6 straps at a 5.4 um pitch over M1 and M2
-followpins, and SRAM grids joined to M5. The top adds M7 straps at 10.8 um over the partitions and
-the channels, and M8 (horizontal) and M9 (vertical) straps of 1.6 um, VDD and VSS 1.6 um apart, at
-a pitch of 21.6 um for each rail. The M9 straps are the top's supply pins.
+followpins, and SRAM grids joined to M5. The top's channels carry the same M5 and M6 pattern over
+their own rows. The top adds M7 straps at 10.8 um over the partitions and the channels, and M8
+(horizontal) and M9 (vertical) straps of 1.6 um, VDD and VSS 1.6 um apart, at a pitch of 21.6 um for
+each rail. The partitions' M6 pins are joined to the M7 straps above them, and the M9 straps are the
+top's supply pins.
 
-The chip feeds this grid from its bump array, which ``power.sources`` stands for in the top's
-sign-off configuration. We sized the array from the densest column. The scan partition draws
-62.0 mW on 25,454 um2 in run route-b, 2.4 W/mm2, against 1.3 W/mm2 in a lane (47.7 mW on
-36,723 um2, run route-c). The top's own logic is spread along the channels and adds little
-density.
+**Channel rails.** The pitch of the vias from the channel rails up to the straps follows from the
+current of the top's own cells, which drew 62 mW in run top-a. A placement estimate of the top's
+cells at TT, scaled to that total, puts 28 mW in the central channel and 24 mW in the east channel,
+and up to 12 W/mm2 over a 20 um stretch of a channel, five times the scan partition's 2.4 W/mm2.
+
+- A rail serves 0.27 um of rows, so at 12 W/mm2 and 0.7 V it carries i = 4.6 uA per um.
+- The M1 and M2 followpins (0.018 um) have 70 and 46 ohm per um, r = 28 ohm per um together.
+- A rail with vias up at a pitch p drops i r p^2 / 8 between two vias. An end beyond the last via
+  drops as much when it is p / 2 long.
+- We give the rail 0.25% of the supply (1.75 mV). The M8 and M9 straps and the bumps took 2.4% of
+  the top's 2.5% at the scan partition in run top-a, and the rail's share must stay small beside it.
+
+That gives p = (8 x 1.75 mV / (i r))^0.5 = 10.4 um. The M5 straps stand 5.4 um apart for each rail,
+which drops 0.47 mV (0.07%) on the densest rail. The power stage checks every followpin rail against
+10.4 um (``rail_via_pitch``, ends counted double), since ``check_power_grid`` only checks that the
+grid reaches every instance.
+
+**Rails at a keep-out.** pdngen stops the top's straps at a partition's keep-out and ends a strap at
+its last via. The top edge of the central channel's last row (y 166.32 um, a VSS rail) lies 56 nm
+below the north lanes' keep-out, which leaves no room for the via's enclosure, so the M5 straps stopped
+at the VSS rail below it. That rail then had vias only in the vertical channels, 265 um apart, and
+dropped 16.8% in run top-a. The top's straps now stop 0.5 um from a partition
+(``partition_grid_halo``), and every rail of every channel keeps its row. Placement still keeps
+1 um away.
+
+Stacked vias from M9 down to the partitions' M6 pins were tried (a partition grid connecting M6 to
+M9). pdngen then removes the top's M7 and M8 straps over the partitions, and the east channel,
+which at 12 um holds no VDD strap on M9, was left joined to the grid only round the scan column's
+ends (31% drop in the estimate below). The partitions therefore stay joined on M7.
+
+**Bumps.** The chip feeds this grid from its bump array, which ``power.sources`` stands for in the
+top's sign-off configuration. We sized the array from the densest partition. The scan partition
+draws 62.0 mW on 25,454 um2 in run route-b, 2.4 W/mm2, against 1.3 W/mm2 in a lane (47.7 mW on
+36,723 um2, run route-c).
 
 - Each rail's bumps stand on a 43.2 um square grid, which is two M9 strap pitches, so every bump
   sits over one strap of its own rail. The VSS grid is offset by 21.6 um in x and y, so the
@@ -138,12 +169,38 @@ density.
 - A bump pad is 16 um square. Sign-off feeds each bump at five points 4 um apart along the strap
   under its pad, since a single point overstates the drop in the thin M9.
 - The top has 105 bumps per rail. ``flow/bumps.py`` writes their feed points from the top's power
-  grid database into ``signoff/dse_top.bumps.toml``.
+  grid database into ``signoff/dse_top.bumps.toml``, from the straps of the regular pattern only.
 
 A wider array was not chosen, because the drop grows with the square of the pitch and the scan
 column already has twice the lane's density. In run top-a, VDD dropped 2.389% with this array, worst
-at the scan partition's pins. VSS dropped 16.8% on one channel rail that the grid feeds only between
-the lanes, which is a fault of the grid and not of the array.
+at the scan partition's pins.
+
+**Estimate at placement.** OpenROAD's ``analyze_power_grid`` on the placed top, with the bump points
+of the sign-off configuration as sources, the top's cells at TT scaled to 62 mW, and the partitions
+drawing their routed figures as instance power (the third grid was placed with the cells of run top-b):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+     - Worst place
+   * - run top-a (20 um east channel)
+     - 4.37%
+     - 82.1%
+     - VSS rail at y 166.32 um
+   * - run top-b
+     - 3.91%
+     - 4.27%
+     - channel between the lane columns, x 274 um
+   * - run top-b with M9 stacked down to the partitions
+     - 31.0%
+     - 22.4%
+     - east channel
+
+The estimate reads VDD about 1.8 times higher than sign-off did on run top-a (4.37% against
+2.389%), so it serves to compare grids and to find the worst places, not as the figure.
 
 Port budgets
 ------------
