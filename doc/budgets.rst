@@ -122,10 +122,10 @@ Power grid and bumps
 
 Each partition brings its grid to M6 pins: M5 and M6 straps at a 5.4 um pitch over M1 and M2
 followpins, and SRAM grids joined to M5. The top's channels carry the same M5 and M6 pattern over
-their own rows. The top adds M7 straps at 10.8 um over the partitions and the channels, and M8
-(horizontal) and M9 (vertical) straps of 1.6 um, VDD and VSS 1.6 um apart, at a pitch of 21.6 um for
-each rail. The partitions' M6 pins are joined to the M7 straps above them, and the M9 straps are the
-top's supply pins.
+their own rows. The top adds M7 straps of 0.544 um at 5.4 um over the partitions and the channels,
+and M8 (horizontal) and M9 (vertical) straps of 1.6 um, VDD and VSS 1.6 um apart, at a pitch of
+21.6 um for each rail. The partitions' M6 pins are joined to the M7 straps above them, and the M9
+straps are the top's supply pins.
 
 **Channel rails.** The pitch of the vias from the channel rails up to the straps follows from the
 current of the top's own cells, which drew 62 mW in run top-a. A placement estimate of the top's
@@ -143,6 +143,15 @@ That gives p = (8 x 1.75 mV / (i r))^0.5 = 10.4 um. The M5 straps stand 5.4 um a
 which drops 0.47 mV (0.07%) on the densest rail. The power stage checks every followpin rail against
 10.4 um (``rail_via_pitch``, ends counted double), since ``check_power_grid`` only checks that the
 grid reaches every instance.
+
+**Channel straps.** Above the rails the current of a vertical channel runs up its M7 straps to the
+next M8 strap of its rail, at most 10.8 um away. At 12 W/mm2 a 10 um channel draws 0.17 mA per um of
+its length. An M7 strap of 0.544 um has 0.74 ohm per um, so one strap of each rail in the channel
+drops 7.3 mV (1.0%) and two drop 3.7 mV (0.5%). The M7 pitch is therefore 5.4 um, which puts two
+straps of each rail in every 10 um channel, as against one at the former 10.8 um. Along a
+horizontal channel the current runs in the two M6 straps of each rail to the next M7 strap, which
+at 5.4 um drops 0.4 mV. The M7 straps over the partitions take no signal tracks, since the top
+routes no signal over a partition.
 
 **Rails at a keep-out.** pdngen stops the top's straps at a partition's keep-out and ends a strap at
 its last via. The top edge of the central channel's last row (y 166.32 um, a VSS rail) lies 56 nm
@@ -177,7 +186,8 @@ at the scan partition's pins.
 
 **Estimate at placement.** OpenROAD's ``analyze_power_grid`` on the placed top, with the bump points
 of the sign-off configuration as sources, the top's cells at TT scaled to 62 mW, and the partitions
-drawing their routed figures as instance power (the third grid was placed with the cells of run top-b):
+drawing their routed figures as instance power (the grid with stacked vias was laid over the placed
+cells of run top-b):
 
 .. list-table::
    :header-rows: 1
@@ -190,9 +200,13 @@ drawing their routed figures as instance power (the third grid was placed with t
      - 4.37%
      - 82.1%
      - VSS rail at y 166.32 um
-   * - run top-b
+   * - run top-b, M7 at 10.8 um
      - 3.91%
      - 4.27%
+     - channel between the lane columns, x 274 um
+   * - run top-b, M7 at 5.4 um
+     - 2.97%
+     - 3.44%
      - channel between the lane columns, x 274 um
    * - run top-b with M9 stacked down to the partitions
      - 31.0%

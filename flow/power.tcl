@@ -27,9 +27,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # TOP STRAPS
-# Vias from M6 up keep the spacing of the V6 and V8 rules only with these cut pitches.
+# Vias from M6 up keep the spacing of the V6 and V8 rules only with these cut pitches. M7 stands at the partitions'
+# M6 pitch, since a 10 um channel then holds two M7 straps of each rail to carry its current to the next M8 strap.
 if {$level eq "dse_top"} {
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078

@@ -1,7 +1,7 @@
 Top with a 12 um east channel, a channel grid and channel clock branches (top-b)
 ==================================================================================
 
-Run top-b took the top from floorplan to its clock tree three times over, with the lane and scan
+Run top-b took the top from floorplan to its clock tree over several builds, with the lane and scan
 partition views of route-d and route-b (the views that the top-a sign-off read) and four threads.
 Nothing was routed. Each change below answers a report of the build before it. The figures marked
 "before" come from the same flow at the commit before this work (72341b1), built in the same way:
@@ -99,9 +99,18 @@ since ``check_power_grid`` passed on top-a's grid::
    supply check: 2229 VDD rails, vias up at most 8.54 um apart (ends counted double), 0 over 10.4 um
    supply check: 2227 VSS rails, vias up at most 8.36 um apart (ends counted double), 0 over 10.4 um
 
-The same check read 264.6 um on the VSS rail at y 166.32 um in top-a's grid. A static estimate at
-placement (``analyze_power_grid`` at TT, bump points of ``signoff/dse_top.bumps.toml`` as sources,
-the top's cells scaled to 62 mW, 62.0 mW for the scan partition and 47.7 mW for each lane):
+The same check read 264.6 um on the VSS rail at y 166.32 um in top-a's grid.
+
+With that rail fixed, the worst node of the estimate below moved to the channel between the lane
+columns, where the register window and the bridge draw up to 12 W/mm2. Its current runs up the M7
+straps to the next M8 strap of its rail, and a 10 um channel held one M7 strap of each rail at the
+former 10.8 um pitch. The budget notes derive 5.4 um from that current, and the M7 pitch is now
+5.4 um, which holds two. In a vertical channel the straps now take 2.2 um of the M7 width instead of
+1.1 um, which global routing has not yet seen.
+
+A static estimate at placement (``analyze_power_grid`` at TT, bump points of
+``signoff/dse_top.bumps.toml`` as sources, the top's cells scaled to 62 mW, 62.0 mW for the scan
+partition and 47.7 mW for each lane):
 
 .. list-table::
    :header-rows: 1
@@ -114,10 +123,14 @@ the top's cells scaled to 62 mW, 62.0 mW for the scan partition and 47.7 mW for 
      - 4.37%
      - 82.1%
      - u_dispatch.u_head_gate.u_icg, on the rail at y 166.32 um
-   * - top-b
+   * - top-b, M7 at 10.8 um
      - 3.91%
      - 4.27%
      - _13676_ at (273.5, 128.0) um, channel between the lane columns
+   * - top-b, M7 at 5.4 um
+     - 2.97%
+     - 3.44%
+     - the same channel; lane pins 2.46% (VDD) and 3.01% (VSS)
    * - M9 stacked down to the partitions' M6
      - 31.0%
      - 22.4%
@@ -189,9 +202,9 @@ free ones.
 Checks
 ------
 
-``make check-dse_top`` passed 17 of 17 on the placed database. ``signoff run signoff/dse_top.toml
---early`` on it passed lock, placement, exceptions, constrained and sdc (SIGNOFF PARTIAL, as an
-early run is).
+``make check-dse_top`` passed 17 of 17 on the placed database of the last build.
+``signoff run signoff/dse_top.toml --early`` on it passed lock, placement, exceptions, constrained
+and sdc (SIGNOFF PARTIAL, as an early run is).
 
 Not done
 --------
@@ -200,5 +213,7 @@ Not done
   checks. The figures above are placement estimates.
 - The plan's floorplan section and the budget notes' outline and channel sections still describe
   the 20 um east channel.
-- The drop in the channel between the lane columns (4.27% in the estimate) was not worked on.
+- The estimate still reads over 2.5%, partly in the partitions' pins, which the bump array and the
+  M8 and M9 straps set. How far it overstates sign-off on the new grid is not known until a
+  sign-off run.
 - The egress at 12 or 13 beats.
