@@ -4,10 +4,6 @@ set core_margin 1.08
 set site asap7sc7p5t
 set partitions {dse_lane dse_scan}
 set partition_channel 12.0
-# The egress (2,592 flops and their read multiplexers) lies east of the scan column, since the column can be passed
-# only at its ends. In 10 um of rows it spilled back west of the column in legalisation and overflowed global routing
-# along the column, so the east edge channel is wider than the others.
-set east_edge_channel 20.0
 
 # SCAN
 set scan_chains 4
@@ -41,9 +37,14 @@ set pin_layer_vertical M5
 set tap_distance 25
 set power_pin_layer M9
 set m5_strap_pitch 5.4 ;# um
+# The top's straps stop this far from a partition rather than at its keep-out, so that they reach the rail at the edge
+# of the last row before the keep-out. At the keep-out they left the central channel's top rail (y 166.32 um) without a
+# via over 265 um (run top-a).
+set partition_grid_halo 0.5 ;# um
+set rail_via_pitch 10.4 ;# um, derived in the budget notes from the channels' current
 
 # PLACEMENT
-set column_east_cells {u_egress.* eg_* credits*} ;# egress registers, kept east of the scan column
+set egress_cells {u_egress.* eg_* credits*} ;# egress registers, one band of the east channel per channel
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
@@ -71,6 +72,8 @@ set clock_wire_length 150 ;# um, about the best repeater distance on M5
 set clock_repeater BUFx12_ASAP7_75t_L
 set clock_repeater_distance 120 ;# um
 set clock_tap_levels 2 ;# four taps along each trunk's channel
+set clock_cluster_span 40 ;# um along a channel, for a branch of a net that spans a partition
+set clock_cluster_least 8 ;# sinks on such a branch
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_delay_step 31.0 ;# ps at SS
 set setup_margin 5
