@@ -72,11 +72,12 @@ edge, and the scan column stands east of them:
 - width: 4 x 12 + 2 x 256.128 + 85.2 = 645.456 um
 - height: 3 x 12 + 2 x 143.376 = 322.752 um
 
-This outline did not hold at the clock tree stage (run top-a). The egress, with 2,592 flops and
-their read multiplexers, did not fit in the 10 um of rows east of the scan column, and the cells that
-the legaliser put back west of the column sent their nets over it. The east edge channel is
-therefore 20 um wide, and the top is 653.456 x 322.752 um. This misses the specification's 12 um for
-that channel and stands as an open item.
+In run top-a this outline did not hold. The egress, with 2,592 flops and their read multiplexers,
+was left to the global placer, which packed it at the middle of the east pins, and the cells that
+the legaliser put back west of the scan column sent their nets over it, so the east edge channel was
+made 20 um wide. Since run top-b the egress FIFO is 13 beats deep (2,096 flops) and each channel's
+egress gets a band of the east edge channel in the order of its pins, and the channel is 12 um
+again (top 645.456 x 322.752 um).
 
 We chose the lane height that makes this 2:1 with both partitions at their utilization. A lower
 lane makes the scan column shorter and wider and the top wider than 2:1, and a higher one the
@@ -111,7 +112,7 @@ cells (12,911 instances, 2,658 um2) fill about 8% of the 33,900 um2 of channels.
      - x 536.256 to 548.256
      - hop registers of lanes 1 and 3, scan partition inputs, requests and answers
    * - east edge
-     - x 633.456 to 653.456 (20 um, see Outlines)
+     - x 633.456 to 645.456
      - egress FIFOs, credit counters and east registers, next to the ``eg_*`` pins
    * - south edge
      - y 0 to 12

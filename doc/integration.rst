@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Lisnaskea-DSE is delivered as one hardened block, ``dse_top``, 653.456 x 322.752 um, with the four
+Lisnaskea-DSE is delivered as one hardened block, ``dse_top``, 645.456 x 322.752 um (653.456 x 322.752 um in run top-a), with the four
 lanes and the scan partition placed inside it. The block takes compressed bodies on its west edge,
 sends bytes with their match flags on four credit channels at its east edge, and has its AHB-Lite
 port, clocks, resets and scan ports on its south edge. Its ports and registers are those of the

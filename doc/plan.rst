@@ -234,8 +234,9 @@ after scan and repair, the first sizes are:
 The first shapes gave 60% in the lane and 43% in the scan partition at placement, since the lane
 synthesized to 31,922 logic cells and the scan partition to 4,290. The outlines in use are derived
 from the placed cell areas in the partition budget notes (section "Outlines"): lane 256.128 x 143.376
-um, scan partition 85.2 x 298.752 um, top 653.456 x 322.752 um. The arrangement below is unchanged,
-except that the east edge channel is 20 um wide, because the egress did not fit in 12 um.
+um, scan partition 85.2 x 298.752 um, top 645.456 x 322.752 um. The arrangement below is unchanged.
+The egress is placed in four bands of the east edge channel, one for each east channel in the order
+of its pins, so that it fits in 12 um (run top-b).
 
 - The top is about 2:1. The lanes form a 2 x 2 array on the west and the scan partition a
   full-height column on the east: 12 + 234 + 12 + 234 + 12 + 101 + 12 = 617 um wide and
