@@ -333,7 +333,17 @@ the detailed router's marker count. Area is the standard-cell area that OpenROAD
      - +5.7 (FF, sign-off)
      - 0
      - 0
+   * - top-b
+     - flow of this round (egress bands, channel grid, clock branches), RTL of bbfa70b, views of route-d and route-b
+     - top
+     - clock tree, not routed
+     - channels 12 um, die 645.456 x 322.752 um
+     - +7.2
+     - 0
+     - +5.7 (FF)
+     - not routed
+     - not routed
 
-Records: ``route-e`` (the scan partition with the partitions' new tree and grid) in ``route-e.rst``; ``tree-a`` (clock tree trials on the lane's placement) in ``tree-a.rst``; ``top-a`` (the top's clock trunks, floorplan fixes, routes, sign-off and flat timing) in ``top-a.rst``; ``route-d`` (the lane with its tables apart) in ``route-d.rst``; ``route-c`` (the lane routed and signed off) in ``route-c.rst``; ``route-b`` (the scan partition again) in ``route-b.rst``; ``lane-a`` and ``place-b`` in ``place-b.rst``, ``place-c`` in ``place-c.rst``, ``route-a``
+Records: ``top-b`` (the top's egress bands, channel grid and clock branches) in ``top-b.rst``; ``route-e`` (the scan partition with the partitions' new tree and grid) in ``route-e.rst``; ``tree-a`` (clock tree trials on the lane's placement) in ``tree-a.rst``; ``top-a`` (the top's clock trunks, floorplan fixes, routes, sign-off and flat timing) in ``top-a.rst``; ``route-d`` (the lane with its tables apart) in ``route-d.rst``; ``route-c`` (the lane routed and signed off) in ``route-c.rst``; ``route-b`` (the scan partition again) in ``route-b.rst``; ``lane-a`` and ``place-b`` in ``place-b.rst``, ``place-c`` in ``place-c.rst``, ``route-a``
 with its sign-off of the scan partition in ``route-a.rst``. ``place-d`` and ``ci`` have no record of their own: they are CI
 builds, and their one new fact is the top's input path from ``eg_credit``, noted in the README. Cell counts are in ``cells.rst``.

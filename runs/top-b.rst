@@ -211,8 +211,6 @@ Not done
 
 - Global and detailed routing of this floorplan, and a sign-off run with its IR drop and clock
   checks. The figures above are placement estimates.
-- The plan's floorplan section and the budget notes' outline and channel sections still describe
-  the 20 um east channel.
 - The estimate still reads over 2.5%, partly in the partitions' pins, which the bump array and the
   M8 and M9 straps set. How far it overstates sign-off on the new grid is not known until a
   sign-off run.
