@@ -38,7 +38,7 @@ define level_rules
 NETLIST_$(1) ?= $(BUILD)/$(1)/synth/synth.v
 SDC_$(1) ?= constraints/$(1).func.sdc
 $(1)_VIEWS := $(if $(filter dse_top,$(1)),$(BLOCK_VIEWS))
-$(1)_VIEW_FILES := $$(foreach view,$$($(1)_VIEWS),$$(view).lef $$(view)_ss.lib $$(view)_ff.lib)
+$(1)_VIEW_FILES := $$(foreach view,$$($(1)_VIEWS),$$(view).lef $$(view)_ss.lib $$(view)_ff.lib $$(view)_ss.clock $$(view)_ff.clock)
 $(1)_GDS_FILES := $(if $(filter dse_top,$(1)),$(BLOCK_GDS))
 $(1)_THREADS ?= $(THREADS)
 $(1)_ENV := THREADS=$$($(1)_THREADS) LEVEL=$(1) SETTINGS=flow/levels/$(1).tcl NETLIST=$$(NETLIST_$(1)) SDC=$$(SDC_$(1)) \

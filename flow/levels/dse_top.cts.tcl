@@ -609,19 +609,20 @@ proc before_clock_tree {} {
 }
 
 # BALANCE
+# A partition's port budgets count from its registers' mean clock arrival, which its view writes beside the Liberty.
+# The midpoint of the Liberty's clock tree paths, used before, was 113 ps short of the lane's mean in top-a.
 proc partition_insertion {view corner} {
-  set handle [open ${view}_[string tolower $corner].lib]
+  set path ${view}_[string tolower $corner].clock
+  if {![file exists $path]} {
+    error "no mean clock arrival in $path"
+  }
+  set handle [open $path]
   set text [read $handle]
   close $handle
-  set values [list]
-  foreach type {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $type]
-    if {![regexp $pattern $text -> value]} {
-      error "no $type clock tree path in ${view}_[string tolower $corner].lib"
-    }
-    lappend values $value
+  if {![regexp {^clk ([-0-9.]+)} $text -> value]} {
+    error "no clk arrival in $path"
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  return $value
 }
 
 proc register_pins {clock} {
