@@ -7,6 +7,7 @@ import zlib
 
 from model import deflate as enc
 from model.automaton import Automaton, RuleError, load_writes
+from model.budget import header_cycles
 from model.codes import deepest_set, second_level_entries
 from model.dse_model import Beat, DseModel, expect_lines
 from model.inflate import CODE_LENGTH_ORDER
@@ -721,6 +722,23 @@ def table_writes():
     return writes
 
 
+# HEADER_CYCLES counts the cycle of each block header, which the budget's cost of a dynamic block leaves
+# out (its fixed and stored costs hold it). The count also grows while input or token space is short, so
+# it is given only for bodies whose every block decodes, and the bench takes it as exact only where
+# neither runs short.
+def register_counts(record):
+    blocks = record.body.trace.blocks
+    if record.code not in (0, 7, 9):
+        return len(blocks), -1
+    cycles = 0
+    for block in blocks:
+        cost = header_cycles(block)
+        if cost is None:
+            return len(blocks), -1
+        cycles += cost + (1 if block["kind"] == 2 else 0)
+    return len(blocks), cycles
+
+
 def write_set(root, name, beats, names, writes, notes=()):
     directory = os.path.join(root, name)
     os.makedirs(directory, exist_ok=True)
@@ -752,6 +770,12 @@ def write_set(root, name, beats, names, writes, notes=()):
                 len(record.body.out), record.body.in_bytes, record.body.out_bytes, case.zlib_note.split(":")[0],
                 case.name,
                 " (%s)" % record.body.reason if record.code else ""))
+
+    with open(os.path.join(directory, "counts.txt"), "w") as handle:
+        handle.write("# made by %s\n" % GENERATOR)
+        handle.write("# tag BLOCK_COUNT HEADER_CYCLES (-1 where the model gives none)\n")
+        for record in records:
+            handle.write("%3d %3d %6d\n" % ((record.tag,) + register_counts(record)))
     output = sum(len(record.body.out) for record in records)
     print("%-9s %3d bodies %5d beats %7d output bytes %6d token lines" % (
         name, len(records), len(beats), output, len(tokens)))
