@@ -683,10 +683,7 @@ module dse_tb;
                          $sformatf("lane %0d LANE_STATUS", lane), 32'hFFF1);
         check_counts(lane, dispatch);
       end
-      u_ahb.read(lane_register(lane, BLOCK_COUNT), value);
-      note($sformatf("lane %0d: BLOCK_COUNT %0d", lane, value));
-      u_ahb.read(lane_register(lane, HEADER_CYCLES), value);
-      note($sformatf("lane %0d: HEADER_CYCLES %0d", lane, value));
+      check_block_counts(lane, 0);
       u_ahb.read(lane_register(lane, CREDIT_WAIT), value);
       note($sformatf("lane %0d: CREDIT_WAIT %0d", lane, value));
     end
@@ -695,6 +692,32 @@ module dse_tb;
                        $sformatf("MATCH_COUNT%0d", channel));
     end
     u_ahb.read_check(scan_register(SCAN_STATUS), 32'h0, "SCAN_STATUS", 32'hF);
+  endtask
+
+  // BLOCK_COUNT is exact where the model knows every body of the lane. HEADER_CYCLES also grows while
+  // the decoder waits for input or token space, so the model's sum is a floor unless the run keeps
+  // both away.
+  task automatic check_block_counts(int lane, bit header_timed);
+    logic [31:0] blocks;
+    logic [31:0] header;
+    string block_bound;
+    string header_bound;
+    block_bound = block_exact[lane] ? "exactly" : "at least";
+    header_bound = header_timed ? "exactly" : "at least";
+    u_ahb.read(lane_register(lane, BLOCK_COUNT), blocks);
+    u_ahb.read(lane_register(lane, HEADER_CYCLES), header);
+    note($sformatf("lane %0d: BLOCK_COUNT %0d and HEADER_CYCLES %0d, the model's %s %0d and %s %0d", lane, blocks,
+                   header, block_bound, block_done_model[lane], header_bound, header_done_model[lane]));
+    if (block_exact[lane] ? blocks != block_done_model[lane] : blocks < block_done_model[lane]) begin
+      miss($sformatf("lane %0d BLOCK_COUNT %0d, the model's %s %0d", lane, blocks, block_bound,
+                     block_done_model[lane]));
+    end
+    if (header_timed && !header_exact[lane]) begin
+      miss($sformatf("lane %0d: the model gives no HEADER_CYCLES for some body, so it cannot be checked exactly", lane));
+    end else if (header_timed ? header != header_done_model[lane] : header < header_done_model[lane]) begin
+      miss($sformatf("lane %0d HEADER_CYCLES %0d, the model's %s %0d", lane, header, header_bound,
+                     header_done_model[lane]));
+    end
   endtask
 
   task automatic check_reset_values();

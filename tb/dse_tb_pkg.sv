@@ -144,6 +144,8 @@ package dse_tb_pkg;
   int body_in_bytes [MAX_BODIES];
   int body_model_in [MAX_BODIES];   // the model's IN_BYTES and OUT_BYTES after the body, -1 if unknown
   int body_model_out [MAX_BODIES];
+  int body_blocks [MAX_BODIES];     // the model's BLOCK_COUNT and HEADER_CYCLES for the body, -1 if unknown
+  int body_header [MAX_BODIES];
   string body_name [MAX_BODIES];
 
   function automatic logic [7:0] expect_byte(int body, int position);
@@ -182,6 +184,10 @@ package dse_tb_pkg;
   int error_done_model [CHANNELS];
   int match_beats_model [CHANNELS];
   int last_dispatch [CHANNELS];
+  int block_done_model [CHANNELS];
+  int header_done_model [CHANNELS];  // a floor where header_exact is clear
+  bit block_exact [CHANNELS];
+  bit header_exact [CHANNELS];
 
   // AUTOMATA
   logic [27:0]  map_word [CHANNELS][3][64];
@@ -305,6 +311,8 @@ package dse_tb_pkg;
         body_in_bytes[body] = 0;
         body_model_in[body] = -1;
         body_model_out[body] = -1;
+        body_blocks[body] = -1;
+        body_header[body] = -1;
         body_name[body] = "";
       end else if (body < 0 || int'(expect_mem[line][19:12]) != body_tag[body] || body_kind[body] != 0) begin
         miss($sformatf("expect.hex line %0d (%06h) is outside a body", line, expect_mem[line]));
@@ -344,6 +352,7 @@ package dse_tb_pkg;
       miss($sformatf("ingress.hex opens %0d bodies, expect.hex has %0d", body, body_count));
     end
     read_counts(folder);
+    read_register_counts(folder);
   endfunction
 
   // The model's byte counts from bodies.txt, one line per body in the order of first beats
@@ -390,6 +399,59 @@ package dse_tb_pkg;
     end
   endfunction
 
+  // The model's BLOCK_COUNT and HEADER_CYCLES from counts.txt, in the same order
+  function automatic void read_register_counts(string folder);
+    int file;
+    int body;
+    int tag;
+    int blocks;
+    int header;
+    string line;
+    file = $fopen({folder, "/counts.txt"}, "r");
+    if (file == 0) begin
+      miss($sformatf("%s/counts.txt cannot be read", folder));
+      return;
+    end
+    body = 0;
+    while ($fgets(line, file) > 0) begin
+      if (line.len() == 0 || line[0] == "#") begin
+        continue;
+      end
+      if ($sscanf(line, "%d %d %d", tag, blocks, header) != 3 || body >= body_count || tag != body_tag[body]) begin
+        miss($sformatf("%s/counts.txt: line for body %0d does not match the vectors: %s", folder, body, line));
+      end else begin
+        body_blocks[body] = blocks;
+        body_header[body] = header;
+      end
+      body++;
+    end
+    $fclose(file);
+    if (body != body_count) begin
+      miss($sformatf("%s/counts.txt lists %0d bodies, the vectors hold %0d", folder, body, body_count));
+    end
+  endfunction
+
+  // Register counts of a lane after a body ends on it. An unknown figure leaves a floor.
+  function automatic void count_blocks(int lane, int body);
+    if (body_blocks[body] >= 0) begin
+      block_done_model[lane] += body_blocks[body];
+    end else begin
+      block_exact[lane] = 0;
+    end
+    if (body_header[body] >= 0) begin
+      header_done_model[lane] += body_header[body];
+    end else begin
+      header_exact[lane] = 0;
+    end
+  endfunction
+
+  function automatic void clear_block_counts(int lane);
+    block_done_model[lane] = 0;
+    header_done_model[lane] = 0;
+    block_exact[lane] = 1;
+    header_exact[lane] = 1;
+  endfunction
+
   function automatic bit name_has(string name, string part);
     for (int index = 0; index + part.len() <= name.len(); index++) begin
       if (name.substr(index, index + part.len() - 1) == part) begin
@@ -418,6 +480,8 @@ package dse_tb_pkg;
     body_in_bytes[body] = in_bytes;
     body_model_in[body] = model_in;
     body_model_out[body] = model_out;
+    body_blocks[body] = -1;
+    body_header[body] = -1;
     expect_mem[expect_count] = {4'd4, tag, 4'd0, 6'd0, format};
     expect_count++;
     body_line[body] = expect_count;
@@ -470,6 +534,8 @@ package dse_tb_pkg;
     body_in_bytes[body] = taken;
     body_model_in[body] = -1;
     body_model_out[body] = -1;
+    body_blocks[body] = -1;
+    body_header[body] = -1;
   endfunction
 
   // Copy of a body in new beats: each offset of `cuts` starts a beat, whose index goes to `starts`,
@@ -535,6 +601,8 @@ package dse_tb_pkg;
     body_in_bytes[body] = body_in_bytes[source];
     body_model_in[body] = body_model_in[source];
     body_model_out[body] = body_model_out[source];
+    body_blocks[body] = body_blocks[source];
+    body_header[body] = body_header[source];
     body_name[body] = body_name[source];
   endfunction
 
@@ -573,6 +641,7 @@ package dse_tb_pkg;
       body_done_model[channel] = 0;
       error_done_model[channel] = 0;
       match_beats_model[channel] = 0;
+      clear_block_counts(channel);
       channel_queue[channel].delete();
     end
   endfunction

@@ -72,6 +72,7 @@ module dse_tb_sink
     body_done_model[CHANNEL] = 0;
     error_done_model[CHANNEL] = 0;
     match_beats_model[CHANNEL] = 0;
+    clear_block_counts(CHANNEL);
     irq_model[CHANNEL] = 1'b0;
     irq_model[4 + CHANNEL] = 1'b0;
     last_dispatch[CHANNEL] = -1;
@@ -207,6 +208,7 @@ module dse_tb_sink
       first_terminal_time = $realtime - half_period;
     end
     body_done_model[CHANNEL]++;
+    count_blocks(CHANNEL, body);
     irq_model[4 + CHANNEL] = 1'b1;
     if (eg_error) begin
       error_done_model[CHANNEL]++;

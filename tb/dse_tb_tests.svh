@@ -61,7 +61,6 @@
   // WORKLOAD
   task automatic test_workload();
     logic [31:0] value;
-    logic [31:0] blocks;
     int first;
     real rate;
     real ready_only_rate;
@@ -87,17 +86,14 @@
     end
 
     // Each body is one block, so the window ends before every block's end. Header cycles are the
-    // block-header cost, kept out of the window.
+    // block-header cost, kept out of the window. The source keeps every lane's input ahead and
+    // credits are never short, so the model's header cycles hold exactly.
     for (int lane = 0; lane < CHANNELS; lane++) begin
-      u_ahb.read(lane_register(lane, BLOCK_COUNT), blocks);
-      u_ahb.read(lane_register(lane, HEADER_CYCLES), value);
-      $display("HEADER workload lane %0d: %0d block headers, %0d header cycles", lane, blocks, value);
-      if (blocks != 1) begin
-        miss($sformatf("lane %0d read %0d block headers, the workload bodies hold one block each", lane, blocks));
+      if (block_done_model[lane] != 1) begin
+        miss($sformatf("lane %0d: the model gives %0d blocks, the window needs one block per body", lane,
+                       block_done_model[lane]));
       end
-      if (value == 0) begin
-        miss($sformatf("lane %0d counted no header cycles for a dynamic block", lane));
-      end
+      check_block_counts(lane, 1);
     end
 
     // every lane sent at full rate without waiting for internal credit
@@ -795,6 +791,7 @@
     u_ahb.write(lane_register(0, LANE_CTRL), 32'h1);
     body_done_model[0] = 0;
     error_done_model[0] = 0;
+    clear_block_counts(0);
     u_ahb.read_check(lane_register(0, LANE_CTRL), 32'h0, "LANE_CTRL after a clear");
     u_ahb.read_check(lane_register(0, BODY_COUNT), 32'h0, "BODY_COUNT after a clear");
     u_ahb.read_check(lane_register(0, ERROR_COUNT), 32'h0, "ERROR_COUNT after a clear");
