@@ -59,23 +59,32 @@
   endtask
 
   // WORKLOAD
+  // The rule tables are loaded, so the flags of every byte are checked and the scan partition sees the
+  // state changes that give its power.
   task automatic test_workload();
     logic [31:0] value;
     int first;
+    int flagged;
     real rate;
     real ready_only_rate;
+    realtime traffic_from;
 
     use_set("workload");
     power_up(1);
-    open_lanes(4'h0);
+    open_lanes(4'hF);
     set_all_policies(0, 100);
     paced_watch = 1;
     start_trace();
     first = dispatch_count;
+    traffic_from = $realtime;
     u_source.start_paced(0, 0, 1);
     drain();
     print_bodies();
     rate = window_rate(first, "workload", 1);
+
+    // Most of the run before the paced pass is the table load, so the pass is marked for a power window
+    $display("FIGURE traffic_from_ns %0.1f", traffic_from);
+    $display("FIGURE traffic_to_ns %0.1f", $realtime);
     note($sformatf("paced source: %0d cycles with a body waiting for in_open", u_source.open_wait_cycles));
 
     // east credits were never short, so no beat waited in an egress FIFO
@@ -94,6 +103,22 @@
                        block_done_model[lane]));
       end
       check_block_counts(lane, 1);
+    end
+
+    // Flags of every byte against expect.hex, which holds them only on each body's own lane
+    flagged = 0;
+    for (int dispatch = first; dispatch < dispatch_count; dispatch++) begin
+      if (dispatch_lane[dispatch] != body_lane[dispatch_body[dispatch]]) begin
+        miss($sformatf("tag %02h ran on lane %0d, so its flags were not compared with expect.hex",
+                       dispatch_tag[dispatch], dispatch_lane[dispatch]));
+      end
+      for (int position = 0; position < body_bytes[dispatch_body[dispatch]]; position++) begin
+        flagged += int'(expect_flags(dispatch_body[dispatch], position) != 4'd0);
+      end
+    end
+    note($sformatf("flags checked on every byte, %0d bytes flagged by the rules", flagged));
+    if (flagged == 0) begin
+      miss("no byte of the workload is flagged, so the flag check proves nothing");
     end
 
     // every lane sent at full rate without waiting for internal credit
