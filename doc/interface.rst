@@ -495,7 +495,10 @@ Register map
      - see the scan window
 
 Other addresses are unmapped. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, two to
-three ``hclk`` cycles after the core sets a bit. An event that sets an ``IRQ_STATUS`` bit in the cycle
+three ``hclk`` cycles after the core sets a bit. A terminal beat sets its bits at the second ``clk``
+edge after the edge that loads it into the east register (one register on the event, then the status
+register), so ``irq`` rises two ``clk`` cycles and two to three ``hclk`` cycles after that edge (two
+synchronizer stages and the ``irq`` register). An event that sets an ``IRQ_STATUS`` bit in the cycle
 that software clears it leaves the bit set.
 
 Lane window

@@ -60,8 +60,7 @@ module dse_tb_ahb
   logic sample_readyout;
   logic sample_resp;
   logic [31:0] sample_data;
-  realtime irq_rise_time;
-  logic irq_seen;
+  realtime irq_rise_time;         // the time of the edge, not of the sample
 
   initial begin
     quarter = 0.625;
@@ -80,7 +79,6 @@ module dse_tb_ahb
     sample_resp = 1'b0;
     sample_data = '0;
     irq_rise_time = 0;
-    irq_seen = 1'b0;
     hresetn = 1'b0;
     low_at_edge = 1'b0;
     stall_left = 0;
@@ -350,16 +348,15 @@ module dse_tb_ahb
   assign hready = stall_now ? 1'b0 : hreadyout;
 
   // MONITOR
+  always @(posedge irq) begin
+    irq_rise_time = $realtime;
+  end
+
   function automatic void sample();
     sample_readyout = hreadyout;
     sample_resp = hresp;
     sample_data = hrdata;
     sample_ready = hready;
-
-    if (irq && !irq_seen) begin
-      irq_rise_time = $realtime;
-    end
-    irq_seen = irq;
 
     if (!armed || !hresetn) begin
       if (armed && low_at_edge && !hresetn && irq) begin

@@ -607,6 +607,22 @@
     check_end_registers();
   endtask
 
+  // IRQ_STATUS is set at the second clk edge after the one that puts the terminal beat on the east
+  // port. Times are whole picoseconds, hence the margin of one.
+  task automatic check_irq_delay(string label);
+    realtime set_time;
+    realtime delay;
+    set_time = u_sink0.first_terminal_time + 2.0 * period_ns;
+    delay = u_ahb.irq_rise_time - set_time;
+    note($sformatf("%s: irq rose %0.3f ns (%0.3f hclk cycles) after IRQ_STATUS was set", label, delay,
+                   delay / hclk_period));
+    if (u_sink0.first_terminal_time == 0 || u_ahb.irq_rise_time == 0 || delay < 2.0 * hclk_period - 0.001
+        || delay > 3.0 * hclk_period + 0.001) begin
+      miss($sformatf("%s: irq rose at %0.3f ns, %0.3f hclk cycles after IRQ_STATUS was set at %0.3f ns", label,
+                     u_ahb.irq_rise_time, delay / hclk_period, set_time));
+    end
+  endtask
+
   // AHB
   task automatic test_ahb();
     logic [31:0] value;
@@ -620,7 +636,6 @@
     int body;
     int changed;
     int unsigned start;
-    realtime delay;
 
     use_set("small");
     power_up(0);
@@ -781,14 +796,7 @@
     start_trace();
     send_set(0, 0, 0, 1);
     drain();
-    delay = u_ahb.irq_rise_time - u_sink0.first_terminal_time;
-    note($sformatf("irq seen %0.3f ns after channel 0's first terminal beat", delay));
-    // The event is registered once and IRQ_STATUS once in clk, then two synchronizer stages and a
-    // register in hclk follow, and the bench sees irq three quarters into an hclk cycle.
-    if (u_ahb.irq_rise_time == 0 || delay < hclk_period || delay > 2.0 * period_ns + 3.75 * hclk_period + 0.05) begin
-      miss($sformatf("irq rose %0.3f ns after the terminal beat (set at %0.3f ns), not two to three hclk cycles after",
-                     delay, u_sink0.first_terminal_time));
-    end
+    check_irq_delay("the set");
     u_ahb.read_check(IRQ_STATUS, {24'h0, irq_model}, "IRQ_STATUS", 32'hFF);
 
     // write-one-to-clear
@@ -808,6 +816,18 @@
     hclk_cycles(6);
     if (irq) begin
       miss("irq high with IRQ_STATUS clear");
+    end
+
+    // irq after single bodies on lane 0, each meeting hclk at another phase
+    for (int index = 0; index < 6; index++) begin
+      u_sink0.first_terminal_time = 0;
+      u_ahb.irq_rise_time = 0;
+      send_set(1, 8'h20 + index, 0, 0, index, 1);
+      drain(20000);
+      check_irq_delay($sformatf("single body %0d", index));
+      u_ahb.write(IRQ_STATUS, 32'hFF);
+      irq_model = '0;
+      hclk_cycles(6);
     end
     u_ahb.write(IRQ_ENABLE, 32'h0);
     check_end_registers();
