@@ -84,7 +84,8 @@
       "+test=ahb",
       "+test=reset_core",
       "+test=reset_bus",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=credits"
     ]
   },
   "spec": "doc/interface.rst",

@@ -86,7 +86,8 @@
       "+test=ahb",
       "+test=reset_core",
       "+test=reset_bus",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=credits"
     ],
     "instance": "dut.u_scan"
   },

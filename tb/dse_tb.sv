@@ -238,6 +238,15 @@ module dse_tb;
     endcase
   endfunction
 
+  function automatic void set_credit_gap(int channel, int gap);
+    case (channel)
+      0: begin u_sink0.policy = 3; u_sink0.credit_gap = gap; end
+      1: begin u_sink1.policy = 3; u_sink1.credit_gap = gap; end
+      2: begin u_sink2.policy = 3; u_sink2.credit_gap = gap; end
+      default: begin u_sink3.policy = 3; u_sink3.credit_gap = gap; end
+    endcase
+  endfunction
+
   function automatic void set_all_policies(int policy, int percent);
     for (int channel = 0; channel < CHANNELS; channel++) begin
       set_policy(channel, policy, percent);
@@ -298,6 +307,42 @@ module dse_tb;
     u_sink1.spurious = spurious;
     u_sink2.spurious = spurious;
     u_sink3.spurious = spurious;
+  endfunction
+
+  function automatic void give_credits(int channel, int count);
+    case (channel)
+      0: u_sink0.single_credits = count;
+      1: u_sink1.single_credits = count;
+      2: u_sink2.single_credits = count;
+      default: u_sink3.single_credits = count;
+    endcase
+  endfunction
+
+  function automatic int sink_tightest_credit(int channel);
+    case (channel)
+      0: return u_sink0.tightest_credit;
+      1: return u_sink1.tightest_credit;
+      2: return u_sink2.tightest_credit;
+      default: return u_sink3.tightest_credit;
+    endcase
+  endfunction
+
+  function automatic int sink_last_latency(int channel);
+    case (channel)
+      0: return u_sink0.last_latency;
+      1: return u_sink1.last_latency;
+      2: return u_sink2.last_latency;
+      default: return u_sink3.last_latency;
+    endcase
+  endfunction
+
+  function automatic int sink_late_misses(int channel);
+    case (channel)
+      0: return u_sink0.late_misses;
+      1: return u_sink1.late_misses;
+      2: return u_sink2.late_misses;
+      default: return u_sink3.late_misses;
+    endcase
   endfunction
 
   function automatic void send_extra_credits(int channel, int count);
@@ -843,6 +888,12 @@ module dse_tb;
   // END OF RUN
   function automatic void finish_run();
     finishing = 1;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (sink_late_misses(channel) > 3) begin
+        note($sformatf("channel %0d: %0d beats spent a credit too early, three of them printed", channel,
+                       sink_late_misses(channel)));
+      end
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -909,6 +960,7 @@ module dse_tb;
       "reset_core":   hclk_phase = 1.5 * period_ns;
       "reset_bus":    hclk_phase = 0.5 * period_ns;
       "reset_min":    begin hclk_phase = 0.66; drift = -0.006; end
+      "credits":      hclk_phase = 0.5 * period_ns;
       default:        hclk_phase = 0.5 * period_ns;
     endcase
     hclk_period = 2.0 * period_ns * (1.0 + drift);
@@ -937,6 +989,7 @@ module dse_tb;
       "reset_core":   test_reset_core();
       "reset_bus":    test_reset_bus();
       "reset_min":    test_reset_min();
+      "credits":      test_credits();
       default:        miss($sformatf("no test named %s", test));
     endcase
     finish_run();

@@ -18,21 +18,35 @@ module dse_tb_sink
 );
 
   // DOWNSTREAM MODEL
-  // policy 0 returns a credit for every beat at once, 1 at random, 2 withholds every credit
+  // policy 0 returns a credit for every beat at once, 1 at random, 2 withholds every credit, 3 returns
+  // one every credit_gap cycles
   int policy;
   int credit_percent;
+  int credit_gap;
   bit armed;
   bit spurious;
   int unsigned random_state;
   int buffered;
-  int credits;
-  bit credit_sent;
   int beats;
   int quiet_cycles;
   int extra_credits;
-  int lowest_credits;
+  int single_credits;             // returned one per cycle under policy 2
   int changed_flags;
   realtime first_terminal_time;
+
+  // CREDIT CHECK
+  // A credit returned in cycle t pays for a beat in the east register from cycle t + 2 on, so the
+  // n-th beat since reset needs the (n - EG_CREDITS)-th credit two cycles before it. Extra credits
+  // sent on purpose are left out.
+  int paid_beats;
+  int usable_credits;             // credits returned up to two cycles ago
+  bit credit_one_ago;
+  bit credit_two_ago;
+  int unsigned credit_cycles [$];
+  int lowest_credits;
+  int tightest_credit;            // fewest cycles from a credit to the beat it paid for
+  int last_latency;
+  int late_misses;
 
   // BODY IN PROGRESS
   int current;
@@ -44,6 +58,7 @@ module dse_tb_sink
   initial begin
     policy = 0;
     credit_percent = 100;
+    credit_gap = 1;
     armed = 0;
     spurious = 0;
     random_state = 32'h5eed_0000 + 32'(CHANNEL * 7919);
@@ -51,7 +66,11 @@ module dse_tb_sink
     beats = 0;
     quiet_cycles = 0;
     extra_credits = 0;
+    single_credits = 0;
     changed_flags = 0;
+    tightest_credit = 1 << 30;
+    last_latency = -1;
+    late_misses = 0;
     first_terminal_time = 0;
     half_period = 0;
     last_fall = 0;
@@ -60,9 +79,12 @@ module dse_tb_sink
 
   function automatic void clear();
     buffered = 0;
-    credits = EG_CREDITS_VALUE;
+    paid_beats = 0;
+    usable_credits = 0;
+    credit_one_ago = 0;
+    credit_two_ago = 0;
+    credit_cycles.delete();
     lowest_credits = EG_CREDITS_VALUE;
-    credit_sent = 0;
     current = -1;
     position = 0;
     odd_seen = 0;
@@ -219,6 +241,38 @@ module dse_tb_sink
     loaded_state = '0;
   endfunction
 
+  function automatic void pay_beat();
+    int unsigned paid_by;
+    paid_beats++;
+    if (paid_beats <= EG_CREDITS_VALUE) begin
+      return;
+    end
+    if (credit_cycles.size() == 0) begin
+      late_miss($sformatf("%s: beat %0d since reset (tag %02h keep %b) with %0d credits returned",
+                          where_text(), paid_beats, eg_tag, eg_keep, paid_beats - EG_CREDITS_VALUE - 1));
+      return;
+    end
+    paid_by = credit_cycles.pop_front();
+    last_latency = cycle - paid_by;
+    if (cycle - paid_by < tightest_credit) begin
+      tightest_credit = cycle - paid_by;
+    end
+    if (cycle < paid_by + 2) begin
+      late_miss($sformatf("%s: beat %0d since reset (tag %02h keep %b) spends the credit of cycle %0d",
+                          where_text(), paid_beats, eg_tag, eg_keep, paid_by));
+    end
+  endfunction
+
+  // Only the first three per channel are printed, so that other misses still show.
+  function automatic void late_miss(string text);
+    late_misses++;
+    if (late_misses <= 3) begin
+      miss(text);
+    end else begin
+      error_count++;
+    end
+  endfunction
+
   // MONITOR
   realtime half_period;
   realtime last_fall;
@@ -244,25 +298,18 @@ module dse_tb_sink
       // the downstream is cleared by the same reset, and beats still leaving are lost with it
       clear();
       extra_credits = 0;
+      single_credits = 0;
       credit = spurious && (cycle % 2 == 0);
     end else if (armed) begin
-
-      // A credit sent at the last falling edge may already pay for the beat of the last rising edge.
-      // This is the most the counter rule allows, and exactly what keeps the buffer from overflowing.
-      if (credit_sent) begin
-        credits++;
-      end
+      usable_credits += int'(credit_two_ago);
 
       // beat that left at the last edge
       if (eg_valid) begin
         beats++;
         quiet_cycles = 0;
-        if (credits <= 0) begin
-          miss($sformatf("%s: beat (tag %02h keep %b) with no credit", where_text(), eg_tag, eg_keep));
-        end
-        credits--;
-        if (credits < lowest_credits) begin
-          lowest_credits = credits;
+        pay_beat();
+        if (EG_CREDITS_VALUE + usable_credits - paid_beats < lowest_credits) begin
+          lowest_credits = EG_CREDITS_VALUE + usable_credits - paid_beats;
         end
         buffered++;
         if (eg_keep == 2'b10) begin
@@ -289,12 +336,19 @@ module dse_tb_sink
           credit = 1'b1;
         end else if (policy == 1) begin
           credit = random_below(random_state, 100) < credit_percent;
+        end else if (policy == 3) begin
+          credit = cycle % credit_gap == 0;
+        end else if (single_credits > 0) begin
+          credit = 1'b1;
+          single_credits--;
         end
       end
       if (credit) begin
         buffered--;
+        credit_cycles.push_back(cycle);
       end
-      credit_sent = credit;
+      credit_two_ago = credit_one_ago;
+      credit_one_ago = credit;
 
       // deliberate protocol error of the downstream: credits for beats it never received
       if (!credit && extra_credits > 0) begin

@@ -607,6 +607,60 @@
     check_end_registers();
   endtask
 
+  // LATE CREDITS
+  // Each channel's downstream returns one credit every few cycles, so the counter runs empty and
+  // every later credit meets a beat that waits for it. Channel 0 then takes single credits with
+  // its counter empty, and each one's latency to the beat it paid for is printed.
+  task automatic test_credits();
+    int gaps [CHANNELS];
+    int body;
+    int dispatch;
+    int latency;
+    int unsigned start;
+
+    use_set("small");
+    power_up(1);
+    open_lanes(4'h0);
+    gaps = '{2, 3, 5, 9};
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      set_credit_gap(channel, gaps[channel]);
+    end
+    start_trace();
+    send_set(0, 0, 0, 1);
+    drain();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      note($sformatf("channel %0d, a credit every %0d cycles: %0d cycles from a credit to the beat it paid for, at the least",
+                     channel, gaps[channel], sink_tightest_credit(channel)));
+    end
+    set_all_policies(0, 100);
+    cycles(40);
+    check_end_registers();
+
+    // single credits on channel 0
+    set_policy(0, 2, 0);
+    body = longest_body();
+    dispatch = dispatch_count;
+    send_set(1, 8'h80, 0, 0, body, 1);
+    start = cycle;
+    while (sink_buffered(0) < 8 && cycle - start < 20000) begin
+      cycles(1);
+    end
+    cycles(60);
+    u_ahb.read_check(CREDITS, 32'h0, "CREDITS of channel 0 before single credits", 32'hF);
+    for (int probe = 0; probe < 6; probe++) begin
+      give_credits(0, 1);
+      cycles(12);
+      latency = sink_last_latency(0);
+      note($sformatf("single credit %0d on channel 0: the beat it paid for came %0d cycles later", probe, latency));
+    end
+    set_policy(0, 0, 100);
+    drain();
+    if (dispatch_count != dispatch + 1 || dispatch_lane[dispatch] != 0) begin
+      miss("the body for single credits did not run on lane 0");
+    end
+    check_end_registers();
+  endtask
+
   // IRQ_STATUS is set at the second clk edge after the one that puts the terminal beat on the east
   // port. Times are whole picoseconds, hence the margin of one.
   task automatic check_irq_delay(string label);
