@@ -59,24 +59,32 @@
   endtask
 
   // WORKLOAD
+  // The rule tables are loaded, so the flags of every byte are checked and the scan partition sees the
+  // state changes that give its power.
   task automatic test_workload();
     logic [31:0] value;
-    logic [31:0] blocks;
     int first;
+    int flagged;
     real rate;
     real ready_only_rate;
+    realtime traffic_from;
 
     use_set("workload");
     power_up(1);
-    open_lanes(4'h0);
+    open_lanes(4'hF);
     set_all_policies(0, 100);
     paced_watch = 1;
     start_trace();
     first = dispatch_count;
+    traffic_from = $realtime;
     u_source.start_paced(0, 0, 1);
     drain();
     print_bodies();
     rate = window_rate(first, "workload", 1);
+
+    // Most of the run before the paced pass is the table load, so the pass is marked for a power window
+    $display("FIGURE traffic_from_ns %0.1f", traffic_from);
+    $display("FIGURE traffic_to_ns %0.1f", $realtime);
     note($sformatf("paced source: %0d cycles with a body waiting for in_open", u_source.open_wait_cycles));
 
     // east credits were never short, so no beat waited in an egress FIFO
@@ -87,17 +95,30 @@
     end
 
     // Each body is one block, so the window ends before every block's end. Header cycles are the
-    // block-header cost, kept out of the window.
+    // block-header cost, kept out of the window. The source keeps every lane's input ahead and
+    // credits are never short, so the model's header cycles hold exactly.
     for (int lane = 0; lane < CHANNELS; lane++) begin
-      u_ahb.read(lane_register(lane, BLOCK_COUNT), blocks);
-      u_ahb.read(lane_register(lane, HEADER_CYCLES), value);
-      $display("HEADER workload lane %0d: %0d block headers, %0d header cycles", lane, blocks, value);
-      if (blocks != 1) begin
-        miss($sformatf("lane %0d read %0d block headers, the workload bodies hold one block each", lane, blocks));
+      if (block_done_model[lane] != 1) begin
+        miss($sformatf("lane %0d: the model gives %0d blocks, the window needs one block per body", lane,
+                       block_done_model[lane]));
       end
-      if (value == 0) begin
-        miss($sformatf("lane %0d counted no header cycles for a dynamic block", lane));
+      check_block_counts(lane, 1);
+    end
+
+    // Flags of every byte against expect.hex, which holds them only on each body's own lane
+    flagged = 0;
+    for (int dispatch = first; dispatch < dispatch_count; dispatch++) begin
+      if (dispatch_lane[dispatch] != body_lane[dispatch_body[dispatch]]) begin
+        miss($sformatf("tag %02h ran on lane %0d, so its flags were not compared with expect.hex",
+                       dispatch_tag[dispatch], dispatch_lane[dispatch]));
       end
+      for (int position = 0; position < body_bytes[dispatch_body[dispatch]]; position++) begin
+        flagged += int'(expect_flags(dispatch_body[dispatch], position) != 4'd0);
+      end
+    end
+    note($sformatf("flags checked on every byte, %0d bytes flagged by the rules", flagged));
+    if (flagged == 0) begin
+      miss("no byte of the workload is flagged, so the flag check proves nothing");
     end
 
     // every lane sent at full rate without waiting for internal credit
@@ -586,6 +607,76 @@
     check_end_registers();
   endtask
 
+  // LATE CREDITS
+  // Each channel's downstream returns one credit every few cycles, so the counter runs empty and
+  // every later credit meets a beat that waits for it. Channel 0 then takes single credits with
+  // its counter empty, and each one's latency to the beat it paid for is printed.
+  task automatic test_credits();
+    int gaps [CHANNELS];
+    int body;
+    int dispatch;
+    int latency;
+    int unsigned start;
+
+    use_set("small");
+    power_up(1);
+    open_lanes(4'h0);
+    gaps = '{2, 3, 5, 9};
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      set_credit_gap(channel, gaps[channel]);
+    end
+    start_trace();
+    send_set(0, 0, 0, 1);
+    drain();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      note($sformatf("channel %0d, a credit every %0d cycles: %0d cycles from a credit to the beat it paid for, at the least",
+                     channel, gaps[channel], sink_tightest_credit(channel)));
+    end
+    set_all_policies(0, 100);
+    cycles(40);
+    check_end_registers();
+
+    // single credits on channel 0
+    set_policy(0, 2, 0);
+    body = longest_body();
+    dispatch = dispatch_count;
+    send_set(1, 8'h80, 0, 0, body, 1);
+    start = cycle;
+    while (sink_buffered(0) < 8 && cycle - start < 20000) begin
+      cycles(1);
+    end
+    cycles(60);
+    u_ahb.read_check(CREDITS, 32'h0, "CREDITS of channel 0 before single credits", 32'hF);
+    for (int probe = 0; probe < 6; probe++) begin
+      give_credits(0, 1);
+      cycles(12);
+      latency = sink_last_latency(0);
+      note($sformatf("single credit %0d on channel 0: the beat it paid for came %0d cycles later", probe, latency));
+    end
+    set_policy(0, 0, 100);
+    drain();
+    if (dispatch_count != dispatch + 1 || dispatch_lane[dispatch] != 0) begin
+      miss("the body for single credits did not run on lane 0");
+    end
+    check_end_registers();
+  endtask
+
+  // IRQ_STATUS is set at the second clk edge after the one that puts the terminal beat on the east
+  // port. Times are whole picoseconds, hence the margin of one.
+  task automatic check_irq_delay(string label);
+    realtime set_time;
+    realtime delay;
+    set_time = u_sink0.first_terminal_time + 2.0 * period_ns;
+    delay = u_ahb.irq_rise_time - set_time;
+    note($sformatf("%s: irq rose %0.3f ns (%0.3f hclk cycles) after IRQ_STATUS was set", label, delay,
+                   delay / hclk_period));
+    if (u_sink0.first_terminal_time == 0 || u_ahb.irq_rise_time == 0 || delay < 2.0 * hclk_period - 0.001
+        || delay > 3.0 * hclk_period + 0.001) begin
+      miss($sformatf("%s: irq rose at %0.3f ns, %0.3f hclk cycles after IRQ_STATUS was set at %0.3f ns", label,
+                     u_ahb.irq_rise_time, delay / hclk_period, set_time));
+    end
+  endtask
+
   // AHB
   task automatic test_ahb();
     logic [31:0] value;
@@ -599,7 +690,6 @@
     int body;
     int changed;
     int unsigned start;
-    realtime delay;
 
     use_set("small");
     power_up(0);
@@ -760,14 +850,7 @@
     start_trace();
     send_set(0, 0, 0, 1);
     drain();
-    delay = u_ahb.irq_rise_time - u_sink0.first_terminal_time;
-    note($sformatf("irq seen %0.3f ns after channel 0's first terminal beat", delay));
-    // The event is registered once and IRQ_STATUS once in clk, then two synchronizer stages and a
-    // register in hclk follow, and the bench sees irq three quarters into an hclk cycle.
-    if (u_ahb.irq_rise_time == 0 || delay < hclk_period || delay > 2.0 * period_ns + 3.75 * hclk_period + 0.05) begin
-      miss($sformatf("irq rose %0.3f ns after the terminal beat (set at %0.3f ns), not two to three hclk cycles after",
-                     delay, u_sink0.first_terminal_time));
-    end
+    check_irq_delay("the set");
     u_ahb.read_check(IRQ_STATUS, {24'h0, irq_model}, "IRQ_STATUS", 32'hFF);
 
     // write-one-to-clear
@@ -788,6 +871,18 @@
     if (irq) begin
       miss("irq high with IRQ_STATUS clear");
     end
+
+    // irq after single bodies on lane 0, each meeting hclk at another phase
+    for (int index = 0; index < 6; index++) begin
+      u_sink0.first_terminal_time = 0;
+      u_ahb.irq_rise_time = 0;
+      send_set(1, 8'h20 + index, 0, 0, index, 1);
+      drain(20000);
+      check_irq_delay($sformatf("single body %0d", index));
+      u_ahb.write(IRQ_STATUS, 32'hFF);
+      irq_model = '0;
+      hclk_cycles(6);
+    end
     u_ahb.write(IRQ_ENABLE, 32'h0);
     check_end_registers();
 
@@ -795,6 +890,7 @@
     u_ahb.write(lane_register(0, LANE_CTRL), 32'h1);
     body_done_model[0] = 0;
     error_done_model[0] = 0;
+    clear_block_counts(0);
     u_ahb.read_check(lane_register(0, LANE_CTRL), 32'h0, "LANE_CTRL after a clear");
     u_ahb.read_check(lane_register(0, BODY_COUNT), 32'h0, "BODY_COUNT after a clear");
     u_ahb.read_check(lane_register(0, ERROR_COUNT), 32'h0, "ERROR_COUNT after a clear");
