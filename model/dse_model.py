@@ -57,6 +57,7 @@ class Record:
         self.format = fmt
         self.lane = lane
         self.data = bytearray()
+        self.limit = 0
         self.body = None
         self.flags = None
 
@@ -125,7 +126,7 @@ REGISTERS = {
 
 LANE_WINDOW = 0x400
 LANE_REGISTERS = {
-    0x00: Register("LANE_INFO", "RO", ROB_DEPTH | LANE_CREDITS << 8 | 1 << 16),
+    0x00: Register("LANE_INFO", "RO", ROB_DEPTH | LANE_CREDITS << 8 | 2 << 16),
     0x04: Register("LANE_CTRL", "RW"),
     0x08: Register("LANE_STATUS", "RO"),
     0x0C: Register("BODY_COUNT", "RO"),
@@ -135,6 +136,7 @@ LANE_REGISTERS = {
     0x1C: Register("BLOCK_COUNT", "RO"),
     0x20: Register("HEADER_CYCLES", "RO"),
     0x24: Register("CREDIT_WAIT", "RO"),
+    0x28: Register("RATIO_LIMIT", "RW"),
 }
 
 SCAN_WINDOW = 0x800
@@ -221,6 +223,7 @@ class DseModel:
             self.lane_values[lane][0x14] = 0
             self.lane_values[lane][0x18] = 0
             record = Record(beat.tag, beat.format, lane)
+            record.limit = self.lane_values[lane][0x28]
             self.records.append(record)
             self.lane_record[lane] = record
             self.open[beat.tag] = record
@@ -237,7 +240,7 @@ class DseModel:
         return record.lane
 
     def finish(self, record):
-        record.body = decode_body(record.data, record.format)
+        record.body = decode_body(record.data, record.format, record.limit)
         lane = record.lane
         if len(self.loaded[lane]) == 3 * automaton.MAP_WORDS + 2 * automaton.ROWS:
             record.flags = automaton.scan(self.images[lane], record.body.out)
@@ -297,7 +300,9 @@ class DseModel:
                 self.values[address] = data
             return OKAY
         if window == "lane":
-            if data & 1:
+            if register.name == "RATIO_LIMIT":
+                self.lane_values[lane][address & 0xFF] = data & 15
+            elif data & 1:
                 for offset in (0x0C, 0x10, 0x1C, 0x20, 0x24):
                     self.lane_values[lane][offset] = 0
             return OKAY

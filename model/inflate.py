@@ -8,6 +8,7 @@ TRAILER = 7
 TRUNCATED = 8
 AFTER_END = 9
 FORMAT = 10
+RATIO = 11
 
 MAX_BITS = 15
 
@@ -34,15 +35,22 @@ class DeflateError(Exception):
 
 
 class Progress:
-    """Bits consumed and bytes produced after the last whole decoder step."""
+    """Bits consumed and bytes produced after the last whole decoder step.
 
-    def __init__(self):
+    A step after which the output is more than 2^limit times the input bytes fails with RATIO and
+    stays counted. A limit of 0 is none.
+    """
+
+    def __init__(self, limit=0):
         self.bit = 0
         self.out = 0
+        self.limit = limit
 
     def step(self, bit, out):
         self.bit = bit
         self.out = out
+        if self.limit and out > self.in_bytes << self.limit:
+            raise DeflateError(RATIO, "%d output bytes over %d input bytes" % (out, self.in_bytes))
 
     @property
     def in_bytes(self):
@@ -243,10 +251,10 @@ def inflate_codes(reader, out, litlen_code, dist_code, events, base, mark):
         if symbol < 256:
             out.append(symbol)
             group -= 1
-            if group == 0:
-                mark()
             if events is not None:
                 events.append(("lit", symbol, length))
+            if group == 0:
+                mark()
             continue
         group = 0
         if symbol == 256:
@@ -267,9 +275,9 @@ def inflate_codes(reader, out, litlen_code, dist_code, events, base, mark):
         start = len(out) - distance
         for offset in range(count):
             out.append(out[start + offset])
-        mark()
         if events is not None:
             events.append(("copy", count, distance, length, dist_length, symbol))
+        mark()
 
 
 def inflate(data, position=0, out=None, trace=None, base=0, progress=None):

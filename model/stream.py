@@ -13,7 +13,7 @@ FORMAT_NAMES = {RAW: "raw", ZLIB: "zlib", GZIP: "gzip", INVALID: "invalid"}
 EXTRA_CHUNK = 4
 
 # Codes whose terminal beat follows every decoded byte
-COMPLETE_OUTPUT_CODES = (0, deflate.HEADER, deflate.TRAILER, deflate.AFTER_END, deflate.FORMAT)
+COMPLETE_OUTPUT_CODES = (0, deflate.HEADER, deflate.TRAILER, deflate.AFTER_END, deflate.FORMAT, deflate.RATIO)
 
 
 class Member:
@@ -32,7 +32,7 @@ class Member:
 
 
 class Body:
-    def __init__(self, data, fmt):
+    def __init__(self, data, fmt, limit=0):
         self.data = bytes(data)
         self.format = fmt
         self.out = bytearray()
@@ -40,7 +40,7 @@ class Body:
         self.stop = 0
         self.reason = ""
         self.trace = deflate.Trace()
-        self.progress = deflate.Progress()
+        self.progress = deflate.Progress(limit)
         self.members = []
         self.checksum = 0
         self.size = 0
@@ -191,9 +191,9 @@ def decode_gzip(body):
         member.follows = True
 
 
-def decode_body(data, fmt):
-    """Decode one body as the lane does; returns a Body."""
-    body = Body(data, fmt)
+def decode_body(data, fmt, limit=0):
+    """Decode one body as the lane does, with the lane's expansion limit; returns a Body."""
+    body = Body(data, fmt, limit)
     if fmt == INVALID:
         return body.fail(deflate.FORMAT, "in_format 3")
     try:
