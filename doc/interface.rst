@@ -565,6 +565,84 @@ arrived or of backpressure. When a body ends without an error, ``IN_BYTES`` is t
 mismatch (code 7) does not change this. After any other error both stop at the failing step, and the
 bytes that the lane then discards are not counted.
 
+Expansion guard (lane ECO)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane ECO adds a guard against decompression bombs. Software gives each lane a limit on the
+output bytes of a body per input byte, as a power of two, and a body that expands further ends with
+a new error code. The guard takes its counts from ``IN_BYTES`` and ``OUT_BYTES`` as defined above,
+so it uses no other count of the body. On a lane with the ECO, ``LANE_INFO[31:16]`` reads 0x0002 and
+the window has one more register. Offsets 0x2C to 0xFC stay free and answer with ERROR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x28
+     - ``RATIO_LIMIT``
+     - RW
+     - 0
+     - ``[3:0]`` limit ``k``: 0 for no limit, 1 to 15 for at most 2\ :sup:`k` output bytes per input
+       byte; ``[31:4]`` read 0 and are ignored on a write
+
+``rst_n`` clears ``RATIO_LIMIT``, and the ``LANE_CTRL`` clear leaves it alone. A body takes the value
+that ``RATIO_LIMIT`` holds when the decoder begins it (the body's BEGIN token), and keeps it to its
+end. A write while a body is in the lane therefore holds from the next body on. Software that must
+know which body a new limit first applies to sets the lane's ``HOLD`` bit and waits for the lane to
+go idle before it writes.
+
+With a limit ``k`` of 1 or more, the body fails after the first decoder step at which
+
+    ``OUT_BYTES`` > 2\ :sup:`k` × ``IN_BYTES``
+
+where both counts are taken after that step, the step's own bits and bytes included. ``IN_BYTES`` is
+the number of bytes that hold the bits the decoder has consumed, not the number received, so bytes
+waiting in the lane's input FIFO do not count. The verdict is therefore a function of the body's bytes
+and the limit alone, and does not depend on when input arrives or on backpressure. A body whose
+counts reach 2\ :sup:`k` × ``IN_BYTES`` exactly does not fail, and one output byte more at that step
+does. Only a lookup with its literals or a match can trip the guard, because every other step adds
+at least as many input bytes as output bytes.
+
+The counts run on across the members of a gzip body, so the limit holds for the body as a whole and
+not for each member. A member that expands far more than the limit can pass when the members before
+it brought enough input, and a body can fail in a later member.
+
+When the guard trips, the lane behaves as after any other decoder error:
+
+- the terminal beat carries ``eg_error`` and code 11, after exactly ``OUT_BYTES`` data bytes, which
+  are all the bytes decoded up to and including the step that tripped it;
+- the lane discards the rest of the body up to ``in_last``;
+- ``IN_BYTES`` and ``OUT_BYTES`` keep the pair of the tripping step, for which ``OUT_BYTES`` exceeds
+  2\ :sup:`k` × ``IN_BYTES``, until the next body begins;
+- ``LANE_STATUS[7:4]`` reads 11, ``ERROR_COUNT`` counts the body and ``IRQ_STATUS`` sets the
+  channel's error bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Cause
+   * - 11
+     - ratio
+     - ``OUT_BYTES`` over 2\ :sup:`k` × ``IN_BYTES`` after a decoder step, with ``k`` from
+       ``RATIO_LIMIT``
+
+The first error in stream order is reported, as for the other codes. An error at an earlier step
+wins over the guard, and the guard wins over any error at a later step, data after the end (9)
+included. As before, a trailer mismatch of an earlier gzip member makes the terminal beat carry 7.
+
+Both counts are 32 bits, so the guard is exact for bodies of less than 2\ :sup:`32` output bytes.
+Inside the lane the token stage keeps 2\ :sup:`k` × ``IN_BYTES`` − ``OUT_BYTES`` as an allowance
+that moves with the counts, and an allowance of 2\ :sup:`32` or more ends the guard's watch for the
+rest of the body. The decoder sends an ERROR token with code 11 in the cycle after the tripping step,
+before the next step can count, and the registers send the decoder the limit on a 4-bit signal
+(``ratio_limit``) beside the byte counts.
+
 Scan window
 ~~~~~~~~~~~
 
