@@ -232,7 +232,87 @@ Integration notes
 Later change
 ------------
 
-After closure the lane takes a decompression-bomb guard: a per-body limit on output bytes over input
-bytes, set and reported through the existing lane window, with outline and pins kept. The frozen lane
-therefore leaves free register offsets in its window, input and output byte counters whose cones can
-be extended, and an error path to which a new code can be added.
+After closure the lane takes a decompression-bomb guard as an ECO: a per-body limit on output bytes
+over input bytes, set and reported through the lane window. The lane's outline, pins and timing
+targets stay, and at least 97% of its placed instances (40,490 in run route-d) keep their place and
+master, so at most 1,214 may move or change. The frozen lane left for it free offsets in its window,
+the byte counters ``IN_BYTES`` and ``OUT_BYTES`` whose cones can be extended, and an error path open
+to a new code. The interface specification (section "Expansion guard (lane ECO)") gives the guard as
+software and the testbench see it.
+
+**Form.** The limit is a power of two, 2\ :sup:`k` output bytes per input byte, with ``k`` in
+``RATIO_LIMIT[3:0]``. An integer ratio needs each step's input bytes multiplied by the limit within
+the cycle of the step. We synthesized the whole lane with ``flow/synth/synth.mk`` in three forms; these
+trial runs are not kept in runs/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Logic cells
+     - Flops
+   * - frozen lane
+     - 32,103
+     - 5,736
+   * - integer limit of 10 bits, allowance moved by limit × step input bytes
+     - 32,687 (+584)
+     - 5,798 (+62)
+   * - power of two, counts compared with a shifted ``IN_BYTES`` in the cycle after the step
+     - 32,430 (+327)
+     - 5,747 (+11)
+   * - power of two, allowance (chosen)
+     - 32,402 (+299)
+     - 5,780 (+44)
+
+The compare on the counts puts a 16-way shift and a 47-bit compare in front of the token registers
+and the byte counters, which are frozen and placed. The allowance ends its long path at new flops and
+gives the frozen registers one new input, the flop ``guard_trip``, so we chose it.
+
+**Where.** Every register keeps its name, and no lane port changes.
+
+- ``dse_token_stage``: ``body_limit`` (4 flops), ``allowance`` (32) and ``guard_trip`` (1). The
+  allowance is 2\ :sup:`k` × ``IN_BYTES`` − ``OUT_BYTES``, moved by ``(in_step << k) - out_step``
+  with the counts. Its sign after a step sets ``guard_trip``, which sends ERROR 11 in the next cycle
+  and stops the decoder through ``kill``, as a distance error does.
+- Frozen registers whose fan-in grows: ``in_bytes``, ``out_bytes``, ``pending_in`` and
+  ``count_stop`` (the counts stop at the tripping step), ``tok_valid``, ``tok_kind``, ``tok_data``,
+  ``drop`` and ``kill`` in the token stage, and ``sts_rdata`` and ``sts_err`` in the lane registers.
+- ``dse_lane_regs``: ``ratio_limit`` (4 flops, reset 0) and ``limit_bits`` (3 flops, the write data
+  beside ``clear_bit``). ``LANE_INFO`` gives window version 2.
+- ``dse_pkg`` gets ``ERR_RATIO``, and ``dse_lane``, ``dse_lane_front`` and ``dse_lane_back`` carry the
+  4-bit limit from the registers to the token stage.
+
+The ECO lane reads ``cfg_wdata[3:1]``, so a configuration of it lists only ``cfg_wdata[4]`` to
+``cfg_wdata[31]`` as unread inputs.
+
+**Delivery.** The frozen RTL and testbench stay as they are, and the ECO is kept as patches:
+
+- ``eco/dse_lane_guard.patch`` on ``rtl/lane`` and ``rtl/common``, and ``eco/tb_guard.patch`` on
+  ``tb``;
+- ``make eco-source`` (``flow/eco_source.mk``) copies ``rtl`` and ``tb`` to ``$(BUILD)/eco/src`` and
+  applies every patch of ``eco/`` with ``patch -p1`` and no fuzz. It failed as it should on a patch
+  with one changed context line and on a patch given twice;
+- ``designs/dse_lane_eco.json`` (lane) and ``design_eco.json`` (top) name the patched copy as
+  ``build/eco/src/...``, with the guard's vectors among the bench data and ``+test=guard`` as a tenth
+  run. signoff 1.6d does not expand ``[vars]`` in a design file: its design check passed the file
+  list with ``$build`` in it but then read the path as written. A build folder elsewhere is therefore
+  reached through a link named ``build``, which signoff follows.
+
+**Verification.** The ``guard`` run of the patched testbench reads ``RATIO_LIMIT`` back on every lane,
+sends the sets of ``tests/cases/eco`` (their README lists the bodies) with the limit off and with
+limits of 2, 8, 64 and 256 on lanes 0 to 3, changes the limit inside a body, and resets the core with
+limits set while two lanes are past a trip. It checks every body's code, bytes and ``IN_BYTES`` and
+``OUT_BYTES`` against the model. We ran, on the patched lane, ``signoff run`` with a configuration of
+our own that includes ``signoff/dse_lane.limits.toml`` and names ``designs/dse_lane_eco.json``:
+
+- design, bench, coverage and mutants: every check passes. All ten runs pass, ``guard`` in 50 us of
+  simulation and 2.9 s, the ten in 37.9 s (rtl_simulation_s), close to the bench's 40 s. Coverage is
+  99.90% of lines and 99.67% of branches, with every line and branch of the guard reached. Mutants
+  caught are 29 of 30 and 20 of 20 in control logic. The two mutants drawn in the guard's logic were
+  caught by ``test=guard``, and the survivor is in the frozen table builder (``pick_distance``);
+- the frozen lane on the unpatched RTL: lock, design and bench pass (nine runs, 184 s);
+- a copy of the patched RTL in which a step exactly at the limit trips: the ``guard`` run failed on
+  the three ``equal-*`` bodies.
+
+Not run here: gate-level simulation, synthesis checks, placement and timing of the patched lane, and
+the top's own run on ``design_eco.json``. They belong to the physical ECO.

@@ -28,11 +28,11 @@ and the automaton tables follow so that the model's flags can be checked.
    * - ``guard_off``
      - 0, 0, 0, 0
      - none
-     - 66,669
+     - 46,901
    * - ``guard``
      - 1, 3, 6, 8 (2, 8, 64 and 256 bytes per input byte)
      - 10 of 18
-     - 43,478
+     - 34,708
 
 The bodies:
 
