@@ -68,7 +68,7 @@
      foreach (unmapped[index]) begin
        u_ahb.read(unmapped[index], value, ERROR);
        u_ahb.write(unmapped[index], 32'hFFFF_FFFF, ERROR);
-@@ -1395,3 +1395,209 @@
+@@ -1395,3 +1395,219 @@
      drain();
      check_end_registers();
    endtask
@@ -149,16 +149,6 @@
 +    check_round(first);
 +  endtask
 +
-+  task automatic send_rounds();
-+    int rounds;
-+    rounds = 0;
-+    while (round_start(rounds) < beat_count) begin
-+      send_round(rounds);
-+      rounds++;
-+    end
-+    note($sformatf("%0d rounds sent", rounds));
-+  endtask
-+
 +  // A named body alone on its lane of the set, with RATIO_LIMIT changed after its first beat
 +  task automatic limit_in_body(string name, logic [31:0] at_start, logic [31:0] in_body);
 +    int body;
@@ -186,6 +176,20 @@
 +    drain();
 +    check_round(dispatch);
 +    write_hold(4'h0);
++  endtask
++
++  // A body's Deflate block headers, from the BLOCK_COUNT of its lane around its round
++  task automatic send_round_blocks(int round, string name, int blocks);
++    logic [31:0] count_before_round;
++    logic [31:0] count_after_round;
++    int lane;
++    lane = body_lane[body_called(name)];
++    u_ahb.read(lane_register(lane, BLOCK_COUNT), count_before_round);
++    send_round(round);
++    u_ahb.read(lane_register(lane, BLOCK_COUNT), count_after_round);
++    if (count_after_round - count_before_round != 32'(blocks)) begin
++      miss($sformatf("%s read %0d block headers, expected %0d", name, count_after_round - count_before_round, blocks));
++    end
 +  endtask
 +
 +  task automatic test_guard();
@@ -218,11 +222,13 @@
 +                       $sformatf("lane %0d RATIO_LIMIT after a counter clear", lane));
 +    end
 +
-+    // no limit: the bombs in each format and the gzip bodies of two members end whole
++    // no limit: the bombs in each format, the gzip bodies of two members and a body of four blocks
++    // end whole
 +    write_limits();
 +    write_hold(4'h0);
 +    send_round(0);
 +    send_round(3);
++    send_round_blocks(4, "blocks-after-trip", 4);
 +    check_end_registers();
 +
 +    // A RATIO_LIMIT write does not clear the counters, whose clear shares its low bit
@@ -234,10 +240,14 @@
 +    limit_in_body("bomb-gzip", 32'h0, 32'h6);
 +
 +    // limits of 2, 8, 64 and 256: bombs in each format, both sides of each boundary, a gzip body that
-+    // trips in its second member and one whose counts run on across its members
++    // trips in its second member and one whose counts run on across its members. The body of four
++    // blocks trips in the first, and the lane discards the rest unread.
 +    use_guard_set("guard");
 +    write_limits();
-+    send_rounds();
++    for (int round = 0; round < 4; round++) begin
++      send_round(round);
++    end
++    send_round_blocks(4, "blocks-after-trip", 1);
 +    check_end_registers();
 +    limit_in_body("bomb-gzip", 32'h6, 32'h0);
 +

@@ -98,9 +98,19 @@ def boundary_bodies(prefix, limit, fmt):
 
 # BODIES
 
+def blocks_after_trip(text):
+    """A raw body of four fixed blocks: runs that trip a limit of 64 at the first copy of the first
+    block, then three blocks of text whose headers a lane past its trip must not read."""
+    writer = enc.BitWriter()
+    enc.fixed_block(writer, [ord("r")] + [(258, 1)] * 12, 0)
+    for index in range(3):
+        enc.fixed_block(writer, list(text[index * 20:index * 20 + 20]), 1 if index == 2 else 0)
+    return writer.bytes()
+
+
 def literal_run(count):
-    """One dynamic block of a single byte value in 1-bit codes, so a lookup takes three literals and
-    no copy."""
+    """Literals of one byte value and a last other one, which a dynamic block codes in 1 and 2 bits,
+    so that each lookup takes three literals and no step is a copy."""
     return [ord("a")] * count + [ord("b")]
 
 
@@ -136,7 +146,8 @@ def guard_rounds():
          Case("members-second-trips", GZIP, short_member + bomb_member, 11),
          Case("text-raw", RAW, enc.zlib_compress(text.text("html", 1200)[:1200], 6, RAW), 0)],
         [Case("literal-run-raw", RAW, dynamic_body(literal_run(600), RAW), 11),
-         Case("second-member-alone", GZIP, second_member, 11)],
+         Case("second-member-alone", GZIP, second_member, 11),
+         Case("blocks-after-trip", RAW, blocks_after_trip(text.text("html", 60)[:60]), 11)],
     ]
 
 

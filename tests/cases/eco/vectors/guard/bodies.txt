@@ -19,3 +19,4 @@
  79 3 raw      0    622   1200    622   1200 same     text-raw
  80 0 raw     11     89     39     18     39 differs  literal-run-raw (39 output bytes over 18 input bytes)
  81 1 gzip    11     32    260     14    260 differs  second-member-alone (260 output bytes over 14 input bytes)
+ 82 2 raw     11     86    259      3    259 differs  blocks-after-trip (259 output bytes over 3 input bytes)

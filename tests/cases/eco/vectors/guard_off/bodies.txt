@@ -19,3 +19,4 @@
  79 3 raw      0    622   1200    622   1200 same     text-raw
  80 0 raw      0     89    601     89    601 same     literal-run-raw
  81 1 gzip     0     32   1500     32   1500 same     second-member-alone
+ 82 2 raw      0     86   3157     86   3157 same     blocks-after-trip

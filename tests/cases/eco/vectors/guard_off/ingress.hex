@@ -223,10 +223,16 @@
 00044F3FFF000007FA58ECD898AC7E8AEB032E2E1F
 000850FFFF000000D10FE7D630800000000C81C005
 000A51FFFF60A3051AAAAB03020000000000088B1F
+000852FFFF051828C1460A3051828C1460A3051A2A
 000050FFFF00000000000000000000000000000000
 000651FFFF000005DCAD2156200000DC3051828C14
+000052FFFF155C0322439DFC5D146C80028C1460A3
 000050FFFF00000000000000000000000000000000
+000052FFFFCC49C851CA01724A326CB8EC73724A32
 000050FFFF00000000000000000000000000000000
+000052FFFF02E3B14C4D48C9B2E3B253CD4A55B74B
 000050FFFF00000000000000000000000000000000
+000052FFFFA956C4B538A8B12339215124B53726CC
 00045001FF000000000000001A0000000000000000
+000452003F000000000000000000000002D74D24B4
 FFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFFF
