@@ -334,3 +334,4 @@ measure:
 	  | grep -v -E '^(swig/python detected|\[WARNING ORD-0039\]|\[INFO ORD-0030\])'
 
 include flow/handoff.mk
+include flow/eco_source.mk
