@@ -321,3 +321,5 @@ TOP_DATABASE ?= $(BUILD)/dse_top/repair.odb
 measure:
 	@env BUILD=$(BUILD) TOP_DATABASE=$(TOP_DATABASE) $(OPENROAD_PYTHON) -threads 2 tests/flow/check_levels.py 2>&1 \
 	  | grep -v -E '^(swig/python detected|\[WARNING ORD-0039\]|\[INFO ORD-0030\])'
+
+include flow/eco.mk
