@@ -335,3 +335,4 @@ measure:
 
 include flow/handoff.mk
 include flow/eco_source.mk
+include flow/eco.mk
