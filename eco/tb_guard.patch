@@ -1,6 +1,6 @@
 --- a/tb/dse_tb.sv
 +++ b/tb/dse_tb.sv
-@@ -706,9 +706,9 @@
+@@ -774,9 +774,9 @@
      u_ahb.read_check(DROPPED, 32'h0, "DROPPED");
      for (int lane = 0; lane < CHANNELS; lane++) begin
        u_ahb.read_check(lane_register(lane, LANE_INFO),
@@ -12,18 +12,18 @@
          u_ahb.read_check(lane_register(lane, 8'(offset)), 32'h0, $sformatf("lane %0d offset %02h", lane, offset));
        end
      end
-@@ -886,6 +886,7 @@
-       "reset_core":   hclk_phase = 1.5 * period_ns;
+@@ -961,6 +961,7 @@
        "reset_bus":    hclk_phase = 0.5 * period_ns;
        "reset_min":    begin hclk_phase = 0.66; drift = -0.006; end
+       "credits":      hclk_phase = 0.5 * period_ns;
 +      "guard":        hclk_phase = 1.5 * period_ns;
        default:        hclk_phase = 0.5 * period_ns;
      endcase
      hclk_period = 2.0 * period_ns * (1.0 + drift);
-@@ -914,6 +915,7 @@
-       "reset_core":   test_reset_core();
+@@ -990,6 +991,7 @@
        "reset_bus":    test_reset_bus();
        "reset_min":    test_reset_min();
+       "credits":      test_credits();
 +      "guard":        test_guard();
        default:        miss($sformatf("no test named %s", test));
      endcase
@@ -48,7 +48,7 @@
      return LANE_BASE + 12'(lane * 256) + 12'(offset);
 --- a/tb/dse_tb_tests.svh
 +++ b/tb/dse_tb_tests.svh
-@@ -660,7 +660,7 @@
+@@ -750,7 +750,7 @@
      end
      for (int lane = 0; lane < CHANNELS; lane++) begin
        read_only.push_back(lane_register(lane, LANE_INFO));
@@ -57,7 +57,7 @@
        for (int offset = 8; offset <= 8'h24; offset += 4) begin
          if (lane == 0 || lane == 3 || offset == 8 + 4 * lane) begin
            read_only.push_back(lane_register(lane, 8'(offset)));
-@@ -674,8 +674,8 @@
+@@ -764,8 +764,8 @@
      end
  
      // unmapped addresses
@@ -68,7 +68,7 @@
      foreach (unmapped[index]) begin
        u_ahb.read(unmapped[index], value, ERROR);
        u_ahb.write(unmapped[index], 32'hFFFF_FFFF, ERROR);
-@@ -1395,3 +1395,219 @@
+@@ -1491,3 +1491,219 @@
      drain();
      check_end_registers();
    endtask
