@@ -302,17 +302,29 @@ The ECO lane reads ``cfg_wdata[3:1]``, so a configuration of it lists only ``cfg
 sends the sets of ``tests/cases/eco`` (their README lists the bodies) with the limit off and with
 limits of 2, 8, 64 and 256 on lanes 0 to 3, changes the limit inside a body, and resets the core with
 limits set while two lanes are past a trip. It checks every body's code, bytes and ``IN_BYTES`` and
-``OUT_BYTES`` against the model. We ran, on the patched lane, ``signoff run`` with a configuration of
-our own that includes ``signoff/dse_lane.limits.toml`` and names ``designs/dse_lane_eco.json``:
+``OUT_BYTES`` against the model, and ``BLOCK_COUNT`` after a body that trips in the first of four
+blocks. We ran, on the patched lane, ``signoff run`` with a configuration of our own that includes
+``signoff/dse_lane.limits.toml`` and names ``designs/dse_lane_eco.json``:
 
-- design, bench, coverage and mutants: every check passes. All ten runs pass, ``guard`` in 50 us of
-  simulation and 2.9 s, the ten in 37.9 s (rtl_simulation_s), close to the bench's 40 s. Coverage is
-  99.90% of lines and 99.67% of branches, with every line and branch of the guard reached. Mutants
-  caught are 29 of 30 and 20 of 20 in control logic. The two mutants drawn in the guard's logic were
-  caught by ``test=guard``, and the survivor is in the frozen table builder (``pick_distance``);
+- design, bench, coverage and mutants (run lane-eco-final, on commit 7fd6ed3): every check passes.
+  All ten runs pass, ``guard`` in 53 us of simulation and 2.7 s, the ten in 34.4 s
+  (rtl_simulation_s) against the bench's 40 s. Coverage is 99.90% of lines and 99.67% of branches,
+  with every line and branch of the guard reached. Mutants caught are 29 of 30 and 20 of 20 in
+  control logic. The two drawn in the guard's logic were caught by ``test=guard``, and the survivor
+  is in the frozen table builder (``pick_distance``);
+- mutants with seeds 2 and 3: 29 of 30 each, and 19 of 20 in control logic, the survivors all in
+  frozen logic. Five mutants fell in the guard's logic or in ``clear_bit``, which its writes share,
+  and ``test=guard`` caught all five;
+- the design check of ``design_eco.json`` with the top's configuration: passes;
 - the frozen lane on the unpatched RTL: lock, design and bench pass (nine runs, 184 s);
-- a copy of the patched RTL in which a step exactly at the limit trips: the ``guard`` run failed on
-  the three ``equal-*`` bodies.
+- ``tests/xprop`` with the patched lane files standing in: no unknown reached an output, and its only
+  miss is ``LANE_INFO``, which it expects at window version 1. That testbench is not patched.
+
+Each own check was also seen to fail: the ``guard`` run failed on a copy of the patched RTL in which a
+step exactly at the limit trips (the three ``equal-*`` bodies) and on one whose trip does not stop
+the decoder (``blocks-after-trip`` read four block headers). A lost reset of ``guard_trip`` changes
+nothing at the lane's outputs, since the ERROR token it sends after reset closes no open body, and
+the ``guard`` run passes with it.
 
 Not run here: gate-level simulation, synthesis checks, placement and timing of the patched lane, and
-the top's own run on ``design_eco.json``. They belong to the physical ECO.
+the top's own bench and mutants on ``design_eco.json``. They belong to the physical ECO.
