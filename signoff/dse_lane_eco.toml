@@ -67,8 +67,7 @@ name = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.sv"]
 
 # UNREAD INPUTS
-# The list is the frozen lane's. The guard's registers take some of these bits, and the list must be cut to the
-# bits that the patched window still leaves unread.
+# RATIO_LIMIT takes bits 3 to 0 of the write data, so bits 31 to 4 stay unread.
 [[allow]]
 what = "unread_input"
 names = ["cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
