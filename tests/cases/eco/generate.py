@@ -12,6 +12,7 @@ from model.rules import RULE_SETS
 from model.stream import FORMAT_NAMES, GZIP, RAW, ZLIB, decode_body
 from model.vectors import (EXPECT_DIGITS, INGRESS_DIGITS, TABLE_DIGITS, TOKEN_DIGITS, expect_line, ingress_line,
                            table_line, token_line, write_lines)
+from tests.cases.generate import register_counts
 from tests.cases.textgen import TextGenerator
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -250,6 +251,12 @@ def write_set(root, name, rounds, limits):
                 len(record.body.out), record.body.in_bytes, record.body.out_bytes,
                 "differs" if record.code == 11 else "same", case.name,
                 " (%s)" % record.body.reason if record.code else ""))
+
+    with open(os.path.join(directory, "counts.txt"), "w") as handle:
+        handle.write("# made by %s\n" % GENERATOR)
+        handle.write("# tag BLOCK_COUNT HEADER_CYCLES (-1 where the model gives none)\n")
+        for record in records:
+            handle.write("%3d %3d %6d\n" % ((record.tag,) + register_counts(record)))
     output = sum(len(record.body.out) for record in records)
     print("%-9s %3d bodies %5d beats %7d output bytes %4d tripped" % (
         name, len(records), len(beats), output, sum(1 for record in records if record.code == 11)))
