@@ -196,10 +196,12 @@ cts: $(foreach level,$(PARTITIONS),cts-$(level))
 route: $(foreach level,$(PARTITIONS),route-$(level))
 gds: $(foreach level,$(PARTITIONS),gds-$(level))
 views: $(foreach view,$(BLOCK_VIEWS),$(view).lef $(view)_ss.lib $(view)_tt.lib $(view)_ff.lib)
-# Every level's run and the own checks are made, whatever fails first, and the target fails if any of them did.
+# Every level's run and the own checks are made, the ECO levels last, whatever fails first, and the target fails if any
+# of them did.
 signoff:
 	@status=0; \
-	for target in $(foreach level,$(LEVELS),signoff-$(level)) scan-flush flat-timing xprop measure; do \
+	for target in $(foreach level,$(LEVELS),signoff-$(level)) scan-flush flat-timing xprop measure \
+	  eco-source signoff-dse_lane_eco eco-kept signoff-dse_top_eco flat-timing-eco; do \
 	  $(MAKE) --no-print-directory $$target SCAN_STAGE=repair || status=1; \
 	done; \
 	exit $$status
