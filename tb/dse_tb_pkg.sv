@@ -464,7 +464,7 @@ package dse_tb_pkg;
   // One-beat body made by the bench, appended to the set with its expected bytes and end
   function automatic void add_body(logic [7:0] tag, logic [1:0] format, logic [127:0] data, int in_bytes,
                                    logic [7:0] out_bytes [$], int kind, int code, int model_in = -1,
-                                   int model_out = -1);
+                                   int model_out = -1, int blocks = -1, int header = -1);
     int body;
     body = body_count;
     body_count++;
@@ -480,8 +480,8 @@ package dse_tb_pkg;
     body_in_bytes[body] = in_bytes;
     body_model_in[body] = model_in;
     body_model_out[body] = model_out;
-    body_blocks[body] = -1;
-    body_header[body] = -1;
+    body_blocks[body] = blocks;
+    body_header[body] = header;
     expect_mem[expect_count] = {4'd4, tag, 4'd0, 6'd0, format};
     expect_count++;
     body_line[body] = expect_count;

@@ -690,6 +690,8 @@
     int body;
     int changed;
     int unsigned start;
+    int unsigned random_state;
+    logic [7:0] none [$];
 
     use_set("small");
     power_up(0);
@@ -872,11 +874,15 @@
       miss("irq high with IRQ_STATUS clear");
     end
 
-    // irq after single bodies on lane 0, each meeting hclk at another phase
+    // irq after empty stored zlib bodies on lane 0. hclk drifts by 0.004 of a cycle per cycle, so
+    // random waits of up to 500 clk cycles give each body another phase.
+    random_state = 32'h0012_0b0d;
     for (int index = 0; index < 6; index++) begin
       u_sink0.first_terminal_time = 0;
       u_ahb.irq_rise_time = 0;
-      send_set(1, 8'h20 + index, 0, 0, index, 1);
+      add_body(8'hC8 + 8'(index), 2'd1, 128'h01000000FFFF0000010178, 11, none, 1, 0, 11, 0, 1, 3);
+      cycles(random_below(random_state, 500));
+      send_set(1, 0, 0, 0, body_count - 1, 1);
       drain(20000);
       check_irq_delay($sformatf("single body %0d", index));
       u_ahb.write(IRQ_STATUS, 32'hFF);
