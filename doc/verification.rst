@@ -26,11 +26,18 @@ which the reference model writes. It holds these parts:
   that cycle. While ``in_open`` is high, ``in_lane`` must name a lane that holds no open body and is
   not held. A body's limit of beats lets a test keep it open.
 - Four sinks model the downstream of the east channels. Each holds a buffer of ``EG_CREDITS`` beats
-  and returns credits at once, at random or not at all. A sink checks every byte and its flags,
-  ``eg_keep``, the tag, exactly one terminal beat per body with its error code, the order of bodies
-  on its channel (so a paced body must come out on the channel of its ``in_lane``), zero fields
-  while ``eg_valid`` is low, and that no beat leaves without credit. A bench model of each
-  automaton gives the expected flags from the tables that the bench loaded.
+  and returns credits at once, at random, one every few cycles, singly on request or not at all. A
+  sink checks every byte and its flags, ``eg_keep``, the tag, exactly one terminal beat per body with
+  its error code, the order of bodies on its channel (so a paced body must come out on the channel
+  of its ``in_lane``) and zero fields while ``eg_valid`` is low. A bench model of each automaton
+  gives the expected flags from the tables that the bench loaded, and on a body's own lane the
+  flags must also equal those of ``expect.hex``.
+- The sinks hold the egress to the east credit rule, under which a credit returned in cycle ``t``
+  pays for a beat in the east register from cycle ``t + 2`` on. Counted from the end of ``rst_n``,
+  the ``n``-th beat on a channel must come at least two cycles after the ``(n - 8)``-th credit, which
+  is the same as requiring in every cycle ``t`` that the beats up to ``t`` are at most 8 plus the
+  credits up to ``t - 2``. Credits sent during ``rst_n`` and the extra credits of the saturation test
+  are not counted. The first three late beats of a channel are printed and the rest counted.
 - The AHB-Lite master posts transfers back to back and monitors the slave: the two-cycle ERROR,
   ``hrdata`` zero outside a read's data phase, at most 16 wait states, and ``irq`` low while
   ``hresetn`` is low. It can assert ``hresetn`` at any time between ``hclk`` edges.
@@ -51,6 +58,15 @@ copies of the deepest code set and the two fixed blocks that end after distance 
 no model values. For those, ``IN_BYTES`` must stay within the body and ``OUT_BYTES`` must lie
 between the bytes sent and the bytes that the model decoded.
 
+``BLOCK_COUNT`` and ``HEADER_CYCLES`` are read with the other end registers and compared with the
+sums of the model's figures in the set's ``counts.txt`` over the bodies that have ended on the lane
+since the last ``rst_n`` or ``LANE_CTRL`` clear. ``BLOCK_COUNT`` must be equal wherever the model knows
+every such body, and at least the known sum otherwise (the cut copies and most one-beat bodies made
+by the bench). ``HEADER_CYCLES`` also counts the cycles in which a block header waits for input or
+token space, so it must equal the model's sum only after the paced pass of ``workload``, whose lanes
+never wait for either, and elsewhere must be at least that sum. The model's figure is the header cost
+of the lane decoder notes plus the dynamic block header's own cycle (see the test case notes).
+
 The RTL assertions run in every run. Those of ``dse_top`` check on every channel that each lane
 beat reaches the egress exactly 7 cycles after the lane's output register and, with an empty FIFO
 and a credit, the east register in cycle 9. The others guard the FIFOs, credits, the reorder
@@ -59,14 +75,13 @@ buffer and the automaton table writes.
 Runs
 ----
 
-The nine runs took 42.0 s of Verilator wall time together at the lane level in the sign-off run of
-route-c, and 35.7 s at the scan level in that of route-b, both on the present bench and with other
-checks of the same sign-off run beside them. At the lane level ``automata`` took 10.4 s, ``blocks``
-7.5 s, ``corrupt`` 6.8 s and ``reset_min`` 5.0 s, and each other run 1.9 to 2.9 s. The bench should
-stay under 40 s, because the gate simulation and the mutant check repeat it. The lane's sign-off run
-passed its bench check with a note that it went over. At the top level the bench check alone
-(``--only bench -j 2``) took 33.6 s. We have not separated the effect of the machine's load from
-that of the level.
+The bench should stay under 40 s, because the gate simulation and the mutant check repeat it. With
+the ten runs below, ``signoff run signoff/LEVEL.toml --only lock,design,bench -j 2`` gave 28.1 s of
+simulation at the top level, 28.7 s at the scan level and 29.1 s at the lane level, on a machine
+shared with place-and-route jobs. In the top's run ``blocks`` took 6.0 s of CPU time, ``automata``
+5.3 s, ``corrupt`` 4.6 s, ``reset_min`` 3.0 s, ``workload`` 2.8 s (of which the table load is about
+a third) and each other run 0.5 to 1.8 s. An earlier run of the same check under a heavier load gave
+44 s, over the limit, so the margin depends on the load.
 
 The last column names the findings of the first design review (R) and the cases of the second (C,
 listed below) that a run covers.
@@ -80,12 +95,14 @@ listed below) that a run covers.
      - Checks
      - Covers
    * - ``workload``
-     - four text bodies of about 17 KB (HTML raw, JSON zlib, headers gzip, mixed zlib) from the paced
-       source; then the same bodies from the in_ready-only source, beat by beat in turn; credits
-       returned at once
-     - bytes and terminal beats; ``FIGURE bytes_per_cycle`` of the paced pass with its window,
-       warm-up and header cost, and the rate of the in_ready-only pass as a note; east credits never
-       short; one block per body; ``CREDIT_WAIT`` zero on every lane; end registers
+     - the rule tables of all four automata; four text bodies of about 17 KB (HTML raw, JSON zlib,
+       headers gzip, mixed zlib) from the paced source; then the same bodies from the in_ready-only
+       source, beat by beat in turn; credits returned at once
+     - bytes, flags against the bench automata and ``expect.hex`` (every body on its own lane, 26
+       flagged bytes) and terminal beats; ``FIGURE bytes_per_cycle`` of the paced pass with its
+       window, warm-up and header cost, and the rate of the in_ready-only pass as a note; east
+       credits never short; one block per body and ``BLOCK_COUNT`` and ``HEADER_CYCLES`` equal to
+       the model's after the paced pass; ``CREDIT_WAIT`` zero on every lane; end registers
      - R1, R2, R3, R12, C1
    * - ``blocks``
      - 30 bodies: zlib levels 1, 6 and 9 in all formats, gzip optional fields, gzip bodies of two and
@@ -132,8 +149,11 @@ listed below) that a run covers.
    * - ``ahb``
      - register map with the core in reset and out of it; sizes, alignment, read-only and unmapped
        addresses, IDLE, BUSY and unselected transfers, stretched address phases, back-to-back
-       transfers; commits refused and taken; ``irq``; ``LANE_CTRL``; ``DROPPED``; credit saturation
-     - every answer and read value, ERROR with nothing changed, reset values (``HOLD`` 0xF),
+       transfers; commits refused and taken; ``irq`` after the set's first terminal beat on channel 0
+       and after six empty bodies on lane 0 sent after random waits; ``LANE_CTRL``; ``DROPPED``;
+       credit saturation
+     - every answer and read value, ``irq`` two to three ``hclk`` cycles after ``IRQ_STATUS`` is set
+       (see Interrupt latency), ERROR with nothing changed, reset values (``HOLD`` 0xF),
        staging words cleared and ``HOLD`` set by ``rst_n``, a refused commit to a busy automaton
        with no flag changed on the rest of the body and on a whole body after it, a commit after
        draining under ``HOLD`` that changes the flags of the lane's next body
@@ -167,6 +187,14 @@ listed below) that a run covers.
        holds its old value or exactly the new one, and ``HOLD``, ``IRQ_ENABLE``, ``IRQ_STATUS`` and
        the four staging words keep theirs; a clean set afterwards
      - R4, R5, C4, C6
+   * - ``credits``
+     - ``small`` from the in_ready-only source while channels 0 to 3 return one credit every 2, 3, 5
+       and 9 cycles; then the longest body on lane 0 with channel 0 withheld until its counter is
+       empty, and six single credits 12 cycles apart
+     - the east credit rule on every beat, the fewest cycles from a credit to the beat it paid for on
+       each channel, ``CREDITS`` of channel 0 zero before the single credits and the latency of each,
+       every byte, end registers
+     -
 
 The late bodies of ``blocks`` are checked less than the rest. The run requires only that neither
 body ends before its empty last beat, and then checks its bytes and counts as for any body sent
@@ -187,6 +215,16 @@ the run if any beat takes another. It also checks that no channel ran out of eas
 waited in an egress FIFO, and that each lane read one block header, so the body's end is its block's
 end. The run prints the window at both edges, the rate of each channel, the warm-up over each body's
 first 1,024 bytes and the header cycles of each lane.
+
+The run loads the rule tables of all four automata before it releases the lanes, so the scan
+partition works on real tables and the flags of every byte are checked. The load takes 1,163 writes
+and 23,260 cycles, which is 29 of the run's 63 us. Sign-off takes the power of the scan partition and
+the top from this run, over the whole run unless a window is set, so the run also prints
+``FIGURE traffic_from_ns`` and ``FIGURE traffic_to_ns`` around the paced pass (29,173 and 43,159 ns).
+No power window is set in the sign-off configurations yet.
+
+The table below comes from the top's bench check on this bench (the same as before the tables were
+loaded). The header cycles of the paced pass equal the model's.
 
 The figure comes from the paced source. The run then sends the same four bodies from the
 in_ready-only source, which offers them beat by beat in turn, and prints that pass's rate as a note
@@ -222,6 +260,66 @@ With the in_ready-only source the lane of the gzip body fills its buffers first,
 buffer then waits for it, and the other three lanes run at its input rate. With the paced source
 every lane stays close to its limit of 2 bytes per cycle, and the figure falls short of 8.0 by the
 lanes' own decode rate.
+
+Interrupt latency
+-----------------
+
+The register map gives ``irq`` two to three ``hclk`` cycles after the core sets an ``IRQ_STATUS``
+bit and names the edge at which a terminal beat sets it. From ``dse_top`` the stages are:
+
+- the east register of ``dse_egress_channel`` holds the terminal beat from edge ``E0``, and
+  ``body_done`` is ``eg_valid & eg_last`` of that register;
+- ``dse_core_regs`` registers ``body_done`` at ``E1`` and loads ``IRQ_STATUS`` and its ``irq_core``
+  level, taken from the next state, at ``E2``;
+- ``dse_ahb_slave`` takes ``irq_core`` through the two stages of ``dse_sync`` and a register in
+  ``hclk``, so ``irq`` rises two ``hclk`` edges after the first ``hclk`` edge that follows ``E2``.
+
+The first ``hclk`` edge comes up to one cycle after ``E2``, so ``irq`` rises more than two and at most
+three ``hclk`` cycles after ``E2``. The bench takes ``E0`` from the sink, which sees the terminal beat
+on the port, adds two ``clk`` periods and measures to the rising edge of ``irq`` itself rather than
+to the master's sample point. The bound allows one picosecond on each side for rounding. In ``ahb`` it
+was measured on seven terminal beats at 2.04 to 2.85 ``hclk`` cycles, and it fails when a copy of
+``dse_ahb_slave.sv`` has one ``hclk`` stage more (3.76 cycles) or one less (1.76 cycles). The earlier
+check measured from ``E0`` to the sample point and allowed 1 to 3.75 ``hclk`` cycles plus two
+``clk`` periods, and the copy with one stage less passed it.
+
+East credits
+------------
+
+The sinks check the rule that a credit returned in cycle ``t`` can be spent by a beat that is in the
+east register from cycle ``t + 2`` on. The egress RTL of this branch still sends the beat in cycle
+``t + 1``, because ``eg_credit`` goes straight into the load of the east register. The egress change
+that registers ``eg_credit`` at the east edge is on another branch and has not been merged.
+
+On the present RTL four runs fail at every level, with these first misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Late beats
+     - First miss
+   * - ``credits``
+     - 1,072 on the four channels
+     - cycle 1,287, channel 0: beat 27 since reset spends the credit of cycle 1,286; every single
+       credit on an empty counter lets a beat out one cycle later
+   * - ``backpressure``
+     - 8,076
+     - cycle 7,472, channel 3 (random credits at 30%)
+   * - ``corrupt``
+     - 100, channel 0
+     - cycle 76,163, the body of 32 beats started under held credit
+   * - ``reset_min``
+     - 421
+     - cycle 11,935, channel 0 (random credits)
+
+The other six runs return credits at once whenever they do not withhold them, so the counter never
+runs empty and the rule makes no difference there. With ``eg_credit`` registered in a scratch copy
+of ``dse_egress_channel.sv`` (the credit delayed by one register, in both the load decision and the
+counter), all ten runs pass, ``credits`` gives two cycles as the fewest from a credit to its beat on
+every channel, and the figure stays 7.905. The copy is not kept. The reset of the credit counter,
+its saturation and the credits sent during ``rst_n`` are tested as before, in ``ahb`` and
+``reset_core``.
 
 Design-review findings
 ----------------------
@@ -398,10 +496,12 @@ state, and the table builder's sort buffer written through part-selects of one v
 Coverage
 --------
 
-The sign-off coverage check runs the nine runs on the RTL and counts lines and branches (both arms
+The sign-off coverage check runs the bench's runs on the RTL and counts lines and branches (both arms
 of every ``if`` and ``?:``, every case item), with the instances of a module counted once. The bar
-is 90% of each. CI runs it at every level. The CI run of commit 77d5763 gave the figures below, and
-``signoff run signoff/LEVEL.toml --only coverage -j 2`` on the same RTL and bench gave them again.
+is 90% of each. CI runs it at every level. The CI run of commit 77d5763 gave the figures below, on
+the nine runs of that bench, and ``signoff run signoff/LEVEL.toml --only coverage -j 2`` on the same
+RTL and bench gave them again. Coverage was not run again with the ``credits`` run and the loaded
+tables of ``workload``.
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +546,9 @@ Mutants
 -------
 
 The sign-off mutant check runs in CI at every level and in every full sign-off run. The figures
-below are those of the bench as it stands, except at the top.
+below are those of the bench before the east credit rule changed, except at the top. With no mutant
+on, every run must pass, so neither the mutant check nor the gate simulation can pass while four runs
+fail on that rule (see East credits). Neither was run on the present bench.
 
 .. list-table::
    :header-rows: 1
@@ -655,8 +757,13 @@ Not tested
   rates are bounded by the input.
 - The lane-to-east latency is taken from the RTL assertions, because the bench does not reach into
   the design.
-- ``HEADER_CYCLES`` against the block-header cost of the lane decoder notes; the bench only prints it
-  and requires it to be above zero.
+- ``HEADER_CYCLES`` exactly, outside the paced pass of ``workload``. Elsewhere the model's figure is
+  only a floor, and bodies that end in an error other than 7 or 9 have no figure.
+- The interrupt's fall after a clear, and its latency for error bits and on channels 1 to 3.
+- Whether the egress sends a beat as soon as the rule allows. The credit check is a bound, and the
+  latency from a credit to its beat is only printed.
+- The downstream model of the top unit test counts its buffer rather than the credit rule, so it
+  passes with the credit spent in cycle ``t + 1`` and in ``t + 2``.
 - ``rst_n`` while ``hresetn`` is already low for a long time, and resets shorter than the minimum.
 - A random start state at the RTL level; the bench starts from the simulator's initial values.
 - Scan shift (``scan_en`` high) and the scan chains.
