@@ -287,11 +287,9 @@ East credits
 ------------
 
 The sinks check the rule that a credit returned in cycle ``t`` can be spent by a beat that is in the
-east register from cycle ``t + 2`` on. The egress RTL of this branch still sends the beat in cycle
-``t + 1``, because ``eg_credit`` goes straight into the load of the east register. The egress change
-that registers ``eg_credit`` at the east edge is on another branch and has not been merged.
-
-On the present RTL four runs fail at every level, with these first misses:
+east register from cycle ``t + 2`` on. Before the egress registered ``eg_credit`` (commit dafe7ec), the
+beat could leave in cycle ``t + 1``, and four runs failed on the rule at every level, with these first
+misses on that RTL:
 
 .. list-table::
    :header-rows: 1
@@ -313,11 +311,10 @@ On the present RTL four runs fail at every level, with these first misses:
      - 421
      - cycle 11,935, channel 0 (random credits)
 
+With the registered credit all ten runs pass at every level, ``credits`` gives two cycles as the
+fewest from a credit to its beat on every channel, and the figure stays 7.905.
 The other six runs return credits at once whenever they do not withhold them, so the counter never
-runs empty and the rule makes no difference there. With ``eg_credit`` registered in a scratch copy
-of ``dse_egress_channel.sv`` (the credit delayed by one register, in both the load decision and the
-counter), all ten runs pass, ``credits`` gives two cycles as the fewest from a credit to its beat on
-every channel, and the figure stays 7.905. The copy is not kept. The reset of the credit counter,
+runs empty and the rule makes no difference there. The reset of the credit counter,
 its saturation and the credits sent during ``rst_n`` are tested as before, in ``ahb`` and
 ``reset_core``.
 
@@ -546,9 +543,9 @@ Mutants
 -------
 
 The sign-off mutant check runs in CI at every level and in every full sign-off run. The figures
-below are those of the bench before the east credit rule changed, except at the top. With no mutant
-on, every run must pass, so neither the mutant check nor the gate simulation can pass while four runs
-fail on that rule (see East credits). Neither was run on the present bench.
+below are those of the bench before the east credit rule changed, except at the top. The mutant and
+coverage checks of CI ran on the present bench and RTL (clean clone of d2df468); the gate simulation
+was not run on the present bench.
 
 .. list-table::
    :header-rows: 1
