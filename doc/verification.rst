@@ -544,7 +544,8 @@ Mutants
 
 The sign-off mutant check runs in CI at every level and in every full sign-off run. The figures
 below are those of the bench before the east credit rule changed, except at the top. The mutant and
-coverage checks of CI ran on the present bench and RTL (clean clone of d2df468); the gate simulation
+coverage checks of CI ran on this bench and RTL (clean clone of d2df468, before the last change to the
+``ahb`` run); the gate simulation
 was not run on the present bench.
 
 .. list-table::
