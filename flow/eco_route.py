@@ -23,16 +23,51 @@ tcl('set_routing_layers -signal $signal_layers -clock $clock_layers')
 # NETS TO ROUTE
 # Signal nets without wires are the ones that the earlier stages changed. Each routed net is held as a special net
 # for the length of a route, with its wires copied as special wires: both routers then treat it as a fixed
-# obstruction and route only the changed nets. The detailed router removes a special net's wires when it writes its
-# routes back, so each held net's wire is detached for the route and attached again after it. The held nets' guides
-# from the frozen global route are dropped, since the detailed router reads them for special nets too.
+# obstruction and route only the changed nets. The router's patches are copied too, or the next route runs wires
+# into them (shorts and corner spacing that the router itself does not report). The detailed router removes a
+# special net's wires when it writes its routes back, so each held net's wire is detached for the route and attached
+# again after it. The held nets' guides from the frozen global route are dropped, since the detailed router reads
+# them for special nets too.
 def signal_nets():
     return [net for net in block.getNets() if not net.isSpecial() and net.getSigType() not in ('POWER', 'GROUND')]
+
+
+def patches(path):
+    """The router's patch rectangles of every net, read from a DEF of the block, since the wire path iterator leaves
+    them out and the wire decoder's rectangle cannot be read from Python."""
+    found = {}
+    name = None
+    inside = False
+    for line in open(path):
+        if line.startswith('NETS '):
+            inside = True
+            continue
+        if line.startswith('END NETS'):
+            break
+        if not inside:
+            continue
+        words = line.split()
+        if words and words[0] == '-':
+            name = words[1]
+        if 'RECT' not in words:
+            continue
+        at = words.index('RECT')
+        start = max(index for index in range(at) if words[index] in ('NEW', 'ROUTED', 'FIXED', 'COVER'))
+        layer = words[start + 1]
+        x, y = int(words[at - 3]), int(words[at - 2])
+        dx1, dy1, dx2, dy2 = (int(value) for value in words[at + 2:at + 6])
+        found.setdefault(name, []).append((layer, x + dx1, y + dy1, x + dx2, y + dy2))
+    return found
 
 
 def hold(nets):
     wires = {}
     shapes = 0
+    scratch = os.path.splitext(os.environ['OUTPUT'])[0] + '_held.def'
+    odb.write_def(block, scratch)
+    rectangles = patches(scratch)
+    os.remove(scratch)
+    layers = block.getDb().getTech()
     for net in nets:
         wire = net.getWire()
         swire = odb.dbSWire_create(net, 'ROUTED')
@@ -51,6 +86,11 @@ def hold(nets):
                     odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(),
                                       shape.yMax(), 'NONE')
                 shapes += 1
+        for layer, x1, y1, x2, y2 in rectangles.get(net.getName(), []):
+            if layers.findLayer(layer) is None:
+                sys.exit('eco route: patch of %s on unknown layer %s' % (net.getName(), layer))
+            odb.dbSBox_create(swire, layers.findLayer(layer), x1, y1, x2, y2, 'NONE')
+            shapes += 1
         wire.detach()
         wires[net.getName()] = wire
         net.clearGuides()
