@@ -23,11 +23,12 @@ tcl('set_routing_layers -signal $signal_layers -clock $clock_layers')
 # NETS TO ROUTE
 # Signal nets without wires are the ones that the earlier stages changed. Each routed net is held as a special net
 # for the length of a route, with its wires copied as special wires: both routers then treat it as a fixed
-# obstruction and route only the changed nets. The router's patches are copied too, or the next route runs wires
-# into them (shorts and corner spacing that the router itself does not report). The detailed router removes a
+# obstruction and route only the changed nets. The router's patches are copied too. The detailed router removes a
 # special net's wires when it writes its routes back, so each held net's wire is detached for the route and attached
 # again after it. The held nets' guides from the frozen global route are dropped, since the detailed router reads
 # them for special nets too.
+# The router does not report every conflict with a held wire: it can put a pin's via on a held wire over a new cell,
+# and leave corner and end-of-line spacing to held wires short, with no marker. Sign-off's routing check finds them.
 def signal_nets():
     return [net for net in block.getNets() if not net.isSpecial() and net.getSigType() not in ('POWER', 'GROUND')]
 
