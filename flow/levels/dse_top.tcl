@@ -68,6 +68,7 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set sram_clock_buffer BUFx12_ASAP7_75t_L ;# no SRAM at the top
+set sram_stage_length 30 ;# um, unused without SRAMs
 set clock_wire_length 150 ;# um, about the best repeater distance on M5
 set clock_repeater BUFx12_ASAP7_75t_L
 set clock_repeater_distance 120 ;# um
