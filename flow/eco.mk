@@ -52,7 +52,7 @@ $(ECO)/route.inputs: FORCE $(ECO)/place.odb
 	@$(STAMP) $@ flow/eco_route.py flow/liberty.tcl $(ECO_SETTINGS)@PLACEMENT '$(ECO_SETTINGS)@GLOBAL ROUTE' \
 	  '$(ECO_SETTINGS)@DETAILED ROUTE' $(ECO_SDC) $(ECO)/place.odb
 $(ECO)/repair.inputs: FORCE $(ECO)/route.odb
-	@$(STAMP) $@ flow/eco_repair.tcl flow/eco_route.py flow/liberty.tcl $(ECO_SETTINGS)@PLACEMENT \
+	@$(STAMP) $@ flow/eco_repair.tcl flow/closing_fixes.tcl flow/eco_route.py flow/liberty.tcl $(ECO_SETTINGS)@PLACEMENT \
 	  '$(ECO_SETTINGS)@CLOCK TREE' '$(ECO_SETTINGS)@GLOBAL ROUTE' '$(ECO_SETTINGS)@DETAILED ROUTE' $(ECO_SDC) \
 	  $(ECO)/route.odb $(ECO)/route.spef
 $(ECO)/fill.inputs: FORCE $(ECO)/repair.odb

@@ -22,6 +22,7 @@ if {![info exists post_route_hold_margin]} {
 foreach scene [string tolower $corners] {
   read_spef -corner $scene $::env(SPEF)
 }
+source $::env(FLOW_DIR)/closing_fixes.tcl
 set misses 0
 foreach scene [string tolower $corners] {
   set setup [sta::worst_slack -scene $scene -max]
