@@ -201,7 +201,7 @@ views: $(foreach view,$(BLOCK_VIEWS),$(view).lef $(view)_ss.lib $(view)_tt.lib $
 signoff:
 	@status=0; \
 	for target in $(foreach level,$(LEVELS),signoff-$(level)) scan-flush flat-timing xprop measure \
-	  eco-source signoff-dse_lane_eco eco-kept signoff-dse_top_eco flat-timing-eco; do \
+	  eco-source eco-xprop signoff-dse_lane_eco eco-kept signoff-dse_top_eco flat-timing-eco; do \
 	  $(MAKE) --no-print-directory $$target SCAN_STAGE=repair || status=1; \
 	done; \
 	exit $$status

@@ -341,10 +341,11 @@ The ECO lane reads ``cfg_wdata[3:1]``, so a configuration of it lists only ``cfg
 
 **Delivery.** The frozen RTL and testbench stay as they are, and the ECO is kept as patches:
 
-- ``eco/dse_lane_guard.patch`` on ``rtl/lane`` and ``rtl/common``, and ``eco/tb_guard.patch`` on
-  ``tb``;
-- ``make eco-source`` (``flow/eco_source.mk``) copies ``rtl`` and ``tb`` to ``$(BUILD)/eco/src`` and
-  applies every patch of ``eco/`` with ``patch -p1`` and no fuzz. It failed as it should on a patch
+- ``eco/dse_lane_guard.patch`` on ``rtl/lane`` and ``rtl/common``, ``eco/tb_guard.patch`` on
+  ``tb``, and ``eco/xprop_guard.patch`` on ``tests/xprop``;
+- ``make eco-source`` (``flow/eco_source.mk``) copies ``rtl``, ``tb``, ``tests/xprop`` and the top's
+  ``design.json`` to ``$(BUILD)/eco/src`` and applies every patch of ``eco/`` with ``patch -p1`` and
+  no fuzz. It failed as it should on a patch
   with one changed context line and on a patch given twice;
 - ``designs/dse_lane_eco.json`` (lane) and ``design_eco.json`` (top) name the patched copy as
   ``build/eco/src/...``, with the guard's vectors among the bench data and ``+test=guard`` as a tenth
@@ -372,7 +373,10 @@ blocks. We ran, on the patched lane, ``signoff run`` with a configuration of our
 - the design check of ``design_eco.json`` with the top's configuration: passes;
 - the frozen lane on the unpatched RTL: lock, design and bench pass (nine runs, 184 s);
 - ``tests/xprop`` with the patched lane files standing in: no unknown reached an output, and its only
-  miss is ``LANE_INFO``, which it expects at window version 1. That testbench is not patched.
+  miss is ``LANE_INFO``, which it expects at window version 1. The frozen testbench stays so, and
+  ``make eco-xprop`` runs the patched copy, which expects version 2 and reads lane 0's
+  ``RATIO_LIMIT`` back as 0 after reset (run eco-a: it passes, and ``make eco-xprop-bad-inputs``
+  fails it on a copy of the lane registers with version 1 and on one whose limit has no reset).
 
 Each own check was also seen to fail: the ``guard`` run failed on a copy of the patched RTL in which a
 step exactly at the limit trips (the three ``equal-*`` bodies) and on one whose trip does not stop

@@ -141,3 +141,15 @@ signoff-dse_top_eco: $(TOP_ECO)/final.gds $(ECO_VIEWS)
 # The flat run with the ECO lane's sign-off output in the four lane places, in a folder of its own.
 flat-timing-eco:
 	@$(MAKE) --no-print-directory flat-timing FLAT_LANE=$(ECO)/signoff FLAT=$(BUILD)/flat_eco
+
+# FOUR-STATE SIMULATION
+# The top's simulation after reset on the patched RTL, with the testbench that make eco-source patched, and its test
+# on altered copies of the patched lane registers.
+.PHONY: eco-xprop eco-xprop-bad-inputs
+eco-xprop:
+	@test -f $(ECO_SOURCE)/tests/xprop/run.sh || { echo "eco-xprop: no patched simulation in $(ECO_SOURCE) (make eco-source)"; exit 1; }
+	@XPROP_OUT=$(abspath $(BUILD)/eco/xprop) bash $(ECO_SOURCE)/tests/xprop/run.sh
+
+eco-xprop-bad-inputs:
+	@test -f $(ECO_SOURCE)/tests/xprop/run.sh || { echo "eco-xprop: no patched simulation in $(ECO_SOURCE) (make eco-source)"; exit 1; }
+	@bash tests/xprop/eco_bad_inputs.sh $(abspath $(ECO_SOURCE)) $(abspath $(BUILD)/eco/xprop_bad_inputs)
