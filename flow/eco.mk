@@ -49,10 +49,10 @@ $(ECO)/scan.inputs: FORCE $(ECO)/cones.odb
 $(ECO)/place.inputs: FORCE $(ECO)/scan.odb
 	@$(STAMP) $@ flow/eco_place.py flow/eco_netlist.py $(ECO)/scan.odb
 $(ECO)/route.inputs: FORCE $(ECO)/place.odb
-	@$(STAMP) $@ flow/eco_route.py flow/liberty.tcl $(ECO_SETTINGS)@PLACEMENT '$(ECO_SETTINGS)@GLOBAL ROUTE' \
+	@$(STAMP) $@ flow/eco_route.tcl flow/liberty.tcl $(ECO_SETTINGS)@PLACEMENT '$(ECO_SETTINGS)@GLOBAL ROUTE' \
 	  '$(ECO_SETTINGS)@DETAILED ROUTE' $(ECO_SDC) $(ECO)/place.odb
 $(ECO)/repair.inputs: FORCE $(ECO)/route.odb
-	@$(STAMP) $@ flow/eco_repair.tcl flow/eco_route.py flow/liberty.tcl $(ECO_SETTINGS)@PLACEMENT \
+	@$(STAMP) $@ flow/eco_repair.tcl flow/eco_route.tcl flow/liberty.tcl $(ECO_SETTINGS)@PLACEMENT \
 	  '$(ECO_SETTINGS)@CLOCK TREE' '$(ECO_SETTINGS)@GLOBAL ROUTE' '$(ECO_SETTINGS)@DETAILED ROUTE' $(ECO_SDC) \
 	  $(ECO)/route.odb $(ECO)/route.spef
 $(ECO)/fill.inputs: FORCE $(ECO)/repair.odb
@@ -67,10 +67,10 @@ $(ECO)/scan.odb: $(ECO)/scan.inputs
 $(ECO)/place.odb: $(ECO)/place.inputs
 	$(call eco_run,place,$(ECO)/scan.odb,$(OPENROAD_PYTHON) flow/eco_place.py)
 $(ECO)/route.odb: $(ECO)/route.inputs
-	$(call eco_run,route,$(ECO)/place.odb,$(OPENROAD_PYTHON) flow/eco_route.py,STAGE=route SPEF=$(ECO)/route.spef)
+	$(call eco_run,route,$(ECO)/place.odb,$(call OPENROAD,$(ECO_THREADS)) flow/eco_route.tcl,STAGE=route SPEF=$(ECO)/route.spef)
 $(ECO)/repair.odb: $(ECO)/repair.inputs
 	$(call eco_run,resize,$(ECO)/route.odb,$(call OPENROAD,$(ECO_THREADS)) flow/eco_repair.tcl,SPEF=$(ECO)/route.spef)
-	$(call eco_run,repair,$(ECO)/resize.odb,$(OPENROAD_PYTHON) flow/eco_route.py,STAGE=repair)
+	$(call eco_run,repair,$(ECO)/resize.odb,$(call OPENROAD,$(ECO_THREADS)) flow/eco_route.tcl,STAGE=repair)
 $(ECO)/fill.odb: $(ECO)/fill.inputs
 	$(call eco_run,fill,$(ECO)/repair.odb,$(call OPENROAD,1) flow/eco_fill.tcl)
 $(ECO)/final.odb: $(ECO)/final.inputs
