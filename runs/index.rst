@@ -353,7 +353,17 @@ the detailed router's marker count. Area is the standard-cell area that OpenROAD
      - -3.8 (FF)
      - 0
      - 0
+   * - eco-a
+     - ECO route of d758168 on route-f's repaired database, RTL with the bomb-guard patch
+     - lane ECO
+     - route and resize done, the repair stage's detailed route running
+     - 98.72% of frozen instances kept
+     - -512.8 (SS) before repair
+     - not read
+     - -30.3 (SS), -25.7 (FF) before repair
+     - 0
+     - 0 after the route stage
 
-Records: ``route-f`` (the lane with the partitions' new tree and grid, to detailed route) in ``route-f.rst``; ``top-b`` (the top's egress bands, channel grid and clock branches) in ``top-b.rst``; ``route-e`` (the scan partition with the partitions' new tree and grid) in ``route-e.rst``; ``tree-a`` (clock tree trials on the lane's placement) in ``tree-a.rst``; ``top-a`` (the top's clock trunks, floorplan fixes, routes, sign-off and flat timing) in ``top-a.rst``; ``route-d`` (the lane with its tables apart) in ``route-d.rst``; ``route-c`` (the lane routed and signed off) in ``route-c.rst``; ``route-b`` (the scan partition again) in ``route-b.rst``; ``lane-a`` and ``place-b`` in ``place-b.rst``, ``place-c`` in ``place-c.rst``, ``route-a``
+Records: ``eco-a`` (the lane ECO with the router's incremental route) in ``eco-a.rst``; ``route-f`` (the lane with the partitions' new tree and grid, to detailed route) in ``route-f.rst``; ``top-b`` (the top's egress bands, channel grid and clock branches) in ``top-b.rst``; ``route-e`` (the scan partition with the partitions' new tree and grid) in ``route-e.rst``; ``tree-a`` (clock tree trials on the lane's placement) in ``tree-a.rst``; ``top-a`` (the top's clock trunks, floorplan fixes, routes, sign-off and flat timing) in ``top-a.rst``; ``route-d`` (the lane with its tables apart) in ``route-d.rst``; ``route-c`` (the lane routed and signed off) in ``route-c.rst``; ``route-b`` (the scan partition again) in ``route-b.rst``; ``lane-a`` and ``place-b`` in ``place-b.rst``, ``place-c`` in ``place-c.rst``, ``route-a``
 with its sign-off of the scan partition in ``route-a.rst``. ``place-d`` and ``ci`` have no record of their own: they are CI
 builds, and their one new fact is the top's input path from ``eg_credit``, noted in the README. Cell counts are in ``cells.rst``.
