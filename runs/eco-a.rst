@@ -111,3 +111,8 @@ Not checked
   on the final database, sign-off routing and the full sign-off run, which were still to come.
 - Timing on the extracted wires after repair: the resizer's own figures are all that is known.
 - The ECO top, its sign-off and flat timing with the ECO lane were not run.
+
+The frozen lane's own sign-off run failed routing on one M4 spacing violation, between the pins of
+``u_front.u_first_low.u_mem`` and the net ``u_front.high_rdata[0]`` at (17.788, 100.296) um. The
+route stage left that net's wires as they were, so the ECO's sign-off routing can be expected to
+find it too unless the repair stage's route moves them.
