@@ -373,7 +373,17 @@ the detailed router's marker count. Area is the standard-cell area that OpenROAD
      - -30.3 (SS), -25.7 (FF) before repair
      - 0
      - 0 after the route stage
+   * - top-c
+     - flow of e2903b7, RTL of dafe7ec, views of route-f and route-e
+     - top
+     - detailed route; sign-off of the routed database without DRC and LVS, before repair
+     - channels 12 um, die 645.456 x 322.752 um
+     - -143.9
+     - -2,871
+     - -31.8 (FF, sign-off)
+     - 0
+     - 0
 
-Records: ``eco-a`` (the lane ECO with the router's incremental route) in ``eco-a.rst``; ``scan-ir-a`` (the scan partition's IR drop at the class maps, a side build) in ``scan-ir-a.rst``; ``route-f`` (the lane with the partitions' new tree and grid, signed off) in ``route-f.rst``; ``top-b`` (the top's egress bands, channel grid and clock branches) in ``top-b.rst``; ``route-e`` (the scan partition with the partitions' new tree and grid) in ``route-e.rst``; ``tree-a`` (clock tree trials on the lane's placement) in ``tree-a.rst``; ``top-a`` (the top's clock trunks, floorplan fixes, routes, sign-off and flat timing) in ``top-a.rst``; ``route-d`` (the lane with its tables apart) in ``route-d.rst``; ``route-c`` (the lane routed and signed off) in ``route-c.rst``; ``route-b`` (the scan partition again) in ``route-b.rst``; ``lane-a`` and ``place-b`` in ``place-b.rst``, ``place-c`` in ``place-c.rst``, ``route-a``
+Records: ``top-c`` (the top on route-f's and route-e's views, routed) in ``top-c.rst``; ``eco-a`` (the lane ECO with the router's incremental route) in ``eco-a.rst``; ``scan-ir-a`` (the scan partition's IR drop at the class maps, a side build) in ``scan-ir-a.rst``; ``route-f`` (the lane with the partitions' new tree and grid, signed off) in ``route-f.rst``; ``top-b`` (the top's egress bands, channel grid and clock branches) in ``top-b.rst``; ``route-e`` (the scan partition with the partitions' new tree and grid) in ``route-e.rst``; ``tree-a`` (clock tree trials on the lane's placement) in ``tree-a.rst``; ``top-a`` (the top's clock trunks, floorplan fixes, routes, sign-off and flat timing) in ``top-a.rst``; ``route-d`` (the lane with its tables apart) in ``route-d.rst``; ``route-c`` (the lane routed and signed off) in ``route-c.rst``; ``route-b`` (the scan partition again) in ``route-b.rst``; ``lane-a`` and ``place-b`` in ``place-b.rst``, ``place-c`` in ``place-c.rst``, ``route-a``
 with its sign-off of the scan partition in ``route-a.rst``. ``place-d`` and ``ci`` have no record of their own: they are CI
 builds, and their one new fact is the top's input path from ``eg_credit``, noted in the README. Cell counts are in ``cells.rst``.
