@@ -100,4 +100,8 @@ lane's supply path at 2.805% (VDD) and 3.270% (VSS), and of the scan partition's
 the boundaries but the lanes' late chain-end register: hold into the lanes is at least +77.1 ps
 at FF, where top-a read -32.8 ps.
 
+The scan shift simulation (``tests/scan/flush.py``, run directly on the lane's and scan partition's
+repaired databases and the top's routed one) passed every chain: 26 at the top with 29,272 flops
+through the hierarchy, 5 in the lane (5,735) and 2 in the scan partition (1,271).
+
 Not run: the post-route repair, DRC and LVS of the top, and the top with the ECO lane.
