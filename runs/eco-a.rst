@@ -4,11 +4,10 @@ Lane ECO on the frozen lane with the router's incremental route (eco-a)
 The bomb-guard ECO was taken through its make stages on the frozen lane's routed and repaired
 database (route-f), in a build folder of its own, with four threads: ``make eco-source``, then
 ``make eco`` with the route stage of commit d758168. Its cone, scan and placement stages are those
-that ran on the stand-in lane before. The post-route repair's second route was still running when
-this record was written, so fill, extraction, GDS, views, the kept-instance check on the final
-database and both sign-off runs have no figures here yet. They are made by ``make eco``,
-``make eco-kept``, ``signoff run signoff/dse_lane_eco.toml --only routing`` and
-``make signoff-dse_lane_eco`` in that order, in the same build folder.
+that ran on the stand-in lane before. Its later stages, the kept-instance check and the sign-off runs followed in the same build folder
+(``make eco``, ``make eco-kept``, ``make eco-kept-bad-inputs``, ``signoff run
+signoff/dse_lane_eco.toml --only routing`` and ``make signoff-dse_lane_eco``). The closing fixes of
+the ECO's repair came after this run.
 
 Cause
 -----
@@ -50,7 +49,8 @@ Stages, with their time at four threads::
    resize   ss setup -512.8 ps, ss hold -30.3 ps, ff hold -25.7 ps before repair,
             358 slew and 3 capacitance violations; 45 cells added, 71 resized,
             1,102 nets to route again                                              203 s
-   repair   1,102 nets rerouted by the global router, detailed route running
+   repair   1,102 nets routed again, 0 markers                                    6,415 s
+   final    cells 39,179 (hold 2,323); ss setup -31.1 (TNS -214.0), ff hold 8.1      176 s
 
 The resizer's setup repair went from -492.4 to +2.0 ps on its own estimate, worst at the new
 ``u_front.u_tokens.body_limit`` and ``allowance`` registers, and its hold repair from -30.3 to
@@ -68,10 +68,10 @@ The resizer's setup repair went from -492.4 to +2.0 ps on its own estimate, wors
      - 0
    * - sign-off routing
      - 141 rule violations, 21 shorts
-     - not yet run
+     - passes (0 violations)
    * - frozen instances kept at master and place
      - 99.81%
-     - 98.79% after placement, 98.72% after resize
+     - 98.72% on the final database (42,806 of 43,359)
    * - route stage time
      - 32 minutes, four rounds
      - 116 minutes, one detailed route
@@ -104,15 +104,25 @@ Four-state simulation
 The limit without a reset reached no output and no beat: only the new read found it. The frozen
 testbench, on the patched RTL, still misses only ``LANE_INFO`` (version 2 read where it expects 1).
 
+Sign-off
+--------
+
+``make eco-kept`` reads 98.72% on the final database (0 moved, 27 resized, 526 removed, 1,060
+added), and its test fails each of its four bad inputs (every 25th cell moved, every 20th given
+another threshold voltage, a missing database). In ``make signoff-dse_lane_eco``, which was still
+running when this record was last written, frozen (pins and outline), equivalence with the patched
+RTL, LVS, routing, structure, crossings and placement pass, and three checks fail::
+
+   slack        setup/func/SS -0.031058 ns, u_front.u_tokens.second_in[1]_reg/QN to
+                u_front.u_tokens.body_limit[3]_reg/D; 11 of 12955 endpoints miss
+   electrical   slew/func/SS: 3 pins over; worst _58185_/A2 0.4044 ns; port_buffers: scan_in[3]
+   clocks       port_skew/func/SS/clk 0.1237 ns, u_back.u_rob.g_line[0].g_byte[15].value[7]_reg/CLK
+
+The setup miss is the guard's own logic, which the resizer met only on its estimate (EST-0027) in
+one round. The other two are the frozen lane's misses, which eco-a carried over unchanged.
+
 Not checked
 -----------
 
-- Fill, extraction, GDS and views of the ECO lane, the kept-instance check and its test on bad inputs
-  on the final database, sign-off routing and the full sign-off run, which were still to come.
-- Timing on the extracted wires after repair: the resizer's own figures are all that is known.
+- The rest of the ECO sign-off run, which had not ended.
 - The ECO top, its sign-off and flat timing with the ECO lane were not run.
-
-The frozen lane's own sign-off run failed routing on one M4 spacing violation, between the pins of
-``u_front.u_first_low.u_mem`` and the net ``u_front.high_rdata[0]`` at (17.788, 100.296) um. The
-route stage left that net's wires as they were, so the ECO's sign-off routing can be expected to
-find it too unless the repair stage's route moves them.

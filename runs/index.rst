@@ -366,13 +366,13 @@ the detailed router's marker count. Area is the standard-cell area that OpenROAD
    * - eco-a
      - ECO route of d758168 on route-f's repaired database, RTL with the bomb-guard patch
      - lane ECO
-     - route and resize done, the repair stage's detailed route running
+     - post-route repair, GDS, views, sign-off (slack -31.1 ps; electrical, clocks as the frozen lane)
      - 98.72% of frozen instances kept
-     - -512.8 (SS) before repair
-     - not read
-     - -30.3 (SS), -25.7 (FF) before repair
+     - -31.1 (sign-off)
+     - -214.0 (flow)
+     - +8.1 (FF, flow)
      - 0
-     - 0 after the route stage
+     - 0
    * - top-c
      - flow of e2903b7, RTL of dafe7ec, views of route-f and route-e
      - top
