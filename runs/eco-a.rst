@@ -109,9 +109,9 @@ Sign-off
 
 ``make eco-kept`` reads 98.72% on the final database (0 moved, 27 resized, 526 removed, 1,060
 added), and its test fails each of its four bad inputs (every 25th cell moved, every 20th given
-another threshold voltage, a missing database). In ``make signoff-dse_lane_eco``, which was still
-running when this record was last written, frozen (pins and outline), equivalence with the patched
-RTL, LVS, routing, structure, crossings and placement pass, and three checks fail::
+another threshold voltage, a missing database). In ``make signoff-dse_lane_eco`` (``SIGNOFF FAIL``, 26
+checks pass; record fails for want of a row) frozen (pins and outline), equivalence with the patched
+RTL, LVS, DRC, IR drop, the bench, gate simulation and mutants on the patched RTL pass, and three checks fail::
 
    slack        setup/func/SS -0.031058 ns, u_front.u_tokens.second_in[1]_reg/QN to
                 u_front.u_tokens.body_limit[3]_reg/D; 11 of 12955 endpoints miss
@@ -124,5 +124,4 @@ one round. The other two are the frozen lane's misses, which eco-a carried over 
 Not checked
 -----------
 
-- The rest of the ECO sign-off run, which had not ended.
 - The ECO top, its sign-off and flat timing with the ECO lane were not run.
