@@ -40,13 +40,19 @@ if {$level eq "dse_top"} {
 
 # MACRO GRIDS
 set srams [list]
+set strapped [list]
 set partitions [list]
+if {![info exists strapped_macros]} {
+  set strapped_macros {}
+}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
     continue
   }
-  if {[string match fakeram* [$master getName]]} {
+  if {[$master getName] in $strapped_macros} {
+    lappend strapped [$master getName]
+  } elseif {[string match fakeram* [$master getName]]} {
     lappend srams [$master getName]
   } else {
     lappend partitions [$master getName]
@@ -55,6 +61,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $srams]} {
   define_pdn_grid -name sram -macro -cells [lsort -unique $srams] -halo $macro_halo
   add_pdn_connect -grid sram -layers {M4 M5}
+}
+
+# Strapped macros have M5 straps of their own. With no halo the core's M5 straps give way over the macro only, so the
+# rows beside it keep their nearest strap.
+if {[llength $strapped]} {
+  define_pdn_grid -name strapped -macro -cells [lsort -unique $strapped] -halo 0 -grid_over_boundary
+  add_pdn_stripe -grid strapped -layer M5 -width $macro_strap_width -spacing 0.072 -pitch $macro_strap_pitch \
+    -offset $macro_strap_offset
+  add_pdn_connect -grid strapped -layers {M4 M5}
+  add_pdn_connect -grid strapped -layers {M5 M6}
 }
 if {[llength $partitions]} {
   define_pdn_grid -name partition -macro -cells [lsort -unique $partitions] -halo $partition_grid_halo
