@@ -195,7 +195,10 @@ warm-up rate over a body's first 1,024 bytes are reported separately.
 64x28. The fakeram Liberty already gives each macro about 2.28 mW at 800 MHz (1.345 pJ per edge and
 0.129 mW leakage), so sign-off adds 1.72 mW per 256x128 and 0.22 mW per 256x64, and the 64x28 stays at
 its Liberty figure. The drops of the levels add, so the 3% limit is split as 2.5% at the top and 0.5%
-in each partition.
+in each partition. A 64x28 class map draws its 2.28 mW on 88 um2, nine times the density of a 256x128,
+through M4 rails 96 nm wide, so each map has M5 straps of its own every 1.08 um, joined to the M6 pins
+that cross it. The core's straps give way over the maps only, so the rows beside them keep their
+nearest strap.
 
 **Threshold voltages.** SLVT cells are at most 32% of each level's cells. Flops and clock buffers
 are RVT.
