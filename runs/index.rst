@@ -353,7 +353,17 @@ the detailed router's marker count. Area is the standard-cell area that OpenROAD
      - -3.8 (FF)
      - 0
      - 0
+   * - scan-ir-a
+     - flow of 4dbe7e4 (class maps' own straps), RTL of route-e
+     - scan partition
+     - post-route repair, GDS; sign-off ir, grid, drc and routing only (ir 0.301%, pass)
+     - 54%
+     - +72.8
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
 
-Records: ``route-f`` (the lane with the partitions' new tree and grid, to detailed route) in ``route-f.rst``; ``top-b`` (the top's egress bands, channel grid and clock branches) in ``top-b.rst``; ``route-e`` (the scan partition with the partitions' new tree and grid) in ``route-e.rst``; ``tree-a`` (clock tree trials on the lane's placement) in ``tree-a.rst``; ``top-a`` (the top's clock trunks, floorplan fixes, routes, sign-off and flat timing) in ``top-a.rst``; ``route-d`` (the lane with its tables apart) in ``route-d.rst``; ``route-c`` (the lane routed and signed off) in ``route-c.rst``; ``route-b`` (the scan partition again) in ``route-b.rst``; ``lane-a`` and ``place-b`` in ``place-b.rst``, ``place-c`` in ``place-c.rst``, ``route-a``
+Records: ``scan-ir-a`` (the scan partition's IR drop at the class maps) in ``scan-ir-a.rst``; ``route-f`` (the lane with the partitions' new tree and grid, to detailed route) in ``route-f.rst``; ``top-b`` (the top's egress bands, channel grid and clock branches) in ``top-b.rst``; ``route-e`` (the scan partition with the partitions' new tree and grid) in ``route-e.rst``; ``tree-a`` (clock tree trials on the lane's placement) in ``tree-a.rst``; ``top-a`` (the top's clock trunks, floorplan fixes, routes, sign-off and flat timing) in ``top-a.rst``; ``route-d`` (the lane with its tables apart) in ``route-d.rst``; ``route-c`` (the lane routed and signed off) in ``route-c.rst``; ``route-b`` (the scan partition again) in ``route-b.rst``; ``lane-a`` and ``place-b`` in ``place-b.rst``, ``place-c`` in ``place-c.rst``, ``route-a``
 with its sign-off of the scan partition in ``route-a.rst``. ``place-d`` and ``ci`` have no record of their own: they are CI
 builds, and their one new fact is the top's input path from ``eg_credit``, noted in the README. Cell counts are in ``cells.rst``.
