@@ -72,6 +72,7 @@ if {[llength $strapped]} {
   add_pdn_connect -grid strapped -layers {M4 M5}
   add_pdn_connect -grid strapped -layers {M5 M6}
 }
+
 if {[llength $partitions]} {
   define_pdn_grid -name partition -macro -cells [lsort -unique $partitions] -halo $partition_grid_halo
   add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078

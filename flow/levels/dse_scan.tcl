@@ -35,11 +35,11 @@ set pin_layer_vertical M5
 # POWER
 set tap_distance 25
 set power_pin_layer M6
-# With straps every 5.4 um the SRAM clock buffers at row ends read 3.6 mV (route-b), 2.1 mV at 2.7 um (route-e).
+# With straps every 5.4 um the SRAM clock buffers read up to 3.6 mV (route-b), and at most 2.1 mV at 2.7 um (route-e).
 set m5_strap_pitch 2.7 ;# um
 # Each class map draws 2.28 mW on 88 um2, nine times the density of a transition table, through M4 rails 96 nm wide.
-# Straps every 1.08 um keep the rail runs short, and 0.216 um width halves the M5 run to the one M6 pin that crosses
-# a map. The offset centres 13 pairs on the 14.63 um map.
+# Straps every 1.08 um keep the rail runs short, and the 0.216 um width nearly halves the resistance of the M5 run to
+# the one M6 pin that crosses a map. The offset centres 13 pairs on the 14.63 um map.
 set strapped_macros {fakeram7_64x28}
 set macro_strap_pitch 1.08 ;# um
 set macro_strap_width 0.216 ;# um
