@@ -67,24 +67,5 @@ dict for {driver load} $weak {
 puts "closing fixes: $resized_data driver sizes changed"
 
 # PORT BUFFERS
-# The scan chains are stitched after the ports are buffered, so a scan input can meet its first flop directly. Every
-# data input that drives anything but one buffer gets one.
-set port_buffer BUFx2_ASAP7_75t_R
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
-    continue
-  }
-  set loads [$net getITerms]
-  if {[llength $loads] == 0} {
-    continue
-  }
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    continue
-  }
-  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer_$port_buffers
-  puts "closing fixes: port buffer on [$bterm getName]"
-  incr port_buffers
-}
-puts "closing fixes: $port_buffers port buffers inserted"
+# A scan input stitched after the ports were buffered meets its chain's first flop directly.
+source $::env(FLOW_DIR)/port_buffers.tcl

@@ -49,10 +49,10 @@ $(ECO)/scan.inputs: FORCE $(ECO)/cones.odb
 $(ECO)/place.inputs: FORCE $(ECO)/scan.odb
 	@$(STAMP) $@ flow/eco_place.py flow/eco_netlist.py $(ECO)/scan.odb
 $(ECO)/route.inputs: FORCE $(ECO)/place.odb
-	@$(STAMP) $@ flow/eco_route.tcl flow/liberty.tcl $(ECO_SETTINGS)@PLACEMENT '$(ECO_SETTINGS)@GLOBAL ROUTE' \
+	@$(STAMP) $@ flow/eco_route.tcl flow/route_retry.tcl flow/liberty.tcl $(ECO_SETTINGS)@PLACEMENT '$(ECO_SETTINGS)@GLOBAL ROUTE' \
 	  '$(ECO_SETTINGS)@DETAILED ROUTE' $(ECO_SDC) $(ECO)/place.odb
 $(ECO)/repair.inputs: FORCE $(ECO)/route.odb
-	@$(STAMP) $@ flow/eco_repair.tcl flow/closing_fixes.tcl flow/eco_route.tcl flow/liberty.tcl $(ECO_SETTINGS)@PLACEMENT \
+	@$(STAMP) $@ flow/eco_repair.tcl flow/closing_fixes.tcl flow/port_buffers.tcl flow/eco_route.tcl flow/route_retry.tcl flow/liberty.tcl $(ECO_SETTINGS)@PLACEMENT \
 	  '$(ECO_SETTINGS)@CLOCK TREE' '$(ECO_SETTINGS)@GLOBAL ROUTE' '$(ECO_SETTINGS)@DETAILED ROUTE' $(ECO_SDC) \
 	  $(ECO)/route.odb $(ECO)/route.spef
 $(ECO)/fill.inputs: FORCE $(ECO)/repair.odb

@@ -3,6 +3,7 @@ set_thread_count $::env(THREADS)
 read_db $::env(INPUT)
 set corners SS
 source $::env(FLOW_DIR)/liberty.tcl
+source $::env(FLOW_DIR)/route_retry.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -65,41 +66,8 @@ if {[llength $changed] == 0} {
 
   # DETAILED ROUTE
   # The frozen nets keep their wires as ordinary nets, which the router rips up and routes again wherever a marker
-  # needs it. A pin that the changes left without an access point (DRT-1231) stops the router before it routes, and
-  # the wires of every net within 2 um of its cell are then removed, keeping their guides, before the next attempt.
-  set attempt 0
-  set route_command [list detailed_route -output_drc $drc -droute_end_iter $route_iterations -verbose 1]
-  while {[catch {tee -variable route_log $route_command} message]} {
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name] || [incr attempt] > 3} {
-      error $message
-    }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-      error "eco route: pin $pin_name not found after DRT-1231"
-    }
-    set box [[$iterm getInst] getBBox]
-    set margin [expr {[$block getDbUnitsPerMicron] * 2}]
-    set x0 [expr {[$box xMin] - $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    set cleared 0
-    foreach inst [$block getInsts] {
-      set other [$inst getBBox]
-      if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
-        continue
-      }
-      foreach other_iterm [$inst getITerms] {
-        set net [$other_iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
-        }
-      }
-    }
-    puts [format "eco route %s: no access point at %s, %d nets near it routed again" $stage $pin_name $cleared]
-  }
-  unset route_log
+  # needs it.
+  detailed_route_retrying $block $drc $route_iterations "eco route $stage"
 }
 
 # MARKERS

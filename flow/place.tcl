@@ -32,7 +32,9 @@ if {[file exists $level_steps]} {
 }
 
 # SCAN CHAINS
+# The chains are stitched after the ports were buffered, so each scan input gets its buffer here.
 source $::env(FLOW_DIR)/scan_stitch.tcl
+source $::env(FLOW_DIR)/port_buffers.tcl
 
 # ELECTRICAL REPAIR
 # Synthesis leaves one tie cell for each constant, so each load gets its own here.

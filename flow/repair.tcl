@@ -4,6 +4,7 @@ read_db $::env(INPUT)
 set corners {SS FF}
 source $::env(FLOW_DIR)/liberty.tcl
 source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/route_retry.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
@@ -23,30 +24,42 @@ set spef [file rootname $::env(INPUT)].spef
 foreach scene [string tolower $corners] {
   read_spef -corner $scene $spef
 }
-set misses 0
-foreach scene [string tolower $corners] {
-  set setup [sta::worst_slack -scene $scene -max]
-  set hold [sta::worst_slack -scene $scene -min]
-  puts [format "%s before repair: setup %.1f ps, hold %.1f ps" $scene $setup $hold]
-  if {$setup < 0 || $hold < $post_route_hold_margin} {
-    incr misses
-  }
-}
-set slew_misses [sta::max_slew_violation_count]
-set capacitance_misses [sta::max_capacitance_violation_count]
-puts [format "before repair: %d slew and %d capacitance violations" $slew_misses $capacitance_misses]
-incr misses [expr {$slew_misses + $capacitance_misses}]
 
 # REPAIR ON THE ROUTED BLOCK
 # Only new and resized cells may move, so the rest keep their wires. The nets whose pins changed lose their wires and
-# are routed again by the incremental global route and the detailed router.
-if {$misses} {
+# are routed again by the incremental global route and the detailed router. The hold buffers of the first round are
+# placed and routed by estimate, and in route-f the lane's first round left an SRAM input at -1.5 ps once extracted,
+# so a second round repairs what the first round's wires left.
+set rounds 2
+set round 0
+set extracted 0
+while {1} {
+  set misses 0
+  foreach scene [string tolower $corners] {
+    set setup [sta::worst_slack -scene $scene -max]
+    set hold [sta::worst_slack -scene $scene -min]
+    puts [format "%s before repair round %d: setup %.1f ps, hold %.1f ps" $scene [expr {$round + 1}] $setup $hold]
+    if {$setup < 0 || $hold < $post_route_hold_margin} {
+      incr misses
+    }
+  }
+  set slew_misses [sta::max_slew_violation_count]
+  set capacitance_misses [sta::max_capacitance_violation_count]
+  puts [format "before repair round %d: %d slew and %d capacitance violations" [expr {$round + 1}] $slew_misses \
+    $capacitance_misses]
+  incr misses [expr {$slew_misses + $capacitance_misses}]
+  if {!$misses || $round == $rounds} {
+    break
+  }
+  incr round
+
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   remove_fillers
   global_route -start_incremental
+  source $::env(FLOW_DIR)/closing_fixes.tcl
   # Hold buffers added after the last slew repair can overload a driver, so slew and capacitance are repaired again
   # on the extracted wires.
   repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
@@ -89,49 +102,22 @@ if {$misses} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts [format "post-route repair: %d nets routed again" [dict size $touched]]
+  puts [format "post-route repair round %d: %d nets routed again" $round [dict size $touched]]
   global_route -end_incremental
-
-  # The router can find no access point on a pin that the repair did not touch (DRT-1231), where new cells and the
-  # old wires around it leave no way in. The wires of every net near that pin are then removed, keeping their
-  # guides, and the route is started again.
-  set attempt 0
-  set route_command [list detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter $route_iterations -verbose 1]
-  while {[catch {tee -variable route_log $route_command} message]} {
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name] || [incr attempt] > 3} {
-      error $message
-    }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-      error "repair: pin $pin_name not found after DRT-1231"
-    }
-    set box [[$iterm getInst] getBBox]
-    set margin [expr {[$block getDbUnitsPerMicron] * 2}]
-    set x0 [expr {[$box xMin] - $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    set cleared 0
-    foreach inst [$block getInsts] {
-      set other [$inst getBBox]
-      if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
-        continue
-      }
-      foreach other_iterm [$inst getITerms] {
-        set net [$other_iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
-        }
-      }
-    }
-    puts [format "post-route repair: no access point at %s, %d nets near it routed again" $pin_name $cleared]
-  }
-  unset route_log
+  detailed_route_retrying $block $reports/repair_drc.rpt $route_iterations "post-route repair"
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-} else {
+
+  set spef [file rootname $::env(OUTPUT)].spef
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach scene [string tolower $corners] {
+    read_spef -corner $scene $spef
+  }
+  set extracted 1
+}
+if {!$round} {
   puts "post-route repair: nothing to repair"
   if {[file exists $reports/route_drc.rpt]} {
     file copy -force $reports/route_drc.rpt $reports/repair_drc.rpt
@@ -149,10 +135,12 @@ close $handle
 puts "drc violations $violations"
 
 # EXTRACTED PARASITICS
-set spef [file rootname $::env(OUTPUT)].spef
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
-foreach scene [string tolower $corners] {
-  read_spef -corner $scene $spef
+if {!$extracted} {
+  set spef [file rootname $::env(OUTPUT)].spef
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach scene [string tolower $corners] {
+    read_spef -corner $scene $spef
+  }
 }
 stage_reports repair
