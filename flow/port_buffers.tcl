@@ -1,8 +1,15 @@
 set port_buffer BUFx2_ASAP7_75t_R
 set port_buffers 0
+set clock_ports [list]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"
+      || [$bterm getName] in $clock_ports} {
     continue
   }
   set loads [$net getITerms]
