@@ -91,6 +91,42 @@ if {!$tree_built} {
 }
 
 # PHYSICAL VIEW
+# The top's drop analysis draws a block's current from the middle of each supply pin rectangle, which put all of a
+# lane's current on one column of the top grid in top-c. The block draws it along the whole strap, through an M5
+# strap every m5_strap_pitch, so each supply strap is written as one rectangle per M5 pitch.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $::env(OUTPUT).lef
+  set lef $::env(OUTPUT).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set handle [open $lef]
+  set lines [split [read $handle] \n]
+  close $handle
+  set pin ""
+  set segments 0
+  set output [list]
+  foreach line $lines {
+    regexp {^\s*PIN (\S+)} $line -> pin
+    if {[regexp {^\s*END (\S+)$} $line -> name] && $name eq $pin} {
+      set pin ""
+    }
+    if {$pin in {VDD VSS}
+        && [regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;$} $line -> indent x0 y0 x1 y1]
+        && $x1 - $x0 > $y1 - $y0 && $x1 - $x0 >= 2 * $m5_strap_pitch} {
+      set count [expr {int(($x1 - $x0) / $m5_strap_pitch)}]
+      for {set index 0} {$index < $count} {incr index} {
+        set left [expr {$x0 + ($x1 - $x0) * $index / $count}]
+        set right [expr {$index == $count - 1 ? $x1 : $x0 + ($x1 - $x0) * ($index + 1) / $count}]
+        lappend output [format "%sRECT  %.3f %s %.3f %s ;" $indent $left $y0 $right $y1]
+        incr segments
+      }
+      continue
+    }
+    lappend output $line
+  }
+  if {!$segments} {
+    error "abstract: no supply strap to divide in $lef"
+  }
+  set handle [open $lef w]
+  puts -nonewline $handle [join $output \n]
+  close $handle
+  puts "abstract: $segments supply pin rectangles"
 }
