@@ -198,7 +198,9 @@ its Liberty figure. The drops of the levels add, so the 3% limit is split as 2.5
 in each partition. A 64x28 class map draws its 2.28 mW on 88 um2, nine times the density of a 256x128,
 through M4 rails 96 nm wide, so each map has M5 straps of its own every 1.08 um, joined to the M6 pins
 that cross it. The core's straps give way over the maps only, so the rows beside them keep their
-nearest strap.
+nearest strap. The top's drop analysis draws a partition's current from the middle of each supply
+pin rectangle, so the views write each M6 supply strap as one rectangle per M5 strap pitch, which is
+where the partition's current reaches the strap.
 
 **Threshold voltages.** SLVT cells are at most 32% of each level's cells. Flops and clock buffers
 are RVT.
