@@ -68,9 +68,15 @@ $(ECO)/place.odb: $(ECO)/place.inputs
 	$(call eco_run,place,$(ECO)/scan.odb,$(OPENROAD_PYTHON) flow/eco_place.py)
 $(ECO)/route.odb: $(ECO)/route.inputs
 	$(call eco_run,route,$(ECO)/place.odb,$(call OPENROAD,$(ECO_THREADS)) flow/eco_route.tcl,STAGE=route SPEF=$(ECO)/route.spef)
+
+# The resizer times the nets that it changes by estimate (EST-0027), and in eco-a the guard's registers then missed
+# by 31.1 ps on the extracted wires. A second round repairs on the wires of the first, and routes nothing when
+# nothing is left.
 $(ECO)/repair.odb: $(ECO)/repair.inputs
 	$(call eco_run,resize,$(ECO)/route.odb,$(call OPENROAD,$(ECO_THREADS)) flow/eco_repair.tcl,SPEF=$(ECO)/route.spef)
-	$(call eco_run,repair,$(ECO)/resize.odb,$(call OPENROAD,$(ECO_THREADS)) flow/eco_route.tcl,STAGE=repair)
+	$(call eco_run,reroute,$(ECO)/resize.odb,$(call OPENROAD,$(ECO_THREADS)) flow/eco_route.tcl,STAGE=reroute SPEF=$(ECO)/reroute.spef)
+	$(call eco_run,resize_second,$(ECO)/reroute.odb,$(call OPENROAD,$(ECO_THREADS)) flow/eco_repair.tcl,SPEF=$(ECO)/reroute.spef)
+	$(call eco_run,repair,$(ECO)/resize_second.odb,$(call OPENROAD,$(ECO_THREADS)) flow/eco_route.tcl,STAGE=repair)
 $(ECO)/fill.odb: $(ECO)/fill.inputs
 	$(call eco_run,fill,$(ECO)/repair.odb,$(call OPENROAD,1) flow/eco_fill.tcl)
 $(ECO)/final.odb: $(ECO)/final.inputs
