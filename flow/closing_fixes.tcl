@@ -30,12 +30,13 @@ puts "closing fixes: $resized_clock clock buffer sizes changed"
 
 # WEAK DRIVERS
 # repair_design left a BUFx2 placement buffer with 37 fF of routed wire, whose far loads saw 404 ps. The buffer or
-# inverter that drives a load pin over the slew limit, less the level's margin, is sized up in its own family.
+# inverter that drives a data pin over the slew limit, less the level's margin, is sized up in its own family. Clock
+# pins are left to the clock buffers above.
 set data_slew_limit 288.0 ;# ps, 10% under the library's max_transition
 set data_sizes(BUF) {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set data_sizes(INV) {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
 set weak [dict create]
-foreach pin [get_pins */* -filter "direction == input"] {
+foreach pin [get_pins */* -filter "direction == input && is_clock == 0"] {
   if {[get_property $pin slew_max] > $data_slew_limit} {
     set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
     if {[llength $driver] == 1 && (![dict exists $weak [get_full_name $driver]]
