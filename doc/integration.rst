@@ -315,7 +315,9 @@ others, the ECO top with the ECO lane's views.
    * - ``LEVEL.gds``
      - the level's GDS, the top's with the partitions merged
    * - ``LEVEL.lef``
-     - abstract LEF with the supply pins
+     - abstract LEF with the supply pins; a partition's M6 supply straps are written as one
+       rectangle per M5 strap pitch, so that a drop analysis which loads a pin at its middle spreads
+       the partition's current along the strap
    * - ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing model, one corner a session
    * - ``LEVEL.v``, ``LEVEL.pg.v``
