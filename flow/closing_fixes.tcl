@@ -36,8 +36,9 @@ set data_slew_limit 288.0 ;# ps, 10% under the library's max_transition
 set data_sizes(BUF) {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set data_sizes(INV) {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
 set weak [dict create]
-foreach pin [get_pins */* -filter "direction == input && is_clock == 0"] {
-  if {[get_property $pin slew_max] > $data_slew_limit} {
+foreach pin [get_pins */* -filter "direction == input"] {
+  if {[get_property $pin slew_max] > $data_slew_limit
+      && [[[sta::sta_to_db_pin $pin] getNet] getSigType] ne "CLOCK"} {
     set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
     if {[llength $driver] == 1 && (![dict exists $weak [get_full_name $driver]]
         || [get_property $pin slew_max] > [get_property [get_pins [dict get $weak [get_full_name $driver]]] slew_max])} {
