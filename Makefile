@@ -90,7 +90,7 @@ $(BUILD)/$(1)/final.inputs: FORCE $(BUILD)/$(1)/grt.odb
 	@$$(STAMP) $$@ flow/route.tcl $$(wildcard flow/levels/$(1).route.tcl) flow/reports.tcl flow/liberty.tcl flow/levels/$(1).tcl@PLACEMENT \
 	  'flow/levels/$(1).tcl@DETAILED ROUTE' $$(SDC_$(1)) $$($(1)_VIEW_FILES) $(BUILD)/$(1)/grt.odb
 $(BUILD)/$(1)/repair.inputs: FORCE $(BUILD)/$(1)/final.odb
-	@$$(STAMP) $$@ flow/repair.tcl flow/route_retry.tcl flow/closing_fixes.tcl flow/port_buffers.tcl flow/reports.tcl flow/liberty.tcl flow/levels/$(1).tcl@PLACEMENT \
+	@$$(STAMP) $$@ flow/repair.tcl flow/extract.tcl flow/route_retry.tcl flow/closing_fixes.tcl flow/port_buffers.tcl flow/reports.tcl flow/liberty.tcl flow/levels/$(1).tcl@PLACEMENT \
 	  'flow/levels/$(1).tcl@DETAILED ROUTE' $$(SDC_$(1)) $$($(1)_VIEW_FILES) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef
 $(BUILD)/$(1)/gds.inputs: FORCE $(BUILD)/$(1)/repair.odb $$($(1)_GDS_FILES)
 	@$$(STAMP) $$@ flow/gds.py $(BUILD)/$(1)/repair.odb $$($(1)_VIEW_FILES) $$($(1)_GDS_FILES)

@@ -109,9 +109,12 @@ while {1} {
   global_connect
   check_placement -verbose
 
+  # Extraction drops the router's patches, and a later round goes on from this database, so the database is written
+  # and its wires are extracted in a session of their own.
+  write_db $::env(OUTPUT)
   set spef [file rootname $::env(OUTPUT)].spef
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+  exec env INPUT=$::env(OUTPUT) SPEF=$spef openroad -no_init -no_splash -exit $::env(FLOW_DIR)/extract.tcl \
+    >@ stdout 2>@ stderr
   foreach scene [string tolower $corners] {
     read_spef -corner $scene $spef
   }
@@ -135,6 +138,7 @@ close $handle
 puts "drc violations $violations"
 
 # EXTRACTED PARASITICS
+# Written after the database, since extraction drops the router's patches.
 if {!$extracted} {
   set spef [file rootname $::env(OUTPUT)].spef
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
