@@ -520,7 +520,8 @@ Register map
      - RO
      - clk
      - 0x8888
-     - ``[4c+3:4c]`` east credit counter of channel ``c``
+     - ``[4c+3:4c]`` east credit counter of channel ``c``, as it stood one ``clk`` cycle before the
+       read
    * - 0x10C
      - ``IRQ_STATUS``
      - W1C

@@ -25,7 +25,7 @@ module dse_egress_channel (
 
   // STATUS
   output logic        lane_credit,  // internal credit back to the lane
-  output logic [3:0]  credits,
+  output logic [3:0]  credits,      // counter as it stood one cycle earlier
   output logic        fifo_empty,
   output logic        send_allow
 );
@@ -50,6 +50,7 @@ module dse_egress_channel (
   logic                  load;
   logic [COUNT_BITS-1:0] count_plus;
   logic [1:0]            committed;
+  logic [3:0]            credit_count;
 
   // The depth need not be a power of two, so the pointers wrap at its last entry.
   function automatic logic [PTR_BITS-1:0] next_ptr(input logic [PTR_BITS-1:0] ptr);
@@ -81,12 +82,12 @@ module dse_egress_channel (
   // CREDIT CHECK
   // eg_credit reaches only the credit counter and the allow flag, and the load decision comes from
   // flops alone. allow is high when the counter holds a credit beyond the beat in the east register
-  // (allow == credits > eg_valid, checked below). It is formed one cycle ahead from the counter, the
+  // (allow == credit_count > eg_valid, checked below). It is formed one cycle ahead from the counter, the
   // beat in the east register, the beat loaded now and eg_credit, so a credit pulse in cycle t can be
   // spent by a beat in the east register from cycle t+2 on. The counter always covers both beats, so
   // a pulse alone leaves a credit for the next load.
   assign committed  = {1'b0, eg_valid} + {1'b0, load};
-  assign allow_next = eg_credit || (credits > {2'd0, committed});
+  assign allow_next = eg_credit || (credit_count > {2'd0, committed});
   assign load       = nonempty && allow;
   assign send_allow = allow;
   assign fifo_empty = !nonempty;
@@ -122,11 +123,22 @@ module dse_egress_channel (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits <= 4'(EG_CREDITS);
+      credit_count <= 4'(EG_CREDITS);
     end else if (eg_valid && !eg_credit) begin
-      credits <= credits - 4'd1;
-    end else if (!eg_valid && eg_credit && (credits != 4'd15)) begin
-      credits <= credits + 4'd1;
+      credit_count <= credit_count - 4'd1;
+    end else if (!eg_valid && eg_credit && (credit_count != 4'd15)) begin
+      credit_count <= credit_count + 4'd1;
+    end
+  end
+
+  // READ-BACK COPY
+  // The register file reads a copy, so the long wire to it hangs on a flop of its own. On the counter's
+  // own output it sat between the counter's bits and their next-state logic (-128.4 ps in top-c).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= 4'(EG_CREDITS);
+    end else begin
+      credits <= credit_count;
     end
   end
 
@@ -167,8 +179,8 @@ module dse_egress_channel (
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed) begin
       assert (!(in_valid && count == COUNT_BITS'(EGRESS_DEPTH))) else $error("egress FIFO overflow");
-      assert (!eg_valid || credits != 4'd0) else $error("beat left without east credit");
-      assert (allow == (credits > {3'd0, eg_valid})) else $error("allow flag differs from the credit counter");
+      assert (!eg_valid || credit_count != 4'd0) else $error("beat left without east credit");
+      assert (allow == (credit_count > {3'd0, eg_valid})) else $error("allow flag differs from the credit counter");
     end
   end
 `endif
