@@ -383,6 +383,16 @@ the detailed router's marker count. Area is the standard-cell area that OpenROAD
      - -31.8 (FF, sign-off)
      - 0
      - 0
+   * - top-c
+     - the same, with its post-route repair
+     - top
+     - post-route repair, GDS, full sign-off (slack, clocks, electrical, ir open; LVS passes)
+     - channels 12 um, die 645.456 x 322.752 um
+     - -128.4
+     - -443
+     - -35.8 (FF, sign-off)
+     - 0
+     - 0
    * - top-ir-a
      - top-c's routed database read through DEF, with route-f's and route-e's views and their supply straps divided (flow of 882da2b)
      - top

@@ -104,4 +104,64 @@ The scan shift simulation (``tests/scan/flush.py``, run directly on the lane's a
 repaired databases and the top's routed one) passed every chain: 26 at the top with 29,272 flops
 through the hierarchy, 5 in the lane (5,735) and 2 in the scan partition (1,271).
 
-Not run: the post-route repair, DRC and LVS of the top, and the top with the ECO lane.
+Post-route repair and sign-off
+------------------------------
+
+The post-route repair then ran in the same folder (``make repair-dse_top gds-dse_top
+dse_top_THREADS=8``, one round, the repair stage of e2903b7). Before it the flow read setup
+-143.9 ps at SS, hold -16.3 ps at FF and 111 slew misses. It resized 12 cells and inserted 124
+buffers for slew, met setup by its own estimate with 24 cells resized (+1.1 ps), and inserted 71
+hold buffers. The detailed route took 2 hours 57 minutes::
+
+   [INFO DRT-0199]   Number of violations = 7354.
+   [INFO DRT-0199]   Number of violations = 1154.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   drc violations 0
+
+On the extracted wires the flow read setup -128.4 ps at SS and hold -1.9 ps at FF. A full
+``signoff run`` on the repaired database and its GDS gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before repair
+     - After repair
+   * - Setup at SS
+     - -143.9 ps, 99 endpoints
+     - -128.4 ps, 16 endpoints (credits[10]_reg to credits[11]_reg)
+   * - Output setup at SS
+     - -87.6 ps
+     - -83.8 ps (lane 2's chain end to ``scan_out[14]``)
+   * - Hold at FF
+     - -31.8 ps, 61 endpoints
+     - -35.8 ps, 65 endpoints (``in_last`` to the dispatcher's head register)
+   * - Slew at SS
+     - 107 pins
+     - 2 pins (worst 362.3 ps)
+   * - Port skew at SS
+     - 80.4 ps
+     - 84.6 ps
+   * - LVS, routing, equivalence, gate simulation
+     - not run
+     - pass
+
+The setup miss is the credit counter's own next-state path. Its bits drive the register file's
+read-back across the die, and the buffer chain of that wire runs from the east edge down to the
+south channel and back before it reaches the counter's OR4 at x 638.7 um, beside the counter::
+
+   credits[10]_reg/QN    861.3
+   wire5587/A (634.7, 30.8 um)   1038.2
+   wire4992/A (546.6, 155.0 um)  1248.6
+   wire5494/A (619.3, 10.3 um)   1629.3
+   _16096_/A (OR4, 638.7, 146.9 um)  1748.6
+   credits[11]_reg/D     2053.4   slack -128.4
+
+The read-back now comes from a registered copy of the counter (be206da), so the long wire hangs on
+a flop of its own. The hold miss is a port path: sign-off places the input budget against a register
+near the mean arrival (422.6 ps at FF), and the head register's branch, behind the head clock gate
+and a 90 ps buffer stage, arrives about 130 ps later. The flow chooses its reference with both
+corners loaded and read -1.9 ps on the same path, so the repair did not see the miss.
+
+Not run: DRC of the repaired top (in progress when this was written), the top with the ECO lane.
