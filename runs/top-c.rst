@@ -164,4 +164,9 @@ near the mean arrival (422.6 ps at FF), and the head register's branch, behind t
 and a 90 ps buffer stage, arrives about 130 ps later. The flow chooses its reference with both
 corners loaded and read -1.9 ps on the same path, so the repair did not see the miss.
 
+Flat timing on the repaired top (``make flat-timing``) agrees: setup -128.4 ps at SS at 19
+endpoints and hold -35.8 ps at FF at 68, the same paths. Across the boundaries the worst setup is
+lane 2's chain end to ``scan_out[14]`` (-67.1 ps), and hold is at least +80.8 ps into the lanes and
++1.7 ps into the scan partition at FF.
+
 Not run: DRC of the repaired top (in progress when this was written), the top with the ECO lane.
