@@ -386,7 +386,7 @@ the detailed router's marker count. Area is the standard-cell area that OpenROAD
    * - top-c
      - the same, with its post-route repair
      - top
-     - post-route repair, GDS, full sign-off (slack, clocks, electrical, ir open; LVS passes)
+     - post-route repair, GDS, full sign-off (SIGNOFF OPEN: ir, slack, clocks, electrical, levels, goals, record; DRC and LVS pass)
      - channels 12 um, die 645.456 x 322.752 um
      - -128.4
      - -443

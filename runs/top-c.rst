@@ -143,7 +143,7 @@ On the extracted wires the flow read setup -128.4 ps at SS and hold -1.9 ps at F
    * - Port skew at SS
      - 80.4 ps
      - 84.6 ps
-   * - LVS, routing, equivalence, gate simulation
+   * - DRC, LVS, routing, equivalence, gate simulation
      - not run
      - pass
 
@@ -169,4 +169,8 @@ endpoints and hold -35.8 ps at FF at 68, the same paths. Across the boundaries t
 lane 2's chain end to ``scan_out[14]`` (-67.1 ps), and hold is at least +80.8 ps into the lanes and
 +1.7 ps into the scan partition at FF.
 
-Not run: DRC of the repaired top (in progress when this was written), the top with the ECO lane.
+The run ends ``SIGNOFF OPEN`` with 23 checks passed, DRC among them (6,218 s; the deck ran on 429
+of the die's 2,145 windows), and ir, slack, clocks, electrical, levels, goals and record open, each
+on its pending row.
+
+Not run: the top with the ECO lane.
