@@ -413,7 +413,17 @@ the detailed router's marker count. Area is the standard-cell area that OpenROAD
      - +5.9 (FF, sign-off)
      - 0
      - 0
+   * - route-h
+     - closing flow of 9ec754b (port buffers after the chains, closing fixes, two repair rounds, divided supply straps), RTL of dafe7ec
+     - lane
+     - post-route repair, GDS, views, sign-off (25 pass; electrical 2 slew pins and record open)
+     - 53%
+     - +0.9
+     - 0
+     - +7.8 (FF, sign-off)
+     - 0
+     - 0
 
-Records: ``route-g`` (the scan partition rebuilt, signed off) in ``route-g.rst``; ``top-ir-a`` (the top's IR drop at the partitions' supply pins) in ``top-ir-a.rst``; ``top-c`` (the top on route-f's and route-e's views, routed) in ``top-c.rst``; ``eco-a`` (the lane ECO with the router's incremental route) in ``eco-a.rst``; ``scan-ir-a`` (the scan partition's IR drop at the class maps, a side build) in ``scan-ir-a.rst``; ``route-f`` (the lane with the partitions' new tree and grid, signed off) in ``route-f.rst``; ``top-b`` (the top's egress bands, channel grid and clock branches) in ``top-b.rst``; ``route-e`` (the scan partition with the partitions' new tree and grid) in ``route-e.rst``; ``tree-a`` (clock tree trials on the lane's placement) in ``tree-a.rst``; ``top-a`` (the top's clock trunks, floorplan fixes, routes, sign-off and flat timing) in ``top-a.rst``; ``route-d`` (the lane with its tables apart) in ``route-d.rst``; ``route-c`` (the lane routed and signed off) in ``route-c.rst``; ``route-b`` (the scan partition again) in ``route-b.rst``; ``lane-a`` and ``place-b`` in ``place-b.rst``, ``place-c`` in ``place-c.rst``, ``route-a``
+Records: ``route-h`` (the lane rebuilt, signed off) in ``route-h.rst``; ``route-g`` (the scan partition rebuilt, signed off) in ``route-g.rst``; ``top-ir-a`` (the top's IR drop at the partitions' supply pins) in ``top-ir-a.rst``; ``top-c`` (the top on route-f's and route-e's views, routed) in ``top-c.rst``; ``eco-a`` (the lane ECO with the router's incremental route) in ``eco-a.rst``; ``scan-ir-a`` (the scan partition's IR drop at the class maps, a side build) in ``scan-ir-a.rst``; ``route-f`` (the lane with the partitions' new tree and grid, signed off) in ``route-f.rst``; ``top-b`` (the top's egress bands, channel grid and clock branches) in ``top-b.rst``; ``route-e`` (the scan partition with the partitions' new tree and grid) in ``route-e.rst``; ``tree-a`` (clock tree trials on the lane's placement) in ``tree-a.rst``; ``top-a`` (the top's clock trunks, floorplan fixes, routes, sign-off and flat timing) in ``top-a.rst``; ``route-d`` (the lane with its tables apart) in ``route-d.rst``; ``route-c`` (the lane routed and signed off) in ``route-c.rst``; ``route-b`` (the scan partition again) in ``route-b.rst``; ``lane-a`` and ``place-b`` in ``place-b.rst``, ``place-c`` in ``place-c.rst``, ``route-a``
 with its sign-off of the scan partition in ``route-a.rst``. ``place-d`` and ``ci`` have no record of their own: they are CI
 builds, and their one new fact is the top's input path from ``eg_credit``, noted in the README. Cell counts are in ``cells.rst``.
