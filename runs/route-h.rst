@@ -36,7 +36,7 @@ the repair was stopped, and the database's date was set after the stamp's.
 Sign-off
 --------
 
-``make signoff-dse_lane`` (6 jobs, 41 minutes) passed 25 checks, DRC, LVS, routing, IR drop, gate
+``make signoff-dse_lane`` (6 jobs, 36 minutes) passed 25 checks, DRC, LVS, routing, IR drop, gate
 simulation and mutants among them::
 
    slack setup/func/SS pass 0.00088 ns, u_back.merge_source_high[3]_reg/QN to u_back.u_rob.g_line[1].g_byte[12].value[2]_reg/D

@@ -169,6 +169,9 @@ endpoints and hold -35.8 ps at FF at 68, the same paths. Across the boundaries t
 lane 2's chain end to ``scan_out[14]`` (-67.1 ps), and hold is at least +80.8 ps into the lanes and
 +1.7 ps into the scan partition at FF.
 
+The scan shift simulation passed all 26 of the top's chains through the hierarchy on the repaired
+database, with route-f's and route-e's.
+
 The run ends ``SIGNOFF OPEN`` with 23 checks passed, DRC among them (6,218 s; the deck ran on 429
 of the die's 2,145 windows), and ir, slack, clocks, electrical, levels, goals and record open, each
 on its pending row.
