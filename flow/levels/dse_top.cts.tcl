@@ -655,7 +655,10 @@ proc register_spread {clock} {
     [lindex $arrivals [expr {$size / 10}]] [lindex $arrivals [expr {$size * 9 / 10}]] [lindex $arrivals end]]
 }
 
-# Each register belongs to its clock gate, or to its leaf buffer where no gate is above it.
+# Each register belongs to its clock gate's channel branch, else to its clock gate, or to its leaf buffer where
+# neither is above it. A gate whose registers lie in two channels drives a branch to each, and in top-c its group's
+# mean hid a branch in the central channel 30 ps after the others. The two delay buffers that the group took made
+# that branch the latest of the top's port registers.
 proc register_groups {clock} {
   set groups [dict create]
   foreach pin [register_pins $clock] {
@@ -677,6 +680,12 @@ proc register_groups {clock} {
         break
       }
       if {![string match BUF* $master]} {
+        break
+      }
+      set name [$driver getName]
+      if {[string match clkbuf_channel_* $name] && ![string match clkbuf_channel_tap_* $name]
+          && ![string match *_root $name]} {
+        set group $driver
         break
       }
       if {$group eq ""} {
@@ -709,10 +718,56 @@ proc balance_groups {clock master step} {
       break
     }
   }
-  set added 0
+  # A group below another one, such as a clock gate on a leaf buffer that also drives registers, already gets the
+  # upper group's delay buffers, so it takes only what it lacks. Groups are settled from the root down.
+  set wanted [dict create]
+  set above [dict create]
   foreach item $means {
     lassign $item mean size group
-    set buffers [expr {int(round(($target - $mean) / $step))}]
+    dict set wanted $group [expr {int(round(($target - $mean) / $step))}]
+  }
+  foreach item $means {
+    set group [lindex $item 2]
+    set upper [list]
+    set inst $group
+    for {set depth 0} {$depth < 60} {incr depth} {
+      set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        break
+      }
+      set driver [clock_driver [$input getNet]]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+        break
+      }
+      if {[dict exists $wanted $inst]} {
+        lappend upper $inst
+      }
+    }
+    dict set above $group $upper
+  }
+  set order [list]
+  foreach item $means {
+    set group [lindex $item 2]
+    lappend order [list [llength [dict get $above $group]] $group]
+  }
+  set settled [dict create]
+  set added 0
+  set nested 0
+  foreach item [lsort -integer -index 0 $order] {
+    set group [lindex $item 1]
+    set upstream 0
+    foreach upper [dict get $above $group] {
+      incr upstream [dict get $settled $upper]
+    }
+    if {$upstream} {
+      incr nested
+    }
+    set buffers [expr {max(0, [dict get $wanted $group] - $upstream)}]
+    dict set settled $group $buffers
     set input [$group findITerm [expr {[string match ICG* [[$group getMaster] getName]] ? "CLK" : "A"}]]
     lassign [$group getLocation] x y
     for {set index 0} {$index < $buffers} {incr index} {
@@ -720,6 +775,7 @@ proc balance_groups {clock master step} {
       incr added
     }
   }
+  puts "clock balance: $clock, $nested groups below a delayed group"
   puts [format "clock balance: %s, %d groups, target %.1f ps at ss, %d delay buffers" $clock [llength $means] \
     $target $added]
 }
