@@ -83,7 +83,7 @@ $(BUILD)/$(1)/cts.inputs: FORCE $(BUILD)/$(1)/place.odb
 	@$$(STAMP) $$@ flow/cts.tcl $$(wildcard flow/levels/$(1).cts.tcl) flow/reports.tcl flow/liberty.tcl flow/levels/$(1).tcl@PLACEMENT \
 	  'flow/levels/$(1).tcl@CLOCK TREE' $$(SDC_$(1)) $$($(1)_VIEW_FILES) $(BUILD)/$(1)/place.odb
 $(BUILD)/$(1)/grt.inputs: FORCE $(BUILD)/$(1)/cts.odb
-	@$$(STAMP) $$@ flow/grt.tcl $$(wildcard flow/levels/$(1).grt.tcl) flow/reports.tcl flow/liberty.tcl flow/levels/$(1).tcl@PLACEMENT \
+	@$$(STAMP) $$@ flow/grt.tcl $$(wildcard flow/levels/$(1).grt.tcl) $$(wildcard flow/levels/$(1).cts.tcl) flow/reports.tcl flow/liberty.tcl flow/levels/$(1).tcl@PLACEMENT \
 	  'flow/levels/$(1).tcl@CLOCK TREE' 'flow/levels/$(1).tcl@GLOBAL ROUTE' $$(SDC_$(1)) $$($(1)_VIEW_FILES) \
 	  $(BUILD)/$(1)/cts.odb
 $(BUILD)/$(1)/final.inputs: FORCE $(BUILD)/$(1)/grt.odb

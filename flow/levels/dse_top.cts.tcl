@@ -701,7 +701,7 @@ proc register_groups {clock} {
 }
 
 # Delay buffers ahead of each group that is early against the latest tenth of the registers.
-proc balance_groups {clock master step} {
+proc balance_groups {clock master step prefix} {
   set groups [register_groups $clock]
   set means [list]
   set count 0
@@ -768,10 +768,28 @@ proc balance_groups {clock master step} {
     }
     set buffers [expr {max(0, [dict get $wanted $group] - $upstream)}]
     dict set settled $group $buffers
-    set input [$group findITerm [expr {[string match ICG* [[$group getMaster] getName]] ? "CLK" : "A"}]]
+    # A channel branch's buffer stands at the far end of its wire, so its delay buffers go after it, where the
+    # wire's slow edge has been restored. In top-d a BUFx4 ahead of the skid gate's branch took 97.5 ps on the global
+    # routes where the placement estimate gave it about 35.
     lassign [$group getLocation] x y
+    if {[string match clkbuf_channel_* [$group getName]]} {
+      set output [[$group findITerm Y] getNet]
+      set loads [list]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      for {set index 0} {$index < $buffers} {incr index} {
+        set buffer [clock_buffer_before $master clkbuf_${prefix}skew_[$group getId]_$index $output $loads $x $y]
+        set output [[$buffer findITerm Y] getNet]
+        incr added
+      }
+      continue
+    }
+    set input [$group findITerm [expr {[string match ICG* [[$group getMaster] getName]] ? "CLK" : "A"}]]
     for {set index 0} {$index < $buffers} {incr index} {
-      clock_buffer_before $master clkbuf_skew_[$group getId]_$index [$input getNet] [list $input] $x $y
+      clock_buffer_before $master clkbuf_${prefix}skew_[$group getId]_$index [$input getNet] [list $input] $x $y
       incr added
     }
   }
@@ -799,23 +817,44 @@ proc partition_report {label} {
   }
 }
 
-# The pins' arrival plus their partition's insertion delay is brought to the registers' mean at SS. An early pin
-# gets delay buffers ahead of its last repeater, and if a pin is late, the register trunk is delayed at its root.
-proc after_clock_tree {} {
+# The partitions' clock pins and the last buffer ahead of each.
+proc partition_pin_drivers {} {
+  set drivers [list]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set iterm [$inst findITerm clk]
+      lappend drivers [list $iterm [[clock_driver [$iterm getNet]] getInst]]
+    }
+  }
+  return $drivers
+}
+
+# The registers' groups are balanced, then each partition pin's arrival plus its partition's insertion delay is
+# brought to the registers' mean at SS. An early pin gets delay buffers ahead of its last repeater, and if a pin is
+# late, the register trunk is delayed at its root. The tree stage balances by placement estimate and the global
+# route stage again on its routes, with buffers of its own.
+proc clock_balance {stage} {
   global partition_drivers clock_delay_buffer clock_delay_step
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $clock_delay_buffer]
+  if {$stage eq "tree"} {
+    set parasitics -placement
+    set prefix ""
+  } else {
+    set parasitics -global_routing
+    set prefix route_
+  }
   set views [dict create]
   foreach view $::env(BLOCK_VIEWS) {
     dict set views [file tail $view] $view
   }
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  estimate_parasitics $parasitics
   foreach clock {clk hclk} {
     puts "clock spread before balance: $clock [register_spread $clock] at ss"
-    balance_groups $clock $master $clock_delay_step
+    balance_groups $clock $master $clock_delay_step $prefix
   }
-  estimate_parasitics -placement
+  estimate_parasitics $parasitics
   foreach clock {clk hclk} {
     puts "clock spread after balance: $clock [register_spread $clock] at ss"
   }
@@ -834,10 +873,10 @@ proc after_clock_tree {} {
   for {set index 0} {$index < $buffers} {incr index} {
     set input [$root findITerm A]
     lassign [$root getLocation] x y
-    clock_buffer_before $master clkbuf_trunk_delay_$index [$input getNet] [list $input] $x $y
+    clock_buffer_before $master clkbuf_${prefix}trunk_delay_$index [$input getNet] [list $input] $x $y
   }
   puts "clock balance: register trunk delayed by $buffers buffers"
-  estimate_parasitics -placement
+  estimate_parasitics $parasitics
 
   set registers [mean_arrival [register_pins clk] arrival_max_rise]
   foreach item $partition_drivers {
@@ -849,10 +888,15 @@ proc after_clock_tree {} {
     for {set index 0} {$index < $buffers} {incr index} {
       set input [$driver findITerm A]
       lassign [$driver getLocation] x y
-      clock_buffer_before $master clkbuf_partition_[$inst getName]_delay_$index [$input getNet] [list $input] $x $y
+      clock_buffer_before $master clkbuf_partition_[$inst getName]_${prefix}delay_$index [$input getNet] [list $input] \
+        $x $y
     }
     puts "clock balance: [$inst getName] gets [expr {max(0, $buffers)}] delay buffers"
   }
-  estimate_parasitics -placement
+  estimate_parasitics $parasitics
   partition_report after
+}
+
+proc after_clock_tree {} {
+  clock_balance tree
 }

@@ -19,4 +19,21 @@ proc before_global_route {} {
     }
     set_global_routing_region_adjustment $region -layer M7 -adjustment 1.0
   }
+
+  # CLOCK BALANCE ON GLOBAL ROUTES
+  # The tree stage balances by placement estimate. In top-c the dispatcher's head branch read 30.6 ps after the
+  # registers' mean there, 75.0 ps on the global routes and 88.7 ps once routed, and across all registers the
+  # global routes came within 27.7 ps of the routed arrivals where the estimate was up to 58.2 ps off. The tree is
+  # therefore balanced again on a first global route, with delay buffers of its own, before the route that the
+  # repair and the detailed router use.
+  global partition_drivers congestion_iterations cell_padding
+  source $::env(FLOW_DIR)/levels/dse_top.cts.tcl
+  set partition_drivers [partition_pin_drivers]
+  pin_access
+  global_route -congestion_iterations $congestion_iterations
+  clock_balance route
+  set_placement_padding -global -left $cell_padding -right $cell_padding
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  estimate_parasitics -placement
 }

@@ -195,6 +195,103 @@ proc egress_bands {} {
   set_placement_padding -global -left 0 -right 0
 }
 
+# FAR LOADS OF THE EAST REGISTERS
+# An east output register also feeds logic west of the scan partition (body_done to the status registers), and that
+# wire goes round one end of the column. The timing-driven placer's buffering, kept from its intermediate placement,
+# and the repair after it built the register's net as one chain that ran round the column and came back to the east
+# port last (eg_valid[1] at -128.1 ps after global route in top-d). Each register in the east channel with loads
+# outside it therefore loses the buffers below it, and gets one buffer beside it that takes the far loads, so that
+# the port and the column's detour are buffered apart.
+proc buffer_tree {net} {
+  set buffers [list]
+  set sinks [list]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"
+        && ![llength [[$output getNet] getBTerms]]} {
+      lassign [buffer_tree [$output getNet]] below_buffers below_sinks
+      lappend buffers $inst {*}$below_buffers
+      lappend sinks {*}$below_sinks
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return [list $buffers $sinks]
+}
+
+proc split_far_loads {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set column ""
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box yMax] - [$box yMin] > 0.8 * ([$core yMax] - [$core yMin])} {
+      set column $box
+    }
+  }
+  if {$column eq ""} {
+    return
+  }
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![sequential [$inst getMaster]] || [lindex [$inst getLocation] 0] < [$column xMax]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      lassign [buffer_tree $net] buffers sinks
+      set far 0
+      set near 0
+      foreach sink $sinks {
+        if {[lindex [[$sink getInst] getLocation] 0] < [$column xMax]} {
+          incr far
+        } else {
+          incr near
+        }
+      }
+      if {!$far || !$near} {
+        continue
+      }
+      if {[llength $buffers]} {
+        set names [list]
+        foreach buffer $buffers {
+          lappend names [$buffer getName]
+        }
+        remove_buffers {*}$names
+      }
+      set far_sinks [list]
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [lindex [[$load getInst] getLocation] 0] < [$column xMax]} {
+          lappend far_sinks $load
+        }
+      }
+      set buffer [odb::dbInst_create $block $master far_[$inst getId]_[[$iterm getMTerm] getName]]
+      set output [odb::dbNet_create $block far_net_[$inst getId]_[[$iterm getMTerm] getName]]
+      foreach load $far_sinks {
+        $load disconnect
+        $load connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      puts [format "far loads: %s/%s, %d of %d loads, %d buffers removed" [$inst getName] \
+        [[$iterm getMTerm] getName] [llength $far_sinks] [expr {$far + $near}] [llength $buffers]]
+      incr split
+    }
+  }
+  puts "far loads: $split east register outputs split"
+}
+
 proc after_global_placement {} {
   egress_bands
+  split_far_loads
 }
