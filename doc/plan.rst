@@ -264,8 +264,10 @@ of its pins, so that it fits in 12 um (run top-b).
 - The top's clock runs on trunks of its own along the channels, from the port on the south edge up
   the channel between the lane columns to a balanced tree along the central channel, and along the
   south edge to a balanced tree up the east edge channel. Below the taps, delay buffers ahead of
-  each clock gate, or ahead of each channel branch where a gate's registers lie in two channels,
-  bring its registers to the latest tenth of the arrivals. The partitions' clock pins get a trunk of
+  each clock gate, or after the buffer of each channel branch where a gate's registers lie in two
+  channels, bring its registers to the latest tenth of the arrivals. This is done by placement
+  estimate after the tree and again on a first global route, since long channel branches came out
+  up to 58 ps later than their estimate. The partitions' clock pins get a trunk of
   their own, delayed so that each pin's arrival plus its partition's insertion delay meets the mean
   arrival at the top's registers, which both levels count their port budgets from.
 
