@@ -22,6 +22,25 @@ if {![info exists post_route_hold_margin]} {
 foreach scene [string tolower $corners] {
   read_spef -corner $scene $::env(SPEF)
 }
+
+# CELLS BEFORE REPAIR
+# Taken ahead of the closing fixes, so that the cells they resize or add are legalised and their nets routed again.
+proc connections {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $pins
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [connections $inst]]
+}
+
 source $::env(FLOW_DIR)/closing_fixes.tcl
 
 # GATE DRIVERS
@@ -87,21 +106,6 @@ incr misses [expr {$slew_misses + $capacitance_misses}]
 # REPAIR
 # The frozen cells stay locked. A cell that the resizer swaps takes its new master where it is, and is legalised
 # with the new buffers.
-proc connections {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend pins [[$iterm getMTerm] getName] [$net getName]
-    }
-  }
-  return $pins
-}
-
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [connections $inst]]
-}
 if {$misses} {
   repair_design
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $repair_passes
