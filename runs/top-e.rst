@@ -1,0 +1,48 @@
+Top with its far east loads split and its tree balanced on global routes (top-e)
+================================================================================
+
+The fixes found in top-d were tried by ``make`` in a second build folder, which holds the same lane
+(route-h) and scan partition (route-g) as the project's build folder, with eight threads from
+placement to global route. Commit 0c849a4 holds exactly the flow that ran. The top's folder was
+then copied into the project's build folder (same relative paths, so its stamps held) and routed
+there by ``make route-dse_top`` with twelve threads.
+
+Stages, slack in ps::
+
+   place   far loads: 12 east register outputs split (eg_valid, eg_last and eg_error of each
+           channel, one far load each, 0 to 2 placer buffers removed)
+           ss setup 26.6, ff hold -37.3 (ideal clock)
+   cts     clock balance: clk, 182 groups, target 725.1 ps at ss, 705 delay buffers
+           register spread at ss 712.3 to 753.8 ps by estimate; ss setup 10.3, ff hold 7.8
+   grt     first global route: register spread 860.6 to 908.1 ps, 54 delay buffers to 895.2 ps,
+           then 877.2 to 919.3 ps; the lanes' pins 2 delay buffers each, the scan partition's 1
+           no overflow (9.42%); ss setup 7.2, ss hold 29.5, ff hold 8.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after global route
+     - top-c
+     - top-d
+     - top-e
+   * - ss setup (ps)
+     - -28.4
+     - -128.1
+     - +7.2
+   * - worst east output
+     - +2.0 (``eg_valid[0]``)
+     - -128.1 (``eg_valid[1]``)
+     - met
+   * - worst west input
+     - -1.6 (``in_valid``)
+     - -79.6 (``in_tag[3]``)
+     - met
+   * - ff hold (ps)
+     - 8.0
+     - 6.5
+     - 8.0
+
+Between the two global-route runs of the fixes, one with the far-load split on the net's direct
+loads only missed by 191.9 ps at ``eg_valid[1]``: the placer's buffers already stood between the
+register and its loads, so the split found nothing, and the next version removes them first. Its
+other ports were within -18.7 ps, which the balance on global routes had brought from -79.6.
