@@ -437,13 +437,23 @@ the detailed router's marker count. Area is the standard-cell area that OpenROAD
    * - top-e
      - flow of 0c849a4 (far east loads split, tree balanced again on global routes), RTL of be206da, views of route-h and route-g
      - top
-     - global route
+     - global route (+7.2 ps, no negative slack)
      - channels 12 um, die 645.456 x 322.752 um
      - +7.2 (grt)
      - 0
      - +8.0 (FF, flow)
      - 0
      - not read
+   * - top-e
+     - the same
+     - top
+     - detailed route, fill and extraction; not repaired
+     - channels 12 um, die 645.456 x 322.752 um
+     - -50.4 (flow)
+     - -1,191.7
+     - -2.6 (FF, flow)
+     - 0
+     - 0
    * - eco-b
      - ECO stages of e820e74 with the ECO repair of e4ebfd0, on route-h
      - lane ECO

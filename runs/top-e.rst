@@ -17,6 +17,10 @@ Stages, slack in ps::
    grt     first global route: register spread 860.6 to 908.1 ps, 54 delay buffers to 895.2 ps,
            then 877.2 to 919.3 ps; the lanes' pins 2 delay buffers each, the scan partition's 1
            no overflow (9.42%); ss setup 7.2, ss hold 29.5, ff hold 8.0
+   final   0 markers after 13 passes (14,433, 3,480, 2,764, 372, 124, 60, 48, 31, 5, 5, 3, 3,
+           0) in 2 h 28 min; wire 343,622 um
+           ss setup -50.4 (TNS -1,191.7), ss hold 23.4, ff hold -2.6 (TNS -7.9) on the
+           extracted wires
 
 .. list-table::
    :header-rows: 1
@@ -46,3 +50,38 @@ Between the two global-route runs of the fixes, one with the far-load split on t
 loads only missed by 191.9 ps at ``eg_valid[1]``: the placer's buffers already stood between the
 register and its loads, so the split found nothing, and the next version removes them first. Its
 other ports were within -18.7 ps, which the balance on global routes had brought from -79.6.
+
+After the route
+---------------
+
+Every setup miss starts at the core reset register and ends at the east output registers::
+
+   top_rst_n_reg/QN   eg_match[24]_reg/D   -50.44
+   top_rst_n_reg/QN   eg_match[25]_reg/D   -48.78
+   top_rst_n_reg/QN   eg_match[12]_reg/D   -44.69
+
+This is top-c's second group (-105.4 ps there before repair): the reset tree reaches the 2,164
+east registers along the 322 um east edge. The hold misses at FF are the top's last registers
+ahead of the scan partition's inputs (``hop_data[23]_reg`` to ``u_scan/in_data[23]``, -2.6 ps).
+The east ports, the west inputs and the credit counter, which missed in top-c and top-d, meet.
+The post-route repair has not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after detailed route
+     - top-c
+     - top-e
+   * - ss setup (ps)
+     - -143.9
+     - -50.4
+   * - ss setup TNS (ps)
+     - -2,973.8
+     - -1,191.7
+   * - ff hold (ps)
+     - -16.3
+     - -2.6
+   * - detailed route
+     - 3 h 30 min, 8 threads, 10 passes
+     - 2 h 28 min, 12 threads, 13 passes
+
