@@ -85,3 +85,22 @@ The post-route repair has not run.
      - 3 h 30 min, 8 threads, 10 passes
      - 2 h 28 min, 12 threads, 13 passes
 
+Sign-off checks before repair
+-----------------------------
+
+``signoff run signoff/dse_top.toml --only clocks`` and ``--only ir`` were run on the routed
+database in a scratch folder whose top database is ``final.odb`` (with the build folder's lane,
+scan partition and top netlist). No other check was run on it::
+
+   port_skew/func/FF/clk pass 0.052241 ns (at most 0.0625), u_dispatch.head_last_reg/CLK at 0.5071,
+                              mean 0.4549; 0 of 497 port registers over
+   slew/func/TT          pass 30.057 ps (at most 60)
+   drop/VDD              pass 0.65629 % (at most 2.5), 4.59 mV at clkbuf_skew_12435_0 (635.283, 35.37)
+   drop/VSS              pass 0.61 % (at most 2.5), 4.27 mV at clkbuf_route_skew_12438_0 (635.391, 35.64)
+
+Both runs also failed their pending rows (``dse_top:clocks`` and ``dse_top:ir``), since nothing
+failed under them, and the rows were removed. The head register that set top-c's port skew
+(84.6 ps after repair) is now the latest port register at 52.2 ps. The drop is the one that
+top-ir-a measured on top-c with divided supply straps (0.67% and 0.59%), now on a top built with
+them.
+
