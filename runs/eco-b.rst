@@ -4,23 +4,26 @@ Lane ECO on route-h (eco-b)
 The bomb-guard ECO was started by ``make eco-source eco`` in the project's build folder, with four
 threads, on the frozen lane's repaired database of run route-h, with the stages of commit e820e74.
 Its resize stage ran first with the ECO repair of 4d689c5 and then with that of e4ebfd0. The run was
-stopped in its second route, so it has no sign-off yet.
+stopped in its third route (the repair stage), so it has no sign-off yet.
 
 Stages::
 
    cones, scan, place   as in eco-a; 44 new flops stitched, largest legalisation move 5.00 um,
                         1,540 nets to route
    route                9,558 s; DRT-1231 at u_back.u_regs.header_cycles[15]_reg/D in the third
-                        pass, 96 nets near it routed again; the second route stayed at 477 markers
+                        pass, 96 nets near it routed again; the restarted route stayed at 477 markers
                         from its fourth pass to its last (310 metal spacing, 92 end-of-line
                         keep-out, 50 shorts, spread over the lane)
    resize               first attempt stopped at its placement check (DPL-0033, below)
    resize, again        9 gate-driven nets buffered, ss setup -516.5 ps and hold -33.1 ps before
                         repair, 33 cells added, 73 resized, 907 nets to route again (194 s)
-   reroute              stopped before its end
+   reroute              907 nets; 0 markers after six passes (2,216, 378, 307, 9, 1, 0), 4,541 s
+   resize_second        on the second route's extraction: ss setup -21.5 ps, ss hold 32.5 ps,
+                        ff hold 7.3 ps, 58 slew pins; 3 cells added, 8 resized, 556 nets (123 s)
+   repair               the third route; stopped in its second pass
 
-The route stage passes on with markers, since the two later routes take the whole lane again. In
-eco-a the route stage ended with none.
+The route stage passes on with markers, since the two later routes take the whole lane again, and
+the second route ended with none. In eco-a the route stage ended with none.
 
 The resize stage's first attempt stopped at ``check_placement``::
 
