@@ -313,7 +313,10 @@ Reset tree
      - ``in_ready`` gate, distribution registers
    * - ``lane_rst_n[3:0]``, ``scan_rst_n``, ``top_rst_n``
      - two distribution registers after ``core_sync_n``
-     - partitions, dispatcher, egress, link registers, core registers
+     - partitions, dispatcher, link registers, core registers
+   * - ``egress_rst_n[3:0]``
+     - two distribution registers after ``core_sync_n``
+     - egress channel 0 to 3
    * - ``bridge_hreset_n``
      - ``dse_reset_sync`` of ``hresetn`` in ``clk``
      - core half of the bridge (with ``top_rst_n``)
@@ -326,6 +329,11 @@ the synchronizer and 2 distribution edges after ``rst_n`` rises. The distributio
 reset of their own. ``core_down`` has none either, so that it shows the core state in the first cycle
 after a bus reset. The data storage that is guarded by a valid flag (ingress head and skid, beat
 buffers, FIFO entries) has no reset.
+
+Each egress channel has its own last distribution register, which the flow places in that channel's
+band of the east channel. With the egress on ``top_rst_n``, that one register also had to reach the
+egress registers along the whole 322 um east edge within the cycle, and missed setup by 50.4 ps after
+detailed routing (run top-e).
 
 Minimum lengths
 ~~~~~~~~~~~~~~~

@@ -68,6 +68,54 @@ dict for {driver load} $weak {
 }
 puts "closing fixes: $resized_data driver sizes changed"
 
+# GATE DRIVERS
+# A logic gate at the largest size of its family can still drive a long wire past the slew limit. The lane kept two
+# such pins in route-h, each the one load of an AO21x2 or AO22x2 44 to 72 um away, which the sizing above leaves
+# alone. Such a net gets a buffer beside its driver, and the buffer takes the wire. The names carry the driver's id,
+# since a later round can buffer another net.
+set gate_nets [dict create]
+foreach pin [get_pins */* -filter "direction == input"] {
+  if {[get_property $pin slew_max] <= $data_slew_limit
+      || [[[sta::sta_to_db_pin $pin] getNet] getSigType] eq "CLOCK"} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  if {![regexp {^((BUF|INV)x|fakeram)} [get_property $cell ref_name]]
+      && ![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+    dict set gate_nets [[[sta::sta_to_db_pin $pin] getNet] getName] $driver
+  }
+}
+dict for {net_name driver} $gate_nets {
+  set cell [get_cells -of_objects $driver]
+  set inst [sta::sta_to_db_inst $cell]
+  regexp {_(ASAP7_75t_[A-Z]+)$} [get_property $cell ref_name] -> family
+  set net [$block findNet $net_name]
+  set loads [list]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set suffix [$inst getId]_[$net getId]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_$family] gate_buffer_$suffix]
+  set output [odb::dbNet_create $block gate_net_$suffix]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "closing fixes: buffer beside %s (%s) for %d loads" [get_full_name $driver] [get_property $cell ref_name] \
+    [llength $loads]]
+}
+puts "closing fixes: [dict size $gate_nets] gate-driven nets buffered"
+
 # PORT BUFFERS
 # A scan input stitched after the ports were buffered meets its chain's first flop directly.
 source $::env(FLOW_DIR)/port_buffers.tcl

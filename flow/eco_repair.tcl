@@ -43,52 +43,6 @@ foreach inst [$block getInsts] {
 
 source $::env(FLOW_DIR)/closing_fixes.tcl
 
-# GATE DRIVERS
-# A logic gate at the largest size of its family can still drive a long wire past the slew limit. The frozen lane
-# kept two such pins in route-h, each the one load of an AO21x2 or AO22x2 44 to 72 um away, which the closing fixes
-# above leave alone. Such a net gets a buffer beside its driver, and the buffer takes the wire.
-set gate_nets [dict create]
-foreach pin [get_pins */* -filter "direction == input"] {
-  if {[get_property $pin slew_max] <= $data_slew_limit
-      || [[[sta::sta_to_db_pin $pin] getNet] getSigType] eq "CLOCK"} {
-    continue
-  }
-  set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
-  if {[llength $driver] != 1} {
-    continue
-  }
-  set cell [get_cells -of_objects $driver]
-  if {![regexp {^((BUF|INV)x|fakeram)} [get_property $cell ref_name]]} {
-    dict set gate_nets [[[sta::sta_to_db_pin $pin] getNet] getName] $driver
-  }
-}
-set index 0
-dict for {net_name driver} $gate_nets {
-  set cell [get_cells -of_objects $driver]
-  regexp {_(ASAP7_75t_[A-Z]+)$} [get_property $cell ref_name] -> family
-  set net [$block findNet $net_name]
-  set loads [list]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_$family] eco_gate_buffer_$index]
-  set output [odb::dbNet_create $block eco_gate_net_$index]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation {*}[[sta::sta_to_db_inst $cell] getLocation]
-  $buffer setPlacementStatus PLACED
-  puts [format "eco repair: buffer beside %s (%s) for %d loads" [get_full_name $driver] [get_property $cell ref_name] \
-    [llength $loads]]
-  incr index
-}
-puts "eco repair: [dict size $gate_nets] gate-driven nets buffered"
-
 set misses 0
 foreach scene [string tolower $corners] {
   set setup [sta::worst_slack -scene $scene -max]

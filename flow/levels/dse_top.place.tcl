@@ -54,18 +54,24 @@ proc output_loads {inst} {
   return $loads
 }
 
+# The scan partition's box: the one block that spans most of the core's height
+proc scan_column {block} {
+  set core [$block getCoreArea]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box yMax] - [$box yMin] > 0.8 * ([$core yMax] - [$core yMin])} {
+      return $box
+    }
+  }
+  return ""
+}
+
 proc egress_bands {} {
   global egress_cells macro_halo cell_padding
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  set column ""
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock] && [$box yMax] - [$box yMin] > 0.8 * ([$core yMax] - [$core yMin])} {
-      set column $box
-    }
-  }
+  set column [scan_column $block]
   if {$column eq ""} {
     return
   }
@@ -225,14 +231,7 @@ proc buffer_tree {net} {
 
 proc split_far_loads {} {
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set column ""
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock] && [$box yMax] - [$box yMin] > 0.8 * ([$core yMax] - [$core yMin])} {
-      set column $box
-    }
-  }
+  set column [scan_column $block]
   if {$column eq ""} {
     return
   }

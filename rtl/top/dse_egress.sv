@@ -1,7 +1,7 @@
 // Egress of the four east channels with their status toward the core registers.
 module dse_egress (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic [3:0]  rst_n,
   input  logic        scan_en,
 
   // BEATS FROM THE SCAN PARTITION
@@ -35,7 +35,7 @@ module dse_egress (
   for (genvar c = 0; c < 4; c++) begin : g_channel
     dse_egress_channel u_channel (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (rst_n[c]),
       .scan_en    (scan_en),
       .in_valid   (in_valid[c]),
       .in_data    (in_data[16*c +: 16]),

@@ -8,6 +8,7 @@ module dse_reset_tree (
   output logic [3:0] lane_rst_n,
   output logic       scan_rst_n,
   output logic       top_rst_n,
+  output logic [3:0] egress_rst_n,  // one per east channel
   output logic       bridge_rst_n,  // core half of the bridge
   output logic       bridge_hreset_n,
   output logic       core_down      // hclk, the core is in reset
@@ -29,6 +30,7 @@ module dse_reset_tree (
     lane_rst_n   <= {4{core_stage_n}};
     scan_rst_n   <= core_stage_n;
     top_rst_n    <= core_stage_n;
+    egress_rst_n <= {4{core_stage_n}};
   end
 
   // BUS RESET INTO CLK

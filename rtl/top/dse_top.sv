@@ -52,6 +52,7 @@ module dse_top (
   logic [3:0]  lane_rst_n;
   logic        scan_rst_n;
   logic        top_rst_n;
+  logic [3:0]  egress_rst_n;
   logic        bridge_rst_n;
   logic        bridge_hreset_n;
   logic        core_down;
@@ -138,6 +139,7 @@ module dse_top (
     .lane_rst_n     (lane_rst_n),
     .scan_rst_n     (scan_rst_n),
     .top_rst_n      (top_rst_n),
+    .egress_rst_n   (egress_rst_n),
     .bridge_rst_n   (bridge_rst_n),
     .bridge_hreset_n(bridge_hreset_n),
     .core_down      (core_down)
@@ -349,7 +351,7 @@ module dse_top (
   // EGRESS
   dse_egress u_egress (
     .clk        (clk),
-    .rst_n      (top_rst_n),
+    .rst_n      (egress_rst_n),
     .scan_en    (scan_en),
     .in_valid   (scan_valid),
     .in_data    (scan_data),
