@@ -44,7 +44,7 @@ set partition_grid_halo 0.5 ;# um
 set rail_via_pitch 10.4 ;# um, derived in the budget notes from the channels' current
 
 # PLACEMENT
-set egress_cells {u_egress.* eg_* credits* egress_rst_n*} ;# egress registers, one band of the east channel per channel
+set egress_cells {u_egress.* eg_* credits*} ;# egress registers, one band of the east channel per channel
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
