@@ -59,9 +59,10 @@ incr misses [expr {$slew_misses + $capacitance_misses}]
 
 # REPAIR
 # The frozen cells stay locked. A cell that the resizer swaps takes its new master where it is, and is legalised
-# with the new buffers.
+# with the new buffers. The electrical repair keeps the level's margins: without them eco-c left the guard's
+# cones at 320.1 ps against the 320 ps limit at sign-off.
 if {$misses} {
-  repair_design
+  repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $repair_passes
   repair_timing -hold -hold_margin $post_route_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
 } else {
