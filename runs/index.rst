@@ -496,6 +496,16 @@ the detailed router's marker count. Area is the standard-cell area that OpenROAD
      - -6.6 (FF, flow)
      - 0
      - 0
+   * - top-f
+     - the same
+     - top
+     - post-route repair, GDS; sign-off slack, clocks, electrical and ir only
+     - channels 12 um, die 645.456 x 322.752 um
+     - -73.3 (sign-off, output scan_out[3]); registers +9.3
+     - -103.7
+     - +1.2 (FF, sign-off)
+     - 0
+     - 812
    * - eco-c
      - ECO stages of 490bfcc, on route-i
      - lane ECO

@@ -57,4 +57,74 @@ route stopped at once with ``DRT-1231`` on a pin it had not touched::
 The restarted route went 5,993, 857, 7,615, 1,742, 1,658, 836 and then stayed at 812 markers to its
 last pass (669 metal spacing, 66 shorts, 34 end-of-line keep-out), the same pattern as the ECO's
 route in eco-b after its retry. The round passed on with them, and on its extraction the flow read
-setup -36.7 ps and FF hold +2.1 ps. The second round was running when this record was written.
+setup -36.7 ps and FF hold +2.1 ps. The second round sized 34 drivers, buffered 15 slew nets, resized
+6 cells for setup and routed again; its route went 1,934, 845, 823 and then stayed at 812 markers.
+Most are clock nets (channel taps, clock gate outputs) against the M1 and M2 rails, spread along
+the central and east channels, not near the pin of the restart::
+
+   violation type: Metal Spacing
+      srcs: net:VDD net:clknet_0_clknet_tap_eastab_0
+      bbox = (640.5660, 121.2390) - (640.6020, 121.2570) on Layer M1
+
+The flow's figures after the second round, on its extraction::
+
+   drc violations 812
+   cells 16825 (clock tree 1570, hold 513, other buffers 2986)
+   ss  setup  worst slack     -62.9 ps   total negative slack       -84.0 ps
+   ff  hold   worst slack       1.2 ps   total negative slack         0.0 ps
+
+Sign-off, in part
+-----------------
+
+With no time left for the full run, ``signoff run signoff/dse_top.toml --only
+slack,clocks,electrical,ir`` was run on the repaired database and its GDS; routing, DRC, LVS and
+the other checks were not. Every register path and input meets setup (worst +9.3 ps at
+``in_tag[5]``) and hold meets at FF (+1.2 ps). Two outputs miss::
+
+   fail output_setup/func/SS: -0.073331 ns (at least 0), u_lane0/scan_out[3] to scan_out[3]; 2 of 217 endpoints miss, by 0.1037 ns in all
+   fail slew/func/SS: 2 pins over; worst wire4825/A 0.4337 ns (at most 0.32), wire4138/A 0.3638 ns (at most 0.32)
+   PASS  clocks       16 of 16 items passed
+
+The scan outputs in ``func`` are the lanes' chain-end registers through the top to the south
+scan ports, which top-c also missed (-83.8 ps at ``scan_out[14]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after post-route repair
+     - top-c
+     - top-f
+   * - setup at SS, registers and inputs (sign-off)
+     - -128.4 ps
+     - +9.3 ps
+   * - output setup at SS (sign-off)
+     - -83.8 ps
+     - -73.3 ps
+   * - hold at FF (sign-off)
+     - -35.8 ps
+     - +1.2 ps
+   * - slew pins over 320 ps at SS
+     - 2
+     - 2
+   * - router markers
+     - 0
+     - 812
+
+The clocks check passed with port skew 54.4 ps at SS and clock slew 35.6 ps at TT, and ir with
+0.611% on VDD and 0.550% on VSS (2.5% limit).
+
+Flat timing and measure
+-----------------------
+
+``make flat-timing`` read the top's sign-off timing folder with route-i's partitions::
+
+   flat func SS: FAIL setup slack -46.9 ps at 2 endpoints
+   flat func SS:     -46.9 ps  u_lane0 > dse_top   u_lane0/u_front.u_builder.distance_next[34]_reg/QN -> scan_out[3]
+   flat func FF: FAIL hold slack -1.4 ps at 1 endpoints
+   flat func FF:      -1.4 ps  dse_top > u_scan    scan_in[20] -> u_scan/g_channel[2].u_automaton.s4_next_select[4]_reg/SI
+   flat shift SS: PASS (121 s)
+   flat shift FF: FAIL hold slack -1.4 ps at 1 endpoints
+
+``make measure`` passed utilization, every channel at 12.000 um, SLVT shares (top 2.1%) and the
+clock figures, and failed the four IR sums, 0.808% to 0.912% per supply path, because the top's
+sign-off run had no power check and its drop rests on an estimate of its current.
