@@ -93,8 +93,11 @@ if {!$tree_built} {
 # PHYSICAL VIEW
 # The top's drop analysis draws a block's current from the middle of each supply pin rectangle, which put all of a
 # lane's current on one column of the top grid in top-c. The block draws it along the whole strap, through an M5
-# strap every m5_strap_pitch, so each supply strap is written as one rectangle per M5 pitch.
-if {$corner eq "SS"} {
+# strap every m5_strap_pitch, so each supply strap is written as one rectangle per M5 pitch. The top's own supply pins
+# are its M9 straps, which stay whole.
+if {$corner eq "SS" && $power_pin_layer ne "M6"} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUTPUT).lef
+} elseif {$corner eq "SS"} {
   set lef $::env(OUTPUT).lef
   write_abstract_lef -bloat_occupied_layers $lef
   set handle [open $lef]
