@@ -27,3 +27,19 @@ whole ECO took 2 h 20 min, against more than 5 h for eco-b on another machine.
 
    kept instances: 43323 of 43874 frozen instances keep master and place (98.74%, bar 97%)
    kept instances: 0 moved, 25 resized, 526 removed, 1051 added
+
+Sign-off
+--------
+
+``make signoff-dse_lane_eco`` (4 jobs) passed 26 checks, among them frozen, LVS, equivalence,
+routing, DRC, IR drop, gate simulation and mutants. Slack and clocks failed only on the pending
+rows of eco-a's misses, which had nothing left under them, and those rows are now removed.
+Electrical stays open::
+
+   fail slew/func/SS: 5 pins over; worst eco_45377_/B 0.3201 ns (at most 0.32), eco_45375_/B 0.3201 ns (at most 0.32)
+   fail slew/func/FF: 56 pins over; worst eco_45377_/B 0.3547 ns (at most 0.32)
+   SIGNOFF FAIL dse_lane_eco (not signed off): 26 passed; failed: slack, clocks; open: electrical, record
+
+The pins are on the guard's own cones. The ECO repair ran ``repair_design`` without the level's
+20% slew margin, which the lane's own repair keeps, so it stopped at the limit by its own estimate.
+The ECO repair now keeps the margins (commit bcc82a9); the ECO has not been run with it.

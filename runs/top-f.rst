@@ -128,3 +128,8 @@ Flat timing and measure
 ``make measure`` passed utilization, every channel at 12.000 um, SLVT shares (top 2.1%) and the
 clock figures, and failed the four IR sums, 0.808% to 0.912% per supply path, because the top's
 sign-off run had no power check and its drop rests on an estimate of its current.
+
+``make handoff-dse_top`` first stopped in the top's abstract LEF (``abstract: no supply strap to
+divide``), since the top's supply pins are its M9 straps, which the views' strap division does not
+apply to. With that fixed (commit 1c9d45b) it built the top's GDS, LEF, Liberty at three corners,
+netlists, SPEF and SDC from the repaired database, router markers included.
