@@ -56,7 +56,8 @@ $(BUILD)/$(1)/scan.inputs: FORCE $(BUILD)/$(1)/floorplan.odb
 $(BUILD)/$(1)/macros.inputs: FORCE $(BUILD)/$(1)/scan.odb
 	@$$(STAMP) $$@ flow/macros.py flow/check_macros.py flow/settings.py flow/levels/$(1).tcl@MACROS $(BUILD)/$(1)/scan.odb
 $(BUILD)/$(1)/pins.inputs: FORCE $(BUILD)/$(1)/macros.odb
-	@$$(STAMP) $$@ flow/pins.py flow/settings.py flow/levels/$(1).tcl@PINS $(BUILD)/$(1)/macros.odb
+	@$$(STAMP) $$@ flow/pins.py $$(wildcard flow/levels/$(1).pins.py) flow/settings.py flow/levels/$(1).tcl@PINS \
+	  $(BUILD)/$(1)/macros.odb
 $(BUILD)/$(1)/power.inputs: FORCE $(BUILD)/$(1)/pins.odb
 	@$$(STAMP) $$@ flow/power.tcl flow/levels/$(1).tcl@POWER flow/levels/$(1).tcl@MACROS $(BUILD)/$(1)/pins.odb
 $(BUILD)/$(1)/place.inputs: FORCE $(BUILD)/$(1)/power.odb
@@ -73,6 +74,7 @@ $(BUILD)/$(1)/macros.odb: $(BUILD)/$(1)/macros.inputs
 	$$(call check_macros,$(1),macros)
 $(BUILD)/$(1)/pins.odb: $(BUILD)/$(1)/pins.inputs
 	$$(call openroad_python,$(1),pins,pins.py,macros)
+	$$(if $$(wildcard flow/levels/$(1).pins.py),$$(call level_pins,$(1)))
 $(BUILD)/$(1)/power.odb: $(BUILD)/$(1)/power.inputs
 	$$(call openroad,$(1),power,power.tcl,pins)
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.inputs
@@ -144,6 +146,14 @@ define openroad
 	  $(call OPENROAD,$($(1)_THREADS)) flow/$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 	@test -f $(BUILD)/$(1)/$(2).odb
 	@grep -h -E '^(Design area|cells |(ss|ff) +(setup|hold)|scan stitch|top outline|overflow|drc )' $(BUILD)/$(1)/logs/$(2).log | uniq || true
+endef
+
+# A level's own pin step, flow/levels/LEVEL.pins.py, runs on the pins stage's database in place.
+define level_pins
+	@env $($(1)_ENV) INPUT=$(BUILD)/$(1)/pins.odb OUTPUT=$(BUILD)/$(1)/pins.odb \
+	  $(OPENROAD_PYTHON) flow/levels/$(1).pins.py > $(BUILD)/$(1)/logs/pins_level.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/logs/pins_level.log; exit 1; }
+	@grep -h -E '^top pins' $(BUILD)/$(1)/logs/pins_level.log || true
 endef
 
 define openroad_python

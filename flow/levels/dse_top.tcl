@@ -20,6 +20,8 @@ set macro_grid {0.048 0.048}
 # Groups are placed in order along their edge, from the west end or the north end.
 # The scan ports sit at the mouth of the channel between the lanes and the scan column. The lanes' scan pins face the
 # central channel, and only M7 of the top crosses a lane, so from further west their nets overflowed over the lanes.
+# The west lanes' chain ports then move to the mouth of the channel between the lanes (flow/levels/dse_top.pins.py):
+# from the scan column's channel their wire was about 600 um and missed the functional output budget (run top-f).
 set pin_groups {
   {in_*        west  0.25 0.75}
   {eg_*        east  0.20 0.80}
@@ -77,7 +79,10 @@ set clock_cluster_span 40 ;# um along a channel, for a branch of a net that span
 set clock_cluster_least 8 ;# sinks on such a branch
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_delay_step 31.0 ;# ps at SS
-set setup_margin 5
+# Long channel wires read up to 82 ps worse after detailed routing than at global route (top-f: the egress reset
+# distribution path, +5.2 ps at global route and -77.2 ps routed), so the tree and global-route repairs keep more
+# setup in hand than the partitions do.
+set setup_margin 25
 set hold_margin 8
 set hold_buffer_percent 50
 # Most hold repair is on scan hops between clock gates' subtrees, where a BUFx2 adds about 10 ps at FF. The delay
@@ -94,5 +99,8 @@ set congestion_iterations 100
 # DETAILED ROUTE
 # The filler placer needs a filler for each threshold voltage's implant, and stops without (DPL-0050).
 set route_iterations 24
+# Flat timing read hold 2.6 ps worse than the top's own run at FF (top-f: -1.4 ps against +1.2 ps, scan_in[20] into
+# the scan partition's chain), so the post-route repair keeps 5 ps of hold in hand.
+set post_route_hold_margin 5
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
