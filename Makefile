@@ -21,6 +21,8 @@ STAMP := python3 flow/stamp.py
 CONSTRAINT_CHECK ?= flow/synth/check_constraints.tcl
 BLOCK_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level))
 BLOCK_GDS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds)
+# Levels whose post-route repair is followed by a fresh detailed route when it leaves markers (flow/reroute.tcl)
+REROUTE_LEVELS := dse_top
 
 .PHONY: all place pictures ci-flow check FORCE
 all: place
@@ -93,7 +95,8 @@ $(BUILD)/$(1)/final.inputs: FORCE $(BUILD)/$(1)/grt.odb
 	  'flow/levels/$(1).tcl@DETAILED ROUTE' $$(SDC_$(1)) $$($(1)_VIEW_FILES) $(BUILD)/$(1)/grt.odb
 $(BUILD)/$(1)/repair.inputs: FORCE $(BUILD)/$(1)/final.odb
 	@$$(STAMP) $$@ flow/repair.tcl flow/extract.tcl flow/route_retry.tcl flow/closing_fixes.tcl flow/port_buffers.tcl flow/reports.tcl flow/liberty.tcl flow/levels/$(1).tcl@PLACEMENT \
-	  'flow/levels/$(1).tcl@DETAILED ROUTE' $$(SDC_$(1)) $$($(1)_VIEW_FILES) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef
+	  'flow/levels/$(1).tcl@DETAILED ROUTE' $$(SDC_$(1)) $$($(1)_VIEW_FILES) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
+	  $(if $(filter $(1),$(REROUTE_LEVELS)),flow/reroute.tcl)
 $(BUILD)/$(1)/gds.inputs: FORCE $(BUILD)/$(1)/repair.odb $$($(1)_GDS_FILES)
 	@$$(STAMP) $$@ flow/gds.py $(BUILD)/$(1)/repair.odb $$($(1)_VIEW_FILES) $$($(1)_GDS_FILES)
 
@@ -105,6 +108,7 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.inputs
 	$$(call openroad,$(1),final,route.tcl,grt)
 $(BUILD)/$(1)/repair.odb: $(BUILD)/$(1)/repair.inputs
 	$$(call openroad,$(1),repair,repair.tcl,final)
+	$(if $(filter $(1),$(REROUTE_LEVELS)),$$(call openroad,$(1),reroute,reroute.tcl,repair,repair))
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.inputs
 	@echo "$(1): gds"
 	@env LEVEL=$(1) INPUT=$(BUILD)/$(1)/repair.odb OUTPUT=$(BUILD)/$(1)/final.gds \
@@ -138,14 +142,14 @@ runs/$(1)-route.png: $(BUILD)/$(1)/repair.odb flow/picture.py
 	@env INPUT=$$< OUTPUT=$$@ $$(OPENROAD_PYTHON) flow/picture.py > $(BUILD)/$(1)/logs/picture_route.log 2>&1
 endef
 
-# openroad,LEVEL,STAGE,SCRIPT,PREVIOUS
+# openroad,LEVEL,STAGE,SCRIPT,PREVIOUS[,OUTPUT]: the stage writes STAGE.odb and logs/STAGE.log, or OUTPUT.odb when given
 define openroad
 	@echo "$(1): $(2)"
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	@env $($(1)_ENV) INPUT=$(BUILD)/$(1)/$(4).odb OUTPUT=$(BUILD)/$(1)/$(2).odb \
+	@env $($(1)_ENV) INPUT=$(BUILD)/$(1)/$(4).odb OUTPUT=$(BUILD)/$(1)/$(or $(5),$(2)).odb \
 	  $(call OPENROAD,$($(1)_THREADS)) flow/$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
-	@test -f $(BUILD)/$(1)/$(2).odb
-	@grep -h -E '^(Design area|cells |(ss|ff) +(setup|hold)|scan stitch|top outline|overflow|drc )' $(BUILD)/$(1)/logs/$(2).log | uniq || true
+	@test -f $(BUILD)/$(1)/$(or $(5),$(2)).odb
+	@grep -h -E '^(Design area|cells |(ss|ff) +(setup|hold)|scan stitch|top outline|overflow|drc |reroute)' $(BUILD)/$(1)/logs/$(2).log | uniq || true
 endef
 
 # A level's own pin step, flow/levels/LEVEL.pins.py, runs on the pins stage's database in place.
