@@ -369,6 +369,11 @@ Single numbers:
   crossed a lane, where the top has only M7, and overflowed global routing (run top-a). The figures
   at placement above were read with the ports in their former place. In shift mode these ports have
   4,000 ps.
+- From run top-g on, the west lanes' chain ports (chains 0 to 4 and 10 to 14) sit at the mouth of
+  the channel between the west and east lanes instead. From the scan column's channel the wire from
+  ``u_lane0``'s chain ends was about 600 um, and in top-f ``scan_out[3]`` missed its functional
+  output budget by 73.3 ps at SS (``scan_out[13]`` from ``u_lane2`` by 30.4 ps). Down the channel
+  between the lanes it is about 230 um, and the nets cross no lane.
 
 The tightest partition sides at placement were the lane's ``sts_rdata[24]`` (38 ps) and ``in_first``
 (201 ps), and the scan partition's ``sts_rdata[16]`` (106 ps) and ``rst_n`` (185 ps).

@@ -249,8 +249,10 @@ found these chains:
      - yes
 
 A chain that is inverted gives its input inverted at ``scan_out`` after its length in shift cycles.
-The longest chain takes 1,788 shift cycles. The scan ports sit on the south edge, at 0.826 to 0.852 of
-its length.
+The longest chain takes 1,788 shift cycles. The scan ports sit on the south edge. Those of chains 0 to
+4 and 10 to 14 (``u_lane0`` and ``u_lane2``, the west lanes) sit at the mouth of the channel between the
+west and east lanes, 269.1 to 279.1 um from the west end of the die, from run top-g on; the rest, and
+``scan_en``, at 0.826 to 0.852 of the edge's length.
 
 Power and bumps
 ---------------

@@ -14,11 +14,15 @@ set reports $::env(REPORTS)
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-# The margins are those of the level's post-route repair: setup at 0 and hold at post_route_hold_margin (2 ps
-# unless the level sets one), since the tree and global-route margins would buffer frozen paths again.
+# Hold keeps the level's post-route margin, post_route_hold_margin (2 ps unless the level sets one), since the tree
+# and global-route margins would buffer frozen paths again. Setup keeps 5 ps: the ECO's new cells and rerouted nets
+# are repaired on estimated wires, and in eco-d they lost 3.0 ps once routed and extracted (sign-off -2.96 ps, from
+# u_front.u_tokens.second_in[2]_reg to u_front.u_tokens.allowance[31]_reg). On eco-d's routed lane only 10
+# endpoints had less than 5 ps at SS, so the margin touches few frozen paths.
 if {![info exists post_route_hold_margin]} {
   set post_route_hold_margin 2
 }
+set eco_setup_margin 5 ;# ps
 foreach scene [string tolower $corners] {
   read_spef -corner $scene $::env(SPEF)
 }
@@ -48,7 +52,7 @@ foreach scene [string tolower $corners] {
   set setup [sta::worst_slack -scene $scene -max]
   set hold [sta::worst_slack -scene $scene -min]
   puts [format "%s before repair: setup %.1f ps, hold %.1f ps" $scene $setup $hold]
-  if {$setup < 0 || $hold < $post_route_hold_margin} {
+  if {$setup < $eco_setup_margin || $hold < $post_route_hold_margin} {
     incr misses
   }
 }
@@ -63,8 +67,9 @@ incr misses [expr {$slew_misses + $capacitance_misses}]
 # cones at 320.1 ps against the 320 ps limit at sign-off.
 if {$misses} {
   repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $repair_passes
-  repair_timing -hold -hold_margin $post_route_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $repair_passes
+  repair_timing -hold -hold_margin $post_route_hold_margin -setup_margin $eco_setup_margin \
+    -max_buffer_percent $hold_buffer_percent
 } else {
   puts "eco repair: nothing to repair"
 }
