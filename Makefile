@@ -21,7 +21,8 @@ STAMP := python3 flow/stamp.py
 CONSTRAINT_CHECK ?= flow/synth/check_constraints.tcl
 BLOCK_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level))
 BLOCK_GDS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds)
-# Levels whose post-route repair is followed by a fresh detailed route when it leaves markers (flow/reroute.tcl)
+# Levels whose post-route repair is followed by a fresh detailed route when it leaves markers, and by setup repair
+# through threshold voltage swaps (flow/reroute.tcl)
 REROUTE_LEVELS := dse_top
 
 .PHONY: all place pictures ci-flow check FORCE
@@ -96,7 +97,7 @@ $(BUILD)/$(1)/final.inputs: FORCE $(BUILD)/$(1)/grt.odb
 $(BUILD)/$(1)/repair.inputs: FORCE $(BUILD)/$(1)/final.odb
 	@$$(STAMP) $$@ flow/repair.tcl flow/extract.tcl flow/route_retry.tcl flow/closing_fixes.tcl flow/port_buffers.tcl flow/reports.tcl flow/liberty.tcl flow/levels/$(1).tcl@PLACEMENT \
 	  'flow/levels/$(1).tcl@DETAILED ROUTE' $$(SDC_$(1)) $$($(1)_VIEW_FILES) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
-	  $(if $(filter $(1),$(REROUTE_LEVELS)),flow/reroute.tcl)
+	  $(if $(filter $(1),$(REROUTE_LEVELS)),flow/reroute.tcl flow/vt_swap.tcl)
 $(BUILD)/$(1)/gds.inputs: FORCE $(BUILD)/$(1)/repair.odb $$($(1)_GDS_FILES)
 	@$$(STAMP) $$@ flow/gds.py $(BUILD)/$(1)/repair.odb $$($(1)_VIEW_FILES) $$($(1)_GDS_FILES)
 
@@ -149,7 +150,7 @@ define openroad
 	@env $($(1)_ENV) INPUT=$(BUILD)/$(1)/$(4).odb OUTPUT=$(BUILD)/$(1)/$(or $(5),$(2)).odb \
 	  $(call OPENROAD,$($(1)_THREADS)) flow/$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 	@test -f $(BUILD)/$(1)/$(or $(5),$(2)).odb
-	@grep -h -E '^(Design area|cells |(ss|ff) +(setup|hold)|scan stitch|top outline|overflow|drc |reroute)' $(BUILD)/$(1)/logs/$(2).log | uniq || true
+	@grep -h -E '^(Design area|cells |(ss|ff) +(setup|hold)|scan stitch|top outline|overflow|drc |reroute|threshold voltage:)' $(BUILD)/$(1)/logs/$(2).log | uniq || true
 endef
 
 # A level's own pin step, flow/levels/LEVEL.pins.py, runs on the pins stage's database in place.
