@@ -42,3 +42,25 @@ check passes, and the figures are recorded in ``runs/signoff.csv``::
 Setup is +1.5 ps at SS and hold +7.6 ps at FF, the frozen lane's own figures (route-i: +1.4 ps and
 +7.6 ps) within 0.1 ps. The top with the ECO lane's views (``make signoff-dse_top_eco``) and flat
 timing with the ECO lane were not run.
+
+The top with the ECO lane (top-eco-a)
+-------------------------------------
+
+``make signoff-dse_top_eco`` (8 jobs, 32 minutes) on top-g's database with the ECO lane's views and
+GDS in the four lane places::
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing, lvs, ir, power, gatesim, mutants, levels
+   ERROR frozen       0 of 1 items passed
+           error run: frozen.start is the final layout itself
+   FAIL  electrical   7 of 13 items passed (u_egress.g_channel[2].u_channel.rst_n_reg/D, 390.0 ps at SS)
+   FAIL  drc          3 of 4 items passed (M4.W.3, 564 markers, as in top-g)
+   FAIL  goals        bench_bytes_per_cycle 7.905 (at least 8)
+   SIGNOFF FAIL dse_top_eco (not signed off): 26 passed; failed: frozen, drc, electrical, goals, record
+
+Timing with the ECO lane's views equals top-g's (setup +10.4 ps, hold +0.04 ps). The electrical and
+DRC misses are top-g's own. The frozen check cannot run: ``signoff/dse_top_eco.toml`` names
+``build/dse_top/repair.odb`` both as the frozen start and as the ECO top's own database, since the
+ECO top keeps the top's database and changes only the lanes' views; the ECO top needs a database
+of its own (a copy written by its GDS step) for the check to compare.
