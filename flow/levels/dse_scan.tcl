@@ -38,12 +38,14 @@ set power_pin_layer M6
 # With straps every 5.4 um the SRAM clock buffers read up to 3.6 mV (route-b), and at most 2.1 mV at 2.7 um (route-e).
 set m5_strap_pitch 2.7 ;# um
 # Each class map draws 2.28 mW on 88 um2, nine times the density of a transition table, through M4 rails 96 nm wide.
-# Straps every 1.08 um keep the rail runs short, and the 0.216 um width nearly halves the resistance of the M5 run to
-# the one M6 pin that crosses a map. The offset centres 13 pairs on the 14.63 um map.
+# Straps every 0.54 um keep the rail runs short. They are 0.12 um wide because pdngen joins a wider strap to the map's
+# rail by a via whose M4 is the rail's full 96 nm, an even multiple of the minimum width, which the deck's M4.W.3 bars
+# (564 markers at the top in run top-g); at 0.12 um the via has one row of cuts and 24 nm of M4. Twice the straps at
+# 0.12 um keep the M5 conductance of 0.216 um every 1.08 um. The offset centres 27 pairs on the 14.63 um map.
 set strapped_macros {fakeram7_64x28}
-set macro_strap_pitch 1.08 ;# um
-set macro_strap_width 0.216 ;# um
-set macro_strap_offset 0.691 ;# um
+set macro_strap_pitch 0.54 ;# um
+set macro_strap_width 0.12 ;# um
+set macro_strap_offset 0.199 ;# um
 
 # PLACEMENT
 set signal_layers M2-M6
