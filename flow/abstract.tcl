@@ -90,6 +90,23 @@ if {!$tree_built} {
   close $handle
 }
 
+# INPUT SLEW LIMIT
+# write_timing_model gives a partition's inputs no max_transition, so neither the top's repair nor its checks saw the
+# slew at them: the top drove 97 partition inputs over the kit's 320 ps, up to 826 ps at the scan partition's
+# cfg_wdata[27] (top-g). Each input takes the limit that the partition's own port buffer has.
+set input_slew_limit 320.0 ;# ps, the kit's default_max_transition
+set handle [open $model]
+set text [read $handle]
+close $handle
+set limited [regsub -all -line {^(\s*)direction : input;$} $text "&\n\\1max_transition : $input_slew_limit;" text]
+if {!$limited} {
+  error "abstract: no input pin in $model"
+}
+set handle [open $model w]
+puts -nonewline $handle $text
+close $handle
+puts "abstract: $limited inputs limited to $input_slew_limit ps"
+
 # PHYSICAL VIEW
 # The top's drop analysis draws a block's current from the middle of each supply pin rectangle, which put all of a
 # lane's current on one column of the top grid in top-c. The block draws it along the whole strap, through an M5
