@@ -306,8 +306,9 @@ Hand-off
 
 ``make handoff`` writes the data of each level into ``handoff/LEVEL`` of the build folder, from the
 level's routed database and GDS and the committed constraints, with a SHA256SUMS file over all of
-them. ``ECO_LANE_DATABASE`` and ``ECO_TOP_DATABASE`` add the ECO lane and the ECO top beside the
-others, the ECO top with the ECO lane's views.
+them. The ECO lane and the ECO top are written beside the others, from their own folders, the ECO
+top with the ECO lane's views. Setting ``ECO_LANE_DATABASE`` and ``ECO_TOP_DATABASE`` empty leaves
+them out.
 
 .. list-table::
    :header-rows: 1

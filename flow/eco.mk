@@ -121,7 +121,8 @@ eco-kept-bad-inputs: $(ECO)/final.odb
 	  | grep -E '^(pass|FAIL|  kept|kept bad)'
 
 # ECO TOP
-# The frozen top with the ECO lane's views and GDS in its four lane places. Its database and netlist are the top's.
+# The frozen top with the ECO lane's views and GDS in its four lane places. Its netlist is the top's, and its database
+# a copy of the top's, so that sign-off compares it with the frozen top as a layout of its own.
 TOP_ECO := $(BUILD)/dse_top_eco
 TOP_ECO_VIEWS := $(ECO)/abstract/dse_lane $(BUILD)/dse_scan/abstract/dse_scan
 TOP_ECO_GDS := $(ECO)/final.gds $(BUILD)/dse_scan/final.gds
@@ -131,7 +132,8 @@ $(TOP_ECO)/gds.inputs: FORCE $(ECO)/final.gds $(ECO_VIEWS)
 $(TOP_ECO)/final.gds: $(TOP_ECO)/gds.inputs
 	@echo "dse_top_eco: gds"
 	@mkdir -p $(TOP_ECO)/logs
-	@env LEVEL=dse_top INPUT=$(BUILD)/dse_top/repair.odb OUTPUT=$@ BLOCK_VIEWS="$(TOP_ECO_VIEWS)" \
+	@cp $(BUILD)/dse_top/repair.odb $(TOP_ECO)/final.odb
+	@env LEVEL=dse_top INPUT=$(TOP_ECO)/final.odb OUTPUT=$@ BLOCK_VIEWS="$(TOP_ECO_VIEWS)" \
 	  BLOCK_GDS="$(TOP_ECO_GDS)" $(OPENROAD_PYTHON) flow/gds.py > $(TOP_ECO)/logs/gds.log 2>&1 \
 	  || { tail -n 30 $(TOP_ECO)/logs/gds.log; exit 1; }
 	@grep -h '^gds' $(TOP_ECO)/logs/gds.log || true

@@ -2,13 +2,14 @@
 # Each level's data for chip integration, written into $(HANDOFF)/NAME from its stage database, its GDS and the
 # committed constraints: GDS, abstract LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF for
 # each corner and the constraints of each mode. Nothing upstream is built first, so a missing database or GDS fails.
-# The ECO lane and the ECO top are handed off beside the others when ECO_LANE_DATABASE and ECO_TOP_DATABASE name them.
+# The ECO lane and the ECO top are handed off beside the others from their own folders. Setting ECO_LANE_DATABASE and
+# ECO_TOP_DATABASE empty leaves them out.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_STAGE ?= repair
 HANDOFF_THREADS ?= $(THREADS)
-ECO_LANE_DATABASE ?=
+ECO_LANE_DATABASE ?= $(BUILD)/dse_lane_eco/final.odb
 ECO_LANE_GDS ?= $(dir $(ECO_LANE_DATABASE))final.gds
-ECO_TOP_DATABASE ?=
+ECO_TOP_DATABASE ?= $(BUILD)/dse_top_eco/final.odb
 ECO_TOP_GDS ?= $(dir $(ECO_TOP_DATABASE))final.gds
 HANDOFF_UNITS :=
 

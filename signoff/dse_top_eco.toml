@@ -9,11 +9,11 @@ patience = 3
 [vars]
 build = "build"
 
-# The top itself is not changed: its netlist and database are the frozen top's, and only its GDS is merged again
-# with the ECO lane's.
+# The top itself is not changed: its netlist is the frozen top's and its database a copy of it, and only its GDS is
+# merged again with the ECO lane's.
 [files]
 synth = "$build/dse_top/synth/synth.v"
-odb = "$build/dse_top/repair.odb"
+odb = "$build/dse_top_eco/final.odb"
 gds = "$build/dse_top_eco/final.gds"
 
 # FROZEN TOP
