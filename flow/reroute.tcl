@@ -13,7 +13,7 @@
 # database 69 swaps took setup from -66.2 ps to -12.3 ps with FF hold kept. The swaps reach 10 ps of setup by the
 # flow's extraction, which read top-f's worst output 10.4 ps better than sign-off did (-62.9 ps against -73.3 ps).
 #
-# Placement and the netlist's connections stay as the repair left them. Run on the repair stage's database in place
+# A closing repair round on the fresh wires comes between the two (below). Run on the repair stage's database in place
 # (INPUT and OUTPUT) and its .spef.
 source $::env(SETTINGS)
 set_thread_count $::env(THREADS)
@@ -41,10 +41,10 @@ proc count_markers {path} {
   return $count
 }
 
-set before [count_markers $reports/repair_drc.rpt]
-set spef [file rootname $::env(INPUT)].spef
-if {$before} {
-  file copy -force $reports/repair_drc.rpt $reports/repair_incremental_drc.rpt
+# Every signal wire is removed, keeping the guides, and the block routed again as the route stage routes it. The
+# database is then written and extracted in a session of its own, since extraction drops the router's patches.
+proc route_every_net {block reports label} {
+  global route_iterations fill_cells
   remove_fillers
   set cleared 0
   foreach net [$block getNets] {
@@ -53,28 +53,126 @@ if {$before} {
       incr cleared
     }
   }
-  puts [format "reroute: %d markers after the repair's route; wires of %d nets removed, guides kept" $before $cleared]
-  detailed_route_retrying $block $reports/repair_drc.rpt $route_iterations "reroute"
+  puts [format "%s: wires of %d nets removed, guides kept" $label $cleared]
+  detailed_route_retrying $block $reports/repair_drc.rpt $route_iterations $label
+  return [finish_route $reports]
+}
+
+proc finish_route {reports} {
+  global fill_cells corners
   check_antennas -report_file $reports/repair_antennas.rpt
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  # Extraction drops the router's patches, so the database is written and extracted in a session of its own.
   write_db $::env(OUTPUT)
   set spef [file rootname $::env(OUTPUT)].spef
   exec env INPUT=$::env(OUTPUT) SPEF=$spef openroad -no_init -no_splash -exit $::env(FLOW_DIR)/extract.tcl \
     >@ stdout 2>@ stderr
-} else {
-  puts "reroute: the repair left no marker"
-}
-foreach scene [string tolower $corners] {
-  read_spef -corner $scene $spef
+  foreach scene [string tolower $corners] {
+    read_spef -corner $scene $spef
+  }
+  return $spef
 }
 
-# THRESHOLD VOLTAGE
+set before [count_markers $reports/repair_drc.rpt]
+if {$before} {
+  file copy -force $reports/repair_drc.rpt $reports/repair_incremental_drc.rpt
+  puts [format "reroute: %d markers after the repair's route" $before]
+  set spef [route_every_net $block $reports "reroute"]
+} else {
+  puts "reroute: the repair left no marker"
+  set spef [file rootname $::env(INPUT)].spef
+  foreach scene [string tolower $corners] {
+    read_spef -corner $scene $spef
+  }
+}
+
+# CLOSING REPAIR
+# The fresh route reads some nets worse than the repair's own route did. In top-g a reset net that the repair had
+# buffered with a BUFx2 came out at 390 ps of slew at SS (175 um, 33.7 fF), and FF hold fell from 5.4 ps to 0.0 ps.
+# One more round on the extracted wires repairs slew and capacitance, and hold below half the repair's margin, which
+# still covers flat timing's 2.6 ps and adds few buffers. Only the nets whose pins it touched are routed again, around
+# the fresh wires. On top-g's database that route met DRT-1231, and after its retry it still had 3,000 markers in its
+# second iteration. So it gets a third of the route stage's iterations, and when it leaves any marker every net is
+# routed again as above. Setup is left to the flavour swaps below.
 if {![info exists post_route_hold_margin]} {
   set post_route_hold_margin 2
 }
+set closing_hold_margin [expr {$post_route_hold_margin / 2.0}]
+set closing_route_iterations [expr {$route_iterations / 3}]
+set_dont_use $dont_use
+set hold [sta::worst_slack -scene ff -min]
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+puts [format "closing repair: hold %.1f ps at FF, %d slew and %d capacitance violations" $hold $slew_misses \
+  $capacitance_misses]
+if {$hold < $closing_hold_margin || $slew_misses || $capacitance_misses} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  remove_fillers
+  global_route -start_incremental
+  source $::env(FLOW_DIR)/closing_fixes.tcl
+  repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
+  repair_timing -hold -hold_margin $closing_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
+
+  set fixed [list]
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      lassign [dict get $before [$inst getName]] master location
+      if {$master eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend fixed $inst
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts [format "closing repair: %d nets routed again" [dict size $touched]]
+  global_route -end_incremental
+  if {[catch {detailed_route_retrying $block $reports/repair_drc.rpt $closing_route_iterations "closing repair"} \
+      message]} {
+    puts "closing repair: the route stopped ($message)"
+    set markers -1
+  } else {
+    set markers [count_markers $reports/repair_drc.rpt]
+  }
+  if {$markers} {
+    puts [format "closing repair: %d markers after routing the touched nets" $markers]
+    set spef [route_every_net $block $reports "closing route"]
+  } else {
+    set spef [finish_route $reports]
+  }
+  puts [format "closing repair: hold %.1f ps at FF, %d slew and %d capacitance violations after" \
+    [sta::worst_slack -scene ff -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# THRESHOLD VOLTAGE
 set hold_floor [expr {min($post_route_hold_margin, [sta::worst_slack -scene ff -min])}]
 setup_by_threshold_voltage $block 10 $hold_floor $dont_use
 write_db $::env(OUTPUT)

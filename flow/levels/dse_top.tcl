@@ -100,7 +100,8 @@ set congestion_iterations 100
 # The filler placer needs a filler for each threshold voltage's implant, and stops without (DPL-0050).
 set route_iterations 24
 # Flat timing read hold 2.6 ps worse than the top's own run at FF (top-f: -1.4 ps against +1.2 ps, scan_in[20] into
-# the scan partition's chain), so the post-route repair keeps 5 ps of hold in hand.
-set post_route_hold_margin 5
+# the scan partition's chain), and the fresh route after the repair took 5.4 ps of FF hold (top-g: 5.4 ps to 0.0 ps),
+# so the post-route repair keeps 10 ps of hold in hand.
+set post_route_hold_margin 10
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
