@@ -322,7 +322,7 @@ them out.
        rectangle per M5 strap pitch, so that a drop analysis which loads a pin at its middle spreads
        the partition's current along the strap
    * - ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing model, one corner a session
+     - timing model, one corner a session, each input with the kit's 320 ps ``max_transition``
    * - ``LEVEL.v``, ``LEVEL.pg.v``
      - netlist without fill, decap and taps, and netlist with supply pins and every cell
    * - ``LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``

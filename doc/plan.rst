@@ -196,9 +196,11 @@ warm-up rate over a body's first 1,024 bytes are reported separately.
 0.129 mW leakage), so sign-off adds 1.72 mW per 256x128 and 0.22 mW per 256x64, and the 64x28 stays at
 its Liberty figure. The drops of the levels add, so the 3% limit is split as 2.5% at the top and 0.5%
 in each partition. A 64x28 class map draws its 2.28 mW on 88 um2, nine times the density of a 256x128,
-through M4 rails 96 nm wide, so each map has M5 straps of its own every 1.08 um, joined to the M6 pins
-that cross it. The core's straps give way over the maps only, so the rows beside them keep their
-nearest strap. The top's drop analysis draws a partition's current from the middle of each supply
+through M4 rails 96 nm wide, so each map has M5 straps of its own, 0.12 um wide every 0.54 um,
+joined to the M6 pins that cross it. The straps are no wider because the via that joins a wider strap
+to a rail takes the rail's whole 96 nm of M4, an even multiple of the minimum width, which the deck
+bars. The core's straps give way over the maps only, so the rows beside them keep their nearest
+strap. The top's drop analysis draws a partition's current from the middle of each supply
 pin rectangle, so the views write each M6 supply strap as one rectangle per M5 strap pitch, which is
 where the partition's current reaches the strap.
 
