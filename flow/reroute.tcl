@@ -89,12 +89,13 @@ if {$before} {
 
 # CLOSING REPAIR
 # The fresh route reads some nets worse than the repair's own route did. In top-g a reset net that the repair had
-# buffered with a BUFx2 came out at 390 ps of slew at SS (175 um, 33.7 fF), and FF hold fell from 5.4 ps to 0.0 ps.
-# One more round on the extracted wires repairs slew and capacitance, and hold below half the repair's margin, which
-# still covers flat timing's 2.6 ps and adds few buffers. Only the nets whose pins it touched are routed again, around
-# the fresh wires. On top-g's database that route met DRT-1231, and after its retry it still had 3,000 markers in its
-# second iteration. So it gets a third of the route stage's iterations, and when it leaves any marker every net is
-# routed again as above. Setup is left to the flavour swaps below.
+# buffered with a BUFx2 came out at 390 ps of slew at SS (175 um, 33.7 fF), and FF hold fell from 5.4 ps to 0.0 ps. One
+# more round on the extracted wires repairs slew and capacitance, and hold below half the repair's margin, which still
+# covers flat timing's 2.6 ps and adds few buffers. Only the nets whose pins it touched are routed again, around the
+# fresh wires. On top-g's database that route met DRT-1231 at a register that the round had not changed, and after the
+# retry that clears the nets near such a pin it still had 8,520 markers at the end of its first pass. So this route gets
+# no such retry and a third of the route stage's iterations, and when it stops or leaves any marker every net is routed
+# again as above. Setup is left to the flavour swaps below.
 if {![info exists post_route_hold_margin]} {
   set post_route_hold_margin 2
 }
@@ -155,8 +156,8 @@ if {$hold < $closing_hold_margin || $slew_misses || $capacitance_misses} {
   }
   puts [format "closing repair: %d nets routed again" [dict size $touched]]
   global_route -end_incremental
-  if {[catch {detailed_route_retrying $block $reports/repair_drc.rpt $closing_route_iterations "closing repair"} \
-      message]} {
+  if {[catch {detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter $closing_route_iterations \
+      -verbose 1} message]} {
     puts "closing repair: the route stopped ($message)"
     set markers -1
   } else {
