@@ -164,7 +164,9 @@ if {$hold < $closing_hold_margin || $slew_misses || $capacitance_misses} {
     set markers [count_markers $reports/repair_drc.rpt]
   }
   if {$markers} {
-    puts [format "closing repair: %d markers after routing the touched nets" $markers]
+    if {$markers > 0} {
+      puts [format "closing repair: %d markers after routing the touched nets" $markers]
+    }
     set spef [route_every_net $block $reports "closing route"]
   } else {
     set spef [finish_route $reports]
