@@ -215,7 +215,7 @@ views: $(foreach view,$(BLOCK_VIEWS),$(view).lef $(view)_ss.lib $(view)_tt.lib $
 # of them did.
 signoff:
 	@status=0; \
-	for target in $(foreach level,$(LEVELS),signoff-$(level)) scan-flush flat-timing xprop measure \
+	for target in $(foreach level,$(LEVELS),signoff-$(level)) scan-flush flat-timing xprop formal measure \
 	  eco-source eco-xprop signoff-dse_lane_eco eco-kept signoff-dse_top_eco flat-timing-eco; do \
 	  $(MAKE) --no-print-directory $$target SCAN_STAGE=repair || status=1; \
 	done; \
@@ -240,6 +240,11 @@ scan-flush: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(SCAN_STAGE).odb)
 
 xprop:
 	XPROP_OUT=$(BUILD)/xprop bash tests/xprop/run.sh
+
+# The proofs that the mutants which survive the top's bench change no port (tests/formal), about 12 minutes.
+.PHONY: formal
+formal:
+	FORMAL_OUT=$(abspath $(BUILD)/formal) bash tests/formal/run.sh
 
 # FLAT TIMING
 # The whole subsystem from the levels' signoff outputs, one sta session for each mode and corner in turn. The top's

@@ -748,6 +748,76 @@ internal credits, the 8 east credits and the depth of the token FIFO. If one of 
 last body may no longer start behind a full FIFO, and ``corrupt`` would still pass without testing
 the case. None of the checks made while the credit is held shows that the FIFO is full.
 
+Equivalent survivors at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's full sign-off run of top-g drew 51 mutants (31 in the full draw and 20 in the control
+draw), and 4 survived. They are the same changes as top 7, 11, 103 and 105 in the table above. We
+proved with SymbiYosys the facts that keep each of them from the ports. The proofs are in
+``tests/formal``, and ``tests/formal/run.sh`` runs them outside CI and sign-off, into the folder
+given by ``FORMAL_OUT`` (``build/formal`` by default). It needs Yosys with ``read_slang`` built in,
+``sby``, ``yosys-smtbmc`` and Yices. The RTL is frozen, so the redundant logic stays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Survivor
+     - Why no port sees it
+     - Proof
+   * - 7, ``dse_code_lengths.sv:346``: bit 2 of ``state`` stuck at 0 in ``state != CL_IDLE``, so
+       ``busy`` is low in ``CL_ASSIGN``
+     - In ``CL_ASSIGN`` the length store is not written, and the table builder and the decoder are
+       idle in that cycle and the next. Only the read address of the low first-level macro changes,
+       and no unit uses that read.
+     - ``lane_front.sby`` (task ``prove``), first two assertions of ``lane_front_props.sv``
+   * - 11, ``dse_symbol_decoder.sv:69``: ``!truncated`` stuck at 1 in ``long_distance_ok``
+     - ``truncated`` is never high in ``D_LONG_DIST``, the only state that reads
+       ``long_distance_ok``.
+     - ``decoder_truncated.sby``, and ``decoder_miter.sby`` (task ``mutant``), which keeps every
+       output of the decoder equal to its mutant's
+   * - 103, ``dse_table_builder.sv:597``: the case match of ``TB_FIRST`` stuck at 1 in
+       ``high_write``
+     - Yosys builds ``high_write`` from the ``TB_FIRST`` compare alone, so the mutant drives
+       ``stage_valid && stage_index[8]`` in every state. ``stage_valid`` is high only in
+       ``TB_FIRST``.
+     - ``lane_front.sby`` (task ``prove``), third assertion, which allows ``TB_DIST``,
+       ``TB_DIST_FILL`` and ``TB_FIRST``, and ``builder_stage.sby``, which rules out the first two
+   * - 105, ``dse_token_stage.sv:228``: ``count_take`` inverted in the condition that sets
+       ``count_stop``
+     - ``count_stop`` is never set, and it acts only through ``count_take``. Without a stall, a
+       ``drop`` or a ``count_fail``, and with bits taken on an entry other than BEGIN, the clean
+       ``count_stop`` is never high.
+     - ``lane_front.sby`` (task ``prove``), fourth assertion
+
+The decoder proofs and ``builder_stage.sby`` hold from any start state after its first cycle. The
+lane front proofs start from a free state and check every cycle after the first cycle of ``rst_n``
+low. The proofs have controls that must fail or be reached:
+
+- The decoder miter with ``!truncated`` also taken out of ``step_ok`` fails at step 2.
+- A cover on ``dse_lane_front`` reaches ``count_stop`` with ``drop`` low at step 7 and
+  ``CL_ASSIGN`` at step 15.
+- The ``count_stop`` assertion without its ``count_fail`` and input-byte terms fails at step 8.
+
+The script makes the mutated decoders and the rewritten lane blocks from the repository's RTL in
+its work folder. Each edit names its line and the text on it, and the run fails if the RTL no longer
+matches. A proof passes only on the verdict in its status file, so an error or a timeout fails the
+run. The proofs run one at a time on one thread each. In our run the lane front proof took 677 s and
+the other six 48 s together.
+
+The proofs have these limits:
+
+- The read data of the three macros of the lane front are free inputs. The assertions therefore
+  hold for any table contents, but the cover and the control may use contents that the builder
+  never writes.
+- The gated clocks of the input FIFO, the code-length decoder and the table builder are rewritten
+  as clock enables. This matches the gates only with ``scan_en`` low, so the proof holds for
+  ``scan_en`` 0 alone.
+- The decoder miter starts both copies with every flop at zero, and ``rst_n`` is free after that.
+  The invariant of ``decoder_truncated.sby`` has no such limit.
+- For 7, 103 and 105 the proofs give the invariants on the clean RTL. That these keep the mutant's
+  ports unchanged is read from the RTL, as in the table, and no miter of the lane front was run.
+
 Not tested
 ----------
 
