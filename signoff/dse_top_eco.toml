@@ -17,8 +17,10 @@ odb = "$build/dse_top_eco/final.odb"
 gds = "$build/dse_top_eco/final.gds"
 
 # FROZEN TOP
+# The start is the DEF that the frozen top's GDS step wrote from its database, since the check takes a byte copy of
+# that database for the layout itself.
 [frozen]
-start = "$build/dse_top/repair.odb"
+start = "$build/dse_top/final.def"
 keep = ["logic", "placement", "pins", "outline"]
 reason = "the ECO changes only inside the lanes, whose outline and pins stay, so the top keeps its own netlist, places and pins"
 
