@@ -241,7 +241,7 @@ scan-flush: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(SCAN_STAGE).odb)
 xprop:
 	XPROP_OUT=$(BUILD)/xprop bash tests/xprop/run.sh
 
-# The proofs that the mutants which survive the top's bench change no port (tests/formal), about 12 minutes.
+# The proofs that the mutants which survive the top's bench change no port (tests/formal), 12 to 18 minutes.
 .PHONY: formal
 formal:
 	FORMAL_OUT=$(abspath $(BUILD)/formal) bash tests/formal/run.sh

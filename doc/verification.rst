@@ -802,8 +802,9 @@ low. The proofs have controls that must fail or be reached:
 The script makes the mutated decoders and the rewritten lane blocks from the repository's RTL in
 its work folder. Each edit names its line and the text on it, and the run fails if the RTL no longer
 matches. A proof passes only on the verdict in its status file, so an error or a timeout fails the
-run. The proofs run one at a time on one thread each. In our run the lane front proof took 677 s and
-the other six 48 s together.
+run. The proofs run one at a time on one thread each. The lane front proof took 677 s on an idle
+machine and 1,039 s in ``make formal`` beside other runs, and the other six take under a minute
+together. ``make formal`` passed all seven on commit 8014a14.
 
 The proofs have these limits:
 

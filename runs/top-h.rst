@@ -134,7 +134,15 @@ clean under a stale pending row)::
 Its frozen check still could not run: a byte copy of the top's database is, to the check, the
 start itself. The start is now the DEF that the top's GDS step writes from the same database, and
 ``signoff run signoff/dse_top_eco.toml --only frozen`` then passed every item (logic, placement,
-pins and outline kept). The whole run was not repeated after that change.
+pins and outline kept). The whole run was then repeated on that configuration (top-eco-c, six
+threads, 41 minutes)::
+
+   PASS  frozen       4 of 4 items passed, 187 s
+   PASS  drc          3 of 3 items passed, 2310 s
+   SIGNOFF OPEN dse_top_eco (not signed off): 27 passed; open: clocks, electrical, goals, record
+
+Everything that fails at the ECO top is on the pending list: the top's port skew and two slew pins,
+the throughput goal and the record.
 
 Flat timing with the ECO lane in all four places (``make flat-timing-eco``, eco-e's sign-off output
 with top-h and route-j) passes in every mode and corner: setup +1.5 ps at SS, hold +7.6 ps at FF.
