@@ -205,21 +205,12 @@ endef
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 
 # GROUPS
-.PHONY: cts route gds views signoff
+.PHONY: cts route gds views
 place: $(foreach level,$(LEVELS),place-$(level))
 cts: $(foreach level,$(PARTITIONS),cts-$(level))
 route: $(foreach level,$(PARTITIONS),route-$(level))
 gds: $(foreach level,$(PARTITIONS),gds-$(level))
 views: $(foreach view,$(BLOCK_VIEWS),$(view).lef $(view)_ss.lib $(view)_tt.lib $(view)_ff.lib)
-# Every level's run and the own checks are made, the ECO levels last, whatever fails first, and the target fails if any
-# of them did.
-signoff:
-	@status=0; \
-	for target in $(foreach level,$(LEVELS),signoff-$(level)) scan-flush flat-timing xprop formal measure \
-	  eco-source eco-xprop signoff-dse_lane_eco eco-kept signoff-dse_top_eco flat-timing-eco; do \
-	  $(MAKE) --no-print-directory $$target SCAN_STAGE=repair || status=1; \
-	done; \
-	exit $$status
 check: $(foreach level,$(LEVELS),check-$(level))
 pictures: $(foreach level,$(LEVELS),picture-$(level))
 
@@ -358,3 +349,50 @@ measure:
 include flow/handoff.mk
 include flow/eco_source.mk
 include flow/eco.mk
+
+# SIGN-OFF OF EVERY LEVEL
+# Every database, view and GDS is made first by one make, so that no two parts make the same file, and the target
+# stops there if any of them fails. The level runs and the own checks then go side by side, SIGNOFF_PARTS at a time
+# with SIGNOFF_THREADS cores each, the longest first. Flat timing and the level targets wait for the runs whose
+# reports they read. Every part runs whatever fails before it, with its log in $(SIGNOFF_LOGS), and the target fails
+# if any part did.
+SIGNOFF_PARTS ?= 3
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+SIGNOFF_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/repair.odb $(BUILD)/$(level)/final.gds \
+  $(BUILD)/$(level)/synth/synth.v $($(level)_VIEW_FILES)) \
+  $(ECO)/final.odb $(ECO)/final.gds $(ECO)/synth/synth.v $(ECO_VIEWS) $(TOP_ECO)/final.gds
+SIGNOFF_ORDER := signoff-dse_lane signoff-dse_lane_eco signoff-dse_top signoff-dse_top_eco signoff-dse_scan formal \
+  scan-flush xprop eco-xprop eco-kept flat-timing measure flat-timing-eco
+
+.PHONY: signoff signoff-inputs
+signoff:
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@$(MAKE) --no-print-directory eco-source > $(SIGNOFF_LOGS)/eco-source.log 2>&1 \
+	  || { tail -n 20 $(SIGNOFF_LOGS)/eco-source.log; exit 1; }
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARTS) signoff-inputs \
+	  || { echo "signoff: not every database, view and GDS was made"; exit 1; }
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARTS) $(addprefix signoff-part-,$(SIGNOFF_ORDER))
+	@failed=0; \
+	for part in $(SIGNOFF_ORDER); do \
+	  status=$$(cat $(SIGNOFF_LOGS)/$$part.status 2>/dev/null || echo missing); \
+	  echo "signoff: $$part $$status"; \
+	  test "$$status" = 0 || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff: $$failed of $(words $(SIGNOFF_ORDER)) parts failed"; \
+	test $$failed = 0
+
+signoff-inputs: $(SIGNOFF_INPUTS)
+
+signoff-part-%:
+	@echo "signoff: $* started at $$(date +%H:%M)"
+	@status=0; \
+	$(MAKE) --no-print-directory $* SCAN_STAGE=repair > $(SIGNOFF_LOGS)/$*.log 2>&1 || status=$$?; \
+	echo $$status > $(SIGNOFF_LOGS)/$*.status; \
+	echo "signoff: $* ended at $$(date +%H:%M) with status $$status"; \
+	grep -E '^(SIGNOFF |flat .*: |kept instances|XPROP|formal|measure)' $(SIGNOFF_LOGS)/$*.log | tail -n 6 || true
+
+signoff-part-flat-timing signoff-part-measure: signoff-part-signoff-dse_lane signoff-part-signoff-dse_scan \
+  signoff-part-signoff-dse_top
+signoff-part-flat-timing-eco: signoff-part-signoff-dse_lane_eco signoff-part-signoff-dse_scan \
+  signoff-part-signoff-dse_top
