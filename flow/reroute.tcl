@@ -89,29 +89,40 @@ if {$before} {
 
 # CLOSING REPAIR
 # The fresh route reads some nets worse than the repair's own route did. In top-g a reset net that the repair had
-# buffered with a BUFx2 came out at 390 ps of slew at SS (175 um, 33.7 fF), and FF hold fell from 5.4 ps to 0.0 ps. One
-# more round on the extracted wires repairs slew and capacitance, and hold below half the repair's margin, which still
-# covers flat timing's 2.6 ps and adds few buffers. Only the nets whose pins it touched are routed again, around the
-# fresh wires. On top-g's database that route met DRT-1231 at a register that the round had not changed, and after the
-# retry that clears the nets near such a pin it still had 8,520 markers at the end of its first pass. So this route gets
-# no such retry and a third of the route stage's iterations, and when it stops or leaves any marker every net is routed
-# again as above. Setup is left to the flavour swaps below.
+# buffered with a BUFx2 came out at 390 ps of slew at SS (175 um, 33.7 fF), and FF hold fell from 5.4 ps to 0.0 ps. More
+# rounds on the extracted wires repair slew and capacitance, and hold below half the repair's margin, which still
+# covers flat timing's 2.6 ps and adds few buffers. Only the nets whose pins a round touched are routed again, around
+# the fresh wires. On top-g's database that route met DRT-1231 at a register that the round had not changed, and after
+# the retry that clears the nets near such a pin it still had 8,520 markers at the end of its first pass. So this route
+# gets no such retry and a third of the route stage's iterations, and when it stops or leaves any marker every net is
+# routed again as above. Setup is left to the flavour swaps below.
+#
+# The parasitics are read from the SPEF, which has no entry for a net that a round makes, and in top-h the round sized
+# the drivers of such nets for no wire (EST-0027, wire load models): a BUFx2 that it placed for 34.9 fF of reset wire
+# came out at 463 ps. With placement as the source of estimates, a net that the round changes gets a placement estimate
+# and every other net keeps its extracted wire. A later round then sees the new nets extracted.
 if {![info exists post_route_hold_margin]} {
   set post_route_hold_margin 2
 }
 set closing_hold_margin [expr {$post_route_hold_margin / 2.0}]
 set closing_route_iterations [expr {$route_iterations / 3}]
+set closing_rounds 3
 set_dont_use $dont_use
-set hold [sta::worst_slack -scene ff -min]
-set slew_misses [sta::max_slew_violation_count]
-set capacitance_misses [sta::max_capacitance_violation_count]
-puts [format "closing repair: hold %.1f ps at FF, %d slew and %d capacitance violations" $hold $slew_misses \
-  $capacitance_misses]
-if {$hold < $closing_hold_margin || $slew_misses || $capacitance_misses} {
+for {set round 1} {$round <= $closing_rounds} {incr round} {
+  set hold [sta::worst_slack -scene ff -min]
+  set slew_misses [sta::max_slew_violation_count]
+  set capacitance_misses [sta::max_capacitance_violation_count]
+  puts [format "closing repair round %d: hold %.1f ps at FF, %d slew and %d capacitance violations" $round $hold \
+    $slew_misses $capacitance_misses]
+  if {$hold >= $closing_hold_margin && !$slew_misses && !$capacitance_misses} {
+    break
+  }
+
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  est::set_parasitics_src placement
   remove_fillers
   global_route -start_incremental
   source $::env(FLOW_DIR)/closing_fixes.tcl
@@ -154,7 +165,7 @@ if {$hold < $closing_hold_margin || $slew_misses || $capacitance_misses} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts [format "closing repair: %d nets routed again" [dict size $touched]]
+  puts [format "closing repair round %d: %d nets routed again" $round [dict size $touched]]
   global_route -end_incremental
   if {[catch {detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter $closing_route_iterations \
       -verbose 1} message]} {
@@ -171,13 +182,19 @@ if {$hold < $closing_hold_margin || $slew_misses || $capacitance_misses} {
   } else {
     set spef [finish_route $reports]
   }
-  puts [format "closing repair: hold %.1f ps at FF, %d slew and %d capacitance violations after" \
-    [sta::worst_slack -scene ff -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
+puts [format "closing repair: hold %.1f ps at FF, %d slew and %d capacitance violations after" \
+  [sta::worst_slack -scene ff -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
 # THRESHOLD VOLTAGE
 set hold_floor [expr {min($post_route_hold_margin, [sta::worst_slack -scene ff -min])}]
 setup_by_threshold_voltage $block 10 $hold_floor $dont_use
+
+# PORT SKEW
+# The flow read top-h's worst port register 2.0 ps nearer the mean than sign-off did (61.9 against 63.9 ps), so the
+# target keeps 5 ps from the bar.
+set port_skew_target [expr {0.05 * [get_property [get_clocks clk] period] - 5.0}]
+port_skew_by_threshold_voltage $block clk $port_skew_target $hold_floor $dont_use
 write_db $::env(OUTPUT)
 set output_spef [file rootname $::env(OUTPUT)].spef
 if {$output_spef ne $spef} {
