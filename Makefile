@@ -353,15 +353,16 @@ include flow/eco.mk
 # SIGN-OFF OF EVERY LEVEL
 # Every database, view and GDS is made first by one make, so that no two parts make the same file, and the target
 # stops there if any of them fails. The level runs and the own checks then go side by side, SIGNOFF_PARTS at a time
-# with SIGNOFF_THREADS cores each, the longest first. Flat timing and the level targets wait for the runs whose
-# reports they read. Every part runs whatever fails before it, with its log in $(SIGNOFF_LOGS), and the target fails
-# if any part did.
+# with SIGNOFF_THREADS cores each, the longest first. A run of the top reads its partitions' sign-off reports for
+# their macro power and levels, as do flat timing and the level targets, so each waits for the runs whose reports it
+# reads. Every part runs whatever fails before it, with its log in $(SIGNOFF_LOGS), and the target fails if any part
+# did.
 SIGNOFF_PARTS ?= 3
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/repair.odb $(BUILD)/$(level)/final.gds \
   $(BUILD)/$(level)/synth/synth.v $($(level)_VIEW_FILES)) \
   $(ECO)/final.odb $(ECO)/final.gds $(ECO)/synth/synth.v $(ECO_VIEWS) $(TOP_ECO)/final.gds
-SIGNOFF_ORDER := signoff-dse_lane signoff-dse_lane_eco signoff-dse_top signoff-dse_top_eco signoff-dse_scan formal \
+SIGNOFF_ORDER := signoff-dse_lane signoff-dse_lane_eco signoff-dse_scan signoff-dse_top signoff-dse_top_eco formal \
   scan-flush xprop eco-xprop eco-kept flat-timing measure flat-timing-eco
 
 .PHONY: signoff signoff-inputs
@@ -392,6 +393,8 @@ signoff-part-%:
 	echo "signoff: $* ended at $$(date +%H:%M) with status $$status"; \
 	grep -E '^(SIGNOFF |flat .*: |kept instances|XPROP|formal|measure)' $(SIGNOFF_LOGS)/$*.log | tail -n 6 || true
 
+signoff-part-signoff-dse_top: signoff-part-signoff-dse_lane signoff-part-signoff-dse_scan
+signoff-part-signoff-dse_top_eco: signoff-part-signoff-dse_lane_eco signoff-part-signoff-dse_scan
 signoff-part-flat-timing signoff-part-measure: signoff-part-signoff-dse_lane signoff-part-signoff-dse_scan \
   signoff-part-signoff-dse_top
 signoff-part-flat-timing-eco: signoff-part-signoff-dse_lane_eco signoff-part-signoff-dse_scan \
