@@ -271,7 +271,10 @@ of its pins, so that it fits in 12 um (run top-b).
   estimate after the tree and again on a first global route, since long channel branches came out
   up to 58 ps later than their estimate. The partitions' clock pins get a trunk of
   their own, delayed so that each pin's arrival plus its partition's insertion delay meets the mean
-  arrival at the top's registers, which both levels count their port budgets from.
+  arrival at the top's registers, which both levels count their port budgets from. On the routed
+  top, a port register that still arrives more than 57.5 ps (5% of the period less 5 ps) after the
+  port registers' mean gets the delay and leaf buffers on its clock path one threshold-voltage
+  flavour faster, which keeps their outline, pins and wires.
 
 Integration notes
 -----------------

@@ -1,0 +1,78 @@
+Sign-off of every level in one make (all-a) and the release runs of the partitions (rel-a)
+==========================================================================================
+
+``make signoff`` used to make its parts one after the other: the five level runs, the scan shift
+simulation, flat timing twice, the four-state simulations, the formal proofs, the kept-instance
+count and ``make measure``. Their run times in the last sign-off of each level add up to about six
+hours at four cores a run (lane 24,111 s of checks, top 17,157 s, ECO lane 18,153 s, ECO top
+13,336 s, scan partition 9,400 s). From commit 7c65340 the target first makes every database, view
+and GDS in one make, so that no two parts make the same file, and then runs the parts side by side,
+three at a time.
+
+all-a
+-----
+
+``make signoff`` on a clean clone of 7c65340, with ``build`` linked to the build folder of route-i,
+route-j, top-h and eco-e. Synthesis ran again, since the clone's sources are newer than the
+netlists, and wrote the same netlists, so no stage ran again. The parts::
+
+   signoff: signoff-dse_lane ended at 23:06 with status 0
+   SIGNOFF PASS dse_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dse_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dse_scan: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL dse_top (not signed off): 22 passed; failed: power, ir, levels; open: clocks,
+   electrical, goals, record; not applicable: lock, frozen, antenna, rebuilt, faults
+   FORMAL PASS: 7 proofs
+   dse_top: 26 chains passed, 0 failed
+   XPROP PASS (top and ECO top)
+   kept instances: 43312 of 43874 frozen instances keep master and place (98.72%, bar 97%)
+   flat func SS: PASS (setup +1.4 ps)
+   measure: 26 passed, 4 failed
+
+The top's run started beside the lane's. A run empties its output folder first, and the top's
+power, IR and levels checks read the partitions' sign-off reports for their macro power and
+figures::
+
+   power  error  run error macro.report: there is no file build/dse_lane/signoff/report.json
+
+``make measure`` then found no drop items in the top's IR check and failed the four IR sums. The
+ECO top's run, started beside the scan partition's, failed its power and IR checks the same way, and
+the make was stopped during its flat timing with the ECO lane. Since commit aed86db each top run
+waits for its partitions' runs. The partitions' verdicts and the own checks above stand; the
+top's do not.
+
+rel-a
+-----
+
+``signoff run --release`` on a clean clone of aed86db, on the same build folder, each level with
+three cores, side by side with the top's run top-i:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup (ps)
+     - Hold (ps)
+     - Port skew (ps)
+     - IR drop
+   * - lane (route-i)
+     - ``SIGNOFF PASS``, 28 passed, release bars applied
+     - +1.4
+     - +7.6
+     - 52.8
+     - 0.277%
+   * - scan partition (route-j)
+     - ``SIGNOFF PASS``, 28 passed, release bars applied
+     - +74.0
+     - +5.8
+     - 17.9
+     - 0.301%
+   * - ECO lane (eco-e)
+     - ``SIGNOFF PASS``, 29 passed, release bars applied
+     - +1.5
+     - +7.6
+     - 53.8
+     - 0.277%
+
+The figures equal those of each level's recorded run, and the record check passes at each level.
