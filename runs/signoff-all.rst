@@ -76,3 +76,58 @@ three cores, side by side with the top's run top-i:
      - 0.277%
 
 The figures equal those of each level's recorded run, and the record check passes at each level.
+
+all-b
+-----
+
+``make signoff`` on the clean clone of aed86db, after top-i's repair stage and GDS were taken into
+the build folder from the copy it was built in (the stamps of aed86db's flow match them, so
+``make`` made no stage again; only synthesis ran, with the same netlists, and the ECO top's GDS,
+whose input is the top's database). It started at 01:32::
+
+   SIGNOFF PASS dse_scan: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dse_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dse_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   XPROP PASS (top and ECO top)
+   kept instances: 43312 of 43874 frozen instances keep master and place (98.72%, bar 97%)
+   dse_top: 26 chains passed, 0 failed
+   SIGNOFF FAIL dse_top (not signed off): 25 passed; failed: clocks, electrical; open: goals,
+   record; not applicable: lock, frozen, antenna, rebuilt, faults
+   FORMAL PASS: 7 proofs
+   measure: 30 passed, 0 failed
+   flat func SS, func FF, shift SS, shift FF: PASS (frozen lane and ECO lane)
+
+The top's clocks and electrical checks failed only on their pending rows::
+
+   fail pending/*: nothing fails under the pending row dse_top:electrical: remove the row
+   fail pending/*: nothing fails under the pending row dse_top:clocks: remove the row
+
+Top-i's figures in this run, against top-h's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-h
+     - top-i
+   * - Setup at SS (ps)
+     - +10.6
+     - +10.5
+   * - Hold at FF (ps)
+     - +9.3
+     - +9.3
+   * - Port skew at SS, TT, FF (ps), bar 62.5
+     - 63.9, 56.0, 51.4
+     - 52.7, 49.9, 47.9
+   * - Worst slew at SS (ps), bar 320
+     - 463.2 (2 pins over)
+     - 291.7 (``output420/Y``)
+   * - IR drop VDD, VSS
+     - 0.618%, 0.551%
+     - 0.618%, 0.551%
+   * - DRC, LVS, routing
+     - pass
+     - pass
+
+The two rows were removed in commit 5cbd228. Runs of the top and the ECO top with ``--record`` were
+started there and stopped before their end, for time, so the record rows stay in the pending list.

@@ -1,5 +1,5 @@
 Top with closing repair rounds and port skew swaps (top-i)
-=========================================================
+==========================================================
 
 ``make gds-dse_top`` with eight threads, in a copy of the build folder of top-h, from the repair
 stage on (flow of 841905e; the repair stage's stamp holds ``flow/reroute.tcl``). Placement, tree,
