@@ -22,7 +22,7 @@ number of slew violations found at the start stayed that of the extracted wires 
 
 Stages, slack in ps::
 
-   repair   as top-h, byte for byte (rounds 1 and 2, 0 markers); ss setup -7.1, ff hold 10.0
+   repair   as top-h, with the same figures (rounds 1 and 2, 0 markers); ss setup -7.1, ff hold 10.0
    closing  round 1: 3 slew pins; 23 drivers sized, 10 nets routed again (492, 285, 284, 1, 0
             markers); round 2: 2 slew pins (rst_n_reg/D of egress channel 2 at 355.4 ps, wire3986/A
             at 349.2 ps); the BUFx2 ahead of the first to BUFx24, 3 nets routed again (150, 1, 0
