@@ -76,6 +76,8 @@ three cores, side by side with the top's run top-i:
      - 0.277%
 
 The figures equal those of each level's recorded run, and the record check passes at each level.
+The release runs came before all-b, on the same commit and the same partition databases, and all-b
+then gave the same verdicts for these levels.
 
 all-b
 -----
@@ -83,7 +85,8 @@ all-b
 ``make signoff`` on the clean clone of aed86db, after top-i's repair stage and GDS were taken into
 the build folder from the copy it was built in (the stamps of aed86db's flow match them, so
 ``make`` made no stage again; only synthesis ran, with the same netlists, and the ECO top's GDS,
-whose input is the top's database). It started at 01:32::
+whose input is the top's database). It ran from 01:32 to 03:22 and ended with ``signoff: 2 of 13
+parts failed``, the top's and the ECO top's runs::
 
    SIGNOFF PASS dse_scan: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS dse_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
@@ -96,8 +99,10 @@ whose input is the top's database). It started at 01:32::
    FORMAL PASS: 7 proofs
    measure: 30 passed, 0 failed
    flat func SS, func FF, shift SS, shift FF: PASS (frozen lane and ECO lane)
+   SIGNOFF FAIL dse_top_eco (not signed off): 26 passed; failed: clocks, electrical; open: goals,
+   record; not applicable: lock, antenna, rebuilt, faults
 
-The top's clocks and electrical checks failed only on their pending rows::
+The clocks and electrical checks of the top and of the ECO top failed only on their pending rows::
 
    fail pending/*: nothing fails under the pending row dse_top:electrical: remove the row
    fail pending/*: nothing fails under the pending row dse_top:clocks: remove the row
