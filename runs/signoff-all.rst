@@ -1,5 +1,5 @@
-Sign-off of every level in one make (all-a) and the release runs of the partitions (rel-a)
-==========================================================================================
+Sign-off of every level in one make (all-a, all-b, all-c), the record runs (rec-a) and the release runs (rel-a, rel-b)
+======================================================================================================================
 
 ``make signoff`` used to make its parts one after the other: the five level runs, the scan shift
 simulation, flat timing twice, the four-state simulations, the formal proofs, the kept-instance
@@ -136,3 +136,64 @@ Top-i's figures in this run, against top-h's:
 
 The two rows were removed in commit 5cbd228. Runs of the top and the ECO top with ``--record`` were
 started there and stopped before their end, for time, so the record rows stay in the pending list.
+
+rec-a
+-----
+
+The top's and the ECO top's figures written into ``runs/signoff.csv``, on a clean clone of 2346008
+with ``build`` linked to all-b's build folder. Each ran ``signoff run --record --only`` with the
+checks that give the recorded figures (size, bench, placement, routing, power, slack, exceptions,
+constrained, sdc and record), side by side, in about nine minutes::
+
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row dse_top:record: remove the row
+           note: 16 figures were written to runs/signoff.csv, not compared
+
+Both runs wrote 16 figures, equal to those of all-b. The rows and the removal of the two pending
+rows were committed as edfd8d4. The full runs below then compare them.
+
+all-c
+-----
+
+``make signoff`` on a clean clone of edfd8d4, on the build folder of all-b. Synthesis ran again
+and wrote the same netlists, so no stage ran again. It ran from 04:04 to 06:01 and ended with
+``signoff: 0 of 13 parts failed``::
+
+   SIGNOFF PASS dse_scan: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   FORMAL PASS: 7 proofs
+   SIGNOFF PASS dse_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   XPROP PASS (top and ECO top)
+   SIGNOFF PASS dse_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   dse_top: 26 chains passed, 0 failed
+   kept instances: 43312 of 43874 frozen instances keep master and place (98.72%, bar 97%)
+   SIGNOFF OPEN dse_top (not signed off): 28 passed; open: goals; not applicable: lock, frozen,
+   antenna, rebuilt, faults
+   measure: 30 passed, 0 failed
+   SIGNOFF OPEN dse_top_eco (not signed off): 29 passed; open: goals; not applicable: lock,
+   antenna, rebuilt, faults
+   flat func SS, func FF, shift SS, shift FF: PASS (frozen lane and ECO lane)
+
+The top and the ECO top are open on one item, the throughput goal::
+
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_bytes_per_cycle: 7.905 (at least 8) [open: 7.905 against 8.0 ...]
+   PASS  record       18 of 18 items passed, 0 s
+
+Every figure equals all-b's: top setup +10.5 ps at SS, hold +9.3 ps at FF, power 252.06 mW (252.35
+mW with the ECO lane), flat timing setup +1.4 ps (+1.5 ps with the ECO lane) and hold +7.6 ps, IR
+sum per supply path 0.809% to 0.918%, kept instances 98.72%. The top's DRC took 4,031 s of its
+68-minute run.
+
+rel-b
+-----
+
+``signoff run --release`` on the clean clone of edfd8d4 after all-c, on the same build folder, each
+level with three cores, side by side (lane 47 minutes). Each report has ``"release": true``::
+
+   SIGNOFF PASS dse_scan: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dse_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dse_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The figures are rel-a's: setup +1.4, +74.0 and +1.5 ps, hold at FF +7.6, +5.8 and +7.6 ps, for the
+lane, the scan partition and the ECO lane. The top and the ECO top were not run with the release
+bars, since their throughput goal is open and a release run allows nothing open.
