@@ -27,6 +27,7 @@ module dse_copy_engine
   output logic [16:0]          member_end,
   output logic [31:0]          member_check,
   output logic                 member_size_ok,
+  output logic                 empty_member_bad, // an empty member's trailer is not zero
   output logic                 read_low,
   output logic                 read_high,
   output logic [12:0]          read_line,
@@ -108,6 +109,7 @@ module dse_copy_engine
   logic        issue_close;
   logic        issue_begin;
   logic        new_line;
+  logic        member_written;  // the gzip member has a byte
 
   assign chunk_remaining = copy_active ? copy_remaining : token_length;
   assign chunk_distance = copy_active ? copy_distance : token_distance;
@@ -137,7 +139,7 @@ module dse_copy_engine
       end else if (token_lit || token_copy) begin
         head_pop = room;
       end else if (token_member) begin
-        head_pop = member_room;
+        head_pop = member_room || !member_written;
       end else begin
         head_pop = 1'b1;
       end
@@ -164,14 +166,29 @@ module dse_copy_engine
 
   // Bytes of the current gzip member, for its ISIZE
   logic [31:0] member_bytes;
+  logic        member_empty;
 
-  assign member_close = !copy_active && token_member && member_room;
+  assign member_close = !copy_active && token_member && member_written && member_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n || issue_begin || member_close) begin
       member_bytes <= '0;
     end else if (issue_write) begin
       member_bytes <= member_bytes + {27'd0, write_length};
+    end
+  end
+
+  // A member with no bytes has a CRC and an ISIZE of zero, so its trailer is checked here and its
+  // end takes no member entry of the output link. The link holds one member end, and an end at an
+  // odd position waits for the next member's first byte, which lies behind this token.
+  assign member_empty = !copy_active && token_member && !member_written;
+  assign empty_member_bad = member_empty && head_payload != 64'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || issue_begin || member_close) begin
+      member_written <= 1'b0;
+    end else if (issue_write) begin
+      member_written <= 1'b1;
     end
   end
 

@@ -78,6 +78,7 @@ module dse_lane_back
   logic [16:0]          member_end;
   logic [31:0]          member_check;
   logic                 member_size_ok;
+  logic                 empty_member_bad;
   logic                 read_low;
   logic                 read_high;
   logic [12:0]          read_line;
@@ -119,6 +120,7 @@ module dse_lane_back
     .member_end       (member_end),
     .member_check     (member_check),
     .member_size_ok   (member_size_ok),
+    .empty_member_bad (empty_member_bad),
     .read_low         (read_low),
     .read_high        (read_high),
     .read_line        (read_line),
@@ -214,6 +216,7 @@ module dse_lane_back
     .member_check  (member_check),
     .member_size_ok(member_size_ok),
     .member_room   (member_room),
+    .empty_member_bad(empty_member_bad),
     .prod          (prod),
     .send_line     (send_line),
     .send_slot     (send_slot),

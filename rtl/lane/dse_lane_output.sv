@@ -22,6 +22,7 @@ module dse_lane_output
   input  logic [31:0]          member_check,
   input  logic                 member_size_ok,
   output logic                 member_room,
+  input  logic                 empty_member_bad,
   input  logic [16:0]          prod,
   output logic [12:0]          send_line,
   output logic [SLOT_BITS-1:0] send_slot,
@@ -293,6 +294,9 @@ module dse_lane_output
       end
       if (member_checked && (member_crc != member_expected || !member_size)) begin
         member_bad[member_record] <= 1'b1;
+      end
+      if (empty_member_bad) begin
+        member_bad[!open_pointer] <= 1'b1;
       end
     end
   end

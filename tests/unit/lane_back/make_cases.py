@@ -152,6 +152,13 @@ def random_body(body, rng, size):
             body.copy(rng.randint(3, 258), min(distance, body.member_bytes))
 
 
+def literal_bytes(body, rng, size):
+    while size:
+        count = min(size, rng.randint(1, 4))
+        body.lit(bytes(rng.randrange(256) for _ in range(count)))
+        size -= count
+
+
 def case_literals(rng):
     bodies = []
     for tag in range(3):
@@ -316,6 +323,28 @@ def case_members(rng):
         random_body(many, rng, rng.randint(0, 9))
         many.member_end()
     bodies.append(many)
+
+    # Empty members after an odd member end, whose end waits for the next member's first byte
+    exact = [[1, 0, 2], [1, 0, 0, 2], [101, 0, 7], [3, 0, 0], [1, 0]]
+    for index, members in enumerate(exact):
+        body = Body(0xA0 + index, GZIP)
+        for number, size in enumerate(members):
+            literal_bytes(body, rng, size)
+            if number < len(members) - 1:
+                body.member_end()
+        bodies.append(body)
+    before_error = Body(0xA8, GZIP)
+    literal_bytes(before_error, rng, 1)
+    before_error.member_end()
+    before_error.member_end()
+    before_error.error = 6
+    bodies.append(before_error)
+    bad_empty = Body(0xA9, GZIP)
+    literal_bytes(bad_empty, rng, 3)
+    bad_empty.member_end()
+    bad_empty.member_end(bad_check=True)
+    literal_bytes(bad_empty, rng, 2)
+    bodies.append(bad_empty)
     for index, (bad_check, bad_size, error, last_bad) in enumerate(
             ((True, False, None, False), (False, True, None, False), (True, False, 6, False),
              (False, True, 8, False), (False, False, 5, False), (False, False, None, True),
