@@ -226,8 +226,20 @@ module dse_dispatch (
   assign in_open = open_allow_q && core_sync_n;
   assign in_lane = lane_q;
 
+  // A first beat taken under in_open counts for its lane from the handshake,
+  // since it may wait at the head behind a beat of a full lane. Other first
+  // beats count when they open at the head.
+  logic [3:0] port_start_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      port_start_q <= 4'd0;
+    else
+      port_start_q <= (take && in_first && open_allow_q) ? 4'(1) << lane_q : 4'd0;
+  end
+
   assign body_open  = open_q;
-  assign body_start = head_first ? buffer_load : 4'd0;
+  assign body_start = port_start_q | ((head_first && !head_assigned) ? buffer_load : 4'd0);
   assign beat_drop  = drop;
 
   // BEAT BUFFERS
