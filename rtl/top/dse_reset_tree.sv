@@ -16,6 +16,7 @@ module dse_reset_tree (
 
   logic core_stage_n;
   logic core_hclk_n;
+  logic bridge_stage_n;
 
   // CORE DOMAIN
   dse_reset_sync u_core_sync (
@@ -40,7 +41,13 @@ module dse_reset_tree (
     .rst_out_n(bridge_hreset_n)
   );
 
-  assign bridge_rst_n = top_rst_n & bridge_hreset_n;
+  // The synchronizer asserts asynchronously, so it passes one register first and
+  // the whole core half of the bridge enters reset at the same clk edge.
+  always_ff @(posedge clk) begin
+    bridge_stage_n <= bridge_hreset_n;
+  end
+
+  assign bridge_rst_n = top_rst_n & bridge_stage_n;
 
   // CORE RESET INTO HCLK
   dse_reset_sync u_hclk_sync (
