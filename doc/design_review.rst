@@ -39,7 +39,8 @@ the current design, from the bench run of commit d1a604e (all nine runs pass).
    * - R3
      - With 8 credits and a 12-cycle internal credit loop a lane sent 8 beats in 12 cycles.
      - high
-     - Egress FIFO of 16 beats per channel and 16 internal credits per lane, both deeper than the loop.
+     - Egress FIFO of 13 beats per channel and 13 internal credits per lane, one for each cycle of the
+       internal credit loop counted from the spending of a credit.
      - ``test=workload`` reads every lane's ``CREDIT_WAIT`` and fails if it is not zero
      - closed
    * - R4

@@ -130,9 +130,9 @@ than it received beats is in error.
 .. The next paragraph restates the interface specification, section "Egress credits and latency",
    and is to change with it.
 
-A credit returned in cycle ``t`` can be spent from cycle ``t + 1`` on: ``eg_credit[c]`` reaches the
-load enable of the east register in the same cycle, and a beat can leave on channel ``c`` in cycle
-``t + 1``. A credit that arrives in the cycle a beat leaves leaves the counter unchanged.
+A credit returned in cycle ``t`` can pay for a beat in the east register from cycle ``t + 2`` on.
+``eg_credit[c]`` reaches only the credit counter and one flag beside it, not the load of the east
+register. A credit that arrives in the cycle a beat leaves leaves the counter unchanged.
 
 The credit counters are reset by ``rst_n`` and ignore ``eg_credit`` while the core is in reset. The
 downstream buffers must therefore be cleared by the same ``rst_n``, with the partial bodies that the
@@ -141,8 +141,8 @@ buffer has room, and a core reset without the downstream one would leave beats i
 the block no longer counts.
 
 A beat in a lane's output register in cycle 0 is in the east register in cycle 9 when the channel's
-FIFO is empty and the channel has credit. Inside, each lane holds 16 credits for its channel's
-egress FIFO of 16 beats.
+FIFO is empty and the channel has credit. Inside, each lane holds 13 credits for its channel's
+egress FIFO of 13 beats.
 
 Port budgets
 ------------

@@ -23,7 +23,7 @@ Clocks and resets
      - 10 ns
      - every partition, the dispatcher, egress and the core half of the bridge
    * - ``hclk``
-     - 2.5 ns, asynchronous to ``clk``
+     - 2.5 ns or longer, asynchronous to ``clk``
      - 10 ns
      - the AHB-Lite slave, the ``hclk`` registers and the bus half of the bridge
 
@@ -35,7 +35,8 @@ flag is set. ``hresetn`` is released in step with ``hclk``, as AMBA requires, an
 resets the AHB slave and the ``hclk`` registers directly, as a timed input. A resynchronized copy of
 each reset is used only where it enters the other domain.
 
-Both clocks run during reset. The minimum lengths are:
+Both clocks run during reset. ``hclk`` may stop outside reset; a core access in flight completes once
+it runs again. The minimum lengths are:
 
 .. list-table::
    :header-rows: 1
@@ -47,13 +48,14 @@ Both clocks run during reset. The minimum lengths are:
      - 16 ``clk`` cycles
      - two synchronizer stages, two distribution stages to the partitions, one reset register in
        each lane, and the ``hclk`` side must see the core in reset for at least one ``hclk`` cycle
-       before it is released (16 cycles of ``clk`` are 8 of ``hclk``)
+       before it is released (16 cycles of ``clk`` are 8 of ``hclk`` at 2.5 ns)
    * - ``hresetn``
      - 4 ``hclk`` cycles
-     - the bridge's core half is cleared through a reset synchronizer in ``clk`` that asserts at once
-       and takes one ``clk`` cycle; its acknowledge then falls through the two-stage synchronizer into
-       ``hclk`` before the bus half may start a new request; four cycles cover both and the AHB
-       slave's own pipeline
+     - The bridge's core half is cleared by the output of a reset synchronizer in ``clk`` passed
+       through one ``clk`` register, so all of it enters reset at one ``clk`` edge, two ``clk`` cycles
+       after ``hresetn`` asserts. Its acknowledge then falls through the two-stage synchronizer into
+       ``hclk`` before the bus half may start a new request. Four ``hclk`` cycles (at least eight
+       ``clk`` cycles) cover both and the AHB slave's own pipeline.
 
 A reset of one domain alone does the following.
 
@@ -74,8 +76,9 @@ A reset of one domain alone does the following.
 The bridge's request payload (address, direction and write data) has no reset. It is loaded only
 when a core access starts, with no request or acknowledge pending in either domain, and it is held
 until the core half has answered and both handshake signals are low again, or until the core half
-has been reset. The core half can therefore sample it at any point of a reset of either domain
-without taking a mixture of old and new bits.
+has been reset. The core half can therefore sample it at any point of a reset of either domain,
+including the two ``clk`` cycles after ``hresetn`` asserts in which it still runs, without taking a
+mixture of old and new bits.
 
 No port accepts a transfer while the logic behind it is in reset: ``in_ready`` is low, ``eg_credit``
 is ignored and the AHB slave answers core addresses with ERROR. The AHB slave accepts a transfer in
@@ -226,9 +229,10 @@ When ``eg_valid[c]`` is low, the other fields of channel ``c`` are zero.
 Ingress
 -------
 
-A beat is taken at a rising edge of ``clk`` where ``in_valid`` and ``in_ready`` are high. The source
-may interleave bodies beat by beat, with at most four bodies open at once. A body is open at the
-dispatcher from its first beat to its last beat. The tags of open bodies differ.
+A beat is taken at a rising edge of ``clk`` where ``in_valid`` and ``in_ready`` are high. A beat that
+has not been taken may be changed or withdrawn. The source may interleave bodies beat by beat, with at
+most four bodies open at once. A body is open at the dispatcher from its first beat to its last beat.
+The tags of open bodies differ.
 
 - A beat with ``in_first`` opens a body on the lowest-numbered lane that holds no open body and whose
   ``HOLD`` bit is clear. ``in_format`` is read on this beat only. If no such lane exists, the beat
@@ -346,12 +350,13 @@ and FHCRC (two bytes) are skipped, and the header CRC is not checked.
 A gzip body holds one or more members, one after the other, as RFC 1952 allows, and every member is
 decoded and scanned as part of the body. Each member is an independent Deflate stream: its trailer is
 checked against its own output bytes, and a copy that reaches before the member's first output byte is
-a distance error (code 5). After a member's trailer, any further byte of the body starts another
-member, whose header is checked like the first one. Bytes that do not form a valid member header are
-therefore reported as a header error (code 6), and a body that ends inside a member is truncated
-(code 8). A trailer mismatch does not stop the body. The members after it are decoded and sent, and
-the terminal beat carries code 7, the first error in stream order. ``OUT_BYTES``, ``IN_BYTES`` and the
-output stream run on across members.
+a distance error (code 5). A member may be empty, and every member, an empty one included, has its
+trailer checked. After a member's trailer, any further byte of the body starts another member, whose
+header is checked like the first one. Bytes that do not form a valid member header are therefore
+reported as a header error (code 6), and a body that ends inside a member is truncated (code 8). A
+trailer mismatch does not stop the body. The members after it are decoded and sent, and the terminal
+beat carries code 7, the first error in stream order. ``OUT_BYTES``, ``IN_BYTES`` and the output
+stream run on across members.
 
 Egress credits and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -499,7 +504,7 @@ Register map
      - ``BRIDGE``
      - RO
      - hclk
-     - 1
+     - 1 while ``rst_n`` is low; ``hresetn`` does not set it
      - ``[0]`` the core is in reset, as seen in ``hclk``
    * - 0x100
      - ``HOLD``
@@ -513,8 +518,11 @@ Register map
      - RO
      - clk
      - 0
-     - ``[3:0]`` lane busy: a body has been opened on the lane and its terminal beat has not yet left
-       the east register; ``[7:4]`` body open at the dispatcher
+     - ``[3:0]`` lane busy: a body's first beat has been taken for the lane (at the port under
+       ``in_open``, otherwise when the dispatcher opens the body) and that body's terminal beat has not
+       yet left the east register; ``[7:4]`` body open at the dispatcher, from when it takes the body's
+       first beat from its ingress buffer until it takes the last, later than the port handshake while
+       a beat waits at the buffer's head
    * - 0x108
      - ``CREDITS``
      - RO
@@ -586,7 +594,8 @@ Offsets within the lane's 256-byte window. Counters are 32 bits and wrap.
    * - 0x08
      - ``LANE_STATUS``
      - RO
-     - ``[0]`` a body is in the lane; ``[7:4]`` error code of the last finished body; ``[15:8]`` its tag
+     - ``[0]`` a body is in the lane; ``[7:4]`` error code of the last finished body; ``[15:8]`` its
+       tag; ``[15:4]`` read 0 until a body finishes after ``rst_n``
    * - 0x0C
      - ``BODY_COUNT``
      - RO
@@ -607,7 +616,8 @@ Offsets within the lane's 256-byte window. Counters are 32 bits and wrap.
    * - 0x1C
      - ``BLOCK_COUNT``
      - RO
-     - Deflate block headers read
+     - Deflate block headers read; after a body with an error it may include one header read after the
+       failing step
    * - 0x20
      - ``HEADER_CYCLES``
      - RO
@@ -656,8 +666,8 @@ the window has one more register. Offsets 0x2C to 0xFC stay free and answer with
 ``rst_n`` clears ``RATIO_LIMIT``, and the ``LANE_CTRL`` clear leaves it alone. A body takes the value
 that ``RATIO_LIMIT`` holds when the decoder begins it (the body's BEGIN token), and keeps it to its
 end. A write while a body is in the lane therefore holds from the next body on. Software that must
-know which body a new limit first applies to sets the lane's ``HOLD`` bit and waits for the lane to
-go idle before it writes.
+know which body a new limit first applies to sets the lane's ``HOLD`` bit and waits for ``STATUS`` to
+show the lane not busy before it writes.
 
 With a limit ``k`` of 1 or more, the body fails after the first decoder step at which
 

@@ -121,7 +121,7 @@ per cycle.
    * - BEGIN, END, ERROR
      - 1
    * - END of a gzip member with another to follow
-     - 1, once the previous member end has been checked
+     - 1, once the previous member end has been checked (at once for an empty member)
 
 Forwarding
 ~~~~~~~~~~
@@ -196,8 +196,8 @@ The END of a gzip member with another to follow (``tok_count`` 1) takes its own 
 FIFO. It does not close the record or align ``dst``, because the next member's bytes follow in the
 same line. The sequencer compares its ISIZE with the member's byte count, restarts the count, and
 loads a member-end register with the position ``dst``, the expected CRC-32, the ISIZE result and the
-record. One member end waits at a time, and the next member END waits in the FIFO until the link has
-checked it, which slows only bodies of many small members.
+record. One member end waits at a time, and the END of the next member with bytes waits in the FIFO
+until the link has checked it, which slows only bodies of many small members.
 
 The link checks the member end when ``send`` reaches it, in the record that it belongs to. When the
 end lies between two beats, the link sends nothing for one cycle and marks the checksum pipeline,
@@ -208,6 +208,14 @@ The terminal beat waits while a member end of its record is pending. The flag gi
 happens later in the body, because the failing trailer comes first in the stream. The position is
 kept in nine bits, like the remaining count, because the end lies less than 256 bytes ahead of
 ``send``.
+
+An empty member, one with no output bytes since the previous member's end or the body's start, is
+checked in the sequencer when its END is read. Its CRC-32 and ISIZE must both be 0, and otherwise the
+sequencer sets the record's flag, so the body ends with code 7. The END takes no member-end register
+and is taken at once, also while a member end waits. It must not wait, because a member end inside a
+pair beat is checked only when that beat leaves, and the beat's second byte is the first byte of a
+later member, which lies behind the END in the FIFO. Any number of empty members can therefore follow
+such a member.
 
 Checksums
 ~~~~~~~~~
@@ -251,14 +259,15 @@ Where requests meet
      - The counter is unchanged.
    * - A ``LANE_CTRL`` clear and a counter increment in one cycle
      - The counter reads zero afterwards.
-   * - The END of a gzip member while the previous member end is not yet checked
+   * - The END of a gzip member with bytes while the previous member end is not yet checked
      - The sequencer holds the token until the link has checked the previous end.
+   * - The END of an empty gzip member while a member end is not yet checked
+     - The sequencer checks the trailer against zero and takes the token at once.
    * - A gzip member end inside a pair beat
      - The beat leaves as usual. The checksum closes the old member after byte 0 and starts the new
        one with byte 1.
-   * - A gzip member end at the end of the body, or several at one position (empty members)
-     - Each end is checked in turn in a cycle without a beat, and the terminal beat waits for the
-       last check.
+   * - A gzip member end at the end of the body (every member after it empty)
+     - The end is checked in a cycle without a beat, and the terminal beat waits for the check.
 
 Lane window
 -----------

@@ -204,8 +204,9 @@ strap. The top's drop analysis draws a partition's current from the middle of ea
 pin rectangle, so the views write each M6 supply strap as one rectangle per M5 strap pitch, which is
 where the partition's current reaches the strap.
 
-**Threshold voltages.** SLVT cells are at most 32% of each level's cells. Flops and clock buffers
-are RVT.
+**Threshold voltages.** SLVT cells are at most 32% of each level's cells. Flops and the partitions'
+clock buffers are RVT. The top's clock buffers are LVT, apart from its RVT delay buffers, and the
+repair of port skew on the routed top makes some delay and leaf buffers one flavour faster.
 
 Floorplan
 ---------

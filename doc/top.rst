@@ -226,10 +226,12 @@ Core registers
 lane before software has loaded its tables and cleared the bit.
 
 ``dse_core_regs`` registers the dispatcher and egress events once before use. ``STATUS[3:0]`` comes
-from a 7-bit count per lane of bodies opened and not yet finished at the east register. A count is
-needed because a lane can hold several short bodies whose terminal beats are still inside. The
-terminal-beat events set ``IRQ_STATUS`` after the software clear of the same cycle, so an event wins
-against a clear. The interrupt level is registered from the next state of ``IRQ_STATUS`` and
+from a 7-bit count per lane of bodies started and not yet finished at the east register. A count is
+needed because a lane can hold several short bodies whose terminal beats are still inside. A first
+beat taken under ``in_open`` counts for its lane from the port handshake, because it may wait in the
+ingress queue behind a beat of a full lane. Any other first beat counts when the dispatcher opens its
+body. The terminal-beat events set ``IRQ_STATUS`` after the software clear of the same cycle, so an
+event wins against a clear. The interrupt level is registered from the next state of ``IRQ_STATUS`` and
 ``IRQ_ENABLE``, then crosses to ``hclk`` through ``dse_sync`` and one more register, which gives
 ``irq`` two to three ``hclk`` cycles after the status bit is set. ``irq`` is ANDed with ``hresetn``,
 so it is low during a bus reset from the assertion on.
@@ -293,11 +295,11 @@ Reset behaviour
   already been seen in ``hclk`` before that completes with OKAY. The core half is held in reset,
   including its request synchronizer, so it cannot see a request raised before the reset.
 - Bus reset alone. The slave and the bus half are cleared at the next ``hclk`` edge, except the
-  payload. The core half is cleared through its own synchronizer of ``hresetn``, which asserts at
-  once, and drops any access in progress. An access that it has already issued is done with its own
-  address and data. Traffic is not affected. The first transfer after ``hresetn`` rises is taken,
-  because the slave's registers reset to the idle, ready state and ``core_down`` is not reset by
-  ``hresetn``.
+  payload. The core half is cleared by its own synchronizer of ``hresetn`` through one more ``clk``
+  register, so all of it enters reset at one edge, the second after the assertion, and drops any
+  access in progress. An access that it has already issued is done with its own address and data.
+  Traffic is not affected. The first transfer after ``hresetn`` rises is taken, because the slave's
+  registers reset to the idle, ready state and ``core_down`` is not reset by ``hresetn``.
 
 Reset tree
 ----------
@@ -319,7 +321,10 @@ Reset tree
      - egress channel 0 to 3
    * - ``bridge_hreset_n``
      - ``dse_reset_sync`` of ``hresetn`` in ``clk``
-     - core half of the bridge (with ``top_rst_n``)
+     - the register of ``bridge_rst_n``
+   * - ``bridge_rst_n``
+     - one register after ``bridge_hreset_n``, ANDed with ``top_rst_n``
+     - core half of the bridge
    * - ``core_down``
      - ``dse_reset_sync`` of ``rst_n`` in ``hclk``, then one register
      - AHB slave, ``BRIDGE``
@@ -346,11 +351,14 @@ earlier than the low time plus 5 ns. Any low time of 3 ns would already keep a s
 16 cycles also give the hclk side at least 7 cycles of ``core_down``, and they cover the two
 synchronizer and two distribution stages of the core reset with room to spare.
 
-``hresetn`` must be low for 4 ``hclk`` cycles (10 ns). The core half is in reset from the assertion
-until 2 to 3 ``clk`` edges after the release. The last request it can have issued before the assertion
-reaches a partition one cycle later and is answered at most 4 cycles after that, 6.25 ns in all. That
-answer falls inside the reset of the core half, so no stale answer can be taken for a later access.
-The AHB slave itself needs one ``hclk`` edge with ``hresetn`` low.
+``hresetn`` must be low for 4 ``hclk`` cycles (10 ns). The core half is in reset from the second
+``clk`` edge after the assertion until the release has passed 2 to 3 synchronizer edges and one
+register edge. The last request it can issue leaves at the first edge after the assertion, reaches a
+partition one cycle later and is answered at most 4 cycles after that, 7.5 ns after the assertion.
+That answer falls inside the reset of the core half, so no stale answer can be taken for a later
+access. The core half's acknowledge falls with its reset, 2.5 ns after the assertion, so it is
+already low when the bus half's synchronizer samples it again after the release. The AHB slave
+itself needs one ``hclk`` edge with ``hresetn`` low.
 
 Clock gating and size
 ---------------------

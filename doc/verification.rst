@@ -727,7 +727,7 @@ body) left the FIFO with room at every BEGIN and did not catch it.
 The test at the end of ``corrupt`` holds lanes 1 to 3 and returns no credit on channel 0, so every
 body opens on lane 0:
 
-- A body of 32 east beats goes first. The lane's 16 internal credits and the channel's 8 let out
+- A body of 32 east beats goes first. The lane's 13 internal credits and the channel's 8 let out
   only part of it, so its terminal beat stays in the lane and keeps one of the lane's two body
   records.
 - An empty body takes the other record, and two more empty bodies fill the token FIFO behind the
@@ -743,7 +743,7 @@ stored zlib body. In the lane's sign-off run of route-c each group drained 74 to
 the release. With mutant 94 on, ``corrupt`` fails on ``hlit-287`` with ``IN_BYTES`` 3 against the
 model's 1.
 
-The test depends on sizes inside the lane that the bench cannot see: the two body records, the 16
+The test depends on sizes inside the lane that the bench cannot see: the two body records, the 13
 internal credits, the 8 east credits and the depth of the token FIFO. If one of them changes, the
 last body may no longer start behind a full FIFO, and ``corrupt`` would still pass without testing
 the case. None of the checks made while the credit is held shows that the FIFO is full.
