@@ -232,6 +232,12 @@ scan-flush: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(SCAN_STAGE).odb)
 xprop:
 	XPROP_OUT=$(BUILD)/xprop bash tests/xprop/run.sh
 
+# Every reset synchronizer output that reaches a clocked element together with other logic, from the top's RTL, with
+# the allowances of tests/reset/allowed.txt.
+.PHONY: reset-check
+reset-check:
+	python3 tests/reset/check_resets.py design.json --root . --build $(BUILD)/reset
+
 # The proofs that the mutants which survive the top's bench change no port (tests/formal), 12 to 18 minutes.
 .PHONY: formal
 formal:
@@ -264,8 +270,8 @@ flat-timing:
 
 # CONTINUOUS INTEGRATION
 # The level runs of signoff with mutants, the lane's flow through placement with its own target checks and their test
-# on bad inputs, the early sign-off of every level and the four-state simulation. Independent parts run side by side
-# (CI_JOBS). The level runs are the longest, so they come first, the top's leading.
+# on bad inputs, the early sign-off of every level, the four-state simulation and the reset crossing check. Independent
+# parts run side by side (CI_JOBS). The level runs are the longest, so they come first, the top's leading.
 CI := $(BUILD)/ci
 CI_JOBS ?= 5
 SIGNOFF_JOBS ?= 2
@@ -281,7 +287,7 @@ EARLY_VIEWS_dse_top := $(foreach view,$(BLOCK_VIEWS),$(view).lef $(view)_ss.lib 
 
 .PHONY: ci ci-parts ci-levels ci-early ci-bad-inputs
 CI_PARTS = ci-level-dse_top ci-level-dse_lane ci-level-dse_scan check-dse_lane ci-bad-inputs \
-  $(foreach level,$(LEVELS),ci-early-$(level)) ci-xprop
+  $(foreach level,$(LEVELS),ci-early-$(level)) ci-xprop ci-reset
 
 ci:
 	@mkdir -p $(CI)
@@ -292,9 +298,6 @@ ci-parts: $(CI_PARTS)
 
 define ci_rules
 .PHONY: ci-level-$(1) ci-early-$(1)
-ci-levels: ci-level-$(1)
-ci-early: ci-early-$(1)
-
 ci-level-$(1):
 	@echo "$(1): signoff $(LEVEL_CHECKS)"
 	@mkdir -p $(CI)
@@ -312,10 +315,19 @@ ci-early-$(1): $$(EARLY_$(1)) $$(EARLY_VIEWS_$(1))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
+ci-levels: $(foreach level,$(LEVELS),ci-level-$(level))
+ci-early: $(foreach level,$(LEVELS),ci-early-$(level))
 
 ci-flow: check-dse_lane ci-bad-inputs
 
-.PHONY: ci-xprop
+.PHONY: ci-xprop ci-reset
+ci-reset:
+	@echo "dse_top: reset crossings"
+	@mkdir -p $(CI)
+	@python3 tests/reset/check_resets.py design.json --root . --build $(CI)/reset > $(CI)/reset.log 2>&1 \
+	  || { tail -n 20 $(CI)/reset.log; exit 1; }
+	@tail -n 1 $(CI)/reset.log
+
 ci-xprop:
 	@echo "dse_top: four-state simulation"
 	@mkdir -p $(CI)
@@ -363,7 +375,7 @@ SIGNOFF_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/repair.odb $(BUILD
   $(BUILD)/$(level)/synth/synth.v $($(level)_VIEW_FILES)) \
   $(ECO)/final.odb $(ECO)/final.gds $(ECO)/synth/synth.v $(ECO_VIEWS) $(TOP_ECO)/final.gds
 SIGNOFF_ORDER := signoff-dse_lane signoff-dse_lane_eco signoff-dse_scan signoff-dse_top signoff-dse_top_eco formal \
-  scan-flush xprop eco-xprop eco-kept flat-timing measure flat-timing-eco
+  scan-flush xprop eco-xprop eco-kept flat-timing measure flat-timing-eco reset-check
 
 .PHONY: signoff signoff-inputs
 signoff:
