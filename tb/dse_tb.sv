@@ -166,9 +166,13 @@ module dse_tb;
     if (cycle > watchdog_cycles && !finishing) begin
       miss($sformatf("watchdog: the run did not end within %0d cycles", watchdog_cycles));
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        note($sformatf("channel %0d: %0d bodies waiting, current tag %02h at byte %0d", channel,
-                       channel_queue[channel].size(), sink_current(channel) >= 0 ? dispatch_tag[sink_current(channel)] : -1,
-                       sink_position(channel)));
+        if (sink_current(channel) >= 0) begin
+          note($sformatf("channel %0d: %0d bodies waiting, current %s at byte %0d", channel,
+                         channel_queue[channel].size(), dispatch_text(sink_current(channel)), sink_position(channel)));
+        end else if (channel_queue[channel].size() != 0) begin
+          note($sformatf("channel %0d: %0d bodies waiting, next %s with no beat out", channel,
+                         channel_queue[channel].size(), dispatch_text(channel_queue[channel][0])));
+        end
       end
       note($sformatf("source: %0d of %0d beats sent", u_source.position, u_source.order_count));
       finish_run();
@@ -637,6 +641,16 @@ module dse_tb;
     u_ahb.write(IRQ_ENABLE, 32'h0);
   endtask
 
+  // A dispatched body by its tag and, where the set names it, its case
+  function automatic string dispatch_text(int dispatch);
+    int body;
+    body = dispatch_body[dispatch];
+    if (body >= 0 && body_name[body] != "") begin
+      return $sformatf("tag %02h (%s)", dispatch_tag[dispatch], body_name[body]);
+    end
+    return $sformatf("tag %02h", dispatch_tag[dispatch]);
+  endfunction
+
   // Traffic until every dispatched body has ended on its channel
   task automatic drain(int limit = 200000);
     int unsigned start;
@@ -653,10 +667,12 @@ module dse_tb;
       if (cycle - start > limit) begin
         for (int channel = 0; channel < CHANNELS; channel++) begin
           if (channel_queue[channel].size() != 0 || sink_current(channel) >= 0) begin
-            miss($sformatf("channel %0d still waits for %0d bodies, current tag %02h at byte %0d", channel,
-                           channel_queue[channel].size() + int'(sink_current(channel) >= 0),
-                           sink_current(channel) >= 0 ? dispatch_tag[sink_current(channel)] : -1,
-                           sink_position(channel)));
+            miss($sformatf("channel %0d still waits for %0d bodies after %0d cycles, %s", channel,
+                           channel_queue[channel].size() + int'(sink_current(channel) >= 0), limit,
+                           sink_current(channel) >= 0
+                           ? $sformatf("current %s at byte %0d", dispatch_text(sink_current(channel)),
+                                       sink_position(channel))
+                           : $sformatf("next %s, no beat of it out", dispatch_text(channel_queue[channel][0]))));
           end
         end
         if (!u_source.finished) begin

@@ -495,6 +495,57 @@ package dse_tb_pkg;
     expect_mem[expect_count] = '1;
   endfunction
 
+  // Body made by the bench from its bytes, cut into beats of `beat_bytes`, appended to the set with its
+  // expected bytes and end. The counts are left to check_counts' rule for bodies without model counts.
+  function automatic void add_long_body(logic [7:0] tag, logic [1:0] format, logic [7:0] data [$], int beat_bytes,
+                                        logic [7:0] out_bytes [$], int kind, int code, int blocks = -1);
+    logic [127:0] word;
+    int body;
+    int count;
+    int made;
+    body = body_count;
+    body_count++;
+    made = 0;
+    for (int position = 0; position < data.size() || made == 0; position += count) begin
+      count = data.size() - position < beat_bytes ? data.size() - position : beat_bytes;
+      word = '0;
+      for (int offset = 0; offset < count; offset++) begin
+        word[8 * offset +: 8] = data[position + offset];
+      end
+      ingress_mem[beat_count] = {4'd0, 8'd0, made == 0, 1'b0, format, tag, 16'((17'd1 << count) - 17'd1), word};
+      beat_body[beat_count] = body;
+      beat_count++;
+      made++;
+      if (count == 0) begin
+        break;
+      end
+    end
+    ingress_mem[beat_count - 1][154] = 1'b1;
+    ingress_mem[beat_count] = '1;
+    body_tag[body] = int'(tag);
+    body_lane[body] = -1;
+    body_format[body] = int'(format);
+    body_kind[body] = kind;
+    body_code[body] = code;
+    body_in_bytes[body] = data.size();
+    body_model_in[body] = -1;
+    body_model_out[body] = -1;
+    body_blocks[body] = blocks;
+    body_header[body] = -1;
+    body_name[body] = "";
+    expect_mem[expect_count] = {4'd4, tag, 4'd0, 6'd0, format};
+    expect_count++;
+    body_line[body] = expect_count;
+    body_bytes[body] = out_bytes.size();
+    foreach (out_bytes[index]) begin
+      expect_mem[expect_count] = {4'd0, tag, 4'd0, out_bytes[index]};
+      expect_count++;
+    end
+    expect_mem[expect_count] = {4'(kind), tag, 4'd0, 8'(code)};
+    expect_count++;
+    expect_mem[expect_count] = '1;
+  endfunction
+
   // Copy of a body cut after its first `cut` input bytes, expected to end in code 8 after a prefix
   // of the body's bytes
   function automatic void add_cut_body(int source, int cut, logic [7:0] tag);

@@ -52,6 +52,10 @@ module dse_tb_source
   int opened_held;
   int open_wait_cycles;
 
+  // A paced body whose next beat is offered at once, whatever in_room and its limit show (one beat)
+  int force_body;
+  logic [3:0] forced_room;
+
   // FIRST BEATS WAITING FOR A LANE
   // A first beat taken by the in_ready-only source while every free lane is held waits in the
   // dispatcher. Its lane is settled when HOLD changes, from the lanes that were open when it was
@@ -111,6 +115,8 @@ module dse_tb_source
     paced_refused = 0;
     opened_held = 0;
     open_wait_cycles = 0;
+    force_body = -1;
+    forced_room = '0;
     drive_idle();
     forget_open();
   end
@@ -480,6 +486,7 @@ module dse_tb_source
       hold_model = 4'hF;
       hold_sure = 4'hF;
       inject_pending = 0;
+      force_body = -1;
       offered = 0;
       taken = 0;
       drive_idle();
@@ -493,6 +500,9 @@ module dse_tb_source
           inject_pending = 0;
         end else if (paced) begin
           body = offered_body;
+          if (body == force_body) begin
+            force_body = -1;
+          end
           if (body_sent[body] == 0) begin
             live.push_back(body);
             paced_next++;
@@ -542,7 +552,10 @@ module dse_tb_source
         offered_inject = 1;
       end else if (active && paced) begin
         body = -1;
-        if (gap_percent == 0 || random_below(random_state, 100) >= gap_percent) begin
+        if (force_body >= 0 && body_sent[force_body] > 0 && body_sent[force_body] < body_beats[force_body]) begin
+          body = force_body;
+          forced_room = room;
+        end else if (gap_percent == 0 || random_below(random_state, 100) >= gap_percent) begin
           body = paced_choice(room, open_shown);
         end
         if (body < 0) begin

@@ -173,7 +173,7 @@
       if ((name == "blocks" && name_has(body_name[body], "members")) || (name == "corrupt" && body_code[body] != 0)) begin
         first = dispatch_count;
         send_set(1, 8'hC0, 0, 0, body, 1);
-        drain();
+        drain(20000);
         if (dispatch_count == first + 1 && ended[first]) begin
           check_counts(dispatch_lane[first], first);
           counted++;
@@ -421,6 +421,8 @@
     send_set(0, 8'h80, 0, 1);
     drain();
     check_end_registers();
+
+    reload_wait();
   endtask
 
   // HELD LANES
@@ -555,6 +557,275 @@
     start = cycle;
     drain();
     note($sformatf("in_ready-only source: the stream finished %0d cycles after the release", cycle - start));
+  endtask
+
+  // RELOAD WAIT WHILE A FIRST BEAT WAITS IN THE INGRESS BUFFER
+  // STATUS[l] is set from the cycle a body's first beat is taken for lane l until its terminal beat has
+  // left the east register, so the reload procedure's wait on STATUS cannot end while a body that has
+  // been given to the lane still waits in front of it. Body A fills lane 0 (a dynamic block of one
+  // literal and 400 copies of 258 bytes at distance 1, then a stored block of 20,000 bytes). Once
+  // in_room[0] has stayed low, the source breaks the pacing rule once: A's next beat is offered, taken
+  // and waits at the head of the ingress buffer. Body B's first beat (a fixed block of one literal and
+  // two copies of 258 bytes) is then taken while in_open shows lane 1, and waits behind it; B's other
+  // beats are held back. 40 cycles later software reloads automaton 1: HOLD 0x2, then STATUS polled
+  // until lane 1 is not busy, which may happen only after B's terminal beat has left. The rest of A and
+  // B is released 400 cycles into the wait. The commit after the wait is answered OKAY, and B's flags
+  // are those of the old table: the bench's model of the table changes only after B has ended.
+  function automatic void put_bits(ref logic [7:0] bytes [$], ref int count, input int unsigned value,
+                                   input int width);
+    logic [7:0] last;
+    for (int index = 0; index < width; index++) begin
+      if (count % 8 == 0) begin
+        bytes.push_back(8'h00);
+      end
+      last = bytes[bytes.size() - 1];
+      last[count % 8] = value[index];
+      bytes[bytes.size() - 1] = last;
+      count++;
+    end
+  endfunction
+
+  // A Huffman code goes out from its most significant bit
+  function automatic void put_code(ref logic [7:0] bytes [$], ref int count, input int unsigned code,
+                                   input int length);
+    for (int index = length - 1; index >= 0; index--) begin
+      put_bits(bytes, count, code >> index, 1);
+    end
+  endfunction
+
+  function automatic void reload_bodies(ref logic [7:0] a_data [$], ref logic [7:0] a_out [$],
+                                        ref logic [7:0] b_data [$], ref logic [7:0] b_out [$]);
+    int order [19];
+    int lengths [19];
+    int count;
+    int unsigned random_state;
+    logic [7:0] value;
+
+    // A: dynamic block, not final. Literal 'a' and end-of-block have codes of 2 bits (10, 11), length
+    // symbol 285 (258 bytes, no extra bits) the 1-bit code 0, and the one distance code (distance 1)
+    // has length 1.
+    order = '{16, 17, 18, 0, 8, 7, 9, 6, 10, 5, 11, 4, 12, 3, 13, 2, 14, 1, 15};
+    lengths = '{default: 0};
+    lengths[18] = 1;                    // code-length code 0
+    lengths[1] = 2;                     // 10
+    lengths[2] = 2;                     // 11
+    count = 0;
+    put_bits(a_data, count, 0, 1);
+    put_bits(a_data, count, 2, 2);
+    put_bits(a_data, count, 286 - 257, 5);
+    put_bits(a_data, count, 1 - 1, 5);
+    put_bits(a_data, count, 18 - 4, 4);
+    for (int index = 0; index < 18; index++) begin
+      put_bits(a_data, count, lengths[order[index]], 3);
+    end
+    put_code(a_data, count, 0, 1);      // 97 zeros
+    put_bits(a_data, count, 97 - 11, 7);
+    put_code(a_data, count, 3, 2);      // 'a': 2
+    put_code(a_data, count, 0, 1);      // 138 + 20 zeros
+    put_bits(a_data, count, 138 - 11, 7);
+    put_code(a_data, count, 0, 1);
+    put_bits(a_data, count, 20 - 11, 7);
+    put_code(a_data, count, 3, 2);      // end-of-block: 2
+    put_code(a_data, count, 0, 1);      // 28 zeros
+    put_bits(a_data, count, 28 - 11, 7);
+    put_code(a_data, count, 2, 2);      // 285: 1
+    put_code(a_data, count, 2, 2);      // distance code 0: 1
+    put_code(a_data, count, 2, 2);      // 'a'
+    a_out.push_back(8'h61);
+    for (int copy = 0; copy < 400; copy++) begin
+      put_code(a_data, count, 0, 1);    // 258 bytes
+      put_code(a_data, count, 0, 1);    // distance 1
+      for (int index = 0; index < 258; index++) begin
+        a_out.push_back(8'h61);
+      end
+    end
+    put_code(a_data, count, 3, 2);      // end-of-block
+
+    // A: final stored block of 20,000 bytes
+    put_bits(a_data, count, 1, 1);
+    put_bits(a_data, count, 0, 2);
+    count = 8 * a_data.size();
+    a_data.push_back(8'h20);            // LEN 20,000 = 0x4E20
+    a_data.push_back(8'h4E);
+    a_data.push_back(8'hDF);
+    a_data.push_back(8'hB1);
+    random_state = 32'h5a0d_17e5;
+    for (int index = 0; index < 20000; index++) begin
+      value = 8'(next_random(random_state));
+      a_data.push_back(value);
+      a_out.push_back(value);
+    end
+
+    // B: final fixed block, 'b' (8 bits 0x92) and two copies of 258 bytes (0xC5, distance code 0)
+    count = 0;
+    put_bits(b_data, count, 1, 1);
+    put_bits(b_data, count, 1, 2);
+    put_code(b_data, count, 8'h92, 8);
+    b_out.push_back(8'h62);
+    for (int copy = 0; copy < 2; copy++) begin
+      put_code(b_data, count, 8'hC5, 8);
+      put_code(b_data, count, 0, 5);
+      for (int index = 0; index < 258; index++) begin
+        b_out.push_back(8'h62);
+      end
+    end
+    put_code(b_data, count, 0, 7);
+  endfunction
+
+  task automatic reload_wait();
+    localparam int WAIT_LIMIT = 150000;
+    logic [7:0] a_data [$];
+    logic [7:0] a_out [$];
+    logic [7:0] b_data [$];
+    logic [7:0] b_out [$];
+    logic [127:0] saved [2];
+    logic [127:0] changed [2];
+    logic [31:0] value;
+    logic [31:0] first_value;
+    int a;
+    int b;
+    int opened;
+    int low;
+    int reads;
+    int a_sent;
+    bit released;
+    bit b_done_at_commit;
+    int unsigned start;
+    int unsigned taken_cycle;
+    int unsigned wait_start;
+
+    reload_bodies(a_data, a_out, b_data, b_out);
+    a = body_count;
+    add_long_body(8'hD0, 2'd0, a_data, 16, a_out, 1, 0, 2);
+    body_name[a] = "reload-fill-lane-0";
+    b = body_count;
+    add_long_body(8'hD1, 2'd0, b_data, 2, b_out, 1, 0, 1);
+    body_name[b] = "reload-waits-behind";
+    note($sformatf("reload wait: A %0d bytes in %0d beats (%0d out), B %0d bytes in %0d beats (%0d out)",
+                   a_data.size(), (a_data.size() + 15) / 16, a_out.size(), b_data.size(), (b_data.size() + 1) / 2,
+                   b_out.size()));
+
+    // 1: A alone, paced, until lane 0 is full and in_room[0] stays low
+    paced_watch = 0;
+    set_all_policies(0, 100);
+    opened = dispatch_count;
+    u_source.start_paced(0, 0, 0, a, 2);
+    u_source.body_limit[b] = 0;
+    start = cycle;
+    low = 0;
+    while (low < 200 && cycle - start < 20000) begin
+      @(negedge clk);
+      low = in_room[0] ? 0 : low + 1;
+    end
+    a_sent = u_source.body_sent[a];
+    if (low < 200 || dispatch_count != opened + 1 || dispatch_lane[opened] != 0) begin
+      miss($sformatf("reload wait: A did not fill lane 0 (in_room[0] low for %0d cycles, %0d bodies opened, %0d of %0d beats of A sent)",
+                     low, dispatch_count - opened, a_sent, u_source.body_beats[a]));
+    end
+
+    // 2: one more beat of A, offered while in_room[0] is low
+    u_source.body_limit[a] = a_sent + 1;
+    u_source.force_body = a;
+    start = cycle;
+    while (u_source.force_body >= 0 && cycle - start < 200) begin
+      cycles(1);
+    end
+    if (u_source.force_body >= 0) begin
+      miss("reload wait: A's beat offered with in_room[0] low was not taken within 200 cycles");
+    end else if (u_source.forced_room[0]) begin
+      miss("reload wait: in_room[0] was high when A's extra beat was offered");
+    end
+
+    // 3: B's first beat, taken while in_open shows lane 1
+    u_source.body_limit[b] = 1;
+    start = cycle;
+    while (dispatch_count != opened + 2 && cycle - start < 2000) begin
+      cycles(1);
+    end
+    if (dispatch_count != opened + 2) begin
+      miss("reload wait: in_open did not show a lane for B's first beat within 2,000 cycles");
+      u_source.body_limit[a] = u_source.body_beats[a];
+      u_source.body_limit[b] = u_source.body_beats[b];
+      drain();
+      return;
+    end
+    taken_cycle = dispatch_cycle[opened + 1];
+    if (dispatch_lane[opened + 1] != 1) begin
+      miss($sformatf("reload wait: B's first beat opened on lane %0d, not lane 1", dispatch_lane[opened + 1]));
+    end
+    note($sformatf("reload wait: A sent %0d of %0d beats before in_room[0] stayed low, its extra beat then taken; B's first beat taken in cycle %0d",
+                   a_sent, u_source.body_beats[a], taken_cycle));
+
+    // 4: 40 cycles later, HOLD 0x2 and the wait for STATUS[1] to fall
+    cycles(40);
+    write_hold(4'h2);
+    wait_start = cycle;
+    released = 0;
+    reads = 0;
+    forever begin
+      if (!released && cycle - wait_start >= 400) begin
+        u_source.body_limit[a] = u_source.body_beats[a];
+        u_source.body_limit[b] = u_source.body_beats[b];
+        released = 1;
+      end
+      u_ahb.read(STATUS, value);
+      if (reads == 0) begin
+        first_value = value;
+      end
+      reads++;
+      if (!value[1]) begin
+        break;
+      end
+      if (cycle - wait_start > WAIT_LIMIT) begin
+        miss($sformatf("reload wait: STATUS still shows lane 1 busy %0d cycles into the wait (%0d reads, tag D1 %s)",
+                       WAIT_LIMIT, reads, ended[opened + 1] ? "ended" : "not ended"));
+        break;
+      end
+    end
+    if (!value[1] && !ended[opened + 1]) begin
+      miss($sformatf("reload wait: STATUS read %08h, lane 1 not busy, %0d cycles after B's first beat was taken (read %0d of the wait, the first %08h); B's terminal beat has not left the east register (%0d of %0d bytes out)",
+                     value, cycle - taken_cycle, reads, first_value, out_bytes[opened + 1], b_out.size()));
+    end else if (!value[1]) begin
+      note($sformatf("reload wait: STATUS showed lane 1 busy in %0d reads (the first %08h) and read %08h after B's terminal beat left in cycle %0d, %0d cycles after its first beat was taken",
+                     reads - 1, first_value, value, end_cycle[opened + 1], end_cycle[opened + 1] - taken_cycle));
+    end
+    note($sformatf("reload wait: STATUS[7:4] read %h at the first read, B's first beat %s", first_value[7:4],
+                   first_value[5] ? "at the dispatcher" : "still in the ingress buffer"));
+
+    // The reload: automaton 1's rows of state 0 with every flag inverted, committed after the wait
+    b_done_at_commit = ended[opened + 1];
+    for (int target = 0; target < 2; target++) begin
+      saved[target] = row_word[1][target][0];
+      changed[target] = saved[target] ^ {8{16'hFF00}};
+      for (int word = 0; word < 4; word++) begin
+        u_ahb.write(scan_register(STAGE0 + 8'(4 * word)), changed[target][32 * word +: 32]);
+      end
+      stage_model = changed[target];
+      u_ahb.write(scan_register(COMMIT), {18'h0, 2'd1, 1'b0, 3'(3 + target), 8'h00});
+    end
+    write_hold(4'h0);
+    if (!released) begin
+      u_source.body_limit[a] = u_source.body_beats[a];
+      u_source.body_limit[b] = u_source.body_beats[b];
+    end
+    drain();
+
+    // B's flags were compared with the old table while it ran; the new one holds from here on
+    row_word[1][0][0] = changed[0];
+    row_word[1][1][0] = changed[1];
+    table_pristine[1] = 0;
+    if (dispatch_count == opened + 2 && ended[opened] && ended[opened + 1]) begin
+      check_counts(0, opened);
+      check_counts(1, opened + 1);
+    end else begin
+      miss("reload wait: A or B did not end");
+    end
+    if (b_done_at_commit) begin
+      note("reload wait: the commit to automaton 1 came after B's terminal beat");
+    end else begin
+      note("reload wait: the commit to automaton 1 came before B's terminal beat");
+    end
+    check_end_registers();
   endtask
 
   // BACKPRESSURE

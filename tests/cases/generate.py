@@ -57,6 +57,28 @@ def gzip_member(text, level=6, header=None):
     return enc.gzip_wrap(enc.zlib_compress(text, level, RAW), text, header)
 
 
+# A gzip member header as gzip -9 writes it (XFL 2, OS 3), for the members with no data. RFC 1952 allows
+# a member whose Deflate stream holds only an empty final block (03 00, CRC-32 0, ISIZE 0).
+SMALL_MEMBER_HEADER = bytes.fromhex("1f8b0800000000000203")
+
+
+def small_members(*texts):
+    """gzip members of the given texts, one after the other, empty ones included."""
+    return b"".join(gzip_member(text, 6, SMALL_MEMBER_HEADER) for text in texts)
+
+
+def empty_member_body():
+    """Members of 1, 0 and 2 bytes ("A", none, "BC"), 63 bytes; each member is checked against its
+    bytes as written out by hand."""
+    data = small_members(b"A", b"", b"BC")
+    wanted = bytes.fromhex("1f8b0800000000000203" "7304008b9ed9d3" "01000000"
+                           "1f8b0800000000000203" "0300" "00000000" "00000000"
+                           "1f8b0800000000000203" "73720600" "522f436c" "02000000")
+    if data != wanted:
+        raise SystemExit("the members of 1, 0 and 2 bytes are not the bytes written out: %s" % data.hex())
+    return data
+
+
 # HAND-BUILT DEFLATE
 # The member whose first copy reaches back is packed here without the model's encoder.
 
@@ -403,6 +425,13 @@ def blocks_cases():
     first = members.text("html", 4000)
     second = members.text("json", 4000)
     cases.append(Case("gzip-two-members-long", GZIP, gzip_member(first, 6) + gzip_member(second, 6)).expect(0))
+
+    # gzip members with no data, alone and in a row, between members with data
+    cases.append(Case("gzip-members-1-0-2", GZIP, empty_member_body()).expect(0))
+    cases.append(Case("gzip-members-1-0-0-2", GZIP, small_members(b"A", b"", b"", b"BC")).expect(0))
+    text = members.text("html", 101)[:101]
+    cases.append(Case("gzip-members-101-0-7", GZIP, small_members(text, b"", b"{\"k\":1}"),
+                      sizes="random").expect(0))
     return cases
 
 
@@ -621,6 +650,10 @@ def corrupt_cases():
     cases.append(Case("gzip-second-member-reaches-back", GZIP, good + reach_back_member(first, ord("q"))).expect(5))
     bad_size = good[:-4] + struct.pack("<I", len(first) + 3)
     cases.append(Case("gzip-bad-isize-then-garbage", GZIP, bad_size + b"\xff" * 12).expect(7))
+    cases.append(Case("gzip-members-1-0-then-garbage", GZIP,
+                      small_members(b"A", b"") + b"not a member header").expect(6))
+    cases.append(Case("gzip-members-1-0-then-short-header", GZIP,
+                      small_members(b"A", b"") + SMALL_MEMBER_HEADER[:6]).expect(8))
 
     # 10 format
     cases.append(Case("format-3", INVALID, good, zlib_note="n/a").expect(10))
