@@ -269,13 +269,17 @@ flat-timing:
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# The level runs of signoff with mutants, the lane's flow through placement with its own target checks and their test
-# on bad inputs, the early sign-off of every level, the four-state simulation and the reset crossing check. Independent
-# parts run side by side (CI_JOBS). The level runs are the longest, so they come first, the top's leading.
+# The level runs of signoff with mutants, the ECO levels' bench on the patched copy, the lane's flow through placement
+# with its own target checks and their test on bad inputs, the early sign-off of every level, the four-state simulation
+# and the reset crossing check. Independent parts run side by side (CI_JOBS). The level runs are the longest, so they
+# come first, the top's leading.
 CI := $(BUILD)/ci
 CI_JOBS ?= 5
 SIGNOFF_JOBS ?= 2
 LEVEL_CHECKS ?= lock,design,bench,mutants,coverage
+ECO_LEVELS := dse_lane_eco dse_top_eco
+$(foreach level,$(ECO_LEVELS),$(eval LEVEL_CHECKS_$(level) := lock,design,bench))
+$(foreach level,$(ECO_LEVELS),$(eval LEVEL_NEEDS_$(level) := ci-eco-source))
 LEVEL_JOBS ?= 4
 SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD)
 # The top is judged on its netlist with the placed partitions' views, since routing the partitions and placing the
@@ -286,8 +290,8 @@ EARLY_dse_top ?= $(BUILD)/dse_top/synth/synth.v
 EARLY_VIEWS_dse_top := $(foreach view,$(BLOCK_VIEWS),$(view).lef $(view)_ss.lib $(view)_tt.lib $(view)_ff.lib)
 
 .PHONY: ci ci-parts ci-levels ci-early ci-bad-inputs
-CI_PARTS = ci-level-dse_top ci-level-dse_lane ci-level-dse_scan check-dse_lane ci-bad-inputs \
-  $(foreach level,$(LEVELS),ci-early-$(level)) ci-xprop ci-reset
+CI_PARTS = ci-level-dse_top ci-level-dse_lane ci-level-dse_scan $(foreach level,$(ECO_LEVELS),ci-level-$(level)) \
+  check-dse_lane ci-bad-inputs $(foreach level,$(LEVELS),ci-early-$(level)) ci-xprop ci-reset
 
 ci:
 	@mkdir -p $(CI)
@@ -298,10 +302,11 @@ ci-parts: $(CI_PARTS)
 
 define ci_rules
 .PHONY: ci-level-$(1) ci-early-$(1)
-ci-level-$(1):
-	@echo "$(1): signoff $(LEVEL_CHECKS)"
+ci-level-$(1): $$(LEVEL_NEEDS_$(1))
+	@echo "$(1): signoff $$(or $$(LEVEL_CHECKS_$(1)),$(LEVEL_CHECKS))"
 	@mkdir -p $(CI)
-	@signoff run signoff/$(1).toml -j $(LEVEL_JOBS) -D build=$(BUILD) --only $(LEVEL_CHECKS) --out $(CI)/$(1) \
+	@signoff run signoff/$(1).toml -j $(LEVEL_JOBS) -D build=$(BUILD) --only $$(or $$(LEVEL_CHECKS_$(1)),$(LEVEL_CHECKS)) \
+	  --out $(CI)/$(1) \
 	  > $(CI)/$(1).log 2>&1 \
 	  || { grep -E '^(PASS|FAIL|ERROR|SIGNOFF| +fail)' $(CI)/$(1).log; exit 1; }
 	@grep -E '^(PASS|FAIL|SIGNOFF)' $(CI)/$(1).log
@@ -314,9 +319,15 @@ ci-early-$(1): $$(EARLY_$(1)) $$(EARLY_VIEWS_$(1))
 	@grep -E '^(PASS|FAIL|SIGNOFF)' $(CI)/$(1).early.log
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
-ci-levels: $(foreach level,$(LEVELS),ci-level-$(level))
+$(foreach level,$(LEVELS) $(ECO_LEVELS),$(eval $(call ci_rules,$(level))))
+ci-levels: $(foreach level,$(LEVELS) $(ECO_LEVELS),ci-level-$(level))
 ci-early: $(foreach level,$(LEVELS),ci-early-$(level))
+
+.PHONY: ci-eco-source
+ci-eco-source:
+	@echo "eco: patched sources"
+	@mkdir -p $(CI)
+	@$(MAKE) --no-print-directory eco-source > $(CI)/eco-source.log 2>&1 || { tail -n 20 $(CI)/eco-source.log; exit 1; }
 
 ci-flow: check-dse_lane ci-bad-inputs
 

@@ -88,6 +88,7 @@
       "+test=reset_core",
       "+test=reset_bus",
       "+test=reset_min",
+      "+test=credits",
       "+test=guard"
     ],
     "instance": "dut.u_lane0"

@@ -363,9 +363,10 @@ The ECO lane reads ``cfg_wdata[3:1]``, so a configuration of it lists only ``cfg
   no fuzz. It failed as it should on a patch
   with one changed context line and on a patch given twice;
 - ``designs/dse_lane_eco.json`` (lane) and ``design_eco.json`` (top) name the patched copy as
-  ``build/eco/src/...``, with the guard's vectors among the bench data and ``+test=guard`` as a tenth
-  run. signoff 1.6d does not expand ``[vars]`` in a design file: its design check passed the file
-  list with ``$build`` in it but then read the path as written. A build folder elsewhere is therefore
+  ``build/eco/src/...``, with the guard's vectors among the bench data, the frozen lane's ten runs
+  and ``+test=guard`` as an eleventh. CI runs lock, design and bench on both ECO configurations.
+  signoff 1.6d does not expand ``[vars]`` in a design file: its design check passed the file list
+  with ``$build`` in it but then read the path as written. A build folder elsewhere is therefore
   reached through a link named ``build``, which signoff follows.
 
 **Verification.** The ``guard`` run of the patched testbench reads ``RATIO_LIMIT`` back on every lane,
