@@ -105,8 +105,9 @@ listed below) that a run covers.
        the model's after the paced pass; ``CREDIT_WAIT`` zero on every lane; end registers
      - R1, R2, R3, R12, C1
    * - ``blocks``
-     - 30 bodies: zlib levels 1, 6 and 9 in all formats, gzip optional fields, gzip bodies of two and
-       three members, fixed, stored and dynamic blocks, the deepest legal code sets, distance-1,
+     - 33 bodies: zlib levels 1, 6 and 9 in all formats, gzip optional fields, gzip bodies of two and
+       three members, gzip bodies with empty members after a member of odd length (1, 0 and 2 bytes,
+       1, 0, 0 and 2, and 101, 0 and 7), fixed, stored and dynamic blocks, the deepest legal code sets, distance-1,
        258-byte and 32768-distance copies, multi-block bodies, incomplete sets that zlib accepts;
        in_ready-only source; then copies of ``gzip-optional-fields`` and ``zlib-window-1k`` sent
        alone with late beats: the source pauses for 200 cycles before the beats that start at the
@@ -117,8 +118,8 @@ listed below) that a run covers.
        last beat, and its counts after it
      - R1, R8, R11, C2, C5
    * - ``corrupt``
-     - 69 bodies with every error code, bad trailers, gzip members followed by garbage, zeros or a
-       cut header, a good member after a bad trailer, the empty and one-byte bodies, ``in_format``
+     - 71 bodies with every error code, bad trailers, gzip members followed by garbage, zeros or a
+       cut header, members of 1 and 0 bytes followed by garbage (code 6) or a cut header (code 8), a good member after a bad trailer, the empty and one-byte bodies, ``in_format``
        3, long bad bodies beside good ones, one beat of an unknown tag; every bad body again alone;
        then two fixed blocks made by the bench that end right after distance code 30 or 31; three
        one-beat dynamic bodies, each alone: one that ends after HLIT, short of HDIST and HCLEN, one
@@ -135,10 +136,14 @@ listed below) that a run covers.
      - the set offered at power-up before any table is loaded, then all four automata loaded and
        the lanes released; text dense in rule matches, odd lengths; held lanes with four bodies
        open (see C3); the set again on random tables over 16 states whose numbers use every state
-       bit
+       bit; last, the reload wait: body A fills lane 0, one more beat of A is taken against
+       ``in_room[0]`` and waits at the head of the ingress buffer, body B's first beat is taken under
+       ``in_open`` for lane 1, and 40 cycles later software sets ``HOLD`` 0x2, waits for
+       ``STATUS[1]`` to fall and commits a changed row of automaton 1
      - nothing taken beyond the ingress buffer while every lane is held, ``in_ready`` low,
        ``in_open`` low, nothing at the east edge and ``STATUS`` zero during the table load; flags
-       of every byte against the bench's automata and ``expect.hex``, ``MATCH_COUNT``
+       of every byte against the bench's automata and ``expect.hex``, ``MATCH_COUNT``; in the reload
+       wait, ``STATUS[1]`` set until B's terminal beat has left and B's flags from the old table
      - R7, C3, C6
    * - ``backpressure``
      - random credits on three channels, channel 2 withheld for more than 2,000 cycles; paced
@@ -489,6 +494,30 @@ of ``dse_egress_channel.sv`` it fails, first on a ``CREDITS`` read of ``0000xxxx
 register of the dispatcher left unassigned in a copy of ``dse_dispatch.sv`` it fails on ``in_lane is
 xx while in_open is high``. Icarus needed a cast on each ``?:`` of enum values that is assigned to a
 state, and the table builder's sort buffer written through part-selects of one vector.
+
+Reset crossings
+---------------
+
+``tests/reset/check_resets.py`` (``make reset-check``, and in CI) reads the top's RTL with Yosys,
+flattened through both partitions, and takes the output of every reset synchronizer as a reset that
+asserts asynchronously. A flop or latch whose D, enable or synchronous reset depends on such an
+output together with other logic is flagged, because each of its bits would take an assertion near
+a clock edge on its own. A register that takes the output alone is a retiming stage and passes. The
+allowances in ``tests/reset/allowed.txt`` cover the dispatcher's take, which ``in_ready`` gates with
+``core_sync_n``. For each allowed flop the script shows that ``top_rst_n``, a registered copy of the
+same reset, forces its next state. The two clock gates of the ingress queue are allowed by name,
+since they have no reset, and the script checks only that the registers behind them have none.
+
+On the RTL before the bridge reset register it fails with the 49 bits of the bridge's core half
+flagged. On the present RTL it finds 3 synchronizer outputs, all 3 retimed, and 14 allowed sinks.
+It also failed on copies with an allowance for the bridge flops, a dispatcher flag without reset, a
+stale allowance, a synchronizer with a synchronous reset and a syntax error. Simulation cannot show
+this fault, because an assertion never lands in a setup window at zero delay.
+
+The lane output half's unit bench (``tests/unit/lane_back``, case ``members``) also has gzip bodies
+of exact member sizes with empty members after an odd member end, one of them with a bad empty
+trailer (code 7) and one followed by an error (code 6). On the copy engine before the empty-member
+check every ``members`` run stopped at the watchdog (2,424 of 4,656 beats).
 
 Coverage
 --------
@@ -851,3 +880,6 @@ Not tested
 - A full token FIFO while a gzip file name or comment is read, or as a gzip member ends (the two
   unreached branches under Coverage).
 - How much of a body the lane lets out before the body's last beat arrives (see Runs).
+- ``hresetn`` landing in the setup or hold window of a ``clk`` edge. Only the structural reset
+  crossing check covers the bridge's reset, and it does not cover the clock gates it allows by name
+  or an asynchronous reset made inside the design.
