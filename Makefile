@@ -278,6 +278,7 @@ CI_JOBS ?= 5
 SIGNOFF_JOBS ?= 2
 LEVEL_CHECKS ?= lock,design,bench,mutants,coverage
 ECO_LEVELS := dse_lane_eco dse_top_eco
+$(foreach level,$(LEVELS),$(eval LEVEL_CHECKS_$(level) = $$(LEVEL_CHECKS)))
 $(foreach level,$(ECO_LEVELS),$(eval LEVEL_CHECKS_$(level) := lock,design,bench))
 $(foreach level,$(ECO_LEVELS),$(eval LEVEL_NEEDS_$(level) := ci-eco-source))
 LEVEL_JOBS ?= 4
@@ -303,10 +304,9 @@ ci-parts: $(CI_PARTS)
 define ci_rules
 .PHONY: ci-level-$(1) ci-early-$(1)
 ci-level-$(1): $$(LEVEL_NEEDS_$(1))
-	@echo "$(1): signoff $$(or $$(LEVEL_CHECKS_$(1)),$(LEVEL_CHECKS))"
+	@echo "$(1): signoff $$(LEVEL_CHECKS_$(1))"
 	@mkdir -p $(CI)
-	@signoff run signoff/$(1).toml -j $(LEVEL_JOBS) -D build=$(BUILD) --only $$(or $$(LEVEL_CHECKS_$(1)),$(LEVEL_CHECKS)) \
-	  --out $(CI)/$(1) \
+	@signoff run signoff/$(1).toml -j $(LEVEL_JOBS) -D build=$(BUILD) --only $$(LEVEL_CHECKS_$(1)) --out $(CI)/$(1) \
 	  > $(CI)/$(1).log 2>&1 \
 	  || { grep -E '^(PASS|FAIL|ERROR|SIGNOFF| +fail)' $(CI)/$(1).log; exit 1; }
 	@grep -E '^(PASS|FAIL|SIGNOFF)' $(CI)/$(1).log
