@@ -31,8 +31,21 @@ proc before_global_route {} {
   set partition_drivers [partition_pin_drivers]
   pin_access
   global_route -congestion_iterations $congestion_iterations
-  clock_balance route
+
+  # SLEW REPAIR ON THE FIRST GLOBAL ROUTE
+  # The scan enable, reset and east register nets reach their slew limits only on global routes. In top-j the
+  # repair after the main route found 123 pins over, up to 1.36 ns, and its 218 buffers left one M4 gcell over
+  # capacity in the incremental route, which has no congestion passes. The buffers are therefore placed here, and
+  # the main route with its congestion passes takes them in, so this incremental route may end congested.
+  global slew_margin capacitance_margin
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
   set_placement_padding -global -left $cell_padding -right $cell_padding
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+
+  clock_balance route
   detailed_placement
   set_placement_padding -global -left 0 -right 0
   estimate_parasitics -placement
