@@ -461,6 +461,22 @@ package dse_tb_pkg;
     return 0;
   endfunction
 
+  // Expected beats of a body
+  function automatic void add_expected(int body, logic [7:0] tag, logic [1:0] format, logic [7:0] out_bytes [$],
+                                       int kind, int code);
+    expect_mem[expect_count] = {4'd4, tag, 4'd0, 6'd0, format};
+    expect_count++;
+    body_line[body] = expect_count;
+    body_bytes[body] = out_bytes.size();
+    foreach (out_bytes[index]) begin
+      expect_mem[expect_count] = {4'd0, tag, 4'd0, out_bytes[index]};
+      expect_count++;
+    end
+    expect_mem[expect_count] = {4'(kind), tag, 4'd0, 8'(code)};
+    expect_count++;
+    expect_mem[expect_count] = '1;
+  endfunction
+
   // One-beat body made by the bench, appended to the set with its expected bytes and end
   function automatic void add_body(logic [7:0] tag, logic [1:0] format, logic [127:0] data, int in_bytes,
                                    logic [7:0] out_bytes [$], int kind, int code, int model_in = -1,
@@ -482,17 +498,7 @@ package dse_tb_pkg;
     body_model_out[body] = model_out;
     body_blocks[body] = blocks;
     body_header[body] = header;
-    expect_mem[expect_count] = {4'd4, tag, 4'd0, 6'd0, format};
-    expect_count++;
-    body_line[body] = expect_count;
-    body_bytes[body] = out_bytes.size();
-    foreach (out_bytes[index]) begin
-      expect_mem[expect_count] = {4'd0, tag, 4'd0, out_bytes[index]};
-      expect_count++;
-    end
-    expect_mem[expect_count] = {4'(kind), tag, 4'd0, 8'(code)};
-    expect_count++;
-    expect_mem[expect_count] = '1;
+    add_expected(body, tag, format, out_bytes, kind, code);
   endfunction
 
   // Body made by the bench from its bytes, cut into beats of `beat_bytes`, appended to the set with its
@@ -533,17 +539,7 @@ package dse_tb_pkg;
     body_blocks[body] = blocks;
     body_header[body] = -1;
     body_name[body] = "";
-    expect_mem[expect_count] = {4'd4, tag, 4'd0, 6'd0, format};
-    expect_count++;
-    body_line[body] = expect_count;
-    body_bytes[body] = out_bytes.size();
-    foreach (out_bytes[index]) begin
-      expect_mem[expect_count] = {4'd0, tag, 4'd0, out_bytes[index]};
-      expect_count++;
-    end
-    expect_mem[expect_count] = {4'(kind), tag, 4'd0, 8'(code)};
-    expect_count++;
-    expect_mem[expect_count] = '1;
+    add_expected(body, tag, format, out_bytes, kind, code);
   endfunction
 
   // Copy of a body cut after its first `cut` input bytes, expected to end in code 8 after a prefix
