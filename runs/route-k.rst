@@ -94,5 +94,7 @@ checks passed and writes the lane's figures to ``runs/signoff.csv``::
 The lane now meets the plan's tree target of at most 6% hold buffers, by ``flow/hold_buffers.py``
 on the repaired database (functional 909, port inputs 136, SRAM inputs 135, scan inputs 135). Its
 mean clock arrival moved further from the plan's 400 ps. Both stay in the ``clock_figures`` row.
-The own checks that need the top (flat timing, ``make measure``, the scan shift simulation through
-the hierarchy) were not run on route-k, because the top is not yet laid out on this RTL.
+``tests/scan/flush.py dse_lane dse_scan`` on both repaired databases shifts a pattern through every
+chain: the lane's 5,736 scan flops on 5 chains and the scan partition's 1,271 on 2 pass. The own
+checks that need the top (flat timing, ``make measure``, the shift through the hierarchy) were not
+run on route-k, because the top is not yet laid out on this RTL.
