@@ -59,4 +59,15 @@ delay buffers have no global route.
      - not reached
      - 16,618 (1,522, 537, 2,803)
 
-Detailed routing started at -3.4 ps of setup, which the post-route repair is expected to take up.
+Detailed route
+--------------
+
+Detailed routing, with fill and extraction, took 55 minutes and ended with no marker after 8 passes
+(13,137, 2,646, 1,955, 120, 16, 1, 1, 0). On the extracted wires::
+
+   ss  setup  worst slack     -37.8 ps   total negative slack      -114.1 ps
+   ss  hold   worst slack      24.2 ps   total negative slack         0.0 ps
+   ff  hold   worst slack     -10.1 ps   total negative slack       -17.9 ps
+
+top-h, on release 1.0's RTL, read -46.8 ps and -13.7 ps at the same point. The post-route repair
+and the closing repair rounds follow, then the GDS, the top with the ECO lane and sign-off.
