@@ -33,5 +33,19 @@ them SLVT already. In eco-e, on route-i, the second round ended at +1.5 ps. The 
 started 24.3 ps short and ended 18.0 ps short on the extracted wires. We have not found why the
 repair stopped there.
 
-The ECO lane is therefore not signed off on route-k. Its sign-off run and the next fix (a third
-round, or a restructured cone for the produced-byte count) are the next work.
+Sign-off
+--------
+
+``signoff run signoff/dse_lane_eco.toml -j 6 --record`` (24 minutes) fails on setup alone, with the
+frozen check, electrical, clocks, DRC, LVS, equivalence, bench, gate simulation, coverage and
+mutants passing::
+
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.018017 ns (at least 0), u_front.u_tokens.produced[1]_reg/QN to out_bytes[30]_reg/D; 7 of 12957 endpoints miss, by 0.06386 ns in all
+   PASS  frozen       2 of 2 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL dse_lane_eco (not signed off): 28 passed; failed: slack
+
+The recorded figures are those of this database. The miss is listed in ``signoff/pending``. The
+ECO lane is therefore not signed off on route-k, and the next fix (a third repair round, or a
+restructured cone for the produced-byte count) is the next work.
