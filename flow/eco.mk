@@ -58,7 +58,8 @@ $(ECO)/repair.inputs: FORCE $(ECO)/route.odb
 $(ECO)/fill.inputs: FORCE $(ECO)/repair.odb
 	@$(STAMP) $@ flow/eco_fill.tcl '$(ECO_SETTINGS)@DETAILED ROUTE' $(ECO)/repair.odb
 $(ECO)/final.inputs: FORCE $(ECO)/fill.odb
-	@$(STAMP) $@ flow/eco_extract.tcl flow/liberty.tcl flow/reports.tcl $(ECO_SDC) $(ECO)/fill.odb
+	@$(STAMP) $@ flow/eco_extract.tcl flow/extract.tcl flow/vt_swap.tcl flow/liberty.tcl flow/reports.tcl $(ECO_SDC) \
+	  $(ECO)/fill.odb
 
 $(ECO)/cones.odb: $(ECO)/cones.inputs
 	$(call eco_run,cones,$(ECO_START),$(OPENROAD_PYTHON) flow/eco_cones.py)

@@ -24,8 +24,8 @@ dse_lane_eco,excepted_endpoints,0
 dse_lane_eco,exceptions,2
 dse_lane_eco,hold_slack_ns,0.006966
 dse_lane_eco,period_ns,1.25
-dse_lane_eco,power_mw,46.4183
-dse_lane_eco,setup_slack_ns,-0.018017
+dse_lane_eco,power_mw,46.4184
+dse_lane_eco,setup_slack_ns,0.01034
 dse_lane_eco,synth_cells,34836
 dse_lane_eco,timed_endpoints,26052
 dse_lane_eco,wire_length_um,403782
