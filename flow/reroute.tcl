@@ -23,6 +23,7 @@ source $::env(FLOW_DIR)/liberty.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/route_retry.tcl
 source $::env(FLOW_DIR)/vt_swap.tcl
+source $::env(FLOW_DIR)/split_long_nets.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
@@ -100,7 +101,8 @@ if {$before} {
 # The parasitics are read from the SPEF, which has no entry for a net that a round makes, and in top-h the round sized
 # the drivers of such nets for no wire (EST-0027, wire load models): a BUFx2 that it placed for 34.9 fF of reset wire
 # came out at 463 ps. With placement as the source of estimates, a net that the round changes gets a placement estimate
-# and every other net keeps its extracted wire. A later round then sees the new nets extracted.
+# and every other net keeps its extracted wire. A later round then sees the new nets extracted. A net whose route runs
+# far longer than that estimate gets a buffer halfway along its route first (flow/split_long_nets.tcl).
 if {![info exists post_route_hold_margin]} {
   set post_route_hold_margin 2
 }
@@ -118,6 +120,7 @@ for {set round 1} {$round <= $closing_rounds} {incr round} {
     break
   }
 
+  set splits [long_net_splits $split_slew_limit]
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -125,6 +128,7 @@ for {set round 1} {$round <= $closing_rounds} {incr round} {
   est::set_parasitics_src placement
   remove_fillers
   global_route -start_incremental
+  insert_splits $splits
   source $::env(FLOW_DIR)/closing_fixes.tcl
   repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
   repair_timing -hold -hold_margin $closing_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
