@@ -17,20 +17,29 @@ proc wire_segments {net} {
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
   set previous ""
+  set positions [dict create]
   while {1} {
     set op [$decoder next]
     if {$op == $odb::dbWireDecoder_END_DECODE} {
       break
     }
-    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
-        $odb::dbWireDecoder_VWIRE]} {
+    if {$op == $odb::dbWireDecoder_PATH} {
       set previous ""
+    } elseif {$op in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      # A branch starts at an earlier point of the wire.
+      set junction [$decoder getJunctionValue]
+      set previous [expr {[dict exists $positions $junction] ? [dict get $positions $junction] : ""}]
     } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
       set point [lrange [$decoder getPoint] 0 1]
       if {$previous ne "" && $previous ne $point} {
         lappend segments [concat $previous $point]
       }
       set previous $point
+      dict set positions [$decoder getJunctionId] $point
+    } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      if {$previous ne ""} {
+        dict set positions [$decoder getJunctionId] $previous
+      }
     }
   }
   return $segments
@@ -89,7 +98,7 @@ proc path_middle {net driver load} {
     }
   }
   if {![dict exists $distance $end]} {
-    error "split: no routed path from the driver to the load of [$net getName]"
+    return {}
   }
 
   set path [list $end]
@@ -142,21 +151,28 @@ proc long_net_splits {limit} {
     if {[dict exists $splits $name] && [lindex [dict get $splits $name] 5] >= $slew} {
       continue
     }
-    lassign [path_middle $net $driver $iterm] x y length
+    set middle [path_middle $net $driver $iterm]
+    if {![llength $middle]} {
+      puts [format "split: %s at %.1f ps, no routed path found from %s, left to the repair" [get_full_name $pin] \
+        $slew [get_full_name $driver_pin]]
+      continue
+    }
+    lassign $middle x y length
     dict set splits $name [list [get_full_name $pin] $x $y $length [get_full_name $driver_pin] $slew]
   }
   return [dict values $splits]
 }
 
-# insert_splits: a buffer of the driver's master (a BUFx12f for a gate) at each split point, between its net and
-# the load
+# insert_splits: a BUFx12f of the driver's flavour at each split point, between its net and the load. Each half of
+# the wire is still timed by placement estimate in the round, so the buffer is not sized there.
 proc insert_splits {splits} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set count 0
   foreach split $splits {
     lassign $split pin x y length driver_pin slew
     set driver_master [get_property [get_cells -of_objects [get_pins $driver_pin]] ref_name]
-    set buffer_cell [expr {[string match BUF* $driver_master] ? $driver_master : "BUFx12f_ASAP7_75t_R"}]
+    set flavour [expr {[regexp {_ASAP7_75t_(R|L|SL)$} $driver_master -> flavour] ? $flavour : "R"}]
+    set buffer_cell BUFx12f_ASAP7_75t_$flavour
     set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
     insert_buffer -buffer_cell $buffer_cell -load_pins [list [get_pins $pin]] -location $location -buffer_name split \
       -net_name split_net
