@@ -22,7 +22,8 @@ CONSTRAINT_CHECK ?= flow/synth/check_constraints.tcl
 BLOCK_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level))
 BLOCK_GDS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds)
 # Levels whose post-route repair is followed by a fresh detailed route when it leaves markers, and by setup repair
-# through threshold voltage swaps (flow/reroute.tcl)
+# through threshold voltage swaps (flow/reroute.tcl), with a buffer halfway along each routed net that leaves a data
+# pin over the slew limit (flow/split_long_nets.tcl)
 REROUTE_LEVELS := dse_top
 
 .PHONY: all place pictures ci-flow check FORCE
@@ -97,7 +98,7 @@ $(BUILD)/$(1)/final.inputs: FORCE $(BUILD)/$(1)/grt.odb
 $(BUILD)/$(1)/repair.inputs: FORCE $(BUILD)/$(1)/final.odb
 	@$$(STAMP) $$@ flow/repair.tcl flow/extract.tcl flow/route_retry.tcl flow/closing_fixes.tcl flow/port_buffers.tcl flow/reports.tcl flow/liberty.tcl flow/levels/$(1).tcl@PLACEMENT \
 	  'flow/levels/$(1).tcl@DETAILED ROUTE' $$(SDC_$(1)) $$($(1)_VIEW_FILES) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
-	  $(if $(filter $(1),$(REROUTE_LEVELS)),flow/reroute.tcl flow/vt_swap.tcl)
+	  $(if $(filter $(1),$(REROUTE_LEVELS)),flow/reroute.tcl flow/vt_swap.tcl flow/split_long_nets.tcl)
 $(BUILD)/$(1)/gds.inputs: FORCE $(BUILD)/$(1)/repair.odb $$($(1)_GDS_FILES)
 	@$$(STAMP) $$@ flow/gds.py $(BUILD)/$(1)/repair.odb $$($(1)_VIEW_FILES) $$($(1)_GDS_FILES)
 

@@ -71,3 +71,105 @@ Detailed routing, with fill and extraction, took 55 minutes and ended with no ma
 
 top-h, on release 1.0's RTL, read -46.8 ps and -13.7 ps at the same point. The post-route repair
 and the closing repair rounds follow, then the GDS, the top with the ECO lane and sign-off.
+
+Post-route repair and closing steps
+-----------------------------------
+
+The repair stage ran its three rounds on the extracted wires (1 hour 56 minutes)::
+
+   ss before repair round 1: setup -37.8 ps, hold 24.2 ps
+   ff before repair round 1: setup 263.5 ps, hold -10.1 ps
+   ss before repair round 2: setup -2.9 ps, hold 27.3 ps
+   ff before repair round 2: setup 259.4 ps, hold -0.9 ps
+   ss before repair round 3: setup -4.1 ps, hold 28.8 ps
+   ff before repair round 3: setup 257.7 ps, hold 9.2 ps
+   drc violations 780
+
+The stop at the end of the last session ended the closing steps (``flow/reroute.tcl``) in their
+first pass. They ran again on the repair stage's database, by hand with the recipe's command line
+and environment, since make takes a database that is newer than its inputs' stamp as made. With 780
+markers left by the repair's own route, every signal wire was removed and the block routed again
+(17,630 nets, 0 markers), and the closing rounds and swaps followed (2 hours 12 minutes in all)::
+
+   closing repair round 1: hold 4.4 ps at FF, 3 slew and 0 capacitance violations
+   closing repair round 1: 40 nets routed again
+   closing repair round 2: hold 8.3 ps at FF, 1 slew and 0 capacitance violations
+   closing repair round 2: 3 nets routed again
+   closing repair round 3: hold 8.3 ps at FF, 1 slew and 0 capacitance violations
+   closing repair round 3: 2 nets routed again
+   threshold voltage: 14 cells one flavour faster, 0 swaps undone for hold
+   port skew: 0 clock buffers one flavour faster, worst 52.7 ps at SS
+   ss  setup  worst slack      -7.3 ps   total negative slack        -7.3 ps
+   ff  hold   worst slack       8.4 ps   total negative slack         0.0 ps
+
+The setup figure is ``in_valid`` to ``u_dispatch.u_head_gate.u_icg/ENA`` by the flow's extraction;
+``signoff run --only slack,electrical,clocks`` on the same database read it at +5.4 ps, as top-g's
+sign-off had read the same path 16 ps better than the flow. That probe passed slack (hold +1.3 ps at
+FF, ``in_last`` into ``u_dispatch.head_last_reg``) and clocks (port skew 47.4 ps), and failed
+electrical on one pin::
+
+   fail slew/func/SS: 1 pins over; worst wire4791/A 0.6279 ns (at most 0.32)
+
+The pin's net, ``net5988``, runs from a BUFx24 in the channel west of the scan partition
+(547, 89 um) to a repeater in the east channel (635, 159 um). Its route is 310.6 um long, all of it
+on M2 and M3: down to the south edge of the partition, east along it, and up the east channel. The
+closing rounds time the nets that they change by placement estimate, which gives it 159 um, so the
+repair kept the BUFx24 for three rounds.
+
+A buffer at the middle of the routed path was tried on a copy of the database, with only the two
+nets routed again in a session of its own. It was placed at 625.91, 10.26 um, under the partition's
+south edge, and the router stood at 660 and then 653 markers after its first two passes (11 minutes
+each), so the run was stopped. The closing rounds' own routes of 40, 3 and 2 nets had ended with no
+marker, in the session that routed the whole block. The split is therefore made inside each closing
+round (``flow/split_long_nets.tcl``, sourced by ``flow/reroute.tcl``), on the extracted wires
+before the round's other repairs. On this database without routing it places the buffer at
+625.90, 12.91 um, and the estimate then shows no slew pin.
+
+Sign-off
+--------
+
+``signoff run --record`` of the top and of the top with the ECO lane (eco-g's views and GDS), each
+with three cores, side by side with the first try of top-k (93 and 95 minutes), on the database
+above::
+
+   OPEN  electrical   7 of 13 items passed, 991 s
+           fail slew/func/SS: 1 pins over; worst wire4791/A 0.6279 ns (at most 0.32) [open: ...]
+   PASS  slack        36 of 36 items passed, 992 s
+   PASS  clocks       16 of 16 items passed, 1533 s
+   PASS  drc          3 of 3 items passed, 5601 s
+   OPEN  goals        1 of 2 items passed, 0 s
+   figures: ... power_mw=252.03 period_ns=1.25 setup_slack_ns=0.005354 hold_slack_ns=0.001292 ...
+   SIGNOFF OPEN dse_top (not signed off): 27 passed; open: electrical, goals; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN dse_top_eco (not signed off): 28 passed; open: electrical, goals; not applicable: antenna, rebuilt, faults, record
+
+The slew pin and the throughput goal are the only open items, both in ``signoff/pending``; the ECO
+top passes its frozen check. Setup is +5.4 ps at SS (``in_valid`` to the head clock gate), hold
++1.3 ps at FF (``in_last`` into ``u_dispatch.head_last_reg``), port skew 47.4 ps at SS, clock slew
+31.4 ps at TT, IR drop 0.651% on VDD and 0.552% on VSS, power 252.0 mW (252.3 mW with the ECO
+lane). The mutant check's survivors are 7, 11 and 103, which the formal proofs cover. The figures
+are in ``runs/signoff.csv``.
+
+The own checks on the same databases, with the sign-off outputs of route-k, eco-g and this run:
+
+- ``make flat-timing`` and ``make flat-timing-eco``: every mode and corner passes, setup +5.4 ps at
+  SS and hold +1.3 ps at FF with either lane;
+- ``make measure``: 30 passed, 0 failed, IR sum per supply path 0.839% to 0.951%, SLVT share 2.3%
+  at the top;
+- ``tests/scan/flush.py`` through the hierarchy on the repaired databases (run directly, since the
+  make target would have remade the top after the change to ``flow/reroute.tcl``): 26 chains and
+  29,301 flops at the top, 5 at the lane, 2 at the scan partition, all passing;
+- ``make formal`` (7 proofs), ``make xprop``, ``make eco-xprop`` and ``make reset-check`` pass on the
+  present RTL.
+
+top-k
+-----
+
+The closing steps with the split (commits aa17787 and 0705727) on a copy of the repair stage's
+database. The first try routed every net again (0 markers) and stopped in its first closing round
+on a net whose routed path the search did not find. The second try started from the database that
+the first had written after its full route, in a session of its own, and its first round split two
+nets (``credits[6]_reg/SE`` at 330.2 ps, 136.7 um of route, and ``wire4791/A`` at 710.6 ps,
+298.4 um) and routed 40 nets. That route stood at 1,405 and then 666 markers after its first two
+passes, where the same round in the session of the full route had ended with none. It had not
+ended when this record was written; a run of the closing steps in one session, from the repair
+stage's database, is the next work.
