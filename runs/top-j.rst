@@ -170,6 +170,22 @@ on a net whose routed path the search did not find. The second try started from 
 the first had written after its full route, in a session of its own, and its first round split two
 nets (``credits[6]_reg/SE`` at 330.2 ps, 136.7 um of route, and ``wire4791/A`` at 710.6 ps,
 298.4 um) and routed 40 nets. That route stood at 1,405 and then 666 markers after its first two
-passes, where the same round in the session of the full route had ended with none. It had not
-ended when this record was written; a run of the closing steps in one session, from the repair
-stage's database, is the next work.
+passes, where the same round in the session of the full route had ended with none. It went on to
+0 markers, and the closing steps ended there (1 hour 18 minutes from the resumed start)::
+
+   closing repair round 2: hold 7.1 ps at FF, 0 slew and 0 capacitance violations
+   threshold voltage: 6 cells one flavour faster, 0 swaps undone for hold
+   drc violations 0
+   ss  setup  worst slack      -6.5 ps   total negative slack        -6.5 ps
+   ff  hold   worst slack       7.1 ps   total negative slack         0.0 ps
+
+``signoff run --only slack,electrical,clocks`` on top-k's database (with the top's other inputs
+as above) passes slack (setup +6.0 ps at SS, hold +0.4 ps at FF), clocks (port skew 47.5 ps) and
+every slew and capacitance item; the electrical check fails only on its own rule that a pending
+row under which nothing fails must go::
+
+   fail pending/slew/*: nothing fails under the pending row dse_top:electrical:slew/*: remove the row
+
+top-k's database is not in the build folder's top stage: it was made in two sessions, so it is not
+what make makes. The top's repair stage, with the closing steps in one session, and the full
+sign-off of the top and the ECO top on its result are the next work; the pending row goes then.
