@@ -49,8 +49,8 @@ micro-architecture (sections "Reset tree" and "Minimum lengths"):
 #. Start both clocks.
 #. Assert ``rst_n`` and ``hresetn``. ``rst_n`` may assert asynchronously. ``hresetn`` is released
    in step with ``hclk``, as AMBA requires.
-#. Hold ``rst_n`` low for at least 16 ``clk`` cycles (20 ns) and ``hresetn`` for at least
-   4 ``hclk`` cycles (10 ns).
+#. Hold ``rst_n`` low for at least 16 ``clk`` cycles and 3 ``hclk`` cycles, and ``hresetn`` for at
+   least 4 ``hclk`` cycles.
 #. Release both. ``rst_n`` is released through a synchronizer in ``clk`` and reaches every register
    of the core 2 to 3 synchronizer edges and 2 distribution edges later. The AHB slave takes a
    transfer in the first ``hclk`` cycle after ``hresetn`` rises.

@@ -45,10 +45,10 @@ it runs again. The minimum lengths are:
      - Minimum low time
      - Why
    * - ``rst_n``
-     - 16 ``clk`` cycles
+     - 16 ``clk`` cycles and 3 ``hclk`` cycles
      - two synchronizer stages, two distribution stages to the partitions, one reset register in
-       each lane, and the ``hclk`` side must see the core in reset for at least one ``hclk`` cycle
-       before it is released (16 cycles of ``clk`` are 8 of ``hclk`` at 2.5 ns)
+       each lane, and the bus half must drop a waiting request, up to 3 ``hclk`` edges after the
+       assertion, before the core half samples requests again
    * - ``hresetn``
      - 4 ``hclk`` cycles
      - The bridge's core half is cleared by the output of a reset synchronizer in ``clk`` passed

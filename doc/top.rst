@@ -343,13 +343,13 @@ detailed routing (run top-e).
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-``rst_n`` must be low for 16 ``clk`` cycles (20 ns). The bus half drops a waiting request at most
-3 ``hclk`` edges after ``rst_n`` falls (``core_down`` in 2 edges, the state machine in 1), which is
-7.5 ns. The core half keeps its request synchronizer in reset until ``rst_n`` has risen and the core
-reset has passed 2 to 3 synchronizer edges and 2 distribution edges, so it samples the request no
-earlier than the low time plus 5 ns. Any low time of 3 ns would already keep a stale request out. The
-16 cycles also give the hclk side at least 7 cycles of ``core_down``, and they cover the two
-synchronizer and two distribution stages of the core reset with room to spare.
+``rst_n`` must be low for 16 ``clk`` cycles and 3 ``hclk`` cycles (20 ns at 400 MHz). The bus half
+drops a waiting request at most 3 ``hclk`` edges after ``rst_n`` falls (``core_down`` in 2 edges, the
+state machine in 1), that is within 3 ``hclk`` periods. The core half keeps its request synchronizer
+in reset until ``rst_n`` has risen and the core reset has passed 2 to 3 synchronizer edges and 2
+distribution edges, so it samples the request no earlier than the low time plus 5 ns. A low time of
+3 ``hclk`` cycles therefore keeps a stale request out at any ``hclk`` period. The 16 ``clk`` cycles
+cover the two synchronizer and two distribution stages of the core reset with room to spare.
 
 ``hresetn`` must be low for 4 ``hclk`` cycles (10 ns). The core half is in reset from the second
 ``clk`` edge after the assertion until the release has passed 2 to 3 synchronizer edges and one
