@@ -23,8 +23,24 @@ BLOCK_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level)
 BLOCK_GDS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds)
 # Levels whose post-route repair is followed by a fresh detailed route when it leaves markers, and by setup repair
 # through threshold voltage swaps (flow/reroute.tcl), with a buffer halfway along each routed net that leaves a data
-# pin over the slew limit (flow/split_long_nets.tcl)
+# pin over the slew limit (flow/split_long_nets.tcl). Their post-route repair writes postroute.odb and keeps its
+# marker report as postroute_drc.rpt, and the closing steps are a stage of their own that reads both and writes
+# repair.odb.
 REROUTE_LEVELS := dse_top
+repair_output = $(if $(filter $(1),$(REROUTE_LEVELS)),postroute,repair)
+define closing_stamp
+$(BUILD)/$(1)/repair.inputs: FORCE $(BUILD)/$(1)/postroute.odb
+	@$$(STAMP) $$@ flow/reroute.tcl flow/vt_swap.tcl flow/split_long_nets.tcl flow/extract.tcl flow/route_retry.tcl \
+	  flow/reports.tcl flow/liberty.tcl flow/levels/$(1).tcl@PLACEMENT 'flow/levels/$(1).tcl@DETAILED ROUTE' \
+	  $$(SDC_$(1)) $$($(1)_VIEW_FILES) $(BUILD)/$(1)/postroute.odb $(BUILD)/$(1)/postroute.spef \
+	  $(BUILD)/$(1)/postroute_drc.rpt
+endef
+define closing_rule
+$(BUILD)/$(1)/repair.odb: $(BUILD)/$(1)/repair.inputs
+	@mkdir -p $(BUILD)/$(1)/reports
+	@cp $(BUILD)/$(1)/postroute_drc.rpt $(BUILD)/$(1)/reports/repair_drc.rpt
+	$$(call openroad,$(1),reroute,reroute.tcl,postroute,repair)
+endef
 
 .PHONY: all place pictures ci-flow check FORCE
 all: place
@@ -95,10 +111,10 @@ $(BUILD)/$(1)/grt.inputs: FORCE $(BUILD)/$(1)/cts.odb
 $(BUILD)/$(1)/final.inputs: FORCE $(BUILD)/$(1)/grt.odb
 	@$$(STAMP) $$@ flow/route.tcl $$(wildcard flow/levels/$(1).route.tcl) flow/reports.tcl flow/liberty.tcl flow/levels/$(1).tcl@PLACEMENT \
 	  'flow/levels/$(1).tcl@DETAILED ROUTE' $$(SDC_$(1)) $$($(1)_VIEW_FILES) $(BUILD)/$(1)/grt.odb
-$(BUILD)/$(1)/repair.inputs: FORCE $(BUILD)/$(1)/final.odb
+$(BUILD)/$(1)/$(call repair_output,$(1)).inputs: FORCE $(BUILD)/$(1)/final.odb
 	@$$(STAMP) $$@ flow/repair.tcl flow/extract.tcl flow/route_retry.tcl flow/closing_fixes.tcl flow/port_buffers.tcl flow/reports.tcl flow/liberty.tcl flow/levels/$(1).tcl@PLACEMENT \
-	  'flow/levels/$(1).tcl@DETAILED ROUTE' $$(SDC_$(1)) $$($(1)_VIEW_FILES) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
-	  $(if $(filter $(1),$(REROUTE_LEVELS)),flow/reroute.tcl flow/vt_swap.tcl flow/split_long_nets.tcl)
+	  'flow/levels/$(1).tcl@DETAILED ROUTE' $$(SDC_$(1)) $$($(1)_VIEW_FILES) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef
+$(if $(filter $(1),$(REROUTE_LEVELS)),$(call closing_stamp,$(1)))
 $(BUILD)/$(1)/gds.inputs: FORCE $(BUILD)/$(1)/repair.odb $$($(1)_GDS_FILES)
 	@$$(STAMP) $$@ flow/gds.py $(BUILD)/$(1)/repair.odb $$($(1)_VIEW_FILES) $$($(1)_GDS_FILES)
 
@@ -108,9 +124,10 @@ $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.inputs
 	$$(call openroad,$(1),grt,grt.tcl,cts)
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.inputs
 	$$(call openroad,$(1),final,route.tcl,grt)
-$(BUILD)/$(1)/repair.odb: $(BUILD)/$(1)/repair.inputs
-	$$(call openroad,$(1),repair,repair.tcl,final)
-	$(if $(filter $(1),$(REROUTE_LEVELS)),$$(call openroad,$(1),reroute,reroute.tcl,repair,repair))
+$(BUILD)/$(1)/$(call repair_output,$(1)).odb: $(BUILD)/$(1)/$(call repair_output,$(1)).inputs
+	$$(call openroad,$(1),repair,repair.tcl,final,$(call repair_output,$(1)))
+	$(if $(filter $(1),$(REROUTE_LEVELS)),@cp $(BUILD)/$(1)/reports/repair_drc.rpt $(BUILD)/$(1)/postroute_drc.rpt)
+$(if $(filter $(1),$(REROUTE_LEVELS)),$(call closing_rule,$(1)))
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.inputs
 	@echo "$(1): gds"
 	@env LEVEL=$(1) INPUT=$(BUILD)/$(1)/repair.odb OUTPUT=$(BUILD)/$(1)/final.gds \
