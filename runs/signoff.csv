@@ -47,32 +47,32 @@ dse_scan,wire_length_um,118680
 dse_top,bench_bytes_per_cycle,7.905
 dse_top,bench_traffic_from_ns,29173.1
 dse_top,bench_traffic_to_ns,43159.4
-dse_top,cell_area_um2,3249.81
+dse_top,cell_area_um2,3249.27
 dse_top,core_area_um2,206155
 dse_top,die_area_um2,208322
 dse_top,excepted_endpoints,532
 dse_top,exceptions,16
-dse_top,hold_slack_ns,0.001292
+dse_top,hold_slack_ns,0.001367
 dse_top,max_delays_ns,8.75
 dse_top,period_ns,1.25
 dse_top,power_mw,252.034
-dse_top,setup_slack_ns,0.005354
+dse_top,setup_slack_ns,0.004667
 dse_top,synth_cells,12441
 dse_top,timed_endpoints,21772
-dse_top,wire_length_um,324078
+dse_top,wire_length_um,324119
 dse_top_eco,bench_bytes_per_cycle,7.905
 dse_top_eco,bench_traffic_from_ns,29173.1
 dse_top_eco,bench_traffic_to_ns,43159.4
-dse_top_eco,cell_area_um2,3249.81
+dse_top_eco,cell_area_um2,3249.27
 dse_top_eco,core_area_um2,206155
 dse_top_eco,die_area_um2,208322
 dse_top_eco,excepted_endpoints,532
 dse_top_eco,exceptions,16
-dse_top_eco,hold_slack_ns,0.001292
+dse_top_eco,hold_slack_ns,0.001367
 dse_top_eco,max_delays_ns,8.75
 dse_top_eco,period_ns,1.25
 dse_top_eco,power_mw,252.347
-dse_top_eco,setup_slack_ns,0.005354
+dse_top_eco,setup_slack_ns,0.004667
 dse_top_eco,synth_cells,12441
 dse_top_eco,timed_endpoints,21796
-dse_top_eco,wire_length_um,324078
+dse_top_eco,wire_length_um,324119
