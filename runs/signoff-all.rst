@@ -1,5 +1,5 @@
-Sign-off of every level in one make (all-a, all-b, all-c), the record runs (rec-a) and the release runs (rel-a, rel-b)
-======================================================================================================================
+Sign-off of every level in one make (all-a to all-d), the record runs (rec-a) and the release runs (rel-a, rel-b)
+=================================================================================================================
 
 ``make signoff`` used to make its parts one after the other: the five level runs, the scan shift
 simulation, flat timing twice, the four-state simulations, the formal proofs, the kept-instance
@@ -197,3 +197,22 @@ level with three cores, side by side (lane 47 minutes). Each report has ``"relea
 The figures are rel-a's: setup +1.4, +74.0 and +1.5 ps, hold at FF +7.6, +5.8 and +7.6 ps, for the
 lane, the scan partition and the ECO lane. The top and the ECO top were not run with the release
 bars, since their throughput goal is open and a release run allows nothing open.
+
+all-d
+-----
+
+``make signoff`` on commit 830a382, on the build folder of route-k, eco-g and top-l (no stage ran
+again), from 07:53 to 10:09, side by side with CI for its first 25 minutes::
+
+   SIGNOFF PASS dse_scan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dse_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dse_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   kept instances: 41903 of 42406 frozen instances keep master and place (98.81%, bar 97%)
+   SIGNOFF OPEN dse_top (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
+   measure: 30 passed, 0 failed
+   SIGNOFF OPEN dse_top_eco (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, faults
+   signoff: 0 of 14 parts failed
+
+formal, scan-flush, xprop, eco-xprop, reset-check, flat-timing and flat-timing-eco ended with status
+0. The top and the ECO top are open on the throughput goal alone, and their record check passes
+(18 of 18 items at the top) against the figures that top-l's ``signoff run --record`` wrote.
