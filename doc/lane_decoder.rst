@@ -133,7 +133,9 @@ The builder works in four passes over the counts and the length store.
    ``2^(L + 1)``, so the check is made on the registered first code of each length, and the
    completeness test covers length 15. After length 15, a limit of 32768 is a complete set and
    16384 with one code of length 1 is the single code that zlib accepts. An empty distance set is
-   also accepted. End-of-block must have a length.
+   also accepted. The first-code registers are 17 bits and drop the carry, so a set over-subscribed
+   by an even Kraft sum ends at zero like an empty one, and each of these tests needs the
+   over-subscribed flag clear. End-of-block must have a length.
 2. **Sort**. Literal/length symbols are written to the sorted list in the third macro in canonical
    order. A symbol is picked from the loaded word of lengths in one cycle and placed in the next,
    which reads and advances the position of its length. Every length starts on a new word, so each
@@ -434,10 +436,11 @@ macros take much of the margin. These figures use the typical fakeram view with 
 Verification
 ------------
 
-The unit testbench in ``tests/unit/lane_front`` drives 249 bodies per seed from Python's zlib (raw,
+The unit testbench in ``tests/unit/lane_front`` drives 251 bodies per seed from Python's zlib (raw,
 zlib and gzip at levels 1, 6 and 9), fixed and stored blocks, mixed blocks, dynamic blocks with the
 deepest legal codes and with skewed literals, single and empty distance codes, every error code but
-7, code sets over-subscribed at length 15 only or by a margin that wraps in 16 bits, gzip optional
+7, code sets over-subscribed at length 15 only, by a margin that wraps in 16 bits or by an even
+Kraft sum, gzip optional
 fields, truncations, data after the end and random bit flips. Nineteen gzip bodies hold several
 members: two, three and twelve members, empty and stored members, a member with every optional
 field, trailer mismatches in the first and a middle member followed by good members, by a bad header

@@ -118,9 +118,11 @@ listed below) that a run covers.
        last beat, and its counts after it
      - R1, R8, R11, C2, C5
    * - ``corrupt``
-     - 71 bodies with every error code, bad trailers, gzip members followed by garbage, zeros or a
+     - 93 bodies with every error code, bad trailers, gzip members followed by garbage, zeros or a
        cut header, members of 1 and 0 bytes followed by garbage (code 6) or a cut header (code 8), a good member after a bad trailer, the empty and one-byte bodies, ``in_format``
-       3, long bad bodies beside good ones, one beat of an unknown tag; every bad body again alone;
+       3, long bad bodies beside good ones, one beat of an unknown tag, and last, one body at a
+       time on lane 0, eleven literal-only blocks whose distance set is over-subscribed (Kraft sums
+       of 2, 3, 4, 5 and 6, and two that are not whole numbers), each followed by a good body; every bad body again alone;
        then two fixed blocks made by the bench that end right after distance code 30 or 31; three
        one-beat dynamic bodies, each alone: one that ends after HLIT, short of HDIST and HCLEN, one
        that ends inside the code-length code, and a good block of five literals whose 30 distance

@@ -120,13 +120,15 @@ module dse_table_builder
   logic distance_ok;
   logic distance_complete;
   logic distance_single;
+  logic distance_empty;
 
   assign literal_ok        = eob_present && !literal_over
                              && (literal_first == 17'h10000
                                  || (literal_first == 17'h08000 && literal_counts[1] == 9'd1));
   assign distance_complete = !distance_over && distance_first == 17'h10000;
   assign distance_single   = !distance_over && distance_first == 17'h08000 && distance_counts[1] == 5'd1;
-  assign distance_ok       = distance_complete || distance_single || distance_first == 17'd0;
+  assign distance_empty    = !distance_over && distance_first == 17'd0;
+  assign distance_ok       = distance_complete || distance_single || distance_empty;
   assign error             = state == TB_CHECK && !(literal_ok && distance_ok);
 
   // SORT
@@ -724,6 +726,8 @@ module dse_table_builder
         // After length 15 the first-code registers hold twice the final limit. A set over-subscribed
         // at length L leaves first(L + 1) above 2^(L + 1), so the first code of each length is checked
         // instead of its limit, and the completeness test after length 15 covers the last length.
+        // The registers drop the carry, so an over-subscribed set can end on any value, zero included,
+        // and each final test needs the over flag clear.
         literal_first   <= {literal_limit[15:0], 1'b0};
         distance_first  <= {distance_limit[15:0], 1'b0};
         literal_over    <= literal_over || literal_first > (17'd1 << length);

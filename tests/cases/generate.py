@@ -673,6 +673,67 @@ def corrupt_cases():
     return cases
 
 
+def literal_only_block(dist, text, final=1):
+    """A dynamic block of the literals of `text` under the given distance lengths, however bad."""
+    counts = [0] * 286
+    for byte in text:
+        counts[byte] += 1
+    counts[256] = 1
+    litlen = enc.limited_lengths(counts, 15)
+    writer = enc.BitWriter()
+    enc.dynamic_header(writer, enc.trimmed(litlen, 257), list(dist), final)
+    enc.write_tokens(writer, list(text), litlen + [0, 0], [0] * 32)
+    return writer.bytes()
+
+
+def split_codes(lengths, count, rng):
+    """Replace codes by two one bit longer, which keeps the Kraft sum, up to `count` codes."""
+    lengths = list(lengths)
+    while len(lengths) < count:
+        choices = [index for index, length in enumerate(lengths) if length < 15]
+        length = lengths.pop(rng.choice(choices))
+        lengths += [length + 1, length + 1]
+    return lengths
+
+
+def over_subscribed_distance_cases():
+    """Literal-only bodies whose distance set is over-subscribed, each followed by a good body."""
+    rng = random.Random(43)
+    generator = TextGenerator(44)
+    bad = []
+
+    # Kraft sums of exactly 2, which the sets' 17-bit first-code registers see as zero
+    bad.append(("dist-over-sum-2-four-codes", [1, 1, 1, 1], b"aba"))
+    bad.append(("dist-over-sum-2-six-codes", [3, 1, 2, 1, 1, 3], bytes.fromhex("c4ca5ec45e5ecac4c4ca5eca")))
+    text = bytes(rng.choice(b"etaoin shrdlu") for _ in range(53))
+    bad.append(("dist-over-sum-2-ten-codes", [2, 2, 0, 2, 5, 4, 1, 5, 3, 1], text))
+
+    # Drawn sets with even and odd integer sums and with sums between them
+    for index, (ones, extra) in enumerate([(4, 0), (8, 0), (4, 4), (12, 6), (6, 0), (10, 2), (2, 1), (5, 3)]):
+        lengths = split_codes([1] * ones, ones + extra, rng)
+        if index >= 6:
+            lengths.append(rng.randrange(2, 9))
+        dist = [0] * rng.randrange(len(lengths), 31)
+        for position, length in zip(rng.sample(range(len(dist)), len(lengths)), lengths):
+            dist[position] = length
+        sum_name = "%d" % (ones // 2) if index < 6 else "fraction"
+        text = generator.text("headers", rng.randrange(20, 200))
+        bad.append(("dist-over-sum-%s-drawn-%d" % (sum_name, index), dist, text))
+
+    cases = []
+    for index, (name, dist, text) in enumerate(bad):
+        fmt = [RAW, ZLIB, GZIP][index % 3]
+        data = literal_only_block(dist, text)
+        if fmt == ZLIB:
+            data = zlib_header() + data + b"\x00" * 4
+        elif fmt == GZIP:
+            data = enc.gzip_header() + data + b"\x00" * 8
+        cases.append(Case(name, fmt, data, sizes="random" if index % 2 else None).expect(3))
+        follow = generator.text(["html", "json", "headers"][index % 3], 300)
+        cases.append(Case("after-%s" % name, fmt, enc.zlib_compress(follow, 6, fmt)).expect(0))
+    return cases
+
+
 # AUTOMATA
 
 def automata_cases():
@@ -726,9 +787,9 @@ def chunks(case, rng):
     return pieces or [b""]
 
 
-def schedule(cases, rng, width=4, gaps=(0,)):
+def schedule(cases, rng, width=4, gaps=(0,), first_tag=0x20):
     """Beats for `cases`, at most `width` bodies open, interleaved beat by beat."""
-    queue = [0x20 + index for index in range(len(cases))]
+    queue = [first_tag + index for index in range(len(cases))]
     pending = list(zip(queue, cases))
     open_bodies = []
     beats = []
@@ -843,6 +904,11 @@ def main():
     beats, names = schedule(cases, rng, gaps=(0, 0, 1, 2))
     # a beat for a tag that is not open is dropped
     beats.insert(len(beats) // 2, Beat(b"dropped", 0, 0, 0xEE, 0, 1))
+    # one body at a time, so that each good body follows its bad one on the same lane
+    tail, tail_names = schedule(over_subscribed_distance_cases(), rng, width=1, gaps=(0, 0, 1, 2),
+                                first_tag=0x20 + len(cases))
+    beats += tail
+    names.update(tail_names)
     write_set(arguments.out, "corrupt", beats, names, writes,
               notes=["ingress holds one beat with tag 238 that opens no body; it is dropped"])
 

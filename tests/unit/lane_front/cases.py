@@ -372,6 +372,9 @@ def build_cases(seed):
     add("distance-over", header_only(complete, [1, 1, 1]), 0)
     # Six codes of length 1 reach twice the full limit at length 15, which looks complete in 16 bits
     add("distance-over-wrap", header_only(complete, [1] * 6), 0)
+    # Sets with an even sum leave zero in the 17-bit first-code registers, as a set with no codes does
+    add("distance-over-even", header_only(complete, [1] * 4), 0)
+    add("distance-over-even-mixed", header_only(complete, [3, 1, 2, 1, 1, 3]), 0)
     # Sets that are over-subscribed at length 15 only
     deep = [length + 1 for length in range(14)] + [15] + [0] * 241 + [15]
     add("litlen-over-15", header_only(deep[:15] + [15] + deep[16:], [1]), 0)
