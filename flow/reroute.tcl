@@ -13,8 +13,8 @@
 # database 69 swaps took setup from -66.2 ps to -12.3 ps with FF hold kept. The swaps reach 10 ps of setup by the
 # flow's extraction, which read top-f's worst output 10.4 ps better than sign-off did (-62.9 ps against -73.3 ps).
 #
-# A closing repair round on the fresh wires comes between the two (below). Run on the repair stage's database in place
-# (INPUT and OUTPUT) and its .spef.
+# A closing repair round on the fresh wires comes between the two (below). Reads the post-route repair's database
+# (INPUT) and its .spef and writes the closing database (OUTPUT).
 source $::env(SETTINGS)
 set_thread_count $::env(THREADS)
 read_db $::env(INPUT)
