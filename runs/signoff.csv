@@ -32,18 +32,18 @@ dse_lane_eco,wire_length_um,403782
 dse_scan,bench_bytes_per_cycle,7.905
 dse_scan,bench_traffic_from_ns,29173.1
 dse_scan,bench_traffic_to_ns,43159.4
-dse_scan,cell_area_um2,955.442
+dse_scan,cell_area_um2,955.296
 dse_scan,core_area_um2,24605.6
 dse_scan,die_area_um2,25453.7
 dse_scan,excepted_endpoints,0
 dse_scan,exceptions,2
-dse_scan,hold_slack_ns,0.00593
+dse_scan,hold_slack_ns,0.005763
 dse_scan,period_ns,1.25
-dse_scan,power_mw,61.899
-dse_scan,setup_slack_ns,0.072811
+dse_scan,power_mw,61.9029
+dse_scan,setup_slack_ns,0.073983
 dse_scan,synth_cells,4385
 dse_scan,timed_endpoints,8492
-dse_scan,wire_length_um,118680
+dse_scan,wire_length_um,118900
 dse_top,bench_bytes_per_cycle,7.905
 dse_top,bench_traffic_from_ns,29173.1
 dse_top,bench_traffic_to_ns,43159.4
