@@ -2,18 +2,18 @@ name,figure,value
 dse_lane,bench_bytes_per_cycle,7.905
 dse_lane,bench_traffic_from_ns,29173.1
 dse_lane,bench_traffic_to_ns,43159.4
-dse_lane,cell_area_um2,5446.17
+dse_lane,cell_area_um2,5574.25
 dse_lane,core_area_um2,35862
 dse_lane,die_area_um2,36722.6
 dse_lane,excepted_endpoints,0
 dse_lane,exceptions,2
-dse_lane,hold_slack_ns,0.007049
+dse_lane,hold_slack_ns,0.008079
 dse_lane,period_ns,1.25
-dse_lane,power_mw,46.3403
-dse_lane,setup_slack_ns,0.020127
-dse_lane,synth_cells,34447
+dse_lane,power_mw,46.4227
+dse_lane,setup_slack_ns,0.002699
+dse_lane,synth_cells,34460
 dse_lane,timed_endpoints,25876
-dse_lane,wire_length_um,395609
+dse_lane,wire_length_um,409906
 dse_lane_eco,bench_bytes_per_cycle,7.905
 dse_lane_eco,bench_traffic_from_ns,29173.1
 dse_lane_eco,bench_traffic_to_ns,43159.4
