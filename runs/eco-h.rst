@@ -22,4 +22,22 @@ flavour swaps took 50 cells one flavour faster, where eco-g needed 16.
 Sign-off
 --------
 
-SIGNOFF_LINES
+``signoff run signoff/dse_lane_eco.toml -j 6 --record`` (beside the top's sign-off) passes slack,
+the frozen check, LVS, routing and the RTL bench, and fails on equivalence::
+
+   PASS  frozen       2 of 2 items passed, 185 s
+   PASS  slack        36 of 36 items passed, 227 s
+   FAIL  equiv        5 of 6 items passed, 302 s
+           fail registers: 28 of 5780 registers' next states differ from the synthesised netlist: sts_ack_reg, sts_err_reg, sts_rdata[10]_reg, sts_rdata[11]_reg, sts_rdata[12]_reg and 23 more
+   PASS  bench        14 of 14 items passed, 458 s
+
+The registers are ``sts_ack``, ``sts_err`` and 26 bits of ``sts_rdata``, the lane's status read path,
+which the guard widens with its own registers. The gate-level runs of the ECO's final netlist
+agree: each run of ``automata``, ``backpressure``, ``blocks``, ``corrupt`` and ``workload`` that
+had ended when this record was written stops at the bench's watchdog (``the run did not end
+within 400000 cycles``). The ECO's layout therefore does not hold the ECO's logic, although
+``make eco-kept`` finds 43,312 of route-l's 43,810 frozen instances kept (98.86%). eco-g, with the
+same ECO scripts and patches on route-k, passed both checks. The cause lies in the ECO's netlist
+step (``flow/eco_netlist.py``), which found 198 sinks changed, kept 4,247 by proof and 8,655 by
+structure, and paired 11 unnamed registers by function; which of these went wrong was not found
+here. The miss stands in ``signoff/pending``.

@@ -48,8 +48,11 @@ on this path, and the rest of the checks that had finished when this record was 
    PASS  lvs          7 of 7 items passed, 730 s
    PASS  power        4 of 4 items passed, 951 s
    PASS  clocks       16 of 16 items passed, 970 s
+   PASS  ir           2 of 2 items passed, 1355 s
+   PASS  routing      6 of 6 items passed, 1419 s
+   PASS  gatesim      20 of 20 items passed, 1542 s
 
-The run was stopped before DRC, gate simulation and mutants ended, so it wrote no figures. The
+The run was stopped before DRC and mutants ended, so it wrote no figures. The
 miss stands in ``signoff/pending``. The top with the ECO lane (GDS made by ``make
 build/dse_top_eco/final.gds``), flat timing, ``make measure`` and the scan shift through the
 hierarchy were not run on top-m. Moving the head clock gate's clock later, or the gate and its
