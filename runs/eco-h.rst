@@ -40,4 +40,22 @@ within 400000 cycles``). The ECO's layout therefore does not hold the ECO's logi
 same ECO scripts and patches on route-k, passed both checks. The cause lies in the ECO's netlist
 step (``flow/eco_netlist.py``), which found 198 sinks changed, kept 4,247 by proof and 8,655 by
 structure, and paired 11 unnamed registers by function; which of these went wrong was not found
-here. The miss stands in ``signoff/pending``.
+here.
+
+The run ended with ``SIGNOFF FAIL``::
+
+   FAIL  gatesim      11 of 22 items passed, 2599 s
+   FAIL  rtl          4 of 6 items passed, 2611 s
+           fail registers: 598 of 5912 registers' next states differ from the RTL: sts_ack, sts_err, ...
+           note: 17 registers of the RTL have no partner: u_front.u_lengths.tally_value[2], ...
+           note: 19 registers of the final netlist have no partner: _62142_, _62143_, ...
+   ERROR power        0 of 1 items passed, 1485 s (the workload run on the final netlist stops at the watchdog)
+   PASS  drc          3 of 3 items passed, 2431 s
+   SIGNOFF FAIL dse_lane_eco (not signed off): 24 passed; failed: gatesim, equiv, rtl, power, ir
+
+The unpartnered registers ``_62142_`` to ``_62152_`` are the frozen lane's, which synthesis of the
+mended RTL left unnamed (the RTL's ``tally_value`` and ``run_value`` of the code-length reader among
+them), and the ECO's own synthesis left 11 unnamed registers of its own (``_62448_`` to ``_62458_``).
+The netlist step pairs such registers by function; a wrong pair there is the first suspect, and was
+not checked here. The run wrote its figures over eco-g's in ``runs/signoff.csv`` (setup +11.7 ps,
+hold +8.1 ps, no power figure). The misses stand in ``signoff/pending``.

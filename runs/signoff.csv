@@ -17,18 +17,17 @@ dse_lane,wire_length_um,409906
 dse_lane_eco,bench_bytes_per_cycle,7.905
 dse_lane_eco,bench_traffic_from_ns,29173.1
 dse_lane_eco,bench_traffic_to_ns,43159.4
-dse_lane_eco,cell_area_um2,5512.52
+dse_lane_eco,cell_area_um2,5657.93
 dse_lane_eco,core_area_um2,35862
 dse_lane_eco,die_area_um2,36722.6
 dse_lane_eco,excepted_endpoints,0
 dse_lane_eco,exceptions,2
-dse_lane_eco,hold_slack_ns,0.006966
+dse_lane_eco,hold_slack_ns,0.008112
 dse_lane_eco,period_ns,1.25
-dse_lane_eco,power_mw,46.4184
-dse_lane_eco,setup_slack_ns,0.01034
-dse_lane_eco,synth_cells,34836
+dse_lane_eco,setup_slack_ns,0.011733
+dse_lane_eco,synth_cells,34635
 dse_lane_eco,timed_endpoints,26052
-dse_lane_eco,wire_length_um,403782
+dse_lane_eco,wire_length_um,416756
 dse_scan,bench_bytes_per_cycle,7.905
 dse_scan,bench_traffic_from_ns,29173.1
 dse_scan,bench_traffic_to_ns,43159.4
