@@ -54,8 +54,9 @@ The run ended with ``SIGNOFF FAIL``::
    SIGNOFF FAIL dse_lane_eco (not signed off): 24 passed; failed: gatesim, equiv, rtl, power, ir
 
 The unpartnered registers ``_62142_`` to ``_62152_`` are the frozen lane's, which synthesis of the
-mended RTL left unnamed (the RTL's ``tally_value`` and ``run_value`` of the code-length reader among
-them), and the ECO's own synthesis left 11 unnamed registers of its own (``_62448_`` to ``_62458_``).
+mended RTL left unnamed, and the ECO's own synthesis left 11 unnamed registers of its own
+(``_62448_`` to ``_62458_``). The RTL registers without a partner (``tally_value`` and ``run_value``
+of the code-length reader among them) are likely the same registers, which was not checked.
 The netlist step pairs such registers by function; a wrong pair there is the first suspect, and was
 not checked here. The run wrote its figures over eco-g's in ``runs/signoff.csv`` (setup +11.7 ps,
 hold +8.1 ps, no power figure). The misses stand in ``signoff/pending``.
