@@ -51,8 +51,9 @@ on this path, and the rest of the checks that had finished when this record was 
    PASS  ir           2 of 2 items passed, 1355 s
    PASS  routing      6 of 6 items passed, 1419 s
    PASS  gatesim      20 of 20 items passed, 1542 s
+   PASS  mutants      2 of 2 items passed, 3078 s
 
-The run was stopped before DRC and mutants ended, so it wrote no figures. The
+The run was stopped before DRC ended, so it wrote no figures. The
 miss stands in ``signoff/pending``. The top with the ECO lane (GDS made by ``make
 build/dse_top_eco/final.gds``), flat timing, ``make measure`` and the scan shift through the
 hierarchy were not run on top-m. Moving the head clock gate's clock later, or the gate and its
