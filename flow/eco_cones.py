@@ -6,8 +6,8 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_netlist import (ANONYMOUS, BOUNDARY, FAMILY, TRANSPARENT, Cones, Functions, Netlist, Simulation, escaped,
-                         family, match_anonymous, plain, prove)
+from eco_netlist import (ANONYMOUS, BOUNDARY, FAMILY, TRANSPARENT, Cones, Functions, Netlist, Simulation, chain_links,
+                         escaped, family, match_anonymous, plain, prove)
 
 tech = Tech()
 design = Design(tech)
@@ -368,9 +368,8 @@ for name in removed:
         continue
     shift_in = inst.findITerm('SI')
     if shift_in is not None and shift_in.getNet() is not None:
-        for iterm in list(inst.findITerm('QN').getNet().getITerms()):
-            if iterm.getMTerm().getName() == 'SI':
-                connect(iterm, shift_in.getNet())
+        for iterm in chain_links(inst.findITerm('QN').getNet()):
+            connect(iterm, shift_in.getNet())
     for iterm in inst.getITerms():
         if iterm.getNet() is not None and iterm.getSigType() not in ('POWER', 'GROUND'):
             touched.add(iterm.getNet().getName())

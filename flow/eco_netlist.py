@@ -5,6 +5,7 @@ import os
 import random
 import re
 import subprocess
+import sys
 
 FAMILY = re.compile(r'^(.*?)(x\d+(p\d+)?f?|xp\d+)_ASAP7_75t_(R|L|SL)$')
 BOUNDARY = re.compile(r'^(DFF|SDF|DHL|DLL|ICG)')
@@ -252,6 +253,56 @@ def walk(start, value, children):
         else:
             stack.pop()
             yield current
+
+
+# SCAN CHAINS
+def chain_only(net, depth):
+    """Whether every load of a net is a scan input, a scan output port or a buffer that leads only to those."""
+    if any(not bterm.getName().startswith('scan_out') for bterm in net.getBTerms()):
+        return False
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal() or iterm.getMTerm().getName() == 'SI':
+            continue
+        inst = iterm.getInst()
+        if family(inst.getMaster().getName()) not in TRANSPARENT or depth == 0:
+            return False
+        output = inst.findITerm('Y').getNet()
+        if output is not None and not chain_only(output, depth - 1):
+            return False
+    return True
+
+
+def chain_links(net, depth=4):
+    """The pins on a flop's output net that carry the scan chain on: scan inputs, and buffers towards a scan input
+    or a scan output port.
+
+    The repairs share buffers between the chain and functional loads (in eco-h a slew buffer behind the back end's
+    reset copy fed both the next scan input and a NOR gate). A buffer is taken whole only when everything behind it
+    is on the chain; behind a shared one, the chain's own pins are taken and the buffer stays with its functional
+    loads."""
+    links = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        if iterm.getMTerm().getName() == 'SI':
+            links.append(iterm)
+            continue
+        inst = iterm.getInst()
+        if family(inst.getMaster().getName()) not in TRANSPARENT or depth == 0:
+            continue
+        output = inst.findITerm('Y').getNet()
+        if output is None:
+            continue
+        ports = [bterm for bterm in output.getBTerms() if bterm.getName().startswith('scan_out')]
+        if not ports and not chain_links(output, depth - 1):
+            continue
+        if chain_only(output, depth - 1):
+            links.append(iterm)
+        elif ports:
+            sys.exit('eco: %s drives %s and functional loads' % (inst.getName(), ports[0].getName()))
+        else:
+            links.extend(chain_links(output, depth - 1))
+    return links
 
 
 # STRUCTURE

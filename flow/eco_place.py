@@ -6,7 +6,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_netlist import TRANSPARENT, family
+from eco_netlist import TRANSPARENT, chain_links, family
 
 tech = Tech()
 design = Design(tech)
@@ -124,28 +124,6 @@ for inst in block.getInsts():
 def nearest(inst, candidates):
     x, y = center(inst)
     return min(candidates, key=lambda other: math.hypot(center(other)[0] - x, center(other)[1] - y))
-
-
-def chain_links(net, depth=4):
-    """The pins on a flop's output net that carry the scan chain on: scan inputs, and buffers towards a scan input
-    or a scan output port."""
-    links = []
-    for iterm in net.getITerms():
-        if not iterm.isInputSignal():
-            continue
-        if iterm.getMTerm().getName() == 'SI':
-            links.append(iterm)
-            continue
-        inst = iterm.getInst()
-        if family(inst.getMaster().getName()) not in TRANSPARENT or depth == 0:
-            continue
-        output = inst.findITerm('Y').getNet()
-        if output is None:
-            continue
-        ports = [bterm for bterm in output.getBTerms() if bterm.getName().startswith('scan_out')]
-        if ports or chain_links(output, depth - 1):
-            links.append(iterm)
-    return links
 
 
 # CLOCK AND SCAN
