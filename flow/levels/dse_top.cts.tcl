@@ -399,6 +399,67 @@ proc place_clock_gates {} {
   }
 }
 
+# CLOCK GATE ENABLES FROM PORTS
+# A gate's own clock pin runs about 290 ps ahead of the port reference, since its branches reach registers along
+# whole channels, so an enable that an input port drives has only about 300 ps after the port's budget. The cells on
+# a path from an input port to a gate's enable therefore move beside the gate, or beside the mean of their gates. In
+# top-m the global placer had left the head and skid gates' enable logic in the central channel next to the
+# dispatcher's state, 150 um east of both in_valid's pin and the gates, and the wire back took four buffers and
+# 110 ps: the head gate missed setup by 26.4 ps in sign-off.
+proc port_paths {net depth cells} {
+  upvar $cells found
+  if {[llength [$net getBTerms]]} {
+    return [expr {[[lindex [$net getBTerms] 0] getIoType] eq "INPUT"}]
+  }
+  set driver [clock_driver $net]
+  if {$driver eq "NULL" || $depth == 0} {
+    return 0
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  set reached 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [port_paths [$iterm getNet] [expr {$depth - 1}] found]} {
+      set reached 1
+    }
+  }
+  if {$reached} {
+    dict set found [$inst getName] $inst
+  }
+  return $reached
+}
+
+proc place_enable_cones {} {
+  set block [ord::get_db_block]
+  set targets [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set cells [dict create]
+    port_paths [[$inst findITerm ENA] getNet] 8 cells
+    lassign [$inst getLocation] x y
+    dict for {name cell} $cells {
+      dict lappend targets $name [list $x $y]
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {name points} $targets {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set x [expr {$sum_x / [llength $points]}]
+    set y [expr {$sum_y / [llength $points]}]
+    place_at [$block findInst $name] $x $y
+    puts [format "clock gate enables: %s to (%.1f, %.1f) um" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+
 # CHANNEL BRANCHES
 # The builder draws an H-tree over the box of a net's sinks and puts its buffers at the branch points. The
 # dispatcher's head and skid registers lie along the west edge and along the central channel, so those points fell
@@ -505,6 +566,7 @@ proc before_clock_tree {} {
   unset_dont_use [get_lib_cells $hold_delay_cells]
 
   place_clock_gates
+  place_enable_cones
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
