@@ -7,7 +7,7 @@ ECO_START ?= $(BUILD)/dse_lane/repair.odb
 ECO_START_NETLIST ?= $(BUILD)/dse_lane/synth/synth.v
 ECO_SOURCE ?= $(BUILD)/eco/src
 ECO_DESIGN ?= $(firstword $(wildcard designs/dse_lane_eco.json) designs/dse_lane.json)
-ECO_THREADS ?= 4
+ECO_THREADS ?= 6
 ECO_SETTINGS := flow/levels/dse_lane.tcl
 ECO_SDC := $(SDC_dse_lane)
 ECO_ENV := THREADS=$(ECO_THREADS) LEVEL=dse_lane SETTINGS=$(ECO_SETTINGS) SDC=$(ECO_SDC) REPORTS=$(ECO)/reports \
