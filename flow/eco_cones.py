@@ -6,8 +6,8 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_netlist import (ANONYMOUS, BOUNDARY, FAMILY, TRANSPARENT, Cones, Functions, Netlist, Simulation, chain_links,
-                         escaped, family, match_anonymous, plain, prove)
+from eco_netlist import (BOUNDARY, FAMILY, TRANSPARENT, Change, Cones, Simulation, chain_links, escaped, family, plain,
+                         prove)
 
 tech = Tech()
 design = Design(tech)
@@ -19,46 +19,22 @@ work = os.path.join(os.path.dirname(os.environ['OUTPUT']), 'cones')
 os.makedirs(reports, exist_ok=True)
 os.makedirs(work, exist_ok=True)
 
-# PIN DIRECTIONS
-directions = {}
-
-
-def is_output(master, pin):
-    key = (master, pin)
-    if key not in directions:
-        cell = db.findMaster(master)
-        mterm = cell.findMTerm(pin) if cell else None
-        directions[key] = None if mterm is None else mterm.getIoType() == 'OUTPUT'
-    return directions[key]
-
-
 # NETLISTS
-functions = Functions(os.path.join(os.environ['PLATFORM_DIR'], 'lib', 'NLDM'))
-old = Netlist(os.environ['START_NETLIST'], is_output)
-new = Netlist(os.environ['NETLIST'], is_output)
-missing = sorted({master for netlist in (old, new) for master, _ in netlist.cells.values()
-                  if db.findMaster(master) is None})
-if missing:
-    sys.exit('eco cones: no master for %s' % ', '.join(missing))
-pairs, old_labels, new_labels = match_anonymous(old, new, functions)
+change = Change(db, os.environ['PLATFORM_DIR'], os.environ['START_NETLIST'], os.environ['NETLIST'])
+old, new, functions = change.old, change.new, change.functions
+pairs, old_labels, new_labels = change.pairs, change.old_labels, change.new_labels
 print('eco cones: %d unnamed registers paired by function' % len(pairs))
 
 old_cones, new_cones = Cones(old, old_labels), Cones(new, new_labels)
 old_run = Simulation(old, functions, old_labels, 'eco')
-new_run = Simulation(new, functions, new_labels, 'eco')
+new_run = change.new_run
 
 
 def old_name(cell):
     return pairs.get(cell, cell)
 
 
-def database_name(cell):
-    """The plain database name of a register, clock gate or macro of the new netlist."""
-    if cell in pairs:
-        return pairs[cell]
-    if cell in old.cells:
-        return cell
-    return 'eco' + cell if ANONYMOUS.match(cell) else cell
+database_name = change.database_name
 
 
 # SINKS
@@ -423,15 +399,7 @@ for name in sorted(touched):
 
 # SELF CHECK
 # Every changed or new sink of the database must read the values that the new netlist gives it, on the same run.
-database = Netlist.from_block(block)
-labels = {database_name(cell): label for cell, label in new_labels.items()}
-database_run = Simulation(database, functions, labels, 'eco')
-wrong = []
-for sink in added + changed:
-    cell, pin = sink
-    database_sink = sink if cell == 'port' else (database_name(cell), pin)
-    if new_run.value(new.sink_net(sink)) != database_run.sink(database_sink):
-        wrong.append('%s/%s' % sink)
+wrong = change.wrong_sinks(block, added + changed)
 
 with open(os.path.join(reports, 'eco_cones.rpt'), 'w') as handle:
     for title, items in (('changed', changed), ('added', added)):

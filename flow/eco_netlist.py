@@ -545,3 +545,54 @@ def prove(old, new, functions, old_labels, new_labels, pairs, work):
     if count != 2 * len(names):
         raise RuntimeError('proof: %d outputs in %s, %d expected' % (count, swept, 2 * len(names)))
     return {name for index, name in enumerate(names) if header[index] == header[index + len(names)]}
+
+
+# BOTH NETLISTS
+class Change:
+    """The frozen lane's synthesized netlist (old) and the ECO's (new), read with the database's pin directions, and
+    the unnamed registers of the new one paired with the old ones by function."""
+
+    def __init__(self, db, platform_dir, old_path, new_path):
+        self.db = db
+        self.directions = {}
+        self.functions = Functions(os.path.join(platform_dir, 'lib', 'NLDM'))
+        self.old = Netlist(old_path, self.is_output)
+        self.new = Netlist(new_path, self.is_output)
+        missing = sorted({master for netlist in (self.old, self.new) for master, _ in netlist.cells.values()
+                          if db.findMaster(master) is None})
+        if missing:
+            sys.exit('eco: no master for %s' % ', '.join(missing))
+        self.pairs, self.old_labels, self.new_labels = match_anonymous(self.old, self.new, self.functions)
+        self.new_run = Simulation(self.new, self.functions, self.new_labels, 'eco')
+
+    def is_output(self, master, pin):
+        key = (master, pin)
+        if key not in self.directions:
+            cell = self.db.findMaster(master)
+            mterm = cell.findMTerm(pin) if cell else None
+            self.directions[key] = None if mterm is None else mterm.getIoType() == 'OUTPUT'
+        return self.directions[key]
+
+    def database_name(self, cell):
+        """The plain database name of a register, clock gate or macro of the new netlist."""
+        if cell in self.pairs:
+            return self.pairs[cell]
+        if cell in self.old.cells:
+            return cell
+        return 'eco' + cell if ANONYMOUS.match(cell) else cell
+
+    def wrong_sinks(self, block, sinks):
+        """The sinks of the new netlist whose database pins read other values than the new netlist gives them, on
+        the same random values at registers, clock gates, macros and ports."""
+        database = Netlist.from_block(block)
+        labels = {self.database_name(cell): label for cell, label in self.new_labels.items()}
+        database_run = Simulation(database, self.functions, labels, 'eco')
+        wrong = []
+        for sink in sinks:
+            cell, pin = sink
+            database_sink = sink if cell == 'port' else (self.database_name(cell), pin)
+            if cell != 'port' and pin not in database.cells.get(database_sink[0], ('', {}))[1]:
+                wrong.append('%s/%s' % sink)
+            elif self.new_run.value(self.new.sink_net(sink)) != database_run.sink(database_sink):
+                wrong.append('%s/%s' % sink)
+        return wrong

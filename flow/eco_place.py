@@ -6,7 +6,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_netlist import TRANSPARENT, chain_links, family
+from eco_netlist import TRANSPARENT, Change, chain_links, family
 
 tech = Tech()
 design = Design(tech)
@@ -192,4 +192,19 @@ for name in sorted(touched):
             odb.dbWire_destroy(net.getWire())
         net.clearGuides()
 print('eco place: %d more nets to route again' % len(touched))
+
+# SELF CHECK
+# Every register, clock gate and macro input and every output port of the placed database must read the values that
+# the ECO's synthesized netlist gives it on one random run, and not only the sinks that the cone stage changed: the
+# stitching above moves pins of nets that functional logic reads too. The netlist has no scan pins, and its scan
+# outputs are tied low, so the scan outputs, which the chains now end at, are left out.
+change = Change(block.getDb(), os.environ['PLATFORM_DIR'], os.environ['START_NETLIST'], os.environ['NETLIST'])
+sinks = [sink for sink in change.new.sinks() if not (sink[0] == 'port' and sink[1].startswith('scan_out'))]
+wrong = change.wrong_sinks(block, sinks)
+with open(os.path.join(os.environ['REPORTS'], 'eco_place.rpt'), 'w') as handle:
+    for name in wrong:
+        handle.write('WRONG    %s\n' % name)
+print('eco place: %d of %d sinks read other values than the ECO netlist gives' % (len(wrong), len(sinks)))
+if wrong:
+    sys.exit('eco place: %d sinks read other values than the ECO netlist gives, first %s' % (len(wrong), wrong[0]))
 design.writeDb(os.environ['OUTPUT'])
