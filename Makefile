@@ -310,7 +310,7 @@ EARLY_VIEWS_dse_top := $(foreach view,$(BLOCK_VIEWS),$(view).lef $(view)_ss.lib 
 
 .PHONY: ci ci-parts ci-levels ci-early ci-bad-inputs
 CI_PARTS = ci-level-dse_top ci-level-dse_lane ci-level-dse_scan $(foreach level,$(ECO_LEVELS),ci-level-$(level)) \
-  check-dse_lane ci-bad-inputs $(foreach level,$(LEVELS),ci-early-$(level)) ci-xprop ci-reset
+  check-dse_lane ci-bad-inputs $(foreach level,$(LEVELS),ci-early-$(level)) ci-xprop ci-reset stamp-order
 
 ci:
 	@mkdir -p $(CI)
@@ -372,6 +372,26 @@ ci-bad-inputs: $(BUILD)/dse_lane/place.odb
 	@WORK=$(CI)/bad_levels python3 tests/flow/bad_levels.py > $(CI)/bad_levels.log 2>&1 || { cat $(CI)/bad_levels.log; exit 1; }
 	@tail -n 1 $(CI)/bad_levels.log
 
+# STAMP ORDER
+# No stamp reads a build file that make has not ordered before it (tests/flow/stamp_order.py): in make signoff's one
+# make of every database, and in make eco with the ECO top, each on an empty build folder. Then the same check on a
+# copy of the makefiles whose ECO stamps have no frozen prerequisites, which it must fail.
+STAMP_ORDER_BAD := $(BUILD)/stamp_order_bad
+.PHONY: stamp-order
+stamp-order:
+	@python3 tests/flow/stamp_order.py --set ECO_FROZEN=make signoff-inputs
+	@python3 tests/flow/stamp_order.py eco '{build}/dse_top_eco/final.gds'
+	@rm -rf $(STAMP_ORDER_BAD) && mkdir -p $(STAMP_ORDER_BAD)
+	@cp -R Makefile flow designs constraints $(STAMP_ORDER_BAD)/
+	@sed -i 's/^eco_frozen = .*/eco_frozen =/' $(STAMP_ORDER_BAD)/flow/eco.mk
+	@grep -q '^eco_frozen =$$' $(STAMP_ORDER_BAD)/flow/eco.mk || { echo "stamp order: bad input not made"; exit 1; }
+	@status=0; python3 tests/flow/stamp_order.py --directory $(STAMP_ORDER_BAD) --set ECO_FROZEN=make signoff-inputs \
+	  > $(STAMP_ORDER_BAD).log 2>&1 || status=$$?; \
+	if test $$status = 1 && grep -q 'dse_lane_eco/cones.inputs reads .*/dse_lane/repair.odb' $(STAMP_ORDER_BAD).log \
+	  && grep -q 'dse_top_eco/gds.inputs reads .*/dse_top/repair.odb' $(STAMP_ORDER_BAD).log; then \
+	  echo "stamp order: bad input (ECO stamps without frozen prerequisites) fails as it must"; \
+	else cat $(STAMP_ORDER_BAD).log; echo "stamp order: bad input not failed (status $$status)"; exit 1; fi
+
 # LEVEL TARGETS
 # The targets that sign-off does not judge, on the partitions' final databases and every level's sign-off report.
 # TOP_DATABASE may name an earlier stage of the top while it is not routed. Nothing is built first. The script is
@@ -412,7 +432,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@$(MAKE) --no-print-directory eco-source > $(SIGNOFF_LOGS)/eco-source.log 2>&1 \
 	  || { tail -n 20 $(SIGNOFF_LOGS)/eco-source.log; exit 1; }
-	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARTS) signoff-inputs \
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARTS) signoff-inputs ECO_FROZEN=make \
 	  || { echo "signoff: not every database, view and GDS was made"; exit 1; }
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARTS) $(addprefix signoff-part-,$(SIGNOFF_ORDER))
 	@failed=0; \

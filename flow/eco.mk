@@ -42,7 +42,11 @@ $(ECO)/synth/synth.v: FORCE $(ECO)/synth/design.json
 	@$(MAKE) -s --no-print-directory -f flow/synth/synth.mk LEVEL=dse_lane DESIGN=$(ECO)/synth/design.json OUT=$(ECO)/synth
 
 # STAGES
-$(ECO)/cones.inputs: FORCE $(ECO)/synth/synth.v
+# The frozen lane and top that the ECO reads are order-only prerequisites of the stamps that read them: those that are
+# missing, and every one when ECO_FROZEN is make, as in make signoff, which makes them in the same run. So make eco
+# never remakes a frozen file that exists, and no stamp reads one before it is made.
+eco_frozen = $(if $(filter make,$(ECO_FROZEN)),$(1),$(filter-out $(wildcard $(1)),$(1)))
+$(ECO)/cones.inputs: FORCE $(ECO)/synth/synth.v | $(call eco_frozen,$(ECO_START) $(ECO_START_NETLIST))
 	@$(STAMP) $@ flow/eco_cones.py flow/eco_netlist.py $(ECO_START) $(ECO_START_NETLIST) $(ECO)/synth/synth.v
 $(ECO)/scan.inputs: FORCE $(ECO)/cones.odb
 	@$(STAMP) $@ flow/scan_swap.py flow/netlist.py flow/settings.py $(ECO_SETTINGS)@SCAN $(ECO)/cones.odb
@@ -128,7 +132,8 @@ TOP_ECO := $(BUILD)/dse_top_eco
 TOP_ECO_VIEWS := $(ECO)/abstract/dse_lane $(BUILD)/dse_scan/abstract/dse_scan
 TOP_ECO_GDS := $(ECO)/final.gds $(BUILD)/dse_scan/final.gds
 
-$(TOP_ECO)/gds.inputs: FORCE $(ECO)/final.gds $(ECO_VIEWS)
+$(TOP_ECO)/gds.inputs: FORCE $(ECO)/final.gds $(ECO_VIEWS) \
+  | $(call eco_frozen,$(BUILD)/dse_top/repair.odb $(BUILD)/dse_scan/final.gds $(BUILD)/dse_scan/abstract/dse_scan.lef)
 	@$(STAMP) $@ flow/gds.py $(BUILD)/dse_top/repair.odb $(TOP_ECO_GDS) $(foreach view,$(TOP_ECO_VIEWS),$(view).lef)
 $(TOP_ECO)/final.gds: $(TOP_ECO)/gds.inputs
 	@echo "dse_top_eco: gds"
