@@ -1,4 +1,4 @@
-Sign-off of every level in one make (all-a to all-d), the record runs (rec-a) and the release runs (rel-a, rel-b)
+Sign-off of every level in one make (all-a to all-e), the record runs (rec-a) and the release runs (rel-a, rel-b)
 =================================================================================================================
 
 ``make signoff`` used to make its parts one after the other: the five level runs, the scan shift
@@ -216,3 +216,23 @@ again), from 07:53 to 10:09, side by side with CI for its first 25 minutes::
 formal, scan-flush, xprop, eco-xprop, reset-check, flat-timing and flat-timing-eco ended with status
 0. The top and the ECO top are open on the throughput goal alone, and their record check passes
 (18 of 18 items at the top) against the figures that top-l's ``signoff run --record`` wrote.
+
+all-e
+-----
+
+``make signoff`` on commit 43207ce in an empty build folder, started at 07:05 (eight threads per
+level, three jobs at a time), the first run of the target with the ECO's stamps ordered after the
+frozen lane and top. CI ran on a clean clone of the same commit beside it for its first 22 minutes
+(``ci: 13 passed, 0 failed``).
+
+- Scan partition: GDS and views by 08:00; setup +74.0 ps at SS and hold +8.0 ps at FF in the flow,
+  as route-l.
+- Lane: placement 07:05 to 07:14, clock tree to 07:22, global route to 07:44, detailed route 07:44
+  to 10:35 (passes 18,346, 3,461, 2,694, 185, 68, 15, 15, 0), then -47.8 ps setup at SS and -3.7
+  ps hold at FF on the extracted wires, as route-l; its post-route repair started at 10:35 and was
+  still running, in its second round, at 13:13.
+- ECO lane and top: waiting for the lane, as ordered (the ECO's cones stage for the lane's
+  repair.odb, the top for the lane's views). Neither had started when the session ended.
+
+The run ended with the session, so no part of the sign-off ran and no level's verdict comes from
+it. Run again on this build folder, make remakes only the stages whose inputs' digests differ.
