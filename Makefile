@@ -310,7 +310,8 @@ EARLY_VIEWS_dse_top := $(foreach view,$(BLOCK_VIEWS),$(view).lef $(view)_ss.lib 
 
 .PHONY: ci ci-parts ci-levels ci-early ci-bad-inputs
 CI_PARTS = ci-level-dse_top ci-level-dse_lane ci-level-dse_scan $(foreach level,$(ECO_LEVELS),ci-level-$(level)) \
-  check-dse_lane ci-bad-inputs $(foreach level,$(LEVELS),ci-early-$(level)) ci-xprop ci-reset stamp-order
+  check-dse_lane ci-bad-inputs $(foreach level,$(LEVELS),ci-early-$(level)) ci-xprop ci-reset stamp-order \
+  ci-formal-sources
 
 ci:
 	@mkdir -p $(CI)
@@ -362,6 +363,25 @@ ci-xprop:
 	@mkdir -p $(CI)
 	@XPROP_OUT=$(CI)/xprop bash tests/xprop/run.sh > $(CI)/xprop.log 2>&1 || { tail -n 20 $(CI)/xprop.log; exit 1; }
 	@grep '^XPROP' $(CI)/xprop.log | tail -n 2
+
+# The formal proofs' derived sources (tests/formal/run.sh with FORMAL_SOURCES_ONLY=1): each line edit still matches
+# the RTL. Then the same on a copy of the RTL with a line added to the table builder, which it must fail.
+FORMAL_BAD := $(CI)/formal_bad
+.PHONY: ci-formal-sources
+ci-formal-sources:
+	@echo "formal: derived sources"
+	@mkdir -p $(CI)
+	@FORMAL_SOURCES_ONLY=1 FORMAL_OUT=$(CI)/formal_sources bash tests/formal/run.sh > $(CI)/formal_sources.log 2>&1 \
+	  || { tail -n 20 $(CI)/formal_sources.log; exit 1; }
+	@tail -n 1 $(CI)/formal_sources.log
+	@rm -rf $(FORMAL_BAD) && mkdir -p $(FORMAL_BAD)/tests
+	@cp -R rtl $(FORMAL_BAD)/ && cp -R tests/formal $(FORMAL_BAD)/tests/
+	@sed -i '1i // added line' $(FORMAL_BAD)/rtl/lane/dse_table_builder.sv
+	@status=0; FORMAL_SOURCES_ONLY=1 FORMAL_OUT=$(FORMAL_BAD)/out bash $(FORMAL_BAD)/tests/formal/run.sh \
+	  > $(FORMAL_BAD).log 2>&1 || status=$$?; \
+	if test $$status = 1 && grep -q 'FORMAL FAIL: could not derive .*dse_table_builder.sv' $(FORMAL_BAD).log; then \
+	  echo "formal: bad input (a line added to the table builder) fails as it must"; \
+	else cat $(FORMAL_BAD).log; echo "formal: bad input not failed (status $$status)"; exit 1; fi
 
 ci-bad-inputs: $(BUILD)/dse_lane/place.odb
 	@echo "dse_lane: target checks on bad inputs"

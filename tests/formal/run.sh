@@ -77,15 +77,22 @@ derive "$root/rtl/lane/dse_code_lengths.sv" "$FORMAL_GENERATED/dse_code_lengths.
 derive "$root/rtl/lane/dse_table_builder.sv" "$FORMAL_GENERATED/dse_table_builder.sv" \
   --expect 99 ".enable     (limits_load)," \
   --expect 100 ".test_enable(scan_en)," \
-  --expect 260 ".enable     (sort_load)," \
-  --expect 261 ".test_enable(scan_en)," \
+  --expect 262 ".enable     (sort_load)," \
+  --expect 263 ".test_enable(scan_en)," \
   --edit 105 "always_ff @(posedge limits_clock) begin" "always_ff @(posedge clk) if (limits_load) begin" \
-  --edit 265 "always_ff @(posedge sort_clock) begin" "always_ff @(posedge clk) if (sort_load) begin"
+  --edit 267 "always_ff @(posedge sort_clock) begin" "always_ff @(posedge clk) if (sort_load) begin"
 derive "$root/rtl/lane/dse_input_fifo.sv" "$FORMAL_GENERATED/dse_input_fifo.sv" \
   --expect 100 ".enable     (store && write_select[index])," \
   --expect 101 ".test_enable(scan_en)," \
   --edit 105 "always_ff @(posedge entry_clock[index]) begin" "always_ff @(posedge clk) begin" \
   --edit 106 "entry[index] <= capture_word;" "if (store && write_select[index]) entry[index] <= capture_word;"
+
+# FORMAL_SOURCES_ONLY=1 stops here, after the derivations, so that a quick run shows whether the
+# line edits still match the RTL.
+if [ "${FORMAL_SOURCES_ONLY:-0}" = 1 ]; then
+  echo "FORMAL SOURCES: $(find "$FORMAL_GENERATED" -name '*.sv' | wc -l) derived from the RTL"
+  exit 0
+fi
 
 # RUNS
 # The verdict is read from the status file and the log, never from the exit code alone, so an
