@@ -828,14 +828,17 @@ low. The proofs have controls that must fail or be reached:
 - The decoder miter with ``!truncated`` also taken out of ``step_ok`` fails at step 2.
 - A cover on ``dse_lane_front`` reaches ``count_stop`` with ``drop`` low at step 7 and
   ``CL_ASSIGN`` at step 15.
-- The ``count_stop`` assertion without its ``count_fail`` and input-byte terms fails at step 8.
+- The ``count_stop`` assertion without its ``count_fail`` and input-byte terms fails, at step 8 on
+  commit 8014a14 and at step 7 in all-f (the PDR engine's counterexample need not be the shortest).
 
 The script makes the mutated decoders and the rewritten lane blocks from the repository's RTL in
 its work folder. Each edit names its line and the text on it, and the run fails if the RTL no longer
-matches. A proof passes only on the verdict in its status file, so an error or a timeout fails the
+matches. CI runs the derivations alone (``make ci-formal-sources``, with ``FORMAL_SOURCES_ONLY=1``),
+and again on a copy of the RTL with a line added to the table builder, where they must fail. A proof passes only on the verdict in its status file, so an error or a timeout fails the
 run. The proofs run one at a time on one thread each. The lane front proof took 677 s on an idle
 machine and 1,039 s in ``make formal`` beside other runs, and the other six take under a minute
-together. ``make formal`` passed all seven on commit 8014a14.
+together. ``make formal`` passed all seven on commit 8014a14, and on commit 9e6876a from an empty
+build folder beside a layout run (all-f), where the lane front proof took 1,037 s.
 
 The proofs have these limits:
 
