@@ -1,4 +1,4 @@
-Sign-off of every level in one make (all-a to all-e), the record runs (rec-a) and the release runs (rel-a, rel-b)
+Sign-off of every level in one make (all-a to all-f), the record runs (rec-a) and the release runs (rel-a, rel-b)
 =================================================================================================================
 
 ``make signoff`` used to make its parts one after the other: the five level runs, the scan shift
@@ -236,3 +236,31 @@ frozen lane and top. CI ran on a clean clone of the same commit beside it for it
 
 The run ended with the session, so no part of the sign-off ran and no level's verdict comes from
 it. Run again on this build folder, make remakes only the stages whose inputs' digests differ.
+
+all-f
+-----
+
+``make signoff`` in an empty build folder on a new machine, started at 14:08 on commit ac1b1f4
+(eight threads per level, three jobs at a time). The later commits 9e6876a and the documents after
+it change ``tests/formal/run.sh``, a CI target and documents, none of the files that a stage's
+stamp digests.
+
+- Scan partition: GDS and views by 14:54, as route-l (6,731 cells, 1,135 hold buffers, setup
+  +74.0 ps at SS and hold +8.0 ps at FF in the flow). ``signoff run signoff/dse_scan.toml -j 4``
+  on these files, with an output folder of its own, beside the lane's route (1,895 s): ``SIGNOFF
+  PASS dse_scan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, its record
+  check passing on route-l's figures (setup 0.073983 ns, hold 0.005763 ns).
+- Lane: placement 14:10 to 14:18, clock tree to 14:24, global route to 14:46, detailed route with
+  fill and extraction 14:46 to 17:51 (passes 18,346, 3,461, 2,694, 185, 68, 15, 15, 0), then
+  -47.8 ps setup at SS and -3.7 ps hold at FF on the extracted wires, as route-l and all-e; its
+  post-route repair started at 17:51. The detailed route took 59 minutes in route-l's session and
+  about three hours in all-e's and in this one, on the same flow and thread count.
+- ECO lane and top: waiting for the lane's repair, as ordered.
+
+The parts of ``make signoff`` that need no layout were run from an empty build folder of their own
+beside it, on the tree of commit 9e6876a: ``make eco-source``, then ``make xprop`` (``XPROP
+PASS``), ``make eco-xprop`` (``XPROP PASS``), ``make reset-check`` (``0 flagged: PASS``) and ``make
+formal``. On ac1b1f4, ``make formal`` stopped before any proof, since its derivation of the table
+builder's clock-gate rewrite named lines that the RTL no longer holds; on 9e6876a it gives
+``FORMAL PASS: 7 proofs`` in 1,173 s, the lane front proof 1,037 s. CI on a clean clone of
+commit 18ee8b1: ``ci: 14 passed, 0 failed`` in 24 minutes beside the lane's route.
