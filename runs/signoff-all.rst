@@ -253,7 +253,8 @@ stamp digests.
 - Lane: placement 14:10 to 14:18, clock tree to 14:24, global route to 14:46, detailed route with
   fill and extraction 14:46 to 17:51 (passes 18,346, 3,461, 2,694, 185, 68, 15, 15, 0), then
   -47.8 ps setup at SS and -3.7 ps hold at FF on the extracted wires, as route-l and all-e; its
-  post-route repair started at 17:51. The detailed route took 59 minutes in route-l's session and
+  post-route repair started at 17:51, and at 19:15 it was routing again the 176 nets of its first
+  round, as route-l's first round did. The detailed route took 59 minutes in route-l's session and
   about three hours in all-e's and in this one, on the same flow and thread count.
 - ECO lane and top: waiting for the lane's repair, as ordered.
 
