@@ -807,8 +807,8 @@ given by ``FORMAL_OUT`` (``build/formal`` by default). It needs Yosys with ``rea
        ``long_distance_ok``.
      - ``decoder_truncated.sby``, and ``decoder_miter.sby`` (task ``mutant``), which keeps every
        output of the decoder equal to its mutant's
-   * - 103, ``dse_table_builder.sv:597``: the case match of ``TB_FIRST`` stuck at 1 in
-       ``high_write``
+   * - 103, ``dse_table_builder.sv:599`` (line 597 in top-g's RTL): the case match of ``TB_FIRST``
+       stuck at 1 in ``high_write``
      - Yosys builds ``high_write`` from the ``TB_FIRST`` compare alone, so the mutant drives
        ``stage_valid && stage_index[8]`` in every state. ``stage_valid`` is high only in
        ``TB_FIRST``.
