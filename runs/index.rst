@@ -842,6 +842,16 @@ the detailed router's marker count. Area is the standard-cell area that OpenROAD
      - -3.7 (lane, FF, flow, before repair); +5.8 (scan partition, FF, sign-off)
      - 0
      - 0
+   * - all-g
+     - 9ce6ff9, from an empty build folder
+     - every level
+     - ``make signoff``: as all-e and all-f, ended with the session in the lane's post-route repair; ``signoff run --only mutants`` at the lane passes (survivors 24 and 109)
+     - as route-l
+     - -47.8 (lane, flow, before repair); +74.0 (scan partition, flow)
+     - -182.8 (lane, flow, before repair)
+     - -3.7 (lane, FF, flow, before repair); +8.0 (scan partition, FF, flow)
+     - 0
+     - 0
    * - route-l
      - 61925a8 (the distance-set check mended, flow of route-k), from an empty build folder
      - scan partition
@@ -883,6 +893,6 @@ the detailed router's marker count. Area is the standard-cell area that OpenROAD
      - 0
      - 0
 
-Records: ``all-f`` (``make signoff`` from an empty build folder again, ended with the session before its sign-off parts, and the parts that need no layout) in ``signoff-all.rst``; ``all-e`` (``make signoff`` from an empty build folder with the ECO's stamps ordered after the frozen lane and top, ended with the session before its sign-off parts) in ``signoff-all.rst``; ``top-m`` (the top on route-l's views, short of setup at the head clock gate) in ``top-m.rst``; ``eco-h`` (the lane ECO on route-l, failing equivalence) in ``eco-h.rst``; ``route-l`` (both partitions on the mended distance-set check from an empty build folder, both signed off) in ``route-l.rst``; ``top-l`` (the top's closing steps made by make with the split of long nets, and their sign-off) in ``top-l.rst``; ``top-k`` (the top's closing steps with the split of long nets, in two sessions) in ``top-j.rst``; ``route-k`` (both partitions on the mended RTL from an empty build folder, both signed off) in ``route-k.rst``; ``top-j`` (the top on the mended RTL: its global route stage with a slew repair on the first route, its repair and closing steps, and its sign-off, open on one slew pin) in ``top-j.rst``; ``eco-g`` (the lane ECO with flavour swaps on the extracted wires, signed off) in ``eco-g.rst``; ``eco-f`` (the lane ECO on route-k, 18.0 ps short of setup) in ``eco-f.rst``; ``top-i`` (the top with closing repair rounds and port skew swaps) in ``top-i.rst``; ``all-a`` to ``all-d`` (``make signoff`` of every level), ``rec-a`` (the top's record) and ``rel-a`` and ``rel-b`` (the release runs) in ``signoff-all.rst``; ``top-h`` (the top on route-j's scan partition with input slew limits and a closing repair, signed off in part) and ``top-eco-b`` and ``top-eco-c`` (the top with the ECO lane) in ``top-h.rst``; ``route-j`` (the scan partition with narrower class-map straps, signed off) in ``route-j.rst``; ``top-g`` (the top with the west lanes' chain ports moved, a fresh route after repair and threshold-voltage swaps, signed off in part) and ``reroute-a`` (the fresh route tried on top-f) in ``top-g.rst``; ``eco-e`` (the lane ECO with 5 ps of setup in hand, signed off) and ``top-eco-a`` (the top with the ECO lane) in ``eco-e.rst``; ``eco-d`` (the lane ECO with the level's repair margins) in ``eco-d.rst``; ``route-i`` (both partitions rebuilt from an empty build folder, both signed off) in ``route-i.rst``; ``top-f`` (the top on route-i's views) in ``top-f.rst``; ``eco-c`` (the lane ECO on route-i) in ``eco-c.rst``; ``top-e`` (the top with its far east loads split and its tree balanced on global routes) in ``top-e.rst``; ``top-d`` (the top on route-h's and route-g's views, stopped after global route) in ``top-d.rst``; ``eco-b`` (the lane ECO on route-h, not ended) in ``eco-b.rst``; ``route-h`` (the lane rebuilt, signed off) in ``route-h.rst``; ``route-g`` (the scan partition rebuilt, signed off) in ``route-g.rst``; ``top-ir-a`` (the top's IR drop at the partitions' supply pins) in ``top-ir-a.rst``; ``top-c`` (the top on route-f's and route-e's views, routed) in ``top-c.rst``; ``eco-a`` (the lane ECO with the router's incremental route) in ``eco-a.rst``; ``scan-ir-a`` (the scan partition's IR drop at the class maps, a side build) in ``scan-ir-a.rst``; ``route-f`` (the lane with the partitions' new tree and grid, signed off) in ``route-f.rst``; ``top-b`` (the top's egress bands, channel grid and clock branches) in ``top-b.rst``; ``route-e`` (the scan partition with the partitions' new tree and grid) in ``route-e.rst``; ``tree-a`` (clock tree trials on the lane's placement) in ``tree-a.rst``; ``top-a`` (the top's clock trunks, floorplan fixes, routes, sign-off and flat timing) in ``top-a.rst``; ``route-d`` (the lane with its tables apart) in ``route-d.rst``; ``route-c`` (the lane routed and signed off) in ``route-c.rst``; ``route-b`` (the scan partition again) in ``route-b.rst``; ``lane-a`` and ``place-b`` in ``place-b.rst``, ``place-c`` in ``place-c.rst``, ``route-a``
+Records: ``all-g`` (``make signoff`` from an empty build folder a third time, ended with the session in the lane's post-route repair) in ``signoff-all.rst``; ``all-f`` (``make signoff`` from an empty build folder again, ended with the session before its sign-off parts, and the parts that need no layout) in ``signoff-all.rst``; ``all-e`` (``make signoff`` from an empty build folder with the ECO's stamps ordered after the frozen lane and top, ended with the session before its sign-off parts) in ``signoff-all.rst``; ``top-m`` (the top on route-l's views, short of setup at the head clock gate) in ``top-m.rst``; ``eco-h`` (the lane ECO on route-l, failing equivalence) in ``eco-h.rst``; ``route-l`` (both partitions on the mended distance-set check from an empty build folder, both signed off) in ``route-l.rst``; ``top-l`` (the top's closing steps made by make with the split of long nets, and their sign-off) in ``top-l.rst``; ``top-k`` (the top's closing steps with the split of long nets, in two sessions) in ``top-j.rst``; ``route-k`` (both partitions on the mended RTL from an empty build folder, both signed off) in ``route-k.rst``; ``top-j`` (the top on the mended RTL: its global route stage with a slew repair on the first route, its repair and closing steps, and its sign-off, open on one slew pin) in ``top-j.rst``; ``eco-g`` (the lane ECO with flavour swaps on the extracted wires, signed off) in ``eco-g.rst``; ``eco-f`` (the lane ECO on route-k, 18.0 ps short of setup) in ``eco-f.rst``; ``top-i`` (the top with closing repair rounds and port skew swaps) in ``top-i.rst``; ``all-a`` to ``all-d`` (``make signoff`` of every level), ``rec-a`` (the top's record) and ``rel-a`` and ``rel-b`` (the release runs) in ``signoff-all.rst``; ``top-h`` (the top on route-j's scan partition with input slew limits and a closing repair, signed off in part) and ``top-eco-b`` and ``top-eco-c`` (the top with the ECO lane) in ``top-h.rst``; ``route-j`` (the scan partition with narrower class-map straps, signed off) in ``route-j.rst``; ``top-g`` (the top with the west lanes' chain ports moved, a fresh route after repair and threshold-voltage swaps, signed off in part) and ``reroute-a`` (the fresh route tried on top-f) in ``top-g.rst``; ``eco-e`` (the lane ECO with 5 ps of setup in hand, signed off) and ``top-eco-a`` (the top with the ECO lane) in ``eco-e.rst``; ``eco-d`` (the lane ECO with the level's repair margins) in ``eco-d.rst``; ``route-i`` (both partitions rebuilt from an empty build folder, both signed off) in ``route-i.rst``; ``top-f`` (the top on route-i's views) in ``top-f.rst``; ``eco-c`` (the lane ECO on route-i) in ``eco-c.rst``; ``top-e`` (the top with its far east loads split and its tree balanced on global routes) in ``top-e.rst``; ``top-d`` (the top on route-h's and route-g's views, stopped after global route) in ``top-d.rst``; ``eco-b`` (the lane ECO on route-h, not ended) in ``eco-b.rst``; ``route-h`` (the lane rebuilt, signed off) in ``route-h.rst``; ``route-g`` (the scan partition rebuilt, signed off) in ``route-g.rst``; ``top-ir-a`` (the top's IR drop at the partitions' supply pins) in ``top-ir-a.rst``; ``top-c`` (the top on route-f's and route-e's views, routed) in ``top-c.rst``; ``eco-a`` (the lane ECO with the router's incremental route) in ``eco-a.rst``; ``scan-ir-a`` (the scan partition's IR drop at the class maps, a side build) in ``scan-ir-a.rst``; ``route-f`` (the lane with the partitions' new tree and grid, signed off) in ``route-f.rst``; ``top-b`` (the top's egress bands, channel grid and clock branches) in ``top-b.rst``; ``route-e`` (the scan partition with the partitions' new tree and grid) in ``route-e.rst``; ``tree-a`` (clock tree trials on the lane's placement) in ``tree-a.rst``; ``top-a`` (the top's clock trunks, floorplan fixes, routes, sign-off and flat timing) in ``top-a.rst``; ``route-d`` (the lane with its tables apart) in ``route-d.rst``; ``route-c`` (the lane routed and signed off) in ``route-c.rst``; ``route-b`` (the scan partition again) in ``route-b.rst``; ``lane-a`` and ``place-b`` in ``place-b.rst``, ``place-c`` in ``place-c.rst``, ``route-a``
 with its sign-off of the scan partition in ``route-a.rst``. ``place-d`` and ``ci`` have no record of their own: they are CI
 builds, and their one new fact is the top's input path from ``eg_credit``, noted in the README. Cell counts are in ``cells.rst``.

@@ -1,4 +1,4 @@
-Sign-off of every level in one make (all-a to all-f), the record runs (rec-a) and the release runs (rel-a, rel-b)
+Sign-off of every level in one make (all-a to all-g), the record runs (rec-a) and the release runs (rel-a, rel-b)
 =================================================================================================================
 
 ``make signoff`` used to make its parts one after the other: the five level runs, the scan shift
@@ -265,3 +265,29 @@ formal``. On ac1b1f4, ``make formal`` stopped before any proof, since its deriva
 builder's clock-gate rewrite named lines that the RTL no longer holds; on 9e6876a it gives
 ``FORMAL PASS: 7 proofs`` in 1,173 s, the lane front proof 1,037 s. CI on a clean clone of
 commit 18ee8b1: ``ci: 14 passed, 0 failed`` in 24 minutes beside the lane's route.
+
+all-g
+-----
+
+``make signoff`` on commit 9ce6ff9, in a clean clone of its own with ``build`` linked to an empty
+folder, on a new machine (15 cores), started at 06:46 (eight threads per level, three jobs at a
+time). The build folder of all-f was gone.
+
+- Scan partition: floorplan to repair 06:47 to 07:29, GDS and views by 07:30; 6,731 cells (1,135
+  hold buffers), setup +74.0 ps at SS and hold +8.0 ps at FF in the flow, as route-l.
+- Lane: placement 06:48 to 06:57, clock tree to 07:02, global route to 07:22, detailed route with
+  fill and extraction 07:23 to 09:51 (passes 18,346, 3,461, 2,694, 185, 68, 15, 15, 0), then -47.8
+  ps setup at SS (-182.8 ps total) and -3.7 ps hold at FF on the extracted wires, as route-l, all-e
+  and all-f. Its post-route repair started at 09:52 (102 slew pins, 176 nets routed again in the
+  first round); its first round ended at 11:54 with setup +2.7 ps at SS and hold -9.3 ps at FF on
+  the extracted wires and no slew or capacitance pin over, and at 12:20 its second round was routing
+  again 82 nets, as route-l's second round did.
+- ECO lane and top: waiting for the lane's repair, as ordered; neither had started.
+
+The run ended with the session, before any sign-off part. Where all-e and all-f record a figure of
+the same stage, all-g's is the same. The detailed route took 2 hours 28 minutes (59 minutes in route-l's session,
+about three hours in all-e's and all-f's).
+
+Beside it, ``signoff run signoff/dse_lane.toml -j 2 --only mutants`` on a clean clone of 9ce6ff9
+(873 s): ``PASS mutants``, 2 of 2 items, survivors 24 (``dse_table_builder.sv:186``) and 109
+(``dse_table_builder.sv:457``), as the verification notes say.
